@@ -1,0 +1,156 @@
+Navsari-RDP design review
+=========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Every row below is a fault shown by such a case, with the fix now
+in Navsari-RDP specification and the bench run (``+test=NAME``) or flow run
+that covers it. Rows 1 to 9 come from the review of the first plan and rows 10
+to 14 from a second review of the detector, the sweep and the map input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A merge with one pointer per sorted array is too slow and loses pairs.
+       With a coupling of 2 range bins per Doppler bin, a key tolerance of 5
+       bins and two crossing lines of 64 peaks per map, every A window holds
+       all 64 B entries but only about 6 agree in Doppler, so pass 0 alone
+       takes 4,096 steps. With forward-only pointers, A = {40.0 at bin 5,
+       40.1 at bin 12} against B = {40.1 at bin 12, 40.2 at bin 5} loses one
+       target whatever the step rule.
+     - high
+     - Only sorter A is walked. Each A window, offset by the pass, is
+       broadcast into sorter B, every entry compares at once, the match
+       vector is registered and a priority encoder emits the matches one per
+       cycle. The sweep is bounded by 57 * ``PEAKS`` cycles (row 14).
+     - ``+test=cluster``, ``+test=workload``
+   * - 2
+     - A registered ``tgt_ready`` cannot serve a valid/ready sink. When ready
+       is high at one edge, the output register still holds the same record
+       at the next edge and the CPU takes it twice. Popping on the previous
+       cycle's ready loses a record when the CPU stalls, and dropping valid
+       every other cycle halves the rate.
+     - high
+     - ``tgt_ready`` goes from the pin through buffers to the output
+       register's load enable and the FIFO read side. Outputs stay
+       registered.
+     - ``+test=stalls``, ``+test=workload``
+   * - 3
+     - The settings crossing gave undefined settings under single-domain
+       resets and mid-frame updates. With a toggle crossing, a core reset
+       after two writes ran on defaults and after one write reloaded, writes
+       during a core reset were lost, and a ring reset looked like an update.
+       An update in the middle of a frame gave map A keys with c = 2.00 and
+       map B keys with c = 2.10, which moves a target at Doppler 20 by 2 bins.
+     - high
+     - Four-phase handshake, each domain seeing the other's reset, refusal of
+       updates during a core reset or a pending request with a sticky status
+       bit, settings active only between frames, a load after every core
+       reset before ``map_ready`` rises, and a minimum reset length of 3
+       ``clk_ring`` periods.
+     - ``+test=ring``, ``+test=reset_core``, ``+test=reset_ring``,
+       ``+test=reset_both``
+   * - 4
+     - The ECO wrap changed only bank and half. Bin 0 with a negative offset
+       needs bin 31 (bank 3, word {r, 3}, half 1), but bank 3, word {r, 0},
+       half 1 is bin 7. Bin 31 with a positive offset read bin 24 instead of
+       bin 0.
+     - high
+     - The neighbour bin is taken modulo 32 and bank, word address and half
+       are all derived from it. The ECO then reaches ``MEN`` and
+       ``A_ADDR[1:0]`` of banks 0 and 3 in both groups, and their hold cells
+       count against the 300-cell limit.
+     - ``+test=edges`` on the ECO revision, ECO sign-off
+   * - 5
+     - A scan flop on ``scan_en`` loads chain data at the second shift edge.
+       A 0 there stops the gated clocks of the sorters, and a toggling
+       ``scan_mode`` switches the resets to random synchroniser outputs.
+     - medium
+     - ``scan_en`` and ``scan_mode`` are buffered from their pins and kept out
+       of every chain.
+     - scan shift simulation
+   * - 6
+     - With one ``bank_address`` per map the ECO needs two flops and about
+       120 gates at two sites. With leaves built to the fanout limit of 8 the
+       new flop makes 9 sinks on a frozen leaf, or lands on another gate's
+       leaf and loads a select during a stall.
+     - medium
+     - One ``bank_address`` serves both maps. Its stage has its own gate,
+       ``u_bank_address.u_gate``, with one leaf of at most 7 sinks and free
+       sites around it.
+     - post-CTS report, ECO sign-off, ``+test=stalls`` on the ECO revision
+   * - 7
+     - Pairing could start before sorter B had settled. A map B peak on range
+       line 127 leaves the detector in the last flush cycles and is still in
+       the projector when the sweep reads sorter B.
+     - low
+     - Pairing starts when the detector, the projector and both sorters are
+       idle.
+     - ``+test=edges``
+   * - 8
+     - The SRAM figures were too low. The kit's models give DIN and BM hold of
+       about 1.0 ns at the slow corner for the 512x64 (up to 1.22 ns), ADDR
+       hold up to 1.38 ns for the 256x48, up to 0.64 ns at the fast corner,
+       and positive setup of 0.3 to 1.0 ns on ``MEN`` and ``WEN``.
+     - low
+     - The memory figures are corrected, about 330 hold cells are budgeted in
+       the channels, and the enables' setup is counted on the path from the
+       stall.
+     - placed timing, post-CTS report
+   * - 9
+     - The 3:2 ratio and the one-third notch were applied to the core. With a
+       17.5 um margin the die became 2,655 x 1,782 um (1.490:1) with a notch
+       890 um wide, against 885 um for a third of the die.
+     - low
+     - The die is W x 2W/3 with a notch of exactly W/3 x H/3, and the core is
+       the die inset on every edge.
+     - floorplan check
+   * - 10
+     - A target on the Doppler seam is seen in bin 31 of one map and bin 0 of
+       the other. Its fold counts differ by one, so its keys differ by F/2
+       (256 at the reset settings). None of the windows at 0, -F and +F
+       covers that within the key tolerance, and a linear Doppler distance of
+       31 bins rejects the pair as well.
+     - high
+     - Passes 3 and 4 at -(F >> 1) and +(F >> 1), whose Doppler test accepts
+       only pairs that are close across the seam.
+     - ``+test=edges``, ``+test=random``
+   * - 11
+     - With Doppler edges padded with zeros like the range edges, one target
+       with magnitude 900 in bin 31 and 1000 in bin 0 gives two peaks, and the
+       offset of the bin 0 peak ignores bin 31.
+     - medium
+     - Doppler is circular in the peak test and in the offsets. Range edges
+       stay padded with zeros.
+     - ``+test=edges``
+   * - 12
+     - Two neighbouring cells of equal magnitude are both peaks if every
+       comparison allows equality, and neither is if none does. Either way a
+       target is duplicated or lost.
+     - medium
+     - Strict comparison with the four earlier neighbours and equality allowed
+       with the four later ones, so exactly one of the two is a peak.
+     - ``+test=edges``, ``+test=random``
+   * - 13
+     - ``map_ready`` is a register and is still high in the cycle after the
+       sequencer stops. The cell transferred then, for example the second
+       map's first cell, was dropped and the map came in one cell short.
+     - high
+     - A one-cell holding register after the pin stage keeps that cell, and
+       the sequencer takes from it first.
+     - ``+test=backtoback``, ``+test=random``
+   * - 14
+     - A cap of 8 candidates per A entry and pass drops true pairs. Twelve B
+       peaks within both tolerances of one A peak lose four targets even in a
+       frame that has few other candidates.
+     - medium
+     - A frame budget of 52 * ``PEAKS`` candidates, with 8 held back for each
+       later visit, replaces the cap. No visit gets less than the cap gave,
+       and the budget keeps the pairing time bounded.
+     - ``+test=cluster``, ``+test=workload``

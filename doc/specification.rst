@@ -1,0 +1,1026 @@
+Navsari-RDP specification
+=========================
+
+Navsari-RDP pairs the peaks of the two chirp-slope range-Doppler maps of a
+radar frame and sends every accepted pair to the tracking CPU as a 64-bit
+target record. It sits between the Doppler FFT and the CPU and is built as one
+flat block, ``rdp``, on IHP SG13G2. The core runs on ``clk_core`` at 120 MHz.
+The settings ring runs on ``clk_ring`` at 25 MHz, asynchronous to the core.
+The ECO revision ``rdp_eco`` differs from the base revision only in the Doppler
+neighbour addressing (section ECO revision). Ports, protocols and the ring's
+register map are given in Navsari-RDP interface.
+
+A frame holds two maps of 128 range by 32 Doppler cells, one per chirp slope.
+Map A is always the slope 0 map and map B the slope 1 map, whichever of the two
+arrives first, and the same holds for group A, list A and sorter A. While a map
+streams in, it is stored in its bank group, and a streaming detector finds its
+peaks, writes them to the map's peak list and inserts their projected keys into
+the map's sorter. When both maps are in and the detector, the projector and
+both sorters are idle, the sweep forms candidate pairs. The candidate pipeline
+reads each peak cell and its Doppler neighbour from both maps, interpolates
+the phase of each map, and the pair checker turns every pair whose phases agree
+into a target record. An end-of-frame (EOF) record closes the frame.
+
+Sizes
+-----
+
+The shared sizes are localparams of the package ``rdp_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - name
+     - value
+     - use
+   * - ``PEAKS``
+     - 64
+     - peak capacity per map, allowed 48 to 96, set after the first synthesis
+   * - ``IDX_W``
+     - 7
+     - list index and peak count fields in records, fixed for every ``PEAKS``
+   * - ``KEY_W``
+     - 14
+     - signed key, 1/16 range bin
+   * - ``MAG_W``
+     - 16
+     - magnitude
+   * - ``CAND_BUDGET``
+     - 52 * ``PEAKS``
+     - candidates per frame
+   * - ``CAND_RESERVE``
+     - 8
+     - candidates held back for every later visit
+   * - ``PASSES``
+     - 5
+     - sweep passes
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 8 56
+
+   * - unit
+     - module
+     - count
+     - function
+   * - map input
+     - ``map_input``
+     - 1
+     - pin registers, holding register, frame sequencer, error handling,
+       ``map_ready``
+   * - map writer
+     - ``map_writer``
+     - 1
+     - packs two cells into a 64-bit word for the slope's bank group
+   * - bank group
+     - ``bank_group``
+     - 2
+     - four ``sram_512x64`` banks, write and read port muxes, a clock-gated
+       read-data register at each bank's output
+   * - detector
+     - ``peak_detector``
+     - 1
+     - magnitude, thresholded 3x3 local maxima, sub-bin offsets, peak records
+   * - peak list
+     - ``peak_list``
+     - 2
+     - one ``sram_256x48`` per slope, words 0 to ``PEAKS`` - 1 in use
+   * - projection
+     - ``projector``
+     - 1
+     - one key per cycle along the coupling line
+   * - sorter
+     - ``key_sorter``
+     - 2
+     - ``PEAKS`` sorted entries, insertion by broadcast, window compare
+       (sorter B)
+   * - sweep
+     - ``pair_sweep``
+     - 1
+     - five passes over sorter A, candidate budget
+   * - bank address
+     - ``bank_address``
+     - 1
+     - cell and neighbour bank, word and half for both maps (the ECO site)
+   * - phase unit
+     - ``phase_unit``
+     - 2
+     - read mux, interpolation, CORDIC phase
+   * - pair checker
+     - ``pair_checker``
+     - 1
+     - phase difference against the tolerance, target record
+   * - target output
+     - ``target_output``
+     - 1
+     - record FIFO, EOF record, ``tgt_*`` handshake
+   * - ring segment
+     - ``ring_segment``
+     - 1
+     - ``clk_ring`` shift register, staging, status capture
+   * - settings
+     - ``config_sync``
+     - 1
+     - ``clk_core`` side of both crossings, pending and active settings
+   * - wrappers
+     - ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``sram_512x64``,
+       ``sram_256x48``
+     -
+     - the only modules that name kit cells or macros
+
+Sequencing
+----------
+
+The sequencer in ``map_input`` takes one cell per cycle while a map streams.
+Cells are counted as the sequencer takes them, so gaps in ``map_valid`` are
+allowed anywhere. A cell is taken from the holding register if it holds one,
+otherwise from the pin stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - state
+     - cells taken
+     - next state
+   * - IDLE
+     - the first cell of a frame, once settings are loaded and ``enable`` = 1
+     - MAP1 on a cell with ``map_frame`` = 1, DISCARD on one with
+       ``map_frame`` = 0
+   * - MAP1
+     - cells 0 to 4095 of the first map
+     - FLUSH1 after cell 4095
+   * - FLUSH1
+     - none, the detector runs its 64 flush steps
+     - MAP2
+   * - MAP2
+     - cells 0 to 4095 of the second map
+     - FLUSH2 after cell 4095
+   * - FLUSH2
+     - none, the detector flushes
+     - PAIR
+   * - PAIR
+     - none, pairing starts when the detector, projector and both sorters
+       are idle
+     - IDLE when the EOF record has been accepted
+   * - DISCARD
+     - every cell, dropped
+     - MAP1 on a cell with ``map_frame`` = 1
+
+The first map of a frame may have either slope, and the second map must have
+the other. Pending settings become active in IDLE only, after the previous EOF
+record was accepted and before the next frame's first cell is taken, so that
+both maps and all passes of a frame use one set. A frame that starts from
+DISCARD or from a misplaced ``map_frame`` does not pass through IDLE, so it
+keeps the active settings. Frame errors are described in section Frame errors.
+
+Map storage
+-----------
+
+Cell (r, d) of a map is stored as follows, with r = 0 to 127 and d = 0 to 31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - bank
+     - d[2:1]
+   * - word address (9 bits)
+     - {r[6:0], d[4:3]}
+   * - half
+     - d[0] (half 0 is bits [31:0], half 1 is bits [63:32])
+   * - group
+     - A for slope 0, B for slope 1
+
+For example bin 0 is bank 0, word {r, 0}, half 0, bin 7 is bank 3, word
+{r, 0}, half 1, bin 24 is bank 0, word {r, 3}, half 0, and bin 31 is bank 3,
+word {r, 3}, half 1. Two Doppler neighbours therefore lie either in one word or
+in two different banks. The writer holds the even cell and writes the whole
+word, with every bit-mask bit set, when the odd cell is taken. Map contents
+stay until the next frame's map of the same slope overwrites them.
+
+Each bank has a read-data register at its output pins, 256 flops per group,
+loaded in the cycle after a read. ``A_DLY`` is tied to 1 and every BIST input is
+inactive.
+
+Peak detector
+-------------
+
+Magnitude and threshold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The magnitude of a cell is m = min(\|I\| + \|Q\|, 65535), where \|-32768\| =
+32768, so m is 16-bit unsigned. A peak must have m > threshold.
+
+Peak test
+~~~~~~~~~
+
+The neighbourhood is rows r - 1 to r + 1 and Doppler bins d - 1 to d + 1.
+Doppler is circular, so bin 31 and bin 0 are neighbours. Rows -1 and 128 lie
+outside the map and have m = 0. The centre cell must compare with its
+neighbours as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * -
+     - d - 1 (mod 32)
+     - d
+     - d + 1 (mod 32)
+   * - r - 1
+     - m >
+     - m >
+     - m >
+   * - r
+     - m >
+     - (centre)
+     - m >=
+   * - r + 1
+     - m >=
+     - m >=
+     - m >=
+
+Of two equal neighbouring top cells exactly one is a peak. In different rows it
+is the one of lower range. In one row it is the one of lower Doppler in the
+circular sense, so bin 31 wins over bin 0. A run of equal cells around a whole
+row has no peak, because every cell of it must exceed the cell before it.
+
+Sub-bin offsets
+~~~~~~~~~~~~~~~
+
+Each offset is an integer in sixteenths of a bin, computed from the centre m
+and its two neighbours mm and mp on one axis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - axis
+     - mm
+     - mp
+   * - Doppler
+     - m(r, d - 1 mod 32)
+     - m(r, d + 1 mod 32)
+   * - range
+     - m(r - 1, d), 0 on row 0
+     - m(r + 1, d), 0 on row 127
+
+With den = 2m - mm - mp and num = mp - mm, the offset is
+off = sign(num) * floor(8 * \|num\| / den). The peak test makes mm < m and
+mp <= m, so den is at least 1 and the offset lies in -7 to 8. The fine range is
+fr = 16r + off_r (12-bit signed) and the fine Doppler is fd = 16d + off_d
+(10-bit signed).
+
+Order and capacity
+~~~~~~~~~~~~~~~~~~
+
+Peaks are produced in cell order, range first, then Doppler. The first
+``PEAKS`` peaks of a map are kept. They are written to the map's peak list at
+words 0, 1, 2 and so on, and passed to the projector. Later peaks of that map
+are dropped and counted as overflow, which reaches the EOF record and the
+status.
+
+The detector keeps a 128-entry shift register of magnitudes, advanced once per
+taken cell. Cell (r, d) is evaluated when cell (r + 2, d) enters, 64 cells after
+its own arrival, so after a map's last cell the detector advances 64 more steps
+without input to evaluate rows 126 and 127. It evaluates at most one cell, and
+so produces at most one peak, per cycle.
+
+Peak record
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [6:0]
+     - r
+   * - [11:7]
+     - d
+   * - [16:12]
+     - off_r, 5-bit two's complement
+   * - [21:17]
+     - off_d, 5-bit two's complement
+   * - [37:22]
+     - m(r, d)
+   * - [47:38]
+     - 0
+
+Projection and keys
+-------------------
+
+The coupling c is 8-bit unsigned in Q2.6, range bins per Doppler bin. With
+prod = c * fd (signed), slope 0 uses t = 64 * fr - prod and slope 1 uses
+t = 64 * fr + prod. The key is floor((t + 32) / 64), which is an arithmetic
+shift right by 6 after adding 32. Keys are signed 14-bit in 1/16 range bin and
+lie in -2016 to 4048, so they never overflow. The projector is pipelined for
+one key per cycle and passes {key, list index, d} to the sorter of the peak's
+map. The list index is the peak's word in its list.
+
+Sorters
+-------
+
+Each sorter holds ``PEAKS`` entries {valid, key[13:0], idx[6:0], dbin[4:0]}.
+Entry 0 holds the lowest key and an invalid entry counts as plus infinity. A new
+key k moves every valid entry with key > k (strictly) up by one and takes the
+lowest index whose old entry moved, or else the first invalid entry. Equal keys
+therefore stay in arrival order, with the new one after them. The detector
+passes at most ``PEAKS`` peaks per map, so no entry is ever pushed out of the
+array. Both sorters are cleared at frame start and on abandon. The count of
+valid entries, nA and nB, is available to the sweep.
+
+Sorter B also compares every entry with a window. For inputs lo and hi (signed
+16-bit), Doppler bin dA and Doppler tolerance tolD, match bit i is set when
+entry i is valid, lo <= key_i <= hi, and the pass's Doppler test holds for
+lin = \|dA - dbin_i\|. Regular passes require lin <= tolD. Half passes require
+lin > tolD and 32 - lin <= tolD, so they accept only pairs that are close
+across the Doppler seam and not in linear distance.
+
+Sweep
+-----
+
+Passes
+~~~~~~
+
+The sweep uses the fold offset F (14-bit unsigned, key units), the key
+tolerance tolK (10-bit unsigned, key units) and tolD. It makes five passes, in
+this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - pass
+     - offset off_p
+     - Doppler test
+   * - 0
+     - 0
+     - regular
+   * - 1
+     - -F
+     - regular
+   * - 2
+     - +F
+     - regular
+   * - 3
+     - -(F >> 1)
+     - half
+   * - 4
+     - +(F >> 1)
+     - half
+
+The offsets follow from the folding of Doppler. Take a target at range R and
+unfolded Doppler D, both in sixteenths of a bin, and the coupling b = c / 64.
+Slope 0 places it at fr_A = R + bD and slope 1 at fr_B = R - bD. Each map
+measures the folded Doppler fd = D - 512q with its own fold count q. The keys
+are k_A = fr_A - b * fd_A and k_B = fr_B + b * fd_B, so
+k_A - k_B = 512b(q_A + q_B) = 8c(q_A + q_B). When both maps fold alike the
+difference is 16cq, and F is set to 16c (512 at the reset coupling of 32), so
+passes 0 to 2 take q = 0, -1 and +1. A target whose Doppler lies on the seam
+can be seen in bin 31 of one map and bin 0 of the other. Its fold counts then
+differ by one, q_A + q_B is odd, and its keys differ by an odd multiple of F/2.
+Passes 3 and 4 take the differences of -F/2 and +F/2, and their Doppler test
+accepts only such straddling pairs. Because the regular and half Doppler tests
+exclude each other, no pair of entries is emitted by both kinds of pass.
+
+Visits and candidates
+~~~~~~~~~~~~~~~~~~~~~
+
+A visit is one A entry in one pass. Visits run pass by pass, and within a pass
+over the A entries in sorter order 0 to nA - 1, so a frame has V = 5 * nA visits.
+A visit on the A entry with key kA and Doppler bin dA sets
+lo = kA - off_p - tolK and hi = kA - off_p + tolK in full precision. Its
+matches are the B entries that pass the window compare, in index order, which
+is key order. Each emitted candidate carries the pass, the A list index and the
+B list index. With nA = 0 or nB = 0 there are no candidates and the EOF record
+follows directly.
+
+A visit with k emitted candidates takes max(1, k) cycles. The next window is
+prefetched into registers and the match vector of sorter B is registered, so
+the loop closed in one cycle is the priority encoder on the match vector and
+the step to the next match or visit. The sweep holds while the candidate
+pipeline stalls.
+
+Candidate budget
+~~~~~~~~~~~~~~~~
+
+A frame may emit at most ``CAND_BUDGET`` candidates. Before visit v (counted
+from 0 over the whole frame) the visit may emit
+
+   allowed(v) = budget_left - ``CAND_RESERVE`` * (V - 1 - v)
+
+where budget_left is ``CAND_BUDGET`` minus the candidates emitted so far. The
+visit emits its first min(matches, allowed(v)) matches. The rest are dropped
+and added to the dropped count (13 bits, saturating at 8191). The candidate and
+dropped counts are kept per frame.
+
+Every visit is allowed at least 8 candidates, because the first has
+52 * ``PEAKS`` - 8 * (5 * ``PEAKS`` - 1) = 12 * ``PEAKS`` + 8 (776 at 64) and
+every visit leaves at least the reserve of the visits after it. The budget
+replaces an earlier cap of 8 candidates per visit. That cap dropped true pairs
+whenever one A window held more than 8 B entries within both tolerances, even
+in frames that were otherwise almost empty. A visit now takes what the frame
+budget can spare, while the reserve still gives every later visit at least
+what the cap gave, and the total stays within the pairing time.
+
+Candidate pipeline
+------------------
+
+Every candidate passes the following stages in this order. Their depths are
+free within the pairing-time bound.
+
+#. list read (list A at the A index and list B at the B index)
+#. bank address
+#. bank read and capture at the bank outputs
+#. read mux
+#. interpolation
+#. CORDIC, one per map
+#. phase compare
+#. record
+#. target FIFO
+
+Bank address
+~~~~~~~~~~~~
+
+One ``bank_address`` unit serves both maps. From the peak record's d and off_d
+it takes the neighbour bin n = d + 1 if off_d >= 0, else d - 1. In the base
+revision a neighbour below 0 or above 31 is replaced by d, so the edge cell is
+read twice. The cell is read from bank d[2:1], word {r, d[4:3]}, half d[0] and
+the neighbour from bank n[2:1], word {r, n[4:3]}, half n[0]. The two share a
+bank only when n = d or when they are the two halves of one word, so one read
+per bank always suffices. Banks that hold neither get ``MEN`` = 0.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For each map, with the cell (I_c, Q_c), the neighbour (I_n, Q_n) and
+w = \|off_d\| (0 to 8), the phase unit forms
+
+   xs = (16 - w) * I_c + w * I_n,   ys = (16 - w) * Q_c + w * Q_n
+
+exactly, then x = xs >>> 4 and y = ys >>> 4 (arithmetic shift, rounding toward
+minus infinity). xs and ys fit in 20 bits signed.
+
+CORDIC
+~~~~~~
+
+The phase is found by a vectoring CORDIC with exact integer semantics. If
+x < 0, then x and y are negated and z starts at 32768, otherwise z starts at 0.
+Then for i = 0 to 11, using the old x and y on both lines:
+
+* if y >= 0: x = x + (y >>> i), y = y - (x >>> i), z = z + T[i]
+* otherwise: x = x - (y >>> i), y = y + (x >>> i), z = z - T[i]
+
+T[i] = round(65536 * atan(2^-i) / (2 pi)), in 1/65536 of a turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - T[i]
+     - 8192
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+
+z is then taken modulo 65536 and the phase is ((z + 8) >> 4) modulo 4096, in
+1/4096 of a turn. Signed x and y of 20 bits never overflow.
+
+Pair check
+~~~~~~~~~~
+
+The pair checker forms diff = (phase_A - phase_B) modulo 4096 and reads it as a
+signed 12-bit value (-2048 to 2047). The pair is accepted when
+\|diff\| <= phase_tol (11-bit unsigned), so a difference of -2048 is never
+accepted. An accepted pair becomes a target record.
+
+Records
+~~~~~~~
+
+A target record is built from both peak records and the phase difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [63]
+     - 0
+   * - [62:60]
+     - pass p
+   * - [59:48]
+     - fr_A, signed
+   * - [47:36]
+     - fr_B, signed
+   * - [35:26]
+     - fd_A, signed
+   * - [25:16]
+     - fd_B, signed
+   * - [15:4]
+     - diff, signed
+   * - [3:0]
+     - 0
+
+The EOF record is pushed after the last candidate has left the pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [63]
+     - 1
+   * - [62:56]
+     - peaks kept in map A
+   * - [55:49]
+     - peaks kept in map B
+   * - [48:36]
+     - candidates
+   * - [35:23]
+     - targets
+   * - [22:10]
+     - dropped matches, saturating at 8191
+   * - [9:2]
+     - peaks over ``PEAKS`` in map A plus map B, saturating at 255
+   * - [1:0]
+     - frames completed before this one, modulo 4 (0 for the first frame
+       after a core reset)
+
+Records leave in candidate order (pass, then A order, then B order), and the
+EOF record is last.
+
+Stalls
+~~~~~~
+
+``target_output`` holds a FIFO of 8 records ahead of the output register. The
+whole candidate pipeline and the sweep stall on a registered FIFO level,
+through the clock gates of the pipeline stages. The level threshold leaves
+room for every record already past the stall point, so that no record is lost.
+While stalled the pipeline issues no SRAM read and the read-data registers keep
+their words. No candidate is lost or repeated, and the order of records does not
+change. With ``tgt_ready`` held high the FIFO drains one record per cycle and
+the pipeline does not stall.
+
+Pairing time
+------------
+
+Pairing time is counted in ``clk_core`` cycles from the edge at which the
+frame's last map cell is accepted at the pins to the edge at which its EOF
+record is accepted, with ``tgt_ready`` held high. It must not exceed 4096 at
+``PEAKS`` = 64, and 64 * ``PEAKS`` at other sizes. The sweep part grows with
+``PEAKS``. Each of its 5 * ``PEAKS`` visits takes one cycle, or one per
+candidate when it has candidates, and the budget limits the candidates to
+52 * ``PEAKS``, so the sweep takes at most 57 * ``PEAKS`` cycles. Every other
+part is a fixed latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - part
+     - allowance
+     - ``PEAKS`` = 64
+     - ``PEAKS`` = 96
+   * - pin stage and sequencer
+     - 2
+     - 2
+     - 2
+   * - detector flush
+     - 64
+     - 64
+     - 64
+   * - detector, projector and sorter latency
+     - 16
+     - 16
+     - 16
+   * - first window and registered compare
+     - 2
+     - 2
+     - 2
+   * - visits and candidates
+     - 57 * ``PEAKS``
+     - 3648
+     - 5472
+   * - candidate pipeline
+     - 40
+     - 40
+     - 40
+   * - EOF record through FIFO and output register
+     - 2
+     - 2
+     - 2
+   * - total
+     -
+     - 3774
+     - 5598
+   * - bound
+     -
+     - 4096
+     - 6144
+
+The fixed latencies may take up to 4096 - 3648 = 448 cycles in all at
+``PEAKS`` = 64, where the margin is smallest. The allowances above use 126 of
+them. The testbench reports the largest pairing time over the frames of
+``+test=workload`` as ``FIGURE pair_cycles N``.
+
+Frame errors
+------------
+
+The cells that count as frame errors, and what the host sees, are listed in
+Navsari-RDP interface, section Frame errors. An abandoned frame clears the
+detector, the projector, both sorters and the peak counts, and emits no
+records. Bank and list contents are left as they are, because the next frame
+overwrites them before they are read. The error count is cleared only by a core
+reset.
+
+Settings and crossings
+----------------------
+
+The ring segment is a 96-bit shift register in the ``clk_ring`` domain, with
+64 bits of staged settings and a status copy beside it. ``ring_update`` copies
+the setting fields into the staging registers and raises a request, and
+``ring_capture`` loads the staged settings and the status into the shift
+register. Control timing, field positions and reset values are given in
+Navsari-RDP interface, sections Settings ring and Ring register map.
+
+Settings cross to the core by a four-phase handshake. The ring raises req with
+the staged settings stable. The core synchronises req with ``sync_2ff``, copies
+the staged settings into its pending registers on the rising edge it sees and
+raises ack. The ring sees ack through its own ``sync_2ff`` and lowers req, the
+core then lowers ack, and the ring returns to idle when it sees ack low. The
+staged settings never change while req or the synchronised ack is high.
+
+The ring refuses an update while it sees the core in reset or while a request
+is pending (req or synchronised ack high). A refused update sets the sticky
+``refused`` bit and leaves the staging unchanged.
+
+After its own reset the core drives ``core_wants_load`` until its first copy.
+The ring raises req when it sees ``core_wants_load`` through its synchroniser
+and no handshake is pending. The first copy after a core reset becomes active
+at once, since the core is idle, and sets ``loaded``. ``map_ready`` can rise
+only after that. Later copies wait in the pending registers and become active
+in IDLE, as set out in section Sequencing.
+
+Status crosses the other way as a held snapshot. The core loads a hold register
+from its live status and raises sreq. The ring synchronises sreq, copies the
+hold register into its status copy and raises sack. The core sees sack and
+lowers sreq, the ring then lowers sack, and the core starts the next snapshot.
+Each of the four steps takes at most 4 cycles of the receiving clock, so a
+round takes at most 8 ``clk_ring`` and 8 ``clk_core`` cycles, about 10
+``clk_ring`` periods. A core event reaches the hold register at the next load
+and the status copy one round later, so a capture shows it within 20
+``clk_ring`` periods.
+
+Resets
+------
+
+Each domain has its own ``reset_sync``, which asserts asynchronously and
+releases through two flops of its own clock. Each domain sees a synchronised copy of the other's internal
+reset through ``sync_2ff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - ``clk_core`` domain
+     - ``clk_ring`` domain
+   * - ``rst_core_n`` alone
+     - All state returns to reset. A frame in progress is lost without records,
+       the FIFO and output register empty, the counters clear, and the active
+       and pending settings take their reset values until the load. The core
+       then loads the ring's current staged settings.
+     - Keeps the shift register and the staged settings. Refuses updates and
+       shows ``core_reset`` while it sees the core in reset.
+   * - ``rst_ring_n`` alone
+     - Keeps its pending and active settings, and its traffic continues. It
+       ignores req while it sees the ring in reset.
+     - Shift register, staged settings, req, ``refused`` and the status copy
+       take their reset values, and ``ring_out`` is low.
+   * - both
+     - As for a core reset alone, then loads the default settings.
+     - As for a ring reset alone.
+
+A ring reset asserted within the synchroniser delay of the core's copy can
+leave the pending settings partly at their defaults. This is a known limit,
+and the host must not reset the ring while status ``pending`` is set.
+
+Each reset must be asserted for at least 3 ``clk_ring`` periods (120 ns) with
+both clocks running. The own domain clears at once, but the other domain sees
+the reset only through a two-flop synchroniser on its own clock. Three
+``clk_ring`` periods let the ring sample the core reset on at least two edges
+whatever the phase, so that it refuses updates and restarts its handshake. The
+core sees a ring reset within three ``clk_core`` cycles (25 ns). No port
+accepts a transfer while the logic behind it is in reset.
+
+Test structure
+--------------
+
+Every flop becomes a scan flop in the flow, stitched by location into eight
+chains. No chain crosses a clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - clock
+     - contents
+   * - 0 to 6
+     - ``clk_core``
+     - every ``clk_core`` flop, balanced in length
+   * - 7
+     - ``clk_ring``
+     - every ``clk_ring`` flop
+
+``scan_en`` and ``scan_mode`` are buffered from their pins and are in no chain,
+because a scan flop on either would load chain data during shift. In
+``scan_mode`` the reset synchronisers are bypassed, so the pin resets act
+directly, and every SRAM has ``MEN`` = 0.
+
+Clock gates are ``sg13g2_slgcp_1`` cells inside ``clock_gate`` (GATE = enable,
+SCE = ``scan_en``). The sorter entries, the detector's line buffers, the bank
+read-data registers and the candidate pipeline stages are clock-gated. The
+``bank_address`` stage register has its own gate, ``u_bank_address.u_gate``,
+with one leaf of at most 7 sinks kept for the ECO.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 14 6 12 14
+
+   * - instances
+     - macro
+     - size (um)
+     - count
+     - clock to output, slow
+     - use
+   * - ``u_group_a.bank0..3``, ``u_group_b.bank0..3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 8
+     - 6.42 to 6.66 ns
+     - map cells
+   * - ``u_list_a.ram``, ``u_list_b.ram``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - 2
+     - 5.26 to 5.40 ns
+     - peak records
+
+The figures are from the kit's Liberty models. The macros block Metal1 to
+Metal4 and have every signal pin on their bottom edge, on Metal2. Their input
+hold requirement is large. DIN and BM of the 512x64 need about 1.0 ns at the
+slow corner (up to 1.22 ns with slow slews), ADDR of the 256x48 up to 1.38 ns,
+and every input up to 0.64 ns at the fast corner. Setup is negative on address
+and data but 0.3 to 1.0 ns on ``MEN`` and ``WEN`` at the slow corner, which
+counts on the path from the stall to the SRAMs. About 330 SRAM input nets are
+expected to need hold delay cells, placed in the channels.
+
+Timing plan
+-----------
+
+Timing is closed at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup
+and 50 ps hold uncertainty, and hold is also met at the fast corner. Placed
+timing with scan flops and clock gates must be within 5% of the period
+(0.42 ns) before routing starts. Long paths are fixed in the RTL. Port budgets
+are given in Navsari-RDP interface, section Ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - path
+     - budget at the slow corner
+     - design
+   * - bank read
+     - 8.333 - 0.25 - 6.99 (6.66 ns with 5% derate) leaves 1.09 ns for wire,
+       setup and clock skew
+     - a register at each output pin, nothing in between
+   * - bank and list inputs
+     - several ns of setup slack, less on ``MEN`` and ``WEN``, hold as in
+       section Memories
+     - address logic between its register and the pins, hold cells in the
+       channels
+   * - sorter insertion
+     - one cycle by architecture
+     - key broadcast from a register, ``PEAKS`` compares, every entry selects
+       keep, shift or insert from its own and its neighbour's compare
+   * - sweep step
+     - one cycle by architecture
+     - prefetched window, registered match vector, priority encoder and step
+   * - ``tgt_ready``
+     - the port budget, for about 70 loads
+     - buffers to the output register's load enable and the FIFO read side,
+       placed at the south pins
+
+Size
+----
+
+The cell figures are the architecture's estimate at ``PEAKS`` = 64. Synthesis
+corrects them, and ``PEAKS`` is then set within 48 to 96 to bring the logic
+cells (buffers and ties aside) nearest 32,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - unit
+     - cells
+     - flops
+   * - two sorters with the window compare of sorter B
+     - 19,500
+     - 3,700
+   * - detector
+     - 5,000
+     - 1,400
+   * - two phase units with CORDIC
+     - 5,000
+     - 1,000
+   * - bank groups, bank address, writer
+     - 2,500
+     - 800
+   * - projection, sweep, pair checker, output
+     - 2,500
+     - 600
+   * - ring, settings, resets
+     - 1,000
+     - 400
+   * - total
+     - 35,500
+     - 7,900
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 3:2 rectangle, W wide and H = 2W/3 tall, with its northeast corner
+notched out, W/3 wide and H/3 tall, for the FFT's buffer memory. The core is the
+die inset by the margin m = 17.5 um on every edge, the notch's edges included.
+W is a multiple of 0.045 um, so that H, W/3 and H/3 all lie on the 0.005 um
+manufacturing grid.
+
+Utilization is the area of standard cells and macros over the notched core
+area, and it is 52%. The estimate is 0.80 mm2 of standard cells with scan flops
+and 1.34 mm2 of macros, so the core needs 2.14 / 0.52 = 4.12 mm2. The notched
+die has an area of 16W^2/27, and the inset removes (10/3)Wm - 4m^2, so
+
+   4.12 mm2 = 16W^2/27 - (10/3)Wm + 4m^2
+
+Without the inset this gives W of about 2,640 um, which is the figure the plan
+uses until RTL freeze (H about 1,760 um, notch 880 x 587 um). With the inset
+the same area needs W of about 2,686 um. The outline is fixed at RTL freeze
+from the synthesised area by this formula.
+
+Placement
+~~~~~~~~~
+
+Coordinates are in the core and assume the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - object
+     - place (um)
+     - orientation
+   * - group A banks 0 to 3
+     - x 0 to 784, stacked from y = 0 as two facing pairs: bank0, channel 120,
+       bank1, gap 20, bank2, channel 120, bank3 (top near y = 1,025)
+     - bank0 and bank2 MX, bank1 and bank3 R0
+   * - group B banks 0 to 3
+     - the same stack at the east edge, below the notch
+     - as group A
+   * - lists A and B
+     - along the north edge, x 150 to 746 and 900 to 1,496
+     - R0, pins facing south
+   * - ``bank_address``, phase units
+     - middle region, each phase unit at its group's channel mouths,
+       ``bank_address`` between them
+     -
+   * - pair checker, target output
+     - middle region near the south edge
+     -
+   * - sorters, sweep, projection
+     - top-left region below the lists
+     -
+   * - map input, writer, detector
+     - around the notch's inner corner
+     -
+   * - ring segment, ``config_sync``
+     - west edge above group A
+     -
+
+Each bank stack is 4 x 191.34 + 260 = 1,025 um tall. Below the notch the core
+offers 2H/3 - 2m, about 1,138 um. Each channel carries its two banks' 128
+captured read bits, addresses, enables and the shared write word to its mouth,
+about 216 nets against about 500 horizontal tracks on Metal3 and Metal5. No
+vertical wire can cross a bank, and only Metal5 runs over one.
+``bank_address`` keeps free room around it (placement density near 50%) so
+that the ECO can add its cells without moving many others.
+
+The map stream enters on the notch's inner edges (38 pins), the target stream
+leaves on the south edge between the two bank groups (66 pins), and the ring
+and scan ports sit on the west edge above group A (25 pins). The order of pins
+on each edge is given in Navsari-RDP interface, section Pin order.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1
+stripes. The TopMetal1 stripes are the block's supply pins (VDD, VSS).
+Metal5 stripes cross the macros and connect to their Metal4 supply pins
+(VDD! and VDDARRAY! to VDD, VSS! to VSS). Nothing is drawn on TopMetal2, which
+is left to the top level. Signals are routed on Metal2 to Metal5, with Metal1
+used inside the cells. Static IR drop must stay within 3% of the supply on each
+rail, from the TopMetal1 pins to every cell and macro. Stripe width and pitch
+are set by the power grid script and held to this limit by the IR-drop
+analysis.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - source and loads
+   * - ``clk_core``
+     - 8.333 ns
+     - 40 ns
+     - pin at the notch's inner corner, every flop outside the ring domain,
+       the SRAMs
+   * - ``clk_ring``
+     - 40 ns
+     - 40 ns
+     - pin on the west edge, ring segment and its synchronisers
+
+In ``func`` both clocks run at speed with ``scan_en`` = 0 and ``scan_mode`` = 0.
+In ``shift`` both run at 40 ns with ``scan_en`` = 1 and ``scan_mode`` = 1. The
+clocks are asynchronous to each other. Every clock net, like every signal,
+drives at most 8 loads, so every leaf of the tree has at most 8 sinks. The leaf
+of ``u_bank_address.u_gate`` keeps at most 7.
+
+The domains meet only through the two handshakes of section Settings and
+crossings and the reset views. Single-bit signals (req, ack, sreq, sack,
+``core_wants_load`` and the reset views) pass through ``sync_2ff``. The
+multi-bit data (staged settings into pending, status hold into the status
+copy) is held stable by its handshake and is bounded in delay to one period of
+the receiving clock, so it settles before the synchronised request is seen.
+
+ECO revision
+------------
+
+The ECO revision takes the Doppler neighbour as n = (d + 1) mod 32 or
+(d - 1) mod 32 instead of replacing it by the edge cell, and derives its bank,
+word address and half select from n. Bin 0 with a negative offset therefore
+reads bin 31 (bank 3, word {r, 3}, half 1), and bin 31 with a positive offset
+reads bin 0 (bank 0, word {r, 0}, half 0). The change lies in
+``bank_address`` on the path into the SRAMs. It is about 60 gates and one flop,
+and it reaches ``MEN`` and ``A_ADDR[1:0]`` of banks 0 and 3 in both groups.
+
+The ECO is a script on the routed base database. Macros, pins and the clock
+tree are frozen, and at most 300 cells may be added or moved, the hold cells
+on the changed SRAM inputs included. The new flop joins the leaf of
+``u_bank_address.u_gate``, which then has at most 8 sinks, and an existing
+``clk_core`` scan chain. The RTL change is kept as a patch that the build
+applies to a copy of the RTL, so that the base revision still builds as
+frozen. The ECO netlist is proved equivalent to the patched RTL and signed off
+under its own configuration, ``rdp_eco``, with the same limits.

@@ -1,0 +1,202 @@
+module key_sorter
+  import rdp_pkg::*;
+#(
+  parameter int ENTRIES = PEAKS
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               clear,
+  input  logic               ins_valid,
+  input  logic [KEY_W-1:0]   ins_key,
+  input  logic [IDX_W-1:0]   ins_idx,
+  input  logic [4:0]         ins_dbin,
+  output logic [IDX_W-1:0]   count,
+  input  logic [IDX_W-1:0]   rd_index,
+  output logic [KEY_W-1:0]   rd_key,
+  output logic [IDX_W-1:0]   rd_idx,
+  output logic [4:0]         rd_dbin,
+  input  logic [15:0]        win_lo,
+  input  logic [15:0]        win_hi,
+  input  logic [4:0]         win_dbin,
+  input  logic               win_half,
+  input  logic [3:0]         win_tol_d,
+  output logic [ENTRIES-1:0] match,
+  output logic               busy
+);
+
+  logic               entry_valid [ENTRIES];
+  logic [KEY_W-1:0]   entry_key [ENTRIES];
+  logic [IDX_W-1:0]   entry_idx [ENTRIES];
+  logic [4:0]         entry_dbin [ENTRIES];
+
+  // broadcast register
+  logic               new_valid;
+  logic [KEY_W-1:0]   new_key;
+  logic [IDX_W-1:0]   new_idx;
+  logic [4:0]         new_dbin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_valid <= 1'b0;
+    end else begin
+      new_valid <= ins_valid & ~clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    new_key <= ins_key;
+    new_idx <= ins_idx;
+    new_dbin <= ins_dbin;
+  end
+
+  assign busy = new_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (clear) begin
+      count <= '0;
+    end else if (new_valid) begin
+      count <= count + 1'b1;
+    end
+  end
+
+  // shared key comparator
+  // The insertion compare (key > new key) also serves the low window edge
+  // (key >= lo), so match is only valid while no insert is in flight.
+  logic signed [15:0] bound;
+
+  assign bound = new_valid ? 16'(signed'(new_key)) : signed'(win_lo);
+
+  // doppler window bounds
+  // Both pass types reduce to dbin >= low_edge combined with dbin < high_edge
+  // (and for regular passes, or for half passes), with the edges clamped to 0..32.
+  logic signed [6:0] dop_low;
+  logic signed [6:0] dop_high;
+  logic [5:0]        low_edge;
+  logic [5:0]        high_edge;
+
+  always_comb begin
+    if (win_half) begin
+      dop_low = 7'(signed'({2'b0, win_dbin})) - 7'(signed'({1'b0, win_tol_d})) + 7'sd32;
+      dop_high = 7'(signed'({2'b0, win_dbin})) + 7'(signed'({1'b0, win_tol_d})) - 7'sd31;
+    end else begin
+      dop_low = 7'(signed'({2'b0, win_dbin})) - 7'(signed'({1'b0, win_tol_d}));
+      dop_high = 7'(signed'({2'b0, win_dbin})) + 7'(signed'({1'b0, win_tol_d})) + 7'sd1;
+    end
+
+    if (dop_low < 7'sd0) begin
+      low_edge = 6'd0;
+    end else if (dop_low > 7'sd32) begin
+      low_edge = 6'd32;
+    end else begin
+      low_edge = dop_low[5:0];
+    end
+
+    if (dop_high < 7'sd0) begin
+      high_edge = 6'd0;
+    end else if (dop_high > 7'sd32) begin
+      high_edge = 6'd32;
+    end else begin
+      high_edge = dop_high[5:0];
+    end
+  end
+
+  // entry compares
+  logic [ENTRIES-1:0] larger;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
+    logic signed [15:0] key_wide;
+    logic               above;
+    logic               below_hi;
+    logic               dop_above;
+    logic               dop_below;
+    logic               dop_ok;
+
+    assign key_wide = 16'(signed'(entry_key[i]));
+    assign above = signed'({key_wide, ~new_valid}) > signed'({bound, 1'b0});
+    assign below_hi = key_wide <= signed'(win_hi);
+    assign dop_above = {1'b0, entry_dbin[i]} >= low_edge;
+    assign dop_below = {1'b0, entry_dbin[i]} < high_edge;
+    assign dop_ok = win_half ? (dop_above | dop_below) : (dop_above & dop_below);
+    assign larger[i] = ~entry_valid[i] | above;
+    assign match[i] = entry_valid[i] & above & below_hi & dop_ok;
+  end
+
+  // entry update
+  // Entry i takes its lower neighbour when that one moves up, otherwise the
+  // new key if it is the first larger entry. Only those entries are clocked.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic             load;
+    logic             gated_clk;
+    logic [KEY_W-1:0] next_key;
+    logic [IDX_W-1:0] next_idx;
+    logic [4:0]       next_dbin;
+    logic             valid_q;
+    logic [KEY_W-1:0] key_q;
+    logic [IDX_W-1:0] idx_q;
+    logic [4:0]       dbin_q;
+
+    if (i == 0) begin : g_first
+      assign load = clear | (new_valid & larger[0]);
+      assign next_key = new_key;
+      assign next_idx = new_idx;
+      assign next_dbin = new_dbin;
+    end else begin : g_other
+      logic shift;
+
+      assign shift = larger[i-1];
+      assign load = clear | (new_valid & (shift ? entry_valid[i-1] : larger[i]));
+      assign next_key = shift ? entry_key[i-1] : new_key;
+      assign next_idx = shift ? entry_idx[i-1] : new_idx;
+      assign next_dbin = shift ? entry_dbin[i-1] : new_dbin;
+    end
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= ~clear;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      key_q <= next_key;
+      idx_q <= next_idx;
+      dbin_q <= next_dbin;
+    end
+
+    assign entry_valid[i] = valid_q;
+    assign entry_key[i] = key_q;
+    assign entry_idx[i] = idx_q;
+    assign entry_dbin[i] = dbin_q;
+  end
+
+  // read port
+  localparam int SELECT_W = $clog2(ENTRIES);
+
+  logic [SELECT_W-1:0] rd_select;
+
+  assign rd_select = rd_index[SELECT_W-1:0];
+
+  always_comb begin
+    if (rd_index < IDX_W'(ENTRIES)) begin
+      rd_key = entry_key[rd_select];
+      rd_idx = entry_idx[rd_select];
+      rd_dbin = entry_dbin[rd_select];
+    end else begin
+      rd_key = '0;
+      rd_idx = '0;
+      rd_dbin = '0;
+    end
+  end
+
+endmodule

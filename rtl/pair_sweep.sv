@@ -1,0 +1,379 @@
+module pair_sweep
+  import rdp_pkg::*;
+#(
+  parameter int ENTRIES = PEAKS
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               start,
+  input  logic [13:0]        fold,
+  input  logic [9:0]         key_tol,
+  input  logic [3:0]         dop_tol,
+  output logic [IDX_W-1:0]   a_index,
+  input  logic [KEY_W-1:0]   a_key,
+  input  logic [IDX_W-1:0]   a_idx,
+  input  logic [4:0]         a_dbin,
+  input  logic [IDX_W-1:0]   a_count,
+  output logic [15:0]        win_lo,
+  output logic [15:0]        win_hi,
+  output logic [4:0]         win_dbin,
+  output logic               win_half,
+  output logic [3:0]         win_tol_d,
+  input  logic [ENTRIES-1:0] match,
+  output logic [IDX_W-1:0]   b_index,
+  input  logic [IDX_W-1:0]   b_idx,
+  input  logic               stall,
+  output logic               cand_valid,
+  output logic [2:0]         cand_pass,
+  output logic [IDX_W-1:0]   cand_a_idx,
+  output logic [IDX_W-1:0]   cand_b_idx,
+  output logic               done,
+  output logic [12:0]        cand_count,
+  output logic [12:0]        dropped_count
+);
+
+  localparam int LEVELS = $clog2(ENTRIES);
+  localparam int SPAN = 1 << LEVELS;
+  localparam int DROP_W = $clog2(ENTRIES);
+  localparam int ALLOW_W = $clog2(CAND_BUDGET + CAND_RESERVE + 1);
+  localparam logic [2:0] LAST_PASS = 3'(PASSES - 1);
+
+  // Visits pass through fetch, read, window, queued and current stages, all
+  // moved together on the last cycle of the current visit. That flag is a
+  // register, so the one-cycle loop is the priority encoder and the step.
+  logic running;
+  logic draining;
+  logic step;
+  logic shift;
+  logic finishing;
+  logic last_cycle;
+
+  logic       fetch_valid;
+  logic [2:0] fetch_pass;
+  logic       fetch_last;
+
+  logic             read_valid;
+  logic [2:0]       read_pass;
+  logic [KEY_W-1:0] read_key;
+  logic [IDX_W-1:0] read_a_idx;
+  logic [4:0]       read_dbin;
+
+  logic             window_valid;
+  logic [2:0]       window_pass;
+  logic [IDX_W-1:0] window_a_idx;
+
+  logic               queued_valid;
+  logic [2:0]         queued_pass;
+  logic [IDX_W-1:0]   queued_a_idx;
+  logic [ENTRIES-1:0] queued;
+
+  logic               cur_valid;
+  logic [2:0]         cur_pass;
+  logic [IDX_W-1:0]   cur_a_idx;
+  logic [ENTRIES-1:0] pending;
+
+  logic [ALLOW_W-1:0] allowance;
+  logic [DROP_W-1:0]  drop_amount;
+
+  assign step = running & ~stall;
+  assign shift = step & last_cycle;
+  assign finishing = shift & ~queued_valid & ~window_valid & ~read_valid & ~fetch_valid;
+  assign win_tol_d = dop_tol;
+
+  // lowest pending match
+  // Sklansky prefix OR, so below[i] is set when a lower bit is pending.
+  logic [ENTRIES-1:0] prefix [LEVELS+1];
+  logic [ENTRIES-1:0] below;
+  logic [ENTRIES-1:1] lowest;
+  logic [ENTRIES-1:0] remaining;
+
+  assign prefix[0] = pending;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_prefix
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_bit
+      if (((i >> level) & 1) == 1) begin : g_merge
+        assign prefix[level+1][i] = prefix[level][i] | prefix[level][((i >> level) << level) - 1];
+      end else begin : g_pass
+        assign prefix[level+1][i] = prefix[level][i];
+      end
+    end
+  end
+
+  assign below = {prefix[LEVELS][ENTRIES-2:0], 1'b0};
+  assign lowest = pending[ENTRIES-1:1] & ~below[ENTRIES-1:1];
+  assign remaining = pending & below;
+
+  // index of the lowest match
+  for (genvar k = 0; k < IDX_W; k++) begin : g_encode
+    logic [ENTRIES-1:1] select;
+
+    for (genvar i = 1; i < ENTRIES; i++) begin : g_bit
+      if (((i >> k) & 1) == 1) begin : g_one
+        assign select[i] = lowest[i];
+      end else begin : g_zero
+        assign select[i] = 1'b0;
+      end
+    end
+
+    assign b_index[k] = |select;
+  end
+
+  // match census
+  // Balanced trees tell whether the current vector holds any, at least
+  // three, and the queued vector at least two matches.
+  for (genvar level = 0; level < LEVELS; level++) begin : g_census
+    logic [(SPAN >> level)-1:0] pending_some;
+    logic [(SPAN >> level)-1:0] pending_several;
+    logic [(SPAN >> level)-1:0] pending_many;
+    logic [(SPAN >> level)-1:0] queued_some;
+    logic [(SPAN >> level)-1:0] queued_several;
+
+    for (genvar i = 0; i < (SPAN >> level); i++) begin : g_node
+      if (level > 0) begin : g_merge
+        logic left_some;
+        logic left_several;
+        logic right_some;
+        logic right_several;
+
+        assign left_some = g_census[level-1].pending_some[2*i];
+        assign left_several = g_census[level-1].pending_several[2*i];
+        assign right_some = g_census[level-1].pending_some[2*i+1];
+        assign right_several = g_census[level-1].pending_several[2*i+1];
+        assign pending_some[i] = left_some | right_some;
+        assign pending_several[i] = left_several | right_several | (left_some & right_some);
+        assign pending_many[i] = g_census[level-1].pending_many[2*i] | g_census[level-1].pending_many[2*i+1] | (left_several & right_some) | (left_some & right_several);
+        assign queued_some[i] = g_census[level-1].queued_some[2*i] | g_census[level-1].queued_some[2*i+1];
+        assign queued_several[i] = g_census[level-1].queued_several[2*i] | g_census[level-1].queued_several[2*i+1] | (g_census[level-1].queued_some[2*i] & g_census[level-1].queued_some[2*i+1]);
+      end else if (i < ENTRIES) begin : g_leaf
+        assign pending_some[i] = pending[i];
+        assign pending_several[i] = 1'b0;
+        assign pending_many[i] = 1'b0;
+        assign queued_some[i] = queued[i];
+        assign queued_several[i] = 1'b0;
+      end else begin : g_pad
+        assign pending_some[i] = 1'b0;
+        assign pending_several[i] = 1'b0;
+        assign pending_many[i] = 1'b0;
+        assign queued_some[i] = 1'b0;
+        assign queued_several[i] = 1'b0;
+      end
+    end
+  end
+
+  logic [1:0] top_some;
+  logic [1:0] top_several;
+  logic [1:0] top_many;
+  logic [1:0] top_queued_some;
+  logic [1:0] top_queued_several;
+  logic       any;
+  logic       many_pending;
+  logic       several_queued;
+
+  assign top_some = g_census[LEVELS-1].pending_some;
+  assign top_several = g_census[LEVELS-1].pending_several;
+  assign top_many = g_census[LEVELS-1].pending_many;
+  assign top_queued_some = g_census[LEVELS-1].queued_some;
+  assign top_queued_several = g_census[LEVELS-1].queued_several;
+  assign any = |top_some;
+  assign many_pending = (|top_many) | (top_several[0] & top_some[1]) | (top_some[0] & top_several[1]);
+  assign several_queued = (|top_queued_several) | (&top_queued_some);
+
+  // matches beyond the budget
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_tally
+    logic [DROP_W-1:0] node [SPAN >> level];
+
+    for (genvar i = 0; i < (SPAN >> level); i++) begin : g_node
+      if (level > 0) begin : g_sum
+        assign node[i] = g_tally[level-1].node[2*i] + g_tally[level-1].node[2*i+1];
+      end else if (i < ENTRIES - 1) begin : g_leaf
+        assign node[i] = DROP_W'(remaining[i+1]);
+      end else begin : g_pad
+        assign node[i] = '0;
+      end
+    end
+  end
+
+  // window offsets
+  logic signed [15:0] shift_offset;
+  logic signed [15:0] lo_adjust;
+  logic signed [15:0] hi_adjust;
+  logic signed [15:0] read_key_wide;
+
+  always_comb begin
+    case (read_pass)
+      3'd1: shift_offset = 16'(signed'({2'b0, fold}));
+      3'd2: shift_offset = -16'(signed'({2'b0, fold}));
+      3'd3: shift_offset = 16'(signed'({3'b0, fold[13:1]}));
+      3'd4: shift_offset = -16'(signed'({3'b0, fold[13:1]}));
+      default: shift_offset = 16'sd0;
+    endcase
+  end
+
+  assign lo_adjust = shift_offset - 16'(signed'({6'b0, key_tol}));
+  assign hi_adjust = shift_offset + 16'(signed'({6'b0, key_tol}));
+  assign read_key_wide = 16'(signed'(read_key));
+  assign fetch_last = (a_index + 1'b1) == a_count;
+
+  // control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      draining <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      running <= start | (running & ~finishing);
+      draining <= finishing | (draining & stall);
+      done <= draining & ~stall;
+    end
+  end
+
+  // last cycle of the current visit
+  // A visit ends when at most one match is left or the allowance runs out.
+  // The flag is set one cycle ahead from the census and the allowance.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_cycle <= 1'b1;
+    end else if (start) begin
+      last_cycle <= 1'b1;
+    end else if (step) begin
+      if (last_cycle) begin
+        last_cycle <= ~several_queued;
+      end else begin
+        last_cycle <= ~many_pending | (allowance == ALLOW_W'(2));
+      end
+    end
+  end
+
+  // visit stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_pass <= '0;
+      a_index <= '0;
+      read_valid <= 1'b0;
+      window_valid <= 1'b0;
+      queued_valid <= 1'b0;
+      queued <= '0;
+      cur_valid <= 1'b0;
+      pending <= '0;
+    end else if (start) begin
+      fetch_valid <= a_count != '0;
+      fetch_pass <= '0;
+      a_index <= '0;
+      read_valid <= 1'b0;
+      window_valid <= 1'b0;
+      queued_valid <= 1'b0;
+      queued <= '0;
+      cur_valid <= 1'b0;
+      pending <= '0;
+    end else if (step) begin
+      if (last_cycle) begin
+        read_valid <= fetch_valid;
+        window_valid <= read_valid;
+        queued_valid <= window_valid;
+        queued <= window_valid ? match : '0;
+        cur_valid <= queued_valid;
+        pending <= queued;
+        if (fetch_valid) begin
+          if (fetch_last) begin
+            a_index <= '0;
+            fetch_pass <= fetch_pass + 1'b1;
+            fetch_valid <= fetch_pass != LAST_PASS;
+          end else begin
+            a_index <= a_index + 1'b1;
+          end
+        end
+      end else begin
+        pending <= remaining;
+      end
+    end
+  end
+
+  // window registers are reset so that match is never unknown
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_lo <= '0;
+      win_hi <= '0;
+      win_dbin <= '0;
+      win_half <= 1'b0;
+    end else if (shift) begin
+      win_lo <= read_key_wide + lo_adjust;
+      win_hi <= read_key_wide + hi_adjust;
+      win_dbin <= read_dbin;
+      win_half <= read_pass > 3'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      read_pass <= fetch_pass;
+      read_key <= a_key;
+      read_a_idx <= a_idx;
+      read_dbin <= a_dbin;
+      window_pass <= read_pass;
+      window_a_idx <= read_a_idx;
+      queued_pass <= window_pass;
+      queued_a_idx <= window_a_idx;
+      cur_pass <= queued_pass;
+      cur_a_idx <= queued_a_idx;
+    end
+  end
+
+  // budget
+  // allowed(v+1) = allowed(v) - emitted(v) + reserve, so one counter carries
+  // the allowance of the current visit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allowance <= '0;
+    end else if (start) begin
+      allowance <= ALLOW_W'(CAND_BUDGET + CAND_RESERVE) - ALLOW_W'(PASSES * CAND_RESERVE) * ALLOW_W'(a_count);
+    end else if (step) begin
+      if (last_cycle) begin
+        allowance <= allowance - ALLOW_W'(any) + (cur_valid ? ALLOW_W'(CAND_RESERVE) : '0);
+      end else begin
+        allowance <= allowance - 1'b1;
+      end
+    end
+  end
+
+  // candidate output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_valid <= 1'b0;
+    end else if (~stall) begin
+      cand_valid <= any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~stall) begin
+      cand_pass <= cur_pass;
+      cand_a_idx <= cur_a_idx;
+      cand_b_idx <= b_idx;
+    end
+  end
+
+  // counts
+  logic [13:0] dropped_sum;
+
+  assign dropped_sum = {1'b0, dropped_count} + 14'(drop_amount);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_amount <= '0;
+      cand_count <= '0;
+      dropped_count <= '0;
+    end else if (start) begin
+      drop_amount <= '0;
+      cand_count <= '0;
+      dropped_count <= '0;
+    end else begin
+      drop_amount <= shift ? g_tally[LEVELS].node[0] : '0;
+      if (step) begin
+        cand_count <= cand_count + 13'(any);
+      end
+      dropped_count <= dropped_sum[13] ? 13'h1fff : dropped_sum[12:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,32 @@
+module sram_256x48 (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [7:0]  addr,
+  input  logic [47:0] din,
+  output logic [47:0] dout
+);
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (men & !scan_mode),
+    .A_WEN      (wen),
+    .A_REN      (ren),
+    .A_ADDR     (addr),
+    .A_DIN      (din),
+    .A_DLY      (1'b1),
+    .A_DOUT     (dout),
+    .A_BM       ({48{1'b1}}),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR('0),
+    .A_BIST_DIN ('0),
+    .A_BIST_BM  ('0)
+  );
+
+endmodule

@@ -1,0 +1,1 @@
+include = "signoff/rdp.limits.toml"
