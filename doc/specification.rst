@@ -34,8 +34,8 @@ The shared sizes are localparams of the package ``rdp_pkg``.
      - value
      - use
    * - ``PEAKS``
-     - 64
-     - peak capacity per map, allowed 48 to 96, set after the first synthesis
+     - 48
+     - peak capacity per map, allowed 48 to 96, set from the first synthesis (section Size)
    * - ``IDX_W``
      - 7
      - list index and peak count fields in records, fixed for every ``PEAKS``
@@ -609,7 +609,7 @@ part is a fixed latency.
 
    * - part
      - allowance
-     - ``PEAKS`` = 64
+     - ``PEAKS`` = 48
      - ``PEAKS`` = 96
    * - pin stage and sequencer
      - 2
@@ -629,7 +629,7 @@ part is a fixed latency.
      - 2
    * - visits and candidates
      - 57 * ``PEAKS``
-     - 3648
+     - 2736
      - 5472
    * - candidate pipeline
      - 40
@@ -641,16 +641,17 @@ part is a fixed latency.
      - 2
    * - total
      -
-     - 3774
+     - 2862
      - 5598
    * - bound
      -
-     - 4096
+     - 3072
      - 6144
 
-The fixed latencies may take up to 4096 - 3648 = 448 cycles in all at
-``PEAKS`` = 64, where the margin is smallest. The allowances above use 126 of
-them. The testbench reports the largest pairing time over the frames of
+The design is built at ``PEAKS`` = 48 (section Size), where the bound is
+3072 cycles and the fixed latencies may take up to 3072 - 2736 = 336 cycles in
+all, of which the allowances above use 126. The same design at ``PEAKS`` = 64
+would need 3774 of 4096. The testbench reports the largest pairing time over the frames of
 ``+test=workload`` as ``FIGURE pair_cycles N``.
 
 Frame errors
@@ -849,9 +850,14 @@ are given in Navsari-RDP interface, section Ports.
 Size
 ----
 
-The cell figures are the architecture's estimate at ``PEAKS`` = 64. Synthesis
-corrects them, and ``PEAKS`` is then set within 48 to 96 to bring the logic
-cells (buffers and ties aside) nearest 32,000.
+``PEAKS`` was set from the first synthesis. At ``PEAKS`` = 64 the design came
+to 41,738 cells in flat synthesis, above the planned 32,000, because the two
+sorters alone took 27,700. The sorters scale with ``PEAKS``, so the smallest
+allowed capacity, 48, comes nearest the plan at 36,302 cells. The table is
+from a synthesis with the hierarchy kept at ``PEAKS`` = 48 (Yosys and ABC on
+the slow Liberty, before scan insertion). Flat synthesis removes the unused
+window compare of sorter A, which is why the flat total is lower. The runs
+record Synthesis and sizing has both syntheses.
 
 .. list-table::
    :header-rows: 1
@@ -860,27 +866,39 @@ cells (buffers and ties aside) nearest 32,000.
    * - unit
      - cells
      - flops
-   * - two sorters with the window compare of sorter B
-     - 19,500
-     - 3,700
+   * - two sorters (each with its window compare)
+     - 20,888
+     - 2,660
    * - detector
-     - 5,000
-     - 1,400
+     - 4,968
+     - 2,011
    * - two phase units with CORDIC
-     - 5,000
-     - 1,000
-   * - bank groups, bank address, writer
-     - 2,500
-     - 800
-   * - projection, sweep, pair checker, output
-     - 2,500
-     - 600
-   * - ring, settings, resets
-     - 1,000
-     - 400
-   * - total
-     - 35,500
-     - 7,900
+     - 8,778
+     - 1,082
+   * - bank groups, bank address, read select, writer
+     - 1,586
+     - 924
+   * - projection, sweep, pair checker, target output
+     - 4,030
+     - 1,012
+   * - map input, ring, settings, resets
+     - 1,236
+     - 542
+   * - clock gates
+     - 143
+     -
+   * - sum of the rows, hierarchy kept
+     - 41,629
+     - 8,231
+   * - total, flat
+     - 36,302
+     - 8,110
+
+The phase units are larger than first estimated (about 4,400 cells each
+against 2,500) because the interpolation needs four 16 by 5 bit products and
+the CORDIC carries 20-bit words through twelve iterations. The detector holds
+a line buffer of 97 magnitudes rather than two rows of 32, because the circular
+Doppler test needs the whole row below the evaluated cell.
 
 Floorplan
 ---------

@@ -69,39 +69,17 @@ module key_sorter
 
   assign bound = new_valid ? 16'(signed'(new_key)) : signed'(win_lo);
 
-  // doppler window bounds
-  // Both pass types reduce to dbin >= low_edge combined with dbin < high_edge
-  // (and for regular passes, or for half passes), with the edges clamped to 0..32.
-  logic signed [6:0] dop_low;
-  logic signed [6:0] dop_high;
-  logic [5:0]        low_edge;
-  logic [5:0]        high_edge;
+  // doppler window edges
+  // With low = dA - tolD and high = dA + tolD taken modulo 32, a regular pass
+  // needs dbin in [low, high] and a half pass needs dbin >= low after a borrow
+  // or dbin <= high after a carry, so every entry uses the same two compares.
+  logic [4:0] low_edge;
+  logic [4:0] high_edge;
+  logic       low_wrapped;
+  logic       high_wrapped;
 
-  always_comb begin
-    if (win_half) begin
-      dop_low = 7'(signed'({2'b0, win_dbin})) - 7'(signed'({1'b0, win_tol_d})) + 7'sd32;
-      dop_high = 7'(signed'({2'b0, win_dbin})) + 7'(signed'({1'b0, win_tol_d})) - 7'sd31;
-    end else begin
-      dop_low = 7'(signed'({2'b0, win_dbin})) - 7'(signed'({1'b0, win_tol_d}));
-      dop_high = 7'(signed'({2'b0, win_dbin})) + 7'(signed'({1'b0, win_tol_d})) + 7'sd1;
-    end
-
-    if (dop_low < 7'sd0) begin
-      low_edge = 6'd0;
-    end else if (dop_low > 7'sd32) begin
-      low_edge = 6'd32;
-    end else begin
-      low_edge = dop_low[5:0];
-    end
-
-    if (dop_high < 7'sd0) begin
-      high_edge = 6'd0;
-    end else if (dop_high > 7'sd32) begin
-      high_edge = 6'd32;
-    end else begin
-      high_edge = dop_high[5:0];
-    end
-  end
+  assign {low_wrapped, low_edge} = {1'b0, win_dbin} - {2'b0, win_tol_d};
+  assign {high_wrapped, high_edge} = {1'b0, win_dbin} + {2'b0, win_tol_d};
 
   // entry compares
   logic [ENTRIES-1:0] larger;
@@ -117,9 +95,9 @@ module key_sorter
     assign key_wide = 16'(signed'(entry_key[i]));
     assign above = signed'({key_wide, ~new_valid}) > signed'({bound, 1'b0});
     assign below_hi = key_wide <= signed'(win_hi);
-    assign dop_above = {1'b0, entry_dbin[i]} >= low_edge;
-    assign dop_below = {1'b0, entry_dbin[i]} < high_edge;
-    assign dop_ok = win_half ? (dop_above | dop_below) : (dop_above & dop_below);
+    assign dop_above = entry_dbin[i] >= low_edge;
+    assign dop_below = entry_dbin[i] <= high_edge;
+    assign dop_ok = win_half ? ((low_wrapped & dop_above) | (high_wrapped & dop_below)) : ((low_wrapped | dop_above) & (high_wrapped | dop_below));
     assign larger[i] = ~entry_valid[i] | above;
     assign match[i] = entry_valid[i] & above & below_hi & dop_ok;
   end

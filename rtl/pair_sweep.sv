@@ -263,9 +263,7 @@ module pair_sweep
       read_valid <= 1'b0;
       window_valid <= 1'b0;
       queued_valid <= 1'b0;
-      queued <= '0;
       cur_valid <= 1'b0;
-      pending <= '0;
     end else if (step) begin
       if (last_cycle) begin
         read_valid <= fetch_valid;
@@ -289,14 +287,22 @@ module pair_sweep
     end
   end
 
-  // window registers are reset so that match is never unknown
+  // read and window registers are reset so that match is never unknown
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_pass <= '0;
+      read_key <= '0;
+      read_dbin <= '0;
       win_lo <= '0;
       win_hi <= '0;
       win_dbin <= '0;
       win_half <= 1'b0;
     end else if (shift) begin
+      if (fetch_valid) begin
+        read_pass <= fetch_pass;
+        read_key <= a_key;
+        read_dbin <= a_dbin;
+      end
       win_lo <= read_key_wide + lo_adjust;
       win_hi <= read_key_wide + hi_adjust;
       win_dbin <= read_dbin;
@@ -306,10 +312,7 @@ module pair_sweep
 
   always_ff @(posedge clk) begin
     if (shift) begin
-      read_pass <= fetch_pass;
-      read_key <= a_key;
       read_a_idx <= a_idx;
-      read_dbin <= a_dbin;
       window_pass <= read_pass;
       window_a_idx <= read_a_idx;
       queued_pass <= window_pass;
@@ -320,6 +323,12 @@ module pair_sweep
   end
 
   // budget
+  logic [ALLOW_W-1:0] refill_used;
+  logic [ALLOW_W-1:0] refill_unused;
+
+  assign refill_used = allowance + ALLOW_W'(CAND_RESERVE - 1);
+  assign refill_unused = allowance + ALLOW_W'(CAND_RESERVE);
+
   // allowed(v+1) = allowed(v) - emitted(v) + reserve, so one counter carries
   // the allowance of the current visit.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -329,7 +338,9 @@ module pair_sweep
       allowance <= ALLOW_W'(CAND_BUDGET + CAND_RESERVE) - ALLOW_W'(PASSES * CAND_RESERVE) * ALLOW_W'(a_count);
     end else if (step) begin
       if (last_cycle) begin
-        allowance <= allowance - ALLOW_W'(any) + (cur_valid ? ALLOW_W'(CAND_RESERVE) : '0);
+        if (cur_valid) begin
+          allowance <= any ? refill_used : refill_unused;
+        end
       end else begin
         allowance <= allowance - 1'b1;
       end
@@ -369,8 +380,8 @@ module pair_sweep
       dropped_count <= '0;
     end else begin
       drop_amount <= shift ? g_tally[LEVELS].node[0] : '0;
-      if (step) begin
-        cand_count <= cand_count + 13'(any);
+      if (step & any) begin
+        cand_count <= cand_count + 1'b1;
       end
       dropped_count <= dropped_sum[13] ? 13'h1fff : dropped_sum[12:0];
     end

@@ -63,12 +63,15 @@ module projector
   logic               key_clk;
   logic signed [19:0] scaled_range;
   logic signed [19:0] product_wide;
+  logic signed [19:0] half_unit;
   logic signed [19:0] moved;
   logic [KEY_W-1:0]   rounded;
 
   assign scaled_range = {{2{product_range[11]}}, product_range, 6'd0};
-  assign product_wide = 20'(product);
-  assign moved = product_slope ? (scaled_range + product_wide + 20'sd32) : (scaled_range - product_wide + 20'sd32);
+  // slope 0 subtracts the product as its complement plus one
+  assign product_wide = 20'(product) ^ {20{~product_slope}};
+  assign half_unit = {14'd0, 1'b1, 4'd0, ~product_slope};
+  assign moved = scaled_range + product_wide + half_unit;
   assign rounded = KEY_W'(moved >>> 6);
 
   clock_gate u_key_gate (
