@@ -26,3 +26,98 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# port budgets that the specification leaves to the block
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "map_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "tgt_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through a two-flop synchroniser in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "scan mode hands the pin resets straight to the flops, which the tester holds inactive while shifting"
+
+# each domain's view of the other's reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_core.released", "u_reset_ring.released"]
+reason = "a synchronised copy of the other domain's reset, read as a level"
+
+# settings handshake, ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_config.ack", "u_config.wants_load"]
+reason = "four-phase request and acknowledge of the settings copy, and the core's load request after its reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.staged"]
+gated_by = ["u_config.u_req.q"]
+reason = "staged settings are held while the request is high and copied once the synchronised request is seen"
+
+# status snapshot, core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.sreq", "u_ring.sack"]
+reason = "four-phase request and acknowledge of the status snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_hold"]
+gated_by = ["u_ring.u_sreq.q"]
+reason = "the status snapshot is held while its request is high and copied once the synchronised request is seen"
+
+# own checks, each seen to fail on a planted fault
+[[fault]]
+name = "flipped_bank"
+build = "openroad -no_init -no_splash -exit tests/faults/flip_bank.tcl"
+command = "make check-floorplan PLACED_DB=build/rdp/3_place.odb"
+says = "FAIL macro_orientation"
+needs = ["build/rdp/3_place.odb"]
+
+[[fault]]
+name = "short_scan_chain"
+build = "openroad -no_init -no_splash -exit tests/faults/skip_scan_flop.tcl"
+command = "make check-scan PLACED_DB=build/rdp/3_place.odb"
+says = "FAIL chain 3"
+needs = ["build/rdp/3_place.odb"]
+
+[[fault]]
+name = "unreset_fifo_count"
+patch = "tests/faults/xcheck_count_reset.patch"
+command = "make check-x"
+says = "FAIL tgt_valid is x"

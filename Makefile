@@ -1,0 +1,85 @@
+THREADS ?= 8
+BUILD ?= build/rdp
+FLOW := flow/rdp
+STAGE := flow/stage.sh
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC := constraints/rdp_func.sdc constraints/rdp_shift.sdc
+COMMON := $(FLOW)/setup.tcl $(FLOW)/settings.tcl $(SDC)
+
+export BUILD_DIR := $(CURDIR)/$(BUILD)
+export THREADS
+export TMPDIR ?= /tmp
+
+.PHONY: all synth floorplan place cts route final gds signoff early ci-flow bench ci clean
+
+all: final
+
+# synthesis
+synth: $(BUILD)/1_synth.v
+$(BUILD)/1_synth.v: FORCE
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@$(STAGE) $(BUILD)/1_synth.hash $(RTL) flow/synth.tcl -- \
+	  env TOP=rdp OUT_DIR=$(BUILD_DIR) RTL_FILES="$(RTL)" \
+	  sh -c 'yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl'
+
+# floorplan, macros, pins and power grid
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v FORCE
+	@$(STAGE) $(BUILD)/2_floorplan.hash $< $(COMMON) $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl -- \
+	  sh -c '$(OPENROAD) $(FLOW)/floorplan.tcl > $(BUILD)/logs/2_floorplan.log 2>&1 || { tail -20 $(BUILD)/logs/2_floorplan.log; exit 1; }'
+
+# global placement, scan chains, repair, legal placement
+place: $(BUILD)/3_place.odb
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAGE) $(BUILD)/3_place.hash $< $(COMMON) $(FLOW)/place.tcl $(FLOW)/scan_chains.tcl -- \
+	  sh -c '$(OPENROAD) $(FLOW)/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || { tail -20 $(BUILD)/logs/3_place.log; exit 1; }'
+
+# clock trees and timing repair
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb FORCE
+	@$(STAGE) $(BUILD)/4_cts.hash $< $(COMMON) $(FLOW)/clock.tcl -- \
+	  sh -c '$(OPENROAD) $(FLOW)/clock.tcl > $(BUILD)/logs/4_cts.log 2>&1 || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }'
+
+# global and detailed routing
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb FORCE
+	@$(STAGE) $(BUILD)/5_route.hash $< $(COMMON) $(FLOW)/route.tcl -- \
+	  sh -c '$(OPENROAD) $(FLOW)/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || { tail -20 $(BUILD)/logs/5_route.log; exit 1; }'
+
+# fill, final database, netlist and GDS
+final: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/5_route.odb FORCE
+	@$(STAGE) $(BUILD)/6_final.hash $< $(COMMON) $(FLOW)/finish.tcl $(FLOW)/stream.py -- \
+	  sh -c '$(OPENROAD) $(FLOW)/finish.tcl > $(BUILD)/logs/6_final.log 2>&1 || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }'
+
+gds: final
+
+# sign-off
+signoff: final
+	signoff run signoff/rdp.toml
+
+early: place
+	signoff run signoff/rdp.toml --early $(BUILD)/3_place.odb
+
+# the flow through placement with its own checks
+ci-flow: place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+
+bench:
+	signoff run signoff/rdp.toml --only lock,design,bench
+
+# continuous integration: bench, coverage and mutants, then the flow through placement
+ci:
+	signoff run signoff/rdp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+	$(MAKE) ci-flow
+	$(MAKE) check-scan check-x
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+include flow/checks.mk

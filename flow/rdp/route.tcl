@@ -1,0 +1,54 @@
+source [file dirname [info script]]/setup.tcl
+read_stage 4_cts
+read_constraints 1
+
+# routing resources
+# Metal2 is crowded by the cell pins and the SRAM pins, so the global router keeps back
+# more of it than of the upper layers. This also keeps detailed routing short.
+set_routing_layers -signal $signal_layers -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# global route
+pin_access
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 100 -verbose
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_timing.rpt
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+if {[catch {check_placement -verbose} message]} {
+  stop "illegal placement after antenna repair: $message"
+}
+
+estimate_parasitics -global_routing
+set report [open $build_dir/reports/grt_timing.rpt w]
+puts $report "setup_wns_slow [sta::worst_slack -max -corner slow]"
+puts $report "setup_tns_slow [sta::total_negative_slack -max -corner slow]"
+puts $report "hold_wns_fast [sta::worst_slack -min -corner fast]"
+close $report
+save_stage 5_1_grt
+
+# fill cells go in before detailed routing, decap cells never
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# detailed route
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/logs/maze.log \
+  -or_seed 42 -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build_dir/reports/route_antennas.rpt
+save_stage 5_route

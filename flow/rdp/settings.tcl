@@ -1,0 +1,31 @@
+# outline
+# The die is W by 2W/3 with a notch of W/3 by H/3, so W is kept a multiple of 0.045 um
+# to put every corner on the 0.005 um manufacturing grid.
+set die_width 2748.375
+# The core margins keep the site grid (0.48 um) and the row grid (3.78 um) on the die origin.
+set core_margin_x 10.08
+set core_margin_y 11.34
+set target_utilization 52.0
+
+# macros
+set macro_halo 10.08
+set bank_channel 120.0
+set bank_gap 20.0
+set list_a_x 150.0
+set list_b_x 900.0
+
+# placement
+set place_density 0.60
+set channel_density 0.50
+set bank_address_padding 4
+
+# clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set bank_address_leaf_limit 7
+
+# routing
+set signal_layers Metal2-Metal5
+set hold_margin 0.05
+set setup_margin 0.0

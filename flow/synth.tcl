@@ -1,0 +1,67 @@
+yosys -import
+
+set top $::env(TOP)
+set out_dir $::env(OUT_DIR)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set cell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_libs {}
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+  lappend macro_libs $platform/lib/${macro}_slow_1p08V_125C.lib
+}
+
+# kit cells and macros stay black boxes
+read_liberty -lib -overwrite $cell_lib
+foreach lib $macro_libs {
+  read_liberty -lib -overwrite $lib
+}
+
+read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# generic synthesis
+synth -top $top -flatten -run :fine
+
+# carry chains as parallel-prefix trees
+# The default ripple carry of the CORDIC and the 16-bit key compares misses the period
+# at the slow corner by about 3 ns after placement.
+techmap -map +/techmap.v -map +/choices/han-carlson.v
+synth -top $top -run fine:check
+chformal -remove
+delete t:\$print
+opt -purge
+
+# flops keep the names of their registers
+splitnets
+yosys rename -wire t:*DFF*
+
+# registers and logic at the slow corner
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $cell_lib {*}$dont_use_args
+opt
+
+set constraints [open $out_dir/abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_4"
+puts $constraints "set_load 6.0"
+close $constraints
+
+# the area recipe (strash, dch, map) gives faster logic on this kit than the speed recipe
+abc -liberty $cell_lib {*}$dont_use_args -constr $out_dir/abc.constr -D 8333 \
+  -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
+
+# netlist clean-up
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+check -assert
+set stat_args [list -liberty $cell_lib]
+foreach lib $macro_libs {
+  lappend stat_args -liberty $lib
+}
+tee -o $out_dir/synth_stat.txt stat {*}$stat_args
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

@@ -1,0 +1,29 @@
+# deliberate test bug: the second flop of chain 3 takes scan_in[3] directly, so the chain
+# is one flop short of its report and scripts/scan_shift.sh must fail on chain 3
+set database [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/rdp/3_place.odb"}]
+read_db $database
+set block [ord::get_db_block]
+set input [[$block findBTerm "scan_in\[3\]"] getNet]
+
+proc scan_loads {net} {
+  lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}
+  }
+}
+
+set first [lindex [scan_loads $input] 0]
+if {$first eq ""} {
+  puts "scan_in\[3\] drives no flop directly"
+  exit 1
+}
+set second [lindex [scan_loads [[[$first getInst] findITerm Q] getNet]] 0]
+if {$second eq ""} {
+  puts "the first flop of chain 3 drives no flop directly"
+  exit 1
+}
+$second disconnect
+$second connect $input
+# the fault runs on a copy of the build, so the database is damaged in place
+set damaged [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : $database}]
+file mkdir [file dirname $damaged]
+write_db $damaged
