@@ -83,3 +83,11 @@ clean:
 FORCE:
 
 include flow/checks.mk
+
+# layout picture for the run records
+PICTURE_STAGE ?= 3_place
+picture:
+	PICTURE_DB=$(BUILD)/$(PICTURE_STAGE).odb PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/$(PICTURE_STAGE).def \
+	  -rd png_file=runs/$(PICTURE_STAGE).png

@@ -14,18 +14,47 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
   -balance_levels -repair_clock_nets -apply_ndr none
 detailed_placement
 
+# leaf for the revision
+# The flop that the later revision adds joins a leaf of the bank_address stage gate, so
+# the leaf with the fewest sinks is recorded for it and must have room for one more.
+proc clock_leaves {net} {
+  set leaves {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend leaves {*}[clock_leaves [[$inst findITerm X] getNet]]
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    lappend leaves [list [$net getName] $sinks]
+  }
+  return $leaves
+}
+
+set stage_gate [[ord::get_db_block] findInst u_bank_address.u_gate.u_cell]
+if {$stage_gate eq "NULL"} {
+  stop "no clock gate u_bank_address.u_gate.u_cell"
+}
+set leaves [lsort -integer -index 1 [clock_leaves [[$stage_gate findITerm GCLK] getNet]]]
+lassign [lindex $leaves 0] eco_leaf eco_sinks
+if {$eco_sinks > $bank_address_leaf_limit} {
+  stop "every leaf of u_bank_address.u_gate has more than $bank_address_leaf_limit sinks"
+}
+set report [open $build_dir/reports/eco_leaf.rpt w]
+puts $report "leaf $eco_leaf"
+puts $report "sinks $eco_sinks"
+foreach leaf $leaves {
+  puts $report "candidate [lindex $leaf 0] [lindex $leaf 1]"
+}
+close $report
+
 # port budgets now count from the built tree
 read_constraints 1
 estimate_parasitics -placement
-
-# clock fanout
-set fanout_report [open $build_dir/reports/cts_fanout.rpt w]
-set over 0
-foreach net [get_nets -hierarchical *] {
-  set pins [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {![sta::is_clock_net $net]} continue
-}
-close $fanout_report
 
 # timing repair, setup first and then hold at both corners
 repair_design
