@@ -908,21 +908,20 @@ Outline
 
 The die is a 3:2 rectangle, W wide and H = 2W/3 tall, with its northeast corner
 notched out, W/3 wide and H/3 tall, for the FFT's buffer memory. The core is the
-die inset by the margin m = 17.5 um on every edge, the notch's edges included.
-W is a multiple of 0.045 um, so that H, W/3 and H/3 all lie on the 0.005 um
-manufacturing grid.
+die inset on every edge, the notch's edges included, by 10.08 um on the west
+and east edges and 11.34 um on the south and north edges, which keeps the site
+grid (0.48 um) and the row grid (3.78 um) on the die origin. W is a multiple of
+0.045 um, so that H, W/3 and H/3 all lie on the 0.005 um manufacturing grid.
 
 Utilization is the area of standard cells and macros over the notched core
-area, and it is 52%. The estimate is 0.80 mm2 of standard cells with scan flops
-and 1.34 mm2 of macros, so the core needs 2.14 / 0.52 = 4.12 mm2. The notched
-die has an area of 16W^2/27, and the inset removes (10/3)Wm - 4m^2, so
-
-   4.12 mm2 = 16W^2/27 - (10/3)Wm + 4m^2
-
-Without the inset this gives W of about 2,640 um, which is the figure the plan
-uses until RTL freeze (H about 1,760 um, notch 880 x 587 um). With the inset
-the same area needs W of about 2,686 um. The outline is fixed at RTL freeze
-from the synthesised area by this formula.
+area, and it is 52%. The notched die has an area of 16W^2/27. The first
+estimate (0.80 mm2 of standard cells with scan flops and 1.34 mm2 of macros)
+gave W of about 2,640 um. Placed at that width, the design reached 56.35%,
+because the tie cells of the flops without reset, the fanout buffers and the
+repair add about 0.13 mm2 to the synthesised area. W was therefore set to
+2,748.375 um (H = 1,832.25 um, notch 916.125 x 610.75 um), at which the placed
+design measures 52.09% (run record Placement of the full design). The outline
+is confirmed or reset from the same measurement at RTL freeze.
 
 Placement
 ~~~~~~~~~

@@ -43,6 +43,7 @@ module pair_sweep
   // register, so the one-cycle loop is the priority encoder and the step.
   logic running;
   logic draining;
+  logic flushing;
   logic step;
   logic shift;
   logic finishing;
@@ -52,11 +53,13 @@ module pair_sweep
   logic [2:0] fetch_pass;
   logic       fetch_last;
 
-  logic             read_valid;
-  logic [2:0]       read_pass;
-  logic [KEY_W-1:0] read_key;
-  logic [IDX_W-1:0] read_a_idx;
-  logic [4:0]       read_dbin;
+  logic               read_valid;
+  logic [2:0]         read_pass;
+  logic [KEY_W-1:0]   read_key;
+  logic signed [15:0] read_lo_adjust;
+  logic signed [15:0] read_hi_adjust;
+  logic [IDX_W-1:0]   read_a_idx;
+  logic [4:0]         read_dbin;
 
   logic             window_valid;
   logic [2:0]       window_pass;
@@ -71,6 +74,10 @@ module pair_sweep
   logic [2:0]         cur_pass;
   logic [IDX_W-1:0]   cur_a_idx;
   logic [ENTRIES-1:0] pending;
+
+  logic               pick_valid;
+  logic [2:0]         pick_pass;
+  logic [IDX_W-1:0]   pick_a_idx;
 
   logic [ALLOW_W-1:0] allowance;
   logic [DROP_W-1:0]  drop_amount;
@@ -104,6 +111,8 @@ module pair_sweep
   assign remaining = pending & below;
 
   // index of the lowest match
+  logic [IDX_W-1:0] lowest_index;
+
   for (genvar k = 0; k < IDX_W; k++) begin : g_encode
     logic [ENTRIES-1:1] select;
 
@@ -115,7 +124,7 @@ module pair_sweep
       end
     end
 
-    assign b_index[k] = |select;
+    assign lowest_index[k] = |select;
   end
 
   // match census
@@ -194,13 +203,16 @@ module pair_sweep
   end
 
   // window offsets
+  // The offsets are taken from the fetched pass and registered with read_key,
+  // which leaves one add in the window stage. Settings stay fixed while the
+  // sweep runs.
   logic signed [15:0] shift_offset;
   logic signed [15:0] lo_adjust;
   logic signed [15:0] hi_adjust;
   logic signed [15:0] read_key_wide;
 
   always_comb begin
-    case (read_pass)
+    case (fetch_pass)
       3'd1: shift_offset = 16'(signed'({2'b0, fold}));
       3'd2: shift_offset = -16'(signed'({2'b0, fold}));
       3'd3: shift_offset = 16'(signed'({3'b0, fold[13:1]}));
@@ -219,11 +231,13 @@ module pair_sweep
     if (!rst_n) begin
       running <= 1'b0;
       draining <= 1'b0;
+      flushing <= 1'b0;
       done <= 1'b0;
     end else begin
       running <= start | (running & ~finishing);
       draining <= finishing | (draining & stall);
-      done <= draining & ~stall;
+      flushing <= (draining & ~stall) | (flushing & stall);
+      done <= flushing & ~stall;
     end
   end
 
@@ -292,6 +306,8 @@ module pair_sweep
     if (!rst_n) begin
       read_pass <= '0;
       read_key <= '0;
+      read_lo_adjust <= '0;
+      read_hi_adjust <= '0;
       read_dbin <= '0;
       win_lo <= '0;
       win_hi <= '0;
@@ -301,10 +317,12 @@ module pair_sweep
       if (fetch_valid) begin
         read_pass <= fetch_pass;
         read_key <= a_key;
+        read_lo_adjust <= lo_adjust;
+        read_hi_adjust <= hi_adjust;
         read_dbin <= a_dbin;
       end
-      win_lo <= read_key_wide + lo_adjust;
-      win_hi <= read_key_wide + hi_adjust;
+      win_lo <= read_key_wide + read_lo_adjust;
+      win_hi <= read_key_wide + read_hi_adjust;
       win_dbin <= read_dbin;
       win_half <= read_pass > 3'd2;
     end
@@ -347,19 +365,28 @@ module pair_sweep
     end
   end
 
-  // candidate output
+  // pick and candidate output
+  // Sorter B is read one cycle after the pick from the registered index. Its
+  // entries take no insert while the sweep runs, so the late read returns the
+  // entry that was picked.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pick_valid <= 1'b0;
+      b_index <= '0;
       cand_valid <= 1'b0;
     end else if (~stall) begin
-      cand_valid <= any;
+      pick_valid <= any;
+      b_index <= lowest_index;
+      cand_valid <= pick_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (~stall) begin
-      cand_pass <= cur_pass;
-      cand_a_idx <= cur_a_idx;
+      pick_pass <= cur_pass;
+      pick_a_idx <= cur_a_idx;
+      cand_pass <= pick_pass;
+      cand_a_idx <= pick_a_idx;
       cand_b_idx <= b_idx;
     end
   end

@@ -238,40 +238,7 @@ module peak_detector
   assign doppler_num = doppler_neg ? found_left - found_right : found_right - found_left;
   assign doppler_den = {found_mag, 1'b0} - 17'(found_left) - 17'(found_right);
 
-  // stage 2: kept peak with its division operands
-  logic        term_valid;
-  logic [6:0]  term_index;
-  logic [6:0]  term_range;
-  logic [4:0]  term_bin;
-  logic [15:0] term_mag;
-  logic        term_range_neg;
-  logic        term_doppler_neg;
-  logic [16:0] term_range_num;
-  logic [16:0] term_range_den;
-  logic [16:0] term_doppler_num;
-  logic [16:0] term_doppler_den;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) term_valid <= 1'b0;
-    else term_valid <= keep & !clear;
-  end
-
-  always_ff @(posedge clk) begin
-    if (keep) begin
-      term_index <= peak_count;
-      term_range <= found_range;
-      term_bin <= found_bin;
-      term_mag <= found_mag;
-      term_range_neg <= range_neg;
-      term_doppler_neg <= doppler_neg;
-      term_range_num <= {1'b0, range_num};
-      term_range_den <= range_den;
-      term_doppler_num <= {1'b0, doppler_num};
-      term_doppler_den <= doppler_den;
-    end
-  end
-
-  // restoring division floor(8 * num / den), num <= den, one quotient bit per step
+  // restoring division floor(8 * num / den), num <= den, one quotient bit per stage
   typedef struct packed {
     logic [16:0] remainder;
     logic [3:0]  quotient;
@@ -279,107 +246,133 @@ module peak_detector
 
   function automatic division_t divide_step(division_t current, logic [16:0] divisor, logic first);
     logic [17:0] shifted;
+    logic [18:0] difference;
     logic        fits;
     division_t next;
     shifted = first ? {1'b0, current.remainder} : {current.remainder, 1'b0};
-    fits = shifted >= {1'b0, divisor};
+    difference = {1'b0, shifted} - {2'b00, divisor};
+    fits = !difference[18];
     next.quotient = {current.quotient[2:0], fits};
-    next.remainder = 17'(fits ? shifted - {1'b0, divisor} : shifted);
+    next.remainder = 17'(fits ? difference : shifted);
     return next;
   endfunction
 
-  division_t range_high;
-  division_t doppler_high;
+  // fields that travel with a kept peak
+  typedef struct packed {
+    logic [6:0]  index;
+    logic [6:0]  range_bin;
+    logic [4:0]  doppler_bin;
+    logic [15:0] magnitude;
+    logic        range_neg;
+    logic        doppler_neg;
+  } tag_t;
 
-  assign range_high = divide_step(divide_step({term_range_num, 4'b0000},
-                                              term_range_den, 1'b1),
-                                  term_range_den, 1'b0);
-  assign doppler_high = divide_step(divide_step({term_doppler_num, 4'b0000},
-                                                term_doppler_den, 1'b1),
-                                    term_doppler_den, 1'b0);
+  // stages 2 to 5: operands, then quotient bits 3, 2 and 1
+  localparam int DIVIDE_STAGES = 4;
 
-  // stage 3: upper quotient bits
-  logic        divide_valid;
-  logic [6:0]  divide_index;
-  logic [6:0]  divide_range;
-  logic [4:0]  divide_bin;
-  logic [15:0] divide_mag;
-  logic        divide_range_neg;
-  logic        divide_doppler_neg;
-  logic [16:0] divide_range_den;
-  logic [16:0] divide_doppler_den;
-  division_t   divide_range_part;
-  division_t   divide_doppler_part;
+  logic [DIVIDE_STAGES-1:0] divide_valid;
+  tag_t                     divide_tag [DIVIDE_STAGES];
+  logic [16:0]              divide_range_den [DIVIDE_STAGES];
+  logic [16:0]              divide_doppler_den [DIVIDE_STAGES];
+  division_t                divide_range_part [DIVIDE_STAGES];
+  division_t                divide_doppler_part [DIVIDE_STAGES];
+  division_t                range_step [DIVIDE_STAGES];
+  division_t                doppler_step [DIVIDE_STAGES];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) divide_valid <= 1'b0;
-    else divide_valid <= term_valid & !clear;
-  end
-
-  always_ff @(posedge clk) begin
-    if (term_valid) begin
-      divide_index <= term_index;
-      divide_range <= term_range;
-      divide_bin <= term_bin;
-      divide_mag <= term_mag;
-      divide_range_neg <= term_range_neg;
-      divide_doppler_neg <= term_doppler_neg;
-      divide_range_den <= term_range_den;
-      divide_doppler_den <= term_doppler_den;
-      divide_range_part <= range_high;
-      divide_doppler_part <= doppler_high;
+  always_comb begin
+    for (int k = 0; k < DIVIDE_STAGES; k++) begin
+      range_step[k] = divide_step(divide_range_part[k], divide_range_den[k], k == 0);
+      doppler_step[k] = divide_step(divide_doppler_part[k], divide_doppler_den[k], k == 0);
     end
   end
 
-  division_t range_third;
-  division_t doppler_third;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) divide_valid <= '0;
+    else if (clear) divide_valid <= '0;
+    else divide_valid <= {divide_valid[DIVIDE_STAGES-2:0], keep};
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep) begin
+      divide_tag[0].index <= peak_count;
+      divide_tag[0].range_bin <= found_range;
+      divide_tag[0].doppler_bin <= found_bin;
+      divide_tag[0].magnitude <= found_mag;
+      divide_tag[0].range_neg <= range_neg;
+      divide_tag[0].doppler_neg <= doppler_neg;
+      divide_range_den[0] <= range_den;
+      divide_doppler_den[0] <= doppler_den;
+      divide_range_part[0] <= {1'b0, range_num, 4'b0000};
+      divide_doppler_part[0] <= {1'b0, doppler_num, 4'b0000};
+    end
+
+    for (int k = 1; k < DIVIDE_STAGES; k++) begin
+      if (divide_valid[k-1]) begin
+        divide_tag[k] <= divide_tag[k-1];
+        divide_range_den[k] <= divide_range_den[k-1];
+        divide_doppler_den[k] <= divide_doppler_den[k-1];
+        divide_range_part[k] <= range_step[k-1];
+        divide_doppler_part[k] <= doppler_step[k-1];
+      end
+    end
+  end
+
+  // stage 6: full quotient
+  logic       quotient_valid;
+  tag_t       quotient_tag;
   logic [3:0] range_quotient;
   logic [3:0] doppler_quotient;
 
-  assign range_third = divide_step(divide_range_part, divide_range_den, 1'b0);
-  assign doppler_third = divide_step(divide_doppler_part, divide_doppler_den, 1'b0);
-  assign range_quotient = {range_third.quotient[2:0],
-                           {range_third.remainder, 1'b0} >= {1'b0, divide_range_den}};
-  assign doppler_quotient = {doppler_third.quotient[2:0],
-                             {doppler_third.remainder, 1'b0} >= {1'b0, divide_doppler_den}};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) quotient_valid <= 1'b0;
+    else quotient_valid <= divide_valid[DIVIDE_STAGES-1] & !clear;
+  end
+
+  always_ff @(posedge clk) begin
+    if (divide_valid[DIVIDE_STAGES-1]) begin
+      quotient_tag <= divide_tag[DIVIDE_STAGES-1];
+      range_quotient <= range_step[DIVIDE_STAGES-1].quotient;
+      doppler_quotient <= doppler_step[DIVIDE_STAGES-1].quotient;
+    end
+  end
 
   // signed offsets and fine positions
   logic signed [4:0]  range_offset;
   logic signed [4:0]  doppler_offset;
   peak_t              record;
 
-  assign range_offset = divide_range_neg ? -$signed({1'b0, range_quotient})
-                                         : $signed({1'b0, range_quotient});
-  assign doppler_offset = divide_doppler_neg ? -$signed({1'b0, doppler_quotient})
-                                             : $signed({1'b0, doppler_quotient});
+  assign range_offset = quotient_tag.range_neg ? -$signed({1'b0, range_quotient})
+                                               : $signed({1'b0, range_quotient});
+  assign doppler_offset = quotient_tag.doppler_neg ? -$signed({1'b0, doppler_quotient})
+                                                   : $signed({1'b0, doppler_quotient});
 
   always_comb begin
     record = '0;
-    record.magnitude = divide_mag;
+    record.magnitude = quotient_tag.magnitude;
     record.doppler_offset = doppler_offset;
     record.range_offset = range_offset;
-    record.doppler_bin = divide_bin;
-    record.range_bin = divide_range;
+    record.doppler_bin = quotient_tag.doppler_bin;
+    record.range_bin = quotient_tag.range_bin;
   end
 
-  // output register
+  // stage 7: output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) peak_valid <= 1'b0;
-    else peak_valid <= divide_valid & !clear;
+    else peak_valid <= quotient_valid & !clear;
   end
 
   always_ff @(posedge clk) begin
-    if (divide_valid) begin
+    if (quotient_valid) begin
       peak_record <= record;
-      peak_index <= divide_index;
-      fine_range <= {1'b0, divide_range, 4'b0000} + {{7{range_offset[4]}}, range_offset};
-      fine_doppler <= {1'b0, divide_bin, 4'b0000} + {{5{doppler_offset[4]}}, doppler_offset};
+      peak_index <= quotient_tag.index;
+      fine_range <= {1'b0, quotient_tag.range_bin, 4'b0000} + {{7{range_offset[4]}}, range_offset};
+      fine_doppler <= {1'b0, quotient_tag.doppler_bin, 4'b0000} + {{5{doppler_offset[4]}}, doppler_offset};
     end
   end
 
   assign dbin = peak_record[11:7];
 
-  assign idle = !active & !cell_valid & !centre_valid & !found_valid & !term_valid
-              & !divide_valid & !peak_valid;
+  assign idle = !active & !cell_valid & !centre_valid & !found_valid & !(|divide_valid)
+              & !quotient_valid & !peak_valid;
 
 endmodule
