@@ -78,4 +78,78 @@ the combinational read of sorter B (-2.37 ns), the detector's last division
 step and fine-position add (-2.20 ns), the sweep's window arithmetic
 (-1.57 ns), the phase units (-0.70 ns), sorter A's insertion (-0.59 ns) and
 one SRAM input of group B (-0.24 ns). The first three are long paths in the
-RTL and are fixed there.
+RTL and were fixed there.
+
+RTL fixes and buffered scan enables
+-----------------------------------
+
+The sweep now registers the encoded B entry before it reads sorter B, and
+registers the pass offsets of the window beside the A key. The detector
+divides one quotient bit per stage. Both keep every record and count exact
+(12 of 12 bench runs pass, ``bench_pair_cycles`` 2,600). In the same run the
+flow stopped holding ``scan_en`` and ``scan_mode`` by case analysis, because
+their nets of about 8,000 pins were left unbuffered (the global router warned
+of ``scan_en`` with 8,254 terminals). They are now timed as core inputs in the
+flow, which adds their buffer trees and times the shift paths for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - run
+     - WNS (ns)
+     - TNS (ns)
+     - cells after synthesis
+     - utilization
+   * - before the RTL fixes
+     - -2.36
+     - -214
+     - 43,411
+     - 52.09%
+   * - after the RTL fixes, scan enables buffered
+     - -2.09
+     - -484
+     - 45,822
+     - 53.02%
+
+The worst paths now, by unit:
+
+::
+
+   stall -> ... 16 cells ... u_group_b.bank2.u_macro/A_MEN      -2.09 ns
+   ... -> u_group_a.bank0.u_macro                                -1.69 ns
+   u_target (141 endpoints)                                      -1.27 ns
+   u_detector peak test -> found_left                            -1.23 ns
+   u_sorter_a insertion (437 endpoints)                          -1.06 ns
+   u_sweep, u_phase_a, u_phase_b                                 -0.89 ns
+
+The stall register drives every stage gate of the candidate pipeline and the
+enables of all ten SRAMs across the die, and the SRAM enables need 0.58 ns of
+setup. A registered copy of the stall beside each bank group is the next RTL
+change. The detector's peak test needs its own stage. Placed timing is still
+short of the -0.42 ns that routing needs, so routing has not been started on
+this placement.
+
+Trial of the later stages
+-------------------------
+
+The clock tree and global routing were tried on the earlier placement with
+ripple carry (before the RTL fixes), in a scratch build, to exercise their
+scripts. The tree was built with leaves of at most 8 sinks, and the smallest
+leaf of the ``bank_address`` stage gate had 6 sinks
+(``clknet_3_7_0_u_bank_address.stage_clock``). After the tree and repair,
+setup WNS was -1.65 ns and TNS -202 ns, and hold WNS at the fast corner was
++0.04 ns. Global routing then finished with no overflow:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          262869         97073           36.93%             0 /  0 /  0
+   Metal3          485662        186050           38.31%             0 /  0 /  0
+   Metal4          644019        120803           18.76%             0 /  0 /  0
+   Metal5          822748        128976           15.68%             0 /  0 /  0
+   Total          2215298        532902           24.06%             0 /  0 /  0
+
+That trial placement still had ``scan_en`` unbuffered, so its figures only
+show that the scripts run and that the channels route. They are not the
+design's clock or routing results.

@@ -1,0 +1,84 @@
+Runs
+====
+
+One row a run of the full design (``PEAKS`` = 48 unless stated), slow corner,
+eight threads. Stage is the last stage reached. Area is the standard cell area
+as placed. Records of the runs that decided something are in Synthesis and
+sizing and Placement of the full design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10 10
+
+   * - run
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+   * - synthesis at ``PEAKS`` = 64
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - synthesis at ``PEAKS`` = 48
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 0.700
+   * - W = 2,640, hard channel blockages
+     - detailed placement failed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - W = 2,640, no setup repair
+     - placement
+     - -8.37
+     - -12,162
+     - not timed
+     - not run
+     - not run
+     - 0.928
+   * - W = 2,748.375, setup repair, ripple carry
+     - placement
+     - -2.83
+     - -656
+     - not timed
+     - not run
+     - not run
+     - 0.933
+   * - same, clock tree and global route (scratch trial)
+     - global route
+     - -1.65 after the tree
+     - -202 after the tree
+     - +0.04 (fast)
+     - 0
+     - not run
+     - 1.041
+   * - parallel-prefix carry
+     - placement
+     - -2.36
+     - -214
+     - not timed
+     - not run
+     - not run
+     - 0.935
+   * - RTL fixes, scan enables buffered
+     - placement
+     - -2.09
+     - -484
+     - not timed
+     - not run
+     - not run
+     - 0.975

@@ -24,11 +24,11 @@ and the full `signoff run` have not been run yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed (setup) | WNS >= about -0.42 ns before routing | -2.36 ns, TNS -214 ns | placement with parallel-prefix carry, runs/placement.rst |
+| core clock, slow corner, placed (setup) | WNS >= about -0.42 ns before routing | -2.09 ns, TNS -484 ns | run record Placement of the full design |
 | pairing time at 64 peaks per map | 4,096 cycles (64 x `PEAKS` = 3,072 at the chosen size) | 2,599 cycles | `signoff run --only bench`, `+test=workload` |
-| utilization, standard cells and macros over the notched core | 52% | 52.09% | `make check-floorplan` on the placed database |
+| utilization, standard cells and macros over the notched core | 52% | 53.02% | `make check-floorplan` on the placed database |
 | outline | 3:2, northeast notch W/3 by H/3 | 2,748.375 x 1,832.250 um, notch 916.125 x 610.750 um | `make check-floorplan` |
-| cells | about 32,000 (planned) | 36,302 at `PEAKS` = 48, first synthesis | runs/synthesis.rst |
+| cells | about 32,000 (planned) | 36,302 at `PEAKS` = 48, first synthesis | run record Synthesis and sizing |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run --only lock,design,bench` |
 | line and branch coverage | 90% | 100% lines, 99.5% branches | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | 90% and 90% | `signoff run --only mutants` |
