@@ -29,7 +29,7 @@ to 14 from a second review of the detector, the sweep and the map input.
        broadcast into sorter B, every entry compares at once, the match
        vector is registered and a priority encoder emits the matches one per
        cycle. The sweep is bounded by 57 * ``PEAKS`` cycles (row 14).
-     - ``+test=cluster``, ``+test=workload``
+     - ``+test=clusters``, ``+test=workload``
    * - 2
      - A registered ``tgt_ready`` cannot serve a valid/ready sink. When ready
        is high at one edge, the output register still holds the same record
@@ -55,7 +55,7 @@ to 14 from a second review of the detector, the sweep and the map input.
        reset before ``map_ready`` rises, and a minimum reset length of 3
        ``clk_ring`` periods.
      - ``+test=ring``, ``+test=reset_core``, ``+test=reset_ring``,
-       ``+test=reset_both``
+       ``+test=reset_both``, ``+test=reset_sweep``
    * - 4
      - The ECO wrap changed only bank and half. Bin 0 with a negative offset
        needs bin 31 (bank 3, word {r, 3}, half 1), but bank 3, word {r, 0},
@@ -144,7 +144,7 @@ to 14 from a second review of the detector, the sweep and the map input.
      - high
      - A one-cell holding register after the pin stage keeps that cell, and
        the sequencer takes from it first.
-     - ``+test=backtoback``, ``+test=random``
+     - ``+test=back_to_back``, ``+test=random``
    * - 14
      - A cap of 8 candidates per A entry and pass drops true pairs. Twelve B
        peaks within both tolerances of one A peak lose four targets even in a
@@ -153,4 +153,4 @@ to 14 from a second review of the detector, the sweep and the map input.
      - A frame budget of 52 * ``PEAKS`` candidates, with 8 held back for each
        later visit, replaces the cap. No visit gets less than the cap gave,
        and the budget keeps the pairing time bounded.
-     - ``+test=cluster``, ``+test=workload``
+     - ``+test=clusters``, ``+test=workload``
