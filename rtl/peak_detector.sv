@@ -294,12 +294,7 @@ module peak_detector
 
   always_ff @(posedge clk) begin
     if (keep) begin
-      divide_tag[0].index <= peak_count;
-      divide_tag[0].range_bin <= found_range;
-      divide_tag[0].doppler_bin <= found_bin;
-      divide_tag[0].magnitude <= found_mag;
-      divide_tag[0].range_neg <= range_neg;
-      divide_tag[0].doppler_neg <= doppler_neg;
+      divide_tag[0] <= {peak_count, found_range, found_bin, found_mag, range_neg, doppler_neg};
       divide_range_den[0] <= range_den;
       divide_doppler_den[0] <= doppler_den;
       divide_range_part[0] <= {1'b0, range_num, 4'b0000};
@@ -328,11 +323,17 @@ module peak_detector
     else quotient_valid <= divide_valid[DIVIDE_STAGES-1] & !clear;
   end
 
+  division_t  range_last;
+  division_t  doppler_last;
+
+  assign range_last = range_step[DIVIDE_STAGES-1];
+  assign doppler_last = doppler_step[DIVIDE_STAGES-1];
+
   always_ff @(posedge clk) begin
     if (divide_valid[DIVIDE_STAGES-1]) begin
       quotient_tag <= divide_tag[DIVIDE_STAGES-1];
-      range_quotient <= range_step[DIVIDE_STAGES-1].quotient;
-      doppler_quotient <= doppler_step[DIVIDE_STAGES-1].quotient;
+      range_quotient <= range_last.quotient;
+      doppler_quotient <= doppler_last.quotient;
     end
   end
 
