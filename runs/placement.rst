@@ -130,6 +130,61 @@ change. The detector's peak test needs its own stage. Placed timing is still
 short of the -0.42 ns that routing needs, so routing has not been started on
 this placement.
 
+The next commit (c2cb2f7) only rewrote two assignments of the detector so
+that Icarus elaborates them. Its synthesis is equivalent but not identical,
+and the CI run of that commit placed with WNS -2.76 ns and TNS -909 ns at
+53.04%. Its worst paths were the sweep window (``u_sweep.read_key`` onward,
+-2.76 ns), the group B SRAM inputs (-2.07 ns), sorter A (-1.67 ns, 970
+endpoints), the detector peak test (-1.33 ns) and the map input's peak
+counters (-1.25 ns). Placement-stage repair therefore moves by more than half
+a nanosecond between equivalent netlists, and the figures after the clock
+tree are the ones to judge.
+
+Clock tree on the current placement
+-----------------------------------
+
+The clock stage (``flow/rdp/clock.tcl``) was run on the 4229c32 placement
+(WNS -2.09 ns), in a scratch build, six threads. The tree has leaves of at
+most 8 sinks. The SDC is read again with the tree built, and setup and hold
+are then repaired at both corners.
+
+::
+
+   [INFO CTS-0037] Total number of delay buffers: 238
+   [INFO RSZ-0046] Found 766 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 698 hold buffers.
+   setup_wns_slow -0.123
+   setup_tns_slow -0.370
+   hold_wns_fast 0.038
+   hold_wns_slow 0.054
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS, fast (ns)
+   * - placement
+     - -2.09
+     - -484
+     - not timed
+   * - clock tree and repair
+     - -0.12
+     - -0.37
+     - +0.04
+
+The smallest leaf of the ``bank_address`` stage gate has 6 sinks
+(``clknet_3_7_0_u_bank_address.stage_clock``), so it can take the flop of the
+later revision. The hold buffers include those of the shift paths, which the
+flow now times, so they are more than the budget of about 330 for the SRAM
+inputs alone; the split by endpoint has not been counted. The clock reaches
+the registers 1.5 to 3.3 ns after the clock pin (setup skew 2.05 ns between a
+clock gate and its registers, as reported by ``report_clock_skew``), which is
+large and will be looked at before routing. This run is a scratch run of the
+committed script and has not yet been made a stage of the main build.
+
 Trial of the later stages
 -------------------------
 

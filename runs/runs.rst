@@ -82,3 +82,19 @@ sizing and Placement of the full design.
      - not run
      - not run
      - 0.975
+   * - same placement, clock tree and repair (scratch)
+     - clock tree
+     - -0.12
+     - -0.37
+     - +0.04 (fast)
+     - not run
+     - not run
+     - 1.081
+   * - c2cb2f7, detector rewritten for Icarus (CI run)
+     - placement
+     - -2.76
+     - -909
+     - not timed
+     - not run
+     - not run
+     - 0.976

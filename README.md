@@ -12,21 +12,22 @@ settings ring (`clk_ring`).
 
 ![placed layout](runs/3_place.png)
 
-The picture is the placed design at commit of this README (cells white, SRAMs
+The picture is the placed design at commit c2cb2f7 (cells white, SRAMs
 hatched, supply stripes left out), from `make place picture`.
 
 ## Targets and results
 
 The design is **not signed off**. Figures below come from the runs named in
 the last column. The flow has been run through placement on the full design,
-and a clock tree has been built once on an earlier placement, but routing, GDS
-and the full `signoff run` have not been run yet.
+and the clock stage has been run on that placement in a scratch build, but
+routing, GDS and the full `signoff run` have not been run yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed (setup) | WNS >= about -0.42 ns before routing | -2.09 ns, TNS -484 ns | run record Placement of the full design |
+| core clock, slow corner, placed (setup) | WNS >= about -0.42 ns before routing | placement: -2.76 ns, TNS -909 ns at commit c2cb2f7 (the CI run), -2.09 ns, TNS -484 ns at 4229c32; after the clock tree and repair on the 4229c32 placement: -0.12 ns, TNS -0.37 ns | run record Placement of the full design |
+| hold, fast corner, after the clock tree | >= 0 | +0.04 ns (698 hold buffers) | same record |
 | pairing time at 64 peaks per map | 4,096 cycles (64 x `PEAKS` = 3,072 at the chosen size) | 2,599 cycles | `signoff run --only bench`, `+test=workload` |
-| utilization, standard cells and macros over the notched core | 52% | 53.02% | `make check-floorplan` on the placed database |
+| utilization, standard cells and macros over the notched core | 52% | 53.04% at placement (c2cb2f7) | `make check-floorplan` on the placed database |
 | outline | 3:2, northeast notch W/3 by H/3 | 2,748.375 x 1,832.250 um, notch 916.125 x 610.750 um | `make check-floorplan` |
 | cells | about 32,000 (planned) | 36,302 at `PEAKS` = 48, first synthesis | run record Synthesis and sizing |
 | testbench | every run passes | 12 of 12 runs pass | `signoff run --only lock,design,bench` |
@@ -78,4 +79,4 @@ repeatable only at a fixed count.
 The test command is `.ci/run`, which runs `make ci`: the testbench, coverage
 and mutants through `signoff`, the flow through placement, `signoff run
 --early` on the placed database, and the floorplan, scan and four-state
-checks. It takes about 25 minutes on 8 threads.
+checks. It took 11 minutes on 8 threads on a clean clone.
