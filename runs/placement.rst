@@ -174,6 +174,13 @@ are then repaired at both corners.
      - -0.12
      - -0.37
      - +0.04
+   * - the same stage on the c2cb2f7 placement (-2.76 ns), eight threads
+     - -0.28
+     - -0.68
+     - +0.04
+
+On the c2cb2f7 placement the stage inserted 218 delay buffers in the tree and
+571 hold buffers, and the leaf below was again the smallest.
 
 The smallest leaf of the ``bank_address`` stage gate has 6 sinks
 (``clknet_3_7_0_u_bank_address.stage_clock``), so it can take the flop of the

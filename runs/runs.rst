@@ -98,3 +98,11 @@ sizing and Placement of the full design.
      - not run
      - not run
      - 0.976
+   * - c2cb2f7 placement, clock tree and repair (scratch)
+     - clock tree
+     - -0.28
+     - -0.68
+     - +0.04 (fast)
+     - not run
+     - not run
+     - 1.079

@@ -24,8 +24,8 @@ routing, GDS and the full `signoff run` have not been run yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed (setup) | WNS >= about -0.42 ns before routing | placement: -2.76 ns, TNS -909 ns at commit c2cb2f7 (the CI run), -2.09 ns, TNS -484 ns at 4229c32; after the clock tree and repair on the 4229c32 placement: -0.12 ns, TNS -0.37 ns | run record Placement of the full design |
-| hold, fast corner, after the clock tree | >= 0 | +0.04 ns (698 hold buffers) | same record |
+| core clock, slow corner, placed (setup) | WNS >= about -0.42 ns before routing | placement: -2.76 ns, TNS -909 ns at commit c2cb2f7 (the CI run), -2.09 ns, TNS -484 ns at 4229c32; after the clock tree and repair: -0.28 ns, TNS -0.68 ns on the c2cb2f7 placement (-0.12 ns on 4229c32) | run record Placement of the full design |
+| hold, fast corner, after the clock tree | >= 0 | +0.04 ns (571 hold buffers, c2cb2f7) | same record |
 | pairing time at 64 peaks per map | 4,096 cycles (64 x `PEAKS` = 3,072 at the chosen size) | 2,599 cycles | `signoff run --only bench`, `+test=workload` |
 | utilization, standard cells and macros over the notched core | 52% | 53.04% at placement (c2cb2f7) | `make check-floorplan` on the placed database |
 | outline | 3:2, northeast notch W/3 by H/3 | 2,748.375 x 1,832.250 um, notch 916.125 x 610.750 um | `make check-floorplan` |
