@@ -26,7 +26,7 @@ routing, GDS and the full `signoff run` have not been run yet.
 |---|---|---|---|
 | core clock, slow corner, placed (setup) | WNS >= about -0.42 ns before routing | placement: -2.76 ns, TNS -909 ns at commit c2cb2f7 (the CI run), -2.09 ns, TNS -484 ns at 4229c32; after the clock tree and repair: -0.28 ns, TNS -0.68 ns on the c2cb2f7 placement (-0.12 ns on 4229c32) | run record Placement of the full design |
 | hold, fast corner, after the clock tree | >= 0 | +0.04 ns (571 hold buffers, c2cb2f7) | same record |
-| pairing time at 64 peaks per map | 4,096 cycles (64 x `PEAKS` = 3,072 at the chosen size) | 2,599 cycles | `signoff run --only bench`, `+test=workload` |
+| pairing time at 64 peaks per map | 4,096 cycles (64 x `PEAKS` = 3,072 at the chosen size) | 2,600 cycles | `signoff run --only bench`, `+test=workload` (c2cb2f7) |
 | utilization, standard cells and macros over the notched core | 52% | 53.04% at placement (c2cb2f7) | `make check-floorplan` on the placed database |
 | outline | 3:2, northeast notch W/3 by H/3 | 2,748.375 x 1,832.250 um, notch 916.125 x 610.750 um | `make check-floorplan` |
 | cells | about 32,000 (planned) | 36,302 at `PEAKS` = 48, first synthesis | run record Synthesis and sizing |
@@ -34,9 +34,9 @@ routing, GDS and the full `signoff run` have not been run yet.
 | line and branch coverage | 90% | 100% lines, 99.5% branches | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | 90% and 90% | `signoff run --only mutants` |
 | constraints before routing | `signoff run --early` | PARTIAL, no failure (lock, sdc, constrained, exceptions pass) | `make early` |
-| scan chains | 8 chains, 0 to 6 on `clk_core`, 7 on `clk_ring` | 7 x 1,129-1,130 and 204 flops, 0011 pattern passes every chain | `make check-scan` |
+| scan chains | 8 chains, 0 to 6 on `clk_core`, 7 on `clk_ring` | 1,173 to 1,174 flops on chains 0 to 6 and 204 on chain 7, 0011 pattern passes every chain (c2cb2f7) | `make check-scan` |
 | no unknown control output after reset | none | none in 200 core cycles | `make check-x` |
-| ring clock, port budgets, hold, IR drop, DRC, LVS | the specification's | not measured yet | |
+| routed timing in both modes and corners, port budgets, IR drop, DRC, LVS | the specification's | not measured yet | |
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
