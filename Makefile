@@ -12,7 +12,7 @@ export BUILD_DIR := $(CURDIR)/$(BUILD)
 export THREADS
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place cts route final gds signoff early ci-flow bench ci clean
+.PHONY: all synth floorplan place cts route final gds views signoff early ci-flow bench ci clean
 
 all: final
 
@@ -56,6 +56,13 @@ $(BUILD)/6_final.gds: $(BUILD)/5_route.odb FORCE
 
 gds: final
 
+# hand-off views: timing models and parasitics for each corner, abstract
+VIEW_CORNERS := slow typ fast
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/rdp_$(corner).lib)
+$(BUILD)/views/rdp_%.lib: $(BUILD)/6_final.gds FORCE
+	@$(STAGE) $(BUILD)/views_$*.hash $(BUILD)/6_final.odb $(COMMON) $(FLOW)/views.tcl -- \
+	  sh -c 'CORNER=$* $(OPENROAD) $(FLOW)/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }'
+
 # sign-off
 signoff: final
 	signoff run signoff/rdp.toml
@@ -91,3 +98,4 @@ picture:
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/$(PICTURE_STAGE).def \
 	  -rd png_file=runs/$(PICTURE_STAGE).png
+include flow/eco.mk

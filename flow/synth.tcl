@@ -18,6 +18,11 @@ foreach lib $macro_libs {
 read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# bank address outputs
+# The later revision patches the bank and neighbour selection on the routed database,
+# so these nets must survive as nets instead of being merged into the SRAM input logic.
+setattr -set keep 1 w:read_a w:read_b w:addr_a w:addr_b w:select_a w:select_b
+
 # generic synthesis
 synth -top $top -flatten -run :fine
 

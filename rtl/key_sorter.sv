@@ -12,7 +12,7 @@ module key_sorter
   input  logic [IDX_W-1:0]   ins_idx,
   input  logic [4:0]         ins_dbin,
   output logic [IDX_W-1:0]   count,
-  input  logic [IDX_W-1:0]   rd_index,
+  input  logic [ENTRIES-1:0] rd_select,
   output logic [KEY_W-1:0]   rd_key,
   output logic [IDX_W-1:0]   rd_idx,
   output logic [4:0]         rd_dbin,
@@ -159,21 +159,16 @@ module key_sorter
   end
 
   // read port
-  localparam int SELECT_W = $clog2(ENTRIES);
-
-  logic [SELECT_W-1:0] rd_select;
-
-  assign rd_select = rd_index[SELECT_W-1:0];
-
+  // The select is one-hot from a register, so each entry drives one AND term
+  // instead of the first level of a 48-way mux.
   always_comb begin
-    if (rd_index < IDX_W'(ENTRIES)) begin
-      rd_key = entry_key[rd_select];
-      rd_idx = entry_idx[rd_select];
-      rd_dbin = entry_dbin[rd_select];
-    end else begin
-      rd_key = '0;
-      rd_idx = '0;
-      rd_dbin = '0;
+    rd_key = '0;
+    rd_idx = '0;
+    rd_dbin = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      rd_key = rd_key | (entry_key[i] & {KEY_W{rd_select[i]}});
+      rd_idx = rd_idx | (entry_idx[i] & {IDX_W{rd_select[i]}});
+      rd_dbin = rd_dbin | (entry_dbin[i] & {5{rd_select[i]}});
     end
   end
 

@@ -9,7 +9,7 @@ module pair_sweep
   input  logic [13:0]        fold,
   input  logic [9:0]         key_tol,
   input  logic [3:0]         dop_tol,
-  output logic [IDX_W-1:0]   a_index,
+  output logic [ENTRIES-1:0] a_select,
   input  logic [KEY_W-1:0]   a_key,
   input  logic [IDX_W-1:0]   a_idx,
   input  logic [4:0]         a_dbin,
@@ -20,7 +20,7 @@ module pair_sweep
   output logic               win_half,
   output logic [3:0]         win_tol_d,
   input  logic [ENTRIES-1:0] match,
-  output logic [IDX_W-1:0]   b_index,
+  output logic [ENTRIES-1:0] b_select,
   input  logic [IDX_W-1:0]   b_idx,
   input  logic               stall,
   output logic               cand_valid,
@@ -79,13 +79,13 @@ module pair_sweep
   logic [2:0]         pick_pass;
   logic [IDX_W-1:0]   pick_a_idx;
 
+  logic [IDX_W-1:0]   a_index;
   logic [ALLOW_W-1:0] allowance;
   logic [DROP_W-1:0]  drop_amount;
 
   assign step = running & ~stall;
   assign shift = step & last_cycle;
   assign finishing = shift & ~queued_valid & ~window_valid & ~read_valid & ~fetch_valid;
-  assign win_tol_d = dop_tol;
 
   // lowest pending match
   // Sklansky prefix OR, so below[i] is set when a lower bit is pending.
@@ -109,23 +109,6 @@ module pair_sweep
   assign below = {prefix[LEVELS][ENTRIES-2:0], 1'b0};
   assign lowest = pending[ENTRIES-1:1] & ~below[ENTRIES-1:1];
   assign remaining = pending & below;
-
-  // index of the lowest match
-  logic [IDX_W-1:0] lowest_index;
-
-  for (genvar k = 0; k < IDX_W; k++) begin : g_encode
-    logic [ENTRIES-1:1] select;
-
-    for (genvar i = 1; i < ENTRIES; i++) begin : g_bit
-      if (((i >> k) & 1) == 1) begin : g_one
-        assign select[i] = lowest[i];
-      end else begin : g_zero
-        assign select[i] = 1'b0;
-      end
-    end
-
-    assign lowest_index[k] = |select;
-  end
 
   // match census
   // Balanced trees tell whether the current vector holds any, at least
@@ -264,6 +247,7 @@ module pair_sweep
       fetch_valid <= 1'b0;
       fetch_pass <= '0;
       a_index <= '0;
+      a_select <= ENTRIES'(1);
       read_valid <= 1'b0;
       window_valid <= 1'b0;
       queued_valid <= 1'b0;
@@ -274,6 +258,7 @@ module pair_sweep
       fetch_valid <= a_count != '0;
       fetch_pass <= '0;
       a_index <= '0;
+      a_select <= ENTRIES'(1);
       read_valid <= 1'b0;
       window_valid <= 1'b0;
       queued_valid <= 1'b0;
@@ -289,10 +274,12 @@ module pair_sweep
         if (fetch_valid) begin
           if (fetch_last) begin
             a_index <= '0;
+            a_select <= ENTRIES'(1);
             fetch_pass <= fetch_pass + 1'b1;
             fetch_valid <= fetch_pass != LAST_PASS;
           end else begin
             a_index <= a_index + 1'b1;
+            a_select <= {a_select[ENTRIES-2:0], 1'b0};
           end
         end
       end else begin
@@ -313,6 +300,7 @@ module pair_sweep
       win_hi <= '0;
       win_dbin <= '0;
       win_half <= 1'b0;
+      win_tol_d <= '0;
     end else if (shift) begin
       if (fetch_valid) begin
         read_pass <= fetch_pass;
@@ -325,6 +313,7 @@ module pair_sweep
       win_hi <= read_key_wide + read_hi_adjust;
       win_dbin <= read_dbin;
       win_half <= read_pass > 3'd2;
+      win_tol_d <= dop_tol;
     end
   end
 
@@ -372,11 +361,11 @@ module pair_sweep
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
-      b_index <= '0;
+      b_select <= '0;
       cand_valid <= 1'b0;
     end else if (~stall) begin
       pick_valid <= any;
-      b_index <= lowest_index;
+      b_select <= {lowest, pending[0]};
       cand_valid <= pick_valid;
     end
   end

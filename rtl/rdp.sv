@@ -308,7 +308,7 @@ module rdp
     .busy        (projector_busy)
   );
 
-  logic [IDX_W-1:0] a_index;
+  logic [PEAKS-1:0] a_select;
   logic [KEY_W-1:0] a_key;
   logic [IDX_W-1:0] a_idx;
   logic [4:0]       a_dbin;
@@ -319,7 +319,7 @@ module rdp
   logic             win_half;
   logic [3:0]       win_tol_d;
   logic [PEAKS-1:0] match;
-  logic [IDX_W-1:0] b_index;
+  logic [PEAKS-1:0] b_select;
   logic [IDX_W-1:0] b_idx;
 
   // sorter A is only walked, so its window compare is tied off
@@ -334,7 +334,7 @@ module rdp
     .ins_idx  (ins_idx),
     .ins_dbin (ins_dbin),
     .count    (a_count),
-    .rd_index (a_index),
+    .rd_select(a_select),
     .rd_key   (a_key),
     .rd_idx   (a_idx),
     .rd_dbin  (a_dbin),
@@ -357,7 +357,7 @@ module rdp
     .ins_idx  (ins_idx),
     .ins_dbin (ins_dbin),
     .count    (),
-    .rd_index (b_index),
+    .rd_select(b_select),
     .rd_key   (),
     .rd_idx   (b_idx),
     .rd_dbin  (),
@@ -382,7 +382,7 @@ module rdp
     .fold         (active.fold),
     .key_tol      (active.key_tol),
     .dop_tol      (active.doppler_tol),
-    .a_index      (a_index),
+    .a_select     (a_select),
     .a_key        (a_key),
     .a_idx        (a_idx),
     .a_dbin       (a_dbin),
@@ -393,7 +393,7 @@ module rdp
     .win_half     (win_half),
     .win_tol_d    (win_tol_d),
     .match        (match),
-    .b_index      (b_index),
+    .b_select     (b_select),
     .b_idx        (b_idx),
     .stall        (stall),
     .cand_valid   (cand_valid),

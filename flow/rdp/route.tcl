@@ -7,7 +7,7 @@ read_constraints 1
 # more of it than of the upper layers. This also keeps detailed routing short.
 set_routing_layers -signal $signal_layers -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 

@@ -1,0 +1,114 @@
+include = "signoff/rdp_eco.limits.toml"
+design = "build/rdp_eco/source/design.json"
+patience = 4
+
+[files]
+synth = "build/rdp_eco/1_synth.v"
+odb = "build/rdp_eco/6_final.odb"
+gds = "build/rdp_eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rdp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdp_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+# port budgets that the specification leaves to the block
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "map_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "tgt_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through a two-flop synchroniser in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "scan mode hands the pin resets straight to the flops, which the tester holds inactive while shifting"
+
+# each domain's view of the other's reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_core.released", "u_reset_ring.released"]
+reason = "a synchronised copy of the other domain's reset, read as a level"
+
+# settings handshake, ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_config.ack", "u_config.wants_load"]
+reason = "four-phase request and acknowledge of the settings copy, and the core's load request after its reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.staged"]
+gated_by = ["u_config.u_req.q"]
+reason = "staged settings are held while the request is high and copied once the synchronised request is seen"
+
+# status snapshot, core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.sreq", "u_ring.sack"]
+reason = "four-phase request and acknowledge of the status snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_hold"]
+gated_by = ["u_ring.u_sreq.q"]
+reason = "the status snapshot is held while its request is high and copied once the synchronised request is seen"
+
+# frozen parts of the base layout
+# Placement is not kept, because it forbids any start cell moving and the ECO may move
+# up to 300 standard cells. It is also the only item that covers the macros, so their
+# places are not judged here. The floorplan check judges only their orientation and
+# keepouts, so the ECO must leave them fixed. Logic and netlist change by design and are
+# proved by equiv against the resynthesised RTL.
+[frozen]
+start = "build/rdp/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_bank_address.seam_crossing$_DFF_PN0_"]
+reason = "the seam flag of bank_address is the one new sink, on the spare leaf of u_bank_address.u_gate"
