@@ -6,7 +6,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := constraints/rdp_func.sdc constraints/rdp_shift.sdc
-COMMON := $(FLOW)/setup.tcl $(FLOW)/settings.tcl $(SDC)
+COMMON := $(FLOW)/setup.tcl $(FLOW)/settings.tcl $(FLOW)/repair.tcl $(SDC)
 
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 export THREADS

@@ -83,7 +83,9 @@ to 14 from a second review of the detector, the sweep and the map input.
      - medium
      - One ``bank_address`` serves both maps. Its stage has its own gate,
        ``u_bank_address.u_gate``, with one leaf of at most 7 sinks and free
-       sites around it.
+       sites around it. With both maps in one stage the single new flop
+       (``seam_crossing``) is implied by the stage registers, so a fault that
+       holds it at 1 is not visible at the ports.
      - post-CTS report, ECO sign-off, ``+test=stalls`` on the ECO revision
    * - 7
      - Pairing could start before sorter B had settled. A map B peak on range

@@ -1041,3 +1041,21 @@ on the changed SRAM inputs included. The new flop joins the leaf of
 applies to a copy of the RTL, so that the base revision still builds as
 frozen. The ECO netlist is proved equivalent to the patched RTL and signed off
 under its own configuration, ``rdp_eco``, with the same limits.
+
+The added register is ``seam_crossing`` of ``bank_address``. It is loaded with
+the stage from the list read data and is set when the peak of either map lies
+at the seam (bin 31 with a positive offset or bin 0 with a negative one). It
+lifts the edge clamp of the base revision, so that the patch is a small
+correction of existing nets instead of a new neighbour adder. Because the
+stage registers already hold both peaks, the flag is implied by them, and a
+fault that holds it at 1 cannot be seen at the ports. The specification's
+single flop is kept in this form.
+
+On the routed database the patch is applied to nets that synthesis keeps for
+it: the bank enables ``read_a``/``read_b``, the word addresses
+``addr_a``/``addr_b`` and the read selects ``select_a``/``select_b``. Where a
+peak sits at the seam and the flag is set, the enable of the opposite edge bank
+is raised from the peak's own bank enable, the two low word address bits of
+that bank are inverted, and the neighbour bank and half of the select are
+inverted. This takes about 57 gates and the flop, placed beside the nets that
+they correct.

@@ -22,7 +22,7 @@ with open(f"{source}/design.json", "w") as out:
 endef
 export ECO_DESIGN
 
-.PHONY: eco-source eco-synth eco-bench
+.PHONY: eco-source eco-synth eco-bench eco-route eco-final
 
 # patched copy of the sources
 # A patch must apply without fuzz, so that a change to the base RTL or bench stops the
@@ -53,3 +53,18 @@ $(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/design.json FORCE
 # testbench on the patched RTL and model
 eco-bench: eco-source
 	signoff run signoff/rdp_eco.toml -j $(THREADS) --only design,bench --out $(ECO_BUILD)/signoff_bench
+
+# patch of the routed base
+ECO_BUILD_DIR := $(CURDIR)/$(ECO_BUILD)
+eco-route: $(ECO_BUILD)/5_route.odb
+$(ECO_BUILD)/5_route.odb: $(BUILD)/6_final.gds FORCE
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@$(STAGE) $(ECO_BUILD)/5_route.hash $(BUILD)/6_final.odb $(BUILD)/reports/eco_leaf.rpt $(COMMON) $(FLOW)/eco.tcl -- \
+	  sh -c 'BUILD_DIR=$(ECO_BUILD_DIR) BASE_DB=$(BUILD_DIR)/6_final.odb BASE_BUILD=$(BUILD_DIR) \
+	    $(OPENROAD) $(FLOW)/eco.tcl > $(ECO_BUILD)/logs/5_route.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/5_route.log; exit 1; }'
+
+# final database, netlist and GDS of the revision
+eco-final: $(ECO_BUILD)/6_final.gds
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_route.odb FORCE
+	@$(STAGE) $(ECO_BUILD)/6_final.hash $< $(COMMON) $(FLOW)/finish.tcl $(FLOW)/stream.py -- \
+	  sh -c 'BUILD_DIR=$(ECO_BUILD_DIR) $(OPENROAD) $(FLOW)/finish.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/6_final.log; exit 1; }'

@@ -82,6 +82,7 @@ module pair_sweep
   logic [IDX_W-1:0]   a_index;
   logic [ALLOW_W-1:0] allowance;
   logic [DROP_W-1:0]  drop_amount;
+  logic [ENTRIES-1:0] dropped;
 
   assign step = running & ~stall;
   assign shift = step & last_cycle;
@@ -171,6 +172,9 @@ module pair_sweep
   assign several_queued = (|top_queued_several) | (&top_queued_some);
 
   // matches beyond the budget
+  // The matches left at the end of a visit are registered before they are counted, so
+  // that the prefix OR and the count tree take a cycle each. The count still reaches
+  // dropped_count before done rises.
   for (genvar level = 0; level <= LEVELS; level++) begin : g_tally
     logic [DROP_W-1:0] node [SPAN >> level];
 
@@ -178,7 +182,7 @@ module pair_sweep
       if (level > 0) begin : g_sum
         assign node[i] = g_tally[level-1].node[2*i] + g_tally[level-1].node[2*i+1];
       end else if (i < ENTRIES - 1) begin : g_leaf
-        assign node[i] = DROP_W'(remaining[i+1]);
+        assign node[i] = DROP_W'(dropped[i+1]);
       end else begin : g_pad
         assign node[i] = '0;
       end
@@ -387,15 +391,18 @@ module pair_sweep
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      dropped <= '0;
       drop_amount <= '0;
       cand_count <= '0;
       dropped_count <= '0;
     end else if (start) begin
+      dropped <= '0;
       drop_amount <= '0;
       cand_count <= '0;
       dropped_count <= '0;
     end else begin
-      drop_amount <= shift ? g_tally[LEVELS].node[0] : '0;
+      dropped <= shift ? remaining : '0;
+      drop_amount <= g_tally[LEVELS].node[0];
       if (step & any) begin
         cand_count <= cand_count + 1'b1;
       end

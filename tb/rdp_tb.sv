@@ -83,9 +83,11 @@ module rdp_tb;
 
   // failures and the end of a run
   int failures = 0;
+  string fail_context = "";
 
   function automatic void fail(string message);
     failures++;
+    if (fail_context != "") message = {message, " (", fail_context, ")"};
     $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
     if (failures >= 20) begin
       $display("BENCH FAIL too many failures, stopping");
@@ -216,13 +218,16 @@ module rdp_tb;
       fail("ring_out high while rst_ring_n is asserted");
   end
 
-  // tgt_ready: held high, or random stalls in bursts
+  // tgt_ready: held high, random stalls in bursts, or high once every ready_every cycles
   int stall_percent = 0;
   int stall_left = 0;
+  int ready_every = 0;
   random_source ready_rng = new(5);
 
   always @(negedge clk_core) begin
-    if (stall_percent == 0) begin
+    if (ready_every > 0) begin
+      tgt_ready = core_cycle % ready_every == 0;
+    end else if (stall_percent == 0) begin
       tgt_ready = 1'b1;
     end else if (stall_left > 0) begin
       stall_left--;
@@ -694,6 +699,16 @@ module rdp_tb;
       if (rng.chance(50)) wait_drain();
     end
     wait_drain();
+
+    // the FIFO stays full while the sweep drains its last visits, which must not be repeated
+    if (stalls) begin
+      fail_context = "FIFO full while the sweep ends, no visit may be repeated";
+      ready_every = 4;
+      play_case("tests/cases/sweep_tail.txt", 0, 99);
+      ready_every = 0;
+      fail_context = "";
+    end
+
     repeat (60) @(negedge clk_ring);
     ring_check(1'b1, "after random frames");
   endtask
@@ -985,6 +1000,37 @@ module rdp_tb;
     play_case("tests/cases/edges.txt", 0, 99);
     stall_percent = 0;
     play_case("tests/cases/edges.txt", 0, 0);
+    test_scan_mode();
+  endtask
+
+  // a frame taken with scan_mode high is not stored, because every SRAM then has MEN = 0, and its
+  // pairing reads the frame before. Swapping I and Q keeps every magnitude, peak and key of that
+  // frame and changes only the phases that stored cells would give.
+  task automatic test_scan_mode();
+    logic [63:0] settings_word;
+    settings_word = SETTINGS_DEFAULT;
+    settings_word[62:52] = 11'd2047;
+    settings_word[51:48] = 4'd3;
+    settings_word[47:38] = 10'd64;
+    use_settings(settings_word);
+    play_random(core_pending, PEAKS, 0, 1'b0);
+    wait_drain();
+
+    wait_settled();
+    abort_stream = 1'b0;
+    expect_frame();
+    for (int s = 0; s < 2; s++) begin
+      for (int n = 0; n < CELLS; n++) frame_cells[s][n] = {frame_cells[s][n][15:0], frame_cells[s][n][31:16]};
+    end
+    fail_context = "frame taken with scan_mode high, where every SRAM must have MEN = 0";
+    scan_mode = 1'b1;
+    send_frame(1'b0);
+
+    // the last word is written a few cycles after its cell, and pairing starts after the flush
+    wait_core(16);
+    scan_mode = 1'b0;
+    wait_drain();
+    fail_context = "";
   endtask
 
   task automatic test_clusters();

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
 read_stage 3_place
 read_constraints
 
@@ -58,7 +59,7 @@ estimate_parasitics -placement
 
 # timing repair, setup first and then hold at both corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_setup
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 optimize_mirroring

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
 read_stage 2_floorplan
 read_constraints
 
@@ -33,7 +34,7 @@ if {[catch {detailed_placement} message]} {
 # setup repair on placement parasitics
 # Hold waits for the clock tree, whose skew decides it.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
+repair_setup
 if {[catch {detailed_placement} message]} {
   save_stage 3_place_failed
   stop "detailed placement: $message"

@@ -79,10 +79,11 @@ proc read_constraints {{tree_built 0}} {
   # scan enables stay free in the flow
   # The functional mode holds scan_en and scan_mode by case analysis, which would leave
   # their nets of about 8,000 pins unbuffered and the shift paths without hold repair.
-  # The flow times them as core inputs instead, and sign-off holds them in each mode.
+  # The flow times them as core inputs arriving with the clock instead, since they never
+  # change in func and shift runs at 40 ns. Sign-off holds them in each mode.
   set test_ports [get_ports {scan_en scan_mode}]
   unset_case_analysis $test_ports
-  set_input_delay {*}[at_mean_arrival clk_core] -max 2.0 $test_ports
+  set_input_delay {*}[at_mean_arrival clk_core] -max 0.0 $test_ports
   set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $test_ports
 }
 

@@ -1,0 +1,37 @@
+# setup repair without buffer chains
+# The resizer can string dozens of sg13g2_buf_1 rebuffers on one net and then fail
+# on that path (one chain of 47 cost 5 ns after the tree). Such chains are taken out
+# and the path is repaired again by sizing, pin swaps and cloning only.
+proc rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
+    set linked 0
+    foreach iterm [concat [$in getITerms] [$out getITerms]] {
+      set other [$iterm getInst]
+      if {$other ne $inst && [string match rebuffer* [$other getName]]} {
+        set linked 1
+      }
+    }
+    if {$linked} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc repair_setup {} {
+  global setup_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
+  set chains [rebuffer_chains]
+  puts "rebuffer chain cells: [llength $chains]"
+  # remove_buffers with no names would strip every buffer, the clock tree too
+  if {[llength $chains]} {
+    remove_buffers {*}$chains
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100 \
+      -skip_buffering
+  }
+}
