@@ -6,13 +6,13 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := constraints/rdp_func.sdc constraints/rdp_shift.sdc
-COMMON := $(FLOW)/setup.tcl $(FLOW)/settings.tcl $(FLOW)/repair.tcl $(SDC)
+COMMON := $(FLOW)/setup.tcl $(FLOW)/settings.tcl $(SDC)
 
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 export THREADS
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place cts route final gds views signoff early ci-flow bench ci clean
+.PHONY: all synth floorplan place cts route post-route final gds views signoff early ci-flow bench ci clean
 
 all: final
 
@@ -33,24 +33,30 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v FORCE
 # global placement, scan chains, repair, legal placement
 place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb FORCE
-	@$(STAGE) $(BUILD)/3_place.hash $< $(COMMON) $(FLOW)/place.tcl $(FLOW)/scan_chains.tcl -- \
+	@$(STAGE) $(BUILD)/3_place.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/place.tcl $(FLOW)/scan_chains.tcl -- \
 	  sh -c '$(OPENROAD) $(FLOW)/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || { tail -20 $(BUILD)/logs/3_place.log; exit 1; }'
 
 # clock trees and timing repair
 cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb FORCE
-	@$(STAGE) $(BUILD)/4_cts.hash $< $(COMMON) $(FLOW)/clock.tcl -- \
+	@$(STAGE) $(BUILD)/4_cts.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/clock.tcl -- \
 	  sh -c '$(OPENROAD) $(FLOW)/clock.tcl > $(BUILD)/logs/4_cts.log 2>&1 || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }'
 
 # global and detailed routing
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb FORCE
-	@$(STAGE) $(BUILD)/5_route.hash $< $(COMMON) $(FLOW)/route.tcl -- \
+	@$(STAGE) $(BUILD)/5_route.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/route.tcl -- \
 	  sh -c '$(OPENROAD) $(FLOW)/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || { tail -20 $(BUILD)/logs/5_route.log; exit 1; }'
 
-# fill, final database, netlist and GDS
+# repair on extracted parasitics of the routed wires
+post-route: $(BUILD)/5_2_repair.odb
+$(BUILD)/5_2_repair.odb: $(BUILD)/5_route.odb FORCE
+	@$(STAGE) $(BUILD)/5_2_repair.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/post_route.tcl -- \
+	  sh -c '$(OPENROAD) $(FLOW)/post_route.tcl > $(BUILD)/logs/5_2_repair.log 2>&1 || { tail -20 $(BUILD)/logs/5_2_repair.log; exit 1; }'
+
+# final database, netlist and GDS
 final: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/5_route.odb FORCE
+$(BUILD)/6_final.gds: $(BUILD)/5_2_repair.odb FORCE
 	@$(STAGE) $(BUILD)/6_final.hash $< $(COMMON) $(FLOW)/finish.tcl $(FLOW)/stream.py -- \
 	  sh -c '$(OPENROAD) $(FLOW)/finish.tcl > $(BUILD)/logs/6_final.log 2>&1 || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }'
 

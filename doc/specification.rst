@@ -918,10 +918,14 @@ area, and it is 52%. The notched die has an area of 16W^2/27. The first
 estimate (0.80 mm2 of standard cells with scan flops and 1.34 mm2 of macros)
 gave W of about 2,640 um. Placed at that width, the design reached 56.35%,
 because the tie cells of the flops without reset, the fanout buffers and the
-repair add about 0.13 mm2 to the synthesised area. W was therefore set to
-2,748.375 um (H = 1,832.25 um, notch 916.125 x 610.75 um), at which the placed
-design measures 52.09% (run record Placement of the full design). The outline
-is confirmed or reset from the same measurement at RTL freeze.
+repair add about 0.13 mm2 to the synthesised area. W was then set to
+2,748.375 um, at which the placed design measured 52.09%.
+
+At RTL freeze (commit dca9c4a) the placed design measured 53.17% at that width
+(981,855 um2 of standard cells and 1,342,519 um2 of macros over 4,371,409 um2
+of notched core), so the outline was reset to W = 2,779.2 um, H = 1,852.8 um,
+with a notch of 926.4 x 617.6 um. The die's bounding box is 5.149 mm2 and the
+notched die 4.577 mm2.
 
 Placement
 ~~~~~~~~~

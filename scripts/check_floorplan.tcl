@@ -147,7 +147,7 @@ check utilization {
   }
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   # the core area follows the square of W, which stays a multiple of 0.045 um
-  set needed [expr {$die_width * sqrt($utilization / $target_utilization)}]
+  set needed [expr {double($width) / $dbu * sqrt($utilization / $target_utilization)}]
   set needed [format %.3f [expr {ceil($needed / 0.045) * 0.045}]]
   result utilization [expr {$utilization >= 48.0 && $utilization <= 56.0}] \
     [format "%.2f %% (cells %.0f um2, macros %.0f um2, core %.0f um2, band 48 to 56), W = %s um gives %s %%" \

@@ -77,28 +77,24 @@ scheme = "synchroniser"
 from = ["u_reset_core.released", "u_reset_ring.released"]
 reason = "a synchronised copy of the other domain's reset, read as a level"
 
-# settings handshake, ring to core
+# settings and status handshakes
+# The request and acknowledge registers take the names that synthesis gives them
+# (ack, req, sack, sreq at the top of the netlist).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.req", "u_config.ack", "u_config.wants_load"]
-reason = "four-phase request and acknowledge of the settings copy, and the core's load request after its reset"
+from = ["req", "ack", "u_config.wants_load", "sreq", "sack"]
+reason = "four-phase request and acknowledge of the settings copy and of the status snapshot, and the core's load request after its reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.staged"]
-gated_by = ["u_config.u_req.q"]
+from = ["staged"]
+gated_by = ["u_config.req_sync"]
 reason = "staged settings are held while the request is high and copied once the synchronised request is seen"
 
-# status snapshot, core to ring
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config.sreq", "u_ring.sack"]
-reason = "four-phase request and acknowledge of the status snapshot"
-
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.status_hold"]
-gated_by = ["u_ring.u_sreq.q"]
+from = ["status_hold"]
+gated_by = ["u_ring.sreq_sync"]
 reason = "the status snapshot is held while its request is high and copied once the synchronised request is seen"
 
 # own checks, each seen to fail on a planted fault

@@ -1,4 +1,6 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/extract.tcl
 read_views
 read_db $::env(BASE_DB)
 source $platform/setRC.tcl
@@ -11,8 +13,13 @@ set block [ord::get_db_block]
 # their word address bits and the neighbour select, made where a map's peak sits at
 # the seam and the flag is set. Macros, pins and the clock tree stay as they are.
 
+# Bus bits that synthesis kept as single nets carry escaped brackets in the database.
 proc net {name} {
-  set net [[ord::get_db_block] findNet $name]
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [regsub -all {([][])} $name {\\\1}]]
+  }
   if {$net eq "NULL"} {
     stop "no net $name"
   }
@@ -217,36 +224,40 @@ puts "eco cells added: [llength $added]"
 # Each new cell starts at the middle of the pins it connects and is legalised with
 # every other cell locked, so that only the new cells move.
 remove_fillers
-foreach cell $added {
-  set xs {}
-  set ys {}
-  foreach iterm [$cell getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach other [$net getITerms] {
-      set inst [$other getInst]
-      if {$inst eq $cell || [lsearch -exact $added $inst] >= 0} continue
-      lassign [$inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {$cell eq $flag} {
+set placed {}
+for {set pass 0} {$pass < 6 && [llength $placed] < [llength $added]} {incr pass} {
+  foreach cell $added {
+    if {[lsearch -exact $placed $cell] >= 0} continue
     set xs {}
     set ys {}
-    foreach iterm [$leaf getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
+    if {$cell eq $flag} {
+      set others [lmap iterm [$leaf getITerms] {$iterm getInst}]
+    } else {
+      set others {}
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          lappend others [$other getInst]
+        }
+      }
+    }
+    foreach other $others {
+      if {$other eq $cell} continue
+      if {[lsearch -exact $added $other] >= 0 && [lsearch -exact $placed $other] < 0} continue
+      lassign [$other getLocation] x y
       lappend xs $x
       lappend ys $y
     }
+    if {![llength $xs]} continue
+    $cell setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $cell setPlacementStatus PLACED
+    lappend placed $cell
   }
-  if {![llength $xs]} {
-    stop "[$cell getName] has no placed neighbour"
-  }
-  set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-  set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
+}
+if {[llength $placed] < [llength $added]} {
+  stop "[expr {[llength $added] - [llength $placed]}] new cells have no placed neighbour"
 }
 
 set locked {}
@@ -308,15 +319,14 @@ foreach cell $added {
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 
-estimate_parasitics -global_routing
-set report [open $build_dir/reports/eco_grt_timing.rpt w]
-puts $report "cells_added [llength $added]"
-puts $report "setup_wns_slow [sta::worst_slack -max -corner slow]"
-puts $report "hold_wns_fast [sta::worst_slack -min -corner fast]"
-close $report
-
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
-check_antennas -report_file $build_dir/reports/route_antennas.rpt
+repair_routed_antennas $build_dir/reports/route_antennas.rpt
 save_stage 5_route
+
+read_extracted
+timing_figures $build_dir/reports/eco_timing.rpt
+set report [open $build_dir/reports/eco_timing.rpt a]
+puts $report "cells_added [llength $added]"
+close $report

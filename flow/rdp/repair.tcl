@@ -35,3 +35,21 @@ proc repair_setup {} {
       -skip_buffering
   }
 }
+
+# antennas on the routed wires
+# The diodes of global routing leave some long nets over the ratio once the wires are
+# drawn, so diodes are added on the routed nets and the router runs again.
+proc repair_routed_antennas {report} {
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[check_antennas -report_file $report] == 0} {
+      return
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_placement
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -or_seed 42 -droute_end_iter 64 -verbose 1
+  }
+  check_antennas -report_file $report
+}

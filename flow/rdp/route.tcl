@@ -24,7 +24,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_setup
+# Buffers are not removed once the nets are globally routed: the router crashes on
+# a net that a removal merges (GlobalRouter::removeNet).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
@@ -52,16 +54,5 @@ global_connect
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/logs/maze.log \
   -or_seed 42 -droute_end_iter 64 -verbose 1
 
-# antennas on the routed wires
-# The diodes of global routing leave some long nets over the ratio once the wires are
-# drawn, so diodes are added on the routed nets and the router runs again.
-for {set round 1} {$round <= 3} {incr round} {
-  if {[check_antennas -report_file $build_dir/reports/route_antennas.rpt] == 0} break
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  detailed_placement
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $build_dir/reports/route_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
-}
+repair_routed_antennas $build_dir/reports/route_antennas.rpt
 save_stage 5_route

@@ -1,7 +1,7 @@
 # outline
 # The die is W by 2W/3 with a notch of W/3 by H/3, so W is kept a multiple of 0.045 um
 # to put every corner on the 0.005 um manufacturing grid.
-set die_width 2748.375
+set die_width 2779.2
 # The core margins keep the site grid (0.48 um) and the row grid (3.78 um) on the die origin.
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -27,5 +27,7 @@ set bank_address_leaf_limit 7
 
 # routing
 set signal_layers Metal2-Metal5
-set hold_margin 0.05
-set setup_margin 0.0
+# A hold margin of 0.05 ns left SRAM data inputs 0.08 ns short at sign-off, whose
+# extraction differs from the flow's estimates.
+set hold_margin 0.1
+set setup_margin 0.05

@@ -36,7 +36,7 @@ proc macro_view {macro suffix} {
   return $copy
 }
 
-proc read_views {{corners {slow fast}}} {
+proc read_views {{corners {slow fast typ}}} {
   global platform macros corner_suffix macro_suffix
   define_corners {*}$corners
   foreach corner $corners {

@@ -1,0 +1,107 @@
+Clock tree, routing and the first sign-off runs
+===============================================
+
+Every run below is the whole design at ``PEAKS`` = 48, eight threads, with the
+flow of its commit. Timing is at the slow corner unless a corner is named.
+
+Congestion at the channel mouths
+--------------------------------
+
+The first global route of the full design (RTL of ccb0d7d) stopped on
+congestion with the layer adjustments of 0.65, 0.5, 0.15 and 0.15 on Metal2 to
+Metal5.
+
+::
+
+   Metal3          485662        202190           41.63%             4 /  0 / 57
+   Metal5          822748        160490           19.51%             5 /  0 / 60
+   Total          2215298        588674           26.57%            10 /  2 / 127
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+All 127 overflows were horizontal and lay at the mouths of the bank channels,
+where the captured read data of both banks turns toward the phase units: at
+x = 763 to 792 um beside group A's upper channel and at x = 1,951 to 1,994 um
+beside group B's lower channel. Metal3 carries most of that turn, so its
+adjustment was lowered to 0.3. The next global route (d896e2a) had no overflow
+at 23.2% usage, and detailed routing finished with no violation in 13 minutes.
+
+Buffer chains from setup repair
+-------------------------------
+
+On the d896e2a placement the worst path after the clock tree ran through 47
+``sg13g2_buf_1`` cells named ``rebuffer*`` in a row, 5 ns of the period,
+between the sweep's pending vector and ``last_cycle``. Setup repair had built
+the chain and then failed on it. ``flow/rdp/repair.tcl`` now removes every
+rebuffer that drives or is driven by another one after each setup repair and
+repairs again without buffering. Once the nets are globally routed the
+removal crashes the router (``GlobalRouter::removeNet`` inside ``mergeNet``),
+so the routing and post-route repairs keep their buffers instead.
+
+The sweep's drop count was the next path (-0.62 ns after the tree): the
+prefix OR over the pending vector and the 47-input count tree in one cycle.
+The vector of dropped matches is now registered before it is counted
+(dca9c4a), and the count still reaches the end-of-frame record before
+``done`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - run
+     - placed WNS (ns)
+     - after the tree (ns)
+     - hold after the tree (ns)
+   * - d896e2a, one-hot sorter reads
+     - -2.55
+     - -1.04
+     - +0.02 (fast)
+   * - dca9c4a, chains removed, drop count registered
+     - -0.01
+     - -0.06
+     - +0.03 (fast)
+
+First sign-off run on a routed database
+---------------------------------------
+
+The routed database of d896e2a (W = 2,748.375 um) was finished to GDS and run
+through every layout, timing and deck check. Placement, grid, macros, routing
+(no router marker, no open or short), parasitics, corners, power, IR drop,
+constraints, exceptions, the SDC and LVS passed. These failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - failure
+   * - crossings
+     - the request, acknowledge and held registers are named ``req``, ``ack``,
+       ``sack``, ``sreq``, ``staged`` and ``status_hold`` in the netlist, not by
+       their RTL paths
+   * - antenna
+     - 78 nets over the ratio after detailed routing
+   * - electrical
+     - 163 pins over the slew limit, worst 4.23 ns, and 21 over the
+       capacitance limit at the slow corner; SRAM data inputs over the typical
+       corner's 0.476 ns limit
+   * - slack
+     - setup -2.06 ns (422 endpoints) in func at the slow corner; hold -0.08 ns
+       at the slow corner and -0.07 ns (71 endpoints) at the fast one
+   * - clocks
+     - 7 clock pins over 150 ps of slew at the typical corner
+   * - size
+     - a pending row with no failure under it
+
+The worst setup path ended on a 277 fF net of 480 um driven by one
+``sg13g2_a21oi_1``, which global-route parasitics had put at 150 fF. Across
+300 random nets the extracted capacitance was 0.83 of the estimate at the
+median but up to 1.5 times it at the 90th percentile, so no single scale
+factor on the layer RC serves. The flow now repairs once more on extracted
+parasitics, made the way sign-off makes them (the kit's rules, 20 ohm vias,
+capacitance scaled by 1.12 and 0.88 at the slow and fast corners), and routes
+only the nets that change (``flow/rdp/post_route.tcl``). Its extraction gave
+exactly sign-off's figures on this database (setup -2.0614 ns, hold
+-0.0721 ns at the fast corner). The typical corner is now loaded in the flow so
+that its SRAM slew limits are repaired, the hold margin is 0.1 ns, the routed
+antennas are repaired in up to three rounds (78 nets to 9 in the first), and
+the crossings name the registers as the netlist does.
