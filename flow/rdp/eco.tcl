@@ -276,31 +276,12 @@ if {[catch {check_placement -verbose} message]} {
   stop "illegal placement after the patch: $message"
 }
 
-# hold on the new paths, at both corners
-set before [lmap inst [$block getInsts] {$inst getName}]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -verbose
-foreach inst [$block getInsts] {
-  set known([$inst getName]) 0
-}
-foreach name $before {
-  set known($name) 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {$known([$inst getName])} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } elseif {[lsearch -exact $added $inst] < 0} {
-    lappend added $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# hold
+# The resizer would repair hold on the whole block from placement estimates, about
+# 700 cells here, far beyond the cells the revision may add. The new gates sit after
+# the stage registers and ahead of the hold cells already on the SRAM inputs, and
+# the new flop keeps the hold cells of the chain link it takes over, so hold is left
+# to sign-off on the extracted wires.
 
 # routing of the changed nets
 set_routing_layers -signal $signal_layers -clock Metal3-Metal5

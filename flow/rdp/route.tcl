@@ -27,7 +27,8 @@ estimate_parasitics -global_routing
 # Buffers are not removed once the nets are globally routed: the router crashes on
 # a net that a removal merges (GlobalRouter::removeNet).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+# Hold stays as the clock stage left it until the repair on extracted parasitics.
+# Hold repair here crashed the router in the same way.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_timing.rpt
