@@ -10,6 +10,10 @@ The ECO revision ``rdp_eco`` differs from the base revision only in the Doppler
 neighbour addressing (section ECO revision). Ports, protocols and the ring's
 register map are given in Navsari-RDP interface.
 
+The RTL of the base revision is frozen at commit dca9c4a. A later change to it
+needs a reason from a report, a review or a failing test, and is listed in the
+run records.
+
 A frame holds two maps of 128 range by 32 Doppler cells, one per chirp slope.
 Map A is always the slope 0 map and map B the slope 1 map, whichever of the two
 arrives first, and the same holds for group A, list A and sorter A. While a map

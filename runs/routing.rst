@@ -105,3 +105,64 @@ exactly sign-off's figures on this database (setup -2.0614 ns, hold
 that its SRAM slew limits are repaired, the hold margin is 0.1 ns, the routed
 antennas are repaired in up to three rounds (78 nets to 9 in the first), and
 the crossings name the registers as the netlist does.
+
+Routing again after the repair
+------------------------------
+
+Patching only the changed nets into the routed database left wires whose pins
+had moved, and the detailed router stopped on them:
+
+::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2621.76, 850.63)
+   end=(2622.24, 741.6), layer Metal2 on net net4662
+
+Tracking new, resized and moved cells did not clear it, so the post-route stage
+now routes every net again on the repaired placement. With W = 2,779.2 um
+(ab4d3b7) the repair on extracted wires took setup from -3.28 ns to +0.01 ns
+and hold from -0.18 ns to +0.10 ns, but once routed again the same design
+measured -2.23 ns. The worst path then ran through a 0.37 pF wire of 5.5 ns
+slew from one ``sg13g2_o21ai_1`` to a repeater at the SRAM address pin: the
+router had taken a long detour for a net that the repair had left in one piece.
+
+Sign-off run of ab4d3b7
+-----------------------
+
+The full ``signoff run signoff/rdp.toml`` on the routed database of ab4d3b7
+passed lock, design, size, structure, bench, equivalence, antennas, crossings,
+coverage, grid, placement, parasitics, corners, the gate-level bench, power,
+macros, constraints, exceptions, the SDC, IR drop, routing, mutants and LVS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - failure
+   * - slack
+     - setup -2.23 ns at the slow corner in ``func``, 544 endpoints; every
+       hold check and every other corner and mode met
+   * - electrical
+     - 49 slew and 23 capacitance misses at the slow corner, on the same long
+       wires
+   * - clocks
+     - 59 clock pins over 150 ps at the typical corner
+   * - rtl
+     - 211 registers of the detector's line buffer (an unpacked array) carry
+       other bit names in the netlist than in the RTL, so the check pairs the
+       wrong registers; the equivalence of the final and the synthesised
+       netlists and the gate-level bench pass
+   * - drc
+     - the kit's decks had run for over an hour without a result when this
+       record was written, and are not counted
+
+Power on the workload was 41.8 mW at the typical corner and the static drop
+0.06% (0.68 mV) on VDD. Mutants left three survivors (``u_config.active``
+never reset, the list A macro's read enable stuck at 1, ``u_detector.cell_end``
+never reset), and no better test was found for them. ``active`` is loaded from
+the reset ``pending`` register on every clock while the sequencer idles in
+reset, and ``cell_end`` from an input that is zero in reset, so both hold their
+reset values from the first clock edge in reset. The read enable at the macro
+pin only lets a write show its word on the list output, which no stage reads
+before the next list read. These are listed as weaknesses of the mutant set,
+not as tests that pass.

@@ -10,35 +10,43 @@ the tracking CPU as 64-bit target records. It is one flat block, `rdp`, on
 IHP SG13G2 with ten SRAMs, clocked at 120 MHz (`clk_core`) with a 25 MHz
 settings ring (`clk_ring`).
 
-![placed layout](runs/3_place.png)
+![routed layout](runs/6_final.png)
 
-The picture is the placed design at commit c2cb2f7 (cells white, SRAMs
-hatched, supply stripes left out), from `make place picture`.
+The picture is the routed design of commit ab4d3b7 (cells and wires, SRAMs
+hatched, supply stripes left out), from `make picture PICTURE_STAGE=6_final`.
 
 ## Targets and results
 
-The design is **not signed off**. Figures below come from the runs named in
-the last column. The flow has been run through placement on the full design,
-and the clock stage has been run on that placement in a scratch build, but
-routing, GDS and the full `signoff run` have not been run yet.
+The design is **not signed off**. The full design runs from RTL to GDS in the
+make flow, and `signoff run signoff/rdp.toml` has been run on the routed
+database of commit ab4d3b7 (folder `build/signoff/rdp`). Its DRC decks had not
+finished when these figures were taken, so DRC is not measured. The RTL is
+frozen at commit dca9c4a and the outline was set from it at 52% utilization.
+Every open item stands in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, placed (setup) | WNS >= about -0.42 ns before routing | placement: -2.76 ns, TNS -909 ns at commit c2cb2f7 (the CI run), -2.09 ns, TNS -484 ns at 4229c32; after the clock tree and repair: -0.28 ns, TNS -0.68 ns on the c2cb2f7 placement (-0.12 ns on 4229c32) | run record Placement of the full design |
-| hold, fast corner, after the clock tree | >= 0 | +0.04 ns (571 hold buffers, c2cb2f7) | same record |
-| pairing time at 64 peaks per map | 4,096 cycles (64 x `PEAKS` = 3,072 at the chosen size) | 2,600 cycles | `signoff run --only bench`, `+test=workload` (c2cb2f7) |
-| utilization, standard cells and macros over the notched core | 52% | 53.04% at placement (c2cb2f7) | `make check-floorplan` on the placed database |
-| outline | 3:2, northeast notch W/3 by H/3 | 2,748.375 x 1,832.250 um, notch 916.125 x 610.750 um | `make check-floorplan` |
-| cells | about 32,000 (planned) | 36,302 at `PEAKS` = 48, first synthesis | run record Synthesis and sizing |
-| testbench | every run passes | 12 of 12 runs pass | `signoff run --only lock,design,bench` |
-| line and branch coverage | 90% | 100% lines, 99.5% branches | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 control | 90% and 90% | `signoff run --only mutants` |
-| constraints before routing | `signoff run --early` | PARTIAL, no failure (lock, sdc, constrained, exceptions pass) | `make early` |
-| scan chains | 8 chains, 0 to 6 on `clk_core`, 7 on `clk_ring` | 1,173 to 1,174 flops on chains 0 to 6 and 204 on chain 7, 0011 pattern passes every chain (c2cb2f7) | `make check-scan` |
+| core clock 120 MHz, setup at the slow corner, `func` | WNS >= 0 | -2.23 ns, 544 of 17,971 endpoints (worst into SRAM address pins over long wires) | sign-off run, ab4d3b7 |
+| setup in `shift`, every other corner | WNS >= 0 | met | sign-off run, ab4d3b7 |
+| hold, slow, typical and fast corners, both modes | WNS >= 0 | met | sign-off run, ab4d3b7 |
+| placed setup before routing | about -0.42 ns | -0.19 ns (W = 2,779.2 um), -0.01 ns (W = 2,748.375 um) | flow, dca9c4a |
+| slew, capacitance and fanout | Liberty and SDC limits | 49 pins over the slew limit and 23 over the capacitance limit at the slow corner | sign-off run, ab4d3b7 |
+| clock slew | 150 ps | 59 clock pins over at the typical corner | sign-off run, ab4d3b7 |
+| port budgets (map 3.0 ns, target 4.5 ns, ring 18 ns) | the specification's | met (sdc, constrained) | sign-off run, ab4d3b7 |
+| static IR drop per rail | 3% | 0.06% (0.68 mV on VDD) | sign-off run, ab4d3b7 |
+| power on the workload | none | 41.8 mW at the typical corner | sign-off run, ab4d3b7 |
+| DRC | no violation | router checker clean, kit decks not finished | sign-off run, ab4d3b7 |
+| LVS, antennas, routing opens and shorts | none | none | sign-off run, ab4d3b7 |
+| equivalence of the final netlist with the synthesised one | proved | proved | sign-off run, ab4d3b7 |
+| final netlist against the RTL | proved | 211 registers of the detector's line buffer paired under the wrong names | sign-off run, ab4d3b7 |
+| utilization, cells and macros over the notched core | 52% | 51.98% at placement | `make check-floorplan`, dca9c4a |
+| outline | 3:2, northeast notch W/3 by H/3 | 2,779.2 x 1,852.8 um, notch 926.4 x 617.6 um, bounding box 5.149 mm2 | `make check-floorplan` |
+| cells | about 32,000 (planned) | 36,302 logic cells at the first synthesis, 45,604 mapped cells with buffers and ties | run record Synthesis and sizing, `build/rdp/synth_stat.txt` |
+| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | `+test=workload` |
+| testbench, RTL and both netlists | every run passes | 12 of 12 runs, and gate-level runs from four starts | sign-off run, ab4d3b7 |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass; mutants 28 of 30 and 19 of 20 | sign-off run, ab4d3b7 |
+| scan chains | 8 chains, 0 to 6 on `clk_core`, 7 on `clk_ring` | 1,194 flops on each of chains 0 to 6 and 204 on chain 7, 0011 passes every chain | `make check-scan` |
 | no unknown control output after reset | none | none in 200 core cycles | `make check-x` |
-| routed timing in both modes and corners, port budgets, IR drop, DRC, LVS | the specification's | not measured yet | |
-
-Open items, each with its figure, are listed in `signoff/pending`.
 
 ## Repository
 
@@ -65,8 +73,10 @@ Verilog, KLayout, and the IHP SG13G2 kit with the ORFS platform files in
 
 ```
 make synth floorplan place     # through placement
-make cts route final           # clock tree, routing, GDS
-make signoff                   # every stage, then the full sign-off run
+make cts route post-route final  # clock tree, routing, repair on extracted wires, GDS
+make views                     # timing models, parasitics and abstract for each corner
+make eco-source eco-synth eco-route eco-final  # the ECO revision on the routed base
+make signoff                   # every level, both revisions, the sign-off runs and own checks
 make checks                    # floorplan, scan shift and four-state checks
 make picture                   # layout picture of a stage
 ```
@@ -79,4 +89,4 @@ repeatable only at a fixed count.
 The test command is `.ci/run`, which runs `make ci`: the testbench, coverage
 and mutants through `signoff`, the flow through placement, `signoff run
 --early` on the placed database, and the floorplan, scan and four-state
-checks. It took 11 minutes on 8 threads on a clean clone.
+checks. It took 13 minutes on 8 threads on a clean clone of ab4d3b7.
