@@ -4,7 +4,9 @@ Runs
 One row a run of the full design (``PEAKS`` = 48 unless stated), slow corner,
 eight threads. Stage is the last stage reached. Area is the standard cell area
 as placed. Records of the runs that decided something are in Synthesis and
-sizing and Placement of the full design.
+sizing, Placement of the full design, and Clock tree, routing and the first
+sign-off runs. Timing after routing is on extracted wires, as sign-off
+extracts them.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +108,35 @@ sizing and Placement of the full design.
      - not run
      - not run
      - 1.079
+   * - ccb0d7d RTL, Metal3 adjustment 0.5
+     - global route stopped
+     - -0.28 after the tree
+     - -0.68 after the tree
+     - +0.04 (fast)
+     - 127
+     - not run
+     - not recorded
+   * - d896e2a, one-hot sorter reads, Metal3 at 0.3
+     - detailed route, GDS
+     - -2.06 (sign-off)
+     - -129 (sign-off)
+     - -0.07 (fast, sign-off)
+     - 0
+     - 0
+     - not recorded
+   * - dca9c4a, W = 2,748.375
+     - clock tree
+     - -0.06 after the tree
+     - -0.06
+     - +0.03 (fast)
+     - not run
+     - not run
+     - not recorded
+   * - ab4d3b7, W = 2,779.2
+     - GDS, sign-off run
+     - -2.23
+     - -276
+     - +0.04 (fast)
+     - 0
+     - 0
+     - 1.116
