@@ -166,3 +166,26 @@ reset values from the first clock edge in reset. The read enable at the macro
 pin only lets a write show its word on the list output, which no stage reads
 before the next list read. These are listed as weaknesses of the mutant set,
 not as tests that pass.
+
+Repeaters and far clock sinks (rejected)
+----------------------------------------
+
+A post-route repair with ``repair_design -max_wire_length 400`` (2,334
+repeaters in 1,452 nets) and a buffer beside every group of clock sinks more
+than 250 um from their driver (180 groups) reached -0.22 ns before routing
+again, but -5.90 ns (TNS -2,979 ns) and -0.02 ns of hold at the fast corner
+after it. The clock sink buffers put many gated branches a stage later than
+the registers that feed them. The change was taken out again, and the flow
+stays as in ab4d3b7.
+
+ECO script on the routed base
+-----------------------------
+
+``flow/rdp/eco.tcl`` on the routed database of ab4d3b7 found every stage flop
+and kept net, added 57 gates and the flop ``u_bank_address.seam_crossing`` on
+the leaf ``clknet_3_7_1_u_bank_address.stage_clock`` (5 sinks before), moved
+the flop into the scan chain ahead of a stage flop on the same leaf, and
+legalised the new cells with every other cell locked (783.5 um of total
+displacement). Detailed routing of the changed nets did not converge: it ended
+after 64 passes with 240 shorts on Metal5. No ECO GDS or ECO sign-off run
+exists yet.

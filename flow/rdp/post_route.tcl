@@ -12,66 +12,12 @@ set block [ord::get_db_block]
 read_extracted
 timing_figures $build_dir/reports/route_timing.rpt
 
-# far clock sinks
-# The tree builder hangs a few sinks in the channels, such as the read capture flags
-# of the banks, straight on an upper branch several hundred um away, and their clock
-# slew then exceeds 150 ps at the typical corner. Such sinks get a buffer of their own
-# beside them.
-proc buffer_far_sinks {distance} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
-  set limit [expr {$distance * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} continue
-    lassign [$driver getAvgXY] found dx dy
-    set far {}
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
-      lassign [$iterm getAvgXY] found x y
-      if {abs($x - $dx) + abs($y - $dy) > $limit} {
-        lappend far $iterm
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {![llength $far]} continue
-    set buffer [odb::dbInst_create $block $master "clock_far_$count"]
-    set branch [odb::dbNet_create $block "clock_far_net_$count"]
-    $branch setSigType CLOCK
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $buffer setPlacementStatus PLACED
-    incr count
-  }
-  global_connect
-  puts "far clock sink groups buffered: $count"
-}
-
 # repairs
 remove_fillers
 foreach inst [$block getInsts] {
   set master_of([$inst getName]) [[$inst getMaster] getName]
 }
-buffer_far_sinks 250
-# Nets longer than 400 um get repeaters whatever their slew, because the router's
-# detours on long nets beside the channels doubled their load after the next route.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -verbose
 
