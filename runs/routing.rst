@@ -154,7 +154,8 @@ macros, constraints, exceptions, the SDC, IR drop, routing, mutants and LVS.
        netlists and the gate-level bench pass
    * - drc
      - the kit's decks had run for over an hour without a result when this
-       record was written, and are not counted
+       record was written, and are not counted. On the routed database of
+       d896e2a the same decks passed after 3 h 31 min (density not checked)
 
 Power on the workload was 41.8 mW at the typical corner and the static drop
 0.06% (0.68 mV) on VDD. Mutants left three survivors (``u_config.active``

@@ -19,8 +19,9 @@ hatched, supply stripes left out), from `make picture PICTURE_STAGE=6_final`.
 
 The design is **not signed off**. The full design runs from RTL to GDS in the
 make flow, and `signoff run signoff/rdp.toml` has been run on the routed
-database of commit ab4d3b7 (folder `build/signoff/rdp`). Its DRC decks had not
-finished when these figures were taken, so DRC is not measured. The RTL is
+database of commit ab4d3b7 (folder `build/signoff/rdp`). Its DRC decks, which
+took 3 h 31 min on the earlier routed database of d896e2a, had not finished
+when these figures were taken. The RTL is
 frozen at commit dca9c4a and the outline was set from it at 52% utilization.
 Every open item stands in `signoff/pending` with its figure.
 
@@ -35,7 +36,7 @@ Every open item stands in `signoff/pending` with its figure.
 | port budgets (map 3.0 ns, target 4.5 ns, ring 18 ns) | the specification's | met (sdc, constrained) | sign-off run, ab4d3b7 |
 | static IR drop per rail | 3% | 0.06% (0.68 mV on VDD) | sign-off run, ab4d3b7 |
 | power on the workload | none | 41.8 mW at the typical corner | sign-off run, ab4d3b7 |
-| DRC | no violation | router checker clean, kit decks not finished | sign-off run, ab4d3b7 |
+| DRC | no violation | kit decks clean (density not checked) on the routed database of d896e2a, after 3 h 31 min; on ab4d3b7 the router's checker is clean and the decks had not finished | sign-off runs of d896e2a and ab4d3b7 |
 | LVS, antennas, routing opens and shorts | none | none | sign-off run, ab4d3b7 |
 | equivalence of the final netlist with the synthesised one | proved | proved | sign-off run, ab4d3b7 |
 | final netlist against the RTL | proved | 211 registers of the detector's line buffer paired under the wrong names | sign-off run, ab4d3b7 |
