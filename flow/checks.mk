@@ -4,7 +4,7 @@
 PLACED_DB ?= $(BUILD)/3_place.odb
 PLACED_STAGE := $(if $(filter command line,$(origin PLACED_DB)),,place)
 
-.PHONY: check-floorplan check-scan check-x checks
+.PHONY: check-floorplan check-scan check-x checks hold-cells
 
 check-floorplan: $(PLACED_STAGE)
 	PLACED_DB=$(PLACED_DB) openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
@@ -16,3 +16,8 @@ check-x:
 	scripts/xcheck.sh
 
 checks: check-floorplan check-scan check-x
+
+# hold cells on the SRAM inputs, against the budget of the design review
+ROUTED_DB ?= $(BUILD)/6_final.odb
+hold-cells:
+	ROUTED_DB=$(ROUTED_DB) openroad -no_init -no_splash -exit -threads 1 scripts/hold_cells.tcl

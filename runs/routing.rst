@@ -159,8 +159,9 @@ macros, constraints, exceptions, the SDC, IR drop, routing, mutants and LVS.
 
 Power on the workload was 41.8 mW at the typical corner and the static drop
 0.06% (0.68 mV) on VDD. Of the 1,928 hold cells in the database, 40 sit in the
-chains that drive SRAM inputs, against the budget of about 330 (counted by
-walking back from every macro input through delay and hold cells). Mutants left three survivors (``u_config.active``
+chains that drive SRAM inputs, against the budget of about 330
+(``make hold-cells``, which walks back from every macro input through delay and
+hold cells). Mutants left three survivors (``u_config.active``
 never reset, the list A macro's read enable stuck at 1, ``u_detector.cell_end``
 never reset), and no better test was found for them. ``active`` is loaded from
 the reset ``pending`` register on every clock while the sequencer idles in
