@@ -48,15 +48,22 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb FORCE
 	@$(STAGE) $(BUILD)/5_route.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/route.tcl -- \
 	  sh -c '$(OPENROAD) $(FLOW)/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || { tail -20 $(BUILD)/logs/5_route.log; exit 1; }'
 
-# repair on extracted parasitics of the routed wires
-post-route: $(BUILD)/5_2_repair.odb
+# repair on extracted parasitics of the routed wires, in three rounds: each repairs
+# the nets that the one before created, on their drawn wires
+post-route: $(BUILD)/5_4_repair.odb
 $(BUILD)/5_2_repair.odb: $(BUILD)/5_route.odb FORCE
-	@$(STAGE) $(BUILD)/5_2_repair.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/post_route.tcl -- \
-	  sh -c '$(OPENROAD) $(FLOW)/post_route.tcl > $(BUILD)/logs/5_2_repair.log 2>&1 || { tail -20 $(BUILD)/logs/5_2_repair.log; exit 1; }'
+	@$(STAGE) $(BUILD)/5_2_repair.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/post_route.tcl -- \
+	  sh -c 'ROUND_IN=5_route ROUND_OUT=5_2_repair $(OPENROAD) $(FLOW)/post_route.tcl > $(BUILD)/logs/5_2_repair.log 2>&1 || { tail -20 $(BUILD)/logs/5_2_repair.log; exit 1; }'
+$(BUILD)/5_3_repair.odb: $(BUILD)/5_2_repair.odb FORCE
+	@$(STAGE) $(BUILD)/5_3_repair.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/post_route.tcl -- \
+	  sh -c 'ROUND_IN=5_2_repair ROUND_OUT=5_3_repair $(OPENROAD) $(FLOW)/post_route.tcl > $(BUILD)/logs/5_3_repair.log 2>&1 || { tail -20 $(BUILD)/logs/5_3_repair.log; exit 1; }'
+$(BUILD)/5_4_repair.odb: $(BUILD)/5_3_repair.odb FORCE
+	@$(STAGE) $(BUILD)/5_4_repair.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/post_route.tcl -- \
+	  sh -c 'ROUND_IN=5_3_repair ROUND_OUT=5_4_repair $(OPENROAD) $(FLOW)/post_route.tcl > $(BUILD)/logs/5_4_repair.log 2>&1 || { tail -20 $(BUILD)/logs/5_4_repair.log; exit 1; }'
 
 # final database, netlist and GDS
 final: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/5_2_repair.odb FORCE
+$(BUILD)/6_final.gds: $(BUILD)/5_4_repair.odb FORCE
 	@$(STAGE) $(BUILD)/6_final.hash $< $(COMMON) $(FLOW)/finish.tcl $(FLOW)/stream.py -- \
 	  sh -c '$(OPENROAD) $(FLOW)/finish.tcl > $(BUILD)/logs/6_final.log 2>&1 || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }'
 

@@ -59,7 +59,7 @@ ECO_BUILD_DIR := $(CURDIR)/$(ECO_BUILD)
 eco-route: $(ECO_BUILD)/5_route.odb
 $(ECO_BUILD)/5_route.odb: $(BUILD)/6_final.gds FORCE
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@$(STAGE) $(ECO_BUILD)/5_route.hash $(BUILD)/6_final.odb $(BUILD)/reports/eco_leaf.rpt $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/eco.tcl -- \
+	@$(STAGE) $(ECO_BUILD)/5_route.hash $(BUILD)/6_final.odb $(BUILD)/reports/eco_leaf.rpt $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/eco.tcl -- \
 	  sh -c 'BUILD_DIR=$(ECO_BUILD_DIR) BASE_DB=$(BUILD_DIR)/6_final.odb BASE_BUILD=$(BUILD_DIR) \
 	    $(OPENROAD) $(FLOW)/eco.tcl > $(ECO_BUILD)/logs/5_route.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/5_route.log; exit 1; }'
 

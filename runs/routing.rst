@@ -193,3 +193,104 @@ legalised the new cells with every other cell locked (783.5 um of total
 displacement). Detailed routing of the changed nets did not converge: it ended
 after 64 passes with 240 shorts on Metal5. No ECO GDS or ECO sign-off run
 exists yet.
+
+Repair rounds that keep the routed wires
+----------------------------------------
+
+The post-route stage now repairs on extracted parasitics and routes again
+only the nets that the repair changed, so that long nets keep the wires that
+the repair was measured on. Each step below was run on the routed database of
+ab4d3b7 (``5_route``) with the flow of the working tree, eight threads.
+
+The first attempts stopped in the detailed router. With the repair done in the
+session that had extracted the wires, the router reported non-orthogonal wires
+on 83 nets, all at SRAM pins and block ports:
+
+::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2540.64, 850.63)
+   end=(2541.6, 792), layer Metal2 on net net4777
+
+Routing those nets again as well gave 602,997 markers in the first pass, where
+the original route had 18,465. The extractor reorders the wires of the
+database that it reads, and the router cannot read them back. The extraction
+now runs in a session of its own on the saved database and hands over SPEF
+files (``extract_apart`` in ``flow/rdp/extract.tcl``). The next run started
+with 9,445 markers and ended with none.
+
+That round repaired setup from -3.28 ns to +0.01 ns and hold to +0.10 ns, and
+routed 1,862 nets again, yet measured -2.30 ns once extracted. A second round
+read -2.59 ns after routing. In both, the worst paths ran through buffers that
+the round had added, such as ``load_slew16932`` (``sg13g2_buf_1``) driving
+246 fF with 1.55 ns of slew. Nets created or changed by the resizer had no
+parasitics (EST-0027) and were sized as if they had no wire. Placement
+estimates are now loaded before the extracted parasitics, so that every net
+that the resizer touches is estimated and every other keeps its extracted
+wires. Global-route estimates in the same place stopped the resizer (EST-0104,
+RSZ-0074), and so did placement estimates made before the incremental router
+started or before the clock branches below were added.
+
+Far clock sinks
+---------------
+
+The 59 clock pins over 150 ps at the typical corner sat on leaves of the gated
+trees (phase units, read select, bank capture flags) whose seven sinks spread
+over 0.9 to 1.9 mm from one ``sg13g2_buf_8``. Each round now groups the sinks
+that lie more than 200 um from their driver within 100 um, and gives each
+group an ``sg13g2_buf_8`` at its middle (321 groups in the first round, none
+in the second). After two rounds without the estimates, sign-off counted one
+clock pin over the limit (``cell_index[3]``, 181.8 ps, on a leaf whose near
+sinks share 1.3 mm of wire with the new buffers).
+
+Three rounds with estimates under the extracted wires
+-----------------------------------------------------
+
+With the estimates in place the post-route stage runs three rounds from the
+routed database of ab4d3b7. Each extracts the database apart, adds the far
+clock buffers, repairs slew, setup and hold, legalises only new and resized
+cells, and routes again only the nets that changed. Figures are the flow's
+own extraction at the slow corner (hold at the fast one), eight threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 15 15
+
+   * - database
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - nets routed again
+     - router markers left
+   * - ``5_route``
+     - -3.28
+     - -205.7
+     - -0.18
+     - 
+     - 0
+   * - ``5_2_repair``
+     - -1.18
+     - -16.8
+     - -0.14
+     - 1,753
+     - 0
+   * - ``5_3_repair``
+     - -1.16
+     - -9.6
+     - +0.07
+     - 441
+     - 0
+   * - ``5_4_repair``
+     - -1.29
+     - -9.4
+     - +0.07
+     - 265
+     - 0
+
+Each round ends its repair at +0.05 ns, so the rest comes from the nets that
+it routes again. The 22 endpoints still short after the third round are the
+captured read data of group A on its way from ``u_select.capture_carry`` to
+``cell_a`` and ``neighbour_a``, and two ``read_key`` bits of the sweep. On the
+worst, the flop itself drives 0.244 pF and a ``sg13g2_a21oi_2`` 0.306 pF,
+both with about 1.5 to 2 ns of slew: nets that a round resized or swapped were
+estimated as short and then routed round the bank channels. A fourth round
+was not run.

@@ -134,9 +134,41 @@ extracts them.
      - not recorded
    * - ab4d3b7, W = 2,779.2
      - GDS, sign-off run
-     - -2.23
-     - -276
+     - -2.23 (sign-off)
+     - -165 (sign-off)
      - +0.04 (fast)
      - 0
-     - 0
+     - 0 (kit decks, 3 h 34 min)
      - 1.116
+   * - ab4d3b7 routing, repair in the extracting session
+     - detailed route stopped (DRT-1010)
+     - +0.01 before routing
+     - 0.0 before routing
+     - +0.10 (fast) before routing
+     - not run
+     - 83 nets unreadable
+     - not recorded
+   * - same, SRAM and port nets routed again
+     - detailed route stopped
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 602,997 in the first pass
+     - not recorded
+   * - extraction in its own session, two rounds without estimates
+     - GDS, sign-off run without DRC
+     - -1.02 (sign-off)
+     - -149 (sign-off)
+     - +0.10 (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 1.126
+   * - three rounds with estimates (flow of this record)
+     - GDS, sign-off run without DRC
+     - -1.29 (sign-off)
+     - -9.42 (sign-off)
+     - +0.07 (fast)
+     - 0
+     - 0 (router), decks not run
+     - 1.127

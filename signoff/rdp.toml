@@ -2,10 +2,14 @@ include = "signoff/rdp.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder; another one is judged with -D build=PATH
+[vars]
+build = "build/rdp"
+
 [files]
-synth = "build/rdp/1_synth.v"
-odb = "build/rdp/6_final.odb"
-gds = "build/rdp/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,15 @@ include = "signoff/rdp_eco.limits.toml"
 design = "build/rdp_eco/source/design.json"
 patience = 4
 
+# the build folders of the revision and of its base; others are judged with -D
+[vars]
+build = "build/rdp_eco"
+base = "build/rdp"
+
 [files]
-synth = "build/rdp_eco/1_synth.v"
-odb = "build/rdp_eco/6_final.odb"
-gds = "build/rdp_eco/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -104,7 +109,7 @@ reason = "the status snapshot is held while its request is high and copied once 
 # keepouts, so the ECO must leave them fixed. Logic and netlist change by design and are
 # proved by equiv against the resynthesised RTL.
 [frozen]
-start = "build/rdp/6_final.odb"
+start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_bank_address.seam_crossing$_DFF_PN0_"]
 reason = "the seam flag of bank_address is the one new sink, on the spare leaf of u_bank_address.u_gate"

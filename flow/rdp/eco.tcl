@@ -1,11 +1,18 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/extract.tcl
+source [file dirname [info script]]/incremental.tcl
 read_views
 read_db $::env(BASE_DB)
 source $platform/setRC.tcl
 read_constraints 1
 set block [ord::get_db_block]
+
+# The incremental router follows the patch from its start. Started after the patch,
+# it routed the patched nets as if new and left 240 shorts to the macro grid on
+# Metal5 across list A.
+follow_edits
+note_layout
 
 # Circular Doppler neighbour on the routed base. The base clamps a neighbour beyond
 # bin 0 or 31 to the edge cell. The revision lets a registered seam flag lift that
@@ -223,7 +230,6 @@ puts "eco cells added: [llength $added]"
 # placement
 # Each new cell starts at the middle of the pins it connects and is legalised with
 # every other cell locked, so that only the new cells move.
-remove_fillers
 set placed {}
 for {set pass 0} {$pass < 6 && [llength $placed] < [llength $added]} {incr pass} {
   foreach cell $added {
@@ -276,38 +282,46 @@ if {[catch {check_placement -verbose} message]} {
   stop "illegal placement after the patch: $message"
 }
 
-# hold
-# The resizer would repair hold on the whole block from placement estimates, about
-# 700 cells here, far beyond the cells the revision may add. The new gates sit after
-# the stage registers and ahead of the hold cells already on the SRAM inputs, and
-# the new flop keeps the hold cells of the chain link it takes over, so hold is left
-# to sign-off on the extracted wires.
-
-# routing of the changed nets
-set_routing_layers -signal $signal_layers -clock Metal3-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
+# repair of the patched paths
+# The kept nets now hang on single correction gates, which met 0.25 pF and -8.5 ns
+# unrepaired. The base's extracted parasitics stand for its wires and placement
+# estimates for the new nets. The base meets timing, so the repair touches only the
+# patched paths, and hold is repaired with half the base's margin to keep to them.
+estimate_parasitics -placement
+read_spefs $::env(BASE_BUILD)
+# The base's parasitics of a net whose driver the patch changed no longer match its
+# pins, and the timer then took the net as unloaded (a sg13g2_xor2_1 left on 0.25 pF),
+# so every net of the patch is estimated.
 foreach cell $added {
   foreach iterm [$cell getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
     }
   }
 }
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100 -skip_buffer_removal
+repair_timing -hold -hold_margin [expr {$hold_margin / 2}]
+legalise_changed
 
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
-repair_routed_antennas $build_dir/reports/route_antennas.rpt
+# routing of the changed nets
+unroute_changed
+route_changed eco
 save_stage 5_route
 
 read_extracted
 timing_figures $build_dir/reports/eco_timing.rpt
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+  if {![info exists master_of($name)] || $master_of($name) ne [[$inst getMaster] getName] ||
+      $place_of($name) ne [concat [$inst getLocation] [$inst getOrient]]} {
+    incr changed
+  }
+}
 set report [open $build_dir/reports/eco_timing.rpt a]
-puts $report "cells_added [llength $added]"
+puts $report "cells_patched [llength $added]"
+puts $report "cells_added_resized_or_moved $changed"
 close $report

@@ -12,40 +12,45 @@ settings ring (`clk_ring`).
 
 ![routed layout](runs/6_final.png)
 
-The picture is the routed design of commit ab4d3b7 (cells and wires, SRAMs
-hatched, supply stripes left out), from `make picture PICTURE_STAGE=6_final`.
+The picture is the routed design (cells and wires, SRAMs hatched, supply
+stripes left out), from `make picture PICTURE_STAGE=6_final`.
 
 ## Targets and results
 
 The design is **not signed off**. The full design runs from RTL to GDS in the
-make flow, and `signoff run signoff/rdp.toml` has been run on the routed
-database of commit ab4d3b7 (folder `build/signoff/rdp`). Its DRC decks, which
-took 3 h 31 min on the earlier routed database of d896e2a, had not finished
-when these figures were taken. The RTL is
-frozen at commit dca9c4a and the outline was set from it at 52% utilization.
+make flow. The RTL is frozen at commit dca9c4a and the outline was set from it
+at 52% utilization. Two sign-off runs stand behind the figures below:
+
+- the complete `signoff run signoff/rdp.toml --record` on the routed database
+  of ab4d3b7 (`runs/signoff.csv`), SIGNOFF OPEN, with DRC clean after 3 h 34 min;
+- a run of every layout, timing and logic check but DRC, the bench, coverage
+  and mutants on the database of the current flow, whose post-route stage
+  repairs in three rounds on the same routing (`-D build=...`, sign-off run of
+  the three-round database). DRC has not been run on this database.
+
 Every open item stands in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock 120 MHz, setup at the slow corner, `func` | WNS >= 0 | -2.23 ns, 544 of 17,971 endpoints (worst into SRAM address pins over long wires) | sign-off run, ab4d3b7 |
-| setup in `shift`, every other corner | WNS >= 0 | met | sign-off run, ab4d3b7 |
-| hold, slow, typical and fast corners, both modes | WNS >= 0 | met | sign-off run, ab4d3b7 |
-| placed setup before routing | about -0.42 ns | -0.19 ns (W = 2,779.2 um), -0.01 ns (W = 2,748.375 um) | flow, dca9c4a |
-| slew, capacitance and fanout | Liberty and SDC limits | 49 pins over the slew limit and 23 over the capacitance limit at the slow corner | sign-off run, ab4d3b7 |
-| clock slew | 150 ps | 59 clock pins over at the typical corner | sign-off run, ab4d3b7 |
-| port budgets (map 3.0 ns, target 4.5 ns, ring 18 ns) | the specification's | met (sdc, constrained) | sign-off run, ab4d3b7 |
-| static IR drop per rail | 3% | 0.06% (0.68 mV on VDD) | sign-off run, ab4d3b7 |
-| power on the workload | none | 41.8 mW at the typical corner | sign-off run, ab4d3b7 |
-| DRC | no violation | kit decks clean (density not checked) on the routed database of d896e2a, after 3 h 31 min; on ab4d3b7 the router's checker is clean and the decks had not finished | sign-off runs of d896e2a and ab4d3b7 |
-| LVS, antennas, routing opens and shorts | none | none | sign-off run, ab4d3b7 |
-| equivalence of the final netlist with the synthesised one | proved | proved | sign-off run, ab4d3b7 |
-| final netlist against the RTL | proved | 211 registers of the detector's line buffer paired under the wrong names | sign-off run, ab4d3b7 |
+| core clock 120 MHz, setup at the slow corner, `func` | WNS >= 0 | -1.29 ns, 22 of 17,971 endpoints, TNS -9.42 ns (ab4d3b7: -2.23 ns, 544 endpoints, TNS -165 ns) | three-round database |
+| setup in `shift`, every other corner | WNS >= 0 | met | three-round database |
+| hold, slow, typical and fast corners, both modes | WNS >= 0 | met, +0.073 ns in the flow's extraction at the fast corner | three-round database |
+| slew, capacitance and fanout | Liberty and SDC limits | 23 slew and 9 capacitance misses at the slow corner, group A's SRAM data inputs over the typical and fast limits (ab4d3b7: 49 and 23) | three-round database |
+| clock slew | 150 ps | 1 clock pin over at the typical corner, 205 ps (ab4d3b7: 59) | three-round database |
+| port budgets (map 3.0 ns, target 4.5 ns, ring 18 ns) | the specification's | met (sdc, constrained) | three-round database |
+| static IR drop per rail | 3% | 0.056% on VDD, 0.078% (0.94 mV) on VSS | three-round database |
+| power on the workload | none | 42.2 mW at the typical corner (ab4d3b7: 41.8 mW) | three-round database |
+| DRC | no violation | kit decks clean, extra rules included (3 h 34 min) | ab4d3b7 |
+| DRC of the three-round database | no violation | not run; the router's checker is clean | |
+| LVS, antennas, routing opens and shorts | none | none | three-round database |
+| equivalence of the final netlist with the synthesised one | proved | proved | three-round database |
+| final netlist against the RTL | proved | 211 registers reported as differing or unmatched, where the netlist names the detector's line buffer as one vector | three-round database |
 | utilization, cells and macros over the notched core | 52% | 51.98% at placement | `make check-floorplan`, dca9c4a |
 | outline | 3:2, northeast notch W/3 by H/3 | 2,779.2 x 1,852.8 um, notch 926.4 x 617.6 um, bounding box 5.149 mm2 | `make check-floorplan` |
-| cells | about 32,000 (planned) | 36,302 logic cells at the first synthesis, 45,604 mapped cells with buffers and ties | run record Synthesis and sizing, `build/rdp/synth_stat.txt` |
-| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | `+test=workload` |
-| testbench, RTL and both netlists | every run passes | 12 of 12 runs, and gate-level runs from four starts | sign-off run, ab4d3b7 |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass; mutants 28 of 30 and 19 of 20 | sign-off run, ab4d3b7 |
+| cells | about 32,000 (planned) | 36,302 logic cells at the first synthesis, 45,594 mapped cells with buffers and ties | run record Synthesis and sizing, sign-off run of ab4d3b7 |
+| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | ab4d3b7 |
+| testbench, RTL and both netlists | every run passes | 12 of 12 runs, and gate-level runs from four starts | ab4d3b7 and three-round database |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass; mutants 28 of 30 and 19 of 20 | ab4d3b7 |
 | scan chains | 8 chains, 0 to 6 on `clk_core`, 7 on `clk_ring` | 1,194 flops on each of chains 0 to 6 and 204 on chain 7, 0011 passes every chain | `make check-scan` |
 | no unknown control output after reset | none | none in 200 core cycles | `make check-x` |
 
@@ -74,7 +79,7 @@ Verilog, KLayout, and the IHP SG13G2 kit with the ORFS platform files in
 
 ```
 make synth floorplan place     # through placement
-make cts route post-route final  # clock tree, routing, repair on extracted wires, GDS
+make cts route post-route final  # clock tree, routing, three repair rounds on extracted wires, GDS
 make views                     # timing models, parasitics and abstract for each corner
 make eco-source eco-synth eco-route eco-final  # the ECO revision on the routed base
 make signoff                   # every level, both revisions, the sign-off runs and own checks
