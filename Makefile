@@ -73,7 +73,7 @@ gds: final
 VIEW_CORNERS := slow typ fast
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/rdp_$(corner).lib)
 $(BUILD)/views/rdp_%.lib: $(BUILD)/6_final.gds FORCE
-	@$(STAGE) $(BUILD)/views_$*.hash $(BUILD)/6_final.odb $(COMMON) $(FLOW)/views.tcl -- \
+	@$(STAGE) $(BUILD)/views_$*.hash $(BUILD)/6_final.odb $(COMMON) $(FLOW)/extract.tcl $(FLOW)/views.tcl -- \
 	  sh -c 'CORNER=$* $(OPENROAD) $(FLOW)/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }'
 
 # sign-off

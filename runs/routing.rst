@@ -191,8 +191,9 @@ the leaf ``clknet_3_7_1_u_bank_address.stage_clock`` (5 sinks before), moved
 the flop into the scan chain ahead of a stage flop on the same leaf, and
 legalised the new cells with every other cell locked (783.5 um of total
 displacement). Detailed routing of the changed nets did not converge: it ended
-after 64 passes with 240 shorts on Metal5. No ECO GDS or ECO sign-off run
-exists yet.
+after 64 passes with 240 shorts on Metal5 over list A, where the patched
+``read_a``, ``select_a`` and bank-address nets crossed the macro grid. The
+incremental global router had been started after the patch.
 
 Repair rounds that keep the routed wires
 ----------------------------------------
@@ -294,3 +295,62 @@ worst, the flop itself drives 0.244 pF and a ``sg13g2_a21oi_2`` 0.306 pF,
 both with about 1.5 to 2 ns of slew: nets that a round resized or swapped were
 estimated as short and then routed round the bank channels. A fourth round
 was not run.
+
+ECO on the three-round base
+---------------------------
+
+The ECO script now starts the incremental global router before the patch and
+routes again only the nets whose pins or cells changed, as the post-route
+rounds do. On the two-round database without estimates its detailed route
+ended with no marker, but setup read -8.53 ns: each kept net hung on one
+correction gate, such as an ``sg13g2_xor2_1`` driving 0.25 pF. The script now
+repairs the patched paths on the base's extracted parasitics, with every net
+of the patch estimated, since the base's parasitics of a net whose driver had
+changed left it unloaded in the timer. On the three-round base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ECO run
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - cells added, resized or moved
+   * - patch only, two-round base
+     - -8.53
+     - -548
+     - +0.10
+     - 58
+   * - patch and repair, base parasitics
+     - -4.17
+     - -52.8
+     - +0.07
+     - 122
+   * - patch and repair, patch nets estimated
+     - -3.70
+     - -42.9
+     - +0.07
+     - 111
+
+Every run routed clean (no router marker, no antenna violation). The worst
+ECO path starts at ``u_bank_address.g_map[0].offset[4]`` and runs through the
+base's neighbour-select logic and the patch's ``select_a`` and ``read_a``
+corrections into the read enables of group A (``A_REN``). The repair stopped
+at -0.68 ns on its estimates, and the routed nets were longer again.
+
+The ECO's equivalence check failed on 8 of 2,708 macro inputs: address bits 0
+and 1 of banks 1 and 2 in both groups.
+
+::
+
+   fail macros: 8 of 2708 macro inputs differ from the synthesised netlist:
+   u_group_b.bank2.u_macro/A_ADDR[0], u_group_b.bank2.u_macro/A_ADDR[1], ...
+
+The patch inverts the kept nets ``addr_a`` and ``addr_b`` bits 0, 1, 27 and 28,
+taken as bank 0's and bank 3's word bits. Synthesis shares the read-address
+logic of neighbouring banks, so ``addr_a[28]`` also reaches bank 2's
+``A_ADDR[1]``, and the correction lands on banks that the revision leaves
+alone. The corrections must move to the bank 0 and bank 3 macro pins, gated by
+each bank's write enable, since the pin carries the write address as well.
+That change and its run are still to come.

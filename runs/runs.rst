@@ -172,3 +172,11 @@ extracts them.
      - 0
      - 0 (router), decks not run
      - 1.127
+   * - ECO patch and repair on the three-round base
+     - ECO GDS, sign-off run without DRC
+     - -3.70
+     - -42.9
+     - +0.07 (fast)
+     - 0
+     - 0 (router), decks not run
+     - not recorded

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/extract.tcl
 
 # One corner per session. With several corners loaded, the fast timing model
 # takes the slow clock-to-output and hides hold misses at the next level.
@@ -12,9 +13,10 @@ read_constraints 1
 # drivers of the constraints are taken off here.
 set_drive 0 [all_inputs]
 
-# parasitics from the routed wires
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build_dir/views/rdp_$corner.spef
+# parasitics from the routed wires, as sign-off extracts them
+write_extracted
+read_spef -corner $corner $build_dir/5_2_$corner.spef
+file copy -force $build_dir/5_2_$corner.spef $build_dir/views/rdp_$corner.spef
 
 # timing model
 write_timing_model -corner $corner -library_name rdp_$corner_suffix($corner) \

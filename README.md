@@ -19,14 +19,17 @@ stripes left out), from `make picture PICTURE_STAGE=6_final`.
 
 The design is **not signed off**. The full design runs from RTL to GDS in the
 make flow. The RTL is frozen at commit dca9c4a and the outline was set from it
-at 52% utilization. Two sign-off runs stand behind the figures below:
+at 52% utilization. Three sign-off runs stand behind the figures below:
 
 - the complete `signoff run signoff/rdp.toml --record` on the routed database
   of ab4d3b7 (`runs/signoff.csv`), SIGNOFF OPEN, with DRC clean after 3 h 34 min;
-- a run of every layout, timing and logic check but DRC, the bench, coverage
-  and mutants on the database of the current flow, whose post-route stage
-  repairs in three rounds on the same routing (`-D build=...`, sign-off run of
-  the three-round database). DRC has not been run on this database.
+- every layout, timing and logic check except DRC, the bench, coverage and
+  mutants, on the database of the current flow, whose post-route stage
+  repairs in three rounds on the same routing (three-round database). DRC has
+  not been run on this database;
+- the same checks on the ECO revision patched onto that database, with frozen
+  added and rtl left out (`signoff run signoff/rdp_eco.toml`, ECO sign-off run
+  without DRC).
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -45,12 +48,16 @@ Every open item stands in `signoff/pending` with its figure.
 | LVS, antennas, routing opens and shorts | none | none | three-round database |
 | equivalence of the final netlist with the synthesised one | proved | proved | three-round database |
 | final netlist against the RTL | proved | 211 registers reported as differing or unmatched, where the netlist names the detector's line buffer as one vector | three-round database |
+| hold cells in the chains driving SRAM inputs | about 330 | 39 (2,065 hold cells in all) | `make hold-cells`, three-round database |
 | utilization, cells and macros over the notched core | 52% | 51.98% at placement | `make check-floorplan`, dca9c4a |
 | outline | 3:2, northeast notch W/3 by H/3 | 2,779.2 x 1,852.8 um, notch 926.4 x 617.6 um, bounding box 5.149 mm2 | `make check-floorplan` |
 | cells | about 32,000 (planned) | 36,302 logic cells at the first synthesis, 45,594 mapped cells with buffers and ties | run record Synthesis and sizing, sign-off run of ab4d3b7 |
 | pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | ab4d3b7 |
 | testbench, RTL and both netlists | every run passes | 12 of 12 runs, and gate-level runs from four starts | ab4d3b7 and three-round database |
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass; mutants 28 of 30 and 19 of 20 | ab4d3b7 |
+| ECO revision: setup at the slow corner, `func` | WNS >= 0 | -3.70 ns, 39 endpoints, into group A's read enables through the patched select and read nets | ECO sign-off run without DRC |
+| ECO revision: equivalence with the resynthesised ECO RTL | proved | fails: A_ADDR[0] and [1] of banks 1 and 2 in both groups differ, because the patch corrects shared read-address nets | ECO sign-off run without DRC |
+| ECO revision: frozen ports, pins, pin order, outline, clock tree; at most 300 cells added or moved | kept | kept (frozen passes); 111 cells added, resized or moved | ECO sign-off run, `build/rdp_eco/reports/eco_timing.rpt` |
 | scan chains | 8 chains, 0 to 6 on `clk_core`, 7 on `clk_ring` | 1,194 flops on each of chains 0 to 6 and 204 on chain 7, 0011 passes every chain | `make check-scan` |
 | no unknown control output after reset | none | none in 200 core cycles | `make check-x` |
 
