@@ -347,10 +347,26 @@ and 1 of banks 1 and 2 in both groups.
    fail macros: 8 of 2708 macro inputs differ from the synthesised netlist:
    u_group_b.bank2.u_macro/A_ADDR[0], u_group_b.bank2.u_macro/A_ADDR[1], ...
 
-The patch inverts the kept nets ``addr_a`` and ``addr_b`` bits 0, 1, 27 and 28,
-taken as bank 0's and bank 3's word bits. Synthesis shares the read-address
-logic of neighbouring banks, so ``addr_a[28]`` also reaches bank 2's
-``A_ADDR[1]``, and the correction lands on banks that the revision leaves
-alone. The corrections must move to the bank 0 and bank 3 macro pins, gated by
-each bank's write enable, since the pin carries the write address as well.
-That change and its run are still to come.
+The patch inverts the kept nets ``addr_a`` and ``addr_b`` bits 0, 1, 27 and 28
+as bank 0's and bank 3's word bits. Synthesis shares the read-address logic of
+neighbouring banks (``addr_a[28]`` also reaches bank 2's ``A_ADDR[1]``), so
+the corrections were taken to land on banks 1 and 2 as well. A trial moved
+them to the bank 0 and bank 3 macro pins, gated by each bank's write enable
+(61 gates and the flop, setup -1.19 ns after its repair). It made things
+worse: the same 8 address pins still differed, and so did bank 0's ``A_MEN``
+and 8 registers, and 6 of the 24 gate-level runs failed (record 273 of
+``+test=stalls`` seed 3 read ``...0210`` for ``...01d0``). So banks 1 and 2
+differ for another reason, not yet found, and the trial was reverted. The
+flow keeps the patch on the kept nets, whose gate-level runs all pass.
+
+Clock stage run again
+---------------------
+
+A ``make views`` at four threads redid the floorplan, placement and clock
+stages, because the thread count is part of each stage's command, and was
+stopped at routing. Made again at eight threads, the floorplan and placement
+databases came out byte for byte as before (the stage hashes that follow them
+matched), and the clock stage gave the same figures (setup +0.047 ns, hold
++0.093 ns at the fast corner) but a different database. The routed database
+and every figure above come from the first clock-stage database, so the
+routing stage and those after it are redone by the next ``make``.

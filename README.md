@@ -56,7 +56,7 @@ Every open item stands in `signoff/pending` with its figure.
 | testbench, RTL and both netlists | every run passes | 12 of 12 runs, and gate-level runs from four starts | ab4d3b7 and three-round database |
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass; mutants 28 of 30 and 19 of 20 | ab4d3b7 |
 | ECO revision: setup at the slow corner, `func` | WNS >= 0 | -3.70 ns, 39 endpoints, into group A's read enables through the patched select and read nets | ECO sign-off run without DRC |
-| ECO revision: equivalence with the resynthesised ECO RTL | proved | fails: A_ADDR[0] and [1] of banks 1 and 2 in both groups differ, because the patch corrects shared read-address nets | ECO sign-off run without DRC |
+| ECO revision: equivalence with the resynthesised ECO RTL | proved | fails: A_ADDR[0] and [1] of banks 1 and 2 in both groups differ, cause not yet found; the gate-level runs of the ECO netlist pass | ECO sign-off run without DRC |
 | ECO revision: frozen ports, pins, pin order, outline, clock tree; at most 300 cells added or moved | kept | kept (frozen passes); 111 cells added, resized or moved | ECO sign-off run, `build/rdp_eco/reports/eco_timing.rpt` |
 | scan chains | 8 chains, 0 to 6 on `clk_core`, 7 on `clk_ring` | 1,194 flops on each of chains 0 to 6 and 204 on chain 7, 0011 passes every chain | `make check-scan` |
 | no unknown control output after reset | none | none in 200 core cycles | `make check-x` |
@@ -95,7 +95,8 @@ make picture                   # layout picture of a stage
 ```
 
 `THREADS` sets the thread count of every OpenROAD stage (default 8). Runs are
-repeatable only at a fixed count.
+repeatable only at a fixed count, and the count is part of each stage's
+command, so a target made with another `THREADS` redoes every stage before it.
 
 ## Testing
 
