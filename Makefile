@@ -12,7 +12,7 @@ export BUILD_DIR := $(CURDIR)/$(BUILD)
 export THREADS
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place cts route post-route final gds views signoff early ci-flow bench ci clean
+.PHONY: all synth floorplan place cts route post-route final gds views signoff early ci-flow bench ci clean picture units-picture
 
 all: final
 
@@ -33,7 +33,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v FORCE
 # global placement, scan chains, repair, legal placement
 place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb FORCE
-	@$(STAGE) $(BUILD)/3_place.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/place.tcl $(FLOW)/scan_chains.tcl -- \
+	@$(STAGE) $(BUILD)/3_place.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/units.tcl $(FLOW)/place.tcl $(FLOW)/scan_chains.tcl -- \
 	  sh -c '$(OPENROAD) $(FLOW)/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || { tail -20 $(BUILD)/logs/3_place.log; exit 1; }'
 
 # clock trees and timing repair
@@ -48,22 +48,15 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb FORCE
 	@$(STAGE) $(BUILD)/5_route.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/route.tcl -- \
 	  sh -c '$(OPENROAD) $(FLOW)/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || { tail -20 $(BUILD)/logs/5_route.log; exit 1; }'
 
-# repair on extracted parasitics of the routed wires, in three rounds: each repairs
-# the nets that the one before created, on their drawn wires
-post-route: $(BUILD)/5_4_repair.odb
+# repair on extracted parasitics of the routed wires, changed nets routed again
+post-route: $(BUILD)/5_2_repair.odb
 $(BUILD)/5_2_repair.odb: $(BUILD)/5_route.odb FORCE
 	@$(STAGE) $(BUILD)/5_2_repair.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/post_route.tcl -- \
-	  sh -c 'ROUND_IN=5_route ROUND_OUT=5_2_repair $(OPENROAD) $(FLOW)/post_route.tcl > $(BUILD)/logs/5_2_repair.log 2>&1 || { tail -20 $(BUILD)/logs/5_2_repair.log; exit 1; }'
-$(BUILD)/5_3_repair.odb: $(BUILD)/5_2_repair.odb FORCE
-	@$(STAGE) $(BUILD)/5_3_repair.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/post_route.tcl -- \
-	  sh -c 'ROUND_IN=5_2_repair ROUND_OUT=5_3_repair $(OPENROAD) $(FLOW)/post_route.tcl > $(BUILD)/logs/5_3_repair.log 2>&1 || { tail -20 $(BUILD)/logs/5_3_repair.log; exit 1; }'
-$(BUILD)/5_4_repair.odb: $(BUILD)/5_3_repair.odb FORCE
-	@$(STAGE) $(BUILD)/5_4_repair.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/post_route.tcl -- \
-	  sh -c 'ROUND_IN=5_3_repair ROUND_OUT=5_4_repair $(OPENROAD) $(FLOW)/post_route.tcl > $(BUILD)/logs/5_4_repair.log 2>&1 || { tail -20 $(BUILD)/logs/5_4_repair.log; exit 1; }'
+	  sh -c '$(OPENROAD) $(FLOW)/post_route.tcl > $(BUILD)/logs/5_2_repair.log 2>&1 || { tail -20 $(BUILD)/logs/5_2_repair.log; exit 1; }'
 
 # final database, netlist and GDS
 final: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/5_4_repair.odb FORCE
+$(BUILD)/6_final.gds: $(BUILD)/5_2_repair.odb FORCE
 	@$(STAGE) $(BUILD)/6_final.hash $< $(COMMON) $(FLOW)/finish.tcl $(FLOW)/stream.py -- \
 	  sh -c '$(OPENROAD) $(FLOW)/finish.tcl > $(BUILD)/logs/6_final.log 2>&1 || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }'
 
@@ -120,3 +113,12 @@ picture:
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/$(PICTURE_STAGE).def \
 	  -rd png_file=runs/$(PICTURE_STAGE).png
 include flow/eco.mk
+
+# placement picture coloured by unit
+UNITS_STAGE ?= 3_place
+units-picture:
+	PICTURE_DB=$(BUILD)/$(UNITS_STAGE).odb PICTURE_DEF=$(BUILD)/$(UNITS_STAGE).def \
+	  PICTURE_UNITS=$(BUILD)/$(UNITS_STAGE).units \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/units_picture.log 2>&1
+	klayout -zz -r flow/units_picture.py -rd def_file=$(BUILD)/$(UNITS_STAGE).def \
+	  -rd unit_file=$(BUILD)/$(UNITS_STAGE).units -rd png_file=runs/$(UNITS_STAGE)_units.png

@@ -109,10 +109,14 @@ Units
      - ``bank_address``
      - 1
      - cell and neighbour bank, word and half for both maps (the ECO site)
+   * - read select
+     - ``read_select``
+     - 2
+     - one map's selects beside the bank read and the capture, read mux
    * - phase unit
      - ``phase_unit``
      - 2
-     - read mux, interpolation, CORDIC phase
+     - interpolation, CORDIC phase
    * - pair checker
      - ``pair_checker``
      - 1
@@ -444,7 +448,7 @@ free within the pairing-time bound.
 #. list read (list A at the A index and list B at the B index)
 #. bank address
 #. bank read and capture at the bank outputs
-#. read mux
+#. read mux, one ``read_select`` per map at its bank group's channel mouths
 #. interpolation
 #. CORDIC, one per map
 #. phase compare
@@ -977,6 +981,29 @@ about 216 nets against about 500 horizontal tracks on Metal3 and Metal5. No
 vertical wire can cross a bank, and only Metal5 runs over one.
 ``bank_address`` keeps free room around it (placement density near 50%) so
 that the ECO can add its cells without moving many others.
+
+The placement follows the data flow rather than fences. Fences for the read
+selects and phase units made the global placer diverge, so placement is timing
+driven, and the registers of the map, target and ring ports are set beside
+their pins and held there while the rest is placed. The placed position of each
+unit is reported by the flow (``reports/place_units.rpt``) and compared with
+the table above in the run records.
+
+Long wires get repeaters before the clock tree. For a repeater with output
+resistance R_0, input capacitance C_0 and intrinsic delay t_0 driving a wire of
+r and c per unit length, the delay per unit length is least at a spacing of
+L = sqrt(2 (t_0 + R_0 C_0) / (r c)). For ``sg13g2_buf_4`` at the slow corner
+(R_0 about 1.09 kOhm from its delay table, t_0 about 0.11 ns, C_0 a few fF) on
+Metal2 (2.54 Ohm/um, 0.169 fF/um, the slowest signal layer of the kit's RC
+table) L is about 725 um. The resizer bounds unbuffered wires at 500 um. At
+that spacing a wire is about 7% slower than at the optimum, and a net that the
+router takes round a bank channel at up to 1.45 times its Steiner length still
+stays within the optimum.
+
+Each SRAM input must stay within the slew range of the macro's timing tables,
+0.5952 ns at the slow corner, 0.476 ns at the typical and 0.38 ns at the fast
+one. The flow repairs slew at the slow corner only, so it gives every SRAM
+input the limit of 0.38 ns there.
 
 The map stream enters on the notch's inner edges (38 pins), the target stream
 leaves on the south edge between the two bank groups (66 pins), and the ring

@@ -18,6 +18,12 @@ foreach lib $macro_libs {
 read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# register arrays as single registers
+# Mapped later, the detector's line buffer was widened into one 1,008-bit word first,
+# and its flops lost the element names of the RTL.
+yosys proc
+yosys memory_map
+
 # bank address outputs
 # The later revision patches the bank and neighbour selection on the routed database,
 # so these nets must survive as nets instead of being merged into the SRAM input logic.

@@ -443,30 +443,45 @@ module rdp
   logic [11:0] fine_range_b;
   logic [9:0]  fine_doppler_b;
 
-  read_select u_select (
+  // one read mux per map, each beside its bank group's channel mouths
+  read_select u_select_a (
     .clk           (clk_core),
     .rst_n         (rst_core),
     .scan_en       (scan_en),
     .stall         (stall),
     .in_valid      (address_valid),
     .in_pass       (address_pass),
-    .in_select_a   (select_a),
-    .in_select_b   (select_b),
-    .data_a        (data_a),
-    .data_b        (data_b),
+    .in_select     (select_a),
+    .data          (data_a),
     .out_valid     (select_valid),
     .pass          (select_pass),
-    .cell_a        (cell_a),
-    .neighbour_a   (neighbour_a),
-    .weight_a      (weight_a),
-    .fine_range_a  (fine_range_a),
-    .fine_doppler_a(fine_doppler_a),
-    .cell_b        (cell_b),
-    .neighbour_b   (neighbour_b),
-    .weight_b      (weight_b),
-    .fine_range_b  (fine_range_b),
-    .fine_doppler_b(fine_doppler_b)
+    .cell_data     (cell_a),
+    .neighbour_data(neighbour_a),
+    .weight        (weight_a),
+    .fine_range    (fine_range_a),
+    .fine_doppler  (fine_doppler_a)
   );
+
+  // map B's valid and pass equal map A's
+  /* verilator lint_off PINCONNECTEMPTY */
+  read_select u_select_b (
+    .clk           (clk_core),
+    .rst_n         (rst_core),
+    .scan_en       (scan_en),
+    .stall         (stall),
+    .in_valid      (address_valid),
+    .in_pass       (3'd0),
+    .in_select     (select_b),
+    .data          (data_b),
+    .out_valid     (),
+    .pass          (),
+    .cell_data     (cell_b),
+    .neighbour_data(neighbour_b),
+    .weight        (weight_b),
+    .fine_range    (fine_range_b),
+    .fine_doppler  (fine_doppler_b)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // phase units run in lockstep, so unit A's valid serves both
   localparam int SIDE_A_W = 3 + 12 + 10;

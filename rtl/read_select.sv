@@ -7,28 +7,20 @@ module read_select
   input  logic             stall,
   input  logic             in_valid,
   input  logic [2:0]       in_pass,
-  input  select_t          in_select_a,
-  input  select_t          in_select_b,
-  input  logic [3:0][63:0] data_a,
-  input  logic [3:0][63:0] data_b,
+  input  select_t          in_select,
+  input  logic [3:0][63:0] data,
   output logic             out_valid,
   output logic [2:0]       pass,
-  output logic [31:0]      cell_a,
-  output logic [31:0]      neighbour_a,
-  output logic [3:0]       weight_a,
-  output logic [11:0]      fine_range_a,
-  output logic [9:0]       fine_doppler_a,
-  output logic [31:0]      cell_b,
-  output logic [31:0]      neighbour_b,
-  output logic [3:0]       weight_b,
-  output logic [11:0]      fine_range_b,
-  output logic [9:0]       fine_doppler_b
+  output logic [31:0]      cell_data,
+  output logic [31:0]      neighbour_data,
+  output logic [3:0]       weight,
+  output logic [11:0]      fine_range,
+  output logic [9:0]       fine_doppler
 );
 
   typedef struct packed {
     logic [2:0] pass;
-    select_t    select_a;
-    select_t    select_b;
+    select_t    select;
   } carry_t;
 
   // valids of the bank read, capture and select stages
@@ -71,7 +63,7 @@ module read_select
     if (!rst_n) begin
       read_carry <= '0;
     end else begin
-      read_carry <= {in_pass, in_select_a, in_select_b};
+      read_carry <= {in_pass, in_select};
     end
   end
 
@@ -84,9 +76,9 @@ module read_select
   end
 
   // read mux
-  function automatic logic [31:0] pick(logic [3:0][63:0] data, logic [1:0] bank, logic half);
+  function automatic logic [31:0] pick(logic [3:0][63:0] words, logic [1:0] bank, logic half);
     logic [63:0] word;
-    word = data[bank];
+    word = words[bank];
     return half ? word[63:32] : word[31:0];
   endfunction
 
@@ -102,28 +94,18 @@ module read_select
   always_ff @(posedge select_clock or negedge rst_n) begin
     if (!rst_n) begin
       pass <= '0;
-      cell_a <= '0;
-      neighbour_a <= '0;
-      weight_a <= '0;
-      fine_range_a <= '0;
-      fine_doppler_a <= '0;
-      cell_b <= '0;
-      neighbour_b <= '0;
-      weight_b <= '0;
-      fine_range_b <= '0;
-      fine_doppler_b <= '0;
+      cell_data <= '0;
+      neighbour_data <= '0;
+      weight <= '0;
+      fine_range <= '0;
+      fine_doppler <= '0;
     end else begin
       pass <= capture_carry.pass;
-      cell_a <= pick(data_a, capture_carry.select_a.cell_bank, capture_carry.select_a.cell_half);
-      neighbour_a <= pick(data_a, capture_carry.select_a.neighbour_bank, capture_carry.select_a.neighbour_half);
-      weight_a <= capture_carry.select_a.weight;
-      fine_range_a <= capture_carry.select_a.fine_range;
-      fine_doppler_a <= capture_carry.select_a.fine_doppler;
-      cell_b <= pick(data_b, capture_carry.select_b.cell_bank, capture_carry.select_b.cell_half);
-      neighbour_b <= pick(data_b, capture_carry.select_b.neighbour_bank, capture_carry.select_b.neighbour_half);
-      weight_b <= capture_carry.select_b.weight;
-      fine_range_b <= capture_carry.select_b.fine_range;
-      fine_doppler_b <= capture_carry.select_b.fine_doppler;
+      cell_data <= pick(data, capture_carry.select.cell_bank, capture_carry.select.cell_half);
+      neighbour_data <= pick(data, capture_carry.select.neighbour_bank, capture_carry.select.neighbour_half);
+      weight <= capture_carry.select.weight;
+      fine_range <= capture_carry.select.fine_range;
+      fine_doppler <= capture_carry.select.fine_doppler;
     end
   end
 

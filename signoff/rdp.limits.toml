@@ -54,3 +54,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_pair_cycles"
 max = 4096
+
+[[goal]]
+figure = "die_area_um2"
+max = 5149302

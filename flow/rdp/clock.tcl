@@ -58,7 +58,7 @@ read_constraints 1
 estimate_parasitics -placement
 
 # timing repair, setup first and then hold at both corners
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_setup
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

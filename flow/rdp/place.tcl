@@ -12,8 +12,14 @@ if {![llength $bank_address_cells]} {
 }
 set_placement_padding -instances $bank_address_cells -left $bank_address_padding -right $bank_address_padding
 
-# global placement
-global_placement -density $place_density -skip_io
+# global placement, timing-driven
+# Timing weights draw each read mux and phase unit to its group's channel mouths and
+# bank_address between them. Fences for those units made the placer diverge (GPL-0307).
+source $flow_dir/rdp/units.tcl
+set pin_registers [hold_pin_registers $pin_register_depth]
+global_placement -density $place_density -skip_io -timing_driven
+release_pin_registers $pin_registers
+report_units [label_units] $build_dir/reports/place_units.rpt
 
 # scan chains
 source $flow_dir/rdp/scan_chains.tcl
@@ -21,7 +27,7 @@ check_constraints
 
 # buffering and sizing
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 

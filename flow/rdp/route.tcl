@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # repair on global-route parasitics
-repair_design
+repair_design -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt

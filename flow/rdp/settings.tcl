@@ -18,6 +18,15 @@ set list_b_x 900.0
 set place_density 0.60
 set channel_density 0.50
 set bank_address_padding 4
+# distance of the pin registers from their pins, in um
+set pin_register_depth 12.0
+
+# longest unbuffered wire, from the repeater spacing of sg13g2_buf_4 on Metal2 at the
+# slow corner with room for detours round the bank channels
+set max_wire_length 500
+
+# tightest SRAM input slew of the three corners, in ns
+set sram_input_slew 0.38
 
 # clock tree
 set cts_cluster_size 8

@@ -16,23 +16,29 @@ array set macro_suffix {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_
 # The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF units, which the
 # resizer takes as zero and stops on. The flow reads a copy in the build folder with the
 # value in pF (0.064, the largest load of its tables).
+# Sign-off holds each SRAM input to the slew range of its tables, 0.476 ns at the typical
+# corner and 0.38 ns at the fast one, while the flow repairs slew at the slow corner alone.
+# The copies therefore give every SRAM input the tightest of these limits.
 proc macro_view {macro suffix} {
-  global platform build_dir
+  global platform build_dir sram_input_slew
   set copy $build_dir/views/${macro}_$suffix.lib
-  if {![file exists $copy]} {
-    file mkdir [file dirname $copy]
-    set in [open $platform/lib/${macro}_$suffix.lib]
-    set text [read $in]
-    close $in
-    set count [regsub -all {max_capacitance\s*:\s*"6\.4e-14"} $text {max_capacitance : 0.064} text]
-    if {$count == 0} {
-      stop "no A_DOUT capacitance limit to correct in ${macro}_$suffix.lib"
-    }
-    set out [open $copy.tmp w]
-    puts -nonewline $out $text
-    close $out
-    file rename -force $copy.tmp $copy
+  file mkdir [file dirname $copy]
+  set in [open $platform/lib/${macro}_$suffix.lib]
+  set text [read $in]
+  close $in
+  set count [regsub -all {max_capacitance\s*:\s*"6\.4e-14"} $text {max_capacitance : 0.064} text]
+  if {$count == 0} {
+    stop "no A_DOUT capacitance limit to correct in ${macro}_$suffix.lib"
   }
+  set count [regsub -all {max_transition(\s*):(\s*)"0\.[0-9]+"} $text \
+    "max_transition\\1:\\2\"$sram_input_slew\"" text]
+  if {$count == 0} {
+    stop "no SRAM input slew limit to tighten in ${macro}_$suffix.lib"
+  }
+  set out [open $copy.[pid] w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $copy.[pid] $copy
   return $copy
 }
 
