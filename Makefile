@@ -12,7 +12,7 @@ export BUILD_DIR := $(CURDIR)/$(BUILD)
 export THREADS
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place cts route post-route final gds views signoff early ci-flow bench ci clean picture units-picture
+.PHONY: all synth floorplan place cts route post-route closure final gds views signoff early ci-flow bench ci clean picture units-picture
 
 all: final
 
@@ -39,7 +39,7 @@ $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb FORCE
 # clock trees and timing repair
 cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb FORCE
-	@$(STAGE) $(BUILD)/4_cts.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/clock.tcl -- \
+	@$(STAGE) $(BUILD)/4_cts.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/clock_gates.tcl $(FLOW)/clock.tcl -- \
 	  sh -c '$(OPENROAD) $(FLOW)/clock.tcl > $(BUILD)/logs/4_cts.log 2>&1 || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }'
 
 # global and detailed routing
@@ -54,9 +54,15 @@ $(BUILD)/5_2_repair.odb: $(BUILD)/5_route.odb FORCE
 	@$(STAGE) $(BUILD)/5_2_repair.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/post_route.tcl -- \
 	  sh -c '$(OPENROAD) $(FLOW)/post_route.tcl > $(BUILD)/logs/5_2_repair.log 2>&1 || { tail -20 $(BUILD)/logs/5_2_repair.log; exit 1; }'
 
+# last repairs on the routed database by a scripted ECO
+closure: $(BUILD)/5_3_closure.odb
+$(BUILD)/5_3_closure.odb: $(BUILD)/5_2_repair.odb FORCE
+	@$(STAGE) $(BUILD)/5_3_closure.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/closure.tcl -- \
+	  sh -c '$(OPENROAD) $(FLOW)/closure.tcl > $(BUILD)/logs/5_3_closure.log 2>&1 || { tail -20 $(BUILD)/logs/5_3_closure.log; exit 1; }'
+
 # final database, netlist and GDS
 final: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/5_2_repair.odb FORCE
+$(BUILD)/6_final.gds: $(BUILD)/5_3_closure.odb FORCE
 	@$(STAGE) $(BUILD)/6_final.hash $< $(COMMON) $(FLOW)/finish.tcl $(FLOW)/stream.py -- \
 	  sh -c '$(OPENROAD) $(FLOW)/finish.tcl > $(BUILD)/logs/6_final.log 2>&1 || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }'
 

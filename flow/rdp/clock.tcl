@@ -3,6 +3,12 @@ source [file dirname [info script]]/repair.tcl
 read_stage 3_place
 read_constraints
 
+# clock gates beside their registers
+# Groups of 200 um keep every register within 200 um of its gate. Groups of 150 um
+# cost 0.46 ns of setup after the tree, groups of 250 um 150 more hold buffers.
+source $flow_dir/rdp/clock_gates.tcl
+place_clock_gates 200 $build_dir/reports/clock_gates.rpt u_bank_address.u_gate.u_cell
+
 # clock trees
 # IHP's fanout limit of 8 binds clock nets too. Leaves are clustered by seven sinks, one
 # below the limit, so that any leaf can take the flop that the later revision adds.
@@ -61,8 +67,9 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_setup
 repair_timing -hold -hold_margin $hold_margin -verbose
+# No mirroring here: its result varied between runs of the same database, and the
+# next legalisation puts the cells back to their rows' orientation anyway.
 detailed_placement
-optimize_mirroring
 if {[catch {check_placement -verbose -report_file_name $build_dir/reports/cts_check.rpt} message]} {
   stop "illegal placement after the tree: $message"
 }

@@ -32,7 +32,10 @@ read_spefs
 timing_figures $build_dir/reports/5_2_repair_start_timing.rpt
 repair_design -slew_margin 10 -cap_margin 10
 # Buffers are not removed: a removal merges nets whose wires would be lost.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100 -skip_buffer_removal
+# Rebuffering strung up to 18 sg13g2_buf_1 in series here (2.2 ns on one path), so
+# setup is repaired by sizing, pin swaps and cloning only.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100 -skip_buffer_removal \
+  -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 legalise_changed

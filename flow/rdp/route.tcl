@@ -26,7 +26,10 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 estimate_parasitics -global_routing
 # Buffers are not removed once the nets are globally routed: the router crashes on
 # a net that a removal merges (GlobalRouter::removeNet).
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100 -skip_buffer_removal
+# Rebuffering strung up to 18 sg13g2_buf_1 in series here (2.2 ns on one path), so
+# setup is repaired by sizing, pin swaps and cloning only.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100 -skip_buffer_removal \
+  -skip_buffering
 # Hold stays as the clock stage left it until the repair on extracted parasitics.
 # Hold repair here crashed the router in the same way.
 global_route -start_incremental
