@@ -5,20 +5,29 @@ read_db $database
 set block [ord::get_db_block]
 set input [[$block findBTerm "scan_in\[3\]"] getNet]
 
+# scan data pins on a net, through any repeaters that placement put on it
 proc scan_loads {net} {
-  lmap iterm [$net getITerms] {
-    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend loads $iterm
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      lappend loads {*}[scan_loads [[$inst findITerm X] getNet]]
+    }
   }
+  return $loads
 }
 
 set first [lindex [scan_loads $input] 0]
 if {$first eq ""} {
-  puts "scan_in\[3\] drives no flop directly"
+  puts "scan_in\[3\] drives no flop"
   exit 1
 }
 set second [lindex [scan_loads [[[$first getInst] findITerm Q] getNet]] 0]
 if {$second eq ""} {
-  puts "the first flop of chain 3 drives no flop directly"
+  puts "the first flop of chain 3 drives no flop"
   exit 1
 }
 $second disconnect
