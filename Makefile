@@ -70,7 +70,14 @@ gds: final
 
 # hand-off views: timing models and parasitics for each corner, abstract
 VIEW_CORNERS := slow typ fast
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/rdp_$(corner).lib)
+VIEW_COPIES := rdp.gds rdp.v rdp_func.sdc rdp_shift.sdc
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/rdp_$(corner).lib) $(addprefix $(BUILD)/views/,$(VIEW_COPIES))
+$(BUILD)/views/rdp.%: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(BUILD)/6_final.$* $@
+$(BUILD)/views/rdp_%.sdc: constraints/rdp_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 $(BUILD)/views/rdp_%.lib: $(BUILD)/6_final.gds FORCE
 	@$(STAGE) $(BUILD)/views_$*.hash $(BUILD)/6_final.odb $(COMMON) $(FLOW)/extract.tcl $(FLOW)/views.tcl -- \
 	  sh -c 'CORNER=$* $(OPENROAD) $(FLOW)/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }'
