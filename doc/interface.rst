@@ -9,7 +9,9 @@ map, target and ring groups is registered at its pin before any logic, and
 every output comes straight from a register. ``tgt_ready``, ``scan_en`` and
 ``scan_mode`` are the exceptions, and ``scan_out`` is tied low in the RTL. The
 function behind the ports, the record formats and the resets are described in
-Navsari-RDP specification.
+Navsari-RDP specification. Both revisions of the block, the base revision and
+the ECO revision ``rdp_eco``, have the interface described here, and the one
+difference in their records is given in section ECO revision.
 
 Ports
 -----
@@ -533,45 +535,89 @@ domains, both outcomes are listed and status tells which one occurred.
 Pin order
 ---------
 
-The lists give the flow's pin placement order along each edge, from the end
-named first. Clocks and resets sit nearest the corner, handshake pins follow,
-and data bits follow in ascending order. On the south edge the handshake pins
-sit in the middle of the data bits, because ``tgt_ready`` reaches about 70 flops
-without a register and its buffer tree is shortest from the centre.
+The lists give the order in which the floorplan places the signal pins along
+each edge, from the end named first, on a pitch of 8 um. The order is the same
+in both revisions. Pin layers and positions are given in Navsari-RDP
+integration, section Pins.
 
-Vertical edge of the notch (x = 2W/3), from the notch's inner corner
-northward (22 pins):
+Vertical edge of the notch (x = 2W/3), northward from the notch's inner corner
+(21 pins):
 
 #. ``clk_core``
-#. ``rst_core_n``
 #. ``map_valid``
 #. ``map_ready``
-#. ``map_frame``
 #. ``map_slope``
+#. ``map_frame``
 #. ``map_data[0]`` to ``map_data[15]``, ascending
 
-Horizontal edge of the notch (y = 2H/3), from the notch's inner corner
-eastward (16 pins):
+Horizontal edge of the notch (y = 2H/3), eastward from the notch's inner corner
+(17 pins):
 
+#. ``rst_core_n``
 #. ``map_data[16]`` to ``map_data[31]``, ascending
 
-South edge, between the two bank groups, from west to east (66 pins):
+South edge, centred between the two bank groups, from west to east (66 pins):
 
-#. ``tgt_data[0]`` to ``tgt_data[31]``, ascending
 #. ``tgt_valid``
 #. ``tgt_ready``
-#. ``tgt_data[32]`` to ``tgt_data[63]``, ascending
+#. ``tgt_data[0]`` to ``tgt_data[63]``, ascending
 
-West edge, above group A, from the northwest corner southward (25 pins):
+West edge, above group A, from south to north (25 pins):
 
 #. ``clk_ring``
 #. ``rst_ring_n``
+#. ``ring_in``
+#. ``ring_out``
 #. ``ring_shift``
 #. ``ring_capture``
 #. ``ring_update``
-#. ``ring_in``
-#. ``ring_out``
 #. ``scan_en``
 #. ``scan_mode``
 #. ``scan_in[0]`` to ``scan_in[7]``, ascending
 #. ``scan_out[0]`` to ``scan_out[7]``, ascending
+
+The supply pins ``VDD`` and ``VSS`` are the TopMetal1 stripes of the block's
+power grid and have no place in this order.
+
+ECO revision
+------------
+
+The ECO revision ``rdp_eco`` has the same ports, pin order, ring register map,
+protocols and reset behaviour as the base revision. It differs only in the
+Doppler neighbour that the candidate pipeline reads to interpolate the phase of
+a peak. For a peak in bin d with offset off_d the neighbour is bin d + 1 when
+off_d >= 0 and bin d - 1 otherwise. At the Doppler seam the base revision
+replaces a neighbour outside bins 0 to 31 by the edge cell itself, and the ECO
+revision wraps it to the opposite edge of the same range row r.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - peak
+     - neighbour, base revision
+     - neighbour, ECO revision
+   * - bin 0, off_d < 0
+     - bin 0 itself (bank 0, word {r, 0}, half 0)
+     - bin 31 (bank 3, word {r, 3}, half 1)
+   * - bin 31, off_d >= 0
+     - bin 31 itself (bank 3, word {r, 3}, half 1)
+     - bin 0 (bank 0, word {r, 0}, half 0)
+   * - every other peak
+     - bin d + 1 or d - 1
+     - as in the base revision
+
+The rule applies to the peaks of both maps. With the edge cell as its own
+neighbour, the base revision returns the phase of the edge cell alone. The ECO
+revision interpolates across the seam, as it does between any two bins. At
+off_d = 0 the neighbour has no weight (w = 0), so a peak in bin 31 with
+off_d = 0 gives the same phase in both revisions.
+
+Only the ``diff`` field of a target record can change, and with it whether the
+pair passes ``phase_tol``. For frames with peaks at the seam the two revisions
+can therefore send different target records, and a different ``targets`` count
+in the EOF record. The fine positions, the pass, the record order, the
+candidate count and the ring status are the same in both. The peak test and the
+sub-bin offsets treat Doppler as circular in both revisions.
+How a revision is chosen for the chip is given in Navsari-RDP integration,
+section Revisions.
