@@ -110,6 +110,7 @@ ci:
 	signoff run signoff/rdp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) check-scan check-x
+	$(MAKE) eco-ci
 
 clean:
 	rm -rf $(BUILD)

@@ -1,5 +1,5 @@
 include = "signoff/rdp_eco.limits.toml"
-design = "build/rdp_eco/source/design.json"
+design = "$build/source/design.json"
 patience = 4
 
 # the build folders of the revision and of its base; others are judged with -D
@@ -105,11 +105,53 @@ reason = "the status snapshot is held while its request is high and copied once 
 # frozen parts of the base layout
 # Placement is not kept, because it forbids any start cell moving and the ECO may move
 # up to 300 standard cells. It is also the only item that covers the macros, so their
-# places are not judged here. The floorplan check judges only their orientation and
-# keepouts, so the ECO must leave them fixed. Logic and netlist change by design and are
-# proved by equiv against the resynthesised RTL.
+# places are judged by the project's own check (make eco-check), against the base.
+# Logic and netlist change by design and are proved by equiv against the resynthesised
+# RTL.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_bank_address.seam_crossing$_DFF_PN0_"]
 reason = "the seam flag of bank_address is the one new sink, on the spare leaf of u_bank_address.u_gate"
+
+# the specification's bound on the patch, hold cells on the changed SRAM inputs included
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 300
+
+# own checks of the revision, each seen to fail on a planted fault
+[[fault]]
+name = "eco_flag_far_leaf"
+build = "openroad -no_init -no_splash -exit tests/faults/eco_far_leaf.tcl"
+command = "make eco-check ECO_DB=build/rdp_eco/6_final.odb"
+says = "FAIL leaf"
+needs = ["build/rdp_eco/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
+
+[[fault]]
+name = "eco_flag_off_chain"
+build = "openroad -no_init -no_splash -exit tests/faults/eco_flag_off_chain.tcl"
+command = "make eco-check ECO_DB=build/rdp_eco/6_final.odb"
+says = "FAIL chain"
+needs = ["build/rdp_eco/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
+
+[[fault]]
+name = "eco_flag_no_shift"
+build = "openroad -no_init -no_splash -exit tests/faults/eco_flag_no_shift.tcl"
+command = "make eco-check-scan ECO_DB=build/rdp_eco/6_final.odb"
+says = "scan_shift: FAIL"
+needs = ["build/rdp_eco/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
+
+[[fault]]
+name = "eco_moved_bank"
+build = "openroad -no_init -no_splash -exit tests/faults/eco_moved_bank.tcl"
+command = "make eco-check ECO_DB=build/rdp_eco/6_final.odb"
+says = "FAIL macros"
+needs = ["build/rdp_eco/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
+
+[[fault]]
+name = "eco_flipped_bank"
+build = "env PLACED_DB=build/rdp_eco/6_final.odb openroad -no_init -no_splash -exit tests/faults/flip_bank.tcl"
+command = "make eco-check ECO_DB=build/rdp_eco/6_final.odb"
+says = "FAIL macros"
+needs = ["build/rdp_eco/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]

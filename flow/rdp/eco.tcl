@@ -15,10 +15,11 @@ follow_edits
 note_layout
 
 # Circular Doppler neighbour on the routed base. The base clamps a neighbour beyond
-# bin 0 or 31 to the edge cell. The revision lets a registered seam flag lift that
-# clamp, which on the kept bank address nets is a correction of bank 0 and 3 enables,
-# their word address bits and the neighbour select, made where a map's peak sits at
-# the seam and the flag is set. Macros, pins and the clock tree stay as they are.
+# bin 0 or 31 to the edge cell. In the revision a registered seam flag lifts that
+# clamp. Where a map's peak sits at the seam and the flag is set, the neighbour bank
+# and half of its select are inverted, which the base's read decode turns into the
+# enable of the opposite edge bank, and the two low word bits of that bank are set at
+# its SRAM pins. Macros, pins and the clock tree stay as they are.
 
 # Bus bits that synthesis kept as single nets carry escaped brackets in the database.
 proc net {name} {
@@ -42,10 +43,27 @@ proc driver {net} {
   stop "net [$net getName] has no driver"
 }
 
-set added {}
+proc out_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
 
-proc gate {master name pins} {
-  global block added
+proc sequential {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [$master isSequential]}
+}
+
+# Each new cell is placed later at the point given here, or, with none, at the middle
+# of the cells that it connects.
+set added {}
+array set target {}
+
+proc gate {master name pins {at {}}} {
+  global block added target
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_$name]
   if {$cell eq "NULL"} {
     stop "cannot add eco_$name"
@@ -54,6 +72,9 @@ proc gate {master name pins} {
     [$cell findITerm $pin] connect $value
   }
   lappend added $cell
+  if {[llength $at]} {
+    set target($cell) $at
+  }
   return $cell
 }
 
@@ -62,6 +83,37 @@ proc output {cell pin} {
   set net [odb::dbNet_create $block "[$cell getName]_$pin"]
   [$cell findITerm $pin] connect $net
   return $net
+}
+
+proc middle {points} {
+  set xs 0
+  set ys 0
+  foreach point $points {
+    lassign $point x y
+    incr xs $x
+    incr ys $y
+  }
+  list [expr {$xs / [llength $points]}] [expr {$ys / [llength $points]}]
+}
+
+proc centre {insts} {
+  middle [lmap inst $insts {$inst getLocation}]
+}
+
+# a point just outside the halo of a macro, facing one of its pins
+proc pin_place {macro pin} {
+  global macro_halo
+  set box [[$macro findITerm $pin] getBBox]
+  set body [$macro getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set gap [expr {round(($macro_halo + 4.0) * $dbu)}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMax] >= [$body yMax]} {
+    set y [expr {[$body yMax] + $gap}]
+  } else {
+    set y [expr {[$body yMin] - $gap}]
+  }
+  list $x $y
 }
 
 # Moves the driver of a kept net onto a new net and gives the kept net to the
@@ -73,7 +125,32 @@ proc take_over {name} {
   set base [odb::dbNet_create $block "eco_base_[regsub -all {[\[\]]} $name _]"]
   $source disconnect
   $source connect $base
-  return [list $base $kept]
+  return [list $base $kept $source]
+}
+
+# Macro pins and register inputs that a pin reaches through logic.
+proc reached {iterm} {
+  set ends {}
+  set seen {}
+  set todo [list $iterm]
+  while {[llength $todo]} {
+    set todo [lassign $todo load]
+    set inst [$load getInst]
+    if {[sequential $inst]} {
+      lappend ends "[$inst getName]/[[$load getMTerm] getName]"
+      continue
+    }
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    set net [out_net $inst]
+    if {$net eq "NULL"} continue
+    foreach next [$net getITerms] {
+      if {[$next isInputSignal]} {
+        lappend todo $next
+      }
+    }
+  }
+  lsort -unique $ends
 }
 
 # stage registers of the bank address unit
@@ -110,7 +187,7 @@ proc stage_flop {net} {
         [lsearch -exact $stage_flops [$inst getName]] >= 0} {
       return $inst
     } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-      set found [stage_flop [[lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]]
+      set found [stage_flop [out_net $inst]]
       if {$found ne ""} {
         return $found
       }
@@ -131,29 +208,34 @@ foreach map {a b} {
     }
     set list_bit($map,$bit) $list_net
     set stage_bit($map,$bit) [[$flop findITerm Q] getNet]
-    set any_stage_flop $flop
   }
-}
-
-# seam compare
-# A peak sits at the seam when every bin bit differs from the offset sign: bin 31 with
-# a positive offset or bin 0 with a negative one.
-proc seam {bins sign prefix} {
-  set terms {}
-  foreach bin $bins bit {0 1 2 3 4} {
-    lappend terms [output [gate sg13g2_xor2_1 ${prefix}_differs$bit [list A $bin B $sign]] X]
-  }
-  set low [output [gate sg13g2_nand3_1 ${prefix}_low [list A [lindex $terms 0] B [lindex $terms 1] C [lindex $terms 2]]] Y]
-  set high [output [gate sg13g2_nand2_1 ${prefix}_high [list A [lindex $terms 3] B [lindex $terms 4]]] Y]
-  return [output [gate sg13g2_nor2_1 ${prefix}_seam [list A $low B $high]] Y]
 }
 
 # seam flag, registered with the stage from the list read data of both maps
-foreach map {a b} {
-  set bins [lmap bit {7 8 9 10 11} {set list_bit($map,$bit)}]
-  set incoming($map) [seam $bins $list_bit($map,21) incoming_$map]
+# A peak sits at the seam at bin 31 with a positive offset or at bin 0 with a negative one.
+# Each map's term is made beside its list's read data pins, where the data arrive 0.6 to
+# 1 ns before the repeater chains bring them to the stage flops, and reaches the flag on
+# one net, low at the seam, which the repair buffers.
+proc seam_term {bins sign prefix at} {
+  lassign $bins b0 b1 b2 b3 b4
+  set ones_low [output [gate sg13g2_nand3_1 ${prefix}_ones_low [list A $b0 B $b1 C $b2] $at] Y]
+  set ones_high [output [gate sg13g2_nand2_1 ${prefix}_ones_high [list A $b3 B $b4] $at] Y]
+  set zeros_low [output [gate sg13g2_nor3_1 ${prefix}_zeros_low [list A $b0 B $b1 C $b2] $at] Y]
+  set zeros_high [output [gate sg13g2_nor2_1 ${prefix}_zeros_high [list A $b3 B $b4] $at] Y]
+  set up [output [gate sg13g2_nor3_1 ${prefix}_up [list A $ones_low B $ones_high C $sign] $at] Y]
+  set down [output [gate sg13g2_and3_1 ${prefix}_down [list A $zeros_low B $zeros_high C $sign] $at] X]
+  output [gate sg13g2_nor2_2 ${prefix}_none [list A $up B $down] $at] Y
 }
-set flag_d [output [gate sg13g2_or2_1 seam_either [list A $incoming(a) B $incoming(b)]] X]
+
+foreach map {a b} {
+  set places {}
+  foreach bit $record_bits {
+    set pin [driver $list_bit($map,$bit)]
+    lappend places [pin_place [$pin getInst] [[$pin getMTerm] getName]]
+  }
+  set bins [lmap bit {7 8 9 10 11} {set list_bit($map,$bit)}]
+  set no_seam($map) [seam_term $bins $list_bit($map,21) incoming_$map [middle $places]]
+}
 
 set leaf_report [open $::env(BASE_BUILD)/reports/eco_leaf.rpt]
 set leaf_name [lindex [split [gets $leaf_report]] 1]
@@ -180,6 +262,8 @@ if {$chain_next eq ""} {
 set flag_name {u_bank_address.seam_crossing$_DFF_PN0_}
 set flag [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] $flag_name]
 lappend added $flag
+set target($flag) [centre [lmap iterm [$leaf getITerms] {$iterm getInst}]]
+set flag_d [output [gate sg13g2_nand2_2 seam_either [list A $no_seam(a) B $no_seam(b)] $target($flag)] Y]
 [$flag findITerm CLK] connect $leaf
 [$flag findITerm D] connect $flag_d
 [$flag findITerm RESET_B] connect [[$chain_next findITerm RESET_B] getNet]
@@ -191,73 +275,191 @@ set flag_q [odb::dbNet_create $block u_bank_address.seam_crossing]
 [$flag findITerm Q] connect $flag_q
 [$chain_next findITerm SCD] connect $flag_q
 
-# corrections for each map
-# The bank of a peak at the seam is read for the cell itself, so the enable of the
-# opposite edge bank is taken from it. The word address bits and the neighbour
-# bank and half of the opposite edge are inverted.
+# wrap conditions for each map
+# Two levels from the stage flops and the flag, both low on a wrap, made beside the base
+# drivers of the select nets that they correct first.
 foreach map {a b} {
-  set bins [lmap bit {7 8 9 10 11} {set stage_bit($map,$bit)}]
-  set at_seam [seam $bins $stage_bit($map,21) stage_$map]
-  set wrap [output [gate sg13g2_and2_1 wrap_$map [list A $at_seam B $flag_q]] X]
+  set at [centre [lmap bit {26 27 28} {[driver [net "select_$map\[$bit\]"]] getInst}]]
+  lassign [lmap bit {7 8 9 10 11} {set stage_bit($map,$bit)}] b0 b1 b2 b3 b4
   set sign $stage_bit($map,21)
-  set wrap_up [output [gate sg13g2_nor2b_1 wrap_up_$map [list A $sign B_N $wrap]] Y]
-  set wrap_down [output [gate sg13g2_and2_1 wrap_down_$map [list A $sign B $wrap]] X]
+  set prefix stage_$map
+  set ones_low [output [gate sg13g2_nand3_1 ${prefix}_ones_low [list A $b0 B $b1 C $b2] $at] Y]
+  set ones_high [output [gate sg13g2_nand3_1 ${prefix}_ones_high [list A $b3 B $b4 C $flag_q] $at] Y]
+  set zeros_low [output [gate sg13g2_nor3_1 ${prefix}_zeros_low [list A $b0 B $b1 C $b2] $at] Y]
+  set zeros_high [output [gate sg13g2_nor2_1 ${prefix}_zeros_high [list A $b3 B $b4] $at] Y]
+  set no_wrap_up($map) [output [gate sg13g2_or3_1 no_wrap_up_$map [list A $ones_low B $ones_high C $sign] $at] X]
+  set no_wrap_down($map) [output [gate sg13g2_nand4_1 no_wrap_down_$map [list A $zeros_low B $zeros_high \
+    C $sign D $flag_q] $at] Y]
+  # the far edge banks get the terms through buffers of their own, off the select path
+  set send_up($map) [output [gate sg13g2_buf_2 send_up_$map [list A $no_wrap_up($map)] $at] X]
+  set send_down($map) [output [gate sg13g2_buf_2 send_down_$map [list A $no_wrap_down($map)] $at] X]
+}
 
-  lassign [take_over "read_$map\[0\]"] read0 read0_kept
-  lassign [take_over "read_$map\[3\]"] read3 read3_kept
-  gate sg13g2_a21o_1 read0_$map [list A1 $wrap_up A2 $read3 B1 $read0 X $read0_kept]
-  gate sg13g2_a21o_1 read3_$map [list A1 $wrap_down A2 $read0 B1 $read3 X $read3_kept]
-
-  # bank 0 word bits 1:0, bank 3 word bits 28:27 of the 9-bit addresses
-  foreach bit {0 1} {
-    lassign [take_over "addr_$map\[$bit\]"] base kept
-    gate sg13g2_xor2_1 addr0_${map}_$bit [list A $base B $wrap_up X $kept]
-  }
-  foreach bit {27 28} {
-    lassign [take_over "addr_$map\[$bit\]"] base kept
-    gate sg13g2_xor2_1 addr3_${map}_$bit [list A $base B $wrap_down X $kept]
-  }
-
-  # neighbour half 26, neighbour bank 28:27 of the select
+# select corrections
+# On a wrap the base's neighbour bank (28:27) and half (26) hold the clamped bin, 31 or
+# 0, all ones or all zeros, and the wrapped bin has them inverted: a wrap up clears them
+# and a wrap down sets them, two NAND levels on the base's path. The read mux and the
+# enables of the edge banks (MEN, REN and their capture flags) are decoded from these
+# nets and take the correction with them.
+foreach map {a b} {
   foreach bit {26 27 28} {
-    lassign [take_over "select_$map\[$bit\]"] base kept
-    gate sg13g2_xor2_1 select_${map}_$bit [list A $base B $wrap X $kept]
+    lassign [take_over "select_$map\[$bit\]"] base kept source
+    set select_base($map,$bit) $base
+    set select_kept($map,$bit) $kept
+    set at [centre [list [$source getInst]]]
+    set kept_up [output [gate sg13g2_nand2_1 select_${map}_${bit}_up [list A $base B $no_wrap_up($map)] $at] Y]
+    gate sg13g2_nand2_2 select_${map}_$bit [list A $kept_up B $no_wrap_down($map) Y $kept] $at
+    foreach load [$kept getITerms] {
+      if {![$load isInputSignal]} continue
+      foreach end [reached $load] {
+        if {[string match */A_ADDR* $end]} {
+          stop "select_$map\[$bit\] reaches the word address $end"
+        }
+      }
+    }
+  }
+}
+
+# SRAMs of each map, found from the kept bank enables through buffers
+proc enabled_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "A_REN"} {
+      return $inst
+    }
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set found [enabled_macro [out_net $inst]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+foreach map {a b} {
+  foreach bank {0 3} {
+    set sram($map,$bank) [enabled_macro [net "read_$map\[$bank\]"]]
+    if {$sram($map,$bank) eq ""} {
+      stop "read_$map\[$bank\] reaches no SRAM read enable"
+    }
+    set reached_by_select 0
+    foreach bit {27 28} {
+      foreach load [[net "select_$map\[$bit\]"] getITerms] {
+        if {[$load isInputSignal] && "[$sram($map,$bank) getName]/A_REN" in [reached $load]} {
+          set reached_by_select 1
+        }
+      }
+    }
+    if {!$reached_by_select} {
+      stop "the read enable of [$sram($map,$bank) getName] is not decoded from select_$map"
+    }
+  }
+}
+
+# inner banks on the base's select
+# Synthesis decodes an inner bank's enable from one select bit and a term of the stage
+# flops (bank 2 of map A from select_a[28] and a neighbour bit 1 made from the bin bits),
+# so the corrected select_a[28] alone enabled bank 2 on a wrap down. Banks 1 and 2 are
+# idle on a wrap in both revisions, and elsewhere the corrected and base nets agree, so
+# every load that leads only to an inner bank's enables is moved back to the base net.
+foreach map {a b} {
+  set inner {}
+  foreach bank {1 2} {
+    set macro [enabled_macro [net "read_$map\[$bank\]"]]
+    if {$macro eq ""} {
+      stop "read_$map\[$bank\] reaches no SRAM read enable"
+    }
+    lappend inner [$macro getName]
+  }
+  foreach bit {26 27 28} {
+    foreach load [$select_kept($map,$bit) getITerms] {
+      if {![$load isInputSignal]} continue
+      set ends [reached $load]
+      set to_inner 0
+      set elsewhere {}
+      foreach end $ends {
+        if {[regsub {/[^/]*$} $end {}] in $inner} {
+          set to_inner 1
+        } elseif {![string match *read_done* $end]} {
+          lappend elsewhere $end
+        }
+      }
+      if {!$to_inner} continue
+      if {[llength $elsewhere]} {
+        stop "select_$map\[$bit\] reaches an inner bank and [lindex $elsewhere 0] through one load"
+      }
+      $load disconnect
+      $load connect $select_base($map,$bit)
+      puts "inner bank load [[$load getInst] getName]/[[$load getMTerm] getName] moved to [$select_base($map,$bit) getName]"
+    }
+  }
+}
+
+# word address corrections at the edge banks' pins
+# Shared terms of the base's address logic carry one bank's read address into the
+# others (addr_a[28] reaches A_ADDR[1] of all four banks), so the low word bits are set
+# at the pins themselves. A pin carries the read address only while A_WEN is low, so
+# the write enable gates the correction. On a wrap up bank 0 reads word {r, 0}, on a
+# wrap down bank 3 reads word {r, 3}.
+proc pin_gate {macro pin master name pins} {
+  global block
+  set iterm [$macro findITerm $pin]
+  set base [$iterm getNet]
+  set corrected [odb::dbNet_create $block "eco_${name}_X"]
+  $iterm disconnect
+  $iterm connect $corrected
+  gate $master $name [concat [list A $base] $pins [list X $corrected]] [pin_place $macro $pin]
+}
+
+foreach map {a b} {
+  set bank0 $sram($map,0)
+  set keep [output [gate sg13g2_or2_1 keep0_$map [list A [[$bank0 findITerm A_WEN] getNet] \
+    B $send_up($map)] [pin_place $bank0 A_WEN]] X]
+  foreach bit {0 1} {
+    pin_gate $bank0 "A_ADDR\[$bit\]" sg13g2_and2_1 addr0_${map}_$bit [list B $keep]
+  }
+
+  set bank3 $sram($map,3)
+  set raise [output [gate sg13g2_nor2_1 raise3_$map [list A [[$bank3 findITerm A_WEN] getNet] \
+    B $send_down($map)] [pin_place $bank3 A_WEN]] Y]
+  foreach bit {0 1} {
+    pin_gate $bank3 "A_ADDR\[$bit\]" sg13g2_or2_1 addr3_${map}_$bit [list B $raise]
   }
 }
 
 puts "eco cells added: [llength $added]"
 
 # placement
-# Each new cell starts at the middle of the pins it connects and is legalised with
-# every other cell locked, so that only the new cells move.
+# The flag joins its leaf, the wrap terms and select gates sit on the select nets' base
+# drivers, the pin gates beside their SRAM pins outside the halo, and the rest between
+# the cells they connect. Each is legalised with every other cell locked, so that only
+# the new cells move.
 set placed {}
+foreach cell $added {
+  if {[info exists target($cell)]} {
+    $cell setLocation {*}$target($cell)
+    $cell setPlacementStatus PLACED
+    lappend placed $cell
+  }
+}
 for {set pass 0} {$pass < 6 && [llength $placed] < [llength $added]} {incr pass} {
   foreach cell $added {
     if {[lsearch -exact $placed $cell] >= 0} continue
-    set xs {}
-    set ys {}
-    if {$cell eq $flag} {
-      set others [lmap iterm [$leaf getITerms] {$iterm getInst}]
-    } else {
-      set others {}
-      foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        foreach other [$net getITerms] {
-          lappend others [$other getInst]
+    set others {}
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst ne $cell && ([lsearch -exact $added $inst] < 0 || [lsearch -exact $placed $inst] >= 0)} {
+          lappend others $inst
         }
       }
     }
-    foreach other $others {
-      if {$other eq $cell} continue
-      if {[lsearch -exact $added $other] >= 0 && [lsearch -exact $placed $other] < 0} continue
-      lassign [$other getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {![llength $xs]} continue
-    $cell setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    if {![llength $others]} continue
+    $cell setLocation {*}[centre $others]
     $cell setPlacementStatus PLACED
     lappend placed $cell
   }
@@ -283,45 +485,137 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # repair of the patched paths
-# The kept nets now hang on single correction gates, which met 0.25 pF and -8.5 ns
-# unrepaired. The base's extracted parasitics stand for its wires and placement
-# estimates for the new nets. The base meets timing, so the repair touches only the
-# patched paths, and hold is repaired with half the base's margin to keep to them.
+# The base's own misses (setup at the slow corner, slew) are not the patch's, so the
+# repair is kept to the nets whose pins differ from the base and to the cells on them.
+# Every other net and cell is held.
+array set base_pins [array get pins_of]
+array set base_master [array get master_of]
+array set base_place [array get place_of]
+
+proc repair_patch {} {
+  global base_pins base_master setup_margin hold_margin max_wire_length
+  set block [ord::get_db_block]
+  set free {}
+  set held {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {![info exists base_pins($name)] || $base_pins($name) ne [net_pins $net]} {
+      dict set free $name 1
+    } else {
+      lappend held $net
+    }
+  }
+  # A load on a held cell stops buffering of its net (RSZ-3006), so the base cells on
+  # the free nets stay free as well.
+  foreach inst [$block getInsts] {
+    if {![info exists base_master([$inst getName])]} continue
+    set touches 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $free [$net getName]]} {
+        set touches 1
+        break
+      }
+    }
+    if {!$touches} {
+      lappend held $inst
+    }
+  }
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+# first round on estimates
+# The base's extracted parasitics stand for its wires and placement estimates for the
+# nets of the patch.
 estimate_parasitics -placement
 read_spefs $::env(BASE_BUILD)
-# The base's parasitics of a net whose driver the patch changed no longer match its
-# pins, and the timer then took the net as unloaded (a sg13g2_xor2_1 left on 0.25 pF),
-# so every net of the patch is estimated.
+# The base's parasitics of a net whose driver or pins the patch changed no longer
+# match them, and the timer then took the net as unloaded (a sg13g2_xor2_1 left on
+# 0.25 pF), so every net of the patch is estimated.
+set patch_nets {}
 foreach cell $added {
   foreach iterm [$cell getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      est::estimate_parasitic_net [get_nets [$net getName]]
+      dict set patch_nets [$net getName] $net
     }
   }
 }
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100 -skip_buffer_removal
-repair_timing -hold -hold_margin [expr {$hold_margin / 2}]
+foreach net [dict values $patch_nets] {
+  est::estimate_parasitic_net [get_nets [$net getName]]
+}
+repair_patch
 legalise_changed
-
-# routing of the changed nets
 unroute_changed
 route_changed eco
+
+# second round on the drawn wires
+# The estimates put the stage nets that the wrap terms tap under their capacitance
+# limit, where their drawn wires were over it (select_a[29], 328 fF against 300 at the
+# slow corner). The routed patch is extracted in a session of its own and repaired
+# again as the post-route rounds are, with placement estimates only for the nets that
+# the repair makes, and only the nets that this round changes are routed again.
+save_stage 5_1_eco
+extract_apart 5_1_eco
+follow_edits
+note_layout
+estimate_parasitics -placement
+read_spefs
+repair_patch
+legalise_changed
+unroute_changed
+route_changed eco_2
 save_stage 5_route
+file delete $build_dir/5_1_eco.odb
 
 read_extracted
 timing_figures $build_dir/reports/eco_timing.rpt
+
+# worst paths through the patch at each corner, the base's own paths aside
+set through {}
+foreach inst [$block getInsts] {
+  if {[info exists base_master([$inst getName])]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend through [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+set report [open $build_dir/reports/eco_timing.rpt a]
+foreach corner {slow typ fast} {
+  foreach {check delay} {setup max hold min} {
+    # one path for each path group, of which the worst is taken
+    set worst ""
+    foreach path [find_timing_paths -through $through -path_delay $delay -corner $corner -group_path_count 1] {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq ""} {
+      stop "no $check path through the patch at the $corner corner"
+    }
+    puts $report "patch_${check}_$corner [get_property $worst slack] [get_full_name [get_property $worst endpoint]]"
+  }
+}
+
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
-  if {![info exists master_of($name)] || $master_of($name) ne [[$inst getMaster] getName] ||
-      $place_of($name) ne [concat [$inst getLocation] [$inst getOrient]]} {
+  if {![info exists base_master($name)] || $base_master($name) ne [[$inst getMaster] getName] ||
+      $base_place($name) ne [concat [$inst getLocation] [$inst getOrient]]} {
     incr changed
   }
 }
-set report [open $build_dir/reports/eco_timing.rpt a]
 puts $report "cells_patched [llength $added]"
 puts $report "cells_added_resized_or_moved $changed"
 close $report
