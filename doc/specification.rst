@@ -1088,9 +1088,12 @@ single flop is kept in this form.
 
 On the routed database the patch is applied to nets that synthesis keeps for
 it: the bank enables ``read_a``/``read_b``, the word addresses
-``addr_a``/``addr_b`` and the read selects ``select_a``/``select_b``. Where a
-peak sits at the seam and the flag is set, the enable of the opposite edge bank
-is raised from the peak's own bank enable, the two low word address bits of
-that bank are inverted, and the neighbour bank and half of the select are
-inverted. This takes about 57 gates and the flop, placed beside the nets that
-they correct.
+``addr_a``/``addr_b`` and the read selects ``select_a``/``select_b``. Each
+map's seam term is built beside its list's read-data pins and reaches the flag
+on one net. Where the flag is set, it picks the wrapped enable, the inverted
+two low word address bits and the inverted neighbour bank and half of the
+select instead of the base's, close to the macro pins. Banks 1 and 2
+are never read on a wrap and keep the base's nets, as does a bank outside a
+wrapped read, which keeps the cell's own word address in both revisions. The
+patch takes 56 cells and the flop, and sign-off counts 88 cells added with the
+repair buffers (run record ECO revision on the closed base).
