@@ -4,9 +4,9 @@ Runs
 One row a run of the full design (``PEAKS`` = 48 unless stated), slow corner,
 eight threads. Stage is the last stage reached. Area is the standard cell area
 as placed. Records of the runs that decided something are in Synthesis and
-sizing, Placement of the full design, and Clock tree, routing and the first
-sign-off runs. Timing after routing is on extracted wires, as sign-off
-extracts them.
+sizing, Placement of the full design, Clock tree, routing and the first
+sign-off runs, and Timing closure. Timing after routing is on extracted wires,
+as sign-off extracts them.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +180,43 @@ extracts them.
      - 0
      - 0 (router), decks not run
      - not recorded
+   * - c1, f9e2b7d, pin registers held, 500 um wire bound, closure stage of 8404051
+     - closure stage
+     - -0.255
+     - -0.48
+     - +0.100 (fast)
+     - 0
+     - 0 (router), decks not run
+     - 1.004
+   * - c2, bank channels cleared of logic (trial, not kept)
+     - placement
+     - -0.81
+     - -17.8
+     - not timed
+     - not run
+     - not run
+     - 1.055
+   * - c3, 8404051, clock gates cloned beside their registers
+     - closure stage
+     - -0.456
+     - -2.16
+     - +0.090 (fast)
+     - 0
+     - 0 (router) up to the post-route repair, decks not run
+     - 1.004 (placement of c1)
+   * - c4, c9f0b5e without its setup margin, closure stage repairs slew over 1.0 ns
+     - closure stage
+     - -0.351
+     - -1.63
+     - +0.097 (fast)
+     - 0
+     - not recorded, decks not run
+     - 1.004 (placement of c1)
+   * - c5, c9f0b5e, closure stage repairs setup to +0.3 ns
+     - sign-off
+     - -0.398
+     - -1.36
+     - +0.088 (fast)
+     - 0
+     - 0 (router); decks: 7 of 8 clean, extra deck 4 not ended
+     - 1.184 (routed, sign-off)

@@ -1,15 +1,30 @@
 name,figure,value
 rdp,bench_pair_cycles,2600
-rdp,cell_area_um2,1.11632e+06
+rdp,cell_area_um2,1.18422e+06
 rdp,core_area_um2,5.04772e+06
 rdp,die_area_um2,5.1493e+06
-rdp,excepted_endpoints,5780
+rdp,excepted_endpoints,5734
 rdp,exceptions,16
-rdp,hold_slack_ns,0.03509
+rdp,hold_slack_ns,0.088021
 rdp,max_delays_ns,68.333
 rdp,period_ns,8.333
-rdp,power_mw,41.8425
-rdp,setup_slack_ns,-2.22664
-rdp,synth_cells,45594
-rdp,timed_endpoints,40734
-rdp,wire_length_um,4.36891e+06
+rdp,power_mw,46.6232
+rdp,setup_slack_ns,-0.398213
+rdp,synth_cells,45591
+rdp,timed_endpoints,41331
+rdp,wire_length_um,4.25688e+06
+rdp_eco,bench_pair_cycles,2600
+rdp_eco,cell_area_um2,1.18542e+06
+rdp_eco,core_area_um2,5.04772e+06
+rdp_eco,die_area_um2,5.1493e+06
+rdp_eco,eco_cells_added_or_moved,88
+rdp_eco,excepted_endpoints,5736
+rdp_eco,exceptions,16
+rdp_eco,hold_slack_ns,0.088082
+rdp_eco,max_delays_ns,68.333
+rdp_eco,period_ns,8.333
+rdp_eco,power_mw,46.6366
+rdp_eco,setup_slack_ns,-0.398098
+rdp_eco,synth_cells,45869
+rdp_eco,timed_endpoints,41337
+rdp_eco,wire_length_um,4.27148e+06

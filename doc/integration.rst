@@ -1,0 +1,605 @@
+Navsari-RDP integration
+=======================
+
+The block ``rdp`` is placed in the radar SoC as a hard macro. It is one flat
+block on IHP SG13G2 with a notched outline, ten SRAMs, two asynchronous clocks
+and one supply pair on TopMetal1. Two revisions are built on the same
+floorplan, the base revision and the ECO revision ``rdp_eco``, and they share
+the outline, the pins and the clock tree. Ports, protocols and the ring
+register map are given in Navsari-RDP interface, and the function, the
+floorplan and the limits in Navsari-RDP specification. The design is not
+signed off (section Open items).
+
+Outline
+-------
+
+The die is a 3:2 rectangle, W wide and H = 2W/3 tall, with its northeast
+corner notched out for the FFT's buffer memory. The notch is W/3 wide and H/3
+tall. W is 2,779.2 um, a multiple of 0.045 um, so that every corner of the die
+lies on the 0.005 um manufacturing grid. Coordinates in this document are in um
+from the die's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - value
+   * - die, bounding box
+     - 2,779.2 x 1,852.8 um (5.149 mm2)
+   * - notch
+     - 926.4 x 617.6 um, inner corner at (1,852.8, 1,235.2)
+   * - die area without the notch
+     - 4.577 mm2 (16W^2/27)
+   * - core
+     - (10.08, 11.34) to (2,769.12, 1,840.86), with its corner at the notch
+       at (1,842.72, 1,220.94)
+   * - core area without the notch
+     - 4.473 mm2
+   * - core inset from the die edge
+     - 10.08 um on the west and east edges and the notch's vertical edge,
+       11.34 um on the south edge, 11.94 um on the north edge and 14.26 um on
+       the notch's horizontal edge
+   * - utilization after routing, cells and macros
+     - 56.5% of the notched core, 50.1% of the core's bounding box
+       (record run)
+
+The core is the die inset by 10.08 um on the vertical edges and 11.34 um on
+the horizontal ones. Its north edge and the notch's horizontal edge are then
+pulled in to the row grid (3.78 um pitch from the core's south edge), which
+gives the larger insets there. The core corners above are those of the rows in
+the final DEF of c5.
+
+The routed design has 1.184 mm2 of standard cells (antenna diodes included)
+and 1.343 mm2 of macros. Sign-off divides them by the core's bounding box
+(5.048 mm2), and the specification by the notched core. The specification's
+52% applies at placement, where the outline was set (51.98% with
+``make check-floorplan`` at dca9c4a), before the clock tree, the hold cells
+and the repair buffers are added.
+
+The notch lies outside the die polygon. The LEF abstract has the bounding box
+as its size, and gives the notched outline as a polygon on the OVERLAP layer.
+Its obstructions are the drawn shapes of Metal1 to TopMetal1 and leave the
+notch free on every layer. Nothing of the block is on TopMetal2.
+
+Pins
+----
+
+Signal pins lie on four edges, each 0.2 um wide and 1 um deep with its outer
+end on the die edge, on an 8 um pitch. The table gives the centre of the first
+and the last pin of each group along its edge, and the order runs from the
+first. The bit order within each group is given in Navsari-RDP interface,
+section Pin order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 7 17 47
+
+   * - edge
+     - layer
+     - pins
+     - first to last
+     - order
+   * - notch, vertical edge (x = 1,852.8)
+     - Metal3
+     - 21
+     - y = 1,255.2 to 1,415.2
+     - ``clk_core``, ``map_valid``, ``map_ready``, ``map_slope``,
+       ``map_frame``, ``map_data[0]`` to ``[15]``
+   * - notch, horizontal edge (y = 1,235.2)
+     - Metal2
+     - 17
+     - x = 1,872.8 to 2,000.8
+     - ``rst_core_n``, ``map_data[16]`` to ``[31]``
+   * - south (y = 0)
+     - Metal2
+     - 66
+     - x = 1,125.44 to 1,645.44
+     - ``tgt_valid``, ``tgt_ready``, ``tgt_data[0]`` to ``[63]``
+   * - west (x = 0)
+     - Metal3
+     - 25
+     - y = 1,082.16 to 1,274.16
+     - ``clk_ring``, ``rst_ring_n``, ``ring_in``, ``ring_out``,
+       ``ring_shift``, ``ring_capture``, ``ring_update``, ``scan_en``,
+       ``scan_mode``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+
+Both notch groups start 20 um from the notch's inner corner. The south group is
+centred between the two bank groups, and the west group starts 40.32 um above
+the top of group A (y = 1,041.84). No pin lies on the north or east edges. The
+positions are those of the final DEF of c5 and of the floorplan script that
+places them.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
+vertical TopMetal1 stripes of its power grid, 4.0 um wide on a 75.6 um pitch
+for each net, with ``VDD`` and ``VSS`` alternating 37.8 um apart. The stripes
+run over the height of the core west of the notch, and end just below the
+notch east of it. The final DEF of c5 has 36 ``VDD`` and 37 ``VSS`` stripes,
+the first ``VSS`` stripe centred at x = 23.68 and the first ``VDD`` stripe at
+x = 61.48. The SRAM supplies join inside the block (``VDD!`` and
+``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``), so the top provides no second
+supply.
+
+The block uses every layer up to TopMetal1. Nothing is drawn on TopMetal2,
+which is left to the top level for its grid and for wires over the block. The
+top's grid connects to the TopMetal1 stripes from above.
+
+The specification allows a static IR drop of 3% of the supply on each rail,
+counted from the TopMetal1 pins to every cell and macro. This is the block's
+share of the drop, and the drop in the top's grid down to the pins comes on
+top of it. The figures below are from the record run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - figure
+     - limit
+     - measured
+   * - static IR drop, ``VDD``
+     - 3%
+     - 0.050% (0.594 mV)
+   * - static IR drop, ``VSS``
+     - 3%
+     - 0.095% (1.14 mV)
+   * - power on the workload, typical corner
+     - none
+     - 46.6 mW, of which 24.4 mW in the clock network and 2.6 mW in the
+       SRAMs
+
+Clocks
+------
+
+The top supplies two clocks. They are asynchronous to each other, and the
+block assumes no phase or frequency relation between them beyond their
+periods. The domains meet only in the settings and status handshakes and in
+each domain's view of the other's reset, whose control signals pass through
+two-flop synchronisers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 14 28
+
+   * - clock
+     - pin
+     - ``func``
+     - ``shift``
+     - loads
+   * - ``clk_core``
+     - first pin of the notch's vertical edge
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - every flop outside the ring domain, the ten SRAMs, scan chains 0 to 6
+   * - ``clk_ring``
+     - first pin of the west group
+     - 40 ns (25 MHz)
+     - 40 ns
+     - ring segment and its synchronisers, scan chain 7
+
+The constraints carry 250 ps of setup and 50 ps of hold uncertainty on both
+clocks and 5% on-chip variation. Port delays count from the mean arrival of
+each clock at the block's registers (a reference pin inside the block) rather
+than from the clock pin, so the insertion delay of the block's clock tree lies
+outside the port budgets and has to be balanced at the top. The mean arrivals
+below are from the record run and are the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 3.159 ns
+     - 1.973 ns
+     - 1.320 ns
+   * - ``clk_ring``
+     - 1.193 ns
+     - 0.748 ns
+     - 0.498 ns
+
+The skew among the port registers is 0.205 ns at the slow corner against a
+limit of 0.5 ns (record run).
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and release through two
+flops of their own clock. The top may assert either alone and release them in
+either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 12 22 28
+
+   * - reset
+     - pin
+     - domain
+     - release
+     - minimum length
+   * - ``rst_core_n``
+     - first pin of the notch's horizontal edge
+     - ``clk_core``
+     - ``u_reset_core``, two ``clk_core`` flops
+     - 3 ``clk_ring`` periods (120 ns), both clocks running
+   * - ``rst_ring_n``
+     - second pin of the west group
+     - ``clk_ring``
+     - ``u_reset_ring``, two ``clk_ring`` flops
+     - 3 ``clk_ring`` periods (120 ns), both clocks running
+
+The minimum length lets the other domain see the reset through its own
+synchroniser. After a core reset the core loads the ring's staged settings,
+and ``map_ready`` rises only after that load, so the ring must be out of reset
+before the block accepts map cells. The host must not reset the ring while
+status ``pending`` is set, because a ring reset within the synchroniser delay
+of the core's copy can leave the pending settings partly at their defaults.
+With ``scan_mode`` = 1 the synchronisers are bypassed and the reset pins act
+on the flops directly.
+
+Scan access
+-----------
+
+Every flop is a scan flop, stitched by location into eight chains, and no
+chain crosses a clock domain. In the ``shift`` mode the top holds
+``scan_en`` = 1 and ``scan_mode`` = 1 and runs both clocks at 40 ns. In
+``func`` it holds both at 0. ``scan_en`` and ``scan_mode`` are buffered from
+their pins and belong to no chain. In scan mode every SRAM has ``MEN`` = 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 14 30
+
+   * - chain
+     - input
+     - output
+     - clock
+     - flops, base revision
+   * - 0, 1, 2, 4, 5
+     - ``scan_in[n]``
+     - ``scan_out[n]``
+     - ``clk_core``
+     - 1,194 each
+   * - 3, 6
+     - ``scan_in[n]``
+     - ``scan_out[n]``
+     - ``clk_core``
+     - 1,195 each
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``clk_ring``
+     - 204
+
+The chain lengths are from ``make check-scan`` on the placement of c5, in which
+a 0011 pattern passes every chain. The ECO revision adds its seam flop to one
+of chains 0 to 6, which is then one flop longer. ``make eco-check-scan``
+shifts the ECO's chains with the same pattern, and it passes every chain, the
+flop on chain 2 (1,195 flops). Of
+the test modes only ``shift`` is constrained, and capture with ``scan_mode`` =
+1 is not timed. The project produces no test patterns.
+
+Port budgets
+------------
+
+External delays are given at the slow corner as a maximum, and the minimum is
+0 ns for every port. Inputs are driven by an ``sg13g2_buf_4``, and outputs are
+loaded with 10 fF, the ``tgt_valid`` and ``tgt_data`` outputs with 20 fF. The
+``func`` budgets of the map, target and ring ports are the specification's,
+and the others are the block's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 24 34
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``map_*``
+     - ``clk_core``
+     - 3.0 ns in and out
+     - 10 ns in and out
+   * - ``tgt_*``
+     - ``clk_core``
+     - 4.5 ns in and out
+     - 10 ns in and out
+   * - ``ring_*``
+     - ``clk_ring``
+     - 18 ns in and out
+     - 10 ns in and out
+   * - ``scan_in``, ``scan_out`` bits 0 to 6
+     - ``clk_core``
+     - 3.0 ns in and out
+     - 10 ns in and out
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_ring``
+     - 3.0 ns in and out
+     - 10 ns in and out
+   * - ``scan_en``, ``scan_mode``
+     - ``clk_core``
+     - held at 0
+     - held at 1, 10 ns in
+   * - ``rst_core_n``, ``rst_ring_n``
+     - none
+     - 8.333 ns from the pin, no removal check
+     - 20 ns from the pin, no removal check
+
+The sign-off check of the constraints finds every budget of the specification
+applied (record run). How much of each period is left inside the block is
+given in Navsari-RDP interface, section Ports.
+
+Views
+-----
+
+``make views`` builds the hand-off views of the base revision from its final
+database in ``build/rdp/views``, and first remakes every stage before it whose
+inputs changed. Each corner is extracted and modelled in an OpenROAD run of
+its own, whose extraction stays in ``views/CORNER/``. ``make eco-views``
+builds the same set for the ECO revision in ``build/rdp_eco/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - view
+     - corners or modes
+     - file in ``views/``
+   * - timing model (Liberty)
+     - slow, typical, fast, ``func``
+     - ``rdp_slow.lib``, ``rdp_typ.lib``, ``rdp_fast.lib``
+   * - parasitics (SPEF)
+     - slow, typical, fast
+     - ``rdp_slow.spef``, ``rdp_typ.spef``, ``rdp_fast.spef``
+   * - abstract (LEF)
+     - slow
+     - ``rdp.lef``
+   * - layout (GDS)
+     -
+     - ``rdp.gds``, copied from ``6_final.gds``
+   * - netlist (Verilog)
+     -
+     - ``rdp.v``, copied from ``6_final.v``
+   * - constraints (SDC)
+     - ``func``, ``shift``
+     - ``rdp_func.sdc``, ``rdp_shift.sdc``, copied from ``constraints/``
+
+The slow corner is 1.08 V at 125 C and the typical corner 1.20 V at 25 C. The
+fast corner is 1.32 V, with the cells' models at -40 C and the SRAMs' at -55 C
+as the kit provides them. The timing libraries are named after their corner
+(``rdp_slow_1p08V_125C`` and so on).
+
+The timing models cover the ``func`` mode only, and no model is built for
+``shift``. They are made with the functional constraints as the flow reads
+them, in which ``scan_en`` and ``scan_mode`` are timed as inputs arriving with
+``clk_core`` rather than held at 0, and without the input drivers of the
+constraints. Shift timing at the top needs the netlist, the parasitics and the
+``shift`` constraints.
+
+The parasitics are one extraction with the kit's rules and the via
+resistances that sign-off uses (20 ohm on Via1 to Via4). The slow and fast
+corners scale its capacitance by 1.12 and 0.88 through the capacitance unit in
+the file header (``*C_UNIT 1.12 PF``), and the values are the same in all
+three files, so a reader must honour that header.
+
+The netlist leaves out the filler cells and the antenna diodes
+(``sg13g2_antennanp``), which are in the GDS. A top-level LVS has to allow for
+the diodes.
+
+The constraints are those of sign-off. Both files source the SDC procedures of
+the sign-off command (``/opt/signoff/sdc.tcl``) for the reference pins of the
+port delays, so a top-level timer must have that file. They propagate the
+clocks only when the Tcl variable ``clock_tree_built`` is 1, and leave them
+ideal otherwise. Set it before reading them against the routed netlist. The
+SDC that ``make final`` writes (``6_final.sdc``) is not a hand-off view,
+because it leaves ``scan_en`` and ``scan_mode`` free instead of held at 0.
+
+Revisions
+---------
+
+The ECO revision changes the Doppler neighbour at the seam (Navsari-RDP
+interface, section ECO revision). It is built as a patch of the routed base
+database, in its own build folder, ``build/rdp_eco``. The top module is
+``rdp`` in both revisions, and the ECO sign-off run holds the ports, the pins,
+the pin order, the outline and the clock tree of the ECO revision to those of
+the base. The top chooses a revision by taking its views from
+``build/rdp_eco/views`` instead of ``build/rdp/views``, and nothing else at the
+top changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - target
+     - action
+     - output in ``build/rdp_eco``
+   * - ``make eco-source``
+     - copies the RTL, the testbench and the test cases, applies the ECO patches
+       of the RTL and the reference model without fuzz, and writes the copy's
+       design file
+     - ``source/``
+   * - ``make eco-synth``
+     - synthesises the patched RTL
+     - ``1_synth.v``
+   * - ``make eco-bench``
+     - runs the testbench on the patched RTL and model through sign-off
+     - ``signoff_bench/``
+   * - ``make eco-route``
+     - patches the base's final database, repairs the patched paths and
+       routes the changed nets
+     - ``5_route.odb``
+   * - ``make eco-final``
+     - writes the final database, DEF, netlist, SDC and GDS
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.sdc``,
+       ``6_final.gds``
+   * - ``make eco-views``
+     - builds the hand-off views as ``make views`` does for the base
+     - ``views/``
+   * - ``make eco-checks``
+     - checks the seam flop's clock leaf and scan chain and the SRAMs' places
+       against the base, shifts the chains and checks the floorplan
+     - ``reports/eco_scan_chains.rpt``, ``scan_shift/``
+
+``make eco-route`` starts from the base's final database, its clock stage's
+leaf report and its extracted parasitics in ``build/rdp``, so ``make final`` of
+the base comes first, and a new base database redoes the patch. The ECO
+revision is signed off with its own configuration, ``signoff run
+signoff/rdp_eco.toml``, which ``make signoff`` runs after the base's. The
+specification allows the patch to add or move at most 300 cells, and the
+revision on c5 adds 88 and moves none (ECO run).
+
+Sign-off status
+---------------
+
+Runs
+~~~~
+
+Every figure in this document names its run, one of the runs below or a
+project check with its database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - run
+     - database
+     - checks
+   * - record run
+     - the routed database of c5, flow of commit cf3d733
+     - the complete ``signoff run signoff/rdp.toml --record``, DRC included
+   * - ECO run
+     - the ECO revision patched onto c5 (commit fd757ba)
+     - ``signoff run signoff/rdp_eco.toml --record`` with every check but DRC
+
+Figures
+~~~~~~~
+
+The figures are from the record run unless the last column names another.
+IR drop and power are given in section Supply, clock arrivals and skew in
+section Clocks, and the scan chains in section Scan access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 36 16
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - setup in ``func`` at the typical and fast corners
+     - WNS >= 0
+     - +2.33 ns, +2.78 ns
+     - record run
+   * - setup in ``shift``
+     - WNS >= 0
+     - +11.9 ns at the slow corner
+     - record run
+   * - hold in ``func``
+     - WNS >= 0
+     - +0.088 ns fast, +0.172 ns typical, +0.270 ns slow
+     - record run
+   * - hold in ``shift``
+     - WNS >= 0
+     - +0.093 ns at the fast corner
+     - record run
+   * - slew
+     - Liberty limits, SRAM inputs in their table range
+     - met at every corner
+     - record run
+   * - port budgets in the constraints
+     - the specification's
+     - applied
+     - record run
+   * - cells
+     - 64,000 (sign-off limit)
+     - 45,532 mapped cells, buffers and ties aside, and 68,299 placed
+       instances
+     - record run
+   * - LVS, antennas, routing opens and shorts
+     - none
+     - none
+     - record run
+   * - equivalence of the final netlist with the synthesised one
+     - proved
+     - proved
+     - record run
+   * - DRC, kit decks with the extra rules
+     - no violation
+     - 7 of 8 decks clean, extra deck 4 not ended after 3 h 30 min
+     - record run
+   * - ECO revision, frozen ports, pins, pin order, outline and clock tree
+     - kept
+     - kept
+     - ECO run
+
+Setup in ``func`` at the slow corner is not met, and it is listed with the
+other misses below.
+
+Open items
+~~~~~~~~~~
+
+Every item of the sign-off pending list stands below with its figure and
+cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - revision
+     - item
+     - figure
+   * - base
+     - setup
+     - -0.398 ns in ``func`` at the slow corner, 13 of 18,281 endpoints,
+       TNS -1.36 ns. The paths run from ``u_sorter_a.g_entry[0].next_key[3]``
+       to the enables of the cloned clock gates of sorter A's entries 23 and 17
+       and to sorter A's insert registers, through an ``sg13g2_nand2_2``
+       driving 0.17 pF and ``sg13g2_buf_1`` and ``buf_2`` fanout buffers. A
+       cloned gate is clocked 0.8 ns before the registers that launch its
+       enable, and the closure stage's estimates read the nets it touched
+       0.4 to 0.7 ns better than their routed wires.
+   * - base
+     - electrical
+     - 7 clock buffers at the roots of the detector's line-buffer gate clones
+       drive 16 registers against a fanout limit of 8, because the tree builder
+       leaves a net of 16 sinks unclustered. 4 SRAM data outputs are over
+       64 fF at the slow corner (worst ``u_group_a.bank0`` ``A_DOUT[11]``,
+       75.4 fF) and 1 at the typical corner, whose routed load exceeds the
+       closure stage's estimate. 31 ports meet a register with no buffer
+       between (``ring_out``, ``rst_core_n``, ``scan_out[4]``, ``[5]``,
+       ``[7]`` and 26 more), because the port registers are held at their pins
+       and need no repeater.
+   * - base
+     - clock slew
+     - 1 clock pin at 150.07 ps against 150 ps at the typical corner
+       (``u_group_b.read_done[2]``, a register in group B's bank channel).
+   * - base
+     - netlist against the RTL
+     - 86 of 8,873 registers differ from the RTL (``phase_a``, ``phase_b``
+       and the phase units' CORDIC stages). Synthesis removes 12 registers of
+       the RTL that it finds constant, and the proof of what reads them stays
+       open. The fix keeps those registers in synthesis and needs a new
+       layout. The final netlist is proved equivalent to the synthesised one,
+       and the gate-level bench passes.
+   * - ECO
+     - setup, electrical, rtl
+     - as in the base, on the base's paths and cells. The patched paths meet
+       setup with +0.53 ns at the slow corner and hold with +0.16 ns at the
+       fast one.
+   * - ECO
+     - clock slew
+     - 2 clock pins over 150 ps at the typical corner, worst
+       ``u_group_b.read_done[2]`` at 155.97 ps. The patch's wires beside the
+       frozen clock net raise its coupling capacitance.
+   * - ECO
+     - DRC
+     - not run, because the decks take over three hours on this layout.
+
+A top-level placer that reads only the abstract's size treats the notch as the
+block's. It must honour the OVERLAP outline to place the FFT's buffer memory
+there, and this has not been tried with a top-level flow.

@@ -10,56 +10,74 @@ the tracking CPU as 64-bit target records. It is one flat block, `rdp`, on
 IHP SG13G2 with ten SRAMs, clocked at 120 MHz (`clk_core`) with a 25 MHz
 settings ring (`clk_ring`).
 
-![routed layout](runs/6_final.png)
+![placement by unit](runs/3_place_units.png)
 
-The picture is the routed design (cells and wires, SRAMs hatched, supply
-stripes left out), from `make picture PICTURE_STAGE=6_final`.
+The picture is the placement that the signed-off layout is built on, its
+cells coloured by top-level unit and the SRAMs outlined and named, from `make
+units-picture BUILD=build/c1` (run c1, whose placement the final database
+shares byte for byte). It shows the data flow from the map pins at the notch
+through the two bank groups to the sorters, the sweep and the target pins on
+the south edge.
 
 ## Targets and results
 
 The design is **not signed off**. The full design runs from RTL to GDS in the
-make flow. The RTL is frozen at commit dca9c4a and the outline was set from it
-at 52% utilization. Three sign-off runs stand behind the figures below:
-
-- the complete `signoff run signoff/rdp.toml --record` on the routed database
-  of ab4d3b7 (`runs/signoff.csv`), SIGNOFF OPEN, with DRC clean after 3 h 34 min;
-- every layout, timing and logic check except DRC, the bench, coverage and
-  mutants, on the database of the current flow, whose post-route stage
-  repairs in three rounds on the same routing (three-round database). DRC has
-  not been run on this database;
-- the same checks on the ECO revision patched onto that database, with frozen
-  added and rtl left out (`signoff run signoff/rdp_eco.toml`, ECO sign-off run
-  without DRC).
-
-Every open item stands in `signoff/pending` with its figure.
+make flow, and the figures below are from `signoff run signoff/rdp.toml
+--record` of commit cf3d733 on the routed database of run c5 (record run),
+unless the last column names another run. Every check of that run but DRC had
+ended, as OPEN or PASS, when this commit was made. A second run with every
+check but DRC, coverage and mutants, on the same database and the files of
+fd757ba, gave the same figures and SIGNOFF PARTIAL, and wrote
+`runs/signoff.csv`. Every
+open item stands in `signoff/pending` with its figure and cause, and the run
+record Timing closure gives the diagnosis and the runs behind them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock 120 MHz, setup at the slow corner, `func` | WNS >= 0 | -1.29 ns, 22 of 17,971 endpoints, TNS -9.42 ns (ab4d3b7: -2.23 ns, 544 endpoints, TNS -165 ns) | three-round database |
-| setup in `shift`, every other corner | WNS >= 0 | met | three-round database |
-| hold, slow, typical and fast corners, both modes | WNS >= 0 | met, +0.073 ns in the flow's extraction at the fast corner | three-round database |
-| slew, capacitance and fanout | Liberty and SDC limits | 23 slew and 9 capacitance misses at the slow corner, group A's SRAM data inputs over the typical and fast limits (ab4d3b7: 49 and 23) | three-round database |
-| clock slew | 150 ps | 1 clock pin over at the typical corner, 205 ps (ab4d3b7: 59) | three-round database |
-| port budgets (map 3.0 ns, target 4.5 ns, ring 18 ns) | the specification's | met (sdc, constrained) | three-round database |
-| static IR drop per rail | 3% | 0.056% on VDD, 0.078% (0.94 mV) on VSS | three-round database |
-| power on the workload | none | 42.2 mW at the typical corner (ab4d3b7: 41.8 mW) | three-round database |
-| DRC | no violation | kit decks clean, extra rules included (3 h 34 min) | ab4d3b7 |
-| DRC of the three-round database | no violation | not run; the router's checker is clean | |
-| LVS, antennas, routing opens and shorts | none | none | three-round database |
-| equivalence of the final netlist with the synthesised one | proved | proved | three-round database |
-| final netlist against the RTL | proved | 211 registers reported as differing or unmatched, where the netlist names the detector's line buffer as one vector | three-round database |
-| hold cells in the chains driving SRAM inputs | about 330 | 39 (2,065 hold cells in all) | `make hold-cells`, three-round database |
-| utilization, cells and macros over the notched core | 52% | 51.98% at placement | `make check-floorplan`, dca9c4a |
-| outline | 3:2, northeast notch W/3 by H/3 | 2,779.2 x 1,852.8 um, notch 926.4 x 617.6 um, bounding box 5.149 mm2 | `make check-floorplan` |
-| cells | about 32,000 (planned) | 36,302 logic cells at the first synthesis, 45,594 mapped cells with buffers and ties | run record Synthesis and sizing, sign-off run of ab4d3b7 |
-| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | ab4d3b7 |
-| testbench, RTL and both netlists | every run passes | 12 of 12 runs, and gate-level runs from four starts | ab4d3b7 and three-round database |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | pass; mutants 28 of 30 and 19 of 20 | ab4d3b7 |
-| ECO revision: setup at the slow corner, `func` | WNS >= 0 | -3.70 ns, 39 endpoints, into group A's read enables through the patched select and read nets | ECO sign-off run without DRC |
-| ECO revision: equivalence with the resynthesised ECO RTL | proved | fails: A_ADDR[0] and [1] of banks 1 and 2 in both groups differ, cause not yet found; the gate-level runs of the ECO netlist pass | ECO sign-off run without DRC |
-| ECO revision: frozen ports, pins, pin order, outline, clock tree; at most 300 cells added or moved | kept | kept (frozen passes); 111 cells added, resized or moved | ECO sign-off run, `build/rdp_eco/reports/eco_timing.rpt` |
-| scan chains | 8 chains, 0 to 6 on `clk_core`, 7 on `clk_ring` | 1,194 flops on each of chains 0 to 6 and 204 on chain 7, 0011 passes every chain | `make check-scan` |
+| core clock 120 MHz, setup at the slow corner, `func` | WNS >= 0 | -0.398 ns, 13 of 18,281 endpoints, TNS -1.36 ns (three-round database: -1.29 ns, 22 endpoints) | record run |
+| setup at the typical and fast corners, `func` | WNS >= 0 | +2.33 ns, +2.78 ns | record run |
+| setup in `shift`, every corner | WNS >= 0 | +11.9 ns at the slow corner | record run |
+| hold, every corner, both modes | WNS >= 0 | +0.088 ns fast, +0.172 ns typical, +0.270 ns slow (`func`) | record run |
+| slew | Liberty limits, SRAM inputs in their table range | met at every corner, worst SRAM input 0.386 ns slow, 0.143 ns fast | record run |
+| capacitance | Liberty limits | 4 SRAM data outputs over 64 fF at the slow corner (worst 75.4 fF), 1 at the typical corner | record run |
+| fanout | 8 | 7 clock buffers drive 16 | record run |
+| port buffers | a buffer at every port | 31 ports meet a register directly | record run |
+| clock slew | 150 ps | 1 pin at 150.07 ps at the typical corner (three-round database: 205 ps) | record run |
+| clock skew, port registers | 0.5 ns | 0.205 ns at the slow corner | record run |
+| port budgets (map 3.0 ns, target 4.5 ns, ring 18 ns) | the specification's | met (sdc, constrained) | record run |
+| static IR drop per rail | 3% | 0.050% on VDD, 0.095% (1.14 mV) on VSS | record run |
+| power on the workload | none | 46.6 mW at the typical corner, 24.4 mW of it in the clock network | record run |
+| DRC | no violation | 7 of 8 decks clean (kit front, back and wells, extra 0 to 3 and 5); extra deck 4 had not ended after 3 h 30 min, so DRC is not signed off | record run |
+| LVS, antennas, routing opens and shorts | none | none | record run |
+| equivalence of the final netlist with the synthesised one | proved | proved | record run |
+| final netlist against the RTL | proved | 86 registers unproved behind 12 constant CORDIC registers that synthesis removes | record run |
+| hold cells | about 330 on SRAM inputs | 24 on SRAM inputs, 1,527 in all (three-round database: 39 and 2,065) | `make hold-cells`, c5 |
+| utilization, cells and macros over the notched core | 52% | 52.46% at placement, 56.5% routed (50.1% over the core's bounding box) | `make check-floorplan` on c5, record run |
+| outline | 3:2, northeast notch W/3 by H/3 | 2,779.2 x 1,852.8 um, notch 926.4 x 617.6 um, bounding box 5.149 mm2 | record run, `make check-floorplan` |
+| cells | about 32,000 (planned) | 36,302 logic cells at the first synthesis, 45,532 mapped cells with buffers and ties aside | run record Synthesis and sizing, record run |
+| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | record run |
+| testbench, RTL and both netlists | every run passes | 16 of 16 bench items, 24 gate-level runs | record run |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 100% lines, 99.7% branches; 93.3% and 95% | record run |
+| scan chains | 8 chains, 0 to 6 on `clk_core`, 7 on `clk_ring` | 1,194 or 1,195 flops on chains 0 to 6, 204 on chain 7, 0011 passes every chain | `make check-scan`, c5 |
 | no unknown control output after reset | none | none in 200 core cycles | `make check-x` |
+
+The ECO revision is built by `make eco-final` on the same routed base and
+judged by `signoff run signoff/rdp_eco.toml --record` with every check but DRC
+(ECO run, commit fd757ba), SIGNOFF PARTIAL: 26 checks pass, setup, electrical,
+clock slew and `rtl` are open as in `signoff/pending`, and DRC, `rebuilt` and
+`levels` were left out. DRC of the ECO layout has not been run, because the
+decks take over three hours on this layout.
+
+| ECO target | limit | measured | run |
+|---|---|---|---|
+| equivalence with the resynthesised ECO RTL | proved | proved (three-round base: 8 macro inputs differed) | ECO run |
+| setup at the slow corner, `func` | WNS >= 0 | -0.398 ns on the base's paths, as in the base; the patched paths +0.53 ns | ECO run, run record ECO revision |
+| hold, patched paths | WNS >= 0 | +0.164 ns fast, +0.362 ns typical, +0.620 ns slow | run record ECO revision |
+| cells added and moved | 300 | 88 | ECO run (goal) |
+| frozen ports, pins, pin order, outline, clock tree | kept | kept | ECO run |
+| seam flag on the recorded leaf of `u_bank_address.u_gate`, in a `clk_core` chain, no macro moved | own checks | leaf with 7 sinks, chain 2 (1,195 flops), 0011 passes every chain, 10 macros unmoved | `make eco-checks` |
+| clock slew | 150 ps | 2 pins over at the typical corner, worst 155.97 ps | ECO run |
+| DRC | no violation | not run | |
 
 ## Repository
 
@@ -71,10 +89,10 @@ Every open item stands in `signoff/pending` with its figure.
 | `tests/scan/`, `tests/xcheck/`, `tests/faults/` | the project's own scan and four-state checks, and the faults that show them failing |
 | `constraints/` | SDC for the functional mode (`rdp_func.sdc`) and scan shift (`rdp_shift.sdc`) |
 | `flow/` | Yosys synthesis and the OpenROAD flow, one Tcl file per stage in `flow/rdp/` |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `scripts/` | floorplan, scan shift and four-state checks |
-| `doc/` | specification, interface (ports, ring register map, pin order) and design review |
-| `runs/` | run records and the layout picture |
+| `signoff/` | sign-off configurations of both revisions, the specification's limits and the pending list |
+| `scripts/` | floorplan, scan shift, four-state, hold-cell, clock and ECO checks |
+| `doc/` | specification, interface (ports, ring register map, pin order, ECO revision), integration notes and design review |
+| `runs/` | run records, `signoff.csv` and the placement picture |
 
 ## Building
 
@@ -86,13 +104,27 @@ Verilog, KLayout, and the IHP SG13G2 kit with the ORFS platform files in
 
 ```
 make synth floorplan place     # through placement
-make cts route post-route final  # clock tree, routing, three repair rounds on extracted wires, GDS
+make cts route post-route closure final  # clock tree, routing, repair on extracted wires, closure stage, GDS
 make views                     # timing models, parasitics and abstract for each corner
 make eco-source eco-synth eco-route eco-final  # the ECO revision on the routed base
+make eco-views eco-checks      # its views, and its own checks (flag leaf and chain, macros)
 make signoff                   # every level, both revisions, the sign-off runs and own checks
 make checks                    # floorplan, scan shift and four-state checks
 make picture                   # layout picture of a stage
 ```
+
+`make views` writes the hand-off views of the base revision to
+`build/rdp/views/`, and `make eco-views` those of the ECO revision to
+`build/rdp_eco/views/`. Navsari-RDP integration, section Views, describes them.
+
+| view | file in `views/` |
+|---|---|
+| layout | `rdp.gds` |
+| abstract, notched outline on the OVERLAP layer | `rdp.lef` |
+| netlist with scan, without fillers and antenna diodes | `rdp.v` |
+| timing models, `func` | `rdp_slow.lib`, `rdp_typ.lib`, `rdp_fast.lib` |
+| parasitics | `rdp_slow.spef`, `rdp_typ.spef`, `rdp_fast.spef` |
+| constraints of each mode | `rdp_func.sdc`, `rdp_shift.sdc` |
 
 `THREADS` sets the thread count of every OpenROAD stage (default 8). Runs are
 repeatable only at a fixed count, and the count is part of each stage's
@@ -102,5 +134,8 @@ command, so a target made with another `THREADS` redoes every stage before it.
 
 The test command is `.ci/run`, which runs `make ci`: the testbench, coverage
 and mutants through `signoff`, the flow through placement, `signoff run
---early` on the placed database, and the floorplan, scan and four-state
-checks. It took 13 minutes on 8 threads on a clean clone of ab4d3b7.
+--early` on the placed database, the floorplan, scan and four-state checks,
+and for the ECO revision the testbench on the patched RTL and `signoff run
+--early` on its synthesised netlist (`make eco-ci`). It took 18 min on 8
+threads on a clean clone of fd757ba, with an empty HOME, and placement there
+gave the same WNS as run c5's (+0.06 ns).
