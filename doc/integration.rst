@@ -530,7 +530,7 @@ section Clocks, and the scan chains in section Scan access.
      - record run
    * - DRC, kit decks with the extra rules
      - no violation
-     - 7 of 8 decks clean, extra deck 4 not ended after 3 h 30 min
+     - clean after 3 h 44 min
      - record run
    * - ECO revision, frozen ports, pins, pin order, outline and clock tree
      - kept
@@ -598,7 +598,7 @@ cause.
        frozen clock net raise its coupling capacitance.
    * - ECO
      - DRC
-     - not run, because the decks take over three hours on this layout.
+     - not run, because the decks take 3 h 44 min on this layout.
 
 A top-level placer that reads only the abstract's size treats the notch as the
 block's. It must honour the OVERLAP outline to place the FFT's buffer memory

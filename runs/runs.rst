@@ -218,5 +218,5 @@ as sign-off extracts them.
      - -1.36
      - +0.088 (fast)
      - 0
-     - 0 (router); decks: 7 of 8 clean, extra deck 4 not ended
+     - 0 (router), decks clean
      - 1.184 (routed, sign-off)

@@ -22,13 +22,10 @@ the south edge.
 ## Targets and results
 
 The design is **not signed off**. The full design runs from RTL to GDS in the
-make flow, and the figures below are from `signoff run signoff/rdp.toml
---record` of commit cf3d733 on the routed database of run c5 (record run),
-unless the last column names another run. Every check of that run but DRC had
-ended, as OPEN or PASS, when this commit was made. A second run with every
-check but DRC, coverage and mutants, on the same database and the files of
-fd757ba, gave the same figures and SIGNOFF PARTIAL, and wrote
-`runs/signoff.csv`. Every
+make flow, and the figures below are from the complete `signoff run
+signoff/rdp.toml --record` of commit cf3d733 on the routed database of run c5
+(record run), DRC included, SIGNOFF OPEN with 26 checks passed, unless the
+last column names another run. It wrote `runs/signoff.csv`. Every
 open item stands in `signoff/pending` with its figure and cause, and the run
 record Timing closure gives the diagnosis and the runs behind them.
 
@@ -47,7 +44,7 @@ record Timing closure gives the diagnosis and the runs behind them.
 | port budgets (map 3.0 ns, target 4.5 ns, ring 18 ns) | the specification's | met (sdc, constrained) | record run |
 | static IR drop per rail | 3% | 0.050% on VDD, 0.095% (1.14 mV) on VSS | record run |
 | power on the workload | none | 46.6 mW at the typical corner, 24.4 mW of it in the clock network | record run |
-| DRC | no violation | 7 of 8 decks clean (kit front, back and wells, extra 0 to 3 and 5); extra deck 4 had not ended after 3 h 30 min, so DRC is not signed off | record run |
+| DRC | no violation | clean, kit decks and the extra rules, in 3 h 44 min (density not checked) | record run |
 | LVS, antennas, routing opens and shorts | none | none | record run |
 | equivalence of the final netlist with the synthesised one | proved | proved | record run |
 | final netlist against the RTL | proved | 86 registers unproved behind 12 constant CORDIC registers that synthesis removes | record run |
@@ -66,7 +63,7 @@ judged by `signoff run signoff/rdp_eco.toml --record` with every check but DRC
 (ECO run, commit fd757ba), SIGNOFF PARTIAL: 26 checks pass, setup, electrical,
 clock slew and `rtl` are open as in `signoff/pending`, and DRC, `rebuilt` and
 `levels` were left out. DRC of the ECO layout has not been run, because the
-decks take over three hours on this layout.
+decks take 3 h 44 min on this layout.
 
 | ECO target | limit | measured | run |
 |---|---|---|---|
