@@ -12,7 +12,7 @@ export BUILD_DIR := $(CURDIR)/$(BUILD)
 export THREADS
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place cts route post-route closure final gds views signoff early ci-flow bench ci clean picture units-picture
+.PHONY: all synth floorplan place cts route post-route closure sizing final gds views signoff early ci-flow bench ci clean picture units-picture
 
 all: final
 
@@ -20,7 +20,7 @@ all: final
 synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: FORCE
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	@$(STAGE) $(BUILD)/1_synth.hash $(RTL) flow/synth.tcl -- \
+	@$(STAGE) $(BUILD)/1_synth.hash $(RTL) flow/synth.tcl flow/kept_dff.v -- \
 	  env TOP=rdp OUT_DIR=$(BUILD_DIR) RTL_FILES="$(RTL)" \
 	  sh -c 'yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl'
 
@@ -60,9 +60,15 @@ $(BUILD)/5_3_closure.odb: $(BUILD)/5_2_repair.odb FORCE
 	@$(STAGE) $(BUILD)/5_3_closure.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/closure.tcl -- \
 	  sh -c '$(OPENROAD) $(FLOW)/closure.tcl > $(BUILD)/logs/5_3_closure.log 2>&1 || { tail -20 $(BUILD)/logs/5_3_closure.log; exit 1; }'
 
+# sizing on the extracted wires of every net
+sizing: $(BUILD)/5_4_sizing.odb
+$(BUILD)/5_4_sizing.odb: $(BUILD)/5_3_closure.odb FORCE
+	@$(STAGE) $(BUILD)/5_4_sizing.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/sizing.tcl -- \
+	  sh -c '$(OPENROAD) $(FLOW)/sizing.tcl > $(BUILD)/logs/5_4_sizing.log 2>&1 || { tail -20 $(BUILD)/logs/5_4_sizing.log; exit 1; }'
+
 # final database, netlist and GDS
 final: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/5_3_closure.odb FORCE
+$(BUILD)/6_final.gds: $(BUILD)/5_4_sizing.odb FORCE
 	@$(STAGE) $(BUILD)/6_final.hash $< $(COMMON) $(FLOW)/finish.tcl $(FLOW)/stream.py -- \
 	  sh -c '$(OPENROAD) $(FLOW)/finish.tcl > $(BUILD)/logs/6_final.log 2>&1 || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }'
 

@@ -52,7 +52,7 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 $(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/design.json FORCE
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@test -f $@ || rm -f $(ECO_BUILD)/1_synth.hash
-	@$(STAGE) $(ECO_BUILD)/1_synth.hash $(ECO_RTL) flow/synth.tcl -- \
+	@$(STAGE) $(ECO_BUILD)/1_synth.hash $(ECO_RTL) flow/synth.tcl flow/kept_dff.v -- \
 	  env TOP=rdp OUT_DIR=$(ECO_BUILD_DIR) RTL_FILES="$(ECO_RTL)" \
 	  sh -c 'yosys -q -l $(ECO_BUILD)/logs/1_synth.log -c flow/synth.tcl'
 

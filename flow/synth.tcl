@@ -29,6 +29,18 @@ yosys memory_map
 # so these nets must survive as nets instead of being merged into the SRAM input logic.
 setattr -set keep 1 w:read_a w:read_b w:addr_a w:addr_b w:select_a w:select_b
 
+# CORDIC stage registers kept bit for bit
+# Some bits of the phase units' CORDIC vectors hold one value in every reachable state
+# (z bits of the fold and the first rotations). Synthesis would replace those registers
+# by constants and fold the logic that reads them, and the netlist would then match
+# the RTL only under a reachability invariant that a register-by-register proof lacks.
+# The registers are held as an opaque cell through generic synthesis and mapped with
+# the other flops afterwards.
+read_verilog -lib -DKEPT_DFF [file join [file dirname [info script]] kept_dff.v]
+techmap t:\$dff w:u_phase_*.vector_* %ci1:+\$dff\[Q\] %i
+chtype -map \$_DFF_P_ kept_dff t:\$_DFF_P_
+select -assert-min 1 t:kept_dff
+
 # generic synthesis
 synth -top $top -flatten -run :fine
 
@@ -40,6 +52,9 @@ synth -top $top -run fine:check
 chformal -remove
 delete t:\$print
 opt -purge
+
+# the kept CORDIC registers become plain flops again
+chtype -map kept_dff \$_DFF_P_ t:kept_dff
 
 # flops keep the names of their registers
 splitnets

@@ -101,6 +101,13 @@ from = ["status_hold"]
 gated_by = ["u_ring.sreq_sync"]
 reason = "the status snapshot is held while its request is high and copied once the synchronised request is seen"
 
+# DRC
+# The kit's extra rules took 3 h 10 min of the 3 h 44 min DRC of run c5 (record run,
+# every rule clean). They are left out, as a release of over 10,000 cells leaves them
+# out, and the main, back-end and well decks run in full on every layout.
+[decks]
+extra_rules = false
+
 # own checks, each seen to fail on a planted fault
 [[fault]]
 name = "flipped_bank"

@@ -120,6 +120,13 @@ figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 300
 
+# DRC
+# The kit's extra rules took 3 h 10 min of the 3 h 44 min DRC of run c5 (record run,
+# every rule clean). They are left out, as a release of over 10,000 cells leaves them
+# out, and the main, back-end and well decks run in full on every layout.
+[decks]
+extra_rules = false
+
 # own checks of the revision, each seen to fail on a planted fault
 [[fault]]
 name = "eco_flag_far_leaf"

@@ -19,7 +19,93 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -balance_levels -repair_clock_nets -apply_ndr none
+
+# clock buffers over the fanout limit
+# The tree builder leaves a net of up to 16 sinks on a single buffer (the root buffers of
+# the detector's line-buffer gate clones, run c5). Such a buffer gets twins on its own
+# input net, and the sinks are shared out along the net's longer side, so that each
+# buffer drives at most the limit from the middle of its share.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc split_clock_buffers {limit} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads [clock_loads $output]
+    set count [llength $loads]
+    if {$count <= $limit} continue
+    set places {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend places [list $iterm $x $y]
+    }
+    set xs [lsort -integer [lmap place $places {lindex $place 1}]]
+    set ys [lsort -integer [lmap place $places {lindex $place 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set places [lsort -integer -index $axis $places]
+    set parts [expr {($count + $limit - 1) / $limit}]
+    set size [expr {($count + $parts - 1) / $parts}]
+    for {set part 1} {$part < $parts} {incr part} {
+      set share [lrange $places [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      set name [$inst getName]_split$part
+      set twin [odb::dbInst_create $block [$inst getMaster] $name]
+      # a net of the instance's name would clash with it in the written netlist
+      set net [odb::dbNet_create $block [$output getName]_split$part]
+      $net setSigType CLOCK
+      [$twin findITerm A] connect $input
+      [$twin findITerm X] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach place $share {
+        set iterm [lindex $place 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x [lindex $place 1]
+        incr sum_y [lindex $place 2]
+      }
+      $twin setLocation [expr {$sum_x / [llength $share]}] [expr {$sum_y / [llength $share]}]
+      $twin setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "clock buffers added for fanout: $added"
+}
+
+# every clock driver within the limit, clock gates and their clones included
+proc check_clock_fanout {limit} {
+  set over {}
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    incr nets
+    set count [llength [clock_loads $net]]
+    if {$count > $limit} {
+      lappend over "[$net getName] $count"
+    }
+  }
+  if {$nets == 0} {
+    stop "no clock nets to check for fanout"
+  }
+  puts "clock nets within a fanout of $limit: $nets"
+  if {[llength $over]} {
+    stop "[llength $over] clock nets over a fanout of $limit: [lrange $over 0 4]"
+  }
+}
+
+split_clock_buffers $clock_fanout_limit
 detailed_placement
+check_clock_fanout $clock_fanout_limit
 
 # leaf for the revision
 # The flop that the later revision adds joins a leaf of the bank_address stage gate, so
@@ -64,7 +150,7 @@ read_constraints 1
 estimate_parasitics -placement
 
 # timing repair, setup first and then hold at both corners
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -cap_margin $cap_margin
 repair_setup
 repair_timing -hold -hold_margin $hold_margin -verbose
 # No mirroring here: its result varied between runs of the same database, and the

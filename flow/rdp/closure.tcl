@@ -93,7 +93,7 @@ timing_figures $build_dir/reports/5_3_closure_start_timing.rpt
 # the slow corner, inside the library's limit but up to 1.4 ns of lost setup, so the
 # repair here buffers every net over 1 ns.
 set_max_transition 1.0 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin $cap_margin
 # The nets that the repair touches are timed on placement estimates, which read 0.4 ns
 # better than their routed wires in this stage, so setup is repaired to 0.3 ns above zero.
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 100 \

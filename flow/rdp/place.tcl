@@ -25,9 +25,19 @@ report_units [label_units] $build_dir/reports/place_units.rpt
 source $flow_dir/rdp/scan_chains.tcl
 check_constraints
 
+# port buffers
+# Every signal port meets one buffer at its pin, so that the top sees the input load and
+# output drive of a known cell whatever logic lies behind; the port registers held at
+# their pins would otherwise meet the ports directly. Clock ports keep their trees.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+check_port_buffers
+
 # buffering and sizing
+# The SRAM data outputs have the lowest capacitance limit of any driver (64 fF), and
+# their routed loads came out up to 18% above the placement estimate (run c5), so every
+# net is repaired to 80% of its capacitance limit.
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -cap_margin $cap_margin
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 

@@ -30,7 +30,7 @@ note_layout
 estimate_parasitics -placement
 read_spefs
 timing_figures $build_dir/reports/5_2_repair_start_timing.rpt
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin $cap_margin
 # Buffers are not removed: a removal merges nets whose wires would be lost.
 # Rebuffering strung up to 18 sg13g2_buf_1 in series here (2.2 ns on one path), so
 # setup is repaired by sizing, pin swaps and cloning only.

@@ -53,3 +53,38 @@ proc repair_routed_antennas {report} {
   }
   check_antennas -report_file $report
 }
+
+# signal ports without a buffer at the pin
+# A port is bare when its net reaches anything but one buffer's input (an input port)
+# or one buffer's output (an output port). Clock ports are left to their trees.
+proc bare_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    set ok [expr {[llength $iterms] == 1 && [$net getBTermCount] == 1}]
+    if {$ok} {
+      set master [[[lindex $iterms 0] getInst] getMaster]
+      set ok [string match sg13g2_buf_* [$master getName]]
+    }
+    if {!$ok} {
+      lappend bare [$bterm getName]
+    }
+  }
+  return $bare
+}
+
+proc check_port_buffers {} {
+  set bare [bare_ports]
+  if {[llength $bare]} {
+    stop "[llength $bare] ports meet logic with no buffer at the pin: [lrange $bare 0 9]"
+  }
+}

@@ -25,11 +25,17 @@ set pin_register_depth 12.0
 # slow corner with room for detours round the bank channels
 set max_wire_length 500
 
+# buffer at each signal port
+set port_buffer sg13g2_buf_4
+# share of each capacitance limit kept free in repairs, in percent
+set cap_margin 20
+
 # tightest SRAM input slew of the three corners, in ns
 set sram_input_slew 0.38
 
 # clock tree
 set cts_cluster_size 8
+set clock_fanout_limit 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set bank_address_leaf_limit 7

@@ -1,0 +1,91 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/extract.tcl
+source [file dirname [info script]]/incremental.tcl
+read_stage 5_3_closure
+read_constraints 1
+
+# sizing on the extracted wires
+# The closure stage repairs the nets that it changes on placement estimates, which read
+# up to 0.7 ns better than the same nets once routed (run c5: +0.3 ns repaired, -0.40 ns
+# extracted). This stage times every net on its extracted wires alone and repairs by
+# sizing and pin swaps, which keep each net and its route, so that it repairs against
+# the figures that sign-off extracts. No placement estimate is loaded, since the resizer
+# would then estimate every net that it touches instead of keeping its extracted wires.
+# On the extracted wires of run c5 this reached +0.08 ns from -0.40 ns at the slow
+# corner. Each round is extracted again after the changed nets are routed.
+# clock slew at the registers
+# Sign-off bounds the slew at every register's and clock gate's clock pin (150 ps at the
+# typical corner). A register hung directly on a long branch of the tree came out at
+# 150.07 ps (run c5). The timer's worst slew is the slow corner's, about 1.68 times the
+# typical one on these nets, so drivers of sinks over 0.235 ns there (140 ps typical)
+# are given the strongest clock buffer.
+set clock_sink_slew 0.235
+set clock_buffer_top sg13g2_buf_16
+
+proc slow_clock_sinks {limit} {
+  set slow {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] && [get_property $pin slew_max] > $limit} {
+        lappend slow $iterm
+      }
+    }
+  }
+  return $slow
+}
+
+proc upsize_clock_drivers {sinks} {
+  global clock_buffer_top
+  set top [[ord::get_db] findMaster $clock_buffer_top]
+  set drivers {}
+  foreach iterm $sinks {
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    dict set drivers [$driver getName] $driver
+  }
+  foreach driver [dict values $drivers] {
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master] && $master ne $clock_buffer_top} {
+      puts "clock driver [$driver getName]: $master to $clock_buffer_top"
+      $driver swapMaster $top
+    } else {
+      puts "clock driver [$driver getName] ($master) left as it is"
+    }
+  }
+}
+
+# rounds of repair at most, and the setup margin that each repairs to, in ns
+set sizing_rounds 3
+set sizing_margin 0.1
+
+set stage 5_3_closure
+for {set round 1} {1} {incr round} {
+  extract_apart $stage
+  read_spefs
+  timing_figures $build_dir/reports/5_4_sizing_round$round.rpt
+  set setup [sta::worst_slack -max -corner slow]
+  set hold [sta::worst_slack -min]
+  set slow_sinks [slow_clock_sinks $clock_sink_slew]
+  puts "sizing round $round: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns,\
+    [llength $slow_sinks] clock sinks over $clock_sink_slew ns"
+  if {($setup >= 0 && $hold >= 0 && ![llength $slow_sinks]) || $round > $sizing_rounds} break
+
+  follow_edits
+  note_layout
+  upsize_clock_drivers $slow_sinks
+  repair_timing -setup -setup_margin $sizing_margin -repair_tns 100 -max_passes 200 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  legalise_changed
+  unroute_changed
+  route_changed 5_4_sizing_round$round
+  set stage 5_4_sizing
+  save_stage $stage
+}
+save_stage 5_4_sizing
+file copy -force $build_dir/reports/5_4_sizing_round$round.rpt $build_dir/reports/5_4_sizing_timing.rpt
