@@ -220,3 +220,11 @@ as sign-off extracts them.
      - 0
      - 0 (router), decks clean
      - 1.184 (routed, sign-off)
+   * - c5 with the sizing stage of 34160a6 (trial on a copy, not signed off)
+     - sizing stage, one round
+     - +0.069
+     - 0
+     - +0.095 (fast)
+     - 0
+     - 0 (router), decks not run
+     - not recorded

@@ -101,7 +101,7 @@ Verilog, KLayout, and the IHP SG13G2 kit with the ORFS platform files in
 
 ```
 make synth floorplan place     # through placement
-make cts route post-route closure final  # clock tree, routing, repair on extracted wires, closure stage, GDS
+make cts route post-route closure sizing final  # clock tree, routing, repair on extracted wires, closure stage, sizing on extracted wires, GDS
 make views                     # timing models, parasitics and abstract for each corner
 make eco-source eco-synth eco-route eco-final  # the ECO revision on the routed base
 make eco-views eco-checks      # its views, and its own checks (flag leaf and chain, macros)
