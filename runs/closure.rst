@@ -285,25 +285,75 @@ estimates, 0.4 ns better than their routed wires. The worst path ran from
 to +0.3 ns on the same estimates. The routed database of c5 is the one that
 sign-off runs on.
 
+Fixes at the causes of c5's misses (c6)
+---------------------------------------
+
+Run c6 is the whole flow of 34160a6 from synthesis, at eight threads. Each
+miss of c5's sign-off has one change at its cause.
+
+* ``rtl``: synthesis now keeps the phase units' CORDIC stage registers. Before
+  the generic passes the ``vector_*`` registers of ``u_phase_a`` and
+  ``u_phase_b`` become an opaque cell (``flow/kept_dff.v``), so no pass finds
+  them constant, and they are turned back into flops before mapping. The
+  netlist has 8,604 flops (c5: 8,564), and synthesis stops if none was kept.
+* Port buffers: after scan stitching every signal input and output gets an
+  ``sg13g2_buf_4`` beside its pin (52 inputs and 75 outputs in c6), and placement stops if a port still meets a
+  cell other than a buffer (the check was seen to fail on the floorplan
+  database, with 119 ports bare).
+* Capacitance: every ``repair_design`` (placement, clock tree, post-route
+  and closure) repairs to 80% of each capacitance limit, so that an SRAM data
+  output whose routed load exceeds its estimate stays under 64 fF.
+* Fanout of clock buffers: after the tree every clock buffer that drives more
+  than eight loads gets a twin beside half of its sinks, split along the
+  longer side of their box, and the clock stage stops if a clock net still has
+  more than eight loads (seen to fail on c5's clock database, 7 nets of 16).
+  c6 split 10 buffers.
+* Setup: a sizing stage after the closure stage times every net on its
+  extracted wires alone and repairs by sizing and pin swaps, which keep each
+  net and its route, to +0.1 ns. Hold is repaired after it, the changed cells
+  are legalised and their nets routed again, and the stage extracts again
+  and repeats, up to three rounds, until setup and hold are met.
+* Clock slew: in the same stage the driver of every clock pin over 0.235 ns at
+  the slow corner (about 140 ps at the typical one) becomes an
+  ``sg13g2_buf_16``.
+
+The DRC of a record run now leaves out the kit's optional extra rules, which
+took 3 h 10 min of c5's 3 h 44 min and found nothing. The signed-off database
+is checked against the kit's own decks.
+
+In c6 the closure stage ended at -0.116 ns (TNS -0.244 ns) on the extracted
+wires. The first sizing round upsized 5 cells, swapped pins on 8, gave the
+four clock buffers that drove the 10 slow clock pins an ``sg13g2_buf_16``
+(``clkbuf_leaf_0_clk_core``, ``clkbuf_leaf_88_clk_core``,
+``clkbuf_6_1_0_clk_core_regs``, ``clkbuf_6_42_0_clk_core_regs``) and added 4
+hold cells. The second extraction read +0.021 ns of setup and +0.100 ns of
+hold, with no clock pin over 0.235 ns, and the stage stopped there
+(``build/rdp/reports/5_4_sizing_round1.rpt`` and ``round2.rpt``). The stages
+up to the post-route repair gave the same figures as the first c6 run of the
+same commit, which a machine restart stopped in its closure stage.
+
 Before and after
 ----------------
 
 Setup WNS in ns with TNS in parentheses, then hold WNS in ns. The three-round
 database has no closure stage, and its post-route figures are after its third
-round. Runs c4 and c5 share c3's stages up to the post-route repair.
+round. Runs c4 and c5 share c3's stages up to the post-route repair. Run c6
+is the whole flow of 34160a6 from synthesis, and its sizing stage took two
+rounds.
 
-============================  ======================  ======================  =======================  ======================  =======================
-stage                         three rounds (57e5a0a)  c1 (f9e2b7d)            c3 (8404051)             c4 (no margin)          c5 (c9f0b5e)
-============================  ======================  ======================  =======================  ======================  =======================
-placement, setup              not recorded            +0.06 (0)               as c1                    as c1                   as c1
-clock tree, setup and hold    not recorded            +0.003, +0.09           +0.014, +0.077           as c3                   as c3
-hold cells after the tree     1,402                   1,427                   1,084                    as c3                   as c3  
-hold cells, final             2,065                   2,038                   not counted              not counted             1,527  
-global route, setup and hold  not recorded            -0.12 (-0.17), -0.49    -0.007 (-0.010), -0.022  as c3                   as c3
-routed, before repair         -3.28 (-205.7), -0.18   -1.03 (-80.2), -0.16    -1.09 (-124.4), -0.12    as c3                   as c3
-post-route repair             -1.29 (-9.42), +0.07    -0.81 (-5.35), +0.078   -0.462 (-10.75), +0.074  as c3                   as c3
-closure stage                 none                    -0.255 (-0.48), +0.100  -0.456 (-2.16), +0.090   -0.351 (-1.63), +0.097  -0.398 (-1.36), +0.088 
-============================  ======================  ======================  =======================  ======================  =======================
+============================  ======================  ======================  =======================  ======================  ======================  =======================
+stage                         three rounds (57e5a0a)  c1 (f9e2b7d)            c3 (8404051)             c4 (no margin)          c5 (c9f0b5e)            c6 (34160a6)
+============================  ======================  ======================  =======================  ======================  ======================  =======================
+placement, setup              not recorded            +0.06 (0)               as c1                    as c1                   as c1                   -0.01 (-0.02)
+clock tree, setup and hold    not recorded            +0.003, +0.09           +0.014, +0.077           as c3                   as c3                   -0.024, +0.099
+hold cells after the tree     1,402                   1,427                   1,084                    as c3                   as c3                   1,038
+hold cells, final             2,065                   2,038                   not counted              not counted             1,527                   1,465
+global route, setup and hold  not recorded            -0.12 (-0.17), -0.49    -0.007 (-0.010), -0.022  as c3                   as c3                   -0.024 (-0.110), -0.218
+routed, before repair         -3.28 (-205.7), -0.18   -1.03 (-80.2), -0.16    -1.09 (-124.4), -0.12    as c3                   as c3                   -0.983 (-151.9), -0.127
+post-route repair             -1.29 (-9.42), +0.07    -0.81 (-5.35), +0.078   -0.462 (-10.75), +0.074  as c3                   as c3                   -0.465 (-14.04), +0.095
+closure stage                 none                    -0.255 (-0.48), +0.100  -0.456 (-2.16), +0.090   -0.351 (-1.63), +0.097  -0.398 (-1.36), +0.088  -0.116 (-0.244), +0.097
+sizing stage                  none                    none                    none                     none                    none                    +0.021 (0), +0.100
+============================  ======================  ======================  =======================  ======================  ======================  =======================
 
 Sign-off of c5
 --------------

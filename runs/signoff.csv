@@ -1,18 +1,18 @@
 name,figure,value
 rdp,bench_pair_cycles,2600
-rdp,cell_area_um2,1.18422e+06
+rdp,cell_area_um2,1.1995e+06
 rdp,core_area_um2,5.04772e+06
 rdp,die_area_um2,5.1493e+06
 rdp,excepted_endpoints,5734
 rdp,exceptions,16
-rdp,hold_slack_ns,0.088021
+rdp,hold_slack_ns,0.075872
 rdp,max_delays_ns,68.333
 rdp,period_ns,8.333
-rdp,power_mw,46.6232
-rdp,setup_slack_ns,-0.398213
-rdp,synth_cells,45591
-rdp,timed_endpoints,41331
-rdp,wire_length_um,4.25688e+06
+rdp,power_mw,47.8717
+rdp,setup_slack_ns,0.021325
+rdp,synth_cells,46388
+rdp,timed_endpoints,41501
+rdp,wire_length_um,4.34102e+06
 rdp_eco,bench_pair_cycles,2600
 rdp_eco,cell_area_um2,1.18542e+06
 rdp_eco,core_area_um2,5.04772e+06

@@ -364,6 +364,53 @@ foreach map {a b} {
 # so the corrected select_a[28] alone enabled bank 2 on a wrap down. Banks 1 and 2 are
 # idle on a wrap in both revisions, and elsewhere the corrected and base nets agree, so
 # every load that leads only to an inner bank's enables is moved back to the base net.
+# A gate of the enable decode that serves an inner bank and an edge bank (run c6: one
+# inverter of select_a[28] feeds the decodes of banks 0 and 1) is split: a copy on the
+# base net takes the loads that lead only to the inner bank, and the gate itself keeps
+# the corrected net and the edge bank's loads.
+proc inner_ends {load inner} {
+  set to_inner 0
+  set elsewhere {}
+  foreach end [reached $load] {
+    if {[regsub {/[^/]*$} $end {}] in $inner} {
+      set to_inner 1
+    } elseif {![string match *read_done* $end]} {
+      lappend elsewhere $end
+    }
+  }
+  list $to_inner $elsewhere
+}
+
+proc split_load {load base inner depth} {
+  global block
+  set inst [$load getInst]
+  if {[sequential $inst] || $depth > 3} {
+    stop "[$inst getName]/[[$load getMTerm] getName] reaches an inner bank and an edge bank, and can't be split"
+  }
+  set shared [out_net $inst]
+  set copy [gate [[$inst getMaster] getName] split_[$inst getName] {}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    [$copy findITerm $pin] connect [expr {$iterm eq $load ? $base : $net}]
+  }
+  set out [output $copy [[[driver $shared] getMTerm] getName]]
+  foreach next [$shared getITerms] {
+    if {![$next isInputSignal]} continue
+    lassign [inner_ends $next $inner] to_inner elsewhere
+    if {!$to_inner} continue
+    if {[llength $elsewhere]} {
+      split_load $next $out $inner [expr {$depth + 1}]
+      continue
+    }
+    $next disconnect
+    $next connect $out
+    puts "inner bank load [[$next getInst] getName]/[[$next getMTerm] getName] moved to [$out getName]"
+  }
+  puts "shared load [$inst getName] split: [$copy getName] on [$base getName]"
+}
+
 foreach map {a b} {
   set inner {}
   foreach bank {1 2} {
@@ -376,19 +423,11 @@ foreach map {a b} {
   foreach bit {26 27 28} {
     foreach load [$select_kept($map,$bit) getITerms] {
       if {![$load isInputSignal]} continue
-      set ends [reached $load]
-      set to_inner 0
-      set elsewhere {}
-      foreach end $ends {
-        if {[regsub {/[^/]*$} $end {}] in $inner} {
-          set to_inner 1
-        } elseif {![string match *read_done* $end]} {
-          lappend elsewhere $end
-        }
-      }
+      lassign [inner_ends $load $inner] to_inner elsewhere
       if {!$to_inner} continue
       if {[llength $elsewhere]} {
-        stop "select_$map\[$bit\] reaches an inner bank and [lindex $elsewhere 0] through one load"
+        split_load $load $select_base($map,$bit) $inner 1
+        continue
       }
       $load disconnect
       $load connect $select_base($map,$bit)
