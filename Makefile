@@ -89,14 +89,16 @@ $(BUILD)/views/rdp_%.lib: $(BUILD)/6_final.gds FORCE
 	  sh -c 'CORNER=$* $(OPENROAD) $(FLOW)/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }'
 
 # sign-off
-# Every level from a clean checkout to GDS, the ECO included, then the sign-off runs
-# and the project's own checks. A failing run does not stop the others.
-signoff: final views eco-synth eco-final
-	signoff run signoff/rdp.toml -j $(THREADS) --out build/signoff/rdp; \
+# Every level from a clean checkout to GDS and the hand-off views, the ECO included,
+# then the sign-off runs and the project's own checks. A failing run does not stop the
+# others. SIGNOFF_FLAGS=--release runs the release bars, where nothing may be open.
+SIGNOFF_FLAGS ?=
+signoff: final views eco-synth eco-final eco-views
+	signoff run signoff/rdp.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rdp; \
 	  base=$$?; \
-	  signoff run signoff/rdp_eco.toml -j $(THREADS) --out build/signoff/rdp_eco; \
+	  signoff run signoff/rdp_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rdp_eco; \
 	  eco=$$?; \
-	  $(MAKE) checks; \
+	  $(MAKE) checks eco-checks; \
 	  own=$$?; \
 	  test $$base -eq 0 -a $$eco -eq 0 -a $$own -eq 0
 

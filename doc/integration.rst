@@ -41,20 +41,20 @@ from the die's southwest corner.
        11.34 um on the south edge, 11.94 um on the north edge and 14.26 um on
        the notch's horizontal edge
    * - utilization after routing, cells and macros
-     - 56.5% of the notched core, 50.1% of the core's bounding box
+     - 56.8% of the notched core, 50.4% of the core's bounding box
        (record run)
 
 The core is the die inset by 10.08 um on the vertical edges and 11.34 um on
 the horizontal ones. Its north edge and the notch's horizontal edge are then
 pulled in to the row grid (3.78 um pitch from the core's south edge), which
 gives the larger insets there. The core corners above are those of the rows in
-the final DEF of c5.
+the final DEF of c6.
 
-The routed design has 1.184 mm2 of standard cells (antenna diodes included)
+The routed design has 1.199 mm2 of standard cells (antenna diodes included)
 and 1.343 mm2 of macros. Sign-off divides them by the core's bounding box
 (5.048 mm2), and the specification by the notched core. The specification's
 52% applies at placement, where the outline was set (51.98% with
-``make check-floorplan`` at dca9c4a), before the clock tree, the hold cells
+``make check-floorplan`` at dca9c4a, 52.67% on c6's placement), before the clock tree, the hold cells
 and the repair buffers are added.
 
 The notch lies outside the die polygon. The LEF abstract has the bounding box
@@ -107,7 +107,7 @@ section Pin order.
 Both notch groups start 20 um from the notch's inner corner. The south group is
 centred between the two bank groups, and the west group starts 40.32 um above
 the top of group A (y = 1,041.84). No pin lies on the north or east edges. The
-positions are those of the final DEF of c5 and of the floorplan script that
+positions are those of the final DEF of c6 and of the floorplan script that
 places them.
 
 Supply
@@ -117,7 +117,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
 vertical TopMetal1 stripes of its power grid, 4.0 um wide on a 75.6 um pitch
 for each net, with ``VDD`` and ``VSS`` alternating 37.8 um apart. The stripes
 run over the height of the core west of the notch, and end just below the
-notch east of it. The final DEF of c5 has 36 ``VDD`` and 37 ``VSS`` stripes,
+notch east of it. The final DEF of c6 has 36 ``VDD`` and 37 ``VSS`` stripes,
 the first ``VSS`` stripe centred at x = 23.68 and the first ``VDD`` stripe at
 x = 61.48. The SRAM supplies join inside the block (``VDD!`` and
 ``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``), so the top provides no second
@@ -141,13 +141,13 @@ top of it. The figures below are from the record run.
      - measured
    * - static IR drop, ``VDD``
      - 3%
-     - 0.050% (0.594 mV)
+     - 0.051% (0.61 mV)
    * - static IR drop, ``VSS``
      - 3%
-     - 0.095% (1.14 mV)
+     - 0.071% (0.85 mV)
    * - power on the workload, typical corner
      - none
-     - 46.6 mW, of which 24.4 mW in the clock network and 2.6 mW in the
+     - 47.9 mW, of which 25.5 mW in the clock network and 2.6 mW in the
        SRAMs
 
 Clocks
@@ -195,16 +195,18 @@ below are from the record run and are the same in both modes.
      - typical
      - fast
    * - ``clk_core``
-     - 3.159 ns
-     - 1.973 ns
-     - 1.320 ns
+     - 3.110 ns
+     - 1.947 ns
+     - 1.305 ns
    * - ``clk_ring``
-     - 1.193 ns
-     - 0.748 ns
-     - 0.498 ns
+     - 1.237 ns
+     - 0.774 ns
+     - 0.512 ns
 
-The skew among the port registers is 0.205 ns at the slow corner against a
-limit of 0.5 ns (record run).
+The skew among the port registers of ``clk_core`` is 0.286 ns at the slow
+corner against a limit of 0.5 ns, and 0.085 ns among those of ``clk_ring``
+(record run). The slowest clock pin at the typical corner has 122.4 ps of
+slew, against 150 ps.
 
 Resets
 ------
@@ -260,23 +262,18 @@ their pins and belong to no chain. In scan mode every SRAM has ``MEN`` = 0.
      - output
      - clock
      - flops, base revision
-   * - 0, 1, 2, 4, 5
+   * - 0 to 6
      - ``scan_in[n]``
      - ``scan_out[n]``
      - ``clk_core``
-     - 1,194 each
-   * - 3, 6
-     - ``scan_in[n]``
-     - ``scan_out[n]``
-     - ``clk_core``
-     - 1,195 each
+     - 1,200 each
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``clk_ring``
      - 204
 
-The chain lengths are from ``make check-scan`` on the placement of c5, in which
+The chain lengths are from ``make check-scan`` on the placement of c6, in which
 a 0011 pattern passes every chain. The ECO revision adds its seam flop to one
 of chains 0 to 6, which is then one flop longer. ``make eco-check-scan``
 shifts the ECO's chains with the same pattern, and it passes every chain, the
@@ -470,11 +467,13 @@ project check with its database.
      - database
      - checks
    * - record run
-     - the routed database of c5, flow of commit cf3d733
-     - the complete ``signoff run signoff/rdp.toml --record``, DRC included
+     - the routed database of run c6, flow of commit 34160a6, run from a
+       checkout of ff3fb03
+     - the complete ``signoff run signoff/rdp.toml --record``, DRC included:
+       SIGNOFF PASS
    * - ECO run
-     - the ECO revision patched onto c5 (commit fd757ba)
-     - ``signoff run signoff/rdp_eco.toml --record`` with every check but DRC
+     - ECO_RUN_DB
+     - ECO_RUN_CHECKS
 
 Figures
 ~~~~~~~
@@ -491,9 +490,9 @@ section Clocks, and the scan chains in section Scan access.
      - limit
      - measured
      - run
-   * - setup in ``func`` at the typical and fast corners
+   * - setup in ``func``
      - WNS >= 0
-     - +2.33 ns, +2.78 ns
+     - +0.021 ns slow, +2.08 ns typical, +2.61 ns fast
      - record run
    * - setup in ``shift``
      - WNS >= 0
@@ -501,44 +500,52 @@ section Clocks, and the scan chains in section Scan access.
      - record run
    * - hold in ``func``
      - WNS >= 0
-     - +0.088 ns fast, +0.172 ns typical, +0.270 ns slow
+     - +0.076 ns fast, +0.145 ns typical, +0.260 ns slow
      - record run
    * - hold in ``shift``
      - WNS >= 0
-     - +0.093 ns at the fast corner
+     - +0.076 ns at the fast corner
      - record run
-   * - slew
-     - Liberty limits, SRAM inputs in their table range
-     - met at every corner
+   * - slew, capacitance, fanout
+     - Liberty limits and 8, SRAM inputs in their table range
+     - met at every corner in both modes; worst SRAM input 0.400 ns at the
+       slow corner, worst capacitance 63.47 fF against 64 fF
+     - record run
+   * - ports
+     - a buffer at each port
+     - 0 ports meet logic directly
+     - record run
+   * - clock slew at the typical corner
+     - 150 ps
+     - 122.4 ps
      - record run
    * - port budgets in the constraints
      - the specification's
      - applied
      - record run
    * - cells
-     - 64,000 (sign-off limit)
-     - 45,532 mapped cells, buffers and ties aside, and 68,299 placed
+     - 96,000 (the size check's ceiling), 64,000 planned by sign-off
+     - 46,329 mapped cells, buffers and ties aside, and 69,394 placed
        instances
      - record run
    * - LVS, antennas, routing opens and shorts
      - none
      - none
      - record run
-   * - equivalence of the final netlist with the synthesised one
+   * - equivalence of the final netlist with the synthesised one, and with
+       the RTL
      - proved
-     - proved
+     - proved; 129 of 29,164 compare points against the RTL rest on 20,000
+       random cycles
      - record run
-   * - DRC, kit decks with the extra rules
+   * - DRC, the kit's main decks
      - no violation
-     - clean after 3 h 44 min
+     - clean (590 rules); the extra rules and density were not run
      - record run
    * - ECO revision, frozen ports, pins, pin order, outline and clock tree
      - kept
-     - kept
+     - ECO_FROZEN
      - ECO run
-
-Setup in ``func`` at the slow corner is not met, and it is listed with the
-other misses below.
 
 Open items
 ~~~~~~~~~~

@@ -206,7 +206,9 @@ and ``bank_address`` sits at group A's upper channel mouth.
 
 .. image:: 3_place_units.png
 
-The picture was made with ``make units-picture BUILD=build/c1``. OpenROAD
+The picture was first made with ``make units-picture BUILD=build/c1`` on
+c1's placement. The one in the repository is now c6's, made with ``make
+units-picture`` on ``build/rdp``. OpenROAD
 writes c1's ``3_place`` as DEF with the unit of every cell, and KLayout colours
 the cells by unit (``flow/units_picture.py``). Gates without a unit are shown
 as top level, the SRAMs are outlined and named, and the clock tree, repair

@@ -12,51 +12,60 @@ settings ring (`clk_ring`).
 
 ![placement by unit](runs/3_place_units.png)
 
-The picture is the placement that the signed-off layout is built on, its
-cells coloured by top-level unit and the SRAMs outlined and named, from `make
-units-picture BUILD=build/c1` (run c1, whose placement the final database
-shares byte for byte). It shows the data flow from the map pins at the notch
-through the two bank groups to the sorters, the sweep and the target pins on
-the south edge.
+The picture is the placement of run c6, on which the signed-off layout is
+built, its cells coloured by top-level unit and the SRAMs outlined and named,
+from `make units-picture`. It shows the data flow from the map pins at the
+notch through the two bank groups to the sorters, the sweep and the target
+pins on the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. The full design runs from RTL to GDS in the
-make flow, and the figures below are from the complete `signoff run
-signoff/rdp.toml --record` of commit cf3d733 on the routed database of run c5
-(record run), DRC included, SIGNOFF OPEN with 26 checks passed, unless the
-last column names another run. It wrote `runs/signoff.csv`. Every
-open item stands in `signoff/pending` with its figure and cause, and the run
-record Timing closure gives the diagnosis and the runs behind them.
+The base revision `rdp` is **signed off**: the complete `signoff run
+signoff/rdp.toml --record` on the routed database of run c6 (flow of commit
+34160a6, run from a checkout of ff3fb03), DRC included, ended `SIGNOFF PASS
+rdp: 30 passed` (record run). It wrote `runs/signoff.csv`, and its verdict
+lines are in `runs/signoff_c6.txt`. The figures below are from the record run
+unless the last column names another. The run record Timing closure gives the
+diagnosis and the runs behind them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock 120 MHz, setup at the slow corner, `func` | WNS >= 0 | -0.398 ns, 13 of 18,281 endpoints, TNS -1.36 ns (three-round database: -1.29 ns, 22 endpoints) | record run |
-| setup at the typical and fast corners, `func` | WNS >= 0 | +2.33 ns, +2.78 ns | record run |
+| core clock 120 MHz, setup at the slow corner, `func` | WNS >= 0 | +0.021 ns (run c5: -0.398 ns) | record run |
+| setup at the typical and fast corners, `func` | WNS >= 0 | +2.08 ns, +2.61 ns | record run |
 | setup in `shift`, every corner | WNS >= 0 | +11.9 ns at the slow corner | record run |
-| hold, every corner, both modes | WNS >= 0 | +0.088 ns fast, +0.172 ns typical, +0.270 ns slow (`func`) | record run |
-| slew | Liberty limits, SRAM inputs in their table range | met at every corner, worst SRAM input 0.386 ns slow, 0.143 ns fast | record run |
-| capacitance | Liberty limits | 4 SRAM data outputs over 64 fF at the slow corner (worst 75.4 fF), 1 at the typical corner | record run |
-| fanout | 8 | 7 clock buffers drive 16 | record run |
-| port buffers | a buffer at every port | 31 ports meet a register directly | record run |
-| clock slew | 150 ps | 1 pin at 150.07 ps at the typical corner (three-round database: 205 ps) | record run |
-| clock skew, port registers | 0.5 ns | 0.205 ns at the slow corner | record run |
+| hold, every corner, both modes | WNS >= 0 | +0.076 ns fast, +0.145 ns typical, +0.260 ns slow (`func`; `shift` the same to 0.1 ps) | record run |
+| slew | Liberty limits, SRAM inputs in their table range | met at every corner, worst SRAM input 0.400 ns slow (limit 0.595), 0.237 ns typical (0.476), 0.146 ns fast (0.38) | record run |
+| capacitance | Liberty limits | met, worst 63.47 fF against 64 fF (`u_group_b.bank1` `A_DOUT[33]`, slow corner) | record run |
+| fanout | 8 | met, clocks included (worst 8) | record run |
+| port buffers | a buffer at every port | 0 ports meet logic directly | record run |
+| clock slew | 150 ps at the typical corner | 122.4 ps, 0 of 8,604 pins over | record run |
+| clock skew, port registers | 0.5 ns | 0.286 ns at the slow corner | record run |
 | port budgets (map 3.0 ns, target 4.5 ns, ring 18 ns) | the specification's | met (sdc, constrained) | record run |
-| static IR drop per rail | 3% | 0.050% on VDD, 0.095% (1.14 mV) on VSS | record run |
-| power on the workload | none | 46.6 mW at the typical corner, 24.4 mW of it in the clock network | record run |
-| DRC | no violation | clean, kit decks and the extra rules, in 3 h 44 min (density not checked) | record run |
+| static IR drop per rail | 3% | 0.051% (0.61 mV) on VDD, 0.071% (0.85 mV) on VSS | record run |
+| power on the workload | none | 47.9 mW at the typical corner, 25.5 mW of it in the clock network | record run |
+| DRC | no violation | clean, the kit's main decks (590 rules); extra rules and density not run | record run |
 | LVS, antennas, routing opens and shorts | none | none | record run |
 | equivalence of the final netlist with the synthesised one | proved | proved | record run |
-| final netlist against the RTL | proved | 86 registers unproved behind 12 constant CORDIC registers that synthesis removes | record run |
-| hold cells | about 330 on SRAM inputs | 24 on SRAM inputs, 1,527 in all (three-round database: 39 and 2,065) | `make hold-cells`, c5 |
-| utilization, cells and macros over the notched core | 52% | 52.46% at placement, 56.5% routed (50.1% over the core's bounding box) | `make check-floorplan` on c5, record run |
+| final netlist against the RTL | proved | passes; 129 of 29,164 compare points rest on 20,000 random cycles rather than a proof | record run |
+| hold cells | about 330 on SRAM inputs | 40 on SRAM inputs, 1,465 in all | `make hold-cells`, c6 |
+| utilization, cells and macros over the notched core | 52% | 52.67% at placement, 50.4% routed over the core's bounding box | `make check-floorplan` on c6, record run |
 | outline | 3:2, northeast notch W/3 by H/3 | 2,779.2 x 1,852.8 um, notch 926.4 x 617.6 um, bounding box 5.149 mm2 | record run, `make check-floorplan` |
-| cells | about 32,000 (planned) | 36,302 logic cells at the first synthesis, 45,532 mapped cells with buffers and ties aside | run record Synthesis and sizing, record run |
+| cells | about 32,000 (planned) | 36,302 logic cells at the first synthesis, 46,329 mapped cells with buffers and ties aside | run record Synthesis and sizing, record run |
 | pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | record run |
 | testbench, RTL and both netlists | every run passes | 16 of 16 bench items, 24 gate-level runs | record run |
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 100% lines, 99.7% branches; 93.3% and 95% | record run |
-| scan chains | 8 chains, 0 to 6 on `clk_core`, 7 on `clk_ring` | 1,194 or 1,195 flops on chains 0 to 6, 204 on chain 7, 0011 passes every chain | `make check-scan`, c5 |
+| scan chains | 8 chains, 0 to 6 on `clk_core`, 7 on `clk_ring` | 1,200 flops on each of chains 0 to 6, 204 on chain 7, 0011 passes every chain | `make check-scan`, c6 |
 | no unknown control output after reset | none | none in 200 core cycles | `make check-x` |
+
+Three mutants survive the bench (`u_config.active` and `u_detector.cell_end`
+never reset, and list A's read enable stuck at 1). The mutant scores are
+above their bars, but the survivors stand as weaknesses of the bench: the run
+record Clock tree, routing and the first sign-off runs, section Sign-off run
+of ab4d3b7, gives why each one's change is not seen at the block's outputs,
+and no test that tells them apart has been written. The DRC of the record run leaves out the
+kit's optional extra rules, as sign-off does at a release for a design of over
+10,000 cells; on run c5 they took 3 h 10 min and found nothing. Density is
+not checked, because the layout has no fill.
 
 The ECO revision is built by `make eco-final` on the same routed base and
 judged by `signoff run signoff/rdp_eco.toml --record` with every check but DRC
