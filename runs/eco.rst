@@ -19,9 +19,12 @@ run    ECO script                                                      sign-off 
 e1     seam terms beside the lists, one ``sg13g2_or4_1`` between them  not run
 e2     seam terms at the list pins, a NAND at the flag, 500 um bound   ``/var/cache/navsari-rdp/h_eco2/so_1``
 e3     e2, inner banks decoded from the base's select nets              ``/var/cache/navsari-rdp/h_eco2/so_2``
+e4     e3 with shared decode gates split, on the base of run c6        ``/var/cache/navsari-rdp/so_eco_c6``
 =====  ==============================================================  =================================
 
-The database of e3 is ``build/rdp_eco/6_final.odb``. Its flow reports and
+Run e4 is the same patch on the routed base of run c6, with the script of
+7fa093c, and is described in section ECO on run c6 (e4). The database of e3
+was ``build/rdp_eco/6_final.odb`` on the base of c5, which e4 has replaced. Its flow reports and
 route log are also kept as ``e3_eco_timing.rpt`` and ``e3_5_route.log`` in
 ``/var/cache/navsari-rdp/h_eco2``.
 
@@ -194,8 +197,61 @@ run can give no more. ``make eco-views THREADS=8`` wrote ``rdp_slow.lib``,
 ``build/rdp_eco/views``, and copied beside them the GDS (``rdp.gds``), the
 netlist (``rdp.v``) and both mode constraints, as the base's views do.
 
-Failed or not checked
----------------------
+ECO on run c6 (e4)
+------------------
+
+Run e4 is ``make eco-route eco-final THREADS=8`` with the script of commit
+7fa093c on the routed base of run c6, whose sign-off passes (Timing closure,
+section Fixes at the causes of c5's misses). The script of e3 stopped on the
+new base:
+
+::
+
+   inner bank load _59799_/B moved to eco_base_select_a_28_
+   FLOW ERROR: select_a[28] reaches an inner bank and u_group_a.bank0.u_macro/A_MEN through one load
+
+c6's synthesis decodes banks 0 and 1 of map A from one inverter of
+``select_a[28]`` (``_59719_``, ``sg13g2_inv_1``), which feeds a NAND of each
+bank's decode (``_59720_`` to bank 0, ``_59772_`` to bank 1). Moving the
+inverter to the base net would leave bank 0 without the correction, and
+keeping it would give bank 1 the corrected bit. The script now splits such a
+gate: a copy on the base net takes the loads that lead only to an inner bank,
+and the gate keeps the corrected net and the edge bank's loads. A load of a
+shared gate that is itself shared is split the same way, up to three levels,
+and the script stops on a register or a deeper chain. In e4 one gate was
+split:
+
+::
+
+   inner bank load _59772_/A moved to eco_split__59719__Y
+   shared load _59719_ split: eco_split__59719_ on eco_base_select_a_28_
+
+The patch added 57 cells, and with the repair's buffers, hold cells and
+resized cells the flow counts 89 added, resized or moved. The first round
+routed 133 nets again, and the router ended with no violation after four
+iterations; one antenna was repaired with a diode. The second round routed 2
+nets again. The worst patch paths from the flow's ``reports/eco_timing.rpt``:
+
+======  ===================================  ===================================
+corner  setup (ns)                           hold (ns)
+======  ===================================  ===================================
+slow    +0.506, seam flag ``D``              +0.555, group A bank 3 ``A_REN``
+typ     +3.557, seam flag ``D``              +0.309, group A bank 3 ``A_REN``
+fast    +5.261, seam flag ``D``              +0.163, group A bank 3 ``A_REN``
+======  ===================================  ===================================
+
+The whole database reads +0.022 ns of setup at the slow corner and +0.100 ns
+of hold at the fast one in the flow. ``make eco-checks THREADS=8`` passes on
+e4: the flag is an ``sg13g2_sdfrbpq_1`` on the recorded leaf
+``clknet_3_7_0_u_bank_address.stage_clock`` with 7 sinks, on chain 2, which
+then holds 1,201 flops (the other ``clk_core`` chains 1,200, chain 7 204), the
+10 macros are unmoved, and a 0011 pattern passes every chain. ``make
+eco-views THREADS=8`` wrote the full set of views to ``build/rdp_eco/views``.
+The planted faults of the own checks were shown failing on e3, above, and
+were not built again on e4.
+
+Failed or not checked on e3
+---------------------------
 
 ``so_2`` ran equiv, frozen, gatesim, slack, electrical, clocks and goals only,
 and ended ``SIGNOFF FAIL``. Equivalence fails only on its stale pending row.

@@ -14,17 +14,17 @@ rdp,synth_cells,46388
 rdp,timed_endpoints,41501
 rdp,wire_length_um,4.34102e+06
 rdp_eco,bench_pair_cycles,2600
-rdp_eco,cell_area_um2,1.18542e+06
+rdp_eco,cell_area_um2,1.20061e+06
 rdp_eco,core_area_um2,5.04772e+06
 rdp_eco,die_area_um2,5.1493e+06
-rdp_eco,eco_cells_added_or_moved,88
+rdp_eco,eco_cells_added_or_moved,87
 rdp_eco,excepted_endpoints,5736
 rdp_eco,exceptions,16
-rdp_eco,hold_slack_ns,0.088082
+rdp_eco,hold_slack_ns,0.075829
 rdp_eco,max_delays_ns,68.333
 rdp_eco,period_ns,8.333
-rdp_eco,power_mw,46.6366
-rdp_eco,setup_slack_ns,-0.398098
-rdp_eco,synth_cells,45869
-rdp_eco,timed_endpoints,41337
-rdp_eco,wire_length_um,4.27148e+06
+rdp_eco,power_mw,47.8804
+rdp_eco,setup_slack_ns,0.022069
+rdp_eco,synth_cells,46246
+rdp_eco,timed_endpoints,41507
+rdp_eco,wire_length_um,4.35413e+06
