@@ -277,7 +277,7 @@ The chain lengths are from ``make check-scan`` on the placement of c6, in which
 a 0011 pattern passes every chain. The ECO revision adds its seam flop to one
 of chains 0 to 6, which is then one flop longer. ``make eco-check-scan``
 shifts the ECO's chains with the same pattern, and it passes every chain, the
-flop on chain 2 (1,195 flops). Of
+flop on chain 2 (1,201 flops, ``make eco-checks`` on e4). Of
 the test modes only ``shift`` is constrained, and capture with ``scan_mode`` =
 1 is not timed. The project produces no test patterns.
 
@@ -448,7 +448,7 @@ the base comes first, and a new base database redoes the patch. The ECO
 revision is signed off with its own configuration, ``signoff run
 signoff/rdp_eco.toml``, which ``make signoff`` runs after the base's. The
 specification allows the patch to add or move at most 300 cells, and the
-revision on c5 adds 88 and moves none (ECO run).
+revision on run c6 adds or moves 87 in sign-off's count (ECO run).
 
 Sign-off status
 ---------------
@@ -472,8 +472,10 @@ project check with its database.
      - the complete ``signoff run signoff/rdp.toml --record``, DRC included:
        SIGNOFF PASS
    * - ECO run
-     - ECO_RUN_DB
-     - ECO_RUN_CHECKS
+     - the ECO revision e4, patched onto run c6's routed database, checkout
+       of 363249c
+     - the complete ``signoff run signoff/rdp_eco.toml --record``, DRC
+       included: SIGNOFF PASS
 
 Figures
 ~~~~~~~
@@ -544,68 +546,31 @@ section Clocks, and the scan chains in section Scan access.
      - record run
    * - ECO revision, frozen ports, pins, pin order, outline and clock tree
      - kept
-     - ECO_FROZEN
+     - kept; 87 cells added or moved of 300; setup +0.022 ns and hold
+       +0.076 ns; equivalence with the patched RTL proved
      - ECO run
 
 Open items
 ~~~~~~~~~~
 
-Every item of the sign-off pending list stands below with its figure and
-cause.
+Both revisions are signed off, and the sign-off pending list is empty. What
+sign-off and the project's checks leave out:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 14 74
-
-   * - revision
-     - item
-     - figure
-   * - base
-     - setup
-     - -0.398 ns in ``func`` at the slow corner, 13 of 18,281 endpoints,
-       TNS -1.36 ns. The paths run from ``u_sorter_a.g_entry[0].next_key[3]``
-       to the enables of the cloned clock gates of sorter A's entries 23 and 17
-       and to sorter A's insert registers, through an ``sg13g2_nand2_2``
-       driving 0.17 pF and ``sg13g2_buf_1`` and ``buf_2`` fanout buffers. A
-       cloned gate is clocked 0.8 ns before the registers that launch its
-       enable, and the closure stage's estimates read the nets it touched
-       0.4 to 0.7 ns better than their routed wires.
-   * - base
-     - electrical
-     - 7 clock buffers at the roots of the detector's line-buffer gate clones
-       drive 16 registers against a fanout limit of 8, because the tree builder
-       leaves a net of 16 sinks unclustered. 4 SRAM data outputs are over
-       64 fF at the slow corner (worst ``u_group_a.bank0`` ``A_DOUT[11]``,
-       75.4 fF) and 1 at the typical corner, whose routed load exceeds the
-       closure stage's estimate. 31 ports meet a register with no buffer
-       between (``ring_out``, ``rst_core_n``, ``scan_out[4]``, ``[5]``,
-       ``[7]`` and 26 more), because the port registers are held at their pins
-       and need no repeater.
-   * - base
-     - clock slew
-     - 1 clock pin at 150.07 ps against 150 ps at the typical corner
-       (``u_group_b.read_done[2]``, a register in group B's bank channel).
-   * - base
-     - netlist against the RTL
-     - 86 of 8,873 registers differ from the RTL (``phase_a``, ``phase_b``
-       and the phase units' CORDIC stages). Synthesis removes 12 registers of
-       the RTL that it finds constant, and the proof of what reads them stays
-       open. The fix keeps those registers in synthesis and needs a new
-       layout. The final netlist is proved equivalent to the synthesised one,
-       and the gate-level bench passes.
-   * - ECO
-     - setup, electrical, rtl
-     - as in the base, on the base's paths and cells. The patched paths meet
-       setup with +0.53 ns at the slow corner and hold with +0.16 ns at the
-       fast one.
-   * - ECO
-     - clock slew
-     - 2 clock pins over 150 ps at the typical corner, worst
-       ``u_group_b.read_done[2]`` at 155.97 ps. The patch's wires beside the
-       frozen clock net raise its coupling capacitance.
-   * - ECO
-     - DRC
-     - not run, because the decks take 3 h 44 min on this layout.
+* DRC runs the kit's main decks. The extra rules are left out, as sign-off
+  does at a release for a design of over 10,000 cells, and density is not
+  checked, because the layout has no fill. The top adds fill.
+* The SRAMs are the kit's black boxes: DRC and LVS check their pins and the
+  metal around them, not their inside.
+* The check of the final netlist against the RTL passes with 129 of 29,164
+  compare points resting on 20,000 random cycles rather than a proof.
+* Three mutants survive the bench, above the bars: ``u_config.active`` and
+  ``u_detector.cell_end`` never reset, and list A's read enable stuck at 1
+  (run record Clock tree, routing and the first sign-off runs, section
+  Sign-off run of ab4d3b7).
+* Of the test modes only ``shift`` is timed; capture with ``scan_mode`` = 1
+  is not, and the project produces no test patterns.
+* Power is from a simulation without cell delays, so glitch power is left
+  out.
 
 A top-level placer that reads only the abstract's size treats the notch as the
 block's. It must honour the OVERLAP outline to place the FFT's buffer memory

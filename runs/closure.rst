@@ -4,7 +4,7 @@ Timing closure
 The three-round database of Navsari-RDP (commit 57e5a0a) keeps the routing of
 ab4d3b7 and repairs it in three post-route rounds. Its sign-off run without DRC
 failed setup, slew and capacitance, clock pin slew and ``rtl``. The flow was
-then changed in three steps and run as c1 to c5. Every run is the whole design
+then changed in four steps and run as c1 to c6. Every run is the whole design
 at eight threads, with setup at the slow corner and hold at the fast one.
 Timing after routing is on extracted wires, made as sign-off makes them.
 
@@ -385,6 +385,61 @@ stands in the pending list. Their fixes change the placement or the clock
 stage (port buffers before placement repair, clones of at most eight sinks or a
 clustered root, registers kept in synthesis, a larger capacitance margin in the
 closure stage), so they need a new layout.
+
+Sign-off of c6
+--------------
+
+The complete ``signoff run signoff/rdp.toml --record -j 6`` on c6's routed
+database, DRC included, ended ``SIGNOFF PASS rdp: 30 passed`` in 23 minutes
+(verdict lines in ``runs/signoff_c6.txt``, folder
+``/var/cache/navsari-rdp/so_c6``). Every class that c5 missed now passes:
+
+============================  ==========================================  ==========================================
+class                         c5 (record run of cf3d733)                  c6 (record run)
+============================  ==========================================  ==========================================
+setup, ``func``, slow corner  -0.398 ns, 13 endpoints, TNS -1.36 ns       +0.021 ns, TNS 0
+setup, typical and fast       +2.33 ns, +2.78 ns                          +2.08 ns, +2.61 ns
+hold, fast, typical, slow     +0.088, +0.172, +0.270 ns                   +0.076, +0.145, +0.260 ns
+capacitance                   4 SRAM outputs over 64 fF (worst 75.4 fF)   0 over, worst 63.47 fF
+fanout                        7 clock buffers drive 16                    0 over, worst 8
+port buffers                  31 ports meet a register                    0
+clock slew, typical           1 pin at 150.07 ps                          0 over, worst 122.4 ps
+``rtl``                       86 registers unproved                       passes
+IR drop, worst rail           0.095% (1.14 mV)                            0.071% (0.85 mV)
+power on the workload         46.6 mW                                     47.9 mW
+hold cells, final             1,527                                       1,465 (40 on SRAM inputs)
+============================  ==========================================  ==========================================
+
+The worst setup path at the slow corner runs from ``sorter_a_busy`` to the
+enable of ``u_sorter_a.g_entry[34].u_gate.u_cell_clone1``, the kind of path
+that c5 missed on, now met by 21 ps. The margin is small: the flow reads the
+same +0.021 ns as sign-off, so the two extractions agree, but a change to any
+stage that moves these nets needs the sizing stage to run again. The worst
+hold path is an output, ``tgt_data[48]``, at the fast corner (+0.076 ns).
+The worst clock pin at the typical corner is ``u_ring.in_q`` at 122.4 ps, and
+the port registers of ``clk_core`` lie within 0.286 ns at the slow corner.
+The ``rtl`` check passes with a note that 129 of 29,164 compare points rest on
+20,000 random cycles instead of a proof (``u_sweep.drop_amount`` and others).
+
+Insertion delays of c6 at the typical corner, from
+``BUILD_DIR=build/rdp STAGE=6_final openroad ... scripts/clock_report.tcl``,
+which times the final database's clock nets on placement estimates, not on
+their extracted wires:
+
+::
+
+   clock     sinks           count     min    mean     max  spread
+   clk_core  free flops       1474   1.938   2.048   2.376   0.438
+   clk_core  gated flops      6926   2.113   2.220   2.327   0.214
+   clk_core  SRAM clocks        10   2.159   2.232   2.298   0.138
+   clk_core  registers        8410   1.938   2.190   2.376   0.438
+   clk_core  gate to flop                            0.567           u_detector.u_line_gate.u_cell_clone6
+   clk_ring  registers         204   0.839   0.920   0.995   0.155
+   clk_ring  gate to flop                            0.387           u_ring.u_copy_gate.u_cell
+
+Hold cells went from 1,038 after the tree to 1,465 in the final database, 40
+of them in the chains that drive SRAM inputs against the budget of about 330
+(``make hold-cells`` on ``4_cts`` and ``6_final``).
 
 Not checked
 -----------

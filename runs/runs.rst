@@ -228,3 +228,11 @@ as sign-off extracts them.
      - 0
      - 0 (router), decks not run
      - not recorded
+   * - c6, 34160a6, whole flow from synthesis, sizing stage (record run)
+     - sign-off
+     - +0.021
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.199 (routed, sign-off)

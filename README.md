@@ -67,23 +67,25 @@ kit's optional extra rules, as sign-off does at a release for a design of over
 10,000 cells; on run c5 they took 3 h 10 min and found nothing. Density is
 not checked, because the layout has no fill.
 
-The ECO revision is built by `make eco-final` on the same routed base and
-judged by `signoff run signoff/rdp_eco.toml --record` with every check but DRC
-(ECO run, commit fd757ba), SIGNOFF PARTIAL: 26 checks pass, setup, electrical,
-clock slew and `rtl` are open as in `signoff/pending`, and DRC, `rebuilt` and
-`levels` were left out. DRC of the ECO layout has not been run, because the
-decks take 3 h 44 min on this layout.
+The ECO revision `rdp_eco` is **signed off**: it is built by `make
+eco-final` as a patch of run c6's routed database (run e4), and the complete
+`signoff run signoff/rdp_eco.toml --record` on it, DRC included, ended
+`SIGNOFF PASS rdp_eco: 31 passed` (ECO run, checkout 363249c; verdict lines in
+`runs/signoff_eco_c6.txt`). The run record ECO revision gives the patch and
+its runs.
 
 | ECO target | limit | measured | run |
 |---|---|---|---|
-| equivalence with the resynthesised ECO RTL | proved | proved (three-round base: 8 macro inputs differed) | ECO run |
-| setup at the slow corner, `func` | WNS >= 0 | -0.398 ns on the base's paths, as in the base; the patched paths +0.53 ns | ECO run, run record ECO revision |
-| hold, patched paths | WNS >= 0 | +0.164 ns fast, +0.362 ns typical, +0.620 ns slow | run record ECO revision |
-| cells added and moved | 300 | 88 | ECO run (goal) |
+| equivalence with the resynthesised ECO RTL | proved | proved, and the final netlist against the patched RTL passes | ECO run |
+| setup, `func` | WNS >= 0 | +0.022 ns slow, +2.08 ns typical, +2.61 ns fast; the patched paths +0.506 ns at the slow corner | ECO run, run record ECO revision |
+| hold, every corner, both modes | WNS >= 0 | +0.076 ns fast, +0.145 ns typical, +0.260 ns slow; the patched paths +0.163 ns fast | ECO run, run record ECO revision |
+| slew, capacitance, fanout, port buffers | as the base | met, as in the base | ECO run |
+| clock slew | 150 ps | 122.4 ps, 0 of 8,605 pins over | ECO run |
+| cells added and moved | 300 | 87 | ECO run (goal) |
 | frozen ports, pins, pin order, outline, clock tree | kept | kept | ECO run |
-| seam flag on the recorded leaf of `u_bank_address.u_gate`, in a `clk_core` chain, no macro moved | own checks | leaf with 7 sinks, chain 2 (1,195 flops), 0011 passes every chain, 10 macros unmoved | `make eco-checks` |
-| clock slew | 150 ps | 2 pins over at the typical corner, worst 155.97 ps | ECO run |
-| DRC | no violation | not run | |
+| seam flag on the recorded leaf of `u_bank_address.u_gate`, in a `clk_core` chain, no macro moved | own checks | leaf with 7 sinks, chain 2 (1,201 flops), 0011 passes every chain, 10 macros unmoved | `make eco-checks` on e4 |
+| DRC, LVS, antennas, routing | none | none (the kit's main decks, as for the base) | ECO run |
+| IR drop, power | 3% per rail | 0.071% (0.85 mV) on VSS, 0.051% on VDD; 47.9 mW on the workload, as in the base | ECO run |
 
 ## Repository
 
@@ -115,6 +117,7 @@ make views                     # timing models, parasitics and abstract for each
 make eco-source eco-synth eco-route eco-final  # the ECO revision on the routed base
 make eco-views eco-checks      # its views, and its own checks (flag leaf and chain, macros)
 make signoff                   # every level, both revisions, the sign-off runs and own checks
+make signoff SIGNOFF_FLAGS=--release  # the same with the release bars, as for release 1.0
 make checks                    # floorplan, scan shift and four-state checks
 make picture                   # layout picture of a stage
 ```
@@ -142,6 +145,6 @@ The test command is `.ci/run`, which runs `make ci`: the testbench, coverage
 and mutants through `signoff`, the flow through placement, `signoff run
 --early` on the placed database, the floorplan, scan and four-state checks,
 and for the ECO revision the testbench on the patched RTL and `signoff run
---early` on its synthesised netlist (`make eco-ci`). It took 18 min on 8
-threads on a clean clone of fd757ba, with an empty HOME, and placement there
-gave the same WNS as run c5's (+0.06 ns).
+--early` on its synthesised netlist (`make eco-ci`). It took 14 min on 8
+threads on a clean clone of 363249c, with an empty HOME, and its placement
+check gave the same utilization as run c6's (52.67%).
