@@ -550,6 +550,14 @@ section Clocks, and the scan chains in section Scan access.
        +0.076 ns; equivalence with the patched RTL proved
      - ECO run
 
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit 9a876c8 of the repository. ``signoff run --release`` of
+each revision from a clean clone of it ended SIGNOFF PASS, with 30 checks
+passed for the base and 31 for the ECO revision, and the project's own checks
+passed in the same clone.
+
 Open items
 ~~~~~~~~~~
 

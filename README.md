@@ -87,6 +87,32 @@ its runs.
 | DRC, LVS, antennas, routing | none | none (the kit's main decks, as for the base) | ECO run |
 | IR drop, power | 3% per rail | 0.071% (0.85 mV) on VSS, 0.051% on VDD; 47.9 mW on the workload, as in the base | ECO run |
 
+## Release 1.0
+
+Release 1.0 is commit 9a876c8. From a clean clone of it, with `build/` linked
+to the build folder of runs c6 and e4, the steps of `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` were run: every base stage and its views
+were found up to date, synthesis of both revisions was redone (its stage
+command names the checkout's folder), the base's giving the same netlist, since
+every stage after it was found up to date, and the ECO
+patch was redone and gave the same routed database and netlist byte for byte
+(its GDS was written again, with a new date in its header).
+The two release runs were started side by side rather than one after the
+other, and `make checks eco-checks THREADS=8` in the same clone passed
+(floorplan, scan shift of both revisions, four-state, seam flag leaf and
+chain, macros unmoved):
+
+| revision | release run | verdict |
+|---|---|---|
+| `rdp` | `signoff run signoff/rdp.toml --release -j 6` | SIGNOFF PASS, 30 passed, in 24 min |
+| `rdp_eco` | `signoff run signoff/rdp_eco.toml --release -j 8` | SIGNOFF PASS, 31 passed, in 25 min |
+
+Their verdict lines are in `runs/release_rdp.txt` and `runs/release_eco.txt`.
+`lock` is N/A in both, because the clone lies outside the folder that holds
+the locked limits; it passed in both record runs. The open points of the
+release are the unchecked items in Navsari-RDP integration, section Sign-off
+status.
+
 ## Repository
 
 | path | contents |
