@@ -4,8 +4,9 @@ Navsari-RDP design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Every row below is a fault shown by such a case, with the fix now
 in Navsari-RDP specification and the bench run (``+test=NAME``) or flow run
-that covers it. Rows 1 to 9 come from the review of the first plan and rows 10
-to 14 from a second review of the detector, the sweep and the map input.
+that covers it. Rows 1 to 9 come from the review of the first plan, rows 10
+to 14 from a second review of the detector, the sweep and the map input, and
+row 15 from a reset sweep over the settings handshake.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,21 @@ to 14 from a second review of the detector, the sweep and the map input.
        later visit, replaces the cap. No visit gets less than the cap gave,
        and the budget keeps the pairing time bounded.
      - ``+test=clusters``, ``+test=workload``
+   * - 15
+     - A ring reset during a settings handshake could leave the core with
+       settings that were neither the earlier nor the new ones. The reset
+       cleared the staged settings at once, but the core still copied them
+       for up to three ``clk_core`` cycles, until its synchronisers showed req
+       low. A reset in the two cycles after the core first sampled req high
+       gave default pending settings, and a metastable sample could give some
+       bits new and some default. The host was told not to reset the ring while ``pending`` was
+       set, which it cannot ensure, because the ring's reset comes from the
+       CPU side at any time.
+     - high
+     - The staged settings take their defaults two to three ``clk_ring`` edges
+       after the ring's reset asserts, through a ``sync_2ff`` without reset
+       (bypassed in scan mode), while req still falls at once. A copy then
+       reads the whole new word or does not happen. Status bit ``copied``
+       flips at every copy and tells the host which, and the host restriction
+       is lifted.
+     - ``+test=reset_sweep``

@@ -238,9 +238,9 @@ either order.
 The minimum length lets the other domain see the reset through its own
 synchroniser. After a core reset the core loads the ring's staged settings,
 and ``map_ready`` rises only after that load, so the ring must be out of reset
-before the block accepts map cells. The host must not reset the ring while
-status ``pending`` is set, because a ring reset within the synchroniser delay
-of the core's copy can leave the pending settings partly at their defaults.
+before the block accepts map cells. A ring reset during a settings handshake
+leaves the core with either its earlier or its new settings, and status
+``copied`` tells which (Navsari-RDP interface, section Concurrent requests).
 With ``scan_mode`` = 1 the synchronisers are bypassed and the reset pins act
 on the flops directly.
 

@@ -372,12 +372,12 @@ accepted. The first load after a core reset becomes active at once.
      - RW
      - 0 stops new frames from being accepted
 
-Status occupies sr[95:64] after a capture and is read only. Bits 0 to 26 of
-the status come from the core through the status snapshot, whose age is given
-in Navsari-RDP specification, section Settings and crossings. They read 0 after
-a ring reset until the next snapshot arrives, and the core's own fields are 0
-after a core reset. Bits 27 to 29 belong to the ring domain. The shift register
-itself resets to 0.
+Status occupies sr[95:64] after a capture and is read only. Bits 0 to 26 and
+bit 30 of the status come from the core through the status snapshot, whose age
+is given in Navsari-RDP specification, section Settings and crossings. They
+read 0 after a ring reset until the next snapshot arrives, and the core's own
+fields are 0 after a core reset. Bits 27 to 29 belong to the ring domain. The
+shift register itself resets to 0.
 
 .. list-table::
    :header-rows: 1
@@ -420,9 +420,14 @@ itself resets to 0.
      - [93]
      - [29]
      - the core is in reset, as seen by the ring
+   * - ``copied``
+     - [94]
+     - [30]
+     - flips at every copy of the staged settings into the core's pending
+       registers, 0 after a core reset
    * - (none)
-     - [95:94]
-     - [31:30]
+     - [95]
+     - [31]
      - 0
 
 Resets at the ports
@@ -521,8 +526,16 @@ domains, both outcomes are listed and status tells which one occurred.
    * - ring reset alone during traffic
      - The core keeps its settings and its traffic continues. After release a
        capture shows the default settings in sr[63:0], which are not the
-       core's active ones, and 0 in status bits 0 to 26 until the next
-       snapshot. The host must not reset the ring while ``pending`` = 1.
+       core's active ones, and 0 in status bits 0 to 26 and 30 until the next
+       snapshot.
+   * - ring reset alone during a settings handshake
+     - The core ends with its earlier settings or with the whole new ones,
+       never a mix. A reset that asserts before the edge at which the update
+       acts leaves the earlier ones, and one that asserts two ``clk_core``
+       periods or more after that edge leaves the new ones. In between, either
+       can occur. ``copied`` has flipped if the core took the new settings, as
+       a capture sampled 20 ``clk_ring`` periods or more after ``rst_ring_n``
+       rises shows.
    * - both resets
      - After both are released, in either order, the core loads the default
        settings and ``map_ready`` rises after that load.

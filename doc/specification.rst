@@ -689,6 +689,10 @@ raises ack. The ring sees ack through its own ``sync_2ff`` and lowers req, the
 core then lowers ack, and the ring returns to idle when it sees ack low. The
 staged settings never change while req or the synchronised ack is high.
 
+Every copy flips the core's status bit ``copied``, which a core reset clears.
+The host compares ``copied`` before and after an update to learn whether the
+core has taken it, which matters after a ring reset (section Resets).
+
 The ring refuses an update while it sees the core in reset or while a request
 is pending (req or synchronised ack high). A refused update sets the sticky
 ``refused`` bit and leaves the staging unchanged.
@@ -733,24 +737,54 @@ reset through ``sync_2ff``.
        shows ``core_reset`` while it sees the core in reset.
    * - ``rst_ring_n`` alone
      - Keeps its pending and active settings, and its traffic continues. It
-       ignores req while it sees the ring in reset.
-     - Shift register, staged settings, req, ``refused`` and the status copy
-       take their reset values, and ``ring_out`` is low.
+       ignores req while it sees the ring in reset. A copy that it makes
+       meanwhile takes the whole staged settings.
+     - Shift register, req, ``refused`` and the status copy take their reset
+       values at once, and ``ring_out`` is low. The staged settings take
+       theirs two to three ``clk_ring`` edges later.
    * - both
      - As for a core reset alone, then loads the default settings.
      - As for a ring reset alone.
 
-A ring reset asserted within the synchroniser delay of the core's copy can
-leave the pending settings partly at their defaults. This is a known limit,
-and the host must not reset the ring while status ``pending`` is set.
+A ring reset during a settings handshake leaves the core with either its
+earlier settings or the whole new ones. req falls as the ring's reset asserts,
+but the staged settings keep their value until the reset has been sampled at
+two ``clk_ring`` edges, which takes at least 40 ns. Their registers are reset
+only while both the ring's internal reset and a copy of it through a
+``sync_2ff`` without reset are asserted, so their reset asserts late and
+releases with the ring's. The core stops copying
+within three ``clk_core`` cycles (25 ns) of req falling, so a copy that it still
+makes reads the whole staged word. The outcome depends on when the reset
+asserts, counted from the ``clk_ring`` edge at which the ring raises req.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ring reset asserts
+     - core's settings
+     - ``copied``
+   * - before req rises (the update is then ignored)
+     - earlier
+     - unchanged
+   * - less than two ``clk_core`` periods after req rises
+     - earlier or new, as the core's synchroniser samples req
+     - flipped if new
+   * - two ``clk_core`` periods or more after req rises
+     - new
+     - flipped
+
+A capture sampled 20 ``clk_ring`` periods or more after ``rst_ring_n`` rises
+shows ``copied`` as it is after the handshake.
 
 Each reset must be asserted for at least 3 ``clk_ring`` periods (120 ns) with
 both clocks running. The own domain clears at once, but the other domain sees
 the reset only through a two-flop synchroniser on its own clock. Three
 ``clk_ring`` periods let the ring sample the core reset on at least two edges
-whatever the phase, so that it refuses updates and restarts its handshake. The
-core sees a ring reset within three ``clk_core`` cycles (25 ns). No port
-accepts a transfer while the logic behind it is in reset.
+whatever the phase, so that it refuses updates and restarts its handshake. They
+also let the staged settings take their defaults before the ring's reset
+releases. The core sees a ring reset within three ``clk_core`` cycles (25 ns).
+No port accepts a transfer while the logic behind it is in reset.
 
 Test structure
 --------------
@@ -774,8 +808,8 @@ chains. No chain crosses a clock domain.
 
 ``scan_en`` and ``scan_mode`` are buffered from their pins and are in no chain,
 because a scan flop on either would load chain data during shift. In
-``scan_mode`` the reset synchronisers are bypassed, so the pin resets act
-directly, and every SRAM has ``MEN`` = 0.
+``scan_mode`` the reset synchronisers and the late reset of the staged settings
+are bypassed, so the pin resets act directly, and every SRAM has ``MEN`` = 0.
 
 Clock gates are ``sg13g2_slgcp_1`` cells inside ``clock_gate`` (GATE = enable,
 SCE = ``scan_en``). The sorter entries, the detector's line buffers, the bank
@@ -1055,7 +1089,9 @@ crossings and the reset views. Single-bit signals (req, ack, sreq, sack,
 ``core_wants_load`` and the reset views) pass through ``sync_2ff``. The
 multi-bit data (staged settings into pending, status hold into the status
 copy) is held stable by its handshake and is bounded in delay to one period of
-the receiving clock, so it settles before the synchronised request is seen.
+the receiving clock, so it settles before the synchronised request is seen. The
+staged settings also stay whole for two ``clk_ring`` edges after the ring's
+reset asserts (section Resets).
 
 ECO revision
 ------------

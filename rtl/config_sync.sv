@@ -59,6 +59,7 @@ module config_sync
   logic      copy;
   logic      pending_clock;
   settings_t pending;
+  logic      copied;
 
   assign copy = req_sync & !ack & ring_running;
 
@@ -67,11 +68,13 @@ module config_sync
       ack <= 1'b0;
       wants_load <= 1'b1;
       loaded <= 1'b0;
+      copied <= 1'b0;
     end else begin
       if (copy) begin
         ack <= 1'b1;
         wants_load <= 1'b0;
         loaded <= 1'b1;
+        copied <= !copied;
       end else if (!req_sync) begin
         ack <= 1'b0;
       end
@@ -141,7 +144,7 @@ module config_sync
 
   assign frame_count = frames[1:0];
 
-  assign status_live = {loaded, dropped, overflow, errors, frames};
+  assign status_live = {copied, loaded, dropped, overflow, errors, frames};
 
   // status snapshot handshake
   logic hold_clock;

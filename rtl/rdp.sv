@@ -79,6 +79,7 @@ module rdp
     .clk         (clk_ring),
     .rst_n       (rst_ring),
     .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
     .ring_in     (ring_in),
     .ring_out    (ring_out),
     .ring_shift  (ring_shift),

@@ -73,6 +73,7 @@ package rdp_pkg;
 
   // status snapshot, core to ring
   typedef struct packed {
+    logic        copied;
     logic        loaded;
     logic        dropped;
     logic        overflow;

@@ -4,6 +4,7 @@ module ring_segment
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        scan_mode,
 
   input  logic        ring_in,
   output logic        ring_out,
@@ -91,7 +92,8 @@ module ring_segment
   assign do_shift = shift_q & !capture_q;
   assign do_update = update_q & !shift_q & !capture_q;
   assign accept = do_update & core_running & !busy;
-  assign status = {2'b00, !core_running, busy, refused, status_copy};
+  assign status = {1'b0, status_copy.copied, !core_running, busy, refused, status_copy.loaded, status_copy.dropped,
+                   status_copy.overflow, status_copy.errors, status_copy.frames};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,7 +117,20 @@ module ring_segment
   assign ring_out = shifter[0];
 
   // staging registers
+  // The staged settings keep their value for two to three edges after the ring's reset
+  // asserts, while req falls at once. A copy that the core still makes reads the whole word.
   logic staged_clock;
+  logic delayed_rst_n;
+  logic staged_rst_n;
+
+  sync_2ff u_staged_reset (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (rst_n),
+    .q    (delayed_rst_n)
+  );
+
+  assign staged_rst_n = rst_n | (delayed_rst_n & !scan_mode);
 
   clock_gate u_staged_gate (
     .clk      (clk),
@@ -124,8 +139,8 @@ module ring_segment
     .gated_clk(staged_clock)
   );
 
-  always_ff @(posedge staged_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge staged_clock or negedge staged_rst_n) begin
+    if (!staged_rst_n) begin
       staged <= SETTINGS_RESET;
     end else begin
       staged <= shifter[63:0];

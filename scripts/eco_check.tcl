@@ -48,38 +48,101 @@ read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 puts "     revision $::env(ECO_DB), base $::env(BASE_DB)"
 
-set flag_name {u_bank_address.seam_crossing$_DFF_PN0_}
-set flag [$block findInst $flag_name]
-if {$flag eq "NULL"} {
-  result flag 0 "no $flag_name"
+# new flops: every register of the revision that the base lacks
+set new_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} continue
+  if {[$base findInst [$inst getName]] eq "NULL"} {
+    lappend new_flops $inst
+  }
+}
+set scan_flops [lmap inst $new_flops {expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+result flops [expr {[llength $new_flops] && [llength $scan_flops] == [llength $new_flops]}] \
+  "[llength $new_flops] new, [llength $scan_flops] of them scan flops: [join [lmap inst $new_flops {$inst getName}] {, }]"
+if {![llength $new_flops]} {
   finish
 }
-result flag [string match sg13g2_sdf* [[$flag getMaster] getName]] \
-  "$flag_name is a [[$flag getMaster] getName]"
 
-# clock leaf
-# The flag must hang on the leaf of u_bank_address.u_gate that the base kept for it,
-# with at most 8 sinks.
-check leaf {
-  set file [open $leaf_report]
-  set first [gets $file]
-  close $file
-  if {[lindex $first 0] ne "leaf" || [llength $first] != 2} {
-    error "first line of $leaf_report is not 'leaf NAME': $first"
+# the clock port that a clock net comes from, through buffers and clock gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
   }
-  set leaf [lindex $first 1]
-  set clock [[$flag findITerm CLK] getNet]
-  set clock_name [expr {$clock eq "NULL" ? "none" : [$clock getName]}]
-  set sinks [expr {$clock eq "NULL" ? 0 : [llength [lmap iterm [$clock getITerms] {
-    expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]}]
-  result leaf [expr {$clock_name eq $leaf && $sinks <= 8}] \
-    "clock $clock_name with $sinks sinks, recorded leaf $leaf (at most 8)"
+  return ""
+}
+
+proc sinks {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# clock leaves
+# Each new flop must hang on a leaf that the base already had, of a tree of its own
+# domain's clock port, with at most 8 sinks. The seam flag of the Doppler revision must
+# be on the leaf of u_bank_address.u_gate that the base kept for it.
+array set domain_of {}
+check leaf {
+  set problems {}
+  foreach flop $new_flops {
+    set name [$flop getName]
+    set clock [[$flop findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+      lappend problems "$name has no clock"
+      continue
+    }
+    set port [clock_port $clock]
+    set domain_of($name) $port
+    set before [$base findNet [$clock getName]]
+    set was_leaf [expr {$before ne "NULL" && [sinks $before] > 0 && [clock_port $before] eq $port}]
+    set count [sinks $clock]
+    if {$port eq "" || !$was_leaf || $count > 8} {
+      lappend problems "$name on [$clock getName] (port [expr {$port eq "" ? "none" : $port}], [expr {$was_leaf ? "a leaf of the base" : "not a leaf of the base"}], $count sinks)"
+    }
+  }
+  set flag [$block findInst {u_bank_address.seam_crossing$_DFF_PN0_}]
+  if {$flag ne "NULL"} {
+    set file [open $leaf_report]
+    set first [gets $file]
+    close $file
+    if {[lindex $first 0] ne "leaf" || [llength $first] != 2} {
+      error "first line of $leaf_report is not 'leaf NAME': $first"
+    }
+    set clock [[$flag findITerm CLK] getNet]
+    set clock_name [expr {$clock eq "NULL" ? "none" : [$clock getName]}]
+    if {$clock_name ne [lindex $first 1]} {
+      lappend problems "the seam flag is on $clock_name, not on the recorded leaf [lindex $first 1]"
+    }
+  }
+  result leaf [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems {; }] :
+    "[llength $new_flops] new flops on leaves of the base of their own clock, at most 8 sinks each"}]
 }
 
 # scan chains
 # Each chain is traced from its scan input through the scan data pins and any buffers.
-# The flag's chain must be a clk_core chain (0 to 6) and one flop longer than in the
-# base, and every other chain as long as before.
+# A new flop must be on a chain of its clock (clk_core 0 to 6, clk_ring 7), and each chain
+# must be as long as in the base plus its new flops.
 proc buffered {net} {
   set reached [list $net]
   for {set i 0} {$i < [llength $reached]} {incr i} {
@@ -105,7 +168,8 @@ check chain {
   }
   close $file
 
-  set flag_chain ""
+  array set chain_of {}
+  set new_names [lmap inst $new_flops {$inst getName}]
   set lines {}
   set problems {}
   for {set chain 0} {$chain < 8} {incr chain} {
@@ -116,6 +180,7 @@ check chain {
     set net [$port getNet]
     set members {}
     set seen {}
+    set added 0
     while {1} {
       set next ""
       foreach reached [buffered $net] {
@@ -131,8 +196,9 @@ check chain {
       if {$next eq "" || [dict exists $seen [$next getName]]} break
       dict set seen [$next getName] 1
       lappend members $next
-      if {$next eq $flag} {
-        set flag_chain $chain
+      if {[$next getName] in $new_names} {
+        set chain_of([$next getName]) $chain
+        incr added
       }
       set net [[$next findITerm Q] getNet]
       if {$net eq "NULL"} break
@@ -141,7 +207,7 @@ check chain {
     if {![info exists base_length($chain)]} {
       error "chain $chain is missing from $chain_report"
     }
-    set wanted [expr {$base_length($chain) + ($chain eq $flag_chain)}]
+    set wanted [expr {$base_length($chain) + $added}]
     if {$length != $wanted} {
       lappend problems "chain $chain has $length flops, $wanted expected"
     }
@@ -149,12 +215,26 @@ check chain {
       [[lindex $members 0] getName] [[lindex $members end] getName]]
   }
 
+  set placed {}
+  foreach name $new_names {
+    if {![info exists chain_of($name)]} {
+      lappend problems "$name is on no chain"
+      continue
+    }
+    set chain $chain_of($name)
+    set wanted [expr {[info exists domain_of($name)] && $domain_of($name) eq "clk_ring" ? "clk_ring" : "clk_core"}]
+    set domain [expr {$chain == 7 ? "clk_ring" : "clk_core"}]
+    if {$domain ne $wanted} {
+      lappend problems "$name on chain $chain of $domain, clocked from $wanted"
+    }
+    lappend placed "$name $chain"
+  }
+
   set out [open $::env(ECO_CHAINS) w]
   puts $out [join $lines \n]
   close $out
-  set core [expr {$flag_chain ne "" && $flag_chain < 7}]
-  result chain [expr {$core && ![llength $problems]}] \
-    "[expr {$flag_chain eq "" ? "flag on no chain" : "flag on chain $flag_chain"}] (clk_core chains 0 to 6)[expr {[llength $problems] ? ", [join $problems {, }]" : ", other chains as in the base"}]"
+  result chain [expr {![llength $problems]}] \
+    "[join $placed {, }][expr {[llength $problems] ? "; [join $problems {; }]" : "; every chain of its clock, other chains as in the base"}]"
 }
 
 # macros

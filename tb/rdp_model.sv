@@ -65,6 +65,44 @@ package rdp_model;
     return word;
   endfunction
 
+  // settings fields in ring order, enable last
+  localparam int FIELDS = 7;
+
+  function automatic logic [63:0] field_mask(int field);
+    case (field)
+      0: return 64'h0000_0000_0000_ffff;
+      1: return 64'h0000_0000_00ff_0000;
+      2: return 64'h0000_003f_ff00_0000;
+      3: return 64'h0000_ffc0_0000_0000;
+      4: return 64'h000f_0000_0000_0000;
+      5: return 64'h7ff0_0000_0000_0000;
+      default: return 64'h8000_0000_0000_0000;
+    endcase
+  endfunction
+
+  function automatic string field_name(int field);
+    case (field)
+      0: return "threshold";
+      1: return "coupling";
+      2: return "fold";
+      3: return "key_tol";
+      4: return "doppler_tol";
+      5: return "phase_tol";
+      default: return "enable";
+    endcase
+  endfunction
+
+  function automatic logic [63:0] with_field(logic [63:0] base, logic [63:0] source, int field);
+    return (base & ~field_mask(field)) | (source & field_mask(field));
+  endfunction
+
+  // A handshake that a ring reset cuts short leaves the core with the old settings or the sent
+  // ones, whole. The copy flips status bit copied, so the host can tell which.
+  function automatic logic [63:0] settings_after_cut(logic [63:0] held, logic [63:0] sent, bit copied_before,
+                                                    bit copied_after);
+    return copied_after != copied_before ? sent : held;
+  endfunction
+
   function automatic int magnitude(logic [31:0] value);
     int i;
     int q;

@@ -136,24 +136,33 @@ module rdp_tb;
   real core_reset_time = 0.0;
   real ring_reset_time = 0.0;
 
+  // records kept as they come instead of checked, for frames whose settings are learnt afterwards
+  bit collecting = 1'b0;
+  logic [63:0] collected [$];
+
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
   function automatic void accept_record(logic [63:0] data);
     logic [63:0] want;
     int cycles;
     records_accepted++;
-    if (expected.size() == 0) begin
-      fail($sformatf("unexpected record %h", data));
-      return;
-    end
-    want = expected.pop_front();
-    if (data !== want) fail($sformatf("record %0d is %h, expected %h", records_accepted, data, want));
+    if (collecting) begin
+      collected.push_back(data);
+      want = data;
+    end else begin
+      if (expected.size() == 0) begin
+        fail($sformatf("unexpected record %h", data));
+        return;
+      end
+      want = expected.pop_front();
+      if (data !== want) fail($sformatf("record %0d is %h, expected %h", records_accepted, data, want));
 
-    // after a miss, line up again at the next end-of-frame record
-    if (data[63] && !want[63]) begin
-      while (expected.size() != 0 && !want[63]) want = expected.pop_front();
-    end else if (!data[63] && want[63]) begin
-      expected.push_front(want);
+      // after a miss, line up again at the next end-of-frame record
+      if (data[63] && !want[63]) begin
+        while (expected.size() != 0 && !want[63]) want = expected.pop_front();
+      end else if (!data[63] && want[63]) begin
+        expected.push_front(want);
+      end
     end
 
     if (data[63]) begin
@@ -277,6 +286,7 @@ module rdp_tb;
   logic [63:0] ring_staged = SETTINGS_DEFAULT;
   logic [63:0] core_pending = SETTINGS_DEFAULT;
   bit ring_refused = 1'b0;
+  bit copied_expected = 1'b0;
   real settle_until = 0.0;
 
   function automatic void render_scene();
@@ -384,6 +394,7 @@ module rdp_tb;
     if (accept) begin
       ring_staged = value;
       core_pending = value;
+      copied_expected = !copied_expected;
       settle_until = $realtime + 1500.0;
     end else begin
       ring_refused = 1'b1;
@@ -405,7 +416,7 @@ module rdp_tb;
       fail($sformatf("%s: status refused %b, expected %b", where, status[27], refused_before));
     if (status[29] !== !rst_core_n)
       fail($sformatf("%s: status core_reset %b", where, status[29]));
-    if (status[31:30] !== 2'b00) fail($sformatf("%s: status bits 31:30 are %b", where, status[31:30]));
+    if (status[31] !== 1'b0) fail($sformatf("%s: status bit 31 is %b", where, status[31]));
     if (check_status) begin
       if (status[15:0] !== 16'(eof_accepted))
         fail($sformatf("%s: status frames %0d, expected %0d", where, status[15:0], eof_accepted));
@@ -415,6 +426,8 @@ module rdp_tb;
       if (status[25] !== last_dropped) fail($sformatf("%s: status dropped %b", where, status[25]));
       if (status[26] !== 1'b1) fail($sformatf("%s: status loaded %b", where, status[26]));
       if (status[28] !== 1'b0) fail($sformatf("%s: status pending %b", where, status[28]));
+      if (status[30] !== copied_expected)
+        fail($sformatf("%s: status copied %b, expected %b", where, status[30], copied_expected));
     end
   endtask
 
@@ -442,6 +455,7 @@ module rdp_tb;
     #(length);
     rst_core_n = 1'b1;
     core_pending = ring_staged;
+    copied_expected = 1'b1;
   endtask
 
   // ring reset alone: staging returns to defaults, the core keeps its settings
@@ -454,20 +468,34 @@ module rdp_tb;
     rst_ring_n = 1'b1;
   endtask
 
+  // a negative skew resets the ring first
   task automatic both_reset(real length, real skew);
     clear_core_expectations();
-    rst_core_n = 1'b0;
-    core_reset_time = $realtime;
-    #(skew);
-    rst_ring_n = 1'b0;
-    ring_reset_time = $realtime;
     ring_staged = SETTINGS_DEFAULT;
     ring_refused = 1'b0;
     core_pending = SETTINGS_DEFAULT;
-    #(length);
-    rst_core_n = 1'b1;
-    #(skew);
-    rst_ring_n = 1'b1;
+    copied_expected = 1'b1;
+    if (skew >= 0.0) begin
+      rst_core_n = 1'b0;
+      core_reset_time = $realtime;
+      #(skew);
+      rst_ring_n = 1'b0;
+      ring_reset_time = $realtime;
+      #(length);
+      rst_core_n = 1'b1;
+      #(skew);
+      rst_ring_n = 1'b1;
+    end else begin
+      rst_ring_n = 1'b0;
+      ring_reset_time = $realtime;
+      #(-skew);
+      rst_core_n = 1'b0;
+      core_reset_time = $realtime;
+      #(length);
+      rst_ring_n = 1'b1;
+      #(-skew);
+      rst_core_n = 1'b1;
+    end
   endtask
 
   task automatic random_phase(real span);
@@ -649,6 +677,7 @@ module rdp_tb;
     #(RESET_MIN);
     rst_core_n = 1'b1;
     rst_ring_n = 1'b1;
+    copied_expected = 1'b1;
     wait_core(4);
   endtask
 
@@ -801,6 +830,7 @@ module rdp_tb;
     ring_update_pulse();
     ring_staged = s2;
     core_pending = s2;
+    copied_expected = !copied_expected;
     settle_until = $realtime + 1500.0;
     ring_clock(1'b1, 1'b0, 1'b0, 1'b1);
     ring_clock(1'b0, 1'b0, 1'b1, 1'b0);
@@ -1267,85 +1297,473 @@ module rdp_tb;
     end
   endtask
 
-  // sweep a reset over every core cycle of a settings handshake; the core must end with the staged settings
-  task automatic test_reset_sweep();
+  // the update is sampled 3.5 ring periods after the next falling edge, and the reset asserts
+  // offset core cycles after that
+  task automatic update_then(real offset, int kind, real skew = 0.0);
+    @(negedge clk_ring);
+    fork
+      begin
+        repeat (3) @(negedge clk_ring);
+        ring_update = 1'b1;
+        @(negedge clk_ring);
+        ring_update = 1'b0;
+      end
+      begin
+        #(3.5 * RING_PERIOD + offset * period_ns);
+        case (kind)
+          0: core_reset(RESET_MIN);
+          1: ring_reset(RESET_MIN);
+          default: both_reset(RESET_MIN, skew);
+        endcase
+      end
+    join
+  endtask
+
+  // a control at the first ring edge after the ring's reset ends, which the ring must ignore
+  task automatic ring_first_access(int kind);
+    case (kind % 3)
+      0: ring_update = 1'b1;
+      1: ring_capture = 1'b1;
+      default: begin
+        ring_shift = 1'b1;
+        ring_in = 1'b1;
+      end
+    endcase
+    @(posedge clk_ring);
+    @(negedge clk_ring);
+    ring_update = 1'b0;
+    ring_capture = 1'b0;
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+  endtask
+
+  // a frame whose records are kept, starting with a cell in the current cycle
+  task automatic collect_frame(bit b_first);
+    collected.delete();
+    collecting = 1'b1;
+    abort_stream = 1'b0;
+    frames_pushed++;
+    send_frame(b_first);
+  endtask
+
+  task automatic wait_collected(string where);
+    int waited;
+    waited = 0;
+    while ((collected.size() == 0 || !collected[collected.size() - 1][63]) && waited < 60000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    collecting = 1'b0;
+    if (collected.size() == 0 || !collected[collected.size() - 1][63])
+      fail($sformatf("%s: no end-of-frame record after %0d cycles", where, waited));
+  endtask
+
+  // probe frames of the ring reset sweep
+  logic [63:0] probe_records [3][$];
+
+  // equal records, the frame count of the end-of-frame record aside
+  function automatic bit same_frame(logic [63:0] a [$], logic [63:0] b [$]);
+    if (a.size() != b.size()) return 1'b0;
+    foreach (a[k]) begin
+      if (k == a.size() - 1) begin
+        if (a[k][63:2] !== b[k][63:2]) return 1'b0;
+      end else if (a[k] !== b[k]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int apart(int lo, int hi, int gap, int first, int second);
+    int value;
+    for (int tries = 0; tries < 1000; tries++) begin
+      value = rng.range(lo, hi);
+      if ((value - first >= gap || first - value >= gap) && (value - second >= gap || second - value >= gap))
+        return value;
+    end
+    fail($sformatf("no value in %0d to %0d at least %0d from %0d and %0d", lo, hi, gap, first, second));
+    return value;
+  endfunction
+
+  // two settings apart from each other and from the defaults in every field but the one-bit enable
+  function automatic void sweep_settings(output logic [63:0] first, output logic [63:0] second);
+    settings_t base;
+    settings_t a;
+    settings_t b;
+    base = decode_settings(SETTINGS_DEFAULT);
+    a.threshold = apart(1500, 3500, 200, base.threshold, base.threshold);
+    b.threshold = apart(1500, 3500, 200, base.threshold, a.threshold);
+    a.coupling = apart(8, 120, 16, base.coupling, base.coupling);
+    b.coupling = apart(8, 120, 16, base.coupling, a.coupling);
+    a.fold = apart(100, 1000, 96, base.fold, base.fold);
+    b.fold = apart(100, 1000, 96, base.fold, a.fold);
+    a.key_tol = apart(2, 40, 3, base.key_tol, base.key_tol);
+    b.key_tol = apart(2, 40, 3, base.key_tol, a.key_tol);
+    a.doppler_tol = apart(0, 3, 1, base.doppler_tol, base.doppler_tol);
+    b.doppler_tol = apart(0, 3, 1, base.doppler_tol, a.doppler_tol);
+    a.phase_tol = apart(64, 800, 48, base.phase_tol, base.phase_tol);
+    b.phase_tol = apart(64, 800, 48, base.phase_tol, a.phase_tol);
+    a.enable = 1'b1;
+    b.enable = 1'b1;
+    first = encode_settings(a);
+    second = encode_settings(b);
+  endfunction
+
+  function automatic logic [31:0] phasor(int amplitude, int phase);
+    real angle;
+    int i;
+    int q;
+    angle = TWO_PI * real'(phase & 4095) / 4096.0;
+    i = $rtoi(real'(amplitude) * $cos(angle));
+    q = $rtoi(real'(amplitude) * $sin(angle));
+    return {q[15:0], i[15:0]};
+  endfunction
+
+  function automatic int cell_phase(logic [31:0] value);
+    return cordic_phase(int'($signed(value[15:0])), int'($signed(value[31:16])));
+  endfunction
+
+  function automatic bit place_single(int s, logic [31:0] value);
+    int r;
+    int d;
+    for (int tries = 0; tries < 500; tries++) begin
+      r = rng.range(0, RANGES - 1);
+      d = rng.range(0, DOPPLERS - 1);
+      if (!frame_scene.is_free(s, r, d)) continue;
+      frame_scene.set_cell(s, r, d, value);
+      frame_scene.mark(s, r, d);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A pair without Doppler lobes, so both offsets in Doppler are 0 and each phase is its centre cell's.
+  // A range lobe beside the B peak sets its range offset (-7 to 8), which places the B key exactly
+  // step from the centre of the pass's window.
+  function automatic bit place_probe(settings_t st, int pass, int lin, int step, int diff, int amplitude);
+    int d_a;
+    int d_b;
+    int r_a;
+    int r_b;
+    int key_a;
+    int fr_b;
+    int offset;
+    int lobe_row;
+    int magnitude_b;
+    int lobe;
+    int phase_a;
+    bit found;
+    logic [31:0] cell_a;
+    logic [31:0] cell_b;
+    for (int tries = 0; tries < 2000; tries++) begin
+      d_a = rng.range(8, DOPPLERS - 1);
+      d_b = d_a - lin;
+      r_a = rng.range(0, RANGES - 1);
+      key_a = (64 * 16 * r_a - st.coupling * 16 * d_a + 32) >>> 6;
+      fr_b = key_a - pass_offset(pass, st.fold) + step - ((st.coupling * 16 * d_b + 32) >>> 6);
+      r_b = fr_b >>> 4;
+      offset = fr_b - 16 * r_b;
+      if (offset > 8) begin
+        r_b++;
+        offset -= 16;
+      end
+      lobe_row = offset < 0 ? r_b - 1 : r_b + 1;
+      if (r_b < 1 || r_b > RANGES - 2) continue;
+      if (!frame_scene.is_free(0, r_a, d_a) || !frame_scene.is_free(1, r_b, d_b) ||
+          !frame_scene.is_free(1, lobe_row, d_b))
+        continue;
+
+      phase_a = rng.range(0, 4095);
+      cell_a = phasor(amplitude, phase_a);
+      found = 1'b0;
+      for (int k = -16; k <= 16 && !found; k++) begin
+        cell_b = phasor(amplitude, phase_a - diff + k);
+        found = ((cell_phase(cell_a) - cell_phase(cell_b)) & 4095) == (diff & 4095);
+      end
+      if (!found) continue;
+
+      frame_scene.set_cell(0, r_a, d_a, cell_a);
+      frame_scene.set_cell(1, r_b, d_b, cell_b);
+      frame_scene.mark(0, r_a, d_a);
+      frame_scene.mark(1, r_b, d_b);
+      if (offset != 0) begin
+        magnitude_b = magnitude(cell_b);
+        offset = offset < 0 ? -offset : offset;
+        lobe = 2 * magnitude_b * offset / (8 + offset);
+        while (sub_bin(magnitude_b, 0, lobe) < offset) lobe++;
+        frame_scene.set_cell(1, lobe_row, d_b, {16'd0, 16'(lobe)});
+      end
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // One peak just above each threshold in each map, then for each sweep word pairs on both sides of
+  // its key, Doppler and phase tolerances and pairs that a changed coupling or fold loses.
+  function automatic bit probe_scene(logic [63:0] first, logic [63:0] second);
+    settings_t st [3];
+    int top;
+    int sign;
+    bit placed;
+    st[0] = decode_settings(first);
+    st[1] = decode_settings(second);
+    st[2] = decode_settings(SETTINGS_DEFAULT);
+    top = 0;
+    foreach (st[k]) if (st[k].threshold > top) top = st[k].threshold;
+    frame_scene.clear();
+    placed = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      for (int s = 0; s < 2; s++) placed &= place_single(s, {16'd0, 16'(st[k].threshold + 1)});
+    end
+    for (int k = 0; k < 2; k++) begin
+      sign = rng.chance(50) ? 1 : -1;
+      placed &= place_probe(st[k], 0, 0, 0, 0, rng.range(top + 800, 12000));
+      placed &= place_probe(st[k], 1, 0, 0, 0, rng.range(top + 800, 12000));
+      placed &= place_probe(st[k], 0, 0, sign * st[k].key_tol, 0, rng.range(top + 800, 12000));
+      placed &= place_probe(st[k], 0, 0, sign * (st[k].key_tol + 1), 0, rng.range(top + 800, 12000));
+      placed &= place_probe(st[k], 0, st[k].doppler_tol, 0, 0, rng.range(top + 800, 12000));
+      placed &= place_probe(st[k], 0, st[k].doppler_tol + 1, 0, 0, rng.range(top + 800, 12000));
+      placed &= place_probe(st[k], 0, 0, 0, sign * st[k].phase_tol, rng.range(top + 800, 12000));
+      placed &= place_probe(st[k], 0, 0, 0, -sign * (st[k].phase_tol + 1), rng.range(top + 800, 12000));
+    end
+    render_scene();
+    return placed;
+  endfunction
+
+  // the records of the probe frame for the two words and the defaults; every word with one field
+  // of another must give records of its own, so that a mix is never taken for either word
+  function automatic string probe_weakness(logic [63:0] first, logic [63:0] second);
+    logic [63:0] words [3];
+    logic [63:0] mix;
+    words[0] = first;
+    words[1] = second;
+    words[2] = SETTINGS_DEFAULT;
+    for (int s = 0; s < 2; s++) begin
+      for (int n = 0; n < CELLS; n++) model.cells[s][n] = frame_cells[s][n];
+    end
+    model.completed = 0;
+    for (int k = 0; k < 3; k++) begin
+      model.settings = decode_settings(words[k]);
+      model.run();
+      probe_records[k] = model.records;
+    end
+    if (same_frame(probe_records[0], probe_records[1]) || same_frame(probe_records[0], probe_records[2]) ||
+        same_frame(probe_records[1], probe_records[2]))
+      return "whole words";
+    for (int k = 0; k < 2; k++) begin
+      for (int field = 0; field < FIELDS - 1; field++) begin
+        for (int other = 1; other < 3; other++) begin
+          mix = with_field(words[k], words[(k + other) % 3], field);
+          model.settings = decode_settings(mix);
+          model.run();
+          if (same_frame(model.records, probe_records[0]) || same_frame(model.records, probe_records[1]))
+            return $sformatf("%s of word %0d taken from word %0d", field_name(field), k, (k + other) % 3);
+        end
+      end
+    end
+    return "";
+  endfunction
+
+  // which of the three words a collected frame was paired with, -1 for none
+  function automatic int frame_word(int completed);
+    if (collected.size() == 0) return -1;
+    if (collected[collected.size() - 1][1:0] !== 2'(completed)) return -1;
+    for (int k = 0; k < 3; k++) begin
+      if (same_frame(collected, probe_records[k])) return k;
+    end
+    return -1;
+  endfunction
+
+  // a core reset over every core cycle of a handshake: the update is taken or refused, and the core
+  // loads what is staged, with a map cell offered from the first cycle after the reset
+  task automatic core_reset_sweep();
     logic [63:0] s_new;
     logic [63:0] s_old;
     logic [95:0] value;
-    int domain;
     int point;
     int taken;
     int refused;
     bit last_point;
+    bit frame_point;
     taken = 0;
     refused = 0;
-    for (domain = 0; domain < 2; domain++) begin
-      point = 0;
-      for (int offset = -12; offset < 84; offset += sweep_step) begin
-        point++;
-        last_point = offset + sweep_step >= 84;
-        s_old = ring_staged;
-        s_new = random_settings();
-        ring_shift_in({32'h0, s_new});
-        while ($realtime < settle_until) @(negedge clk_ring);
-        @(negedge clk_ring);
-        // the update is sampled 3.5 ring periods from here; the reset starts offset core cycles from that edge
-        fork
-          begin
-            repeat (3) @(negedge clk_ring);
-            ring_update = 1'b1;
-            @(negedge clk_ring);
-            ring_update = 1'b0;
-          end
-          begin
-            #(3.5 * RING_PERIOD + real'(offset) * period_ns + 0.5);
-            if (domain == 0) core_reset(RESET_MIN);
-            else ring_reset(RESET_MIN);
-          end
-        join
-        repeat (60) @(negedge clk_ring);
-        ring_read(value);
-        if (domain == 0) begin
-          // the update went through or was refused; either way the core took what is staged
-          if (value[90] !== 1'b1) fail($sformatf("sweep %0d: no settings loaded after the core reset", offset));
-          if (value[92] !== 1'b0) fail($sformatf("sweep %0d: handshake still pending after the core reset", offset));
-          if (value[63:0] === s_new) begin
-            taken++;
-            if (value[91] !== 1'b0) fail($sformatf("sweep %0d: update taken but refused set", offset));
-          end else if (value[63:0] === s_old) begin
-            refused++;
-            if (value[91] !== 1'b1) fail($sformatf("sweep %0d: update lost without refused", offset));
-          end else begin
-            fail($sformatf("sweep %0d: staged %h is neither the old nor the new settings", offset, value[63:0]));
-          end
-          ring_staged = value[63:0];
-          core_pending = value[63:0];
-        end else begin
-          if (value[63:0] !== SETTINGS_DEFAULT) fail($sformatf("sweep %0d: staged %h after a ring reset", offset,
-                                                               value[63:0]));
-          if (value[92] !== 1'b0) fail($sformatf("sweep %0d: handshake still pending after a ring reset", offset));
-          // the core may hold a partial copy (a stated limit); a fresh write must restore it
-          ring_write(random_settings());
-        end
-        ring_refused = 1'b0;
-        settle_until = $realtime + 1500.0;
-
-        // whole frames now and then; otherwise one cell shows that map_ready rose, and the next reset drops it
-        if (last_point || point % (domain == 0 ? 4 : 6) == 0) begin
-          play_random(core_pending, 12, 2, offset[0]);
-          wait_drain();
-        end else if (domain == 0) begin
+    point = 0;
+    for (int offset = -12; offset < 84; offset += sweep_step) begin
+      point++;
+      last_point = offset + sweep_step >= 84;
+      frame_point = last_point || point % 4 == 0;
+      s_old = ring_staged;
+      s_new = random_settings();
+      ring_shift_in({32'h0, s_new});
+      while ($realtime < settle_until) @(negedge clk_ring);
+      fork
+        update_then(real'(offset) + 0.06, 0);
+        if (!frame_point) begin
+          @(posedge rst_core_n);
           void'(random_scene(core_pending, 0, 0));
           abort_stream = 1'b0;
           send_cell(frame_cells[0][0], 1'b0, 1'b1, 1'b0);
-        end else begin
-          repeat (40) @(negedge clk_ring);
-          ring_check(1'b0, $sformatf("sweep %0d after the fresh write", offset));
         end
+      join
+      repeat (60) @(negedge clk_ring);
+      ring_read(value);
+      if (value[90] !== 1'b1) fail($sformatf("core sweep %0d: no settings loaded after the core reset", offset));
+      if (value[92] !== 1'b0) fail($sformatf("core sweep %0d: handshake still pending after the core reset", offset));
+      if (value[94] !== 1'b1) fail($sformatf("core sweep %0d: copied %b after one load", offset, value[94]));
+      if (value[63:0] === s_new) begin
+        taken++;
+        if (value[91] !== 1'b0) fail($sformatf("core sweep %0d: update taken but refused set", offset));
+      end else if (value[63:0] === s_old) begin
+        refused++;
+        if (value[91] !== 1'b1) fail($sformatf("core sweep %0d: update lost without refused", offset));
+      end else begin
+        fail($sformatf("core sweep %0d: staged %h is neither the old nor the new settings", offset, value[63:0]));
+      end
+      ring_staged = value[63:0];
+      core_pending = value[63:0];
+      ring_refused = 1'b0;
+      settle_until = $realtime + 1500.0;
+      if (frame_point) begin
+        play_random(core_pending, 12, 2, offset[0]);
+        wait_drain();
       end
     end
-    $display("sweep of the core reset: update taken %0d times, refused %0d times", taken, refused);
+    $display("core reset sweep: update taken %0d times, refused %0d times", taken, refused);
     if (taken == 0 || refused == 0) fail("the core reset sweep did not cross the handshake");
+  endtask
+
+  // A ring reset at the minimum length over every core cycle from before the update until the ring is
+  // idle again, so that it asserts and releases in every core and ring cycle of the handshake. The
+  // core must hold the old or the new word, whole, and status copied must tell which.
+  task automatic ring_reset_sweep(logic [63:0] first, logic [63:0] second);
+    logic [63:0] s_new;
+    logic [63:0] s_old;
+    logic [63:0] s_held;
+    logic [95:0] value;
+    int word;
+    int old_word;
+    int completed;
+    int taken;
+    int kept;
+    int fraction;
+    taken = 0;
+    kept = 0;
+    for (int offset = -16; offset <= 40; offset++) begin
+      old_word = core_pending === first ? 0 : 1;
+      s_old = core_pending;
+      s_new = old_word == 0 ? second : first;
+      ring_shift_in({32'h0, s_new});
+      while ($realtime < settle_until) @(negedge clk_ring);
+      fraction = rng.range(0, 999);
+      completed = frames_pushed;
+
+      // accesses from the first cycle after the reset, status read 20 ring periods after it
+      fork
+        update_then(real'(offset) + real'(fraction) / 1000.0, 1);
+        begin
+          @(posedge rst_ring_n);
+          fork
+            collect_frame(offset[0]);
+            begin
+              ring_first_access(offset + 16);
+              repeat (19) @(posedge clk_ring);
+              ring_read(value);
+            end
+          join
+        end
+      join
+      wait_collected($sformatf("ring sweep %0d", offset));
+
+      word = frame_word(completed);
+      s_held = settings_after_cut(s_old, s_new, copied_expected, value[94]);
+      if (word == 2) begin
+        fail($sformatf("ring sweep %0d: the core holds the default settings, not %h or %h", offset, s_old, s_new));
+      end else if (word < 0) begin
+        fail($sformatf("ring sweep %0d: the core holds neither %h nor %h, end of frame %h", offset, s_old, s_new,
+                       collected[collected.size() - 1]));
+      end else if ((word == 0 ? first : second) !== s_held) begin
+        fail($sformatf("ring sweep %0d: copied %b, but the core %s", offset, value[94],
+                       word == old_word ? "kept the old settings" : "took the new settings"));
+      end
+      if (word == old_word) kept++;
+      if (word == 1 - old_word) begin
+        taken++;
+        core_pending = s_new;
+      end
+      copied_expected = value[94];
+      if (value[63:0] !== SETTINGS_DEFAULT) fail($sformatf("ring sweep %0d: staged %h after the reset", offset,
+                                                           value[63:0]));
+      if (value[95] !== 1'b0 || value[93:90] !== 4'b0001)
+        fail($sformatf("ring sweep %0d: status bits 31:26 are %b after the reset", offset, value[95:90]));
+      if (verbose) $display("%0.3f ns: ring sweep %0d: frame paired with word %0d", $realtime, offset, word);
+      settle_until = $realtime;
+    end
+    $display("ring reset sweep: new settings taken %0d times, old ones kept %0d times", taken, kept);
+    if (taken == 0 || kept == 0) fail("the ring reset sweep did not cross the copy");
+    repeat (60) @(negedge clk_ring);
+    ring_check(1'b1, "after the ring reset sweep");
+  endtask
+
+  // both resets in the handshake, in either order; the core ends with the defaults
+  task automatic both_reset_sweep(logic [63:0] first, logic [63:0] second);
+    logic [63:0] s_new;
+    real skew;
+    int point;
+    point = 0;
+    for (int offset = -8; offset <= 40; offset += 6) begin
+      point++;
+      s_new = core_pending === first ? second : first;
+      ring_shift_in({32'h0, s_new});
+      while ($realtime < settle_until) @(negedge clk_ring);
+      skew = real'(rng.range(0, 9000)) / 1000.0;
+      if (point % 2 == 0) skew = -skew;
+      fork
+        update_then(real'(offset) + real'(rng.range(0, 999)) / 1000.0, 2, skew);
+        begin
+          @(posedge rst_core_n);
+          collect_frame(point[0]);
+        end
+        begin
+          @(posedge rst_ring_n);
+          ring_first_access(point);
+        end
+      join
+      wait_collected($sformatf("both resets %0d", offset));
+      if (frame_word(0) != 2) fail($sformatf("both resets %0d: the core does not hold the defaults", offset));
+      core_pending = SETTINGS_DEFAULT;
+      repeat (10) @(negedge clk_ring);
+      ring_check(1'b1, $sformatf("after both resets %0d", offset));
+
+      // back to a sweep word for the next point
+      ring_write(point[0] ? first : second);
+      wait_settled();
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [63:0] first;
+    logic [63:0] second;
+    string weakness;
+    bit placed;
+
+    // ring controls at the first edges after power-up are ignored
+    repeat (4) @(negedge clk_ring);
+    sweep_settings(first, second);
+    weakness = "no room";
+    for (int tries = 0; tries < 10 && weakness != ""; tries++) begin
+      placed = probe_scene(first, second);
+      weakness = placed ? probe_weakness(first, second) : "no room";
+    end
+    if (weakness != "") fail($sformatf("no probe frame tells the sweep settings apart (%s)", weakness));
+    $display("sweep settings %h and %h, defaults %h: %0d, %0d and %0d records", first, second, SETTINGS_DEFAULT,
+             probe_records[0].size(), probe_records[1].size(), probe_records[2].size());
+    ring_write(first);
+    wait_settled();
+    repeat (30) @(negedge clk_ring);
+    ring_check(1'b1, "before the ring reset sweep");
+    ring_reset_sweep(first, second);
+    both_reset_sweep(first, second);
+    core_reset_sweep();
     repeat (60) @(negedge clk_ring);
     ring_check(1'b1, "end of reset sweep");
   endtask
