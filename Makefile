@@ -12,7 +12,8 @@ export BUILD_DIR := $(CURDIR)/$(BUILD)
 export THREADS
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan place cts route post-route closure sizing final gds views signoff early ci-flow bench ci clean picture units-picture
+.PHONY: handoff eco-handoff
+.PHONY: all synth floorplan place cts route post-route closure sizing final gds views signoff early ci-flow bench ci clean picture units-picture routed-picture
 
 all: final
 
@@ -21,7 +22,7 @@ synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: FORCE
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@$(STAGE) $(BUILD)/1_synth.hash $(RTL) flow/synth.tcl flow/kept_dff.v -- \
-	  env TOP=rdp OUT_DIR=$(BUILD_DIR) RTL_FILES="$(RTL)" \
+	  env TOP=rdp OUT_DIR=$(BUILD) RTL_FILES="$(RTL)" \
 	  sh -c 'yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl'
 
 # floorplan, macros, pins and power grid
@@ -74,36 +75,39 @@ $(BUILD)/6_final.gds: $(BUILD)/5_4_sizing.odb FORCE
 
 gds: final
 
-# hand-off views: timing models and parasitics for each corner, abstract
-VIEW_CORNERS := slow typ fast
-VIEW_COPIES := rdp.gds rdp.v rdp_func.sdc rdp_shift.sdc
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/rdp_$(corner).lib) $(addprefix $(BUILD)/views/,$(VIEW_COPIES))
-$(BUILD)/views/rdp.%: $(BUILD)/6_final.gds
-	@mkdir -p $(@D)
-	cp $(BUILD)/6_final.$* $@
-$(BUILD)/views/rdp_%.sdc: constraints/rdp_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-$(BUILD)/views/rdp_%.lib: $(BUILD)/6_final.gds FORCE
-	@$(STAGE) $(BUILD)/views_$*.hash $(BUILD)/6_final.odb $(COMMON) $(FLOW)/extract.tcl $(FLOW)/views.tcl -- \
-	  sh -c 'CORNER=$* $(OPENROAD) $(FLOW)/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }'
-
 # sign-off
 # Every level from a clean checkout to GDS and the hand-off views, the ECO included,
-# then the sign-off runs and the project's own checks. A failing run does not stop the
-# others. SIGNOFF_FLAGS=--release runs the release bars, where nothing may be open.
+# then the sign-off runs of both revisions side by side, the project's own checks and
+# the hand-off sets. A failing run does not stop the others. SIGNOFF_FLAGS=--release
+# runs the release bars, where nothing may be open.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 7
 signoff: final views eco-synth eco-final eco-views
-	signoff run signoff/rdp.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rdp; \
+	@mkdir -p build/signoff
+	signoff run signoff/rdp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rdp > build/signoff/rdp.log 2>&1 & \
+	  base_run=$$!; \
+	  signoff run signoff/rdp_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rdp_eco > build/signoff/rdp_eco.log 2>&1 & \
+	  eco_run=$$!; \
+	  wait $$base_run; \
 	  base=$$?; \
-	  signoff run signoff/rdp_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rdp_eco; \
+	  wait $$eco_run; \
 	  eco=$$?; \
+	  tail -1 build/signoff/rdp.log build/signoff/rdp_eco.log; \
 	  $(MAKE) checks eco-checks; \
 	  own=$$?; \
-	  test $$base -eq 0 -a $$eco -eq 0 -a $$own -eq 0
+	  $(MAKE) handoff eco-handoff; \
+	  gathered=$$?; \
+	  test $$base -eq 0 -a $$eco -eq 0 -a $$own -eq 0 -a $$gathered -eq 0
+
+# hand-off set of each revision: views, sign-off report, tool reports and a manifest
+handoff:
+	python3 scripts/handoff.py rdp $(BUILD) build/signoff/rdp signoff/rdp.toml $(BUILD)/handoff
+
+eco-handoff:
+	python3 scripts/handoff.py rdp_eco $(ECO_BUILD) build/signoff/rdp_eco signoff/rdp_eco.toml $(ECO_BUILD)/handoff
 
 early: place
-	signoff run signoff/rdp.toml --early $(BUILD)/3_place.odb
+	signoff run signoff/rdp.toml --early $(BUILD)/3_place.odb -D handoff=constraints
 
 # the flow through placement with its own checks
 ci-flow: place
@@ -135,12 +139,18 @@ picture:
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/$(PICTURE_STAGE).def \
 	  -rd png_file=runs/$(PICTURE_STAGE).png
 include flow/eco.mk
+include flow/views.mk
 
-# placement picture coloured by unit
+# placement picture coloured by unit, and the routed one with the grid straps
 UNITS_STAGE ?= 3_place
+UNITS_STRAPS ?= 0
+UNITS_WORK = $(BUILD)/pictures/$(UNITS_STAGE)
 units-picture:
-	PICTURE_DB=$(BUILD)/$(UNITS_STAGE).odb PICTURE_DEF=$(BUILD)/$(UNITS_STAGE).def \
-	  PICTURE_UNITS=$(BUILD)/$(UNITS_STAGE).units \
+	@mkdir -p $(BUILD)/pictures
+	PICTURE_DB=$(BUILD)/$(UNITS_STAGE).odb PICTURE_DEF=$(UNITS_WORK).def PICTURE_UNITS=$(UNITS_WORK).units \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/units_picture.log 2>&1
-	klayout -zz -r flow/units_picture.py -rd def_file=$(BUILD)/$(UNITS_STAGE).def \
-	  -rd unit_file=$(BUILD)/$(UNITS_STAGE).units -rd png_file=runs/$(UNITS_STAGE)_units.png
+	klayout -zz -r flow/units_picture.py -rd def_file=$(UNITS_WORK).def -rd unit_file=$(UNITS_WORK).units \
+	  -rd draw_straps=$(UNITS_STRAPS) -rd png_file=runs/$(UNITS_STAGE)_units.png
+
+routed-picture:
+	$(MAKE) units-picture UNITS_STAGE=6_final UNITS_STRAPS=1

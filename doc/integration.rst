@@ -7,8 +7,8 @@ and one supply pair on TopMetal1. Two revisions are built on the same
 floorplan, the base revision and the ECO revision ``rdp_eco``, and they share
 the outline, the pins and the clock tree. Ports, protocols and the ring
 register map are given in Navsari-RDP interface, and the function, the
-floorplan and the limits in Navsari-RDP specification. The design is not
-signed off (section Open items).
+floorplan and the limits in Navsari-RDP specification. Both revisions are
+signed off (section Sign-off status).
 
 Outline
 -------
@@ -336,25 +336,29 @@ Views
 
 ``make views`` builds the hand-off views of the base revision from its final
 database in ``build/rdp/views``, and first remakes every stage before it whose
-inputs changed. Each corner is extracted and modelled in an OpenROAD run of
-its own, whose extraction stays in ``views/CORNER/``. ``make eco-views``
-builds the same set for the ECO revision in ``build/rdp_eco/views``.
+inputs changed. ``make eco-views`` builds the same set for the ECO revision in
+``build/rdp_eco/views``. Each view is written in an OpenROAD session of its
+own: one extraction for every corner, the constraints of each mode, a timing
+model for each mode and corner, and the abstract.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 52
 
    * - view
-     - corners or modes
+     - modes and corners
      - file in ``views/``
+   * - constraints (SDC)
+     - ``func``, ``shift``
+     - ``rdp_func.sdc``, ``rdp_shift.sdc``
    * - timing model (Liberty)
-     - slow, typical, fast, ``func``
-     - ``rdp_slow.lib``, ``rdp_typ.lib``, ``rdp_fast.lib``
+     - each mode at slow, typical and fast
+     - ``rdp_func_slow.lib`` to ``rdp_shift_fast.lib``
    * - parasitics (SPEF)
      - slow, typical, fast
      - ``rdp_slow.spef``, ``rdp_typ.spef``, ``rdp_fast.spef``
    * - abstract (LEF)
-     - slow
+     -
      - ``rdp.lef``
    * - layout (GDS)
      -
@@ -362,21 +366,185 @@ builds the same set for the ECO revision in ``build/rdp_eco/views``.
    * - netlist (Verilog)
      -
      - ``rdp.v``, copied from ``6_final.v``
-   * - constraints (SDC)
-     - ``func``, ``shift``
-     - ``rdp_func.sdc``, ``rdp_shift.sdc``, copied from ``constraints/``
 
 The slow corner is 1.08 V at 125 C and the typical corner 1.20 V at 25 C. The
 fast corner is 1.32 V, with the cells' models at -40 C and the SRAMs' at -55 C
-as the kit provides them. The timing libraries are named after their corner
-(``rdp_slow_1p08V_125C`` and so on).
+as the kit provides them.
 
-The timing models cover the ``func`` mode only, and no model is built for
-``shift``. They are made with the functional constraints as the flow reads
-them, in which ``scan_en`` and ``scan_mode`` are timed as inputs arriving with
-``clk_core`` rather than held at 0, and without the input drivers of the
-constraints. Shift timing at the top needs the netlist, the parasitics and the
-``shift`` constraints.
+Constraints
+~~~~~~~~~~~
+
+The hand-off constraints are the ones that sign-off times. Both sign-off
+configurations read them from the build folder, not from ``constraints/``, and
+an early run before routing, which has no hand-off files yet, takes the flow's
+own with ``-D handoff=constraints``.
+
+``flow/rdp/handoff_sdc.tcl`` reads the routed database with the parasitics of
+all three corners, sources ``constraints/rdp_MODE.sdc`` with the clock tree
+built, as sign-off does, and writes every SDC command of it as plain SDC. Tcl
+variables, the procedures of the sign-off command and the condition on
+``clock_tree_built`` are gone, the clocks are propagated, the mode's case
+analysis is kept, and each port delay names its reference pin. The comments of
+the source are carried over, and the first line names the script and the files
+that the file was written from. The file is then read alone in ``sta`` on the
+final netlist. The step stops on any warning, or if that session holds other
+constraints than the flow's session did (``write_sdc`` of both compared).
+
+Port delays count from the register clock pin that ``at_mean_arrival``
+chooses with all three corners loaded, the register nearest the mean arrival
+at every corner. A top that reads the block flat names these pins with the
+block's instance path in front.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - revision
+     - clock
+     - reference pin, both modes
+   * - base
+     - ``clk_core``
+     - ``u_sorter_b.entry_idx[79]$_DFF_P_/CLK``
+   * - base, ECO
+     - ``clk_ring``
+     - ``u_ring.shifter[25]$_DFFE_PN0P_/CLK``
+   * - ECO
+     - ``clk_core``
+     - ``u_sorter_a.entry_idx[164]$_DFF_P_/CLK``
+
+A sign-off session of one corner would choose the pin nearest that corner's
+mean, and the pins above lie within 1.8 ps of it for ``clk_core`` and 3.4 ps
+for ``clk_ring``. Timed from the hand-off files, setup and hold of every mode
+and corner of both revisions are within 1.9 ps of the record run and the ECO
+run (``signoff run --only timing`` on c6 and e4). The worst setup is
+unchanged, +0.021 ns for the base and +0.022 ns for the ECO revision, and hold
+at the fast corner reads +0.075 ns and +0.074 ns.
+
+The lines of a hand-off file fall into three groups. The top replaces the
+block's assumptions about its surroundings with its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - lines
+     - at the top
+   * - ``create_clock``, ``set_clock_uncertainty``, ``set_propagated_clock``,
+       ``set_timing_derate``, ``set_case_analysis``, ``set_max_delay``,
+       ``set_false_path``
+     - the mode as signed off, kept for the block's own paths
+   * - ``set_driving_cell`` (``sg13g2_buf_4`` on every input, the clocks
+       included) and ``set_load`` (10 fF, 20 fF on ``tgt_valid`` and
+       ``tgt_data``)
+     - the block's assumptions, replaced by the top's drivers and loads
+   * - ``set_input_delay``, ``set_output_delay``
+     - the port budgets, replaced by the top's own paths to and from the pins
+
+The SDC that ``make final`` writes (``6_final.sdc``) is not a hand-off view,
+because it leaves ``scan_en`` and ``scan_mode`` free instead of holding them
+at the mode's values.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in a session of one corner,
+on the routed database with that corner's parasitics, under the mode's
+hand-off constraints with the ``set_driving_cell`` lines left out. A driving
+cell on a clock port would count into every arc of the model, and the top has
+its own drivers. The library is named after mode and corner
+(``rdp_func_slow_1p08V_125C``, ``rdp_shift_fast_1p32V_m40C`` and so on), and
+its cell is ``rdp``. The ``func`` models hold ``scan_en`` and ``scan_mode`` at
+0, the ``shift`` models at 1.
+
+``write_timing_model`` gives the setup and hold values of the inputs at
+nominal delay, without the 5% derates of the constraints, and a derate at the
+top reaches the model's delay arcs but not its checks. Those values are
+therefore taken again from the routed paths with the derates. For each input,
+data edge and clock, setup is the largest data path less clock latency plus
+the library's setup time, and hold the largest clock latency less data path
+plus the hold time. Without this the inputs read 0.19 ns optimistic at the
+slow corner. The clock-to-output arcs stay nominal and take the top's derate
+like any cell.
+
+The models leave out:
+
+* the paths between registers inside the block, the clock-gating checks of
+  its clock gates and the crossings between ``clk_core`` and ``clk_ring``,
+  which the block's sign-off covers;
+* the bound on the reset pins. The constraints bound ``rst_core_n`` and
+  ``rst_ring_n`` by ``set_max_delay`` without clock latency (8.333 ns in
+  ``func``, 20 ns in ``shift``), and the model gives them a recovery check
+  against the clock at nominal delay instead, which reads 0.46 to 3.0 ns more
+  slack than the bound;
+* input slew. Setup and hold are single values, and clock-to-output delays
+  depend on the load alone, so the slew of the top's drivers, on the clock
+  pins above all, is not seen (up to 0.10 ns at the slow corner with
+  ``sg13g2_buf_4`` drivers);
+* pulse-width checks, and the clock tree itself, which the model gives only as
+  its insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``,
+  2.58 to 3.27 ns on ``clk_core`` at the slow corner);
+* capture with ``scan_mode`` = 1, which has no constraints.
+
+The models list ``VDD`` and ``VSS`` as input pins of no capacitance, and the
+abstract gives them as the supply pins.
+
+The top supplies both clocks at the mode's periods, balanced to the models'
+insertion delay, holds ``scan_en`` and ``scan_mode`` at the mode's values, and
+times the reset pins flat or within the block's bound from the pin. Internal
+paths need no timing at the top, since the block is signed off with the same
+constraints.
+
+Model check
+~~~~~~~~~~~
+
+``make check-models`` checks the base's models against its routed netlist,
+and ``make eco-check-models`` those of the ECO revision. They run from
+``make checks`` and ``make eco-checks``. For each mode and corner the hand-off
+constraints are timed in two sessions: in ``sta`` on the model, instanced in a
+wrapper with the block's ports, and in OpenROAD on the routed database with
+the corner's parasitics. The reference pins lie inside the block, so the
+wrapper's port delays add the latency that the netlist session measures at
+them, late for ``-max`` and early for ``-min``, as the timer does.
+
+Each port's worst setup and hold slack of input-to-register,
+register-to-output and input-to-output paths, and each input's capacitance,
+must agree. A slack may differ by 2% of the mode's shortest period (0.167 ns
+in ``func``, 0.8 ns in ``shift``), and a capacitance by 0.1 fF, the step in
+which the model gives it. The setup of ports that a ``set_max_delay`` bounds,
+the resets, is reported but not judged. A port missing on one side, a figure
+that cannot be read or a session that fails counts as a failure. The reports
+are in ``build/REV/model_check/MODE_CORNER.rpt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - corner
+     - worst slack difference in the base, both modes
+     - tolerance in ``func``
+     - port and path
+   * - slow
+     - 0.101 ns
+     - 0.167 ns
+     - ``scan_out[5]``, register to output, setup
+   * - typical
+     - 0.047 ns
+     - 0.167 ns
+     - ``tgt_valid``, register to output, setup
+   * - fast
+     - 0.016 ns
+     - 0.167 ns
+     - ``map_ready``, register to output, setup
+
+Both revisions pass at every corner in both modes, the ECO revision with the
+same worst differences within 0.1 ps, and every capacitance agrees within
+0.05 fF (``make check-models`` on c6, ``make eco-check-models`` on e4). A ``func`` model of
+the fast corner written from the slow corner's parasitics fails the check on
+54 input capacitances, ``clk_core`` at 165.7 fF against 138.1 fF, and this is
+planted as a fault of sign-off.
+
+Parasitics, abstract and netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The parasitics are one extraction with the kit's rules and the via
 resistances that sign-off uses (20 ohm on Via1 to Via4). The slow and fast
@@ -384,17 +552,56 @@ corners scale its capacitance by 1.12 and 0.88 through the capacitance unit in
 the file header (``*C_UNIT 1.12 PF``), and the values are the same in all
 three files, so a reader must honour that header.
 
+The abstract gives ``clk_core`` and ``clk_ring`` as ``USE CLOCK``. Its step
+stops if any pin differs in direction or use from the ports of the final
+netlist, or if a pin is missing or added. The supplies must be ``INOUT`` with
+``USE POWER`` and ``USE GROUND``.
+
 The netlist leaves out the filler cells and the antenna diodes
 (``sg13g2_antennanp``), which are in the GDS. A top-level LVS has to allow for
 the diodes.
 
-The constraints are those of sign-off. Both files source the SDC procedures of
-the sign-off command (``/opt/signoff/sdc.tcl``) for the reference pins of the
-port delays, so a top-level timer must have that file. They propagate the
-clocks only when the Tcl variable ``clock_tree_built`` is 1, and leave them
-ideal otherwise. Set it before reading them against the routed netlist. The
-SDC that ``make final`` writes (``6_final.sdc``) is not a hand-off view,
-because it leaves ``scan_en`` and ``scan_mode`` free instead of held at 0.
+Hand-off set
+~~~~~~~~~~~~
+
+``make handoff`` gathers the hand-off set of the base revision in
+``build/rdp/handoff`` and ``make eco-handoff`` that of the ECO revision in
+``build/rdp_eco/handoff``, and ``make signoff`` runs both after its sign-off
+runs. Each set is written by ``scripts/handoff.py`` from the revision's views
+and from the folder of its last sign-off run, and it stops if a file is
+missing or the sign-off report is another revision's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``MANIFEST``
+     - the revision, the commit, the sign-off run with its verdict and date,
+       and every file of the set with its SHA-256, its size and the run or
+       stage that made it
+   * - ``views/``
+     - the views above, by mode and corner
+   * - ``pins.csv``
+     - each pin with its direction, use, layer and centre, read from the
+       abstract
+   * - ``signoff/report.json``, ``signoff/summary.txt``
+     - the sign-off run's report, and a summary of it: setup and hold of each
+       mode and corner, DRC, IR drop, power, clock and utilization figures,
+       and every check with its items
+   * - ``reports/timing/``
+     - the sign-off timing reports of each mode and corner: setup, hold, slew,
+       capacitance and fanout
+   * - ``reports/drc/``, ``reports/ir/``, ``reports/power.log``
+     - the DRC result databases of the three decks, the IR drop logs of both
+       rails and the power log
+
+LVS has no report file of its own in the set: its result, with the number of
+devices compared, is an item of the ``lvs`` check in ``summary.txt``. The
+ring's register map is section Ring register map of Navsari-RDP interface, and
+the order of the pins on each edge is its section Pin order, with the pins'
+places in section Pins above and in ``pins.csv``.
 
 Revisions
 ---------
@@ -571,10 +778,12 @@ sign-off and the project's checks leave out:
   metal around them, not their inside.
 * The check of the final netlist against the RTL passes with 129 of 29,164
   compare points resting on 20,000 random cycles rather than a proof.
-* Three mutants survive the bench, above the bars: ``u_config.active`` and
-  ``u_detector.cell_end`` never reset, and list A's read enable stuck at 1
-  (run record Clock tree, routing and the first sign-off runs, section
-  Sign-off run of ab4d3b7).
+* Three mutants survive sign-off's mutant class, above the bars:
+  ``u_config.active`` and ``u_detector.cell_end`` never reset, and list A's
+  read enable stuck at 1. Assertions in the RTL catch the first two in every
+  bench run on the RTL, but the mutant class simulates a netlist without
+  assertions. The third has no check, and the proof that its consumer never
+  sees it was undecided (run record Mutant survivors).
 * Of the test modes only ``shift`` is timed; capture with ``scan_mode`` = 1
   is not, and the project produces no test patterns.
 * Power is from a simulation without cell delays, so glitch power is left

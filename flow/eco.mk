@@ -53,7 +53,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_SOURCE)/design.json FORCE
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@test -f $@ || rm -f $(ECO_BUILD)/1_synth.hash
 	@$(STAGE) $(ECO_BUILD)/1_synth.hash $(ECO_RTL) flow/synth.tcl flow/kept_dff.v -- \
-	  env TOP=rdp OUT_DIR=$(ECO_BUILD_DIR) RTL_FILES="$(ECO_RTL)" \
+	  env TOP=rdp OUT_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
 	  sh -c 'yosys -q -l $(ECO_BUILD)/logs/1_synth.log -c flow/synth.tcl'
 
 # testbench on the patched RTL and model
@@ -64,7 +64,7 @@ eco-bench: eco-source
 # CI builds no routed base, so the revision's constraints are judged on its synthesised
 # netlist, and the layout checks wait for the sign-off run.
 eco-ci: eco-bench eco-synth
-	signoff run signoff/rdp_eco.toml $(ECO_VARS) --early $(ECO_BUILD)/1_synth.v --out $(ECO_BUILD)/signoff_early
+	signoff run signoff/rdp_eco.toml $(ECO_VARS) --early $(ECO_BUILD)/1_synth.v -D handoff=constraints --out $(ECO_BUILD)/signoff_early
 
 # patch of the routed base
 ECO_BASE_FILES := $(addprefix $(ECO_BASE)/,6_final.odb reports/eco_leaf.rpt 5_2_slow.spef 5_2_typ.spef 5_2_fast.spef)
@@ -72,26 +72,14 @@ eco-route: $(ECO_BUILD)/5_route.odb
 $(ECO_BUILD)/5_route.odb: $(ECO_BASE)/6_final.gds FORCE
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@$(STAGE) $(ECO_BUILD)/5_route.hash $(ECO_BASE_FILES) $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/eco.tcl -- \
-	  sh -c 'BUILD_DIR=$(ECO_BUILD_DIR) BASE_DB=$(ECO_BASE_DIR)/6_final.odb BASE_BUILD=$(ECO_BASE_DIR) \
+	  sh -c 'BUILD_DIR=$(ECO_BUILD) BASE_DB=$(ECO_BASE)/6_final.odb BASE_BUILD=$(ECO_BASE) \
 	    $(OPENROAD) $(FLOW)/eco.tcl > $(ECO_BUILD)/logs/5_route.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/5_route.log; exit 1; }'
 
 # final database, netlist and GDS of the revision
 eco-final: $(ECO_BUILD)/6_final.gds
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_route.odb FORCE
 	@$(STAGE) $(ECO_BUILD)/6_final.hash $< $(COMMON) $(FLOW)/finish.tcl $(FLOW)/stream.py -- \
-	  sh -c 'BUILD_DIR=$(ECO_BUILD_DIR) ROUTED_STAGE=5_route $(OPENROAD) $(FLOW)/finish.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/6_final.log; exit 1; }'
-
-# hand-off views of the revision, as the base's
-eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/rdp_$(corner).lib) $(addprefix $(ECO_BUILD)/views/,$(VIEW_COPIES))
-$(ECO_BUILD)/views/rdp.%: $(ECO_BUILD)/6_final.gds
-	@mkdir -p $(@D)
-	cp $(ECO_BUILD)/6_final.$* $@
-$(ECO_BUILD)/views/rdp_%.sdc: constraints/rdp_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-$(ECO_BUILD)/views/rdp_%.lib: $(ECO_BUILD)/6_final.gds FORCE
-	@$(STAGE) $(ECO_BUILD)/views_$*.hash $(ECO_BUILD)/6_final.odb $(COMMON) $(FLOW)/extract.tcl $(FLOW)/views.tcl -- \
-	  sh -c 'BUILD_DIR=$(ECO_BUILD_DIR) CORNER=$* $(OPENROAD) $(FLOW)/views.tcl > $(ECO_BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/views_$*.log; exit 1; }'
+	  sh -c 'BUILD_DIR=$(ECO_BUILD) ROUTED_STAGE=5_route $(OPENROAD) $(FLOW)/finish.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/6_final.log; exit 1; }'
 
 # own checks of the revision
 # A database named on the command line (ECO_DB=...) is checked as it is, without

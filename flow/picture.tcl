@@ -7,10 +7,10 @@ if {[info exists ::env(PICTURE_UNITS)]} {
     puts "picture: $message"
     exit 1
   }
-  source [file dirname [info script]]/rdp/units.tcl
+  source [file dirname [info script]]/picture_units.tcl
   set file [open $::env(PICTURE_UNITS) w]
-  foreach {name unit} [label_units] {
-    puts $file "$name $unit"
+  foreach {name unit} [label_all] {
+    puts $file "$name\t$unit"
   }
   close $file
 }

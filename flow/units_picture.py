@@ -31,12 +31,18 @@ colours = {
     "u_reset_ring": 0x404040,
 }
 spare_colours = [0x9E0142, 0x3288BD, 0x66C2A5, 0xFDAE61, 0x5E4FA2, 0xABDDA4]
-top_colour = 0xD9D2C5
 
-# clock tree, repair buffers and physical cells stay out of the picture
-left_out_names = re.compile(
-    r"^(clkbuf|clkload|clock_far|delaybuf|fanout|wire|load_slew|rebuffer|hold|max_cap|split|input|output)\d*_?")
-left_out_masters = re.compile(r"^sg13g2_(fill|decap|antenna)")
+# cells of no unit, by kind, in greys after the units
+kind_colours = {
+    "registers of no unit": 0x505050,
+    "logic of no unit": 0x808080,
+    "tie cells": 0xA0A0A0,
+    "port buffers": 0x303030,
+    "repair buffers": 0xB8B8B8,
+    "hold cells": 0xC8C0B0,
+    "clock tree": 0xD0D0D0,
+}
+left_out_kinds = {"fill and decap", "antenna diodes"}
 
 # read the placement
 options = pya.LoadLayoutOptions()
@@ -47,7 +53,9 @@ lefdef.lef_files += [platform + "/lef/" + macro + ".lef" for macro in macros]
 # The LEF macros name FOREIGN cells, and without this setting they are read as empty ghosts.
 lefdef.macro_resolution_mode = 1
 lefdef.produce_cell_outlines = True
-lefdef.produce_special_routing = False
+lefdef.produce_special_routing = draw_straps == "1"
+# signal wires would hide the cells
+lefdef.produce_routing = False
 lefdef.instance_property_name = "name"
 options.lefdef_config = lefdef
 
@@ -56,12 +64,13 @@ design.read(def_file, options)
 top = design.top_cell()
 outline = [index for index in design.layer_indexes() if design.get_info(index).name == "OUTLINE"][0]
 
-# gates take the unit that the flow gives them from the registers they feed
+# each cell's unit or kind, from flow/picture_units.tcl
+# The DEF escapes brackets in names, and the layout's properties do not.
 unit_of = {}
 with open(unit_file) as labels:
     for line in labels:
-        name, unit = line.split()
-        unit_of[name] = unit
+        name, unit = line.rstrip("\n").split("\t")
+        unit_of[name.replace("\\", "")] = unit
 
 # sort cells by unit
 units = {}
@@ -75,9 +84,11 @@ for instance in top.each_inst():
     if master in macros:
         srams.append((name.replace(".u_macro", ""), box))
         continue
-    if left_out_names.match(name) or left_out_masters.match(master):
+    unit = unit_of.get(name.replace("\\", ""))
+    if unit is None:
+        raise RuntimeError("no unit or kind for " + name)
+    if unit in left_out_kinds:
         continue
-    unit = unit_of.get(name, "top level")
     units.setdefault(unit, []).append(box)
 if not units or not srams:
     raise RuntimeError("no placed cells or SRAMs in " + def_file)
@@ -87,13 +98,14 @@ picture = pya.Layout()
 picture.dbu = design.dbu
 cell = picture.create_cell("units")
 
-ordered = ["top level"] + sorted(unit for unit in units if unit != "top level")
+kinds = [kind for kind in kind_colours if kind in units]
+ordered = kinds + sorted(unit for unit in units if unit not in kind_colours)
 layer_of = {}
 colour_of = {}
 for number, unit in enumerate(ordered):
     layer_of[unit] = picture.layer(number + 1, 0, unit)
-    if unit == "top level":
-        colour_of[unit] = top_colour
+    if unit in kind_colours:
+        colour_of[unit] = kind_colours[unit]
     elif unit in colours:
         colour_of[unit] = colours[unit]
     else:
@@ -104,6 +116,17 @@ for number, unit in enumerate(ordered):
 frame_layer = picture.layer(100, 0, "frames")
 for shape in top.shapes(outline).each():
     cell.shapes(frame_layer).insert(shape.polygon)
+
+# supply straps of the block grid, outlined
+strap_layer = picture.layer(101, 0, "straps")
+if draw_straps == "1":
+    for index in design.layer_indexes():
+        name = design.get_info(index).name
+        if not re.match(r"^(Metal5|TopMetal1)\b", name):
+            continue
+        for shape in top.shapes(index).each():
+            if shape.is_box() or shape.is_path() or shape.is_polygon():
+                cell.shapes(strap_layer).insert(shape.polygon)
 
 micron = int(round(1 / design.dbu))
 text_size = 36 * micron
@@ -128,7 +151,10 @@ for unit in ordered:
     text.valign = pya.VAlign.VAlignCenter
     cell.shapes(frame_layer).insert(text)
     y -= row
-for line in ["SRAMs outlined, clock and", "repair buffers left out"]:
+notes = ["SRAMs outlined, fill and", "antenna cells left out"]
+if draw_straps == "1":
+    notes += ["Metal5 and TopMetal1", "straps outlined"]
+for line in notes:
     note = pya.Text(line, pya.Trans(left, y + swatch // 2))
     note.size = text_size
     note.valign = pya.VAlign.VAlignCenter
@@ -153,6 +179,14 @@ for unit in ordered:
     properties.dither_pattern = 0
     properties.width = 0
     view.insert_layer(view.end_layers(), properties)
+straps = pya.LayerPropertiesNode()
+straps.source = "101/0"
+straps.frame_color = 0x1F4E9A
+straps.fill_color = 0x1F4E9A
+straps.dither_pattern = 1
+straps.width = 1
+view.insert_layer(view.end_layers(), straps)
+
 frames = pya.LayerPropertiesNode()
 frames.source = "100/0"
 frames.frame_color = 0x000000

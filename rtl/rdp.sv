@@ -576,4 +576,17 @@ module rdp
     .eof_dropped   (eof_dropped)
   );
 
+  // core state in reset
+  // Judged only once the pin reset has reached the core, since a simulation
+  // that starts with the reset low has no edge to clear the flops, and a
+  // four-state one starts with the synchronised reset unknown. The condition is
+  // part of each assertion, because an if around them changes the netlist.
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk_core) begin
+    assert (rst_core_n !== 1'b0 || rst_core !== 1'b0 || active === SETTINGS_RESET);
+    assert (rst_core_n !== 1'b0 || rst_core !== 1'b0
+            || (u_detector.cell_valid | u_detector.cell_start | u_detector.cell_end) === 1'b0);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
 endmodule

@@ -209,10 +209,16 @@ and ``bank_address`` sits at group A's upper channel mouth.
 The picture was first made with ``make units-picture BUILD=build/c1`` on
 c1's placement. The one in the repository is now c6's, made with ``make
 units-picture`` on ``build/rdp``. OpenROAD
-writes c1's ``3_place`` as DEF with the unit of every cell, and KLayout colours
-the cells by unit (``flow/units_picture.py``). Gates without a unit are shown
-as top level, the SRAMs are outlined and named, and the clock tree, repair
-buffers and physical cells are left out.
+writes the placement as DEF with the unit of every cell, and KLayout colours
+the cells by unit (``flow/units_picture.py``). The first pictures showed 18,627
+cells as top level. They were 1,415 registers that flattening names after the
+top-level net they drive (``staged``, ``active``, ``data_a``), their gates and
+tie cells, and about 13,000 cells whose names the picture script read without
+the DEF's escapes, so that their labels were not found. Since 1.0.1 such a
+register takes the unit of most of the registers and SRAMs that feed it
+(``flow/picture_units.tcl``), the names are matched without escapes, and the
+cells of no unit are shown by kind: 7,861 repair buffers and 127 port buffers
+at placement, and 48 gates that reach only ports.
 
 Channels kept clear and fences (c2, not kept)
 ---------------------------------------------

@@ -5,6 +5,9 @@ patience = 4
 # the flow's build folder; another one is judged with -D build=PATH
 [vars]
 build = "build/rdp"
+# Timing judges the hand-off constraints of the routed build. An early run, before
+# routing, judges the flow's own with -D handoff=constraints.
+handoff = "$build/views"
 
 [files]
 synth = "$build/1_synth.v"
@@ -13,11 +16,11 @@ gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rdp_func.sdc"]
+sdc = ["$handoff/rdp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rdp_shift.sdc"]
+sdc = ["$handoff/rdp_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -128,3 +131,10 @@ name = "unreset_fifo_count"
 patch = "tests/faults/xcheck_count_reset.patch"
 command = "make check-x"
 says = "FAIL tgt_valid is x"
+
+[[fault]]
+name = "model_slow_parasitics"
+build = "sh tests/faults/model_slow_parasitics.sh"
+command = "make check-models MODEL_DIR=build/rdp/views"
+says = "FAIL func fast clk_core capacitance"
+needs = ["build/rdp/6_final.odb", "build/rdp/views/rdp_slow.spef", "build/rdp/views/rdp_typ.spef", "build/rdp/views/rdp_fast.spef"]

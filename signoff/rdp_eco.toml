@@ -6,6 +6,9 @@ patience = 4
 [vars]
 build = "build/rdp_eco"
 base = "build/rdp"
+# Timing judges the hand-off constraints of the routed build. An early run, before
+# routing, judges the flow's own with -D handoff=constraints.
+handoff = "$build/views"
 
 [files]
 synth = "$build/1_synth.v"
@@ -14,11 +17,11 @@ gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rdp_func.sdc"]
+sdc = ["$handoff/rdp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rdp_shift.sdc"]
+sdc = ["$handoff/rdp_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -649,7 +649,9 @@ module rdp_tb;
     #(RESET_MIN);
     rst_core_n = 1'b1;
     rst_ring_n = 1'b1;
-    wait_core(4);
+    // The ring leaves its reset on the second ring edge after the pin, and drops
+    // a bit shifted in before that.
+    repeat (3) @(negedge clk_ring);
   endtask
 
   function automatic void require_peaks(string where);
@@ -1099,6 +1101,26 @@ module rdp_tb;
       repeat (60) @(negedge clk_ring);
       ring_check(1'b1, $sformatf("after core reset %0d", point));
     end
+
+    // core resets in the first cycles after map A's last cell, as the detector starts its flush
+    for (int delay = 1; delay <= 3; delay++) begin
+      void'(random_scene(core_pending, PEAKS, 4));
+      wait_settled();
+      abort_stream = 1'b0;
+      expect_frame();
+      start_count = cells_sent;
+      fork
+        send_frame(1'b0);
+        begin
+          wait (cells_sent >= start_count + CELLS);
+          repeat (delay) @(negedge clk_core);
+          random_phase(period_ns / 2.0);
+          core_reset(RESET_MIN);
+        end
+      join
+    end
+    play_random(core_pending, PEAKS, 4, 1'b1);
+    wait_drain();
 
     // two writes, then a core reset: the core reloads the second
     s2 = random_settings();

@@ -1,93 +1,112 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/extract.tcl
 
 # One corner per session. With several corners loaded, the fast timing model
 # takes the slow clock-to-output and hides hold misses at the next level.
 set corner $::env(CORNER)
+set mode $::env(MODE)
 read_views $corner
 read_db $build_dir/6_final.odb
-source $platform/setRC.tcl
-read_constraints 1
+read_spef -corner $corner $build_dir/views/rdp_$corner.spef
 
-# The model's arcs must not include the driving cell of the clock port, so the
-# drivers of the constraints are taken off here.
-set_drive 0 [all_inputs]
+# hand-off constraints without the input drivers
+# A driving cell on the clock ports would go into every arc of the model, and the top
+# level has its own drivers, so those lines are left out here.
+set in [open $build_dir/views/rdp_$mode.sdc]
+set handoff_lines [split [read $in] \n]
+close $in
+set model_lines [lsearch -all -inline -not -regexp $handoff_lines {^\s*set_driving_cell\s}]
+if {[llength $model_lines] == [llength $handoff_lines]} {
+  stop "no set_driving_cell in rdp_$mode.sdc to leave out"
+}
+set model_sdc $build_dir/views/handoff/rdp_${mode}_$corner.sdc
+file mkdir [file dirname $model_sdc]
+set out [open $model_sdc w]
+puts $out [join $model_lines \n]
+close $out
 
-# parasitics from the routed wires, as sign-off extracts them
-# The extraction goes to a folder of its own for each corner, so that the closure
-# stage's parasitics, which the ECO reads, are left as they are and corners built
-# side by side don't share files.
-set stage_dir $build_dir
-set build_dir $stage_dir/views/$corner
-file mkdir $build_dir
-write_extracted
-set build_dir $stage_dir
-read_spef -corner $corner $build_dir/views/$corner/5_2_$corner.spef
-file copy -force $build_dir/views/$corner/5_2_$corner.spef $build_dir/views/rdp_$corner.spef
+utl::teeStringBegin
+read_sdc $model_sdc
+set log [utl::teeStringEnd]
+foreach line [split $log "\n"] {
+  if {[string match {*WARNING STA-*} $line] || [string match {*ERROR*} $line]} {
+    stop "constraints: $line"
+  }
+}
 
 # timing model
-write_timing_model -library_name rdp_$corner_suffix($corner) \
-  $build_dir/views/rdp_$corner.lib.tmp
-file rename -force $build_dir/views/rdp_$corner.lib.tmp $build_dir/views/rdp_$corner.lib
+set model $build_dir/views/rdp_${mode}_$corner.lib
+write_timing_model -library_name rdp_${mode}_$corner_suffix($corner) $model.tmp
 
-# abstract, once
-# The abstract writer reads the notch as an obstruction on several layers, TopMetal2
-# among them, and a bloated abstract covers the whole bounding box. The abstract keeps
-# the drawn shapes instead, loses the notch's rectangles and gives the notched outline on
-# the OVERLAP layer, so the top can use the notch, and TopMetal2 over the block.
-if {$corner eq "slow"} {
-  write_abstract_lef $build_dir/views/rdp.lef.tmp
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set points [[$block getDieAreaPolygon] getPoints]
-  set outline {}
-  for {set i 0} {$i < [$points size] - 1} {incr i} {
-    set point [$points get $i]
-    lappend outline [expr {[$point getX] / double($units)}] [expr {[$point getY] / double($units)}]
+# setup and hold of the inputs with the derates
+# write_timing_model takes the paths behind its setup and hold values at nominal delay,
+# and a derate at the top reaches its delay arcs but not its checks. That left the
+# inputs 0.19 ns optimistic in setup and hold at the slow corner. Each value is taken
+# again from the routed paths with the constraints' derates, as the writer forms it
+# (data path less clock latency plus the library's check). Paths bounded by
+# set_max_delay (the resets) keep the writer's value.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    dict set clock_ports [sta::get_name $clock] [sta::get_full_name $source]
   }
-  set die [$block getDieArea]
-  set notch {}
-  foreach {x y} $outline {
-    if {$x > 0 && $x < [$die xMax] / double($units) && $y > 0 && $y < [$die yMax] / double($units)} {
-      set notch [list $x $y [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
-    }
-  }
-  if {$notch eq ""} {
-    stop "no notch corner in the die outline $outline"
-  }
-
-  set in [open $build_dir/views/rdp.lef.tmp]
-  set lines [split [read $in] \n]
-  close $in
-  set kept {}
-  set removed 0
-  foreach line $lines {
-    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1] &&
-        $x0 == [lindex $notch 0] && $y0 == [lindex $notch 1] && $x1 == [lindex $notch 2] && $y1 == [lindex $notch 3]} {
-      incr removed
-      continue
-    }
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      lappend kept $line "    LAYER OVERLAP ;" "     POLYGON $outline ;"
-      continue
-    }
-    lappend kept $line
-  }
-  if {!$removed} {
-    stop "the abstract has no obstruction on the notch [join $notch]"
-  }
-
-  # a layer left with no shape goes too
-  set lef {}
-  for {set i 0} {$i < [llength $kept]} {incr i} {
-    set line [lindex $kept $i]
-    set next [lindex $kept [expr {$i + 1}]]
-    if {[regexp {^\s*LAYER\s} $line] && ![regexp {^\s*(RECT|POLYGON)} $next]} continue
-    lappend lef $line
-  }
-  set out [open $build_dir/views/rdp.lef w]
-  puts -nonewline $out [join $lef \n]
-  close $out
-  file delete $build_dir/views/rdp.lef.tmp
-  puts "abstract: notch [join $notch] taken out of $removed obstructions"
 }
+set margins {}
+foreach port [all_inputs] {
+  set name [sta::get_full_name $port]
+  if {$name in [dict values $clock_ports]} continue
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup_rising" : "hold_rising"}]
+    foreach edge {rise fall} {
+      foreach end [sta::find_timing_paths -${edge}_from $port -path_delay $side \
+                     -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[$end is_path_delay] || ![$end is_check] || [$end target_clk] eq "NULL"} continue
+        if {[[$end pin] is_top_level_port]} continue
+        set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+        set latency [$end target_clk_delay]
+        set value [expr {($side eq "max" ? $data - $latency : $latency - $data) + [$end margin]}]
+        set key [list $name [dict get $clock_ports [sta::get_name [$end target_clk]]] $check $edge]
+        if {![dict exists $margins $key] || $value > [dict get $margins $key]} {
+          dict set margins $key $value
+        }
+      }
+    }
+  }
+}
+
+set in [open $model.tmp]
+set lines [split [read $in] \n]
+close $in
+set pin ""
+set related ""
+set type ""
+set edge ""
+set used {}
+set unchanged {}
+set patched {}
+foreach line $lines {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+  regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+  regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge
+  if {$edge ne "" && [regexp {^(\s*values\(")[^"]*("\);.*)$} $line -> head tail]} {
+    set key [list $pin $related $type $edge]
+    if {[dict exists $margins $key]} {
+      set line $head[format %.5f [expr {[dict get $margins $key] * 1e9}]]$tail
+      dict set used $key 1
+    } else {
+      lappend unchanged [join $key /]
+    }
+    set edge ""
+  }
+  lappend patched $line
+}
+dict for {key value} $margins {
+  if {![dict exists $used $key]} {
+    stop "the model has no [lindex $key 2] [lindex $key 3] arc on [lindex $key 0] from [lindex $key 1]"
+  }
+}
+set out [open $model.tmp w]
+puts -nonewline $out [join $patched \n]
+close $out
+file rename -force $model.tmp $model
+puts "views: [dict size $used] setup and hold values from derated paths, kept as written: [join $unchanged {, }]"

@@ -1,0 +1,288 @@
+Mutant survivors
+================
+
+The record draw of the sign-off run (signoff 1.6d, default seed) leaves three
+of its 50 mutants alive. Two are lost resets and one is a read enable held at
+1 at a peak-list macro pin. None of them changes a port of ``rdp`` in any run
+of the bench, so no port check can catch them. The two lost resets break the
+specification's reset rule (section Resets, "the own domain clears at once"),
+which is now checked by assertions in the RTL and caught by the bench on
+copies of the RTL with the mutant applied by hand. The read enable has no
+check, and its proof is undecided. Every run below was made from the working
+tree on top of commit 7c3e565, in ``build/work_mutants``.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - mutant
+     - change
+     - why no run fails
+   * - 2 (all)
+     - ``u_config.active`` is never reset (``rtl/config_sync.sv`` line 108)
+     - The sequencer is in IDLE while the core is in reset, so ``apply`` is
+       high and ``active`` is loaded from the reset ``pending`` register at
+       every clock edge in reset. The stale value lasts only from the reset
+       edge to the first clock edge, when every reader is held in reset.
+   * - 18 (all)
+     - list A's ``A_REN`` stuck at 1 at the macro pin
+       (``rtl/sram_256x48.sv`` line 12)
+     - ``A_MEN`` is unchanged, so the only effect is that each peak write also
+       puts the written word on the list's read data (write-through). The
+       bank-address stage takes that data only in the cycle after a list read,
+       and no peak is written during the sweep.
+   * - 105 (control)
+     - ``u_detector.cell_end`` is never reset (``rtl/peak_detector.sv``
+       line 36)
+     - ``cell_end`` is loaded from ``in_valid & map_end``, which is low in
+       reset, so it is cleared at the first clock edge in reset. Its only
+       reader, the detector's sequencing register, is held in reset at that
+       edge.
+
+How the mutant class runs the bench
+-----------------------------------
+
+The mutant class does not simulate the RTL. It reads the RTL with
+``read_slang --ignore-assertions``, removes formal cells with ``chformal
+-remove``, flattens the design and simulates the written netlist
+(``mutants/mutated.v``) under the bench, with the mutant chosen by
+``+signoff_mutant=N``. That netlist holds no assertion, so an assertion in the
+RTL is never evaluated in a mutant run and cannot catch a mutant there. The
+run of this record shows it directly. With the new assertions in the RTL,
+mutants 2, 18 and 105 still pass every run, for example::
+
+   test=reset_sweep,seed=12.sh +verilator+seed+1 +verilator+rand+reset+1 +test=reset_sweep
+     +seed=12 +period_ns=8.333 +signoff_mutant=2
+   ...
+   BENCH PASS
+
+The checks below therefore count in the bench and coverage classes, which
+simulate the RTL, and not in the mutant score. A mutant that only an internal
+check can see stays a survivor of the sign-off run.
+
+Checks added
+------------
+
+``rtl/rdp.sv`` has two immediate assertions on every rising ``clk_core`` edge
+at which both ``rst_core_n`` and the synchronised core reset are low. The
+first requires the active settings to equal ``SETTINGS_RESET``, and the second
+requires the detector's input register (``cell_valid``, ``cell_start``,
+``cell_end``) to be empty. The pin reset is part of the condition because a
+simulation that starts with the synchronised reset low gives no reset edge, so
+the flops keep their start values until the first clock edge. The four-state
+comparisons keep the check quiet while the synchronised reset is still
+unknown in the four-state X check.
+
+Mutant 2 fails at the first reset of every run. Mutant 105 needs a core reset
+in the one cycle in which the detector holds a map's last cell, and no run had
+one. ``test_reset_core`` in ``tb/rdp_tb.sv`` now resets the core one, two and
+three cycles after map A's last cell is accepted, each at a random phase within
+half a period, and then plays one whole frame.
+
+Applied by hand
+~~~~~~~~~~~~~~~
+
+Each mutant was applied to a copy of the RTL (``build/work_mutants/mut_*/rtl``)
+and the bench was built with the options of the sign-off bench
+(``build/work_mutants/bench.sh``). Mutant 2 removes the reset branch of
+``active``, mutant 105 moves ``cell_end`` into a clocked process without reset,
+and mutant 18 ties ``A_REN`` of list A's macro to 1 through a parameter that
+only ``u_list_a`` sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - mutant
+     - runs that fail
+     - first failure
+   * - 2
+     - all 12
+     - ``[204000] %Error: rdp.sv:586: Assertion failed in rdp_tb.dut: 'assert'
+       failed.`` (``reset_both`` at 84,336 ns)
+   * - 105
+     - ``reset_core``
+     - ``[642997000] %Error: rdp.sv:587: Assertion failed in rdp_tb.dut:
+       'assert' failed.``
+   * - 18
+     - none
+     - every run passes
+
+With the bench of 7c3e565 and the new assertions, mutant 105 passes
+``reset_core``, so the added reset points are what catch it. On seeds 21 to 24
+of ``reset_core`` it fails in the same way, between 642.5 and 646.5 us.
+
+The reset points rely on the detector taking a cell two cycles after the pins
+accept it, which holds with ``map_valid`` held high. A change of that latency
+would leave the check passing without testing anything, and the bench does not
+detect that.
+
+List A's read enable
+~~~~~~~~~~~~~~~~~~~~
+
+No RTL check was found for mutant 18. The macro pins can be named only through
+the macro instance, and synthesis rejects that hierarchical reference
+(``hierarchical reference across preserved module boundary``). Seen from the
+read data, the fault needs the word of the cycle before, and any register or
+``if`` added for the check changes the synthesised netlist (below). The
+specification states no property about ``A_REN`` of a peak list, and none was
+added, because it could not be checked.
+
+Instead, ``tests/formal/list_read.sh`` tries to prove that the bank-address
+stage takes the same word from list A with or without the write-through. The
+harness ``tests/formal/list_read.sv`` follows one bit of the read data as the
+design and as the mutant leave it, and compares them at every cycle in which
+the stage takes the data. The ring, the sorters, the pair checker's phase
+distance, the detector's magnitudes and threshold, and the macros are cut into
+free inputs, which admits more behaviour than the design has. Clock gates are
+turned into enable flops by ``tests/formal/gated_flops.py``. The proof is split
+into three parts, each with ``abc pdr``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - part
+     - property
+     - result
+   * - detector
+     - no peak is written while the sequencer is in PAIR
+     - undecided after 1,200 s (frame 719)
+   * - sweep
+     - a list read is in flight only in PAIR
+     - undecided after 1,800 s (frame 50)
+   * - list
+     - the stage takes equal words, assuming the two parts above
+     - PASS in 6 s
+
+The planted comparison (``LIST_READ_PLANTED=1``, the two words compared in
+every cycle) fails as it must, at step 260 after 24 min. The script also stops
+with ``gated_flops: FAIL flops on 2 clocks`` when the ring is not cut. Earlier
+models that kept the whole property in one proof did not converge either
+(``abc pdr`` stopped by hand after 55 min, ``dprove`` undecided). The proof is a miss, and the mutant stays a survivor without an
+answer. The two undecided parts need their own invariants, such as the
+sequencer's map position against the detector's ``active`` flag and the
+target FIFO's count of candidates in flight against the pipeline's valid
+flags, and will likely need k-induction with these written out.
+
+Command::
+
+   tests/formal/list_read.sh build/formal/list_read
+   LIST_READ_PLANTED=1 tests/formal/list_read.sh build/formal/list_read_planted
+
+``LIST_READ_SECONDS`` sets the limit of each part (1,800 s by default).
+
+Netlist
+-------
+
+``make synth BUILD=build/work_mutants/synth THREADS=8`` gives a
+``1_synth.v`` with md5 ``fa219904eda88219047d0e71fb198a4e``, the released
+netlist. ``flow/synth.tcl`` already reads the RTL with ``--ignore-assertions``
+and runs ``chformal -remove``, and no assertion becomes a cell. The code
+around an assertion still counts. An ``if`` around the reset assertions, or a
+register for the list check, gave another netlist (md5 ``54efa870...`` and
+``42804378...``, 46,199 and 46,131 cells against 46,388). That logic is
+removed, but it moves the names that later passes and ABC depend on. The
+conditions are therefore written inside the assertions, and assertions in this
+design must be written that way.
+
+``scripts/xcheck.sh`` (four-state, Icarus) passes with the new assertions and
+prints no assertion message. Icarus rejects concurrent assertions and
+``$past``, so the assertions are immediate ones.
+
+Bench weakness found
+--------------------
+
+``reset_core`` failed on 7 of the seeds 20 to 39 with the unchanged bench, for
+example seed 24::
+
+   BENCH FAIL at 156158.910 ns: after core reset 0: staged settings 96b20f8329e605b2,
+     expected 96b20f8329e605b3
+
+``power_up`` waited four core cycles after the reset pins rose, but the ring
+leaves its reset only at the second ring edge after the pin. Depending on the
+ring phase, the first bit of the first ring write was shifted in while the
+ring was still in reset and was lost. ``power_up`` now waits three ring cycles.
+After that change no seed from 20 to 39 fails in ``reset_core``, ``random``,
+``ring``, ``errors``, ``reset_ring`` or ``reset_both``. The runs of
+``design.json`` passed before and after.
+
+Sign-off run
+------------
+
+``signoff run signoff/rdp.toml -j 6 --only design,bench,coverage,mutants --out
+build/work_mutants/signoff`` gave SIGNOFF PARTIAL with the four checks passed.
+The draw is the same as in the record run, and every mutant has the same
+verdict. The machine was also running the proofs, which slowed the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - record run (``build/signoff/rdp``)
+     - this run
+   * - mutants, all
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - mutants, control
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+   * - survivors
+     - 2, 18, 105
+     - 2, 18, 105
+   * - lines covered
+     - 773 of 773
+     - 777 of 777
+   * - branches covered
+     - 372 of 373
+     - 372 of 373
+   * - bench runs together
+     - 16.8 s
+     - 25.2 s (18.2 s alone, 18.6 s for the bench of 7c3e565)
+   * - ``reset_core`` simulated
+     - 830 us
+     - about 1 ms
+
+Review
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 40 22
+
+   * - mutant
+     - change
+     - check or proof
+     - run
+   * - 2
+     - ``u_config.active`` never reset
+     - assertion ``rdp.sv`` line 586, settings equal their reset values in
+       reset
+     - all 12 runs fail on the hand-applied mutant, survivor in the mutant
+       class
+   * - 105
+     - ``u_detector.cell_end`` never reset
+     - assertion ``rdp.sv`` line 587 and resets after map A's last cell in
+       ``reset_core``
+     - ``reset_core`` fails on the hand-applied mutant, survivor in the mutant
+       class
+   * - 18
+     - list A's ``A_REN`` stuck at 1
+     - ``tests/formal/list_read.sh``, undecided
+     - no run fails, survivor
+
+Open
+----
+
+* The three mutants stay survivors of the sign-off mutant class, because it
+  runs the bench on a netlist without assertions. The scores are unchanged and
+  above both bars.
+* Mutant 18 has neither a check nor a finished proof.
+* The reset points of ``reset_core`` depend on the map input latency and
+  would not show a change of it.
+* Gate-level runs, equivalence and the rest of sign-off were not run on this
+  tree. The netlist is unchanged, so they are not expected to move.

@@ -13,10 +13,14 @@ settings ring (`clk_ring`).
 ![placement by unit](runs/3_place_units.png)
 
 The picture is the placement of run c6, on which the signed-off layout is
-built, its cells coloured by top-level unit and the SRAMs outlined and named,
-from `make units-picture`. It shows the data flow from the map pins at the
-notch through the two bank groups to the sorters, the sweep and the target
-pins on the south edge.
+built, from `make units-picture`. Each cell has the colour of the unit whose
+registers it feeds, the SRAMs are outlined and named, and the cells of no
+unit are grey by kind: repair and port buffers, and 48 gates that reach only
+ports. It shows the data flow from the map pins at the notch through the two
+bank groups to the sorters, the sweep and the target pins on the south edge.
+`runs/6_final_units.png` (`make routed-picture`) is the routed database in
+the same colours, with the hold cells and the clock tree and the Metal5 and
+TopMetal1 straps of the grid.
 
 ## Targets and results
 
@@ -58,11 +62,14 @@ diagnosis and the runs behind them.
 | no unknown control output after reset | none | none in 200 core cycles | `make check-x` |
 
 Three mutants survive the bench (`u_config.active` and `u_detector.cell_end`
-never reset, and list A's read enable stuck at 1). The mutant scores are
-above their bars, but the survivors stand as weaknesses of the bench: the run
-record Clock tree, routing and the first sign-off runs, section Sign-off run
-of ab4d3b7, gives why each one's change is not seen at the block's outputs,
-and no test that tells them apart has been written. The DRC of the record run leaves out the
+never reset, and list A's read enable stuck at 1), and the scores are above
+their bars. The first two break the rule that a domain's state clears at once
+in its reset: two assertions in `rtl/rdp.sv` check it, and the bench fails on
+each mutant applied by hand. Sign-off's mutant class simulates a netlist
+without assertions, so they stay survivors there. The third changes no port in
+any run; a proof that the list's consumer never sees it was undecided, so it
+stays a miss. The run record Mutant survivors gives the runs.
+The DRC of the record run leaves out the
 kit's optional extra rules, as sign-off does at a release for a design of over
 10,000 cells; on run c5 they took 3 h 10 min and found nothing. Density is
 not checked, because the layout has no fill.
@@ -126,7 +133,7 @@ status.
 | `signoff/` | sign-off configurations of both revisions, the specification's limits and the pending list |
 | `scripts/` | floorplan, scan shift, four-state, hold-cell, clock and ECO checks |
 | `doc/` | specification, interface (ports, ring register map, pin order, ECO revision), integration notes and design review |
-| `runs/` | run records, `signoff.csv` and the placement picture |
+| `runs/` | run records, `signoff.csv`, the placement and routed pictures |
 
 ## Building
 
@@ -139,31 +146,39 @@ Verilog, KLayout, and the IHP SG13G2 kit with the ORFS platform files in
 ```
 make synth floorplan place     # through placement
 make cts route post-route closure sizing final  # clock tree, routing, repair on extracted wires, closure stage, sizing on extracted wires, GDS
-make views                     # timing models, parasitics and abstract for each corner
+make views                     # hand-off constraints, timing models by mode and corner, parasitics, abstract
 make eco-source eco-synth eco-route eco-final  # the ECO revision on the routed base
-make eco-views eco-checks      # its views, and its own checks (flag leaf and chain, macros)
-make signoff                   # every level, both revisions, the sign-off runs and own checks
-make signoff SIGNOFF_FLAGS=--release  # the same with the release bars, as for release 1.0
-make checks                    # floorplan, scan shift and four-state checks
-make picture                   # layout picture of a stage
+make eco-views eco-checks      # its views, and its own checks (flag leaf and chain, macros, models)
+make signoff                   # every level, both revisions, the sign-off runs, own checks and hand-off sets
+make signoff SIGNOFF_FLAGS=--release  # the same with the release bars
+make checks                    # floorplan, scan shift, four-state and timing model checks
+make handoff eco-handoff       # each revision's hand-off set with its manifest
+make units-picture routed-picture  # placement and routed pictures by unit
 ```
 
 `make views` writes the hand-off views of the base revision to
 `build/rdp/views/`, and `make eco-views` those of the ECO revision to
-`build/rdp_eco/views/`. Navsari-RDP integration, section Views, describes them.
+`build/rdp_eco/views/`. `make handoff` gathers the views, the sign-off report,
+the timing, DRC, IR drop and power reports and a manifest with the checksum and
+origin of each file in `build/rdp/handoff/` (`make eco-handoff`: in
+`build/rdp_eco/handoff/`). Navsari-RDP integration, sections Views and
+Hand-off set, describes them.
 
 | view | file in `views/` |
 |---|---|
 | layout | `rdp.gds` |
-| abstract, notched outline on the OVERLAP layer | `rdp.lef` |
+| abstract, notched outline on the OVERLAP layer, clocks as `USE CLOCK` | `rdp.lef` |
 | netlist with scan, without fillers and antenna diodes | `rdp.v` |
-| timing models, `func` | `rdp_slow.lib`, `rdp_typ.lib`, `rdp_fast.lib` |
+| constraints of each mode, plain SDC with the reference pins named | `rdp_func.sdc`, `rdp_shift.sdc` |
+| timing models, each mode at each corner | `rdp_func_slow.lib`, `rdp_func_typ.lib`, `rdp_func_fast.lib`, `rdp_shift_slow.lib`, `rdp_shift_typ.lib`, `rdp_shift_fast.lib` |
 | parasitics | `rdp_slow.spef`, `rdp_typ.spef`, `rdp_fast.spef` |
-| constraints of each mode | `rdp_func.sdc`, `rdp_shift.sdc` |
 
 `THREADS` sets the thread count of every OpenROAD stage (default 8). Runs are
 repeatable only at a fixed count, and the count is part of each stage's
 command, so a target made with another `THREADS` redoes every stage before it.
+A stage's hash holds the content of its inputs and its command with paths
+relative to the checkout, so a clone in another folder with the same build
+folder finds every stage up to date.
 
 ## Testing
 
