@@ -606,56 +606,84 @@ places in section Pins above and in ``pins.csv``.
 Revisions
 ---------
 
-The ECO revision changes the Doppler neighbour at the seam (Navsari-RDP
-interface, section ECO revision). It is built as a patch of the routed base
-database, in its own build folder, ``build/rdp_eco``. The top module is
-``rdp`` in both revisions, and the ECO sign-off run holds the ports, the pins,
-the pin order, the outline and the clock tree of the ECO revision to those of
-the base. The top chooses a revision by taking its views from
-``build/rdp_eco/views`` instead of ``build/rdp/views``, and nothing else at the
-top changes.
+Release 1.1 has two revisions, and each is a routed database of release 1.0.1
+patched with the settings copy fix (Navsari-RDP specification, section
+Resets). The base revision ``rdp`` is the base flow's database with the fix,
+in ``build/rdp_fix``. The Doppler revision ``rdp_eco`` changes the Doppler
+neighbour at the seam (Navsari-RDP interface, section ECO revision) and is the
+Doppler ECO's database with the same fix, in ``build/rdp_eco_fix``. The top
+module is ``rdp`` in both, and both sign-off runs hold the ports, the pins,
+the pin order, the outline and the clock tree to those of the base flow's
+database. The top chooses a revision by taking its views from
+``build/rdp_fix/views`` or ``build/rdp_eco_fix/views``, and nothing else at
+the top changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 46 34
+   :widths: 22 24 54
+
+   * - build folder
+     - netlist equals
+     - made by
+   * - ``build/rdp``
+     - the RTL of release 1.0.1, ``rtl/`` with ``eco/settings_copy.patch``
+       taken out
+     - ``make final``, the base flow (release 1.0.1, run c6)
+   * - ``build/rdp_eco``
+     - that RTL with the Doppler patches of ``eco/``
+     - ``make eco-final``, the Doppler ECO on ``build/rdp`` (release 1.0.1,
+       run e4)
+   * - ``build/rdp_fix``
+     - ``rtl/``, the RTL of release 1.1
+     - ``make fix-final``, the settings copy fix on ``build/rdp``
+   * - ``build/rdp_eco_fix``
+     - ``rtl/`` with the Doppler patches (``build/rdp_eco/source``)
+     - ``make eco-fix-final``, the settings copy fix on ``build/rdp_eco``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
 
    * - target
      - action
-     - output in ``build/rdp_eco``
-   * - ``make eco-source``
-     - copies the RTL, the testbench and the test cases, applies the ECO patches
-       of the RTL and the reference model without fuzz, and writes the copy's
-       design file
-     - ``source/``
-   * - ``make eco-synth``
-     - synthesises the patched RTL
-     - ``1_synth.v``
+     - output
+   * - ``make eco-source``, ``make eco-synth``
+     - copy ``rtl/``, the testbench and the test cases, apply the Doppler
+       patches of the RTL and the reference model without fuzz, and synthesise
+       the patched RTL
+     - ``build/rdp_eco/source/``, ``build/rdp_eco/1_synth.v``
    * - ``make eco-bench``
      - runs the testbench on the patched RTL and model through sign-off
-     - ``signoff_bench/``
-   * - ``make eco-route``
-     - patches the base's final database, repairs the patched paths and
-       routes the changed nets
-     - ``5_route.odb``
-   * - ``make eco-final``
-     - writes the final database, DEF, netlist, SDC and GDS
-     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.sdc``,
-       ``6_final.gds``
-   * - ``make eco-views``
-     - builds the hand-off views as ``make views`` does for the base
-     - ``views/``
-   * - ``make eco-checks``
-     - checks the seam flop's clock leaf and scan chain and the SRAMs' places
-       against the base, shifts the chains and checks the floorplan
-     - ``reports/eco_scan_chains.rpt``, ``scan_shift/``
+     - ``build/rdp_eco/signoff_bench/``
+   * - ``make eco-route``, ``make eco-final``
+     - patch the base flow's final database with the Doppler change, repair
+       the patched paths and route the changed nets, then write the final
+       database, DEF, netlist, SDC and GDS
+     - ``build/rdp_eco/``
+   * - ``make fix-synth``
+     - synthesises ``rtl/``
+     - ``build/rdp_fix/1_synth.v``
+   * - ``make fix-final``, ``make eco-fix-final``
+     - patch ``build/rdp`` and ``build/rdp_eco`` with the settings copy fix in
+       the same way, with ``flow/rdp/eco_settings.tcl``
+     - ``build/rdp_fix/``, ``build/rdp_eco_fix/``
+   * - ``make fix-views``, ``make eco-fix-views``
+     - build the hand-off views of the two revisions
+     - ``views/`` of each
+   * - ``make fix-checks``, ``make eco-checks``
+     - check that every new flop is on a leaf that the base flow's database
+       has, of its own clock and with at most 8 sinks, and on a chain of its
+       clock, the seam flop on its recorded leaf, and the SRAMs' places against
+       the base flow's database; shift the chains; check the timing models
+     - ``reports/eco_scan_chains.rpt``, ``scan_shift/``, ``model_check/``
 
-``make eco-route`` starts from the base's final database, its clock stage's
-leaf report and its extracted parasitics in ``build/rdp``, so ``make final`` of
-the base comes first, and a new base database redoes the patch. The ECO
-revision is signed off with its own configuration, ``signoff run
-signoff/rdp_eco.toml``, which ``make signoff`` runs after the base's. The
-specification allows the patch to add or move at most 300 cells, and the
-revision on run c6 adds or moves 87 in sign-off's count (ECO run).
+A patch starts from its base's final database and extracted parasitics, and
+the Doppler ECO from the base flow's leaf report too, so a new base database
+redoes every patch after it. Each revision is signed off with its own
+configuration, ``signoff/rdp.toml`` and ``signoff/rdp_eco.toml``, which
+``make signoff`` runs side by side. The specification allows a patch to add or
+move at most 300 cells. The goal of each configuration counts from the base
+flow's database, so the Doppler revision's count holds both patches.
 
 Sign-off status
 ---------------

@@ -7,7 +7,7 @@ ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := eco/bank_address.patch eco/rdp_model.patch
 ECO_INPUTS := design.json $(wildcard rtl/*.sv tb/*.sv tests/cases/*) $(ECO_PATCHES)
 ECO_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SOURCE)/design.json'))['files']))")
-ECO_VARS = -D build=$(ECO_BUILD) -D base=$(ECO_BASE)
+ECO_VARS = -D source=$(ECO_BUILD) -D base=$(ECO_BASE)
 
 # design.json of the copy
 # signoff and the bench resolve every path from the project root, so the copied
@@ -71,7 +71,7 @@ ECO_BASE_FILES := $(addprefix $(ECO_BASE)/,6_final.odb reports/eco_leaf.rpt 5_2_
 eco-route: $(ECO_BUILD)/5_route.odb
 $(ECO_BUILD)/5_route.odb: $(ECO_BASE)/6_final.gds FORCE
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@$(STAGE) $(ECO_BUILD)/5_route.hash $(ECO_BASE_FILES) $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/eco.tcl -- \
+	@$(STAGE) $(ECO_BUILD)/5_route.hash $(ECO_BASE_FILES) $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/eco_common.tcl $(FLOW)/eco.tcl -- \
 	  sh -c 'BUILD_DIR=$(ECO_BUILD) BASE_DB=$(ECO_BASE)/6_final.odb BASE_BUILD=$(ECO_BASE) \
 	    $(OPENROAD) $(FLOW)/eco.tcl > $(ECO_BUILD)/logs/5_route.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/5_route.log; exit 1; }'
 
@@ -81,15 +81,16 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_route.odb FORCE
 	@$(STAGE) $(ECO_BUILD)/6_final.hash $< $(COMMON) $(FLOW)/finish.tcl $(FLOW)/stream.py -- \
 	  sh -c 'BUILD_DIR=$(ECO_BUILD) ROUTED_STAGE=5_route $(OPENROAD) $(FLOW)/finish.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/6_final.log; exit 1; }'
 
-# own checks of the revision
+# own checks of the revision, on the Doppler revision of release 1.1 against the base
+# flow's database, so that the seam flag and the flops of the settings fix are all new
 # A database named on the command line (ECO_DB=...) is checked as it is, without
 # remaking the patch first. The floorplan check is not run here, since it judges a placed
 # database: on a routed one its utilization band fails and its routing-layer item cannot
 # read the drawn wires. eco-check compares the macros' places and orientations with the
 # base instead.
-ECO_DB ?= $(ECO_BUILD)/6_final.odb
-ECO_DB_STAGE := $(if $(filter command line,$(origin ECO_DB)),,eco-final)
-ECO_CHAINS := $(ECO_BUILD)/reports/eco_scan_chains.rpt
+ECO_DB ?= build/rdp_eco_fix/6_final.odb
+ECO_DB_STAGE := $(if $(filter command line,$(origin ECO_DB)),,eco-fix-final)
+ECO_CHAINS := build/rdp_eco_fix/reports/eco_scan_chains.rpt
 
 eco-checks: eco-check eco-check-scan
 
@@ -98,4 +99,4 @@ eco-check: $(ECO_DB_STAGE)
 	  openroad -no_init -no_splash -exit -threads 1 scripts/eco_check.tcl
 
 eco-check-scan: eco-check
-	PLACED_DB=$(ECO_DB) SCAN_REPORT=$(ECO_CHAINS) SCAN_WORK=$(ECO_BUILD)/scan_shift scripts/scan_shift.sh
+	PLACED_DB=$(ECO_DB) SCAN_REPORT=$(ECO_CHAINS) SCAN_WORK=build/rdp_eco_fix/scan_shift scripts/scan_shift.sh

@@ -1,23 +1,11 @@
 # settings copy fix of release 1.1, laid in by a scripted ECO on the routed databases
-# of both revisions. rtl/ holds the fixed RTL, and the base flow synthesises the
-# RTL of release 1.0.1, which is rtl/ with the fix patch taken out.
-FIX_PATCH := eco/settings_copy.patch
-BASE_SOURCE := $(BUILD)/source
-BASE_RTL = $(addprefix $(BASE_SOURCE)/,$(RTL))
+# of both revisions: build/rdp_fix is the base revision, build/rdp_eco_fix the Doppler
+# revision. The fixed RTL is rtl/ for the base, and the Doppler revision's patched copy
+# (build/rdp_eco/source), which is made from rtl/.
 FIX_BUILD ?= build/rdp_fix
 ECO_FIX_BUILD ?= build/rdp_eco_fix
 
-.PHONY: base-source fix-synth fix-route fix-final eco-fix-route eco-fix-final
-
-base-source: $(BASE_SOURCE)/rtl/rdp.sv
-$(BASE_SOURCE)/rtl/rdp.sv: FORCE
-	@test -f $@ || rm -f $(BUILD)/source.hash
-	@$(STAGE) $(BUILD)/source.hash $(RTL) $(FIX_PATCH) -- sh -e -c '\
-	  rm -rf $(BASE_SOURCE); \
-	  mkdir -p $(BASE_SOURCE); \
-	  cp -R rtl $(BASE_SOURCE)/; \
-	  patch -R -d $(BASE_SOURCE) -p1 --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch < $(FIX_PATCH) \
-	    || { echo "fix: $(FIX_PATCH) does not come out of rtl/" >&2; rm -rf $(BASE_SOURCE); exit 1; }'
+.PHONY: fix-synth fix-route fix-final eco-fix-route eco-fix-final fix-views eco-fix-views fix-checks fix-check fix-check-scan
 
 # synthesis of the fixed RTL, which the base revision's patched netlist must equal
 fix-synth: $(FIX_BUILD)/1_synth.v
@@ -51,3 +39,20 @@ fix-route: $(FIX_BUILD)/5_route.odb
 fix-final: $(FIX_BUILD)/6_final.gds
 eco-fix-route: $(ECO_FIX_BUILD)/5_route.odb
 eco-fix-final: $(ECO_FIX_BUILD)/6_final.gds
+
+fix-views: $(addprefix $(FIX_BUILD)/views/,$(VIEW_FILES))
+eco-fix-views: $(addprefix $(ECO_FIX_BUILD)/views/,$(VIEW_FILES))
+
+# own checks of the fixed base revision, as those of the Doppler revision
+FIX_DB ?= $(FIX_BUILD)/6_final.odb
+FIX_DB_STAGE := $(if $(filter command line,$(origin FIX_DB)),,fix-final)
+FIX_CHAINS := $(FIX_BUILD)/reports/eco_scan_chains.rpt
+
+fix-checks: fix-check fix-check-scan
+
+fix-check: $(FIX_DB_STAGE)
+	ECO_DB=$(FIX_DB) BASE_DB=$(BUILD)/6_final.odb BASE_BUILD=$(BUILD) ECO_CHAINS=$(FIX_CHAINS) \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/eco_check.tcl
+
+fix-check-scan: fix-check
+	PLACED_DB=$(FIX_DB) SCAN_REPORT=$(FIX_CHAINS) SCAN_WORK=$(FIX_BUILD)/scan_shift scripts/scan_shift.sh

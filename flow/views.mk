@@ -57,16 +57,17 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call MODE
 # timing models against the routed netlist, in the own checks of each revision
 # A folder named on the command line (MODEL_DIR=... or ECO_MODEL_DIR=...) is checked as it
 # is, without building the views first.
-MODEL_DIR ?= $(BUILD)/views
-MODEL_STAGE := $(if $(filter command line,$(origin MODEL_DIR)),,views)
-ECO_MODEL_DIR ?= $(ECO_BUILD)/views
-ECO_MODEL_STAGE := $(if $(filter command line,$(origin ECO_MODEL_DIR)),,eco-views)
+# Both check the signed-off revisions, the fixed builds of release 1.1.
+MODEL_DIR ?= build/rdp_fix/views
+MODEL_STAGE := $(if $(filter command line,$(origin MODEL_DIR)),,fix-views)
+ECO_MODEL_DIR ?= build/rdp_eco_fix/views
+ECO_MODEL_STAGE := $(if $(filter command line,$(origin ECO_MODEL_DIR)),,eco-fix-views)
 
 check-models: $(MODEL_STAGE)
-	MODEL_DIR=$(MODEL_DIR) scripts/check_models.py $(BUILD)
+	MODEL_DIR=$(MODEL_DIR) scripts/check_models.py $(patsubst %/views,%,$(MODEL_DIR))
 
 eco-check-models: $(ECO_MODEL_STAGE)
-	MODEL_DIR=$(ECO_MODEL_DIR) scripts/check_models.py $(ECO_BUILD)
+	MODEL_DIR=$(ECO_MODEL_DIR) scripts/check_models.py $(patsubst %/views,%,$(ECO_MODEL_DIR))
 
 checks: check-models
 eco-checks: eco-check-models

@@ -187,7 +187,7 @@ set copy [pin_net $pending_gate GATE]
 set ack [register ack]
 set core_reset [pin_net $ack RESET_B]
 set toggle_at [centre [list $ack $pending_gate]]
-set toggle_d [odb::dbNet_create $block eco_copied_next]
+set toggle_d [odb::dbNet_create $block eco_copied_d]
 set copied [scan_flop {u_config.copied$_DFFE_PN0P_} [$block findNet $core_clock] $toggle_at $toggle_d $core_reset]
 gate sg13g2_xor2_1 copied_next [list A $copied B $copy X $toggle_d] $toggle_at
 

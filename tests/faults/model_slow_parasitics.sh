@@ -1,8 +1,8 @@
 #!/bin/sh
-# deliberate test bug: the base's func model of the fast corner is written from the slow
-# corner's parasitics, so scripts/check_models.py must fail on func fast
+# deliberate test bug: the signed-off base's func model of the fast corner is written
+# from the slow corner's parasitics, so scripts/check_models.py must fail on func fast
 set -eu
-build=build/rdp
+build=${FAULT_BUILD:-build/rdp_fix}
 scratch=$build/fault_model
 
 # a build folder whose fast parasitics are the slow ones
