@@ -765,6 +765,16 @@ each revision from a clean clone of it ended SIGNOFF PASS, with 30 checks
 passed for the base and 31 for the ECO revision, and the project's own checks
 passed in the same clone.
 
+Release 1.0.1
+~~~~~~~~~~~~~
+
+Release 1.0.1 is commit 0c56331. It keeps the netlists and routed databases
+of release 1.0 and adds the hand-off constraints, the timing models by mode
+and their check, and the hand-off sets. ``signoff run --release`` of each
+revision from a clean clone of it, beside the locked limits, ended SIGNOFF
+PASS, with 31 checks passed for the base and 32 for the ECO revision, ``lock``
+among them, and the project's own checks passed in the same clone.
+
 Open items
 ~~~~~~~~~~
 

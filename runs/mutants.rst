@@ -5,9 +5,9 @@ The record draw of the sign-off run (signoff 1.6d, default seed) leaves three
 of its 50 mutants alive. Two are lost resets and one is a read enable held at
 1 at a peak-list macro pin. None of them changes a port of ``rdp`` in any run
 of the bench, so no port check can catch them. The two lost resets break the
-specification's reset rule (section Resets, "the own domain clears at once"),
-which is now checked by assertions in the RTL and caught by the bench on
-copies of the RTL with the mutant applied by hand. The read enable has no
+reset rule of Navsari-RDP specification, section Resets ("the own domain
+clears at once"), which is now checked by assertions in the RTL. The bench
+catches both on copies of the RTL that carry the mutant. The read enable has no
 check, and its proof is undecided. Every run below was made from the working
 tree on top of commit 7c3e565, in ``build/work_mutants``.
 
@@ -72,18 +72,19 @@ first requires the active settings to equal ``SETTINGS_RESET``, and the second
 requires the detector's input register (``cell_valid``, ``cell_start``,
 ``cell_end``) to be empty. The pin reset is part of the condition because a
 simulation that starts with the synchronised reset low gives no reset edge, so
-the flops keep their start values until the first clock edge. The four-state
-comparisons keep the check quiet while the synchronised reset is still
-unknown in the four-state X check.
+the flops keep their start values until the first clock edge. The case
+comparisons keep the check quiet in the X check (``scripts/xcheck.sh``), where
+the synchronised reset starts unknown.
 
-Mutant 2 fails at the first reset of every run. Mutant 105 needs a core reset
+Mutant 2 fails at the first core reset that finds other settings active,
+which in eleven runs is the power-up reset. Mutant 105 needs a core reset
 in the one cycle in which the detector holds a map's last cell, and no run had
 one. ``test_reset_core`` in ``tb/rdp_tb.sv`` now resets the core one, two and
 three cycles after map A's last cell is accepted, each at a random phase within
 half a period, and then plays one whole frame.
 
-Applied by hand
-~~~~~~~~~~~~~~~
+Mutants in copies of the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each mutant was applied to a copy of the RTL (``build/work_mutants/mut_*/rtl``)
 and the bench was built with the options of the sign-off bench
@@ -111,8 +112,8 @@ only ``u_list_a`` sets.
      - none
      - every run passes
 
-With the bench of 7c3e565 and the new assertions, mutant 105 passes
-``reset_core``, so the added reset points are what catch it. On seeds 21 to 24
+With the bench of 7c3e565 and the new assertions, mutant 105 passes every
+run, so the added reset points are what catch it. On seeds 21 to 24
 of ``reset_core`` it fails in the same way, between 642.5 and 646.5 us.
 
 The reset points rely on the detector taking a cell two cycles after the pins
@@ -150,30 +151,32 @@ into three parts, each with ``abc pdr``:
      - result
    * - detector
      - no peak is written while the sequencer is in PAIR
-     - undecided after 1,200 s (frame 719)
+     - undecided after 1,800 s
    * - sweep
      - a list read is in flight only in PAIR
-     - undecided after 1,800 s (frame 50)
+     - undecided after 1,800 s
    * - list
      - the stage takes equal words, assuming the two parts above
      - PASS in 6 s
 
 The planted comparison (``LIST_READ_PLANTED=1``, the two words compared in
-every cycle) fails as it must, at step 260 after 24 min. The script also stops
+every cycle) fails as it must, at step 88 after 23 min. The script also stops
 with ``gated_flops: FAIL flops on 2 clocks`` when the ring is not cut. Earlier
 models that kept the whole property in one proof did not converge either
-(``abc pdr`` stopped by hand after 55 min, ``dprove`` undecided). The proof is a miss, and the mutant stays a survivor without an
-answer. The two undecided parts need their own invariants, such as the
-sequencer's map position against the detector's ``active`` flag and the
-target FIFO's count of candidates in flight against the pipeline's valid
-flags, and will likely need k-induction with these written out.
+(``abc pdr`` stopped after 55 min without a result, ``dprove`` undecided).
+The proof is a miss, and the mutant stays a survivor without an answer. The
+two undecided parts need their own invariants, such as the sequencer's map
+position against the detector's ``active`` flag and the target FIFO's count of
+candidates in flight against the pipeline's valid flags, and will likely need
+k-induction with these written out.
 
 Command::
 
    tests/formal/list_read.sh build/formal/list_read
    LIST_READ_PLANTED=1 tests/formal/list_read.sh build/formal/list_read_planted
 
-``LIST_READ_SECONDS`` sets the limit of each part (1,800 s by default).
+``LIST_READ_SECONDS`` sets the limit of each part (1,800 s by default). The
+script runs all three parts and fails if any is not proved.
 
 Netlist
 -------
@@ -216,7 +219,8 @@ Sign-off run
 ``signoff run signoff/rdp.toml -j 6 --only design,bench,coverage,mutants --out
 build/work_mutants/signoff`` gave SIGNOFF PARTIAL with the four checks passed.
 The draw is the same as in the record run, and every mutant has the same
-verdict. The machine was also running the proofs, which slowed the bench.
+verdict. The machine was also building the benches of the RTL copies, which
+slowed the bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +246,7 @@ verdict. The machine was also running the proofs, which slowed the bench.
      - 372 of 373
    * - bench runs together
      - 16.8 s
-     - 25.2 s (18.2 s alone, 18.6 s for the bench of 7c3e565)
+     - 26.1 s (18.2 s alone, against 18.6 s for the bench of 7c3e565)
    * - ``reset_core`` simulated
      - 830 us
      - about 1 ms
@@ -262,14 +266,12 @@ Review
      - ``u_config.active`` never reset
      - assertion ``rdp.sv`` line 586, settings equal their reset values in
        reset
-     - all 12 runs fail on the hand-applied mutant, survivor in the mutant
-       class
+     - all 12 runs fail on the RTL copy, survivor in the mutant class
    * - 105
      - ``u_detector.cell_end`` never reset
      - assertion ``rdp.sv`` line 587 and resets after map A's last cell in
        ``reset_core``
-     - ``reset_core`` fails on the hand-applied mutant, survivor in the mutant
-       class
+     - ``reset_core`` fails on the RTL copy, survivor in the mutant class
    * - 18
      - list A's ``A_REN`` stuck at 1
      - ``tests/formal/list_read.sh``, undecided

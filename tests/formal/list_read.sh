@@ -95,7 +95,9 @@ if [ "$planted" = 1 ]; then
 fi
 
 # the detector part keeps the sequencer's map positions, the sweep part the sweep
-prove detector "-DPART_DETECTOR" "eof_accepted" || fail "detector part"
-prove sweep "-DPART_SWEEP" "detector_idle projector_busy u_map_input.position" || fail "sweep part"
-prove list "" "eof_accepted detector_idle projector_busy u_map_input.position" || fail "list part"
+missed=""
+prove detector "-DPART_DETECTOR" "eof_accepted" || missed="$missed detector"
+prove sweep "-DPART_SWEEP" "detector_idle projector_busy u_map_input.position" || missed="$missed sweep"
+prove list "" "eof_accepted detector_idle projector_busy u_map_input.position" || missed="$missed list"
+[ -z "$missed" ] || fail "not proved:$missed"
 echo "list_read: PASS list A's read data is taken only after a read"

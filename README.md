@@ -94,6 +94,44 @@ its runs.
 | DRC, LVS, antennas, routing | none | none (the kit's main decks, as for the base) | ECO run |
 | IR drop, power | 3% per rail | 0.071% (0.85 mV) on VSS, 0.051% on VDD; 47.9 mW on the workload, as in the base | ECO run |
 
+## Release 1.0.1
+
+Release 1.0.1 leaves the RTL's logic, the floorplan and the routed databases of
+both revisions as they were in 1.0: the synthesised netlist, the routed
+databases and the final netlists are the same byte for byte (md5), and only
+the GDS headers carry new dates. It changes what is handed over and how it is
+checked:
+
+* hand-off constraints of each mode in plain SDC, which both sign-off
+  configurations now time, and timing models of both modes at every corner,
+  checked against the routed netlist by `make check-models`;
+* the abstract's clock pins as `USE CLOCK`, with every pin checked against the
+  netlist;
+* a hand-off set of each revision with its manifest (`make handoff`,
+  `make eco-handoff`);
+* assertions for the reset rule that two surviving mutants break, core resets
+  at the end of map A in the bench, and the run record Mutant survivors;
+* stage hashes without the checkout's folder, and the placement and routed
+  pictures by unit.
+
+Release 1.0.1 is commit 0c56331. In a clean clone of it beside the folder of
+the locked limits, with `build/` a copy of the build folders of runs c6 and
+e4, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` found every stage up to
+the views up to date except the ECO's source copy and synthesis, which it
+redid because the bench had changed, ran both release runs side by side, the
+own checks and the hand-off sets. The base run ended `SIGNOFF PASS rdp: 31
+passed` in 31 min, `lock` and `record` among them. The ECO revision's run was
+stopped by the kernel's out-of-memory killer after 16 min, as ECO runs of the
+next release shared the machine, and was repeated alone with the same command
+line: `SIGNOFF PASS rdp_eco: 32 passed` in 18 min. `make checks eco-checks`
+passed there (floorplan, scan shift of both revisions, four-state, model checks
+of both revisions, seam flag leaf and chain, macros unmoved), and a second
+`make` of every stage up to the views found all of them up to date. The
+synthesised netlist, the routed databases and the final netlists have the md5
+sums of release 1.0. Timed from the hand-off constraints, setup is +0.021 ns
+and hold +0.075 ns for the base, +0.022 ns and +0.074 ns for the ECO revision.
+The verdict lines are in `runs/release_101.txt`.
+
 ## Release 1.0
 
 Release 1.0 is commit 9a876c8. From a clean clone of it, with `build/` linked
@@ -127,7 +165,7 @@ status.
 | `rtl/` | SystemVerilog RTL, one module per file, `PEAKS` in `rtl/rdp_pkg.sv` |
 | `tb/` | reference model (`rdp_model.sv`) and the self-checking testbench |
 | `tests/cases/` | directed frames written for this project |
-| `tests/scan/`, `tests/xcheck/`, `tests/faults/` | the project's own scan and four-state checks, and the faults that show them failing |
+| `tests/scan/`, `tests/xcheck/`, `tests/faults/`, `tests/formal/` | the project's own scan and four-state checks, the faults that show them failing, and the list read proof of the run record Mutant survivors |
 | `constraints/` | SDC for the functional mode (`rdp_func.sdc`) and scan shift (`rdp_shift.sdc`) |
 | `flow/` | Yosys synthesis and the OpenROAD flow, one Tcl file per stage in `flow/rdp/` |
 | `signoff/` | sign-off configurations of both revisions, the specification's limits and the pending list |
