@@ -785,6 +785,46 @@ section Clocks, and the scan chains in section Scan access.
        +0.076 ns; equivalence with the patched RTL proved
      - ECO run
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 lays the settings copy fix into both routed databases (run record
+Settings copy fix). The complete record runs of both revisions, DRC included,
+ran from a checkout of e9b7009 and ended SIGNOFF PASS with 31 checks passed
+each. The figures of release 1.1 that differ from the tables above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - limit
+     - ``rdp`` (c6f)
+     - ``rdp_eco`` (e4f)
+   * - setup in ``func``, slow, typical, fast
+     - WNS >= 0
+     - +0.024, +2.077, +2.613 ns
+     - +0.025, +2.079, +2.614 ns
+   * - hold in ``func``, slow, typical, fast
+     - WNS >= 0
+     - +0.258, +0.144, +0.074 ns
+     - +0.261, +0.146, +0.075 ns
+   * - clock pins, clock slew at the typical corner
+     - 150 ps
+     - 8,609, 122.8 ps
+     - 8,610, 122.8 ps
+   * - cells added or moved from the base flow's database
+     - 300
+     - 40
+     - 127
+   * - equivalence with the synthesised RTL of release 1.1
+     - proved
+     - proved
+     - proved
+
+Slew, capacitance, fanout, IR drop (0.071%), power (47.9 mW), DRC, LVS,
+antennas and routing are as in release 1.0.1.
+
 Release 1.0
 ~~~~~~~~~~~
 

@@ -12,7 +12,9 @@ register map are given in Navsari-RDP interface.
 
 The RTL of the base revision is frozen at commit dca9c4a. A later change to it
 needs a reason from a report, a review or a failing test, and is listed in the
-run records.
+run records. Release 1.1 changes the settings crossing (section Resets, row 15
+of the design review), and the change is laid into the routed databases of
+both revisions as an ECO.
 
 A frame holds two maps of 128 range by 32 Doppler cells, one per chirp slope.
 Map A is always the slope 0 map and map B the slope 1 map, whichever of the two

@@ -85,14 +85,146 @@ The repair then buffers the 64-pin staged reset and mends the patched paths.
 Runs
 ----
 
-RUNS_TABLE
+Both patches were made by ``make fix-final eco-fix-final THREADS=8`` from the
+files of this release: run c6f on the base flow's database of run c6
+(``build/rdp_fix``) and run e4f on the Doppler ECO's database of run e4
+(``build/rdp_eco_fix``). The script chose the same leaves, chains and places
+in both, and the repair made the same changes. Figures are from the flow's
+report (``reports/eco_timing.rpt``) on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - c6 (release 1.0.1)
+     - c6f
+     - e4f
+   * - cells of the patch
+     - 
+     - 10
+     - 10
+   * - cells added, resized or moved, flow's count
+     - 
+     - 40
+     - 40
+   * - setup at the slow corner, whole database
+     - +0.021 ns
+     - +0.024 ns
+     - +0.025 ns
+   * - hold at the fast corner, whole database
+     - +0.100 ns
+     - +0.100 ns
+     - +0.100 ns
+   * - patched paths, setup slow, typical, fast
+     - 
+     - +0.078, +3.244, +5.003 ns
+     - +0.086, +3.249, +5.007 ns
+   * - patched paths, hold slow, typical, fast
+     - 
+     - +0.581, +0.339, +0.199 ns
+     - +0.580, +0.339, +0.199 ns
+
+The worst patched path is the recovery check of a staged register's reset
+(``staged[47]`` ``RESET_B``). The reset pins are bounded to one core period
+from the pin, and the staged reset now passes the reset synchroniser's mux,
+the ring's reset tree, the new ``sg13g2_or2_1`` and a tree of its own. On
+placement estimates, before the first repair, that path read -1.621 ns with
+the 64 pins on one unbuffered net. The repair inserted 28 buffers in 11 nets
+and upsized 39 cells, and it read +0.021 ns. Once it was routed and extracted,
+the second round found it met. Detailed routing ended with 0 violations in
+both rounds, and 0 antenna violations.
+
+The own checks pass on both databases (``make fix-checks``, ``make
+eco-checks``). Every new flop is on a leaf that the base flow's database has,
+of its own clock, with at most 8 sinks. The toggle is on chain 4, the
+snapshot bit on chain 2 and the three ring flops on chain 7, and the other
+chains are as in the base. Every chain shifts 0011 through (chain 7 now 207
+flops), and no macro moved. The new faults ``fix_toggle_new_leaf`` (the
+toggle on a copy of its leaf buffer) and ``fix_late_reset_off_chain`` (the
+chain past the late reset flop) make the check fail on ``leaf`` and on
+``chain``.
+
+Sign-off
+--------
+
+The complete record runs of both revisions, DRC included, ran from a checkout
+of e9b7009 (``signoff run signoff/rdp.toml --record`` and ``signoff run
+signoff/rdp_eco.toml --record``, side by side, 24 min). Their verdict lines
+are in ``runs/signoff_11.txt``::
+
+   SIGNOFF PASS rdp: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PASS rdp_eco: 31 passed; not applicable: rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - c6 (release 1.0.1)
+     - c6f
+     - e4f
+   * - setup, ``func``, slow
+     - +0.021 ns
+     - +0.024 ns
+     - +0.025 ns
+   * - hold, ``func``, fast
+     - +0.075 ns
+     - +0.074 ns
+     - +0.075 ns
+   * - cells added or moved from the base flow's database (goal 300)
+     - 
+     - 40
+     - 127
+   * - clock pins, clock slew at the typical corner
+     - 8,604, 122.4 ps
+     - 8,609, 122.8 ps
+     - 8,610, 122.8 ps
+   * - power on the workload
+     - 47.9 mW
+     - 47.9 mW
+     - 47.9 mW
+   * - equivalence
+     - proved
+     - proved with the synthesis of ``rtl/``
+     - proved with the synthesis of the Doppler copy
+   * - crossings
+     - 8 of 8
+     - 8 of 8
+     - 8 of 8
+   * - mutants, all and control
+     - 93.3%, 95%
+     - 93.3%, 95%
+     - 93.3%, 95%
+
+The frozen table holds ports, pins, pin order, outline and clock tree to the
+base flow's database in both runs, with the new flops listed as the only new
+sinks. The c6 column of hold is the release run of 1.0.1 from the hand-off
+constraints.
 
 Equivalence
 -----------
 
-EQUIV_TEXT
+Sign-off's equiv check proved the final netlist of c6f equal to the synthesis
+of ``rtl/`` (``build/rdp_fix/1_synth.v``) and that of e4f to the synthesis of
+the Doppler copy (``build/rdp_eco/1_synth.v``), with ``scan_en`` and
+``scan_mode`` at 0. The new flops carry the names that synthesis gives them,
+so registers match by name. The rtl check passed on both, with 129 of 29,179
+and 29,182 compare points resting on 20,000 random cycles, as in release
+1.0.1. The bench, the sweep included, passed on the RTL and on both netlists
+in every gate-level run.
 
 Unchecked
 ---------
 
-UNCHECKED_TEXT
+* The mutant draw of sign-off did not land on the new logic. Eight mutants of
+  it applied by hand (the late reset stuck at 0 and at 1, the scan term
+  inverted, AND in place of OR, ``copied`` stuck or without reset, the hold
+  and capture bits stuck) each fail the bench, and the three that bring the
+  fault back fail only the sweep.
+* Neither RTL simulation nor the zero-delay gate-level runs model
+  metastability, so the window in which either outcome can occur rests on the
+  synchronisers' timing as the specification derives it.
+* The scan-mode bypass of the staged reset is not exercised by the bench.
+* The sign-off run of crossings treats the new synchroniser as a path within
+  ``clk_ring``, which it is; no entry was added for it.

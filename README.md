@@ -24,10 +24,43 @@ TopMetal1 straps of the grid.
 
 ## Targets and results
 
-The base revision `rdp` is **signed off**: the complete `signoff run
+Release 1.1 is the current release. Both revisions are the routed databases of
+release 1.0.1 with a functional ECO, the settings copy fix (run record
+Settings copy fix): a ring reset during a settings handshake now leaves the
+core with its earlier settings or the whole new ones, and status bit `copied`
+tells the host which. The base revision is run c6 with the fix (run c6f) and
+the Doppler revision run e4 with the fix (run e4f).
+
+Both revisions of release 1.1 are **signed off**. The complete `signoff run
+--record` of each, DRC included, ended `SIGNOFF PASS rdp: 31 passed` and
+`SIGNOFF PASS rdp_eco: 31 passed` (record runs of 1.1, from a checkout of
+e9b7009). They wrote `runs/signoff.csv`, and
+their verdict lines are in `runs/signoff_11.txt`.
+
+| target | limit | `rdp` (c6f) | `rdp_eco` (e4f) |
+|---|---|---|---|
+| setup, `func`, slow / typical / fast | WNS >= 0 | +0.024 / +2.077 / +2.613 ns | +0.025 / +2.079 / +2.614 ns |
+| hold, `func`, slow / typical / fast | WNS >= 0 | +0.258 / +0.144 / +0.074 ns | +0.261 / +0.146 / +0.075 ns |
+| setup and hold, `shift` | WNS >= 0 | +11.89 ns slow, +0.074 ns fast | +11.89 ns slow, +0.075 ns fast |
+| slew, capacitance, fanout | Liberty limits, 8 | 0 pins over, worst 63.47 fF of 64 | 0 pins over, worst 63.47 fF of 64 |
+| clock slew at the typical corner | 150 ps | 122.8 ps, 0 of 8,609 pins over | 122.8 ps, 0 of 8,610 pins over |
+| port-register skew, `clk_core` | 0.5 ns | 0.287 ns | 0.286 ns |
+| IR drop per rail | 3% | 0.071% (0.85 mV) | 0.071% (0.85 mV) |
+| power on the workload | none | 47.9 mW | 47.9 mW |
+| DRC (main decks), LVS, antennas, routing | none | none | none |
+| equivalence with the synthesised RTL of 1.1, netlist against the RTL | proved | proved; passes with 129 of 29,179 compare points on random cycles | proved; 129 of 29,182 on random cycles |
+| cells added or moved from the base flow's database | 300 | 40 | 127 (the Doppler patch and the fix) |
+| frozen ports, pins, pin order, outline, clock tree | kept | kept, 5 new sinks listed | kept, 6 new sinks listed |
+| new flops on leaves of the base of their clock, in their clock's chain, macros unmoved | own checks | pass (`make fix-checks`) | pass (`make eco-checks`) |
+| testbench, RTL and both netlists; coverage; mutants | every run; 90%; 85% and 70% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 95% | 16 of 16, 24 gate-level runs; 100% lines, 99.2% branches; 93.3% and 95% |
+
+The tables below are the figures of release 1.0.1 (runs c6 and e4), from
+which release 1.1 differs only by the patch.
+
+The base revision `rdp` of release 1.0.1 is **signed off**: the complete `signoff run
 signoff/rdp.toml --record` on the routed database of run c6 (flow of commit
 34160a6, run from a checkout of ff3fb03), DRC included, ended `SIGNOFF PASS
-rdp: 30 passed` (record run). It wrote `runs/signoff.csv`, and its verdict
+rdp: 30 passed` (record run). Its verdict
 lines are in `runs/signoff_c6.txt`. The figures below are from the record run
 unless the last column names another. The run record Timing closure gives the
 diagnosis and the runs behind them.
@@ -178,29 +211,34 @@ status.
 The flow needs the tools of the machine image: `signoff` (the sign-off
 command, version 1.6), OpenROAD, Yosys with read_slang, Verilator, Icarus
 Verilog, KLayout, and the IHP SG13G2 kit with the ORFS platform files in
-`$FLOW_HOME/platforms/ihp-sg13g2`. Every stage writes its database to
-`build/rdp/` and is redone only when the content of its inputs changes.
+`$FLOW_HOME/platforms/ihp-sg13g2`. Every stage writes its database to its
+build folder and is redone only when the content of its inputs changes.
 
 ```
-make synth floorplan place     # through placement
-make cts route post-route closure sizing final  # clock tree, routing, repair on extracted wires, closure stage, sizing on extracted wires, GDS
-make views                     # hand-off constraints, timing models by mode and corner, parasitics, abstract
-make eco-source eco-synth eco-route eco-final  # the ECO revision on the routed base
-make eco-views eco-checks      # its views, and its own checks (flag leaf and chain, macros, models)
+make synth floorplan place     # base flow through placement, on the RTL of release 1.0.1
+make cts route post-route closure sizing final  # clock tree, routing, repairs on extracted wires, GDS (build/rdp)
+make eco-source eco-synth eco-route eco-final  # the Doppler ECO on the routed base (build/rdp_eco)
+make fix-synth fix-final eco-fix-final  # the settings copy fix on both (build/rdp_fix, build/rdp_eco_fix)
+make fix-views eco-fix-views   # hand-off constraints, timing models by mode and corner, parasitics, abstract
+make checks eco-checks         # floorplan, scan, four-state, new flops' leaves and chains, macros, timing models
 make signoff                   # every level, both revisions, the sign-off runs, own checks and hand-off sets
 make signoff SIGNOFF_FLAGS=--release  # the same with the release bars
-make checks                    # floorplan, scan shift, four-state and timing model checks
 make handoff eco-handoff       # each revision's hand-off set with its manifest
 make units-picture routed-picture  # placement and routed pictures by unit
 ```
 
-`make views` writes the hand-off views of the base revision to
-`build/rdp/views/`, and `make eco-views` those of the ECO revision to
-`build/rdp_eco/views/`. `make handoff` gathers the views, the sign-off report,
-the timing, DRC, IR drop and power reports and a manifest with the checksum and
-origin of each file in `build/rdp/handoff/` (`make eco-handoff`: in
-`build/rdp_eco/handoff/`). Navsari-RDP integration, sections Views and
-Hand-off set, describes them.
+`rtl/` is the RTL of release 1.1. The base flow synthesises it with
+`eco/settings_copy.patch` taken out, which is the RTL of release 1.0.1, and
+the Doppler ECO's source copy adds the patches of `eco/` to `rtl/`. The
+netlist of `build/rdp_fix` equals `rtl/`, and that of `build/rdp_eco_fix` the
+Doppler copy; Navsari-RDP integration, section Revisions, gives every build
+folder. `make fix-views` writes the hand-off views of the base revision to
+`build/rdp_fix/views/`, and `make eco-fix-views` those of the Doppler revision
+to `build/rdp_eco_fix/views/`. `make handoff` gathers the views, the sign-off
+report, the timing, DRC, IR drop and power reports and a manifest with the
+checksum and origin of each file in `build/rdp_fix/handoff/` (`make
+eco-handoff`: in `build/rdp_eco_fix/handoff/`). Navsari-RDP integration,
+sections Views and Hand-off set, describes them.
 
 | view | file in `views/` |
 |---|---|
