@@ -788,10 +788,14 @@ section Clocks, and the scan chains in section Scan access.
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 lays the settings copy fix into both routed databases (run record
-Settings copy fix). The complete record runs of both revisions, DRC included,
-ran from a checkout of e9b7009 and ended SIGNOFF PASS with 31 checks passed
-each. The figures of release 1.1 that differ from the tables above:
+Release 1.1 is commit a2a6f3a. It lays the settings copy fix into both routed
+databases (run record Settings copy fix). The complete record runs of both
+revisions, DRC included, ran from a checkout of e9b7009 and ended SIGNOFF PASS
+with 31 checks passed each. ``signoff run --release`` of each revision from a
+clean clone of a2a6f3a, beside the locked limits, ended SIGNOFF PASS with 32
+checks passed each, ``lock`` among them, and the project's own checks passed
+in the same clone. The figures of release 1.1 that differ from the tables
+above:
 
 .. list-table::
    :header-rows: 1
@@ -862,6 +866,10 @@ sign-off and the project's checks leave out:
   bench run on the RTL, but the mutant class simulates a netlist without
   assertions. The third has no check, and the proof that its consumer never
   sees it was undecided (run record Mutant survivors).
+* The settings copy fix rests on synchroniser timing that neither RTL nor
+  zero-delay gate-level simulation models (metastability), and its scan-mode
+  bypass of the staged reset is not exercised by the bench (run record
+  Settings copy fix).
 * Of the test modes only ``shift`` is timed; capture with ``scan_mode`` = 1
   is not, and the project produces no test patterns.
 * Power is from a simulation without cell delays, so glitch power is left

@@ -127,6 +127,23 @@ its runs.
 | DRC, LVS, antennas, routing | none | none (the kit's main decks, as for the base) | ECO run |
 | IR drop, power | 3% per rail | 0.071% (0.85 mV) on VSS, 0.051% on VDD; 47.9 mW on the workload, as in the base | ECO run |
 
+## Release 1.1
+
+Release 1.1 is commit a2a6f3a. In a clean clone of it beside the folder of the
+locked limits, with `build/` a copy of the build folders of runs c6, e4, c6f
+and e4f, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` found every stage
+up to the views up to date and ran both release runs side by side:
+`SIGNOFF PASS rdp: 32 passed` and `SIGNOFF PASS rdp_eco: 32 passed`, `lock`
+and `record` among them, in 26 min. The own checks passed there (floorplan,
+scan shift of all three databases, four-state, the new flops' leaves and
+chains and the seam flag's leaf, macros unmoved, the timing models of both
+revisions), and both hand-off sets were written. A second `make` of every
+stage up to the views found all of them up to date. The release runs give the
+figures of the record runs above: setup +0.024 ns and hold +0.074 ns for
+`rdp`, +0.025 ns and +0.075 ns for `rdp_eco`, and 40 and 127 cells added from
+the base flow's database. The verdict lines are in `runs/release_11.txt`.
+`.ci/run` passed on a clean clone of a2a6f3a with an empty HOME.
+
 ## Release 1.0.1
 
 Release 1.0.1 leaves the RTL's logic, the floorplan and the routed databases of
