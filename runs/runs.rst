@@ -5,7 +5,8 @@ One row a run of the full design (``PEAKS`` = 48 unless stated), slow corner,
 eight threads. Stage is the last stage reached. Area is the standard cell area
 as placed. Records of the runs that decided something are in Synthesis and
 sizing, Placement of the full design, Clock tree, routing and the first
-sign-off runs, and Timing closure. Timing after routing is on extracted wires,
+sign-off runs, Timing closure, ECO revision on the closed base and Settings
+copy fix. Timing after routing is on extracted wires,
 as sign-off extracts them.
 
 .. list-table::
@@ -236,3 +237,27 @@ as sign-off extracts them.
      - 0
      - 0 (router), main decks clean
      - 1.199 (routed, sign-off)
+   * - e4, Doppler ECO on c6 (ECO run; release 1.0.1 from the hand-off constraints)
+     - sign-off
+     - +0.022
+     - 0
+     - +0.074 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.201 (routed, sign-off, release run of 1.0.1)
+   * - c6f, settings copy fix on c6 (record run of release 1.1)
+     - sign-off
+     - +0.024
+     - 0
+     - +0.074 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.200 (routed, sign-off)
+   * - e4f, settings copy fix on e4 (record run of release 1.1)
+     - sign-off
+     - +0.025
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.202 (routed, sign-off)

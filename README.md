@@ -279,6 +279,6 @@ The test command is `.ci/run`, which runs `make ci`: the testbench, coverage
 and mutants through `signoff`, the flow through placement, `signoff run
 --early` on the placed database, the floorplan, scan and four-state checks,
 and for the ECO revision the testbench on the patched RTL and `signoff run
---early` on its synthesised netlist (`make eco-ci`). It took 14 min on 8
-threads on a clean clone of 363249c, with an empty HOME, and its placement
-check gave the same utilization as run c6's (52.67%).
+--early` on its synthesised netlist (`make eco-ci`). The bench's runs include
+the ring reset sweep over the settings handshake (`+test=reset_sweep`). It
+took 14 min on 8 threads on a clean clone of 65d294f, with an empty HOME.
