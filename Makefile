@@ -12,35 +12,18 @@ export BUILD_DIR := $(CURDIR)/$(BUILD)
 export THREADS
 export TMPDIR ?= /tmp
 
-.PHONY: handoff eco-handoff base-source
+.PHONY: handoff eco-handoff
 .PHONY: all synth floorplan place cts route post-route closure sizing final gds views signoff early ci-flow bench ci clean picture units-picture routed-picture
 
 all: final
 
-# RTL of the routed base
-# rtl/ holds the RTL of release 1.1. The settings copy fix is laid into the routed
-# databases by a scripted ECO (flow/fix.mk), so the base flow synthesises the RTL of
-# release 1.0.1, which is rtl/ with the fix patch taken out.
-FIX_PATCH := eco/settings_copy.patch
-BASE_SOURCE := $(BUILD)/source
-BASE_RTL := $(addprefix $(BASE_SOURCE)/,$(RTL))
-
-base-source: $(BASE_SOURCE)/rtl/rdp.sv
-$(BASE_SOURCE)/rtl/rdp.sv: FORCE
-	@test -f $@ || rm -f $(BUILD)/source.hash
-	@$(STAGE) $(BUILD)/source.hash $(RTL) $(FIX_PATCH) -- sh -e -c '\
-	  rm -rf $(BASE_SOURCE); \
-	  mkdir -p $(BASE_SOURCE); \
-	  cp -R rtl $(BASE_SOURCE)/; \
-	  patch -R -d $(BASE_SOURCE) -p1 --batch --fuzz=0 --reject-file=- --no-backup-if-mismatch < $(FIX_PATCH) \
-	    || { echo "base: $(FIX_PATCH) does not come out of rtl/" >&2; rm -rf $(BASE_SOURCE); exit 1; }'
-
 # synthesis
 synth: $(BUILD)/1_synth.v
-$(BUILD)/1_synth.v: $(BASE_SOURCE)/rtl/rdp.sv FORCE
+$(BUILD)/1_synth.v: FORCE
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	@$(STAGE) $(BUILD)/1_synth.hash $(BASE_RTL) flow/synth.tcl flow/kept_dff.v -- \
-	  env TOP=rdp OUT_DIR=$(BUILD) RTL_FILES="$(BASE_RTL)" \
+	@test -f $@ || rm -f $(BUILD)/1_synth.hash
+	@$(STAGE) $(BUILD)/1_synth.hash $(RTL) flow/synth.tcl flow/kept_dff.v -- \
+	  env TOP=rdp OUT_DIR=$(BUILD) RTL_FILES="$(RTL)" \
 	  sh -c 'yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl'
 
 # floorplan, macros, pins and power grid
@@ -58,7 +41,7 @@ $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb FORCE
 # clock trees and timing repair
 cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb FORCE
-	@$(STAGE) $(BUILD)/4_cts.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/clock_gates.tcl $(FLOW)/clock.tcl -- \
+	@$(STAGE) $(BUILD)/4_cts.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/clock_gates.tcl $(FLOW)/clock_tree.tcl $(FLOW)/clock.tcl -- \
 	  sh -c '$(OPENROAD) $(FLOW)/clock.tcl > $(BUILD)/logs/4_cts.log 2>&1 || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }'
 
 # global and detailed routing
@@ -94,14 +77,13 @@ $(BUILD)/6_final.gds: $(BUILD)/5_4_sizing.odb FORCE
 gds: final
 
 # sign-off
-# Every level from a clean checkout to GDS and the hand-off views of release 1.1: the
-# base flow, the Doppler ECO and the settings copy fix on both routed databases, then
-# the sign-off runs of both revisions side by side, the project's own checks and the
-# hand-off sets. A failing run does not stop the others. SIGNOFF_FLAGS=--release runs
-# the release bars, where nothing may be open.
+# Every level from a clean checkout to GDS and the hand-off views: the base flow and the
+# Doppler ECO on its routed database, then the sign-off runs of both revisions side by
+# side, the project's own checks and the hand-off sets. A failing run does not stop the
+# others. SIGNOFF_FLAGS=--release runs the release bars, where nothing may be open.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 7
-signoff: fix-synth fix-final fix-views eco-synth eco-fix-final eco-fix-views
+signoff: final views eco-synth eco-final eco-views
 	@mkdir -p build/signoff
 	signoff run signoff/rdp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rdp > build/signoff/rdp.log 2>&1 & \
 	  base_run=$$!; \
@@ -121,10 +103,10 @@ signoff: fix-synth fix-final fix-views eco-synth eco-fix-final eco-fix-views
 # hand-off set of each signed-off revision: views, sign-off report, tool reports and a
 # manifest
 handoff:
-	python3 scripts/handoff.py rdp $(FIX_BUILD) build/signoff/rdp signoff/rdp.toml $(FIX_BUILD)/handoff
+	python3 scripts/handoff.py rdp $(BUILD) build/signoff/rdp signoff/rdp.toml $(BUILD)/handoff
 
 eco-handoff:
-	python3 scripts/handoff.py rdp_eco $(ECO_FIX_BUILD) build/signoff/rdp_eco signoff/rdp_eco.toml $(ECO_FIX_BUILD)/handoff
+	python3 scripts/handoff.py rdp_eco $(ECO_BUILD) build/signoff/rdp_eco signoff/rdp_eco.toml $(ECO_BUILD)/handoff
 
 early: place
 	signoff run signoff/rdp.toml --early $(BUILD)/3_place.odb -D handoff=constraints
@@ -160,7 +142,6 @@ picture:
 	  -rd png_file=runs/$(PICTURE_STAGE).png
 include flow/eco.mk
 include flow/views.mk
-include flow/fix.mk
 
 # placement picture coloured by unit, and the routed one with the grid straps
 UNITS_STAGE ?= 3_place

@@ -15,7 +15,7 @@ check-scan: $(PLACED_STAGE)
 check-x:
 	scripts/xcheck.sh
 
-checks: check-floorplan check-scan check-x fix-checks
+checks: check-floorplan check-scan check-x
 
 # hold cells on the SRAM inputs, against the budget of the design review
 ROUTED_DB ?= $(BUILD)/6_final.odb

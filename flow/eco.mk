@@ -81,16 +81,15 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_route.odb FORCE
 	@$(STAGE) $(ECO_BUILD)/6_final.hash $< $(COMMON) $(FLOW)/finish.tcl $(FLOW)/stream.py -- \
 	  sh -c 'BUILD_DIR=$(ECO_BUILD) ROUTED_STAGE=5_route $(OPENROAD) $(FLOW)/finish.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/6_final.log; exit 1; }'
 
-# own checks of the revision, on the Doppler revision of release 1.1 against the base
-# flow's database, so that the seam flag and the flops of the settings fix are all new
+# own checks of the revision against the base flow's database
 # A database named on the command line (ECO_DB=...) is checked as it is, without
 # remaking the patch first. The floorplan check is not run here, since it judges a placed
 # database: on a routed one its utilization band fails and its routing-layer item cannot
 # read the drawn wires. eco-check compares the macros' places and orientations with the
 # base instead.
-ECO_DB ?= build/rdp_eco_fix/6_final.odb
-ECO_DB_STAGE := $(if $(filter command line,$(origin ECO_DB)),,eco-fix-final)
-ECO_CHAINS := build/rdp_eco_fix/reports/eco_scan_chains.rpt
+ECO_DB ?= $(ECO_BUILD)/6_final.odb
+ECO_DB_STAGE := $(if $(filter command line,$(origin ECO_DB)),,eco-final)
+ECO_CHAINS := $(ECO_BUILD)/reports/eco_scan_chains.rpt
 
 eco-checks: eco-check eco-check-scan
 
@@ -99,4 +98,4 @@ eco-check: $(ECO_DB_STAGE)
 	  openroad -no_init -no_splash -exit -threads 1 scripts/eco_check.tcl
 
 eco-check-scan: eco-check
-	PLACED_DB=$(ECO_DB) SCAN_REPORT=$(ECO_CHAINS) SCAN_WORK=build/rdp_eco_fix/scan_shift scripts/scan_shift.sh
+	PLACED_DB=$(ECO_DB) SCAN_REPORT=$(ECO_CHAINS) SCAN_WORK=$(ECO_BUILD)/scan_shift scripts/scan_shift.sh

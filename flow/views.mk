@@ -57,11 +57,10 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call MODE
 # timing models against the routed netlist, in the own checks of each revision
 # A folder named on the command line (MODEL_DIR=... or ECO_MODEL_DIR=...) is checked as it
 # is, without building the views first.
-# Both check the signed-off revisions, the fixed builds of release 1.1.
-MODEL_DIR ?= build/rdp_fix/views
-MODEL_STAGE := $(if $(filter command line,$(origin MODEL_DIR)),,fix-views)
-ECO_MODEL_DIR ?= build/rdp_eco_fix/views
-ECO_MODEL_STAGE := $(if $(filter command line,$(origin ECO_MODEL_DIR)),,eco-fix-views)
+MODEL_DIR ?= $(BUILD)/views
+MODEL_STAGE := $(if $(filter command line,$(origin MODEL_DIR)),,views)
+ECO_MODEL_DIR ?= $(ECO_BUILD)/views
+ECO_MODEL_STAGE := $(if $(filter command line,$(origin ECO_MODEL_DIR)),,eco-views)
 
 check-models: $(MODEL_STAGE)
 	MODEL_DIR=$(MODEL_DIR) scripts/check_models.py $(patsubst %/views,%,$(MODEL_DIR))

@@ -2,11 +2,10 @@ include = "signoff/rdp.limits.toml"
 design = "design.json"
 patience = 4
 
-# The signed-off base revision is the settings copy fix laid onto the base flow's
-# routed database; other folders are judged with -D build=PATH -D base=PATH.
+# The base revision is the base flow's routed database; another folder is judged with
+# -D build=PATH.
 [vars]
-build = "build/rdp_fix"
-base = "build/rdp"
+build = "build/rdp"
 # Timing judges the hand-off constraints of the routed build. An early run, before
 # routing, judges the flow's own with -D handoff=constraints.
 handoff = "$build/views"
@@ -106,21 +105,15 @@ from = ["status_hold"]
 gated_by = ["u_ring.sreq_sync"]
 reason = "the status snapshot is held while its request is high and copied once the synchronised request is seen"
 
-# frozen parts of the routed database of release 1.0.1
-# Placement is not kept, because it forbids any start cell moving and the fix may move
-# up to 300 standard cells. The macros' places are judged by the project's own check
-# (make fix-check), against the base flow's database.
-[frozen]
-start = "$base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_ring.u_staged_reset.meta$_DFF_P_", "u_ring.delayed_rst_n$_DFF_P_", "u_config.copied$_DFFE_PN0P_", "status_hold[27]$_DFF_PN0_", "u_ring.status[30]$_DFF_PN0_"]
-reason = "the settings copy fix adds five sinks on leaves that the base has: the staged reset's synchroniser on clk_ring, the copy toggle on clk_core, and the toggle's status bits on the leaves of u_config.u_hold_gate and u_ring.u_copy_gate"
-
-# the specification's bound on a patch of the routed database
+# workload power of release 1.2, 16% under the 47.9 mW of release 1.1, and its clock
+# network, which must not exceed the 25.5 mW of release 1.1
 [[goal]]
-figure = "eco_cells_added_or_moved"
-value = "cells_added + cells_moved"
-max = 300
+figure = "power_mw"
+max = 40.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 25.5
 
 # DRC
 # The kit's extra rules took 3 h 10 min of the 3 h 44 min DRC of run c5 (record run,
@@ -153,20 +146,6 @@ says = "FAIL tgt_valid is x"
 [[fault]]
 name = "model_slow_parasitics"
 build = "sh tests/faults/model_slow_parasitics.sh"
-command = "make check-models MODEL_DIR=build/rdp_fix/views"
+command = "make check-models MODEL_DIR=build/rdp/views"
 says = "FAIL func fast clk_core capacitance"
-needs = ["build/rdp_fix/6_final.odb", "build/rdp_fix/views/rdp_slow.spef", "build/rdp_fix/views/rdp_typ.spef", "build/rdp_fix/views/rdp_fast.spef", "build/rdp_fix/views/rdp_func.sdc"]
-
-[[fault]]
-name = "fix_toggle_new_leaf"
-build = "env ECO_DB=build/rdp_fix/6_final.odb openroad -no_init -no_splash -exit tests/faults/eco_fix_new_leaf.tcl"
-command = "make fix-check FIX_DB=build/rdp_fix/6_final.odb"
-says = "FAIL leaf"
-needs = ["build/rdp_fix/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
-
-[[fault]]
-name = "fix_late_reset_off_chain"
-build = "env ECO_DB=build/rdp_fix/6_final.odb openroad -no_init -no_splash -exit tests/faults/eco_fix_off_chain.tcl"
-command = "make fix-check FIX_DB=build/rdp_fix/6_final.odb"
-says = "FAIL chain"
-needs = ["build/rdp_fix/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
+needs = ["build/rdp/6_final.odb", "build/rdp/views/rdp_slow.spef", "build/rdp/views/rdp_typ.spef", "build/rdp/views/rdp_fast.spef", "build/rdp/views/rdp_func.sdc"]

@@ -2,12 +2,12 @@ include = "signoff/rdp_eco.limits.toml"
 design = "$source/source/design.json"
 patience = 4
 
-# The signed-off Doppler revision is the settings copy fix laid onto the Doppler ECO's
-# routed database ($source, which also holds the patched RTL and its synthesis); $base is
-# the base flow's database. Others are judged with -D.
+# The Doppler revision is the Doppler ECO's routed database, in the folder that also
+# holds the patched RTL and its synthesis ($source); $base is the base flow's database.
+# Others are judged with -D.
 [vars]
-build = "build/rdp_eco_fix"
-source = "build/rdp_eco"
+build = "build/rdp_eco"
+source = "$build"
 base = "build/rdp"
 # Timing judges the hand-off constraints of the routed build. An early run, before
 # routing, judges the flow's own with -D handoff=constraints.
@@ -109,23 +109,32 @@ gated_by = ["u_ring.sreq_sync"]
 reason = "the status snapshot is held while its request is high and copied once the synchronised request is seen"
 
 # frozen parts of the base flow's routed database
-# Placement is not kept, because it forbids any start cell moving and the two patches
-# may move up to 300 standard cells. It is also the only item that covers the macros, so
+# Placement is not kept, because it forbids any start cell moving and the patch may
+# move up to 300 standard cells. It is also the only item that covers the macros, so
 # their places are judged by the project's own check (make eco-check), against the base.
 # Logic and netlist change by design and are proved by equiv against the resynthesised
 # RTL.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_bank_address.seam_crossing$_DFF_PN0_", "u_ring.u_staged_reset.meta$_DFF_P_", "u_ring.delayed_rst_n$_DFF_P_", "u_config.copied$_DFFE_PN0P_", "status_hold[27]$_DFF_PN0_", "u_ring.status[30]$_DFF_PN0_"]
-reason = "the seam flag of bank_address is a new sink on the spare leaf of u_bank_address.u_gate, and the settings copy fix adds five sinks on leaves that the base has"
+except = ["u_bank_address.seam_crossing$_DFF_PN0_"]
+reason = "the seam flag of bank_address is a new sink on the spare leaf of u_bank_address.u_gate"
 
-# the specification's bound on the patch, counted over both patches, hold cells on the
-# changed SRAM inputs included
+# the specification's bound on the patch, hold cells on the changed SRAM inputs included
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 300
+
+# workload power of release 1.2, 16% under the 47.9 mW of release 1.1, and its clock
+# network, which must not exceed the 25.5 mW of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 40.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 25.5
 
 # DRC
 # The kit's extra rules took 3 h 10 min of the 3 h 44 min DRC of run c5 (record run,
@@ -138,34 +147,34 @@ extra_rules = false
 [[fault]]
 name = "eco_flag_far_leaf"
 build = "openroad -no_init -no_splash -exit tests/faults/eco_far_leaf.tcl"
-command = "make eco-check ECO_DB=build/rdp_eco_fix/6_final.odb"
+command = "make eco-check ECO_DB=build/rdp_eco/6_final.odb"
 says = "FAIL leaf"
-needs = ["build/rdp_eco_fix/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
+needs = ["build/rdp_eco/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
 
 [[fault]]
 name = "eco_flag_off_chain"
 build = "openroad -no_init -no_splash -exit tests/faults/eco_flag_off_chain.tcl"
-command = "make eco-check ECO_DB=build/rdp_eco_fix/6_final.odb"
+command = "make eco-check ECO_DB=build/rdp_eco/6_final.odb"
 says = "FAIL chain"
-needs = ["build/rdp_eco_fix/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
+needs = ["build/rdp_eco/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
 
 [[fault]]
 name = "eco_flag_no_shift"
 build = "openroad -no_init -no_splash -exit tests/faults/eco_flag_no_shift.tcl"
-command = "make eco-check-scan ECO_DB=build/rdp_eco_fix/6_final.odb"
+command = "make eco-check-scan ECO_DB=build/rdp_eco/6_final.odb"
 says = "scan_shift: FAIL"
-needs = ["build/rdp_eco_fix/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
+needs = ["build/rdp_eco/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
 
 [[fault]]
 name = "eco_moved_bank"
 build = "openroad -no_init -no_splash -exit tests/faults/eco_moved_bank.tcl"
-command = "make eco-check ECO_DB=build/rdp_eco_fix/6_final.odb"
+command = "make eco-check ECO_DB=build/rdp_eco/6_final.odb"
 says = "FAIL macros"
-needs = ["build/rdp_eco_fix/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
+needs = ["build/rdp_eco/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
 
 [[fault]]
 name = "eco_flipped_bank"
-build = "env PLACED_DB=build/rdp_eco_fix/6_final.odb openroad -no_init -no_splash -exit tests/faults/flip_bank.tcl"
-command = "make eco-check ECO_DB=build/rdp_eco_fix/6_final.odb"
+build = "env PLACED_DB=build/rdp_eco/6_final.odb openroad -no_init -no_splash -exit tests/faults/flip_bank.tcl"
+command = "make eco-check ECO_DB=build/rdp_eco/6_final.odb"
 says = "FAIL macros"
-needs = ["build/rdp_eco_fix/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
+needs = ["build/rdp_eco/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]

@@ -4,21 +4,32 @@ read_stage 3_place
 read_constraints
 
 # clock gates beside their registers
-# Groups of 200 um keep every register within 200 um of its gate. Groups of 150 um
-# cost 0.46 ns of setup after the tree, groups of 250 um 150 more hold buffers.
+# Each gate is placed in the middle of its registers. A gate is cloned only for groups
+# farther apart than $gate_span um: clones of 200 um groups (293 of them on 146 gates)
+# cost 4.8 mW of clock power on the default activity and 0.9 ns of setup after the
+# tree, against none (scratch trees on one placement of the 1.1 RTL).
 source $flow_dir/rdp/clock_gates.tcl
-place_clock_gates 200 $build_dir/reports/clock_gates.rpt u_bank_address.u_gate.u_cell
+place_clock_gates $gate_span $build_dir/reports/clock_gates.rpt u_bank_address.u_gate.u_cell
+
+# roots in the middle of the clocked area
+source $flow_dir/rdp/clock_tree.tcl
+place_clock_root clk_core sg13g2_buf_16
+place_clock_root clk_ring sg13g2_buf_8
+detailed_placement
 
 # clock trees
-# IHP's fanout limit of 8 binds clock nets too. Leaves are clustered by seven sinks, one
-# below the limit, so that any leaf can take the flop that the later revision adds.
+# IHP's fanout limit of 8 binds clock nets too. Leaves are clustered by eight sinks, and
+# the flop that the later revision adds joins a leaf kept at seven or fewer. The tree
+# gets no delay buffers and no dummy loads: the SRAM clocks are balanced as registers,
+# since their read paths gain from an early clock and their inputs have setup to spare.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 repair_clock_inverters
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
-  -balance_levels -repair_clock_nets -apply_ndr none
+  -sink_buffer_max_cap_derate 1.0 -delay_buffer_derate 0 -dont_use_dummy_load \
+  -no_insertion_delay -balance_levels -repair_clock_nets -apply_ndr none
 
 # clock buffers over the fanout limit
 # The tree builder leaves a net of up to 16 sinks on a single buffer (the root buffers of
@@ -104,8 +115,12 @@ proc check_clock_fanout {limit} {
 }
 
 split_clock_buffers $clock_fanout_limit
+estimate_parasitics -placement
+read_constraints 1
+size_clock_leaves {sg13g2_buf_2 sg13g2_buf_4} $clock_leaf_slew
 detailed_placement
 check_clock_fanout $clock_fanout_limit
+report_clock_levels $build_dir/reports/clock_levels.rpt
 
 # leaf for the revision
 # The flop that the later revision adds joins a leaf of the bank_address stage gate, so
@@ -152,6 +167,11 @@ estimate_parasitics -placement
 # timing repair, setup first and then hold at both corners
 repair_design -max_wire_length $max_wire_length -cap_margin $cap_margin
 repair_setup
+
+# power recovery
+# Cells on paths with slack are sized down, keeping the setup margin, before hold is
+# repaired on the final sizes.
+repair_timing -recover_power $recover_power_paths -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -verbose
 # No mirroring here: its result varied between runs of the same database, and the
 # next legalisation puts the cells back to their rows' orientation anyway.

@@ -37,7 +37,10 @@ set sram_input_slew 0.38
 set cts_cluster_size 8
 set clock_fanout_limit 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 200
+set gate_span 4000
+# slew at a leaf driver's output, slow corner, about 120 ps at the typical one
+set clock_leaf_slew 0.2
 set bank_address_leaf_limit 7
 
 # routing
@@ -46,3 +49,5 @@ set signal_layers Metal2-Metal5
 # extraction differs from the flow's estimates.
 set hold_margin 0.1
 set setup_margin 0.05
+# share of the paths with slack on which cells are sized down, in percent
+set recover_power_paths 100

@@ -2,7 +2,7 @@
 # deliberate test bug: the signed-off base's func model of the fast corner is written
 # from the slow corner's parasitics, so scripts/check_models.py must fail on func fast
 set -eu
-build=${FAULT_BUILD:-build/rdp_fix}
+build=${FAULT_BUILD:-build/rdp}
 scratch=$build/fault_model
 
 # a build folder whose fast parasitics are the slow ones
