@@ -1,4 +1,4 @@
-include = "signoff/rdp.limits.toml"
+include = ["signoff/rdp.limits.toml", "signoff/feed.toml"]
 design = "design.json"
 patience = 4
 
@@ -121,6 +121,13 @@ reason = "the settings copy fix adds five sinks on leaves that the base has: the
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 300
+
+# block's share of the 3% IR drop per rail
+# The locked limits already set ir_drop_pct, so [limits] cannot tighten it, and the 1%
+# stands here as a goal on the worse rail.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1
 
 # DRC
 # The kit's extra rules took 3 h 10 min of the 3 h 44 min DRC of run c5 (record run,
