@@ -125,30 +125,111 @@ supply.
 
 The block uses every layer up to TopMetal1. Nothing is drawn on TopMetal2,
 which is left to the top level for its grid and for wires over the block. The
-top's grid connects to the TopMetal1 stripes from above.
+top feeds the block through horizontal TopMetal2 straps that cross the
+stripes, joined to every stripe of their net by a TopVia2 array in the
+crossing.
 
-The specification allows a static IR drop of 3% of the supply on each rail,
-counted from the TopMetal1 pins to every cell and macro. This is the block's
-share of the drop, and the drop in the top's grid down to the pins comes on
-top of it. The figures below are from the record run.
+Top-level straps
+~~~~~~~~~~~~~~~~
+
+The top must provide the straps below over the block. Heights are the centres
+of the straps, in um from the die's southwest corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 16 44
+   :widths: 34 33 33
+
+   * - item
+     - ``VDD``
+     - ``VSS``
+   * - layer, direction
+     - TopMetal2, horizontal
+     - TopMetal2, horizontal
+   * - width
+     - 10 um
+     - 10 um
+   * - pitch
+     - 150 um
+     - 150 um
+   * - first strap
+     - y = 75
+     - y = 150
+   * - straps over the block
+     - 12, y = 75 to 1,725
+     - 12, y = 150 to 1,800
+   * - crossings with the block's stripes (feed points)
+     - 384
+     - 396
+
+The two rails alternate 75 um apart, as the block's stripes do, and take
+20 um of every 150 um of TopMetal2 (13%), so most of the layer over the block
+remains for the top's wires. The block's own drop does not call for a finer
+pitch. A stripe carries about 1.1 mA (40 mA over 36 ``VDD`` stripes), and
+between two straps 150 um apart it has 0.79 ohm (4 um of TopMetal1 at
+0.021 ohm/sq), so a uniformly loaded span drops about 9 uV at its middle. The
+width and pitch are therefore the top's choice for its own share of the
+drop, and sign-off measures the block with the ones given.
+
+Straps above y = 1,235.2 cross the notch, where the block has no stripes.
+East of the notch the stripes end at y = 1,233.56, so they meet only the eight
+lowest straps of each rail. Another offset serves as well, as long as every
+strap lies wholly on the stripes that it crosses, but the feed points must
+then be written again with that offset.
+
+``signoff/feed.toml`` gives sign-off the feed points, one at the centre of
+each crossing on the TopMetal1 stripe, and both sign-off configurations
+include it. ``make feed-points`` writes it with ``scripts/feed_points.tcl``
+from the TopMetal1 stripes of the routed database (``build/rdp/6_final.odb``,
+or ``ROUTED_DB``), and stops if a rail has no stripes or no crossing. The
+routed databases of the base flow and of both revisions give the same points,
+so one file serves both. Sign-off feeds each point over a square of the
+stripe's width (4 x 4 um), a little less than the 4 x 10 um crossing.
+
+IR drop
+~~~~~~~
+
+The specification limits the static drop on each rail to 3% of the supply
+(36 mV at 1.2 V). The top's drop from its bumps down to the TopMetal1 stripes
+adds to the block's, so the 3% is shared between the levels. The block keeps
+its drop within 1% (12 mV) and leaves 2% (24 mV) to the top's grid and bumps.
+The top takes the larger share because its path carries the whole chip's
+current through the bumps and over millimetres of TopMetal2, while the
+block's path runs at most 140 um along a stripe from a feed point (at the
+south end of a ``VSS`` stripe) before it goes down to the cells and the
+SRAMs. The locked limits already set the bar at
+3%, which a configuration cannot set again, so the 1% stands in both sign-off
+configurations as a goal on ``ir_drop_pct``, the worse of the two rails.
+
+The drop is measured on the routed database of release 1.1's base revision
+(c6f), fed at the crossings (feed run) and, as release 1.1 was signed off,
+over the whole stripes (stripe run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
 
    * - figure
      - limit
-     - measured
+     - at the crossings
+     - over the whole stripes
    * - static IR drop, ``VDD``
-     - 3%
+     - 1%
+     - 0.056% (0.67 mV)
      - 0.051% (0.61 mV)
    * - static IR drop, ``VSS``
-     - 3%
+     - 1%
+     - 0.072% (0.86 mV)
      - 0.071% (0.85 mV)
    * - power on the workload, typical corner
      - none
-     - 47.9 mW, of which 25.5 mW in the clock network and 2.6 mW in the
-       SRAMs
+     - 47.9 mW
+     - 47.9 mW
+
+Fed over the whole stripes, all of the drop lies in the grid below them, and
+the feed points add only the drop along the stripes, 0.06 mV on ``VDD`` and
+0.01 mV on ``VSS``. The worst drop of both rails is at a clock buffer. In the
+record run of release 1.0.1 the 47.9 mW held 25.5 mW in the clock network and
+2.6 mW in the SRAMs.
 
 Clocks
 ------
@@ -711,6 +792,17 @@ project check with its database.
        of 363249c
      - the complete ``signoff run signoff/rdp_eco.toml --record``, DRC
        included: SIGNOFF PASS
+   * - feed run
+     - the routed database of release 1.1's base revision (c6f,
+       ``build/rdp_fix``)
+     - ``signoff run --only power,ir,goals`` with a copy of
+       ``signoff/rdp.toml`` of a3f6e11 whose build folder is that database:
+       power, IR drop and the goal on ``ir_drop_pct`` pass, and the other
+       three goals have no figure in so short a run
+   * - stripe run
+     - the same database
+     - ``signoff run --only power,ir`` with the same copy without
+       ``signoff/feed.toml``: both pass
 
 Figures
 ~~~~~~~
@@ -872,6 +964,10 @@ sign-off and the project's checks leave out:
   Settings copy fix).
 * Of the test modes only ``shift`` is timed; capture with ``scan_mode`` = 1
   is not, and the project produces no test patterns.
+* The drop at the top's feed points is measured on the base revision only.
+  The Doppler revision has the same stripes and feed points, and its drop
+  over the whole stripes equalled the base's, but it has not been run with
+  the feed points. No top-level grid has been analysed.
 * Power is from a simulation without cell delays, so glitch power is left
   out.
 
