@@ -6,8 +6,8 @@ eight threads. Stage is the last stage reached. Area is the standard cell area
 as placed. Records of the runs that decided something are in Synthesis and
 sizing, Placement of the full design, Clock tree, routing and the first
 sign-off runs, Timing closure, ECO revision on the closed base and Settings
-copy fix. Timing after routing is on extracted wires,
-as sign-off extracts them.
+copy fix, and the record and release runs of each release in Releases. Timing
+after routing is on extracted wires, as sign-off extracts them.
 
 .. list-table::
    :header-rows: 1
