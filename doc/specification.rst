@@ -1055,9 +1055,12 @@ Metal5 stripes cross the macros and connect to their Metal4 supply pins
 (VDD! and VDDARRAY! to VDD, VSS! to VSS). Nothing is drawn on TopMetal2, which
 is left to the top level. Signals are routed on Metal2 to Metal5, with Metal1
 used inside the cells. Static IR drop must stay within 3% of the supply on each
-rail, from the TopMetal1 pins to every cell and macro. Stripe width and pitch
-are set by the power grid script and held to this limit by the IR-drop
-analysis.
+rail, from the chip's bumps to every cell and macro. The drops of the top and
+the block add, so the block takes 1% (12 mV) of it, from the points where the
+top's TopMetal2 straps cross its TopMetal1 stripes to every cell and macro,
+and leaves 2% to the top. The straps that the top must provide are given in
+Navsari-RDP integration, section Supply. Stripe width and pitch are set by the
+power grid script and held to the block's share by the IR-drop analysis.
 
 Clocking
 --------
