@@ -34,12 +34,12 @@ proc place_clock_root {clock cell} {
   set y [expr {double($sum_y) / [llength $sinks] / $unit}]
   insert_buffer -net $clock -buffer_cell $cell -location [list $x $y] \
     -buffer_name clkroot_$clock -net_name ${clock}_root
-  set loads [clock_sinks $net]
-  if {[llength $loads] != 1} {
-    stop "clock $clock drives [llength $loads] pins after its root buffer, not one"
+  # the port now drives the buffer alone, on a net of its own
+  set trunk [[$block findBTerm $clock] getNet]
+  if {[llength [clock_sinks $trunk]] != 1} {
+    stop "clock port $clock drives more than its root buffer"
   }
-  set root [[lindex $loads 0 0] getInst]
-  [[$root findITerm X] getNet] setSigType CLOCK
+  $trunk setSigType CLOCK
   puts [format "root of %s at (%.1f, %.1f) for %d sinks" $clock $x $y [llength $sinks]]
 }
 
