@@ -175,3 +175,5 @@ units-picture:
 
 routed-picture:
 	$(MAKE) units-picture UNITS_STAGE=6_final UNITS_STRAPS=1
+
+include flow/power.mk
