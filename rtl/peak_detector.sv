@@ -23,8 +23,8 @@ module peak_detector
 
   // the centre cell sits CENTRE steps behind the newest magnitude
   localparam int CENTRE = DOPPLER_BINS + DOPPLER_BINS - 1;
-  localparam int DEPTH = CENTRE + DOPPLER_BINS + 2;
   localparam int FLUSH_STEPS = CENTRE;
+  localparam int ROWS = 3;
 
   // input register
   // clear leaves a cell taken in the same cycle alone, so that cell can start the next map
@@ -107,20 +107,59 @@ module peak_detector
   end
 
   // line buffer
-  logic        line_clock;
-  logic [15:0] line [DEPTH];
+  // Three row stores, addressed by bin, hold the last 96 magnitudes, and each
+  // feeds three window registers. window[k][j] is the magnitude 32k + 30 + j steps
+  // behind the newest, which inside a row is row r + 1 - k, bin d + 1 - j of the
+  // centre cell. A step clocks the window and one column of the stores.
+  logic [4:0]  write_bin;
+  logic [4:0]  read_bin;
+  logic [15:0] row_in [ROWS];
+  logic [15:0] row_store [ROWS][DOPPLER_BINS];
+  logic [15:0] window [ROWS][3];
+  logic        window_clock;
 
-  clock_gate u_line_gate (
+  assign write_bin = newest[4:0];
+  assign row_in[0] = cell_valid ? magnitude : '0;
+  assign row_in[1] = window[0][1];
+  assign row_in[2] = window[1][1];
+
+  // the read leads the write by two bins, so it returns the cell written 30 steps earlier
+  assign read_bin = write_bin + 5'd2;
+
+  for (genvar b = 0; b < DOPPLER_BINS; b++) begin : g_column
+    logic        column_clock;
+    logic [15:0] entry [ROWS];
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (step & (write_bin == 5'(b))),
+      .scan_en  (scan_en),
+      .gated_clk(column_clock)
+    );
+
+    always_ff @(posedge column_clock) begin
+      for (int k = 0; k < ROWS; k++) begin
+        entry[k] <= row_in[k];
+      end
+    end
+
+    for (genvar k = 0; k < ROWS; k++) begin : g_row
+      assign row_store[k][b] = entry[k];
+    end
+  end
+
+  clock_gate u_window_gate (
     .clk      (clk),
     .enable   (step),
     .scan_en  (scan_en),
-    .gated_clk(line_clock)
+    .gated_clk(window_clock)
   );
 
-  always_ff @(posedge line_clock) begin
-    line[0] <= cell_valid ? magnitude : '0;
-    for (int k = 1; k < DEPTH; k++) begin
-      line[k] <= line[k-1];
+  always_ff @(posedge window_clock) begin
+    for (int k = 0; k < ROWS; k++) begin
+      window[k][0] <= row_store[k][read_bin];
+      window[k][1] <= window[k][0];
+      window[k][2] <= window[k][1];
     end
   end
 
@@ -150,19 +189,30 @@ module peak_detector
   assign first_bin = centre_bin == '0;
   assign last_bin = centre_bin == 5'(DOPPLER_BINS - 1);
 
-  assign centre_mag = line[CENTRE];
-  assign left = first_bin ? line[CENTRE-DOPPLER_BINS+1] : line[CENTRE+1];
-  assign right = last_bin ? line[CENTRE+DOPPLER_BINS-1] : line[CENTRE-1];
-  assign above = first_row ? '0 : line[CENTRE+DOPPLER_BINS];
-  assign above_left = first_row ? '0 : first_bin ? line[CENTRE+1] : line[CENTRE+DOPPLER_BINS+1];
-  assign above_right = first_row ? '0 : last_bin ? bin0_above : line[CENTRE+DOPPLER_BINS-1];
-  assign below = last_row ? '0 : line[CENTRE-DOPPLER_BINS];
-  assign below_left = last_row ? '0 : first_bin ? line[0] : line[CENTRE-DOPPLER_BINS+1];
-  assign below_right = last_row ? '0 : last_bin ? line[CENTRE-1] : line[CENTRE-DOPPLER_BINS-1];
+  // Doppler wraps: bin 0 takes its left column from bin 31 of the same rows (row
+  // r + 1's is the cell just written), and bin 31 its right column from bin 0.
+  assign centre_mag = window[1][1];
+  assign left = first_bin ? window[0][2] : window[1][2];
+  assign right = last_bin ? window[2][0] : window[1][0];
+  assign above = first_row ? '0 : window[2][1];
+  assign above_left = first_row ? '0 : first_bin ? window[1][2] : window[2][2];
+  assign above_right = first_row ? '0 : last_bin ? bin0_above : window[2][0];
+  assign below = last_row ? '0 : window[0][1];
+  assign below_left = last_row ? '0 : first_bin ? row_store[0][DOPPLER_BINS-1] : window[0][2];
+  assign below_right = last_row ? '0 : last_bin ? window[1][0] : window[0][0];
 
-  // bin 0 of the row above leaves the line buffer before bin 31 of the centre row needs it
-  always_ff @(posedge clk) begin
-    if (centre_valid & first_bin) bin0_above <= line[CENTRE+DOPPLER_BINS];
+  // bin 0 of the row above leaves the window before bin 31 of the centre row needs it
+  logic bin0_clock;
+
+  clock_gate u_bin0_gate (
+    .clk      (clk),
+    .enable   (centre_valid & first_bin),
+    .scan_en  (scan_en),
+    .gated_clk(bin0_clock)
+  );
+
+  always_ff @(posedge bin0_clock) begin
+    bin0_above <= window[2][1];
   end
 
   // tie rule: strict against earlier cells, not strict against later ones
