@@ -236,22 +236,28 @@ module peak_detector
   logic [15:0] found_below;
   logic [15:0] found_left;
   logic [15:0] found_right;
+  logic        found_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) found_valid <= 1'b0;
     else found_valid <= is_peak & !clear;
   end
 
-  always_ff @(posedge clk) begin
-    if (is_peak) begin
-      found_range <= centre_range;
-      found_bin <= centre_bin;
-      found_mag <= centre_mag;
-      found_above <= above;
-      found_below <= below;
-      found_left <= left;
-      found_right <= right;
-    end
+  clock_gate u_found_gate (
+    .clk      (clk),
+    .enable   (is_peak),
+    .scan_en  (scan_en),
+    .gated_clk(found_clock)
+  );
+
+  always_ff @(posedge found_clock) begin
+    found_range <= centre_range;
+    found_bin <= centre_bin;
+    found_mag <= centre_mag;
+    found_above <= above;
+    found_below <= below;
+    found_left <= left;
+    found_right <= right;
   end
 
   // keep the first PEAKS peaks of the map
@@ -259,7 +265,17 @@ module peak_detector
 
   assign keep = found_valid & (peak_count < 7'(PEAKS));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // counts move at the start of a map and on a found peak only
+  logic count_clock;
+
+  clock_gate u_count_gate (
+    .clk      (clk),
+    .enable   (clear | cell_start | found_valid),
+    .scan_en  (scan_en),
+    .gated_clk(count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
       peak_count <= '0;
       overflow_count <= '0;
@@ -268,7 +284,7 @@ module peak_detector
       overflow_count <= '0;
     end else if (keep) begin
       peak_count <= peak_count + 7'd1;
-    end else if (found_valid & (overflow_count != 8'hff)) begin
+    end else if (overflow_count != 8'hff) begin
       overflow_count <= overflow_count + 8'd1;
     end
   end
@@ -321,6 +337,7 @@ module peak_detector
   localparam int DIVIDE_STAGES = 4;
 
   logic [DIVIDE_STAGES-1:0] divide_valid;
+  logic [DIVIDE_STAGES-1:0] divide_load;
   tag_t                     divide_tag [DIVIDE_STAGES];
   logic [16:0]              divide_range_den [DIVIDE_STAGES];
   logic [16:0]              divide_doppler_den [DIVIDE_STAGES];
@@ -336,30 +353,53 @@ module peak_detector
     end
   end
 
+  assign divide_load = {divide_valid[DIVIDE_STAGES-2:0], keep};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) divide_valid <= '0;
     else if (clear) divide_valid <= '0;
-    else divide_valid <= {divide_valid[DIVIDE_STAGES-2:0], keep};
+    else divide_valid <= divide_load;
   end
 
-  always_ff @(posedge clk) begin
-    if (keep) begin
-      divide_tag[0] <= {peak_count, found_range, found_bin, found_mag, range_neg, doppler_neg};
-      divide_range_den[0] <= range_den;
-      divide_doppler_den[0] <= doppler_den;
-      divide_range_part[0] <= {1'b0, range_num, 4'b0000};
-      divide_doppler_part[0] <= {1'b0, doppler_num, 4'b0000};
-    end
+  // each stage is clocked only when a peak moves into it
+  for (genvar k = 0; k < DIVIDE_STAGES; k++) begin : g_divide
+    logic        stage_clock;
+    tag_t        tag;
+    logic [16:0] range_den_q;
+    logic [16:0] doppler_den_q;
+    division_t   range_part;
+    division_t   doppler_part;
 
-    for (int k = 1; k < DIVIDE_STAGES; k++) begin
-      if (divide_valid[k-1]) begin
-        divide_tag[k] <= divide_tag[k-1];
-        divide_range_den[k] <= divide_range_den[k-1];
-        divide_doppler_den[k] <= divide_doppler_den[k-1];
-        divide_range_part[k] <= range_step[k-1];
-        divide_doppler_part[k] <= doppler_step[k-1];
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (divide_load[k]),
+      .scan_en  (scan_en),
+      .gated_clk(stage_clock)
+    );
+
+    if (k == 0) begin : g_first
+      always_ff @(posedge stage_clock) begin
+        tag <= {peak_count, found_range, found_bin, found_mag, range_neg, doppler_neg};
+        range_den_q <= range_den;
+        doppler_den_q <= doppler_den;
+        range_part <= {1'b0, range_num, 4'b0000};
+        doppler_part <= {1'b0, doppler_num, 4'b0000};
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clock) begin
+        tag <= divide_tag[k-1];
+        range_den_q <= divide_range_den[k-1];
+        doppler_den_q <= divide_doppler_den[k-1];
+        range_part <= range_step[k-1];
+        doppler_part <= doppler_step[k-1];
       end
     end
+
+    assign divide_tag[k] = tag;
+    assign divide_range_den[k] = range_den_q;
+    assign divide_doppler_den[k] = doppler_den_q;
+    assign divide_range_part[k] = range_part;
+    assign divide_doppler_part[k] = doppler_part;
   end
 
   // stage 6: full quotient
@@ -367,6 +407,7 @@ module peak_detector
   tag_t       quotient_tag;
   logic [3:0] range_quotient;
   logic [3:0] doppler_quotient;
+  logic       quotient_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) quotient_valid <= 1'b0;
@@ -379,12 +420,17 @@ module peak_detector
   assign range_last = range_step[DIVIDE_STAGES-1];
   assign doppler_last = doppler_step[DIVIDE_STAGES-1];
 
-  always_ff @(posedge clk) begin
-    if (divide_valid[DIVIDE_STAGES-1]) begin
-      quotient_tag <= divide_tag[DIVIDE_STAGES-1];
-      range_quotient <= range_last.quotient;
-      doppler_quotient <= doppler_last.quotient;
-    end
+  clock_gate u_quotient_gate (
+    .clk      (clk),
+    .enable   (divide_valid[DIVIDE_STAGES-1]),
+    .scan_en  (scan_en),
+    .gated_clk(quotient_clock)
+  );
+
+  always_ff @(posedge quotient_clock) begin
+    quotient_tag <= divide_tag[DIVIDE_STAGES-1];
+    range_quotient <= range_last.quotient;
+    doppler_quotient <= doppler_last.quotient;
   end
 
   // signed offsets and fine positions
@@ -412,13 +458,20 @@ module peak_detector
     else peak_valid <= quotient_valid & !clear;
   end
 
-  always_ff @(posedge clk) begin
-    if (quotient_valid) begin
-      peak_record <= record;
-      peak_index <= quotient_tag.index;
-      fine_range <= {1'b0, quotient_tag.range_bin, 4'b0000} + {{7{range_offset[4]}}, range_offset};
-      fine_doppler <= {1'b0, quotient_tag.doppler_bin, 4'b0000} + {{5{doppler_offset[4]}}, doppler_offset};
-    end
+  logic output_clock;
+
+  clock_gate u_output_gate (
+    .clk      (clk),
+    .enable   (quotient_valid),
+    .scan_en  (scan_en),
+    .gated_clk(output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    peak_record <= record;
+    peak_index <= quotient_tag.index;
+    fine_range <= {1'b0, quotient_tag.range_bin, 4'b0000} + {{7{range_offset[4]}}, range_offset};
+    fine_doppler <= {1'b0, quotient_tag.doppler_bin, 4'b0000} + {{5{doppler_offset[4]}}, doppler_offset};
   end
 
   assign dbin = peak_record[11:7];
