@@ -5,6 +5,7 @@ module pair_sweep
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic [13:0]        fold,
   input  logic [9:0]         key_tol,
@@ -228,15 +229,55 @@ module pair_sweep
     end
   end
 
+  // stage clocks
+  // Outside pairing the sweep is idle and its pending vector is empty. The pick
+  // and count registers settle while it drains and flushes, which take at least
+  // one unstalled edge each, and need no clock until the next start.
+  logic visit_clock;
+  logic shift_clock;
+  logic pick_clock;
+  logic count_clock;
+  logic active;
+
+  assign active = running | draining | flushing;
+
+  clock_gate u_visit_gate (
+    .clk      (clk),
+    .enable   (start | step),
+    .scan_en  (scan_en),
+    .gated_clk(visit_clock)
+  );
+
+  clock_gate u_shift_gate (
+    .clk      (clk),
+    .enable   (shift),
+    .scan_en  (scan_en),
+    .gated_clk(shift_clock)
+  );
+
+  clock_gate u_pick_gate (
+    .clk      (clk),
+    .enable   (active & ~stall),
+    .scan_en  (scan_en),
+    .gated_clk(pick_clock)
+  );
+
+  clock_gate u_count_gate (
+    .clk      (clk),
+    .enable   (start | active),
+    .scan_en  (scan_en),
+    .gated_clk(count_clock)
+  );
+
   // last cycle of the current visit
   // A visit ends when at most one match is left or the allowance runs out.
   // The flag is set one cycle ahead from the census and the allowance.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge visit_clock or negedge rst_n) begin
     if (!rst_n) begin
       last_cycle <= 1'b1;
     end else if (start) begin
       last_cycle <= 1'b1;
-    end else if (step) begin
+    end else begin
       if (last_cycle) begin
         last_cycle <= ~several_queued;
       end else begin
@@ -246,7 +287,7 @@ module pair_sweep
   end
 
   // visit stages
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge visit_clock or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_pass <= '0;
@@ -267,7 +308,7 @@ module pair_sweep
       window_valid <= 1'b0;
       queued_valid <= 1'b0;
       cur_valid <= 1'b0;
-    end else if (step) begin
+    end else begin
       if (last_cycle) begin
         read_valid <= fetch_valid;
         window_valid <= read_valid;
@@ -293,7 +334,7 @@ module pair_sweep
   end
 
   // read and window registers are reset so that match is never unknown
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge shift_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_pass <= '0;
       read_key <= '0;
@@ -305,7 +346,7 @@ module pair_sweep
       win_dbin <= '0;
       win_half <= 1'b0;
       win_tol_d <= '0;
-    end else if (shift) begin
+    end else begin
       if (fetch_valid) begin
         read_pass <= fetch_pass;
         read_key <= a_key;
@@ -321,16 +362,14 @@ module pair_sweep
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      read_a_idx <= a_idx;
-      window_pass <= read_pass;
-      window_a_idx <= read_a_idx;
-      queued_pass <= window_pass;
-      queued_a_idx <= window_a_idx;
-      cur_pass <= queued_pass;
-      cur_a_idx <= queued_a_idx;
-    end
+  always_ff @(posedge shift_clock) begin
+    read_a_idx <= a_idx;
+    window_pass <= read_pass;
+    window_a_idx <= read_a_idx;
+    queued_pass <= window_pass;
+    queued_a_idx <= window_a_idx;
+    cur_pass <= queued_pass;
+    cur_a_idx <= queued_a_idx;
   end
 
   // budget
@@ -342,12 +381,12 @@ module pair_sweep
 
   // allowed(v+1) = allowed(v) - emitted(v) + reserve, so one counter carries
   // the allowance of the current visit.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge visit_clock or negedge rst_n) begin
     if (!rst_n) begin
       allowance <= '0;
     end else if (start) begin
       allowance <= ALLOW_W'(CAND_BUDGET + CAND_RESERVE) - ALLOW_W'(PASSES * CAND_RESERVE) * ALLOW_W'(a_count);
-    end else if (step) begin
+    end else begin
       if (last_cycle) begin
         if (cur_valid) begin
           allowance <= any ? refill_used : refill_unused;
@@ -362,26 +401,24 @@ module pair_sweep
   // Sorter B is read one cycle after the pick from the registered index. Its
   // entries take no insert while the sweep runs, so the late read returns the
   // entry that was picked.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pick_clock or negedge rst_n) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
       b_select <= '0;
       cand_valid <= 1'b0;
-    end else if (~stall) begin
+    end else begin
       pick_valid <= any;
       b_select <= {lowest, pending[0]};
       cand_valid <= pick_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      pick_pass <= cur_pass;
-      pick_a_idx <= cur_a_idx;
-      cand_pass <= pick_pass;
-      cand_a_idx <= pick_a_idx;
-      cand_b_idx <= b_idx;
-    end
+  always_ff @(posedge pick_clock) begin
+    pick_pass <= cur_pass;
+    pick_a_idx <= cur_a_idx;
+    cand_pass <= pick_pass;
+    cand_a_idx <= pick_a_idx;
+    cand_b_idx <= b_idx;
   end
 
   // counts
@@ -389,7 +426,7 @@ module pair_sweep
 
   assign dropped_sum = {1'b0, dropped_count} + 14'(drop_amount);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= '0;
       drop_amount <= '0;

@@ -379,6 +379,7 @@ module rdp
   pair_sweep u_sweep (
     .clk          (clk_core),
     .rst_n        (rst_core),
+    .scan_en      (scan_en),
     .start        (sweep_start),
     .fold         (active.fold),
     .key_tol      (active.key_tol),
