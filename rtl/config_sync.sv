@@ -122,23 +122,40 @@ module config_sync
   logic       overflow;
   logic       dropped;
   status_t    status_live;
+  logic       frame_clock;
+  logic       error_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_frame_gate (
+    .clk      (clk),
+    .enable   (eof_accepted),
+    .scan_en  (scan_en),
+    .gated_clk(frame_clock)
+  );
+
+  always_ff @(posedge frame_clock or negedge rst_n) begin
     if (!rst_n) begin
       frames <= '0;
-      errors <= '0;
       overflow <= 1'b0;
       dropped <= 1'b0;
     end else begin
-      if (eof_accepted) begin
-        frames <= frames + 16'd1;
-        overflow <= eof_overflow;
-        dropped <= eof_dropped;
-      end
+      frames <= frames + 16'd1;
+      overflow <= eof_overflow;
+      dropped <= eof_dropped;
+    end
+  end
 
-      if (error & (errors != 8'hff)) begin
-        errors <= errors + 8'd1;
-      end
+  clock_gate u_error_gate (
+    .clk      (clk),
+    .enable   (error),
+    .scan_en  (scan_en),
+    .gated_clk(error_clock)
+  );
+
+  always_ff @(posedge error_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      errors <= '0;
+    end else if (errors != 8'hff) begin
+      errors <= errors + 8'd1;
     end
   end
 

@@ -3,6 +3,7 @@ module map_input
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              map_valid,
   output logic              map_ready,
@@ -78,6 +79,7 @@ module map_input
   logic [31:0] source_data;
   logic        source_slope;
   logic        source_frame;
+  logic        hold_clock;
 
   assign source_valid = hold_valid | pin_valid;
   assign source_data = hold_valid ? hold_data : pin_data;
@@ -210,12 +212,19 @@ module map_input
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_hold_gate (
+    .clk      (clk),
+    .enable   (pin_valid & (hold_valid ? take : !take)),
+    .scan_en  (scan_en),
+    .gated_clk(hold_clock)
+  );
+
+  always_ff @(posedge hold_clock or negedge rst_n) begin
     if (!rst_n) begin
       hold_data <= '0;
       hold_slope <= 1'b0;
       hold_frame <= 1'b0;
-    end else if (pin_valid & (hold_valid ? take : !take)) begin
+    end else begin
       hold_data <= pin_data;
       hold_slope <= pin_slope;
       hold_frame <= pin_frame;
@@ -261,15 +270,23 @@ module map_input
 
   // peak counts of both maps, taken when each flush ends
   logic [8:0] overflow_sum;
+  logic       count_clock;
 
   assign overflow_sum = {1'b0, overflow_total} + {1'b0, overflow_count};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk      (clk),
+    .enable   (((state == FLUSH1) & (state_next == MAP2)) | ((state == FLUSH2) & (state_next == PAIR))),
+    .scan_en  (scan_en),
+    .gated_clk(count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
       peaks_a <= '0;
       peaks_b <= '0;
       overflow_total <= '0;
-    end else if (((state == FLUSH1) & (state_next == MAP2)) | ((state == FLUSH2) & (state_next == PAIR))) begin
+    end else begin
       if (slope) begin
         peaks_b <= peak_count;
       end else begin

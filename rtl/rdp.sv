@@ -140,6 +140,7 @@ module rdp
   map_input u_map_input (
     .clk           (clk_core),
     .rst_n         (rst_core),
+    .scan_en       (scan_en),
     .map_valid     (map_valid),
     .map_ready     (map_ready),
     .map_data      (map_data),

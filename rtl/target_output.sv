@@ -54,6 +54,7 @@ module target_output
   logic        push_record;
   logic        push_eof;
   logic [63:0] eof_record;
+  logic        targets_clock;
 
   assign push_record = rec_valid & !stall;
   assign push_eof = done_seen & !cand_valid & (in_flight == '0) & !rec_valid & (count != (PTR_W+1)'(FIFO_DEPTH));
@@ -61,19 +62,27 @@ module target_output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_seen <= 1'b0;
+    end else if (sweep_done) begin
+      done_seen <= 1'b1;
+    end else if (push_eof) begin
+      done_seen <= 1'b0;
+    end
+  end
+
+  clock_gate u_targets_gate (
+    .clk      (clk),
+    .enable   (clear | push_record),
+    .scan_en  (scan_en),
+    .gated_clk(targets_clock)
+  );
+
+  always_ff @(posedge targets_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      targets <= '0;
+    end else if (clear) begin
       targets <= '0;
     end else begin
-      if (sweep_done) begin
-        done_seen <= 1'b1;
-      end else if (push_eof) begin
-        done_seen <= 1'b0;
-      end
-
-      if (clear) begin
-        targets <= '0;
-      end else if (push_record) begin
-        targets <= targets + 13'd1;
-      end
+      targets <= targets + 13'd1;
     end
   end
 
