@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Every row below is a fault shown by such a case, with the fix now
 in Navsari-RDP specification and the bench run (``+test=NAME``) or flow run
 that covers it. Rows 1 to 9 come from the review of the first plan, rows 10
-to 14 from a second review of the detector, the sweep and the map input, and
-row 15 from a reset sweep over the settings handshake.
+to 14 from a second review of the detector, the sweep and the map input,
+row 15 from a reset sweep over the settings handshake, and row 16 from the
+power report of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,21 @@ row 15 from a reset sweep over the settings handshake.
        flips at every copy and tells the host which, and the host restriction
        is lifted.
      - ``+test=reset_sweep``
+   * - 16
+     - Sign-off of release 1.1 gave 47.9 mW on the workload at the typical
+       corner. A flop whose clock runs at every cycle costs about 5.3 uW there,
+       and a gated idle one almost nothing. The detector's 2,202 flops took
+       11.7 mW, because its line buffer of 97 magnitudes (1,552 flops) is a
+       shift register clocked at every step while a map streams, and 1,475
+       flops had the free-running clock, among them 650 of the detector, 281
+       of the sweep, which is idle outside pairing, and 90 of the map input.
+     - low
+     - The line buffer is three row stores of 32 magnitudes, written by bin
+       with a clock gate for each column, and a window of 3 by 3 registers,
+       so a step clocks 192 flops. The detector's stages, the sweep, the map
+       input's holding register and peak counts, the status counters and the
+       count of targets load through clock gates on their load conditions,
+       which leaves 266 flops on the free-running clock after synthesis.
+       Function and latency are unchanged.
+     - every bench run, ``+test=workload`` for the figure, a mutant of each
+       enable applied by hand, power at the next sign-off

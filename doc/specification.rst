@@ -14,7 +14,10 @@ The RTL of the base revision is frozen at commit dca9c4a. A later change to it
 needs a reason from a report, a review or a failing test, and is listed in the
 run records. Release 1.1 changes the settings crossing (section Resets, row 15
 of the design review), and the change is laid into the routed databases of
-both revisions as an ECO.
+both revisions as an ECO. Release 1.2 rebuilds the detector's line buffer and
+gates the clocks of more registers for workload power, at unchanged function
+and latency (sections Line buffer and Clock gates, row 16 of the design
+review).
 
 A frame holds two maps of 128 range by 32 Doppler cells, one per chirp slope.
 Map A is always the slope 0 map and map B the slope 1 map, whichever of the two
@@ -296,11 +299,80 @@ words 0, 1, 2 and so on, and passed to the projector. Later peaks of that map
 are dropped and counted as overflow, which reaches the EOF record and the
 status.
 
-The detector keeps a 128-entry shift register of magnitudes, advanced once per
+The detector keeps the last 97 magnitudes in its line buffer, advanced once per
 taken cell. Cell (r, d) is evaluated when cell (r + 2, d) enters, 64 cells after
 its own arrival, so after a map's last cell the detector advances 64 more steps
 without input to evaluate rows 126 and 127. It evaluates at most one cell, and
 so produces at most one peak, per cycle.
+
+Line buffer
+~~~~~~~~~~~
+
+The line buffer has three row stores of 32 magnitudes and a window of three
+registers for each store. The stores are addressed by the Doppler bin of the
+newest cell. A step writes the entries of that bin in all three stores, so only
+that column is clocked, through its own clock gate. Store 0 takes the new
+magnitude (0 in a flush step). Store 1 takes the magnitude 32 steps older, from
+the middle window register of store 0, and store 2 the one 64 steps older, from
+the middle window register of store 1. Each store is read at bin + 2
+(modulo 32) by one 32-way mux, which returns the magnitude written 30 steps
+earlier, into the first window register of its row. The window registers shift
+at every step, so window register j of store k holds the magnitude 32k + 30 + j
+steps behind the newest. A step clocks 192 flops, the 144 of the window and the
+48 of one column.
+
+The centre cell is 63 steps behind the newest. Its neighbours are taken as
+follows, in steps behind the newest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - neighbour
+     - bins 1 to 30
+     - bin 0
+     - bin 31
+   * - (r - 1, d - 1)
+     - 96
+     - 64
+     - 96
+   * - (r - 1, d)
+     - 95
+     - 95
+     - 95
+   * - (r - 1, d + 1)
+     - 94
+     - 94
+     - ``bin0_above``
+   * - (r, d - 1)
+     - 64
+     - 32
+     - 64
+   * - (r, d + 1)
+     - 62
+     - 62
+     - 94
+   * - (r + 1, d - 1)
+     - 32
+     - 0, entry 31 of store 0
+     - 32
+   * - (r + 1, d)
+     - 31
+     - 31
+     - 31
+   * - (r + 1, d + 1)
+     - 30
+     - 30
+     - 62
+
+Row r - 1 is replaced by 0 on row 0 and row r + 1 on row 127. Bin 0 of the row
+above has left the buffer when bin 31 needs it, so ``bin0_above`` takes it
+(95 steps behind) when bin 0 of the same row is evaluated, through its own
+clock gate.
+
+A map's first cell sets the bin to 0 wherever the previous map stopped, so after
+an aborted map the stores hold older cells out of order. Those cells are read
+only as the upper neighbours of row 0, which are replaced by 0.
 
 Peak record
 ~~~~~~~~~~~
@@ -813,11 +885,110 @@ because a scan flop on either would load chain data during shift. In
 ``scan_mode`` the reset synchronisers and the late reset of the staged settings
 are bypassed, so the pin resets act directly, and every SRAM has ``MEN`` = 0.
 
+Clock gates
+-----------
+
 Clock gates are ``sg13g2_slgcp_1`` cells inside ``clock_gate`` (GATE = enable,
-SCE = ``scan_en``). The sorter entries, the detector's line buffers, the bank
-read-data registers and the candidate pipeline stages are clock-gated. The
-``bank_address`` stage register has its own gate, ``u_bank_address.u_gate``,
+SCE = ``scan_en``). A group of registers has a gate when it has about 8 flops or
+more and loads only under a condition. Most enables come from registers
+through a few gates, because an enable is timed against the gate's clock,
+which arrives ahead of the flops' clock. Two pass a compare tree: the load of
+each sorter entry, the critical path of release 1.1, and the found stage's
+``is_peak``. The ``bank_address`` stage register has its own gate, ``u_bank_address.u_gate``,
 with one leaf of at most 7 sinks kept for the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - unit
+     - registers
+     - enable
+   * - map input
+     - holding register
+     - a pin-stage cell arrives and is not taken while the register is empty,
+       or is taken while it is full
+   * - map input
+     - ``peaks_a``, ``peaks_b``, ``overflow_total``
+     - end of a flush
+   * - map writer
+     - even cell
+     - an even cell is taken
+   * - bank group
+     - read-data register of each bank
+     - its read has finished, no stall
+   * - detector
+     - each column of the row stores
+     - a step writes that bin
+   * - detector
+     - window
+     - a step
+   * - detector
+     - ``bin0_above``
+     - bin 0 is evaluated
+   * - detector
+     - found stage
+     - ``is_peak``
+   * - detector
+     - peak and overflow counts
+     - ``clear``, a map's first cell or a found peak
+   * - detector
+     - each of the four divider stages, quotient, output
+     - a peak moves into the stage
+   * - projector
+     - product, key
+     - a peak, a product
+   * - sorter
+     - each entry
+     - the entry loads (insert, shift or ``clear``)
+   * - sweep
+     - visit stages, ``last_cycle``, allowance
+     - start or a step
+   * - sweep
+     - read and window registers, index and pass stages
+     - the last cycle of a visit
+   * - sweep
+     - pick and candidate registers
+     - running, draining or flushing, no stall
+   * - sweep
+     - candidate and drop counts
+     - start, running, draining or flushing
+   * - bank address
+     - stage register
+     - a list read is in flight, no stall
+   * - read select
+     - read, capture and select stages
+     - a valid input, no stall
+   * - phase unit
+     - each stage
+     - a valid input or a held output, no stall
+   * - pair checker
+     - record register
+     - a valid input or a held record, no stall
+   * - target output
+     - each FIFO entry, output register
+     - a push to that entry, a pop
+   * - target output
+     - count of targets
+     - ``clear`` or a pushed record
+   * - settings
+     - pending, active and status hold
+     - a copy, apply, a refresh
+   * - settings
+     - frame count with its overflow and dropped flags, error count
+     - an accepted EOF record, a frame error
+   * - ring segment
+     - staged settings, status copy (``clk_ring``)
+     - an accepted update, a copy
+
+The sweep is idle outside pairing, and its pending vector is then empty. Its
+pick and count registers settle while it drains and flushes, each of which
+takes at least one unstalled edge, so they need no clock until the next start.
+
+Synchronisers, reset synchronisers, the pin registers, the sequencer and the
+registers that load at nearly every cycle of a streaming map (the cell stage,
+the detector's input register and step counters, the sorters' key broadcast)
+keep the free-running clock.
 
 Memories
 --------
@@ -940,9 +1111,10 @@ record Synthesis and sizing has both syntheses.
 
 The phase units are larger than first estimated (about 4,400 cells each
 against 2,500) because the interpolation needs four 16 by 5 bit products and
-the CORDIC carries 20-bit words through twelve iterations. The detector holds
+the CORDIC carries 20-bit words through twelve iterations. The detector held
 a line buffer of 97 magnitudes rather than two rows of 32, because the circular
-Doppler test needs the whole row below the evaluated cell.
+Doppler test needs the whole row below the evaluated cell. Its row stores and
+window now have 105 registers of 16 bits (section Line buffer).
 
 Floorplan
 ---------

@@ -5,8 +5,8 @@ One row a run of the full design (``PEAKS`` = 48 unless stated), slow corner,
 eight threads. Stage is the last stage reached. Area is the standard cell area
 as placed. Records of the runs that decided something are in Synthesis and
 sizing, Placement of the full design, Clock tree, routing and the first
-sign-off runs, Timing closure, ECO revision on the closed base and Settings
-copy fix. Timing after routing is on extracted wires,
+sign-off runs, Timing closure, ECO revision on the closed base, Settings
+copy fix and Clock gating. Timing after routing is on extracted wires,
 as sign-off extracts them.
 
 .. list-table::
