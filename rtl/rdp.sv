@@ -140,6 +140,7 @@ module rdp
   map_input u_map_input (
     .clk           (clk_core),
     .rst_n         (rst_core),
+    .scan_en       (scan_en),
     .map_valid     (map_valid),
     .map_ready     (map_ready),
     .map_data      (map_data),
@@ -379,6 +380,7 @@ module rdp
   pair_sweep u_sweep (
     .clk          (clk_core),
     .rst_n        (rst_core),
+    .scan_en      (scan_en),
     .start        (sweep_start),
     .fold         (active.fold),
     .key_tol      (active.key_tol),

@@ -5,9 +5,10 @@ One row a run of the full design (``PEAKS`` = 48 unless stated), slow corner,
 eight threads. Stage is the last stage reached. Area is the standard cell area
 as placed. Records of the runs that decided something are in Synthesis and
 sizing, Placement of the full design, Clock tree, routing and the first
-sign-off runs, Timing closure, ECO revision on the closed base and Settings
-copy fix, and the record and release runs of each release in Releases. Timing
-after routing is on extracted wires, as sign-off extracts them.
+sign-off runs, Timing closure, ECO revision on the closed base, Settings
+copy fix, Power, Power estimate and Clock gating, and the record and release
+runs of each release in Releases. Timing after routing is on extracted wires,
+as sign-off extracts them.
 
 .. list-table::
    :header-rows: 1
