@@ -161,6 +161,7 @@ picture:
 include flow/eco.mk
 include flow/views.mk
 include flow/fix.mk
+include flow/power_estimate.mk
 
 # placement picture coloured by unit, and the routed one with the grid straps
 UNITS_STAGE ?= 3_place
