@@ -219,7 +219,7 @@ status.
 | `constraints/` | SDC for the functional mode (`rdp_func.sdc`) and scan shift (`rdp_shift.sdc`) |
 | `flow/` | Yosys synthesis and the OpenROAD flow, one Tcl file per stage in `flow/rdp/` |
 | `signoff/` | sign-off configurations of both revisions, the specification's limits and the pending list |
-| `scripts/` | floorplan, scan shift, four-state, hold-cell, clock and ECO checks |
+| `scripts/` | floorplan, scan shift, four-state, hold-cell, clock and ECO checks, and the power estimate |
 | `doc/` | specification, interface (ports, ring register map, pin order, ECO revision), integration notes and design review |
 | `runs/` | run records, `signoff.csv`, the placement and routed pictures |
 
@@ -242,6 +242,7 @@ make signoff                   # every level, both revisions, the sign-off runs,
 make signoff SIGNOFF_FLAGS=--release  # the same with the release bars
 make handoff eco-handoff       # each revision's hand-off set with its manifest
 make units-picture routed-picture  # placement and routed pictures by unit
+make power-estimate POWER_STAGE=4_cts  # workload power of a database before routing, typical corner
 ```
 
 `rtl/` is the RTL of release 1.1. The base flow synthesises it with
@@ -272,6 +273,13 @@ command, so a target made with another `THREADS` redoes every stage before it.
 A stage's hash holds the content of its inputs and its command with paths
 relative to the checkout, so a clone in another folder with the same build
 folder finds every stage up to date.
+
+`make power-estimate` simulates the bench's workload on the netlist of
+`$(BUILD)/$(POWER_STAGE).odb` and gives its power at the typical corner in
+`reports/power_estimate_<stage>.txt`, in about 8 min at four threads. Against
+sign-off's 47.887 mW on the routed database of c6f it read 47.672 mW on that
+database with placement estimates and 47.132 mW on the clock-tree database of
+c6 (run record Power estimate).
 
 ## Testing
 
