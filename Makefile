@@ -142,6 +142,7 @@ picture:
 	  -rd png_file=runs/$(PICTURE_STAGE).png
 include flow/eco.mk
 include flow/views.mk
+include flow/power_estimate.mk
 
 # placement picture coloured by unit, and the routed one with the grid straps
 UNITS_STAGE ?= 3_place

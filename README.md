@@ -67,6 +67,7 @@ make signoff THREADS=8             # both revisions, both sign-off runs, own che
 make signoff THREADS=8 SIGNOFF_FLAGS=--release  # the same with the release bars
 make checks eco-checks             # floorplan, scan, four-state, ECO leaf and chain, macros, models
 make handoff eco-handoff           # each revision's hand-off set with its manifest
+make power-estimate POWER_STAGE=4_cts  # own workload power estimate of a stage, typical corner
 make power-report                  # power and clock network tables from a sign-off run
 make feed-points                   # IR drop feed points at the top's TopMetal2 crossings
 ```
