@@ -24,6 +24,11 @@ Release 1.2 plans the tree instead (``flow/rdp/clock.tcl``,
   pins count as registers, without the insertion delay of their Liberty.
   Their read paths gain from the earlier clock, and their inputs have several
   nanoseconds of setup to spare.
+* The free registers of each clock are grouped by place, as a gate's
+  registers are, and each group hangs on an ``sg13g2_buf_2`` branch buffer that
+  stands where a gate would (300 um groups: 15 branches for 266 registers of
+  ``clk_core``, 8 for 115 of ``clk_ring``). Every register then sees a trunk,
+  a branch and a subtree. The SRAM clock pins stay on the trunk.
 * Every leaf driver then becomes the smallest of ``sg13g2_buf_2`` and
   ``sg13g2_buf_4`` whose output slew at the slow corner is within 0.2 ns
   (about 120 ps at the typical corner, against the limit of 150 ps). The
@@ -82,3 +87,60 @@ The clock stage of the flow with these settings, leaf sizing and timing
 repair gave a clock group of 15.8 mW against 38.1 mW on the clock stage of
 run c6, with setup +0.017 ns and hold +0.098 ns after repair and 26 hold
 buffers (c6: 1,038). Of 1,535 leaf drivers, 1,517 became smaller.
+
+Runs p1 and p2
+--------------
+
+Run p1 is the flow of c211101 (the RTL with its clock gating) with the tree
+above but without branches. Its clock stage met setup (+0.009 ns) and hold
+(+0.098 ns) with 165 hold buffers, and the project's estimate read 14.87 mW
+on the workload (``make power-estimate POWER_STAGE=4_cts``), against 47.13 mW
+on the clock stage of c6. Routing was stopped after a few minutes, because the
+free registers, the ``map_*`` pin registers among them, were clocked about
+0.5 ns before the gated ones. At the slow corner the ``map_data`` registers
+arrived at 2.09 to 2.16 ns and the ``tgt_data`` registers at 2.84 to 2.88 ns,
+so the ``map_*`` side lay about 0.5 ns from the mean of the port registers,
+the limit of sign-off's clock check for a block with macros.
+
+Run p2 adds the branches. The insertion delays below are read at the typical
+corner by ``scripts/clock_report.tcl`` on placement parasitics, for p2 on its
+clock stage and for c6 on its final database (run record Timing closure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - sinks of ``clk_core``
+     - c6 mean (ns)
+     - c6 spread (ns)
+     - p2 mean (ns)
+     - p2 spread (ns)
+   * - free flops
+     - 2.048
+     - 0.438
+     - 1.701
+     - 0.414
+   * - gated flops
+     - 2.220
+     - 0.214
+     - 1.849
+     - 0.461
+   * - SRAM clocks
+     - 2.232
+     - 0.138
+     - 1.391
+     - 0.229
+   * - all registers
+     - 2.190
+     - 0.438
+     - 1.844
+     - 0.774
+
+The port registers of ``clk_core`` now lie within 0.28 ns at the slow corner
+(``map_data`` 2.46 ns, ``tgt_valid`` 2.45 ns, ``tgt_data`` 2.72 to 2.76 ns).
+The spread over all registers is wider than in c6, because the tree builder
+balances neither the subtrees behind the gates against each other nor the
+SRAM clocks, which are left early on purpose. The clock stage needed 722 hold
+buffers (c6: 1,038) and ended at -0.047 ns of setup, on paths from
+``scan_mode`` into the staged reset that only the flow times (sign-off holds
+``scan_mode`` at 0 in ``func``), and +0.100 ns of hold.

@@ -12,9 +12,11 @@ source $flow_dir/rdp/clock_gates.tcl
 place_clock_gates $gate_span $build_dir/reports/clock_gates.rpt u_bank_address.u_gate.u_cell
 
 # roots in the middle of the clocked area
-# The root cell must be one that the tree builder does not use, or it takes the root's
-# net as built already and leaves it unbuffered.
+# Root and branch cells must be ones that the tree builder does not use, or it takes
+# their nets as built already and leaves them unbuffered.
 source $flow_dir/rdp/clock_tree.tcl
+place_clock_branches clk_core sg13g2_buf_2 $branch_span
+place_clock_branches clk_ring sg13g2_buf_2 $branch_span
 place_clock_root clk_core sg13g2_buf_16
 place_clock_root clk_ring sg13g2_buf_16
 detailed_placement

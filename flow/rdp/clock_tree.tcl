@@ -142,3 +142,48 @@ proc report_clock_levels {file} {
   }
   close $report
 }
+
+# branches of the free registers
+# A gated register is clocked through its gate and the subtree that the tree builder
+# hangs below the gate, about 0.5 ns after a register on the trunk (typical corner, first
+# clock stage of release 1.2), and the port registers of clk_core fell on both sides.
+# Free registers are grouped by place as a gate's are, and each group hangs on a branch
+# buffer that stands where a gate would, so every register sees a trunk, a branch and a
+# subtree. The SRAM clocks stay on the trunk: their read paths gain from the earlier
+# clock, and their inputs have setup to spare.
+proc place_clock_branches {clock cell span} {
+  set block [ord::get_db_block]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set net [$block findNet $clock]
+  set sinks {}
+  foreach sink [clock_sinks $net] {
+    set inst [[lindex $sink 0] getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || $master_name eq "sg13g2_slgcp_1"} continue
+    lappend sinks $sink
+  }
+  if {![llength $sinks]} {
+    stop "clock $clock has no free registers"
+  }
+  set limit [expr {round($span * $unit)}]
+  set groups [merge_groups [split_sinks $sinks $limit] $limit]
+  set number 0
+  foreach group $groups {
+    incr number
+    set buffer [odb::dbInst_create $block $master clkbranch_${clock}_$number]
+    set branch [odb::dbNet_create $block ${clock}_branch$number]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lassign [sink_box $group] x0 y0 x1 y1
+    $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "branches of $clock: $number for [llength $sinks] free registers"
+}
