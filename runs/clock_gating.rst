@@ -154,8 +154,14 @@ to 23 of nine tests). The new detector alone was compared with the old one on 16
 random streams with small magnitudes, ties, gaps, aborted maps and resets,
 without a difference. A planted fault in a tap was found at once.
 
-A mutant of each new enable was applied by hand (run record Mutant survivors,
-section Clock gate enables).
+Mutants of each new enable, 38 in all, were applied by hand (run record
+Mutant survivors, section Clock gate enables). The bench catches 32 of them.
+Of the six survivors, five clock a stage at every cycle and change no port
+(power only), and one, ``bin0_above`` loaded at every cycle, is a miss of the
+locked bench. ``signoff run signoff/rdp.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff_mut`` passed the
+five checks, with mutant scores of 93.3% and 95% as in 1.1, 100% of lines and
+99.7% of branches covered.
 
 Enable timing
 -------------
@@ -204,3 +210,5 @@ Open
   ``u_bank_address.u_gate`` are built by the flow and were not checked.
 * The sorter entry enables are the likely critical paths of the next layout
   (section Enable timing).
+* The bench has no case that tells the upper right neighbour of bin 31 from
+  that of bin 30, and no check of clock activity (run record Mutant survivors).

@@ -288,3 +288,250 @@ Open
   would not show a change of it.
 * Gate-level runs, equivalence and the rest of sign-off were not run on this
   tree. The netlist is unchanged, so they are not expected to move.
+
+Clock gate enables (release 1.2)
+--------------------------------
+
+Each enable of a clock gate added for release 1.2 (run record Clock gating)
+was mutated by hand on its own copy of the RTL of 40a7e85
+(``build/mutants/ID/rtl``), stuck at 1, stuck at 0, and for the store columns,
+the store read and the divider stages also on the wrong entry. Each copy was
+built with the options of the sign-off bench and ran all 12 runs of
+``design.json``. The first failure is that of ``workload`` where it fails, and
+otherwise that of the first run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 20 40
+
+   * - mutant
+     - change
+     - runs that fail
+     - first failure (``BENCH FAIL at ... ns:``)
+   * - D1
+     - store column gates stuck at 1
+     - all 12
+     - record 1 is 12703504811007d0, expected 027315d448fe0140
+   * - D2
+     - store column gates stuck at 0
+     - all 12
+     - record 1 is 8000000000000000, expected 027315d448fe0140
+   * - D3
+     - store column gate on the read bin (wrong column)
+     - all 12
+     - record 1 is b06000b00000010c, expected 027315d448fe0140
+   * - D4
+     - stores read at bin + 1 (wrong entry)
+     - all 12
+     - record 1 is b06000a000000024, expected 027315d448fe0140
+   * - D5
+     - window gate stuck at 1
+     - ``stalls``
+     - record 1 is 02a20211c46eff70, expected 0140000140200220
+   * - D6
+     - window gate stuck at 0
+     - all 12
+     - record 1 is 8000000000000000, expected 027315d448fe0140
+   * - D7
+     - ``bin0_above`` gate stuck at 1
+     - none
+     - every run passes
+   * - D8
+     - ``bin0_above`` gate stuck at 0
+     - ``reset_both``
+     - record 21 is af5c01b00a000000, expected b06001b00a000008
+   * - D9
+     - found stage gate stuck at 1
+     - none
+     - every run passes
+   * - D10
+     - found stage gate stuck at 0
+     - all 12
+     - record 1 is b0603c0000150020, expected 027315d448fe0140
+   * - D11
+     - peak and overflow count gate stuck at 1
+     - all 12
+     - record 19 is b0600180090003fc, expected b060018009000020
+   * - D12
+     - peak and overflow count gate stuck at 0
+     - all 12
+     - record 1 is 8000018000000000, expected 027315d448fe0140
+   * - D13
+     - divider stage gates stuck at 1
+     - none
+     - every run passes
+   * - D14
+     - divider stage gates stuck at 0
+     - all 12
+     - record 1 is b0603c0000150020, expected 027315d448fe0140
+   * - D15
+     - divider stage k gated on ``divide_valid[k]`` (one stage late)
+     - all 12
+     - record 19 is b060019009000020, expected b060018009000020
+   * - D16
+     - quotient gate stuck at 1
+     - none
+     - every run passes
+   * - D17
+     - quotient gate stuck at 0
+     - all 12
+     - record 1 is b0603c0000150020, expected 027315d448fe0140
+   * - D18
+     - output gate stuck at 1
+     - none
+     - every run passes
+   * - D19
+     - output gate stuck at 0
+     - all 12
+     - record 1 is b0603c0000150020, expected 027315d448fe0140
+   * - S1
+     - sweep visit gate stuck at 1
+     - ``stalls``
+     - record 18 is af60030008800010, expected 07611cf3892003d0
+   * - S2
+     - sweep visit gate stuck at 0
+     - all 12
+     - record 1 is b060000000000020, expected 027315d448fe0140
+   * - S3
+     - sweep shift gate stuck at 1
+     - 10, not ``reset_ring``, ``reset_both``
+     - record 54 is 04f02c0240900000, expected 04b03001c0700000
+   * - S4
+     - sweep shift gate stuck at 0
+     - all 12
+     - record 1 is b060000000000020, expected 027315d448fe0140
+   * - S5
+     - sweep pick gate stuck at 1
+     - ``stalls``
+     - record 93 is 06a1392384e2fe30, expected 04a24c20881f2960
+   * - S6
+     - sweep pick gate stuck at 0
+     - all 12
+     - record 1 is b060018000000020, expected 027315d448fe0140
+   * - S7
+     - sweep count gate stuck at 1
+     - none
+     - every run passes
+   * - S8
+     - sweep count gate stuck at 0
+     - all 12
+     - record 19 is b060000009000020, expected b060018009000020
+   * - M1
+     - holding register gate stuck at 1
+     - ``workload``, ``back_to_back``, ``ring``, ``errors``
+     - a second cell was accepted between a frame's last cell and its end-of-frame record
+   * - M2
+     - holding register gate stuck at 0
+     - all 12
+     - a second cell was accepted between a frame's last cell and its end-of-frame record
+   * - M3
+     - holding register gate on the opposite take (wrong load)
+     - all 12
+     - a second cell was accepted between a frame's last cell and its end-of-frame record
+   * - M4
+     - map input peak count gate stuck at 1
+     - 9, not ``errors``, ``edges``, ``reset_sweep``
+     - record 19 is b0600180090003fc, expected b060018009000020
+   * - M5
+     - map input peak count gate stuck at 0
+     - all 12
+     - record 19 is 8000018009000000, expected b060018009000020
+   * - C1
+     - frame count gate stuck at 1
+     - all 12
+     - record 19 is b060018009000021, expected b060018009000020
+   * - C2
+     - frame count gate stuck at 0
+     - all 12
+     - record 35 is b060018007800020, expected b060018007800021
+   * - C3
+     - error count gate stuck at 1
+     - 8, not ``workload``, ``back_to_back``, ``edges``, ``clusters``
+     - after random frames: status errors 255, expected 0 (``random``)
+   * - C4
+     - error count gate stuck at 0
+     - ``errors``
+     - after frame errors 4 and 1: status errors 0, expected 2
+   * - T1
+     - targets gate stuck at 1
+     - all 12
+     - record 19 is b0600180bf800020, expected b060018009000020
+   * - T2
+     - targets gate stuck at 0
+     - all 12
+     - record 19 is b060018000000020, expected b060018009000020
+
+Survivors
+~~~~~~~~~
+
+Six mutants pass every run. Five of them cannot fail any functional test.
+
+* D9, D13, D16 and D18 clock a detector stage at every cycle. Each stage's
+  registers are read only in the cycle after its valid rises, and they load at
+  that edge with or without the gate, which is how 1.1 behaved with the same
+  registers as plain flops with a load enable. The detector with each of them
+  matches the 1.1 detector on 2 M cycles of random streams, at every output
+  in every cycle in which its valid is high.
+* S7 clocks the sweep's candidate and drop counts at every cycle, which is the
+  register behaviour of 1.1. Beside the RTL of 1.1 it shows no difference at
+  any port or count in the 12 runs.
+
+These faults cost power only. An activity check would catch them, for
+example a count of gate pulses on the workload against a bound, but the bench
+is locked and the power check of sign-off has no bar, so they are misses.
+
+D7 is a miss of the bench. It loads ``bin0_above`` at every cycle, so bin 31
+of row r compares with (r - 1, 30) instead of (r - 1, 0) as its upper right
+neighbour. Against the 1.1 detector on random streams it gives a different
+peak count from the first map on. No scene of the bench has a cell in bin 31
+that (r - 1, 0) and (r - 1, 30) judge differently, and D8 (the register
+never loaded) is caught only by ``reset_both``, whose random start values
+leave a nonzero value in it. The test that is missing is a cell in bin 31 that is
+larger than (r - 1, 30) and at most (r - 1, 0), which must not be a peak, and
+one larger than (r - 1, 0) and at most (r - 1, 30), which must be. The bench
+is locked, so it stays a miss.
+
+D5, S1 and S5 change the design only while the output stalls or the stream has
+gaps, and only ``stalls`` catches them. C4 is caught only by ``errors``, the
+only run that checks a nonzero error count.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``signoff run signoff/rdp.toml --only lock,design,bench,coverage,mutants -j 4
+--out build/signoff_mut`` on 40a7e85 gave SIGNOFF PARTIAL with the five checks
+passed. The draw holds one mutant in the new line buffer (5, ``first_row``
+stuck at 1 in the upper left neighbour, caught) and none on a new gate enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - record run of 1.1
+     - 40a7e85
+   * - mutants, all
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - mutants, control
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+   * - survivors
+     - 2, 18, 105
+     - 2, 18, 105
+   * - lines covered
+     - 773 of 773
+     - 780 of 780
+   * - branches covered
+     - 372 of 373
+     - 347 of 348
+
+The branch left uncovered is the saturation of the sweep's dropped count
+(``rtl/pair_sweep.sv`` line 446).
+
+Open
+~~~~
+
+* D7 needs the bench cases above, and the five equivalent mutants an
+  activity check. Neither was added, since the bench is locked.
+* Gate-level runs were not made on the new RTL.
