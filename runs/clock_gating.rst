@@ -154,6 +154,11 @@ to 23 of nine tests). The new detector alone was compared with the old one on 16
 random streams with small magnitudes, ties, gaps, aborted maps and resets,
 without a difference. A planted fault in a tap was found at once.
 
+The settings copy fix still comes out of ``rtl/`` and the ECO patches still
+apply, each without fuzz (dry runs of the flow's ``patch`` commands), and
+``make eco-bench THREADS=4 ECO_BUILD=build/eco12`` passes its 16 bench items
+on the Doppler revision's RTL with pairing time 2,600.
+
 Mutants of each new enable, 38 in all, were applied by hand (run record
 Mutant survivors, section Clock gate enables). The bench catches 32 of them.
 Of the six survivors, five clock a stage at every cycle and change no port
@@ -206,6 +211,9 @@ Open
 * No layout, gate-level simulation, equivalence check or sign-off power run
   has been made on the new RTL. The power figure of release 1.2 will come from
   its sign-off.
+* Release 1.2 needs a new layout. The base flow still synthesises ``rtl/``
+  with the settings copy fix taken out and lays the fix in by ECO, as for
+  release 1.1.
 * The scan chains, the clock tree and the ECO leaf of
   ``u_bank_address.u_gate`` are built by the flow and were not checked.
 * The sorter entry enables are the likely critical paths of the next layout
