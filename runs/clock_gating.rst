@@ -150,9 +150,9 @@ of each commit was also simulated beside the RTL of 1.1 under the bench, with
 every port and the outputs of the detector, the sweep, the map input, the
 settings and the target output compared at every clock edge. No difference was
 found in the 12 runs of ``design.json``, nor for 40a7e85 in 27 more (seeds 21
-to 23 of nine tests). The new detector alone was compared with the old one on 16 M cycles of
-random streams with small magnitudes, ties, gaps, aborted maps and resets,
-without a difference. A planted fault in a tap was found at once.
+to 23 of nine tests). The new detector alone was compared with the old one on
+16 M cycles of random streams with small magnitudes, ties, gaps, aborted maps
+and resets, without a difference. A planted fault in a tap was found at once.
 
 The settings copy fix still comes out of ``rtl/`` and the ECO patches still
 apply, each without fuzz (dry runs of the flow's ``patch`` commands), and
@@ -196,14 +196,16 @@ figures only compare paths.
      - +1.97 ns
    * - other new gates
      -
-     - +3.0 ns and more
+     - +4.0 ns and more
 
 The columns' enables are a decode of the bin, which here waits on the
 unbuffered select net of the read muxes (386 loads). The sorter's compare,
 whose RTL did not change, was mapped by ABC into a deeper chain than in 1.1,
-and its unchanged enable lost 0.49 ns in this check. The base flow's sizing
-stage has closed that path before, but it is the path to watch in the next
-layout.
+and its unchanged enable lost 0.49 ns in this check. In the syntheses of the
+three earlier commits the same check gave -2.12, -0.31 and -0.88 ns, so the
+mapping of that compare moves with any change elsewhere in the flat design.
+The base flow's sizing stage has closed that path before, but it is the path
+to watch in the next layout.
 
 Open
 ----
