@@ -150,12 +150,23 @@ of each commit was also simulated beside the RTL of 1.1 under the bench, with
 every port and the outputs of the detector, the sweep, the map input, the
 settings and the target output compared at every clock edge. No difference was
 found in the 12 runs of ``design.json``, nor for 40a7e85 in 27 more (seeds 21
-to 23 of nine tests). The new detector alone was compared with the old one on 16 M cycles of
-random streams with small magnitudes, ties, gaps, aborted maps and resets,
-without a difference. A planted fault in a tap was found at once.
+to 23 of nine tests). The new detector alone was compared with the old one on
+16 M cycles of random streams with small magnitudes, ties, gaps, aborted maps
+and resets, without a difference. A planted fault in a tap was found at once.
 
-A mutant of each new enable was applied by hand (run record Mutant survivors,
-section Clock gate enables).
+The settings copy fix still comes out of ``rtl/`` and the ECO patches still
+apply, each without fuzz (dry runs of the flow's ``patch`` commands), and
+``make eco-bench THREADS=4 ECO_BUILD=build/eco12`` passes its 16 bench items
+on the Doppler revision's RTL with pairing time 2,600.
+
+Mutants of each new enable, 38 in all, were applied by hand (run record
+Mutant survivors, section Clock gate enables). The bench catches 32 of them.
+Of the six survivors, five clock a stage at every cycle and change no port
+(power only), and one, ``bin0_above`` loaded at every cycle, is a miss of the
+locked bench. ``signoff run signoff/rdp.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff_mut`` passed the
+five checks, with mutant scores of 93.3% and 95% as in 1.1, 100% of lines and
+99.7% of branches covered.
 
 Enable timing
 -------------
@@ -185,14 +196,16 @@ figures only compare paths.
      - +1.97 ns
    * - other new gates
      -
-     - +3.0 ns and more
+     - +4.0 ns and more
 
 The columns' enables are a decode of the bin, which here waits on the
 unbuffered select net of the read muxes (386 loads). The sorter's compare,
 whose RTL did not change, was mapped by ABC into a deeper chain than in 1.1,
-and its unchanged enable lost 0.49 ns in this check. The base flow's sizing
-stage has closed that path before, but it is the path to watch in the next
-layout.
+and its unchanged enable lost 0.49 ns in this check. In the syntheses of the
+three earlier commits the same check gave -2.12, -0.31 and -0.88 ns, so the
+mapping of that compare moves with any change elsewhere in the flat design.
+The base flow's sizing stage has closed that path before, but it is the path
+to watch in the next layout.
 
 Open
 ----
@@ -200,7 +213,12 @@ Open
 * No layout, gate-level simulation, equivalence check or sign-off power run
   has been made on the new RTL. The power figure of release 1.2 will come from
   its sign-off.
+* Release 1.2 needs a new layout. The base flow still synthesises ``rtl/``
+  with the settings copy fix taken out and lays the fix in by ECO, as for
+  release 1.1.
 * The scan chains, the clock tree and the ECO leaf of
   ``u_bank_address.u_gate`` are built by the flow and were not checked.
 * The sorter entry enables are the likely critical paths of the next layout
   (section Enable timing).
+* The bench has no case that tells the upper right neighbour of bin 31 from
+  that of bin 30, and no check of clock activity (run record Mutant survivors).
