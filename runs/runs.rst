@@ -262,3 +262,19 @@ as sign-off extracts them.
      - 0
      - 0 (router), main decks clean
      - 1.202 (routed, sign-off)
+   * - p1, c211101, release 1.2 RTL, planned tree without branches, 14.87 mW estimated at the clock stage
+     - routing stopped (port registers 0.75 ns apart)
+     - +0.009 after the tree
+     - 0 after the tree
+     - +0.098 (fast)
+     - not run
+     - not run
+     - 1.028 (placement)
+   * - p2, 7f6c037, branches of the free registers, 14.64 mW estimated at the clock stage
+     - clock tree, routing
+     - -0.047 after the tree (flow-only ``scan_mode`` paths)
+     - -0.05 after the tree
+     - +0.100 (fast)
+     - not yet
+     - not yet
+     - 1.028 (placement)
