@@ -7,8 +7,12 @@ and one supply pair on TopMetal1. Two revisions are built on the same
 floorplan, the base revision and the ECO revision ``rdp_eco``, and they share
 the outline, the pins and the clock tree. Ports, protocols and the ring
 register map are given in Navsari-RDP interface, and the function, the
-floorplan and the limits in Navsari-RDP specification. Both revisions are
-signed off (section Sign-off status).
+floorplan and the limits in Navsari-RDP specification. Both revisions of
+release 1.1 are signed off. Release 1.2, a lower-power grade of the block with
+the same ports, pins and outline, is being built and is not yet signed off.
+The figures below are therefore those of release 1.1 or of earlier runs, each
+with its run (section Sign-off status), apart from one estimate of release 1.2
+in section Power.
 
 Outline
 -------
@@ -42,7 +46,7 @@ from the die's southwest corner.
        the notch's horizontal edge
    * - utilization after routing, cells and macros
      - 56.8% of the notched core, 50.4% of the core's bounding box
-       (record run)
+       (record run of c6)
 
 The core is the die inset by 10.08 um on the vertical edges and 11.34 um on
 the horizontal ones. Its north edge and the notch's horizontal edge are then
@@ -161,14 +165,14 @@ of the straps, in um from the die's southwest corner.
      - 384
      - 396
 
-The two rails alternate 75 um apart, as the block's stripes do, and take
-20 um of every 150 um of TopMetal2 (13%), so most of the layer over the block
+The two rails alternate 75 um apart, as the block's stripes do, and take 20 um
+of every 150 um of TopMetal2 (13%), so most of the layer over the block
 remains for the top's wires. The block's own drop does not call for a finer
-pitch. A stripe carries about 1.1 mA (40 mA over 36 ``VDD`` stripes), and
-between two straps 150 um apart it has 0.79 ohm (4 um of TopMetal1 at
-0.021 ohm/sq), so a uniformly loaded span drops about 9 uV at its middle. The
-width and pitch are therefore the top's choice for its own share of the
-drop, and sign-off measures the block with the ones given.
+pitch. A stripe carries about 1.1 mA (the 40 mA of release 1.1 over 36 ``VDD``
+stripes), and between two straps 150 um apart it has 0.79 ohm (4 um of
+TopMetal1 at 0.021 ohm/sq), so a uniformly loaded span drops about 9 uV at its
+middle. The width and pitch are therefore the top's choice for its own share
+of the drop, and sign-off measures the block with the ones given.
 
 Straps above y = 1,235.2 cross the notch, where the block has no stripes.
 East of the notch the stripes end at y = 1,233.56, so they meet only the eight
@@ -181,8 +185,9 @@ each crossing on the TopMetal1 stripe, and both sign-off configurations
 include it. ``make feed-points`` writes it with ``scripts/feed_points.tcl``
 from the TopMetal1 stripes of the routed database (``build/rdp/6_final.odb``,
 or ``ROUTED_DB``), and stops if a rail has no stripes or no crossing. The
-routed databases of the base flow and of both revisions give the same points,
-so one file serves both. Sign-off feeds each point over a square of the
+Doppler ECO leaves the grid as the base flow built it, so one file serves both
+revisions. In release 1.1 the routed databases of the base flow and of both
+revisions gave the same points. Sign-off feeds each point over a square of the
 stripe's width (4 x 4 um), a little less than the 4 x 10 um crossing.
 
 IR drop
@@ -227,9 +232,56 @@ over the whole stripes (stripe run).
 
 Fed over the whole stripes, all of the drop lies in the grid below them, and
 the feed points add only the drop along the stripes, 0.06 mV on ``VDD`` and
-0.01 mV on ``VSS``. The worst drop of both rails is at a clock buffer. In the
-record run of release 1.0.1 the 47.9 mW held 25.5 mW in the clock network and
-2.6 mW in the SRAMs.
+0.01 mV on ``VSS``. The worst drop of both rails is at a clock buffer.
+
+Power
+-----
+
+Sign-off measures the block's power on the final netlist with its extracted
+parasitics, at the typical corner and with the activity of the bench's
+workload, the workload test with seed 1. It runs 389.3 us at 120 MHz, five
+frames with 40,960 map cells in all, and the map input takes a cell in 88% of
+the ``clk_core`` cycles. The figure is the block's draw on this workload, not a
+bound for every workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - figure
+     - goal of release 1.2
+     - release 1.1, ``rdp`` (c6f)
+     - release 1.1, ``rdp_eco`` (e4f)
+   * - power on the workload
+     - at most 40.0 mW
+     - 47.89 mW
+     - 47.90 mW
+   * - clock network
+     - at most 25.5 mW
+     - 25.48 mW
+     - 25.48 mW
+   * - SRAMs
+     - none
+     - 2.56 mW
+     - 2.56 mW
+
+The figures of release 1.1 are from its record runs, and both sign-off
+configurations of release 1.2 hold the goals (``power_mw`` and
+``clock_power_mw``). More than half of release 1.1's power was in the clock
+network. Most of it lay in the part of the tree that no gate stops, which the
+tree builder had filled with delay buffers, dummy loads and gate clones, and
+below the gate of the detector's line buffer, which was on in 89% of the
+cycles (run record Power). Release 1.2 gates the line buffer and the
+free-running stages in the RTL (run record Clock gating) and plans its clock
+tree (section Clocks and run record Clock tree).
+
+Release 1.2 has no sign-off figure yet. The project's own estimate
+(``make power-estimate``) gives 14.64 mW on the clock-stage database of run
+p2, before routing and with placement estimates for the wires. It is an
+estimate, not a measurement of sign-off. On the clock-stage database of run c6
+it read 1.6% below sign-off's figure of release 1.1, because the stages after
+the tree add cells that it does not see and routed clock wires are longer than
+their estimates (run record Power estimate).
 
 Clocks
 ------
@@ -260,12 +312,27 @@ two-flop synchronisers.
      - 40 ns
      - ring segment and its synchronisers, scan chain 7
 
+In release 1.2 each clock pin drives one root buffer, an ``sg13g2_buf_16`` at
+the mean place of the clock's sinks near the middle of the clocked area, so
+the top sees one buffer input per clock pin, behind the wire from the pin to
+that buffer. Below the root an H-tree of ``sg13g2_buf_8`` leads to leaves of
+``sg13g2_buf_2`` or ``sg13g2_buf_4`` with at most 8 sinks each, and the free
+registers of each clock hang on branch buffers grouped by place. The tree has
+no delay buffers, no dummy loads and no clones of the clock gates. The SRAM
+clock pins stay on the trunk and are clocked earlier than the registers on
+purpose, because their read paths gain from the earlier clock and their inputs
+have setup to spare. The run record Clock tree gives the settings and the
+trials behind them.
+
 The constraints carry 250 ps of setup and 50 ps of hold uncertainty on both
 clocks and 5% on-chip variation. Port delays count from the mean arrival of
 each clock at the block's registers (a reference pin inside the block) rather
 than from the clock pin, so the insertion delay of the block's clock tree lies
 outside the port budgets and has to be balanced at the top. The mean arrivals
-below are from the record run and are the same in both modes.
+below are those of release 1.1, from the record run of its base revision
+(c6f), and are the same in both modes. Those of the Doppler revision (e4f)
+are within 1 ps of them. Release 1.2 has a new tree, whose arrivals its record
+runs will give.
 
 .. list-table::
    :header-rows: 1
@@ -277,17 +344,18 @@ below are from the record run and are the same in both modes.
      - fast
    * - ``clk_core``
      - 3.110 ns
-     - 1.947 ns
-     - 1.305 ns
+     - 1.948 ns
+     - 1.306 ns
    * - ``clk_ring``
-     - 1.237 ns
+     - 1.238 ns
      - 0.774 ns
-     - 0.512 ns
+     - 0.513 ns
 
-The skew among the port registers of ``clk_core`` is 0.286 ns at the slow
-corner against a limit of 0.5 ns, and 0.085 ns among those of ``clk_ring``
-(record run). The slowest clock pin at the typical corner has 122.4 ps of
-slew, against 150 ps.
+In the same runs of release 1.1 the port registers of ``clk_core`` lie within
+0.287 ns (c6f) and 0.286 ns (e4f) of their mean arrival at the slow corner,
+against a limit of 0.5 ns, and those of ``clk_ring`` within 0.086 ns. The
+slowest clock pin at the typical corner has 122.8 ps of slew in both, against
+150 ps.
 
 Resets
 ------
@@ -342,7 +410,7 @@ their pins and belong to no chain. In scan mode every SRAM has ``MEN`` = 0.
      - input
      - output
      - clock
-     - flops, base revision
+     - flops, base revision (c6)
    * - 0 to 6
      - ``scan_in[n]``
      - ``scan_out[n]``
@@ -409,8 +477,8 @@ and the others are the block's own.
      - 20 ns from the pin, no removal check
 
 The sign-off check of the constraints finds every budget of the specification
-applied (record run). How much of each period is left inside the block is
-given in Navsari-RDP interface, section Ports.
+applied (record runs of release 1.1). How much of each period is left inside
+the block is given in Navsari-RDP interface, section Ports.
 
 Views
 -----
@@ -474,7 +542,9 @@ constraints than the flow's session did (``write_sdc`` of both compared).
 Port delays count from the register clock pin that ``at_mean_arrival``
 chooses with all three corners loaded, the register nearest the mean arrival
 at every corner. A top that reads the block flat names these pins with the
-block's instance path in front.
+block's instance path in front. The pins below are those of the hand-off
+constraints of release 1.1 (views of c6f and e4f). Release 1.2 has a new tree,
+and its views will name their own pins.
 
 .. list-table::
    :header-rows: 1
@@ -483,23 +553,26 @@ block's instance path in front.
    * - revision
      - clock
      - reference pin, both modes
-   * - base
+   * - ``rdp`` (c6f)
      - ``clk_core``
      - ``u_sorter_b.entry_idx[79]$_DFF_P_/CLK``
-   * - base, ECO
+   * - ``rdp``, ``rdp_eco``
      - ``clk_ring``
      - ``u_ring.shifter[25]$_DFFE_PN0P_/CLK``
-   * - ECO
+   * - ``rdp_eco`` (e4f)
      - ``clk_core``
-     - ``u_sorter_a.entry_idx[164]$_DFF_P_/CLK``
+     - ``u_sorter_b.entry_idx[76]$_DFF_P_/CLK``
 
-A sign-off session of one corner would choose the pin nearest that corner's
-mean, and the pins above lie within 1.8 ps of it for ``clk_core`` and 3.4 ps
-for ``clk_ring``. Timed from the hand-off files, setup and hold of every mode
-and corner of both revisions are within 1.9 ps of the record run and the ECO
-run (``signoff run --only timing`` on c6 and e4). The worst setup is
-unchanged, +0.021 ns for the base and +0.022 ns for the ECO revision, and hold
-at the fast corner reads +0.075 ns and +0.074 ns.
+The hand-off constraints were checked on the views of c6 and e4, which take
+the same pins except ``u_sorter_a.entry_idx[164]$_DFF_P_/CLK`` for the Doppler
+revision's ``clk_core``. A sign-off session of one corner would choose the pin
+nearest that corner's mean, and those pins lie within 1.8 ps of it for
+``clk_core`` and 3.4 ps for ``clk_ring``. Timed from the hand-off files, setup
+and hold of every mode and corner of both revisions are within 1.9 ps of the
+record run of c6 and the ECO run of e4 (``signoff run --only timing`` on c6
+and e4). The worst setup is unchanged, +0.021 ns for the base and +0.022 ns
+for the Doppler revision, and the worst hold at the fast corner reads
+0.075 ns and 0.074 ns.
 
 The lines of a hand-off file fall into three groups. The top replaces the
 block's assumptions about its surroundings with its own.
@@ -543,9 +616,9 @@ top reaches the model's delay arcs but not its checks. Those values are
 therefore taken again from the routed paths with the derates. For each input,
 data edge and clock, setup is the largest data path less clock latency plus
 the library's setup time, and hold the largest clock latency less data path
-plus the hold time. Without this the inputs read 0.19 ns optimistic at the
-slow corner. The clock-to-output arcs stay nominal and take the top's derate
-like any cell.
+plus the hold time. Without this the inputs of the models of c6 read 0.19 ns
+optimistic at the slow corner. The clock-to-output arcs stay nominal and take
+the top's derate like any cell.
 
 The models leave out:
 
@@ -556,14 +629,14 @@ The models leave out:
   ``rst_ring_n`` by ``set_max_delay`` without clock latency (8.333 ns in
   ``func``, 20 ns in ``shift``), and the model gives them a recovery check
   against the clock at nominal delay instead, which reads 0.46 to 3.0 ns more
-  slack than the bound;
+  slack than the bound in the models of c6;
 * input slew. Setup and hold are single values, and clock-to-output delays
   depend on the load alone, so the slew of the top's drivers, on the clock
   pins above all, is not seen (up to 0.10 ns at the slow corner with
-  ``sg13g2_buf_4`` drivers);
+  ``sg13g2_buf_4`` drivers, models of c6);
 * pulse-width checks, and the clock tree itself, which the model gives only as
   its insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``,
-  2.58 to 3.27 ns on ``clk_core`` at the slow corner);
+  2.58 to 3.27 ns on ``clk_core`` at the slow corner in the models of c6);
 * capture with ``scan_mode`` = 1, which has no constraints.
 
 The models list ``VDD`` and ``VSS`` as input pins of no capacitance, and the
@@ -687,47 +760,43 @@ places in section Pins above and in ``pins.csv``.
 Revisions
 ---------
 
-Release 1.1 has two revisions, and each is a routed database of release 1.0.1
-patched with the settings copy fix (Navsari-RDP specification, section
-Resets). The base revision ``rdp`` is the base flow's database with the fix,
-in ``build/rdp_fix``. The Doppler revision ``rdp_eco`` changes the Doppler
-neighbour at the seam (Navsari-RDP interface, section ECO revision) and is the
-Doppler ECO's database with the same fix, in ``build/rdp_eco_fix``. The top
-module is ``rdp`` in both, and both sign-off runs hold the ports, the pins,
-the pin order, the outline and the clock tree to those of the base flow's
-database. The top chooses a revision by taking its views from
-``build/rdp_fix/views`` or ``build/rdp_eco_fix/views``, and nothing else at
-the top changes.
+The block has two revisions with the top module ``rdp``, and they share the
+outline, the pins, the pin order and the clock tree. The base revision ``rdp``
+is the base flow's database, built from ``rtl/``. The Doppler revision
+``rdp_eco`` changes the Doppler neighbour at the seam (Navsari-RDP interface,
+section ECO revision), and is the Doppler ECO applied to the base revision's
+final database. The top chooses a revision by taking its views from
+``build/rdp/views`` or ``build/rdp_eco/views``, and nothing else at the top
+changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 24 54
+   :widths: 20 36 44
 
    * - build folder
      - netlist equals
      - made by
    * - ``build/rdp``
-     - the RTL of release 1.0.1, ``rtl/`` with ``eco/settings_copy.patch``
-       taken out
-     - ``make final``, the base flow (release 1.0.1, run c6)
+     - ``rtl/``
+     - ``make final``, the base flow
    * - ``build/rdp_eco``
-     - that RTL with the Doppler patches of ``eco/``
-     - ``make eco-final``, the Doppler ECO on ``build/rdp`` (release 1.0.1,
-       run e4)
-   * - ``build/rdp_fix``
-     - ``rtl/``, the RTL of release 1.1
-     - ``make fix-final``, the settings copy fix on ``build/rdp``
-   * - ``build/rdp_eco_fix``
-     - ``rtl/`` with the Doppler patches (``build/rdp_eco/source``)
-     - ``make eco-fix-final``, the settings copy fix on ``build/rdp_eco``
+     - ``rtl/`` with the Doppler patches of ``eco/``
+       (``build/rdp_eco/source``)
+     - ``make eco-final``, the Doppler ECO script ``flow/rdp/eco.tcl`` on the
+       final database of ``build/rdp``
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 46 32
+   :widths: 22 50 28
 
    * - target
      - action
      - output
+   * - ``make final``
+     - synthesises ``rtl/``, places, builds the clock tree, routes and closes
+       timing, each stage with those before it, then writes the final
+       database, DEF, netlist, SDC and GDS
+     - ``build/rdp/``
    * - ``make eco-source``, ``make eco-synth``
      - copy ``rtl/``, the testbench and the test cases, apply the Doppler
        patches of the RTL and the reference model without fuzz, and synthesise
@@ -737,37 +806,59 @@ the top changes.
      - runs the testbench on the patched RTL and model through sign-off
      - ``build/rdp_eco/signoff_bench/``
    * - ``make eco-route``, ``make eco-final``
-     - patch the base flow's final database with the Doppler change, repair
-       the patched paths and route the changed nets, then write the final
-       database, DEF, netlist, SDC and GDS
+     - patch the base revision's final database with the Doppler change,
+       repair the patched paths and route the changed nets, then write the
+       final database, DEF, netlist, SDC and GDS
      - ``build/rdp_eco/``
-   * - ``make fix-synth``
-     - synthesises ``rtl/``
-     - ``build/rdp_fix/1_synth.v``
-   * - ``make fix-final``, ``make eco-fix-final``
-     - patch ``build/rdp`` and ``build/rdp_eco`` with the settings copy fix in
-       the same way, with ``flow/rdp/eco_settings.tcl``
-     - ``build/rdp_fix/``, ``build/rdp_eco_fix/``
-   * - ``make fix-views``, ``make eco-fix-views``
-     - build the hand-off views of the two revisions
-     - ``views/`` of each
-   * - ``make fix-checks``, ``make eco-checks``
-     - check that every new flop is on a leaf that the base flow's database
-       has, of its own clock and with at most 8 sinks, and on a chain of its
-       clock, the seam flop on its recorded leaf, and the SRAMs' places against
-       the base flow's database; shift the chains; check the timing models
-     - ``reports/eco_scan_chains.rpt``, ``scan_shift/``, ``model_check/``
+   * - ``make views``, ``make eco-views``
+     - build the hand-off views of each revision (section Views)
+     - ``build/rdp/views/``, ``build/rdp_eco/views/``
+   * - ``make checks``
+     - checks the floorplan and shifts the scan chains on the placed
+       database, checks the control outputs for unknowns after reset, and
+       checks the timing models
+     - ``scan_shift/``, ``xcheck/``, ``model_check/`` of ``build/rdp``
+   * - ``make eco-checks``
+     - check that every new flop hangs on a leaf of the base of its own clock
+       with at most 8 sinks and lies on a chain of that clock, the seam flag
+       on the leaf of ``u_bank_address.u_gate`` that the base recorded,
+       compare the macros' places with the base, shift the chains and check
+       the timing models
+     - ``reports/eco_scan_chains.rpt``, ``scan_shift/``, ``model_check/`` of
+       ``build/rdp_eco``
+   * - ``make handoff``, ``make eco-handoff``
+     - gather the hand-off set of each revision (section Hand-off set)
+     - ``build/rdp/handoff/``, ``build/rdp_eco/handoff/``
+   * - ``make signoff``
+     - makes both revisions and their views, runs both sign-off
+       configurations side by side, then the own checks and the hand-off sets
+     - ``build/signoff/rdp/``, ``build/signoff/rdp_eco/``
 
-A patch starts from its base's final database and extracted parasitics, and
-the Doppler ECO from the base flow's leaf report too, so a new base database
-redoes every patch after it. Each revision is signed off with its own
-configuration, ``signoff/rdp.toml`` and ``signoff/rdp_eco.toml``, which
-``make signoff`` runs side by side. The specification allows a patch to add or
-move at most 300 cells. The goal of each configuration counts from the base
-flow's database, so the Doppler revision's count holds both patches.
+The Doppler ECO starts from the base revision's final database, its extracted
+parasitics and its leaf report, so a new base database redoes the ECO. The
+specification allows the ECO to add or move at most 300 cells, the hold cells
+on the changed SRAM inputs included, and freezes the macros, the pins and the
+clock tree. Each revision is signed off with its own configuration,
+``signoff/rdp.toml`` on ``build/rdp`` and ``signoff/rdp_eco.toml`` on
+``build/rdp_eco``. The Doppler revision's configuration holds the 300 cells as
+a goal, counted from the final database of ``build/rdp``, and holds the
+ports, the pins, the pin order, the outline and the clock tree to that
+database. Its only exception is the seam flag, a new sink on the leaf of
+``u_bank_address.u_gate`` that the base flow keeps for it. Sign-off does not
+freeze the macros' places, which ``make eco-checks`` compares with the base.
+Both configurations include the feed points of section Supply and carry the
+goals of sections Supply and Power.
+
+Release 1.1 laid the settings copy fix into the routed databases of release
+1.0.1 by an ECO of its own, and its revisions are rebuilt from its commit
+with that commit's targets (run record Releases).
 
 Sign-off status
 ---------------
+
+Release 1.1 is signed off in both revisions, and its sign-off pending list is
+empty. Release 1.2 has no record run yet. Every release with its record and
+release runs is listed in the run record Releases.
 
 Runs
 ~~~~
@@ -777,24 +868,29 @@ project check with its database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 40 44
+   :widths: 18 40 42
 
    * - run
      - database
      - checks
-   * - record run
-     - the routed database of run c6, flow of commit 34160a6, run from a
-       checkout of ff3fb03
+   * - record run of c6
+     - the routed database of run c6 (releases 1.0 and 1.0.1), flow of commit
+       34160a6, run from a checkout of ff3fb03
      - the complete ``signoff run signoff/rdp.toml --record``, DRC included:
        SIGNOFF PASS
-   * - ECO run
-     - the ECO revision e4, patched onto run c6's routed database, checkout
-       of 363249c
+   * - ECO run of e4
+     - the Doppler revision e4, patched onto run c6's routed database,
+       checkout of 363249c
      - the complete ``signoff run signoff/rdp_eco.toml --record``, DRC
        included: SIGNOFF PASS
+   * - record runs of release 1.1
+     - the routed databases of runs c6f and e4f, which are c6 and e4 with the
+       settings copy fix
+     - the complete ``signoff run --record`` of both configurations side by
+       side from a checkout of e9b7009, DRC included: SIGNOFF PASS, 31 checks
+       passed each
    * - feed run
-     - the routed database of release 1.1's base revision (c6f,
-       ``build/rdp_fix``)
+     - the routed database of run c6f
      - ``signoff run --only power,ir,goals`` with a copy of
        ``signoff/rdp.toml`` of a3f6e11 whose build folder is that database:
        power, IR drop and the goal on ``ir_drop_pct`` pass, and the other
@@ -803,95 +899,21 @@ project check with its database.
      - the same database
      - ``signoff run --only power,ir`` with the same copy without
        ``signoff/feed.toml``: both pass
+   * - run p2
+     - the clock-stage database of release 1.2's base flow with the clock
+       branches (run record Clock tree)
+     - ``make power-estimate POWER_STAGE=4_cts`` only, no sign-off run
 
 Figures
 ~~~~~~~
 
-The figures are from the record run unless the last column names another.
-IR drop and power are given in section Supply, clock arrivals and skew in
-section Clocks, and the scan chains in section Scan access.
+The figures are those of the record runs of release 1.1. IR drop and power
+are given in sections Supply and Power, clock arrivals and skew in section
+Clocks, and the scan chains in section Scan access.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 36 16
-
-   * - figure
-     - limit
-     - measured
-     - run
-   * - setup in ``func``
-     - WNS >= 0
-     - +0.021 ns slow, +2.08 ns typical, +2.61 ns fast
-     - record run
-   * - setup in ``shift``
-     - WNS >= 0
-     - +11.9 ns at the slow corner
-     - record run
-   * - hold in ``func``
-     - WNS >= 0
-     - +0.076 ns fast, +0.145 ns typical, +0.260 ns slow
-     - record run
-   * - hold in ``shift``
-     - WNS >= 0
-     - +0.076 ns at the fast corner
-     - record run
-   * - slew, capacitance, fanout
-     - Liberty limits and 8, SRAM inputs in their table range
-     - met at every corner in both modes; worst SRAM input 0.400 ns at the
-       slow corner, worst capacitance 63.47 fF against 64 fF
-     - record run
-   * - ports
-     - a buffer at each port
-     - 0 ports meet logic directly
-     - record run
-   * - clock slew at the typical corner
-     - 150 ps
-     - 122.4 ps
-     - record run
-   * - port budgets in the constraints
-     - the specification's
-     - applied
-     - record run
-   * - cells
-     - 96,000 (the size check's ceiling), 64,000 planned by sign-off
-     - 46,329 mapped cells, buffers and ties aside, and 69,394 placed
-       instances
-     - record run
-   * - LVS, antennas, routing opens and shorts
-     - none
-     - none
-     - record run
-   * - equivalence of the final netlist with the synthesised one, and with
-       the RTL
-     - proved
-     - proved; 129 of 29,164 compare points against the RTL rest on 20,000
-       random cycles
-     - record run
-   * - DRC, the kit's main decks
-     - no violation
-     - clean (590 rules); the extra rules and density were not run
-     - record run
-   * - ECO revision, frozen ports, pins, pin order, outline and clock tree
-     - kept
-     - kept; 87 cells added or moved of 300; setup +0.022 ns and hold
-       +0.076 ns; equivalence with the patched RTL proved
-     - ECO run
-
-Release 1.1
-~~~~~~~~~~~
-
-Release 1.1 is commit a2a6f3a. It lays the settings copy fix into both routed
-databases (run record Settings copy fix). The complete record runs of both
-revisions, DRC included, ran from a checkout of e9b7009 and ended SIGNOFF PASS
-with 31 checks passed each. ``signoff run --release`` of each revision from a
-clean clone of a2a6f3a, beside the locked limits, ended SIGNOFF PASS with 32
-checks passed each, ``lock`` among them, and the project's own checks passed
-in the same clone. The figures of release 1.1 that differ from the tables
-above:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 20 26 26
 
    * - figure
      - limit
@@ -905,71 +927,104 @@ above:
      - WNS >= 0
      - +0.258, +0.144, +0.074 ns
      - +0.261, +0.146, +0.075 ns
-   * - clock pins, clock slew at the typical corner
+   * - setup and hold in ``shift``
+     - WNS >= 0
+     - +11.89 ns slow, +0.074 ns fast
+     - +11.89 ns slow, +0.075 ns fast
+   * - slew, capacitance, fanout
+     - Liberty limits and 8, SRAM inputs in their table range
+     - 0 pins over, worst capacitance 63.47 fF of 64 fF
+     - 0 pins over, worst capacitance 63.47 fF of 64 fF
+   * - ports
+     - a buffer at each port
+     - 0 ports meet logic directly
+     - 0 ports meet logic directly
+   * - clock slew at the typical corner
      - 150 ps
-     - 8,609, 122.8 ps
-     - 8,610, 122.8 ps
+     - 122.8 ps, 0 of 8,609 pins over
+     - 122.8 ps, 0 of 8,610 pins over
+   * - port budgets in the constraints
+     - the specification's
+     - applied
+     - applied
+   * - cells, buffers and ties aside
+     - 96,000 (the size check's ceiling), 64,000 planned by sign-off
+     - 46,434
+     - 46,128
+   * - LVS, antennas, routing opens and shorts
+     - none
+     - none
+     - none
+   * - equivalence of the final netlist with the synthesised one, and with
+       the RTL
+     - proved
+     - proved, and against the RTL 129 of 29,179 compare points rest on
+       random cycles
+     - proved, and against the RTL 129 of 29,182 compare points rest on
+       random cycles
+   * - DRC, the kit's main decks
+     - no violation
+     - clean, without the extra rules and density
+     - clean, without the extra rules and density
    * - cells added or moved from the base flow's database
      - 300
-     - 40
-     - 127
-   * - equivalence with the synthesised RTL of release 1.1
-     - proved
-     - proved
-     - proved
-
-Slew, capacitance, fanout, IR drop (0.071%), power (47.9 mW), DRC, LVS,
-antennas and routing are as in release 1.0.1.
-
-Release 1.0
-~~~~~~~~~~~
-
-Release 1.0 is commit 9a876c8 of the repository. ``signoff run --release`` of
-each revision from a clean clone of it ended SIGNOFF PASS, with 30 checks
-passed for the base and 31 for the ECO revision, and the project's own checks
-passed in the same clone.
-
-Release 1.0.1
-~~~~~~~~~~~~~
-
-Release 1.0.1 is commit 0c56331. It keeps the netlists and routed databases
-of release 1.0 and adds the hand-off constraints, the timing models by mode
-and their check, and the hand-off sets. ``signoff run --release`` of each
-revision from a clean clone of it, beside the locked limits, ended SIGNOFF
-PASS, with 31 checks passed for the base and 32 for the ECO revision, ``lock``
-among them, and the project's own checks passed in the same clone.
+     - 40 (the settings copy fix)
+     - 127 (the Doppler patch and the fix)
+   * - frozen ports, pins, pin order, outline and clock tree
+     - kept
+     - kept, 5 new sinks listed
+     - kept, 6 new sinks listed
+   * - testbench on the RTL and both netlists, coverage, mutants
+     - every run, 90%, 85% and 70%
+     - 16 of 16, 24 gate-level runs, 100% of lines, 99.7% of branches,
+       93.3% and 95%
+     - 16 of 16, 24 gate-level runs, 100% of lines, 99.2% of branches,
+       93.3% and 95%
+   * - pairing time at 64 peaks per map
+     - 4,096 cycles (3,072 at ``PEAKS`` = 48)
+     - 2,600 cycles
+     - 2,600 cycles
 
 Open items
 ~~~~~~~~~~
 
-Both revisions are signed off, and the sign-off pending list is empty. What
-sign-off and the project's checks leave out:
+What sign-off and the project's checks leave out:
 
 * DRC runs the kit's main decks. The extra rules are left out, as sign-off
   does at a release for a design of over 10,000 cells, and density is not
   checked, because the layout has no fill. The top adds fill.
 * The SRAMs are the kit's black boxes: DRC and LVS check their pins and the
   metal around them, not their inside.
-* The check of the final netlist against the RTL passes with 129 of 29,164
-  compare points resting on 20,000 random cycles rather than a proof.
+* The check of the final netlist against the RTL passes with 129 compare
+  points resting on random cycles rather than a proof (record runs of
+  release 1.1).
 * Three mutants survive sign-off's mutant class, above the bars:
   ``u_config.active`` and ``u_detector.cell_end`` never reset, and list A's
   read enable stuck at 1. Assertions in the RTL catch the first two in every
   bench run on the RTL, but the mutant class simulates a netlist without
   assertions. The third has no check, and the proof that its consumer never
   sees it was undecided (run record Mutant survivors).
-* The settings copy fix rests on synchroniser timing that neither RTL nor
-  zero-delay gate-level simulation models (metastability), and its scan-mode
-  bypass of the staged reset is not exercised by the bench (run record
-  Settings copy fix).
-* Of the test modes only ``shift`` is timed; capture with ``scan_mode`` = 1
+* The staged reset of the ring's settings (Navsari-RDP specification, section
+  Resets) rests on synchroniser timing that neither RTL nor zero-delay
+  gate-level simulation models (metastability), and its scan-mode bypass is
+  not exercised by the bench (run record Settings copy fix).
+* Of the test modes only ``shift`` is timed. Capture with ``scan_mode`` = 1
   is not, and the project produces no test patterns.
-* The drop at the top's feed points is measured on the base revision only.
-  The Doppler revision has the same stripes and feed points, and its drop
-  over the whole stripes equalled the base's, but it has not been run with
-  the feed points. No top-level grid has been analysed.
-* Power is from a simulation without cell delays, so glitch power is left
-  out.
+* The drop at the top's feed points is measured on release 1.1's base
+  revision (c6f) only. The Doppler revision has the same stripes and feed
+  points, and its drop over the whole stripes equalled the base's, but it has
+  not been run with the feed points. No top-level grid has been analysed.
+* Power is measured at the typical corner on one workload, from a simulation
+  without cell delays, so glitch power, the other corners and other
+  workloads are left out.
+* The planned tree of release 1.2 leaves the SRAM clocks early and does not
+  balance the subtrees behind the clock gates against each other, so its
+  registers spread wider in arrival than those of run c6 (run p2, run record
+  Clock tree).
+* The project's power estimate reads 1.6% low before routing, against
+  sign-off of release 1.1 on the clock stage of run c6, and a database whose
+  later stages add other cells will differ by another amount (run record
+  Power estimate).
 
 A top-level placer that reads only the abstract's size treats the notch as the
 block's. It must honour the OVERLAP outline to place the FFT's buffer memory

@@ -323,7 +323,8 @@ them up to date. The verdict lines are in ``runs/release_101.txt``.
      - ``rdp_eco`` (e4)
    * - release run
      - SIGNOFF PASS, 31 passed, 31 min, ``lock`` and ``record`` among them
-     - SIGNOFF PASS, 32 passed, 18 min (repeated alone)
+     - SIGNOFF PASS, 32 passed, 18 min (repeated alone), ``lock`` and
+       ``record`` among them
    * - setup, ``func``, slow, from the hand-off constraints
      - +0.021 ns
      - +0.022 ns
