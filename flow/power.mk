@@ -2,7 +2,7 @@
 # The clock network, its loads and arrivals come from the routed database and the SPEF,
 # the power and activity from the sign-off run folder.
 POWER_RUN ?= build/signoff/rdp
-POWER_DB ?= $(FIX_BUILD)/6_final.odb
+POWER_DB ?= $(BUILD)/6_final.odb
 POWER_SPEF ?= $(POWER_RUN)/parasitics/typ_1p20V_25C.spef
 POWER_OUT ?= $(POWER_WORK)/power.rst
 POWER_WORK ?= build/power

@@ -92,8 +92,80 @@ proc render_word {word} {
   return "{$word}"
 }
 
+# reference pins that keep a budget whole
+# at_mean_arrival takes the register nearest the mean arrival at every corner. With the
+# tree of release 1.2 the best register of clk_ring lay 75 ps from the mean at the slow
+# corner (run p2), since its free registers and those behind its two gates scale apart
+# with the corner, and sign-off then reads the ring budgets 75 ps short. Where the chosen
+# pin is further than 5 ps from the mean at some corner, a -max delay counts from the
+# nearest register at or after the mean at every corner and a -min delay from the nearest
+# at or before it, so that each budget holds in full at every corner.
+set reference_tolerance 5e-12
+
+proc bracketing_pin {clock side} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set best ""
+  set best_off 0
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set fits 1
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set lead [expr {$time - [dict get $means $corner]}]
+      if {($side eq "late" && $lead < 0) || ($side eq "early" && $lead > 0)} {
+        set fits 0
+      }
+      set off [expr {max($off, abs($lead))}]
+    }
+    if {$fits && ($best eq "" || $off < $best_off)} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  if {$best eq ""} {
+    stop "no register of $clock lies $side of the mean at every corner"
+  }
+  return $best
+}
+
+proc reference_offset {clock pin} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set off 0
+  dict for {corner time} [dict get $rising $name] {
+    set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+  }
+  return $off
+}
+
+proc bracket_reference {arguments} {
+  global reference_tolerance
+  set at [lsearch -exact $arguments -reference_pin]
+  set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
+  if {$at < 0 || $clock eq ""} {
+    return $arguments
+  }
+  set pin [lindex $arguments $at+1]
+  if {[reference_offset $clock $pin] <= $reference_tolerance} {
+    return $arguments
+  }
+  if {"-max" in $arguments && "-min" ni $arguments} {
+    set side late
+  } elseif {"-min" in $arguments && "-max" ni $arguments} {
+    set side early
+  } else {
+    return $arguments
+  }
+  lset arguments $at+1 [bracketing_pin $clock $side]
+  return $arguments
+}
+
 proc record_call {command args} {
   global source_sdc calls
+  if {$command in {set_input_delay set_output_delay}} {
+    set args [bracket_reference $args]
+  }
   set line ""
   for {set level [info frame]} {$level > 0} {incr level -1} {
     set frame [info frame $level]

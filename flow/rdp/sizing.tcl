@@ -71,13 +71,22 @@ for {set round 1} {1} {incr round} {
   set setup [sta::worst_slack -max -corner slow]
   set hold [sta::worst_slack -min]
   set slow_sinks [slow_clock_sinks $clock_sink_slew]
+  set over_capacitance [sta::max_capacitance_violation_count]
   puts "sizing round $round: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns,\
-    [llength $slow_sinks] clock sinks over $clock_sink_slew ns"
-  if {($setup >= 0 && $hold >= 0 && ![llength $slow_sinks]) || $round > $sizing_rounds} break
+    [llength $slow_sinks] clock sinks over $clock_sink_slew ns, $over_capacitance pins over\
+    their capacitance limit"
+  if {($setup >= 0 && $hold >= 0 && ![llength $slow_sinks] && !$over_capacitance)
+      || $round > $sizing_rounds} break
 
   follow_edits
   note_layout
   upsize_clock_drivers $slow_sinks
+  # An SRAM data output whose capture register was placed 250 um away came out at 69.8
+  # fF against its limit of 64 fF after the sizing rounds had rerouted its neighbours
+  # (run p2). Such a net is buffered here, to the margin that every repair keeps.
+  if {$over_capacitance} {
+    repair_design -cap_margin $cap_margin
+  }
   repair_timing -setup -setup_margin $sizing_margin -repair_tns 100 -max_passes 200 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -verbose
