@@ -144,3 +144,35 @@ SRAM clocks, which are left early on purpose. The clock stage needed 722 hold
 buffers (c6: 1,038) and ended at -0.047 ns of setup, on paths from
 ``scan_mode`` into the staged reset that only the flow times (sign-off holds
 ``scan_mode`` at 0 in ``func``), and +0.100 ns of hold.
+
+First sign-off run of p2
+------------------------
+
+The first ``signoff run signoff/rdp.toml --record`` on p2's routed database
+was stopped after 12 minutes, once its failures were known, and wrote no
+record. Power was 15.22 mW on the workload (the project's estimate on the
+clock stage: 14.64 mW), IR drop, setup and hold in every mode and corner, the
+clock checks, equivalence with the RTL, the bench on the netlist and routing
+passed, and two checks failed:
+
+* ``electrical``: two SRAM data outputs drove more than their 64 fF,
+  ``u_group_b.bank0`` ``A_DOUT[54]`` 69.81 fF and ``u_group_a.bank3``
+  ``A_DOUT[8]`` 65.16 fF at the slow corner. Their capture registers lay
+  about 250 um from the pins. The flow's own extraction read them over the
+  limit too, but the sizing stage resized only and never looked at
+  capacitance. It now buffers every net over its limit (``repair_design``
+  with the usual margin) and repeats its round until none is left.
+* ``sdc``: the ring ports' budgets read 75 ps short at the slow corner
+  (``[-0.075, 17.92] ns`` against the mean arrival, for 0 and 18 ns). The
+  register that ``at_mean_arrival`` takes for ``clk_ring`` is the one nearest
+  the mean at every corner, but the ring's free registers and those behind
+  its two gates scale apart with the corner, and no register lies within 5 ps
+  of the mean at all three. The hand-off constraints
+  (``flow/rdp/handoff_sdc.tcl``) now give such a port a ``-max`` delay from
+  the nearest register at or after the mean at every corner and a ``-min``
+  delay from the nearest at or before it, so that each budget holds in full.
+  The flow keeps the one reference pin, which the ring's 22 ns of slack
+  leaves room for.
+
+The sizing stage was run again on the closure stage's database of p2, so p2's
+stages up to the closure stage are those above.
