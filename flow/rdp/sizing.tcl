@@ -59,6 +59,41 @@ proc upsize_clock_drivers {sinks} {
   }
 }
 
+# drivers over their capacitance limit
+# An SRAM data output whose capture register lay 250 um away came out at 69.8 fF
+# against its limit of 64 fF (run p2). repair_design in this stage sees no wire on
+# such a net, since only the extracted parasitics are loaded, and leaves it. The net
+# gets a buffer beside its driver instead, which then drives the long wire.
+set capacitance_buffer sg13g2_buf_4
+
+proc buffer_over_capacitance {} {
+  global capacitance_buffer
+  utl::teeStringBegin
+  report_check_types -max_capacitance -violators
+  set log [utl::teeStringEnd]
+  set block [ord::get_db_block]
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set drivers {}
+  foreach line [split $log "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend drivers $name
+    }
+  }
+  foreach name [lsort -unique $drivers] {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      stop "no pin $name in the database"
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net $net -buffer_cell $capacitance_buffer \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+      -buffer_name capacitance_buffer -net_name capacitance_net
+    puts "capacitance: $name buffered at its pin"
+  }
+}
+
 # rounds of repair at most, and the setup margin that each repairs to, in ns
 set sizing_rounds 3
 set sizing_margin 0.1
@@ -81,12 +116,7 @@ for {set round 1} {1} {incr round} {
   follow_edits
   note_layout
   upsize_clock_drivers $slow_sinks
-  # An SRAM data output whose capture register was placed 250 um away came out at 69.8
-  # fF against its limit of 64 fF after the sizing rounds had rerouted its neighbours
-  # (run p2). Such a net is buffered here, to the margin that every repair keeps.
-  if {$over_capacitance} {
-    repair_design -cap_margin $cap_margin
-  }
+  buffer_over_capacitance
   repair_timing -setup -setup_margin $sizing_margin -repair_tns 100 -max_passes 200 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -verbose
