@@ -160,8 +160,11 @@ passed, and two checks failed:
   ``A_DOUT[8]`` 65.16 fF at the slow corner. Their capture registers lay
   about 250 um from the pins. The flow's own extraction read them over the
   limit too, but the sizing stage resized only and never looked at
-  capacitance. It now buffers every net over its limit (``repair_design``
-  with the usual margin) and repeats its round until none is left.
+  capacitance. A first fix called ``repair_design`` in each round, which
+  found both nets but left them, since the stage loads only the extracted
+  parasitics and the resizer saw no wire on them (``EST-0027``). The stage
+  now puts an ``sg13g2_buf_4`` beside the pin of every driver over its limit,
+  routes the changed nets and repeats its round until none is left.
 * ``sdc``: the ring ports' budgets read 75 ps short at the slow corner
   (``[-0.075, 17.92] ns`` against the mean arrival, for 0 and 18 ns). The
   register that ``at_mean_arrival`` takes for ``clk_ring`` is the one nearest
