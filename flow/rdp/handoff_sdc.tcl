@@ -92,79 +92,78 @@ proc render_word {word} {
   return "{$word}"
 }
 
-# reference pins that keep a budget whole
+# port delays that keep a budget whole
 # at_mean_arrival takes the register nearest the mean arrival at every corner. With the
-# tree of release 1.2 the best register of clk_ring lay 75 ps from the mean at the slow
+# tree of release 1.2 the best register of clk_ring lay 75 ps before the mean at the slow
 # corner (run p2), since its free registers and those behind its two gates scale apart
-# with the corner, and sign-off then reads the ring budgets 75 ps short. Where the chosen
-# pin is further than 5 ps from the mean at some corner, a -max delay counts from the
-# nearest register at or after the mean at every corner and a -min delay from the nearest
-# at or before it, so that each budget holds in full at every corner.
-set reference_tolerance 5e-12
+# with the corner, and sign-off then read the ring budgets 75 ps short. The timer keeps
+# one reference pin for a port's -max and -min delays, so where the pin lies more than
+# 5 ps from the mean at some corner, the -max delay is raised and the -min delay lowered
+# by its worst offset over the corners, rounded up to the picosecond, so that each
+# budget holds in full at every corner.
+set reference_tolerance 0.005
 
-proc bracketing_pin {clock side} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set best ""
-  set best_off 0
-  dict for {pin corners} $pins {
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $rising $name]} continue
-    set fits 1
-    set off 0
-    dict for {corner time} [dict get $rising $name] {
-      set lead [expr {$time - [dict get $means $corner]}]
-      if {($side eq "late" && $lead < 0) || ($side eq "early" && $lead > 0)} {
-        set fits 0
-      }
-      set off [expr {max($off, abs($lead))}]
-    }
-    if {$fits && ($best eq "" || $off < $best_off)} {
-      set best $pin
-      set best_off $off
-    }
-  }
-  if {$best eq ""} {
-    stop "no register of $clock lies $side of the mean at every corner"
-  }
-  return $best
-}
-
-proc reference_offset {clock pin} {
+proc reference_offsets {clock pin} {
   lassign [::clock_arrival::measure $clock] name pins means
   set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  set off 0
+  set offsets {}
   dict for {corner time} [dict get $rising $name] {
-    set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    lappend offsets [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
   }
-  return $off
+  return $offsets
 }
 
-proc bracket_reference {arguments} {
+proc widen_budget {command arguments} {
   global reference_tolerance
   set at [lsearch -exact $arguments -reference_pin]
-  set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
-  if {$at < 0 || $clock eq ""} {
+  set clock_at [lsearch -exact $arguments -clock]
+  if {$at < 0 || $clock_at < 0} {
     return $arguments
   }
-  set pin [lindex $arguments $at+1]
-  if {[reference_offset $clock $pin] <= $reference_tolerance} {
+  set offsets [reference_offsets [lindex $arguments $clock_at+1] [lindex $arguments $at+1]]
+  set early [tcl::mathfunc::min {*}$offsets]
+  set late [tcl::mathfunc::max {*}$offsets]
+  if {max(-$early, $late) <= $reference_tolerance} {
     return $arguments
+  }
+  # the delay is the first word that is neither an option nor its value
+  set delay_at -1
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
+    if {$word in {-clock -reference_pin}} {
+      incr index
+    } elseif {[string index $word 0] ne "-" || [string is double -strict $word]} {
+      set delay_at $index
+      break
+    }
+  }
+  if {$delay_at < 0} {
+    stop "$command $arguments has no delay"
+  }
+  set delay [lindex $arguments $delay_at]
+  # an input's window is its delay plus the pin's offset, an output's its delay minus it
+  if {$command eq "set_input_delay"} {
+    set raise [expr {-$early}]
+    set lower $late
+  } else {
+    set raise $late
+    set lower [expr {-$early}]
   }
   if {"-max" in $arguments && "-min" ni $arguments} {
-    set side late
+    set delay [expr {$delay + ceil(max(0.0, $raise) * 1000.0) / 1000.0}]
   } elseif {"-min" in $arguments && "-max" ni $arguments} {
-    set side early
+    set delay [expr {$delay - ceil(max(0.0, $lower) * 1000.0) / 1000.0}]
   } else {
     return $arguments
   }
-  lset arguments $at+1 [bracketing_pin $clock $side]
+  lset arguments $delay_at [format %.3f $delay]
   return $arguments
 }
 
 proc record_call {command args} {
   global source_sdc calls
   if {$command in {set_input_delay set_output_delay}} {
-    set args [bracket_reference $args]
+    set args [widen_budget $command $args]
   }
   set line ""
   for {set level [info frame]} {$level > 0} {incr level -1} {
