@@ -1,7 +1,7 @@
 # deliberate test bug: the seam flag of the ECO revision is clocked from another leaf of
 # u_bank_address.u_gate than the one recorded for it, so scripts/eco_check.tcl must fail
 # on leaf
-set database [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "build/rdp_eco_fix/6_final.odb"}]
+set database [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "build/rdp_eco/6_final.odb"}]
 read_db $database
 set block [ord::get_db_block]
 set flag [$block findInst {u_bank_address.seam_crossing$_DFF_PN0_}]

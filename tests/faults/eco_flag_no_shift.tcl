@@ -1,7 +1,7 @@
 # deliberate test bug: the seam flag of the ECO revision takes its scan enable from its
 # own data input, so it stays in its chain but loads functional data while shifting,
 # and scripts/scan_shift.sh must fail on the flag's chain
-set database [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "build/rdp_eco_fix/6_final.odb"}]
+set database [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "build/rdp_eco/6_final.odb"}]
 read_db $database
 set flag [[ord::get_db_block] findInst {u_bank_address.seam_crossing$_DFF_PN0_}]
 if {$flag eq "NULL"} {

@@ -1,6 +1,6 @@
 # deliberate test bug: the scan chain of the ECO revision runs past the seam flag, which
 # is left hanging on its own, so scripts/eco_check.tcl must fail on chain
-set database [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "build/rdp_eco_fix/6_final.odb"}]
+set database [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "build/rdp_eco/6_final.odb"}]
 read_db $database
 set block [ord::get_db_block]
 set flag [$block findInst {u_bank_address.seam_crossing$_DFF_PN0_}]

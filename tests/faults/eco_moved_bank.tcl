@@ -1,6 +1,6 @@
 # deliberate test bug: the ECO revision moves bank 3 of group B up by one row, so
 # scripts/eco_check.tcl must fail on macros
-set database [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "build/rdp_eco_fix/6_final.odb"}]
+set database [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "build/rdp_eco/6_final.odb"}]
 read_db $database
 set bank [[ord::get_db_block] findInst u_group_b.bank3.u_macro]
 if {$bank eq "NULL"} {
