@@ -275,13 +275,17 @@ cycles (run record Power). Release 1.2 gates the line buffer and the
 free-running stages in the RTL (run record Clock gating) and plans its clock
 tree (section Clocks and run record Clock tree).
 
-Release 1.2 has no sign-off figure yet. The project's own estimate
-(``make power-estimate``) gives 14.64 mW on the clock-stage database of run
-p2, before routing and with placement estimates for the wires. It is an
-estimate, not a measurement of sign-off. On the clock-stage database of run c6
-it read 1.6% below sign-off's figure of release 1.1, because the stages after
-the tree add cells that it does not see and routed clock wires are longer than
-their estimates (run record Power estimate).
+The base revision of release 1.2 (run p2) draws 15.22 mW on the workload, of
+which 3.68 mW is its clock network and 2.56 mW its SRAMs (record run of p2,
+from a checkout of 6151675). The Doppler revision's record run of 1.2 had not
+ended when this was written. The project's own estimate
+(``make power-estimate``) gave 14.64 mW on p2's clock-stage database, 3.8%
+below sign-off (run record Power estimate).
+
+The mean arrivals of ``clk_core`` at the registers of release 1.2's base
+revision are 2.505 ns at the slow corner, 1.548 ns at the typical and 1.008
+ns at the fast one, and those of ``clk_ring`` 1.412, 0.869 and 0.562 ns (record
+run of p2). The table in section Clocks gives release 1.1's.
 
 Clocks
 ------

@@ -203,3 +203,111 @@ them without a corner. The ECO revision was tabled but not diagnosed
 separately.
 
 .. include:: power_11.rst
+
+Release 1.2
+-----------
+
+The base revision of release 1.2 is run p2 (flow of commit 367774a, hand-off
+constraints of 6151675, record run from a checkout of 6151675), with the RTL's clock gating (run
+record Clock gating) and the planned clock tree (run record Clock tree). Its
+record run, ``signoff run signoff/rdp.toml --record``, DRC included, ended
+``SIGNOFF PASS rdp: 30 passed``, with the goal of at most 40.0 mW met at
+15.22 mW. The project's estimate read 14.64 mW on p2's clock stage, 3.8% low,
+against 1.6% low on c6's (run record Power estimate). The Doppler revision of
+1.2 had not finished its record run when these figures were written.
+
+Release 1.1 against release 1.2, from the report of each record run (typical
+corner for power, slow corner for setup and fast for hold):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - release 1.1 (c6f)
+     - release 1.2 (p2)
+   * - power on the workload (mW)
+     - 47.89
+     - 15.22
+   * - clock network (mW)
+     - 25.48
+     - 3.68
+   * - flops (mW)
+     - 16.63
+     - 5.09
+   * - logic (mW)
+     - 3.22
+     - 3.88
+   * - SRAMs (mW)
+     - 2.56
+     - 2.56
+   * - leakage (mW)
+     - 0.021
+     - 0.018
+   * - internal (mW)
+     - 36.63
+     - 10.19
+   * - switching (mW)
+     - 11.23
+     - 5.02
+   * - setup WNS, func, slow (ns)
+     - 0.024
+     - 0.142
+   * - hold WNS, func, fast (ns)
+     - 0.074
+     - 0.076
+   * - mean clk_core arrival, typical (ns)
+     - 1.948
+     - 1.548
+   * - mean clk_core arrival, slow (ns)
+     - 3.110
+     - 2.505
+   * - clock skew (ns)
+     - 0.571
+     - 1.001
+   * - port-register skew (ns)
+     - 0.287
+     - 0.475
+   * - clock slew, typical (ps)
+     - 122.8
+     - 144.7
+   * - registers
+     - 8,609
+     - 8,737
+   * - placed cells
+     - 69,434
+     - 67,638
+   * - cell area (um2)
+     - 1,200,480
+     - 1,094,691
+   * - utilization (%)
+     - 50.38
+     - 48.28
+   * - IR drop, worst rail (%)
+     - 0.071
+     - 0.100
+   * - wire length (um)
+     - 4,348,894
+     - 4,358,302
+
+Power falls by 32.7 mW, 68%. The clock network takes 21.8 mW less: about 2,400 cells (legend of the
+routed picture) replace 3,499, with no delay
+buffers or dummy loads, leaves of ``sg13g2_buf_2`` and ``sg13g2_buf_4``, and
+the line buffer's 1,552 flops no longer clocked at every step. The flops take
+11.5 mW less, since 266 flops of ``clk_core`` run free instead of 1,475 and a
+step of the detector clocks 192 flops instead of 1,552. The logic takes 0.66 mW
+more, mostly the three read multiplexers of the line buffer's row stores.
+
+Setup at the slow corner improved to +0.142 ns from +0.024 ns. Three figures
+moved toward their limits and are still met: the clock slew at the typical
+corner is 144.7 ps against 150 ps, the port registers of ``clk_core`` lie
+within 0.475 ns of their mean against 0.5 ns, and the spread of all register
+arrivals (sign-off's clock skew) is 1.00 ns, because the tree builder balances
+neither the gated subtrees against each other nor the SRAM clocks, which are
+left early on purpose. The insertion delay of ``clk_core`` fell from 3.11 to
+2.50 ns at the slow corner. The IR drop is now fed at the top's TopMetal2
+crossings (Navsari-RDP integration, section Supply), so 0.100% is not
+comparable with 0.071%, which was fed over the whole stripes.
+
+The tables of ``make power-report`` on the record run of p2 are in
+``runs/power_12.rst``, by the same command as those of release 1.1.

@@ -270,11 +270,11 @@ as sign-off extracts them.
      - not run
      - not run
      - 1.028 (placement)
-   * - p2, 7f6c037, branches of the free registers, 14.64 mW estimated at the clock stage
-     - clock tree, routing
-     - -0.047 after the tree (flow-only ``scan_mode`` paths)
-     - -0.05 after the tree
-     - +0.100 (fast)
-     - not yet
-     - not yet
-     - 1.028 (placement)
+   * - p2, 7f6c037 to the closure stage, sizing stage of 367774a, branches of the free registers, 14.64 mW estimated at the clock stage, 15.22 mW signed off (record run of 6151675)
+     - sign-off
+     - +0.142
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.095 (routed, sign-off)

@@ -319,7 +319,7 @@ REPAIR = (
     ("hold", re.compile(r"hold\d+$"), "hold cells (``hold*``)"),
     ("setup", re.compile(r"(rebuffer|split|clone)\d+$"), "setup repair (``rebuffer*``, ``split*``, ``clone*``)"),
     ("wire", re.compile(r"(wire|max_length)\d+$"), "long wires (``wire*``, ``max_length*``)"),
-    ("cap", re.compile(r"max_cap\d+$"), "capacitance (``max_cap*``)"),
+    ("cap", re.compile(r"(max_cap|capacitance_buffer)\d+$"), "capacitance (``max_cap*``, ``capacitance_buffer*``)"),
     ("slew", re.compile(r"load_slew\d+$"), "slew (``load_slew*``)"),
     ("fanout", re.compile(r"fanout\d+$"), "fanout (``fanout*``)"),
     ("port", re.compile(r"(input|output)\d+$"), "port buffers (``input*``, ``output*``)"),

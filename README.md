@@ -12,38 +12,43 @@ revision `rdp_eco` is the Doppler ECO patched onto the routed database.
 
 ![routed layout by unit](runs/6_final_units.png)
 
-The picture is the routed database of run c6, which release 1.1 patches, with
-each cell in the colour of the unit whose registers it feeds.
+The picture is the routed database of run p2, the base revision of release
+1.2, with each cell in the colour of the unit whose registers it feeds.
 
 ## Status
 
-Main builds release 1.2, which is in progress and not yet signed off. It is a
-lower-power grade of the same block (function, ports, outline and targets),
-its base implemented again from `rtl/` with a planned clock tree and more
-clock gating and the Doppler ECO run again on it. The settings copy fix is
-now in the RTL and has no ECO stage.
+Main builds release 1.2, a lower-power grade of the same block (function,
+ports, outline, macros and targets), its base implemented again from `rtl/`
+with more clock gating in the RTL and a planned clock tree (run records
+[Power](runs/power.rst), [Clock gating](runs/clock_gating.rst) and
+[Clock tree](runs/clock_tree.rst)). The settings copy fix is now in the RTL
+and has no ECO stage.
 
-Until the record runs of 1.2 replace them, the figures below are those of
-release 1.1 (commit a2a6f3a), from its record runs of e9b7009 and its release
-runs of a2a6f3a, which ended SIGNOFF PASS for both revisions. Release 1.1 is
-rebuilt with `git checkout a2a6f3a` and the same make commands (run record
-[Releases](runs/releases.rst), which gives the runs of every release).
+The base revision `rdp` of 1.2 (run p2) is **signed off**: its record run,
+`signoff run signoff/rdp.toml --record` from a checkout of 6151675, DRC
+included, ended `SIGNOFF PASS rdp: 30 passed` and wrote
+`runs/signoff.csv`. The Doppler revision `rdp_eco` of 1.2 is built and its own
+checks pass, but its record run had not finished, so it is **not yet signed
+off** in 1.2. Release 1.1 (commit a2a6f3a, both revisions signed off) is
+rebuilt with `git checkout a2a6f3a` and the same make commands, and its
+figures are in the run record [Releases](runs/releases.rst). A release run of
+1.2 from an empty build folder has not been made.
 
-| target | limit | `rdp` (c6f) | `rdp_eco` (e4f) |
+| target | limit | `rdp`, release 1.2 (p2) | `rdp`, release 1.1 (c6f) |
 |---|---|---|---|
-| setup, `func`, slow / typical / fast | WNS >= 0 | +0.024 / +2.077 / +2.613 ns | +0.025 / +2.079 / +2.614 ns |
-| hold, `func`, slow / typical / fast | WNS >= 0 | +0.258 / +0.144 / +0.074 ns | +0.261 / +0.146 / +0.075 ns |
-| setup slow / hold fast, `shift` | WNS >= 0 | +11.89 / +0.074 ns | +11.89 / +0.075 ns |
-| slew, capacitance, fanout | Liberty limits, 8 | 0 pins over, worst 63.47 fF of 64 | 0 pins over, worst 63.47 fF of 64 |
-| clock slew, typical corner | 150 ps | 122.8 ps, 0 of 8,609 pins over | 122.8 ps, 0 of 8,610 pins over |
-| port-register skew, `clk_core` | 0.5 ns | 0.287 ns | 0.286 ns |
-| IR drop per rail | 3% | 0.071% (0.85 mV) | 0.071% (0.85 mV) |
-| power on the workload | none in 1.1, 40 mW goal in 1.2 | 47.9 mW | 47.9 mW |
+| power on the workload, typical corner | 40.0 mW (1.2 goal) | 15.2 mW, clock network 3.7 mW | 47.9 mW, clock network 25.5 mW |
+| setup, `func`, slow / typical / fast | WNS >= 0 | +0.142 / +1.763 / +2.423 ns | +0.024 / +2.077 / +2.613 ns |
+| hold, `func`, fast / typical / slow | WNS >= 0 | +0.076 / +0.168 / +0.277 ns | +0.074 / +0.144 / +0.258 ns |
+| setup slow / hold fast, `shift` | WNS >= 0 | +12.03 / +0.076 ns | +11.89 / +0.074 ns |
+| slew, capacitance, fanout | Liberty limits, 8 | met | met |
+| clock slew, typical corner | 150 ps | 144.7 ps | 122.8 ps |
+| port-register skew, `clk_core` | 0.5 ns | 0.475 ns | 0.287 ns |
+| IR drop, worst rail | 1% (block's share of 3%) | 0.100% (1.20 mV), fed at the top's straps | 0.071%, fed over the whole stripes |
 | DRC (main decks), LVS, antennas, routing | no violation | none | none |
-| equivalence with the RTL | proved | proved; against the RTL, 129 of 29,179 points rest on random cycles | proved; 129 of 29,182 points on random cycles |
-| testbench; coverage; mutants | every run; 90%; 85% and 70% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 95% | 16 of 16, 24 gate-level runs; 100% lines, 99.2% branches; 93.3% and 95% |
+| equivalence with the RTL | proved | proved | proved |
+| testbench; coverage; mutants | every run; 90%; 85% and 70% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 95% | the same |
 | pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | 2,600 cycles |
-| utilization; outline | 52%; 3:2, notch W/3 by H/3 | 52.67% at the placement of c6; 2,779.2 x 1,852.8 um, notch 926.4 x 617.6 um | as `rdp` (outline frozen) |
+| cell area; utilization (sign-off's, core box) | 52% at placement | 1.095 mm2; 48.3% | 1.200 mm2; 50.4% |
 
 The DRC leaves out the kit's extra rules, as sign-off does at a release for a
 design of over 10,000 cells, and density is not checked because the layout
@@ -88,4 +93,5 @@ run. The last measured run took about 14 minutes (CI run of 65d294f).
 * [Navsari-RDP design review](doc/design_review.rst): faults found in review and the runs that cover them
 * Run records: [Runs](runs/runs.rst), [Releases](runs/releases.rst), [Synthesis and sizing](runs/synthesis.rst), [Placement of the full design](runs/placement.rst),
   [Clock tree, routing and the first sign-off runs](runs/routing.rst), [Timing closure](runs/closure.rst), [ECO revision on the closed base](runs/eco.rst),
-  [Mutant survivors](runs/mutants.rst), [Settings copy fix (release 1.1)](runs/settings_fix.rst)
+  [Mutant survivors](runs/mutants.rst), [Settings copy fix (release 1.1)](runs/settings_fix.rst), [Power](runs/power.rst),
+  [Power estimate](runs/power_estimate.rst), [Clock gating](runs/clock_gating.rst), [Clock tree](runs/clock_tree.rst)
