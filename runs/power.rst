@@ -213,8 +213,9 @@ record Clock gating) and the planned clock tree (run record Clock tree). Its
 record run, ``signoff run signoff/rdp.toml --record``, DRC included, ended
 ``SIGNOFF PASS rdp: 30 passed``, with the goal of at most 40.0 mW met at
 15.22 mW. The project's estimate read 14.64 mW on p2's clock stage, 3.8% low,
-against 1.6% low on c6's (run record Power estimate). The Doppler revision of
-1.2 had not finished its record run when these figures were written.
+against 1.6% low on c6's (run record Power estimate). The Doppler revision's record run, on the Doppler ECO of p2
+(76 cells added or moved), ended ``SIGNOFF PASS rdp_eco: 31 passed`` at
+15.23 mW.
 
 Release 1.1 against release 1.2, from the report of each record run (typical
 corner for power, slow corner for setup and fast for hold):

@@ -24,31 +24,32 @@ with more clock gating in the RTL and a planned clock tree (run records
 [Clock tree](runs/clock_tree.rst)). The settings copy fix is now in the RTL
 and has no ECO stage.
 
-The base revision `rdp` of 1.2 (run p2) is **signed off**: its record run,
-`signoff run signoff/rdp.toml --record` from a checkout of 6151675, DRC
-included, ended `SIGNOFF PASS rdp: 30 passed` and wrote
-`runs/signoff.csv`. The Doppler revision `rdp_eco` of 1.2 is built and its own
-checks pass, but its record run had not finished, so it is **not yet signed
-off** in 1.2. Release 1.1 (commit a2a6f3a, both revisions signed off) is
+Both revisions of 1.2 are **signed off**. The record runs from a checkout of
+6151675, DRC included, ended `SIGNOFF PASS rdp: 30 passed` on the base
+revision (run p2) and `SIGNOFF PASS rdp_eco: 31 passed` on the Doppler
+revision (the Doppler ECO on p2, 76 cells added or moved), and wrote
+`runs/signoff.csv`. The project's own checks pass on both. Release 1.1 (commit a2a6f3a, both revisions signed off) is
 rebuilt with `git checkout a2a6f3a` and the same make commands, and its
-figures are in the run record [Releases](runs/releases.rst). A release run of
-1.2 from an empty build folder has not been made.
+figures are in the run record [Releases](runs/releases.rst). A release run of 1.2
+from a clean clone with an empty build folder has not been made yet, and the
+hand-off sets of 1.2 have not been gathered.
 
-| target | limit | `rdp`, release 1.2 (p2) | `rdp`, release 1.1 (c6f) |
-|---|---|---|---|
-| power on the workload, typical corner | 40.0 mW (1.2 goal) | 15.2 mW, clock network 3.7 mW | 47.9 mW, clock network 25.5 mW |
-| setup, `func`, slow / typical / fast | WNS >= 0 | +0.142 / +1.763 / +2.423 ns | +0.024 / +2.077 / +2.613 ns |
-| hold, `func`, fast / typical / slow | WNS >= 0 | +0.076 / +0.168 / +0.277 ns | +0.074 / +0.144 / +0.258 ns |
-| setup slow / hold fast, `shift` | WNS >= 0 | +12.03 / +0.076 ns | +11.89 / +0.074 ns |
-| slew, capacitance, fanout | Liberty limits, 8 | met | met |
-| clock slew, typical corner | 150 ps | 144.7 ps | 122.8 ps |
-| port-register skew, `clk_core` | 0.5 ns | 0.475 ns | 0.287 ns |
-| IR drop, worst rail | 1% (block's share of 3%) | 0.100% (1.20 mV), fed at the top's straps | 0.071%, fed over the whole stripes |
-| DRC (main decks), LVS, antennas, routing | no violation | none | none |
-| equivalence with the RTL | proved | proved | proved |
-| testbench; coverage; mutants | every run; 90%; 85% and 70% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 95% | the same |
-| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | 2,600 cycles |
-| cell area; utilization (sign-off's, core box) | 52% at placement | 1.095 mm2; 48.3% | 1.200 mm2; 50.4% |
+| target | limit | `rdp` (p2) | `rdp_eco` | `rdp`, release 1.1 (c6f) |
+|---|---|---|---|---|
+| power on the workload, typical corner | 40.0 mW (1.2 goal) | 15.2 mW, clock network 3.7 mW | 15.2 mW, clock network 3.7 mW | 47.9 mW, clock network 25.5 mW |
+| setup, `func`, slow / typical / fast | WNS >= 0 | +0.142 / +1.763 / +2.423 ns | +0.142 / +1.762 / +2.422 ns | +0.024 / +2.077 / +2.613 ns |
+| hold, `func`, fast | WNS >= 0 | +0.076 ns | +0.076 ns | +0.074 ns |
+| setup slow / hold fast, `shift` | WNS >= 0 | +12.03 / +0.076 ns | +12.02 / +0.076 ns | +11.89 / +0.074 ns |
+| slew, capacitance, fanout | Liberty limits, 8 | met | met | met |
+| clock slew, typical corner | 150 ps | 144.7 ps | 144.7 ps | 122.8 ps |
+| port-register skew, `clk_core` | 0.5 ns | 0.475 ns | 0.476 ns | 0.287 ns |
+| IR drop, worst rail | 1% (block's share of 3%) | 0.100%, fed at the top's straps | 0.100% | 0.071%, over the whole stripes |
+| DRC (main decks), LVS, antennas, routing | no violation | none | none | none |
+| equivalence with the RTL | proved | proved | proved | proved |
+| cells added or moved by the ECO | 300 | - | 76 | - |
+| testbench; coverage; mutants | every run; 90%; 85% and 70% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 95% | passed | as 1.2 |
+| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | 2,600 cycles | 2,600 cycles |
+| cell area; utilization (sign-off's, core box) | 52% at placement | 1.095 mm2; 48.3% | 1.096 mm2; 48.3% | 1.200 mm2; 50.4% |
 
 The DRC leaves out the kit's extra rules, as sign-off does at a release for a
 design of over 10,000 cells, and density is not checked because the layout
