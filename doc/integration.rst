@@ -7,12 +7,12 @@ and one supply pair on TopMetal1. Two revisions are built on the same
 floorplan, the base revision and the ECO revision ``rdp_eco``, and they share
 the outline, the pins and the clock tree. Ports, protocols and the ring
 register map are given in Navsari-RDP interface, and the function, the
-floorplan and the limits in Navsari-RDP specification. Both revisions of
-release 1.1 are signed off. Release 1.2, a lower-power grade of the block with
-the same ports, pins and outline, is being built and is not yet signed off.
-The figures below are therefore those of release 1.1 or of earlier runs, each
-with its run (section Sign-off status), apart from one estimate of release 1.2
-in section Power.
+floorplan and the limits in Navsari-RDP specification. Release 1.2, a
+lower-power grade of the block with the same ports, pins and outline, is signed
+off in both revisions. The figures below are those of its record runs, on run
+p2 for the base revision and on the Doppler ECO of p2 for the Doppler revision
+(section Sign-off status). Figures of release 1.1 are kept only for
+comparison, and each is labelled with its run.
 
 Outline
 -------
@@ -45,21 +45,22 @@ from the die's southwest corner.
        11.34 um on the south edge, 11.94 um on the north edge and 14.26 um on
        the notch's horizontal edge
    * - utilization after routing, cells and macros
-     - 56.8% of the notched core, 50.4% of the core's bounding box
-       (record run of c6)
+     - 54.5% of the notched core, 48.3% of the core's bounding box
+       (record run of p2)
 
 The core is the die inset by 10.08 um on the vertical edges and 11.34 um on
 the horizontal ones. Its north edge and the notch's horizontal edge are then
 pulled in to the row grid (3.78 um pitch from the core's south edge), which
 gives the larger insets there. The core corners above are those of the rows in
-the final DEF of c6.
+the final DEF of p2, whose die area, rows, pins and stripes equal those of c6f
+(release 1.1) and of the Doppler revision, compared item by item.
 
-The routed design has 1.199 mm2 of standard cells (antenna diodes included)
-and 1.343 mm2 of macros. Sign-off divides them by the core's bounding box
-(5.048 mm2), and the specification by the notched core. The specification's
-52% applies at placement, where the outline was set (51.98% with
-``make check-floorplan`` at dca9c4a, 52.67% on c6's placement), before the clock tree, the hold cells
-and the repair buffers are added.
+The routed design has 1.095 mm2 of standard cells (antenna diodes included)
+and 1.343 mm2 of macros (record run of p2). Sign-off divides them by the core's
+bounding box (5.048 mm2), and the specification by the notched core. The
+specification's 52% applies at placement, where the outline was set (51.98%
+with ``make check-floorplan`` at dca9c4a, 53.01% on p2's placement), before the
+clock tree, the hold cells and the repair buffers are added.
 
 The notch lies outside the die polygon. The LEF abstract has the bounding box
 as its size, and gives the notched outline as a polygon on the OVERLAP layer.
@@ -111,8 +112,8 @@ section Pin order.
 Both notch groups start 20 um from the notch's inner corner. The south group is
 centred between the two bank groups, and the west group starts 40.32 um above
 the top of group A (y = 1,041.84). No pin lies on the north or east edges. The
-positions are those of the final DEF of c6 and of the floorplan script that
-places them.
+positions are those of the final DEF and the abstract of p2, both unchanged from
+c6f, and of the floorplan script that places them.
 
 Supply
 ------
@@ -121,7 +122,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
 vertical TopMetal1 stripes of its power grid, 4.0 um wide on a 75.6 um pitch
 for each net, with ``VDD`` and ``VSS`` alternating 37.8 um apart. The stripes
 run over the height of the core west of the notch, and end just below the
-notch east of it. The final DEF of c6 has 36 ``VDD`` and 37 ``VSS`` stripes,
+notch east of it. The final DEF of p2 has 36 ``VDD`` and 37 ``VSS`` stripes,
 the first ``VSS`` stripe centred at x = 23.68 and the first ``VDD`` stripe at
 x = 61.48. The SRAM supplies join inside the block (``VDD!`` and
 ``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``), so the top provides no second
@@ -168,11 +169,12 @@ of the straps, in um from the die's southwest corner.
 The two rails alternate 75 um apart, as the block's stripes do, and take 20 um
 of every 150 um of TopMetal2 (13%), so most of the layer over the block
 remains for the top's wires. The block's own drop does not call for a finer
-pitch. A stripe carries about 1.1 mA (the 40 mA of release 1.1 over 36 ``VDD``
-stripes), and between two straps 150 um apart it has 0.79 ohm (4 um of
-TopMetal1 at 0.021 ohm/sq), so a uniformly loaded span drops about 9 uV at its
-middle. The width and pitch are therefore the top's choice for its own share
-of the drop, and sign-off measures the block with the ones given.
+pitch. A stripe carries about 0.35 mA (12.7 mA, the 15.22 mW of the record run
+of p2 at 1.2 V, over 36 ``VDD`` stripes), and between two straps 150 um apart
+it has 0.79 ohm (4 um of TopMetal1 at 0.021 ohm/sq), so a uniformly loaded span
+drops about 3 uV at its middle. The width and pitch are therefore the top's
+choice for its own share of the drop, and sign-off measures the block with the
+ones given.
 
 Straps above y = 1,235.2 cross the notch, where the block has no stripes.
 East of the notch the stripes end at y = 1,233.56, so they meet only the eight
@@ -186,9 +188,10 @@ include it. ``make feed-points`` writes it with ``scripts/feed_points.tcl``
 from the TopMetal1 stripes of the routed database (``build/rdp/6_final.odb``,
 or ``ROUTED_DB``), and stops if a rail has no stripes or no crossing. The
 Doppler ECO leaves the grid as the base flow built it, so one file serves both
-revisions. In release 1.1 the routed databases of the base flow and of both
-revisions gave the same points. Sign-off feeds each point over a square of the
-stripe's width (4 x 4 um), a little less than the 4 x 10 um crossing.
+revisions. The stripes are those of release 1.1, so the points are unchanged,
+and both record runs of release 1.2 fed 384 ``VDD`` and 396 ``VSS`` points.
+Sign-off feeds each point over a square of the stripe's width (4 x 4 um), a
+little less than the 4 x 10 um crossing.
 
 IR drop
 ~~~~~~~
@@ -205,34 +208,31 @@ SRAMs. The locked limits already set the bar at
 3%, which a configuration cannot set again, so the 1% stands in both sign-off
 configurations as a goal on ``ir_drop_pct``, the worse of the two rails.
 
-The drop is measured on the routed database of release 1.1's base revision
-(c6f), fed at the crossings (feed run) and, as release 1.1 was signed off,
-over the whole stripes (stripe run).
+The record runs of release 1.2 feed each rail at the crossings, as the feed
+run did on release 1.1's base revision (c6f).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 27 27
+   :widths: 28 10 20 20 22
 
    * - figure
      - limit
-     - at the crossings
-     - over the whole stripes
+     - ``rdp`` (p2)
+     - ``rdp_eco``
+     - release 1.1, ``rdp`` (c6f, feed run)
    * - static IR drop, ``VDD``
      - 1%
+     - 0.046% (0.55 mV)
+     - 0.046% (0.55 mV)
      - 0.056% (0.67 mV)
-     - 0.051% (0.61 mV)
    * - static IR drop, ``VSS``
      - 1%
+     - 0.100% (1.20 mV)
+     - 0.100% (1.20 mV)
      - 0.072% (0.86 mV)
-     - 0.071% (0.85 mV)
-   * - power on the workload, typical corner
-     - none
-     - 47.9 mW
-     - 47.9 mW
 
-Fed over the whole stripes, all of the drop lies in the grid below them, and
-the feed points add only the drop along the stripes, 0.06 mV on ``VDD`` and
-0.01 mV on ``VSS``. The worst drop of both rails is at a clock buffer.
+In both revisions of release 1.2 the worst drop of both rails is at the same
+buffer of the ``clk_core`` tree (``clkbuf_4_10_0_clk_core_root16428``).
 
 Power
 -----
@@ -246,46 +246,34 @@ bound for every workload.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 27 27
+   :widths: 25 20 18 18 19
 
    * - figure
      - goal of release 1.2
+     - ``rdp`` (p2)
+     - ``rdp_eco``
      - release 1.1, ``rdp`` (c6f)
-     - release 1.1, ``rdp_eco`` (e4f)
    * - power on the workload
      - at most 40.0 mW
+     - 15.22 mW
+     - 15.23 mW
      - 47.89 mW
-     - 47.90 mW
    * - clock network
      - at most 25.5 mW
-     - 25.48 mW
+     - 3.68 mW
+     - 3.69 mW
      - 25.48 mW
    * - SRAMs
      - none
      - 2.56 mW
      - 2.56 mW
+     - 2.56 mW
 
-The figures of release 1.1 are from its record runs, and both sign-off
+Every figure is from the record run of its revision, and both sign-off
 configurations of release 1.2 hold the goals (``power_mw`` and
-``clock_power_mw``). More than half of release 1.1's power was in the clock
-network. Most of it lay in the part of the tree that no gate stops, which the
-tree builder had filled with delay buffers, dummy loads and gate clones, and
-below the gate of the detector's line buffer, which was on in 89% of the
-cycles (run record Power). Release 1.2 gates the line buffer and the
-free-running stages in the RTL (run record Clock gating) and plans its clock
-tree (section Clocks and run record Clock tree).
-
-The base revision of release 1.2 (run p2) draws 15.22 mW on the workload, of
-which 3.68 mW is its clock network and 2.56 mW its SRAMs (record run of p2,
-from a checkout of 6151675). The Doppler revision draws 15.23 mW, 3.69 mW of it in
-the clock network (its record run from the same checkout). The project's own estimate
-(``make power-estimate``) gave 14.64 mW on p2's clock-stage database, 3.8%
-below sign-off (run record Power estimate).
-
-The mean arrivals of ``clk_core`` at the registers of release 1.2's base
-revision are 2.505 ns at the slow corner, 1.548 ns at the typical and 1.008
-ns at the fast one, and those of ``clk_ring`` 1.412, 0.869 and 0.562 ns (record
-run of p2). The table in section Clocks gives release 1.1's.
+``clock_power_mw``). The clock network draws less because of the gating added
+to the RTL and the planned tree of section Clocks (run records Power and Clock
+gating).
 
 Clocks
 ------
@@ -333,10 +321,9 @@ clocks and 5% on-chip variation. Port delays count from the mean arrival of
 each clock at the block's registers (a reference pin inside the block) rather
 than from the clock pin, so the insertion delay of the block's clock tree lies
 outside the port budgets and has to be balanced at the top. The mean arrivals
-below are those of release 1.1, from the record run of its base revision
-(c6f), and are the same in both modes. Those of the Doppler revision (e4f)
-are within 1 ps of them. Release 1.2 has a new tree, whose arrivals its record
-runs will give.
+below are those of the record run of p2, the same in both modes, and those of
+the Doppler revision are within 0.3 ps of them. Release 1.1's ``clk_core``
+arrived at 3.110 ns at the slow corner (c6f).
 
 .. list-table::
    :header-rows: 1
@@ -347,19 +334,21 @@ runs will give.
      - typical
      - fast
    * - ``clk_core``
-     - 3.110 ns
-     - 1.948 ns
-     - 1.306 ns
+     - 2.505 ns
+     - 1.548 ns
+     - 1.008 ns
    * - ``clk_ring``
-     - 1.238 ns
-     - 0.774 ns
-     - 0.513 ns
+     - 1.412 ns
+     - 0.869 ns
+     - 0.562 ns
 
-In the same runs of release 1.1 the port registers of ``clk_core`` lie within
-0.287 ns (c6f) and 0.286 ns (e4f) of their mean arrival at the slow corner,
-against a limit of 0.5 ns, and those of ``clk_ring`` within 0.086 ns. The
-slowest clock pin at the typical corner has 122.8 ps of slew in both, against
-150 ps.
+In the same runs the port registers of ``clk_core`` lie within 0.475 ns (p2)
+and 0.476 ns (Doppler revision) of their mean arrival at the slow corner,
+against a limit of 0.5 ns, and those of ``clk_ring`` within 0.283 ns, against
+1.2 ns. The slowest clock pin at the typical corner has 144.7 ps of slew in
+both, against 150 ps. The clock skew, reported without a limit, is 1.001 ns in
+both (0.571 ns in c6f), because the tree builder balances neither the gated
+subtrees against each other nor the SRAM clocks.
 
 Resets
 ------
@@ -414,25 +403,25 @@ their pins and belong to no chain. In scan mode every SRAM has ``MEN`` = 0.
      - input
      - output
      - clock
-     - flops, base revision (c6)
+     - flops, base revision (p2)
    * - 0 to 6
      - ``scan_in[n]``
      - ``scan_out[n]``
      - ``clk_core``
-     - 1,200 each
+     - 1,218 on chains 0, 2 and 4, 1,219 on the others
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``clk_ring``
-     - 204
+     - 207
 
-The chain lengths are from ``make check-scan`` on the placement of c6, in which
-a 0011 pattern passes every chain. The ECO revision adds its seam flop to one
-of chains 0 to 6, which is then one flop longer. ``make eco-check-scan``
-shifts the ECO's chains with the same pattern, and it passes every chain, the
-flop on chain 2 (1,201 flops, ``make eco-checks`` on e4). Of
-the test modes only ``shift`` is constrained, and capture with ``scan_mode`` =
-1 is not timed. The project produces no test patterns.
+The chain lengths are from ``make check-scan`` on the placement of p2, in which
+a 0011 pattern passes every chain. The ECO revision adds its seam flop
+(``u_bank_address.seam_crossing``) to chain 2, which then has 1,219 flops, and
+``make eco-checks`` on its final database shifts every chain with the same
+pattern, which passes. Of the test modes only ``shift`` is constrained, and
+capture with ``scan_mode`` = 1 is not timed. The project produces no test
+patterns.
 
 Port budgets
 ------------
@@ -481,8 +470,10 @@ and the others are the block's own.
      - 20 ns from the pin, no removal check
 
 The sign-off check of the constraints finds every budget of the specification
-applied (record runs of release 1.1). How much of each period is left inside
-the block is given in Navsari-RDP interface, section Ports.
+applied at every corner (record runs of release 1.2), and the hand-off
+constraints widen those of ``clk_ring`` by 76 ps (section Constraints). How
+much of each period is left inside the block is given in Navsari-RDP
+interface, section Ports.
 
 Views
 -----
@@ -547,8 +538,7 @@ Port delays count from the register clock pin that ``at_mean_arrival``
 chooses with all three corners loaded, the register nearest the mean arrival
 at every corner. A top that reads the block flat names these pins with the
 block's instance path in front. The pins below are those of the hand-off
-constraints of release 1.1 (views of c6f and e4f). Release 1.2 has a new tree,
-and its views will name their own pins.
+constraints of release 1.2 (views of p2 and of its Doppler revision).
 
 .. list-table::
    :header-rows: 1
@@ -557,26 +547,31 @@ and its views will name their own pins.
    * - revision
      - clock
      - reference pin, both modes
-   * - ``rdp`` (c6f)
+   * - ``rdp`` (p2)
      - ``clk_core``
-     - ``u_sorter_b.entry_idx[79]$_DFF_P_/CLK``
+     - ``u_phase_a.point_x[10]$_DFF_P_/CLK``
    * - ``rdp``, ``rdp_eco``
      - ``clk_ring``
-     - ``u_ring.shifter[25]$_DFFE_PN0P_/CLK``
-   * - ``rdp_eco`` (e4f)
+     - ``u_ring.status[0]$_DFF_PN0_/CLK``
+   * - ``rdp_eco``
      - ``clk_core``
-     - ``u_sorter_b.entry_idx[76]$_DFF_P_/CLK``
+     - ``u_phase_a.gen_stage[2].side[19]$_DFF_P_/CLK``
 
-The hand-off constraints were checked on the views of c6 and e4, which take
-the same pins except ``u_sorter_a.entry_idx[164]$_DFF_P_/CLK`` for the Doppler
-revision's ``clk_core``. A sign-off session of one corner would choose the pin
-nearest that corner's mean, and those pins lie within 1.8 ps of it for
-``clk_core`` and 3.4 ps for ``clk_ring``. Timed from the hand-off files, setup
-and hold of every mode and corner of both revisions are within 1.9 ps of the
-record run of c6 and the ECO run of e4 (``signoff run --only timing`` on c6
-and e4). The worst setup is unchanged, +0.021 ns for the base and +0.022 ns
-for the Doppler revision, and the worst hold at the fast corner reads
-0.075 ns and 0.074 ns.
+The timer keeps one reference pin for a port's ``-max`` and ``-min`` delays.
+Where that pin lies more than 5 ps from the mean arrival at some corner,
+``flow/rdp/handoff_sdc.tcl`` raises the port's ``-max`` delay (an input's) or
+lowers its ``-min`` delay (an output's) by the pin's worst offset over the
+corners, rounded up to the picosecond, so that the budget holds in full at
+every corner. In release 1.2 only the ``clk_ring`` pin lies so far, up to
+76 ps before the mean, in both revisions. The ring inputs and ``scan_in[7]``
+therefore carry ``-max`` delays of 18.076 and 3.076 ns in ``func`` and
+10.076 ns in ``shift``, and ``ring_out`` and ``scan_out[7]`` a ``-min`` delay
+of -0.076 ns in both modes. The ports of ``clk_core`` keep their budgets.
+
+The record runs of release 1.2 time these hand-off files, which both list among
+their inputs. Timing from the hand-off files was compared with that of the
+sign-off runs only on the views of c6 and e4 (release 1.0.1), within 1.9 ps,
+and not on those of release 1.2.
 
 The lines of a hand-off file fall into three groups. The top replaces the
 block's assumptions about its surroundings with its own.
@@ -620,9 +615,9 @@ top reaches the model's delay arcs but not its checks. Those values are
 therefore taken again from the routed paths with the derates. For each input,
 data edge and clock, setup is the largest data path less clock latency plus
 the library's setup time, and hold the largest clock latency less data path
-plus the hold time. Without this the inputs of the models of c6 read 0.19 ns
-optimistic at the slow corner. The clock-to-output arcs stay nominal and take
-the top's derate like any cell.
+plus the hold time. Without this the inputs of the models of c6 (release
+1.0.1) read 0.19 ns optimistic at the slow corner. The clock-to-output arcs
+stay nominal and take the top's derate like any cell.
 
 The models leave out:
 
@@ -632,15 +627,16 @@ The models leave out:
 * the bound on the reset pins. The constraints bound ``rst_core_n`` and
   ``rst_ring_n`` by ``set_max_delay`` without clock latency (8.333 ns in
   ``func``, 20 ns in ``shift``), and the model gives them a recovery check
-  against the clock at nominal delay instead, which reads 0.46 to 3.0 ns more
-  slack than the bound in the models of c6;
+  against the clock at nominal delay instead, which reads 0.39 to 2.35 ns more
+  slack than the bound in the models of p2;
 * input slew. Setup and hold are single values, and clock-to-output delays
   depend on the load alone, so the slew of the top's drivers, on the clock
   pins above all, is not seen (up to 0.10 ns at the slow corner with
-  ``sg13g2_buf_4`` drivers, models of c6);
+  ``sg13g2_buf_4`` drivers in the models of c6 of release 1.0.1, not measured
+  on release 1.2);
 * pulse-width checks, and the clock tree itself, which the model gives only as
   its insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``,
-  2.58 to 3.27 ns on ``clk_core`` at the slow corner in the models of c6);
+  1.39 to 2.59 ns on ``clk_core`` at the slow corner in the models of p2);
 * capture with ``scan_mode`` = 1, which has no constraints.
 
 The models list ``VDD`` and ``VSS`` as input pins of no capacitance, and the
@@ -682,24 +678,25 @@ are in ``build/REV/model_check/MODE_CORNER.rpt``.
      - tolerance in ``func``
      - port and path
    * - slow
-     - 0.101 ns
+     - 0.075 ns
      - 0.167 ns
-     - ``scan_out[5]``, register to output, setup
+     - ``ring_out``, register to output, setup
    * - typical
-     - 0.047 ns
+     - 0.032 ns
      - 0.167 ns
-     - ``tgt_valid``, register to output, setup
+     - ``ring_out``, register to output, setup
    * - fast
-     - 0.016 ns
+     - 0.009 ns
      - 0.167 ns
-     - ``map_ready``, register to output, setup
+     - ``ring_out``, register to output, setup
 
 Both revisions pass at every corner in both modes, the ECO revision with the
 same worst differences within 0.1 ps, and every capacitance agrees within
-0.05 fF (``make check-models`` on c6, ``make eco-check-models`` on e4). A ``func`` model of
-the fast corner written from the slow corner's parasitics fails the check on
-54 input capacitances, ``clk_core`` at 165.7 fF against 138.1 fF, and this is
-planted as a fault of sign-off.
+0.05 fF (``make check-models`` on p2, ``make eco-check-models`` on its
+Doppler revision). A ``func`` model of the fast corner written from the slow
+corner's parasitics is planted as a fault of sign-off. In the record run of p2
+it failed the check on 54 input capacitances and one slack, ``clk_core`` at
+117.6 fF against 96.4 fF.
 
 Parasitics, abstract and netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -853,16 +850,18 @@ freeze the macros' places, which ``make eco-checks`` compares with the base.
 Both configurations include the feed points of section Supply and carry the
 goals of sections Supply and Power.
 
-Release 1.1 laid the settings copy fix into the routed databases of release
-1.0.1 by an ECO of its own, and its revisions are rebuilt from its commit
-with that commit's targets (run record Releases).
+Release 1.1 had laid the settings copy fix into the routed databases of
+release 1.0.1 by an ECO of its own, which release 1.2 no longer needs, since
+the fix is in ``rtl/`` (run record Releases).
 
 Sign-off status
 ---------------
 
-Release 1.1 is signed off in both revisions, and its sign-off pending list is
-empty. Release 1.2 has no record run yet. Every release with its record and
-release runs is listed in the run record Releases.
+Release 1.2 is signed off in both revisions by record runs with DRC included,
+30 checks passed on run p2 and 31 on its Doppler ECO, whose configuration adds
+the frozen check. The sign-off pending list is empty. The release run of 1.2
+is made separately, and its row below gives the result. Every release with its
+record and release runs is listed in the run record Releases.
 
 Runs
 ~~~~
@@ -899,19 +898,23 @@ project check with its database.
        ``signoff/rdp.toml`` of a3f6e11 whose build folder is that database:
        power, IR drop and the goal on ``ir_drop_pct`` pass, and the other
        three goals have no figure in so short a run
-   * - stripe run
-     - the same database
-     - ``signoff run --only power,ir`` with the same copy without
-       ``signoff/feed.toml``: both pass
-   * - run p2
-     - the clock-stage database of release 1.2's base flow with the clock
-       branches (run record Clock tree)
-     - ``make power-estimate POWER_STAGE=4_cts`` only, no sign-off run
+   * - record run of p2
+     - the routed database of run p2 (release 1.2's base), checkout of 6151675
+     - the complete ``signoff run signoff/rdp.toml --record``, DRC included:
+       SIGNOFF PASS, 30 checks passed
+   * - record run of the Doppler ECO on p2
+     - the Doppler ECO on p2 (76 cells added or moved), checkout of 6151675
+     - the complete ``signoff run signoff/rdp_eco.toml --record``, DRC
+       included: SIGNOFF PASS, 31 checks passed
+   * - release run of 1.2
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean clone
+       with an empty build folder
+     - RELEASE-RUN-RESULT
 
 Figures
 ~~~~~~~
 
-The figures are those of the record runs of release 1.1. IR drop and power
+The figures are those of the record runs of release 1.2. IR drop and power
 are given in sections Supply and Power, clock arrivals and skew in section
 Clocks, and the scan chains in section Scan access.
 
@@ -921,40 +924,40 @@ Clocks, and the scan chains in section Scan access.
 
    * - figure
      - limit
-     - ``rdp`` (c6f)
-     - ``rdp_eco`` (e4f)
+     - ``rdp`` (p2)
+     - ``rdp_eco`` (Doppler ECO on p2)
    * - setup in ``func``, slow, typical, fast
      - WNS >= 0
-     - +0.024, +2.077, +2.613 ns
-     - +0.025, +2.079, +2.614 ns
+     - +0.142, +1.763, +2.423 ns
+     - +0.142, +1.762, +2.422 ns
    * - hold in ``func``, slow, typical, fast
      - WNS >= 0
-     - +0.258, +0.144, +0.074 ns
-     - +0.261, +0.146, +0.075 ns
+     - +0.277, +0.168, +0.076 ns
+     - +0.277, +0.168, +0.076 ns
    * - setup and hold in ``shift``
      - WNS >= 0
-     - +11.89 ns slow, +0.074 ns fast
-     - +11.89 ns slow, +0.075 ns fast
+     - +12.03 ns slow, +0.076 ns fast
+     - +12.02 ns slow, +0.076 ns fast
    * - slew, capacitance, fanout
      - Liberty limits and 8, SRAM inputs in their table range
-     - 0 pins over, worst capacitance 63.47 fF of 64 fF
-     - 0 pins over, worst capacitance 63.47 fF of 64 fF
+     - 0 pins over, worst capacitance 60.94 fF of 64 fF
+     - 0 pins over, worst capacitance 60.94 fF of 64 fF
    * - ports
      - a buffer at each port
      - 0 ports meet logic directly
      - 0 ports meet logic directly
    * - clock slew at the typical corner
      - 150 ps
-     - 122.8 ps, 0 of 8,609 pins over
-     - 122.8 ps, 0 of 8,610 pins over
+     - 144.7 ps, 0 of 8,737 pins over
+     - 144.7 ps, 0 of 8,738 pins over
    * - port budgets in the constraints
      - the specification's
      - applied
      - applied
    * - cells, buffers and ties aside
      - 96,000 (the size check's ceiling), 64,000 planned by sign-off
-     - 46,434
-     - 46,128
+     - 46,608
+     - 46,597
    * - LVS, antennas, routing opens and shorts
      - none
      - none
@@ -962,9 +965,9 @@ Clocks, and the scan chains in section Scan access.
    * - equivalence of the final netlist with the synthesised one, and with
        the RTL
      - proved
-     - proved, and against the RTL 129 of 29,179 compare points rest on
+     - proved, and against the RTL 130 of 29,563 compare points rest on
        random cycles
-     - proved, and against the RTL 129 of 29,182 compare points rest on
+     - proved, and against the RTL 130 of 29,566 compare points rest on
        random cycles
    * - DRC, the kit's main decks
      - no violation
@@ -972,17 +975,17 @@ Clocks, and the scan chains in section Scan access.
      - clean, without the extra rules and density
    * - cells added or moved from the base flow's database
      - 300
-     - 40 (the settings copy fix)
-     - 127 (the Doppler patch and the fix)
+     - not counted, since this is the base flow's database
+     - 76 (the Doppler patch, all added)
    * - frozen ports, pins, pin order, outline and clock tree
      - kept
-     - kept, 5 new sinks listed
-     - kept, 6 new sinks listed
+     - not checked, since the configuration freezes nothing
+     - kept, 1 new sink listed (the seam flag)
    * - testbench on the RTL and both netlists, coverage, mutants
      - every run, 90%, 85% and 70%
      - 16 of 16, 24 gate-level runs, 100% of lines, 99.7% of branches,
        93.3% and 95%
-     - 16 of 16, 24 gate-level runs, 100% of lines, 99.2% of branches,
+     - 16 of 16, 24 gate-level runs, 100% of lines, 99.1% of branches,
        93.3% and 95%
    * - pairing time at 64 peaks per map
      - 4,096 cycles (3,072 at ``PEAKS`` = 48)
@@ -999,36 +1002,42 @@ What sign-off and the project's checks leave out:
   checked, because the layout has no fill. The top adds fill.
 * The SRAMs are the kit's black boxes: DRC and LVS check their pins and the
   metal around them, not their inside.
-* The check of the final netlist against the RTL passes with 129 compare
+* The check of the final netlist against the RTL passes with 130 compare
   points resting on random cycles rather than a proof (record runs of
-  release 1.1).
-* Three mutants survive sign-off's mutant class, above the bars:
-  ``u_config.active`` and ``u_detector.cell_end`` never reset, and list A's
-  read enable stuck at 1. Assertions in the RTL catch the first two in every
-  bench run on the RTL, but the mutant class simulates a netlist without
-  assertions. The third has no check, and the proof that its consumer never
-  sees it was undecided (run record Mutant survivors).
+  release 1.2).
+* Three mutants survive sign-off's mutant class in the record runs of release
+  1.2, above the bars: ``u_config.active`` and ``u_detector.cell_end`` never
+  reset, and list A's read enable stuck at 1. Assertions in the RTL catch the
+  first two in every bench run on the RTL, but the mutant class simulates a
+  netlist without assertions. The third has no check, and the proof that its
+  consumer never sees it was undecided (run record Mutant survivors).
+* Of 38 hand mutants of the clock-gate enables of release 1.2, 6 survive the
+  bench. Five change no port and cost power only, and D7 (``bin0_above``
+  loaded at every cycle) is a miss of the bench (run record Mutant survivors,
+  section Clock gate enables).
 * The staged reset of the ring's settings (Navsari-RDP specification, section
   Resets) rests on synchroniser timing that neither RTL nor zero-delay
   gate-level simulation models (metastability), and its scan-mode bypass is
   not exercised by the bench (run record Settings copy fix).
 * Of the test modes only ``shift`` is timed. Capture with ``scan_mode`` = 1
   is not, and the project produces no test patterns.
-* The drop at the top's feed points is measured on release 1.1's base
-  revision (c6f) only. The Doppler revision has the same stripes and feed
-  points, and its drop over the whole stripes equalled the base's, but it has
-  not been run with the feed points. No top-level grid has been analysed.
+* Both revisions of release 1.2 are measured with the feed points of
+  ``signoff/feed.toml`` in their record runs, but no top-level grid has been
+  analysed.
 * Power is measured at the typical corner on one workload, from a simulation
   without cell delays, so glitch power, the other corners and other
   workloads are left out.
-* The planned tree of release 1.2 leaves the SRAM clocks early and does not
-  balance the subtrees behind the clock gates against each other, so its
-  registers spread wider in arrival than those of run c6 (run p2, run record
-  Clock tree).
-* The project's power estimate reads 1.6% low before routing, against
-  sign-off of release 1.1 on the clock stage of run c6, and a database whose
-  later stages add other cells will differ by another amount (run record
-  Power estimate).
+* The planned tree of release 1.2 leaves a clock skew of about 1.0 ns
+  (section Clocks), and its clock slew (144.7 of 150 ps) and ``clk_core``
+  port registers (0.475 of 0.5 ns) lie close to their limits (record runs of
+  release 1.2). The sizing stage of p2 left 4 clock sinks over the flow's own
+  bar of 0.235 ns at the slow corner, which sign-off passes.
+* The repair margins are those of release 1.1, and the repair buffers take
+  about 2.7 mW by the project's estimate on p2's clock stage (3.19 mW in the
+  record run of p2, run record Power).
+* ``make power-estimate`` gave 14.64 mW on p2's clock-stage database, 3.8%
+  below sign-off (1.6% on c6's), and a database whose later stages add other
+  cells will differ by another amount (run record Power estimate).
 
 A top-level placer that reads only the abstract's size treats the notch as the
 block's. It must honour the OVERLAP outline to place the FFT's buffer memory
