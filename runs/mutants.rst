@@ -300,6 +300,31 @@ built with the options of the sign-off bench and ran all 12 runs of
 ``design.json``. The first failure is that of ``workload`` where it fails, and
 otherwise that of the first run named.
 
+The rows of D7 and D8 are from 2321a5a, which adds a frame to the ``edges``
+case (see Survivors). On 2321a5a every D mutant was applied again to its own
+copy of the tree (``build/dseries/ID/src``) and run with ``signoff run
+signoff/rdp.toml --only design,bench -j 4``, and the unmutated tree passed all
+12 runs with ``signoff run signoff/rdp.toml --only lock,design,bench -j 4``.
+Only D7 and D8 changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - mutant
+     - runs that fail on 40a7e85
+     - runs that fail on 2321a5a
+   * - D7
+     - none
+     - ``edges``
+   * - D8
+     - ``reset_both``
+     - ``edges``, ``reset_both``
+
+The others fail the same runs with the same first failure, except that the
+copy of D4 (stores read at the write bin + 3) gives record 1 as
+04a03704c1410790.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 20 40
@@ -334,12 +359,12 @@ otherwise that of the first run named.
      - record 1 is 8000000000000000, expected 027315d448fe0140
    * - D7
      - ``bin0_above`` gate stuck at 1
-     - none
-     - every run passes
+     - ``edges``
+     - record 18 is 04604607c1f00000, expected 05005007c1f00000
    * - D8
      - ``bin0_above`` gate stuck at 0
-     - ``reset_both``
-     - record 21 is af5c01b00a000000, expected b06001b00a000008
+     - ``edges``, ``reset_both``
+     - record 18 is 04604607c1f00000, expected 05005007c1f00000
    * - D9
      - found stage gate stuck at 1
      - none
@@ -464,7 +489,7 @@ otherwise that of the first run named.
 Survivors
 ~~~~~~~~~
 
-Six mutants pass every run. Five of them cannot fail any functional test.
+Five mutants pass every run, and none of them can fail a functional test.
 
 * D9, D13, D16 and D18 clock a detector stage at every cycle. Each stage's
   registers are read only in the cycle after its valid rises, and they load at
@@ -480,16 +505,60 @@ These faults cost power only. An activity check would catch them, for
 example a count of gate pulses on the workload against a bound, but the bench
 is locked and the power check of sign-off has no bar, so they are misses.
 
-D7 is a miss of the bench. It loads ``bin0_above`` at every cycle, so bin 31
-of row r compares with (r - 1, 30) instead of (r - 1, 0) as its upper right
-neighbour. Against the 1.1 detector on random streams it gives a different
-peak count from the first map on. No scene of the bench has a cell in bin 31
-that (r - 1, 0) and (r - 1, 30) judge differently, and D8 (the register
-never loaded) is caught only by ``reset_both``, whose random start values
-leave a nonzero value in it. The test that is missing is a cell in bin 31 that is
-larger than (r - 1, 30) and at most (r - 1, 0), which must not be a peak, and
-one larger than (r - 1, 0) and at most (r - 1, 30), which must be. The bench
-is locked, so it stays a miss.
+D7 was a miss of the bench until 2321a5a. It loads ``bin0_above`` at every
+cycle, so bin 31 of row r compares with (r - 1, 30) instead of (r - 1, 0) as
+its upper right neighbour. Against the 1.1 detector on random streams it gives
+a different peak count from the first map on. Note that (r - 1, 30) is also
+the upper left neighbour of that cell and is compared strictly, so D7 only
+drops the comparison with (r - 1, 0) and can only add peaks. A cell in bin 31
+that is larger than (r - 1, 0) and at most (r - 1, 30) is never a peak, so the
+only test that tells D7 apart is a cell larger than (r - 1, 30) and at most
+(r - 1, 0), which must not be a peak. No scene of the bench had one.
+
+The bench is locked, but its ``edges`` run plays ``tests/cases/edges.txt``,
+where 2321a5a adds one frame with the cells below. Every other cell is zero,
+and the threshold is 2048.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - cell (range, bin)
+     - map A
+     - map B
+     - peak
+   * - 69, 30
+     - 1000
+     - 1000
+     - no, under the threshold
+   * - 69, 0
+     - 6000
+     - 6000
+     - yes
+   * - 70, 31
+     - 6000
+     - 5000
+     - no, at most (69, 0)
+   * - 79, 30
+     - 1000
+     - 1000
+     - no, under the threshold
+   * - 79, 0
+     - 3000
+     - 3000
+     - no, under (80, 31)
+   * - 80, 31
+     - 3001
+     - 3001
+     - yes, one over (79, 0)
+
+Each map has 2 peaks, and they pair into 2 targets, as the frame's stated
+results require of the model before the frame is played. With D7 the cell on
+row 70 becomes a peak in both maps and pairs, which gives the first failure
+in the table above. D8 keeps 0 in the register in every run but
+``reset_both``, so the same cell fails it in ``edges`` too. Row 80 is the
+opposite case, a cell just over (r - 1, 0) that must stay a peak, and it
+would fail if the register kept the larger bin 0 of row 69.
 
 D5, S1 and S5 change the design only while the output stalls or the stream has
 gaps, and only ``stalls`` catches them. C4 is caught only by ``errors``, the
@@ -532,6 +601,8 @@ The branch left uncovered is the saturation of the sweep's dropped count
 Open
 ~~~~
 
-* D7 needs the bench cases above, and the five equivalent mutants an
-  activity check. Neither was added, since the bench is locked.
+* The five equivalent mutants need an activity check, which was not added,
+  since the bench is locked.
+* The coverage and mutant classes were not run on 2321a5a, so the figures of
+  the sign-off run above are still those of 40a7e85.
 * Gate-level runs were not made on the new RTL.
