@@ -162,8 +162,8 @@ on the Doppler revision's RTL with pairing time 2,600.
 Mutants of each new enable, 38 in all, were applied by hand (run record
 Mutant survivors, section Clock gate enables). The bench catches 32 of them.
 Of the six survivors, five clock a stage at every cycle and change no port
-(power only), and one, ``bin0_above`` loaded at every cycle, is a miss of the
-locked bench. ``signoff run signoff/rdp.toml --only
+(power only), and one, ``bin0_above`` loaded at every cycle, was a miss of the
+locked bench until a frame of the ``edges`` case caught it (2321a5a). ``signoff run signoff/rdp.toml --only
 lock,design,bench,coverage,mutants -j 4 --out build/signoff_mut`` passed the
 five checks, with mutant scores of 93.3% and 95% as in 1.1, 100% of lines and
 99.7% of branches covered.
