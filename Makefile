@@ -123,7 +123,7 @@ bench:
 ci:
 	signoff run signoff/rdp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
-	$(MAKE) check-scan check-x
+	$(MAKE) check-scan check-x check-gating
 	$(MAKE) eco-ci
 
 clean:
@@ -143,6 +143,7 @@ picture:
 include flow/eco.mk
 include flow/views.mk
 include flow/power_estimate.mk
+include flow/gating.mk
 
 # placement picture coloured by unit, and the routed one with the grid straps
 UNITS_STAGE ?= 3_place

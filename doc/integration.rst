@@ -816,9 +816,11 @@ changes.
      - ``build/rdp/views/``, ``build/rdp_eco/views/``
    * - ``make checks``
      - checks the floorplan and shifts the scan chains on the placed
-       database, checks the control outputs for unknowns after reset, and
-       checks the timing models
-     - ``scan_shift/``, ``xcheck/``, ``model_check/`` of ``build/rdp``
+       database, checks the control outputs for unknowns after reset,
+       compares each clock gate's pulses on the workload with the recorded
+       table, and checks the timing models
+     - ``scan_shift/``, ``xcheck/``, ``gating/``, ``model_check/`` of
+       ``build/rdp``
    * - ``make eco-checks``
      - check that every new flop hangs on a leaf of the base of its own clock
        with at most 8 sinks and lies on a chain of that clock, the seam flag

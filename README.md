@@ -71,7 +71,8 @@ make views                         # hand-off views of the base in build/rdp/vie
 make eco-final eco-views           # Doppler revision on the routed base, build/rdp_eco
 make signoff THREADS=8             # both revisions, both sign-off runs, own checks, hand-off sets
 make signoff THREADS=8 SIGNOFF_FLAGS=--release  # the same with the release bars
-make checks eco-checks             # floorplan, scan, four-state, ECO leaf and chain, macros, models
+make checks eco-checks             # floorplan, scan, four-state, gate activity, ECO leaf and chain, macros, models
+make check-gating                  # clock gate pulses on the workload against tests/gating/pulses.csv
 make handoff eco-handoff           # each revision's hand-off set with its manifest
 make power-estimate POWER_STAGE=4_cts  # own workload power estimate of a stage, typical corner
 make power-report                  # power and clock network tables from a sign-off run
@@ -82,9 +83,17 @@ make feed-points                   # IR drop feed points at the top's TopMetal2 
 
 The test command of CI is `.ci/run`, which runs `make ci THREADS=8`: the
 lock, design, bench, coverage and mutants checks of sign-off, the flow through
-placement with the floorplan check and an early sign-off run, the scan shift
-and four-state checks, and the Doppler revision's bench, synthesis and early
-run. The last measured run took about 14 minutes (CI run of 65d294f).
+placement with the floorplan check and an early sign-off run, the scan shift,
+four-state and clock gate activity checks, and the Doppler revision's bench,
+synthesis and early run. The last measured run took about 14 minutes (CI run
+of 65d294f).
+
+The activity check (`make check-gating`) binds a pulse counter into every
+`clock_gate`, runs the bench's workload and compares each gate's pulses with
+`tests/gating/pulses.csv`. A gate fails at more than 1% plus 2 pulses above its
+recorded count or below half of it. This catches an enable stuck at 1, which
+costs power and changes no port. After a deliberate change of gating or of the
+workload, `make gating-table` writes the table again.
 
 ## Documents
 
