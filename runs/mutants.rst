@@ -505,6 +505,15 @@ These faults cost power only. An activity check would catch them, for
 example a count of gate pulses on the workload against a bound, but the bench
 is locked and the power check of sign-off has no bar, so they are misses.
 
+The activity check ``make check-gating`` (commit decc00f) compares every clock
+gate's pulses on the workload with the table ``tests/gating/pulses.csv``. It
+was run on copies of ``rtl/`` of decc00f with one enable tied to 1, and it
+fails on all five. The mutated gate passes 46,712 pulses in 46,712
+``clk_core`` cycles against 2,488 recorded for D9 (``u_detector.u_found_gate``),
+480 for each of D13 (the four ``u_detector.g_divide[k].u_gate``), D16
+(``u_quotient_gate``) and D18 (``u_output_gate``), and 3,659 for S7
+(``u_sweep.u_count_gate``). The five stay survivors of the locked bench.
+
 D7 was a miss of the bench until 2321a5a. It loads ``bin0_above`` at every
 cycle, so bin 31 of row r compares with (r - 1, 30) instead of (r - 1, 0) as
 its upper right neighbour. Against the 1.1 detector on random streams it gives
