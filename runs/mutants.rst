@@ -501,9 +501,9 @@ Five mutants pass every run, and none of them can fail a functional test.
   register behaviour of 1.1. Beside the RTL of 1.1 it shows no difference at
   any port or count in the 12 runs.
 
-These faults cost power only. An activity check would catch them, for
-example a count of gate pulses on the workload against a bound, but the bench
-is locked and the power check of sign-off has no bar, so they are misses.
+These faults cost power only, and no functional test can see them. Sign-off's
+power check has no bar on a single gate, so they are caught by an activity
+check of the project's own.
 
 The activity check ``make check-gating`` (commit decc00f) compares every clock
 gate's pulses on the workload with the table ``tests/gating/pulses.csv``. It
@@ -610,8 +610,13 @@ The branch left uncovered is the saturation of the sweep's dropped count
 Open
 ~~~~
 
-* The five equivalent mutants need an activity check, which was not added,
-  since the bench is locked.
-* The coverage and mutant classes were not run on 2321a5a, so the figures of
-  the sign-off run above are still those of 40a7e85.
+* The five equivalent mutants are caught only by ``make check-gating``, not
+  by the locked bench. That check covers the base RTL, not the Doppler
+  revision's patched copy.
+* The coverage and mutant classes were run again on b465e59, with the new
+  ``edges`` frame, on the base (``signoff run signoff/rdp.toml --only
+  lock,design,bench,coverage,mutants -j 4``) and on the Doppler revision
+  (``signoff/rdp_eco.toml``, same checks). Both pass with the figures of
+  40a7e85: 93.3% and 95% of mutants, 100% of lines and 99.7% of branches on
+  the base, and 99.1% of branches on the Doppler revision.
 * Gate-level runs were not made on the new RTL.
