@@ -207,15 +207,19 @@ separately.
 Release 1.2
 -----------
 
-The base revision of release 1.2 is run p2 (flow of commit 367774a, hand-off
-constraints of 6151675, record run from a checkout of 6151675), with the RTL's clock gating (run
+The tables below are those of run p2, the first base of release 1.2 to be
+signed off (flow of commit 367774a, hand-off constraints of 6151675, record
+run from a checkout of 6151675), with the RTL's clock gating (run
 record Clock gating) and the planned clock tree (run record Clock tree). Its
 record run, ``signoff run signoff/rdp.toml --record``, DRC included, ended
 ``SIGNOFF PASS rdp: 30 passed``, with the goal of at most 40.0 mW met at
 15.22 mW. The project's estimate read 14.64 mW on p2's clock stage, 3.8% low,
 against 1.6% low on c6's (run record Power estimate). The Doppler revision's record run, on the Doppler ECO of p2
 (76 cells added or moved), ended ``SIGNOFF PASS rdp_eco: 31 passed`` at
-15.23 mW.
+15.23 mW. The release build of 1.2 (runs r12 and r12e, rebuilt from an empty
+build folder, run record Releases) draws the same 15.22 and 15.23 mW, 3.68
+and 3.69 mW of it in the clock network, and its setup at the slow corner is
++0.134 ns.
 
 Release 1.1 against release 1.2, from the report of each record run (typical
 corner for power, slow corner for setup and fast for hold):

@@ -34,8 +34,14 @@ beside the folder of the locked limits, and a later commit records them.
      - 65d294f
      - c6f, e4f
      - SIGNOFF PASS, ``rdp`` 32 and ``rdp_eco`` 32 passed
+   * - 1.2
+     - bd661e9
+     - bd661e9
+     - release build (r12, r12e)
+     - SIGNOFF PASS, ``rdp`` 31 and ``rdp_eco`` 32 passed
 
-A release is rebuilt from its commit (``git checkout a2a6f3a`` for 1.1), then
+A release is rebuilt from its commit (``git checkout a2a6f3a`` for 1.1, or
+``bd661e9`` for 1.2), then
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, ``make checks eco-checks``
 and ``make handoff eco-handoff``. The stage targets and build folders are those
 of the commit. Release 1.1 builds the fixed revisions in ``build/rdp_fix`` and
@@ -446,6 +452,111 @@ the seam flag's leaf, macros unmoved, the timing models of both revisions), and
 both hand-off sets were written. A second ``make`` of every stage up to the
 views found all of them up to date. ``.ci/run`` passed on a clean clone of
 a2a6f3a with an empty HOME. The verdict lines are in ``runs/release_11.txt``.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit bd661e9, a lower-power grade of the block with the same
+function, ports, pins, outline, macros, grid and targets. Its base is
+implemented again from ``rtl/`` (the settings copy fix in the RTL), with more
+clock gating in the RTL and a planned clock tree, and the Doppler ECO is
+applied again to the new routed base. The run records Power, Clock gating and
+Clock tree give the diagnosis, the changes and the runs behind them.
+
+Run p2 was the first base of 1.2 to be signed off. Its database was built in
+steps at several commits (7f6c037 to the closure stage, the sizing stage of
+367774a), and its record runs from a checkout of 6151675 ended ``SIGNOFF PASS
+rdp: 30 passed`` and ``SIGNOFF PASS rdp_eco: 31 passed``, with setup +0.142 ns
+and 15.22 mW.
+
+Release runs
+~~~~~~~~~~~~
+
+In a clean clone of 3d15d14 in ``/work/rel12`` beside the folder of the locked
+limits, with no build folder, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` rebuilt both revisions, from synthesis to the views
+and hand-off sets, in 3 h 10 min. Synthesis, floorplan and placement had the
+stage hashes of p2's build folder, and the routing log matched p2's up to the
+first iteration of detailed routing, which found 6,413 violations at 60%
+against 6,412 in p2. Every later stage followed from there. Both release runs passed every check except
+``record``: the rebuilt base had 5,758 excepted endpoints against 5,756 in the
+record of p2, and the Doppler revision 5,760 against 5,758, and the record
+check wants the counts of exceptions exact. Every other recorded figure was
+within its 2%. The own checks passed and both hand-off sets were written. A
+second ``make`` of every stage up to the views found all of them up to date.
+
+Whether the router repeats itself exactly at 8 threads was not settled. A
+second route of the release build's clock-stage database was started and
+stopped before detailed routing, to leave memory to the sign-off runs.
+
+The rebuilt databases (runs r12 and r12e) were then recorded with ``signoff
+run --record`` of both configurations at c3d50fa, which ended ``SIGNOFF PASS
+rdp: 30 passed`` and ``SIGNOFF PASS rdp_eco: 31 passed``, and bd661e9 commits
+their ``runs/signoff.csv``. c3d50fa differs from 3d15d14 by a frame of the
+``edges`` case, the activity check ``make check-gating`` and documents, and no
+stage of the layout reads them. In the same clone at bd661e9 ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--release`` found every stage up to date and ended
+``SIGNOFF PASS rdp: 31 passed`` and ``SIGNOFF PASS rdp_eco: 32 passed``, with
+``lock`` and ``record`` among the checks passed. The own checks passed there
+(floorplan, scan shift of both revisions, four-state, clock gate activity, the
+seam flag's leaf and chain, macros unmoved, the timing models of both
+revisions), and both hand-off sets were written, their manifests naming
+bd661e9. The verdict lines are in ``runs/release_12.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - target
+     - limit
+     - ``rdp`` (r12)
+     - ``rdp_eco`` (r12e)
+   * - power on the workload, typical corner
+     - 40.0 mW (goal)
+     - 15.22 mW, 3.68 mW of it in the clock network
+     - 15.23 mW, 3.69 mW in the clock network
+   * - setup, ``func``, slow, typical, fast
+     - WNS >= 0
+     - +0.134, +1.760, +2.423 ns
+     - +0.134, +1.757, +2.421 ns
+   * - hold, ``func``, slow, typical, fast
+     - WNS >= 0
+     - +0.275, +0.167, +0.076 ns
+     - +0.275, +0.167, +0.075 ns
+   * - setup and hold, ``shift``
+     - WNS >= 0
+     - +11.96 ns slow, +0.076 ns fast
+     - +11.95 ns slow, +0.076 ns fast
+   * - clock slew, typical corner
+     - 150 ps
+     - 143.2 ps
+     - 143.2 ps
+   * - port-register skew, ``clk_core``
+     - 0.5 ns
+     - 0.473 ns
+     - 0.474 ns
+   * - IR drop, worst rail, at the top's feed points
+     - 1% (goal, the block's share of 3%)
+     - 0.100% (1.20 mV)
+     - 0.100% (1.20 mV)
+   * - DRC (main decks), LVS, antennas, routing
+     - none
+     - none
+     - none
+   * - cells added or moved from the base's database
+     - 300
+     - -
+     - 76
+   * - testbench, coverage, mutants
+     - every run, 90%, 85% and 70%
+     - 16 of 16, 24 gate-level runs, 100% of lines, 99.7% of branches,
+       93.3% and 95%
+     - 16 of 16, 24 gate-level runs, 100% of lines, 99.1% of branches,
+       93.3% and 95%
+   * - cell area, utilization of the core box
+     - 52% at placement
+     - 1.095 mm2, 48.3%
+     - 1.096 mm2, 48.3%
 
 Unchecked
 ---------

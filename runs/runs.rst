@@ -278,3 +278,19 @@ as sign-off extracts them.
      - 0
      - 0 (router), main decks clean
      - 1.095 (routed, sign-off)
+   * - r12, the release build: every stage of 3d15d14 from an empty build folder (release 1.2), 15.22 mW signed off (record run at c3d50fa)
+     - sign-off
+     - +0.134
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.095 (routed, sign-off)
+   * - r12e, the Doppler ECO on r12, 76 cells added or moved, 15.23 mW
+     - sign-off
+     - +0.134
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.096 (routed, sign-off)
