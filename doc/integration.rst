@@ -928,7 +928,8 @@ bd661e9, and ``make`` found every stage up to date at both.
    * - release run of 1.2
      - r12 and r12e, in the same clone at bd661e9
      - release runs of bd661e9, ``make signoff THREADS=8
-       SIGNOFF_FLAGS=--release`` in the same clone: RELEASE-FINAL
+       SIGNOFF_FLAGS=--release`` in the same clone, every stage up to date:
+       SIGNOFF PASS, ``rdp`` 31 and ``rdp_eco`` 32 checks passed
 
 Run p2, the first base of release 1.2 to be signed off, was recorded with its
 Doppler ECO from a checkout of 6151675 (SIGNOFF PASS, 30 and 31 checks, run
@@ -1037,10 +1038,11 @@ What sign-off and the project's checks leave out:
   first two in every bench run on the RTL, but the mutant class simulates a
   netlist without assertions. The third has no check, and the proof that its
   consumer never sees it was undecided (run record Mutant survivors).
-* Of 38 hand mutants of the clock-gate enables of release 1.2, 6 survive the
-  bench. Five change no port and cost power only, and D7 (``bin0_above``
-  loaded at every cycle) is a miss of the bench (run record Mutant survivors,
-  section Clock gate enables).
+* Of 38 hand mutants of the clock-gate enables of release 1.2, 5 survive the
+  bench. They change no port and cost power only, and the clock gate activity
+  check (``make check-gating``, base RTL only) fails on each of them. D7
+  (``bin0_above`` loaded at every cycle) is caught by a frame of the
+  ``edges`` case (run record Mutant survivors, section Clock gate enables).
 * The staged reset of the ring's settings (Navsari-RDP specification, section
   Resets) rests on synchroniser timing that neither RTL nor zero-delay
   gate-level simulation models (metastability), and its scan-mode bypass is

@@ -36,7 +36,7 @@ beside the folder of the locked limits, and a later commit records them.
      - SIGNOFF PASS, ``rdp`` 32 and ``rdp_eco`` 32 passed
    * - 1.2
      - bd661e9
-     - bd661e9
+     - 15538ab
      - release build (r12, r12e)
      - SIGNOFF PASS, ``rdp`` 31 and ``rdp_eco`` 32 passed
 
