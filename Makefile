@@ -35,7 +35,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v FORCE
 # global placement, scan chains, repair, legal placement
 place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb FORCE
-	@$(STAGE) $(BUILD)/3_place.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/units.tcl $(FLOW)/place.tcl $(FLOW)/scan_chains.tcl -- \
+	@$(STAGE) $(BUILD)/3_place.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/units.tcl $(FLOW)/place.tcl $(FLOW)/scan_chains.tcl $(FLOW)/spares.tcl -- \
 	  sh -c '$(OPENROAD) $(FLOW)/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || { tail -20 $(BUILD)/logs/3_place.log; exit 1; }'
 
 # clock trees and timing repair
@@ -160,3 +160,4 @@ routed-picture:
 	$(MAKE) units-picture UNITS_STAGE=6_final UNITS_STRAPS=1
 
 include flow/power.mk
+include flow/masks.mk

@@ -1270,6 +1270,195 @@ the receiving clock, so it settles before the synchronised request is seen. The
 staged settings also stay whole for two ``clk_ring`` edges after the ring's
 reset asserts (section Resets).
 
+Spare cells
+-----------
+
+From release 1.3 the base carries spare cells, so that a late logic change,
+the Doppler revision first, is made in metal alone: the base masks are made
+once, and a respin changes only some metal and via masks. A spare is a
+standard cell whose inputs are held low by a tie cell of its own and whose
+output is left open. Spare gates and their tie cells are ``dont_touch``. Spare
+flops are left free, because the tree builder stops on a ``dont_touch`` flop,
+and their clock, data and scan data are tied, so that the tree takes them as
+no sink. They join no scan chain.
+
+The clusters are placed by ``flow/rdp/spares.tcl`` after global placement
+and the scan stitching, ahead of the first repair, and legalised with the rest.
+Every place is found by query in the placed design, and the flow reports each
+cluster with its count and place (``reports/spares.rpt``). Every spare and
+its tie cell are named ``spare_SITE_N`` and ``spare_SITE_N_tie``, so that the
+revision, the reports and the project's own scan and floorplan checks find
+them by name. Those checks leave spare flops out of the chain count and still
+fail on a real flop that is off its chain.
+
+A spare flop takes the reset and the scan enable of the flops around it
+(``clk_ring`` flops' reset in the ring cluster, the core reset elsewhere) in the
+base. The base's own repair then buffers those nets with the spares counted,
+and a flop that a revision uses keeps both connections, so neither net gains a
+load in a metal-only change.
+
+Mix
+~~~
+
+A general cluster is the mix that covers a small logic change of unknown
+shape without a new cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 3 each
+     - two-input logic of either sense
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - non-inverting two-input logic
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - three-input terms
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - compares and parity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - two-input select
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - AND-OR and OR-AND terms
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 1 each
+     - repeaters and fanout, weak and strong
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold delay, the cell of the base's hold repair
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - scan flop with reset, the design's own flop
+   * - total
+     - 24
+     - each with one ``sg13g2_tielo``
+
+Sites of the Doppler revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Doppler revision's patch (section ECO revision) is mapped onto the spare
+cells by hand, since its cones are small. The seam terms are made beside the
+lists' read-data pins, the seam flag and both maps' wrap terms at the
+``bank_address`` stage flops that capture the peak record's Doppler bin and
+offset sign, the select corrections at the drivers of ``select_a`` and
+``select_b`` bits 26 to 28, and the word corrections at the pins of banks 0
+and 3. Each site holds twice the cells that the mapped patch takes there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - site
+     - place
+     - mapped patch (spares are twice this)
+   * - ``list_a``, ``list_b``
+     - outside the list's halo, facing read-data bits 7 to 11 and 21
+     - 1 ``nand3``, 1 ``nand2``, 2 ``nor3``, 2 ``nor2``, 1 ``and3`` and one
+       ``buf_8`` to drive the seam term to the flag
+   * - ``stage``
+     - middle of the 12 stage flops of those bits
+     - the flag (``sdfrbpq_1``), its ``nand2``, and for each map 2 ``nand3``,
+       1 ``nor3``, 1 ``nor2``, 1 ``or3``, 1 ``nand4`` and 2 ``buf_8`` to send
+       the wrap terms
+   * - ``select_a``, ``select_b``
+     - middle of the drivers of bits 26 to 28
+     - 3 ``nand2_1`` and 3 ``nand2_2`` for the corrections, 2 ``inv_1`` for
+       the inner-bank splits, 2 ``buf_8`` toward the edge banks
+   * - ``bank0_a``, ``bank0_b``
+     - outside the bank's halo, facing ``A_ADDR[1:0]``, ``A_WEN`` and ``A_MEN``
+     - 1 ``or2``, 2 ``and2``, 2 ``dlygate4sd3_1``
+   * - ``bank3_a``, ``bank3_b``
+     - as bank 0
+     - 1 ``nor2``, 2 ``or2``, 2 ``dlygate4sd3_1``
+   * - repeater sites
+     - every 400 um on the line between two of the sites above (list to
+       stage, stage to select, select to each edge bank)
+     - one ``buf_8`` for each net of the patch between those sites, and
+       2 ``buf_2`` more at each site
+
+The repeater spacing follows section Placement: an unbuffered wire of the
+patch stays within the 500 um that the base's repair allows, with room for a
+detour. The long nets are the two seam terms (about 1.6 mm from list A and
+0.9 mm from list B to the flag) and the wrap terms toward ``select_b`` and the
+edge banks, where the Doppler revision of release 1.2 needed repeaters (run
+record ECO revision).
+
+General allowance
+~~~~~~~~~~~~~~~~~
+
+Beyond the revision's sites, general clusters of 24 cells are spread where
+late changes are likeliest and over the rest of the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - unit
+     - clusters
+     - reason
+   * - ``bank_address``
+     - 3
+     - neighbour and bank arithmetic, the site of the known change
+   * - ``select_a``, ``select_b``
+     - 2 each
+     - read mux and enables beside the banks
+   * - ``phase_a``, ``phase_b``, pair checker
+     - 2 each
+     - tolerance and phase compares
+   * - sweep
+     - 3
+     - window compare and step
+   * - ring segment
+     - 2
+     - settings fields and status
+   * - target output
+     - 2
+     - record format and handshake
+   * - grid of 4 by 3 over the core, points without rows left out
+     - up to 12
+     - anything else
+
+A unit's clusters are set at the middles of its named cells split by x into
+as many groups. A point inside a macro or its halo moves to the nearest point
+outside. Seven of the twelve grid points fall in the rows (the others lie in
+the bank stacks or the notch), so the general allowance is 27 clusters, 648
+cells, 1.4% of the 46,608 logic cells of the synthesised netlist. That is
+within the 1 to 2% that covers a small change without new cells at under a
+point of utilization. With the 202 cells at the revision's sites, 850 spares
+and as many tie cells are placed, and utilization rises from 53.0% to 53.4%
+by the project's floorplan check on the placed design.
+
+Room for the seam flag
+~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change can add no buffer, so every net that the seam flag joins
+keeps room for one load within the fanout limit of 8 and the capacitance and
+slew limits in the base:
+
+* the clock leaf of ``u_bank_address.u_gate`` nearest the stage site's spare
+  flops among those with at most 7 sinks (``reports/eco_leaf.rpt``),
+* the core reset and ``scan_en``, which the flag's spare already loads in the
+  base,
+* the scan data net ahead of the flag, which keeps its load count because the
+  next flop's scan input leaves it when the flag joins.
+
+The clock leaf drivers are sized for 85% of the flow's leaf slew bound
+(0.2 ns at the slow corner on placement estimates), so that the worst clock
+pin stays under 140 ps at the typical corner and one more sink leaves it under
+the limit of 150 ps. The nets of the release build are named in
+the run record Spare cells.
+
 ECO revision
 ------------
 

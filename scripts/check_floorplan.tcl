@@ -466,11 +466,15 @@ check scan_chains {
   trace_clock [[$block findBTerm clk_core] getNet] clk_core
   trace_clock [[$block findBTerm clk_ring] getNet] clk_ring
 
+  # Spare flops are named as spares and join a chain only when a revision uses one.
   set flops {}
+  set spares {}
   set plain {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
+    if {[string match sg13g2_sdf* $master] && [string match spare_* [$inst getName]]} {
+      lappend spares $inst
+    } elseif {[string match sg13g2_sdf* $master]} {
       lappend flops $inst
     } elseif {[regexp {^sg13g2_(df|dl[hl])} $master]} {
       lappend plain [$inst getName]
@@ -531,7 +535,7 @@ check scan_chains {
       lappend problems "chain $chain ends on the synchroniser stage [$last getName]"
     }
   }
-  set missing [expr {[llength $flops] - [array size chain_of]}]
+  set missing [llength [lmap inst $flops {expr {[info exists chain_of([$inst getName])] ? [continue] : $inst}}]]
   if {$missing} {
     lappend problems "$missing scan flops on no chain"
   }
@@ -542,7 +546,7 @@ check scan_chains {
     lappend problems "[llength $no_enable] scan flops not enabled by scan_en [lrange $no_enable 0 2]"
   }
   result scan_chains [expr {![llength $problems]}] \
-    "[llength $flops] scan flops, [array size chain_of] on 8 chains[expr {[llength $problems] ? ": [join [lrange $problems 0 3] {; }]" : {}}]"
+    "[llength $flops] scan flops and [llength $spares] spare flops, [array size chain_of] on 8 chains[expr {[llength $problems] ? ": [join [lrange $problems 0 3] {; }]" : {}}]"
 }
 
 finish

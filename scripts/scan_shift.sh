@@ -27,6 +27,7 @@ PLACED_DB=$database NETLIST=$work/rdp.v \
 # scan flops take their delayed twins from the testbench
 sed -E 's/^( *)sg13g2_(sdfrbpq_[12]|sdfrbp_[12]|sdfbbp_1) /\1scan_flop_\2 /' "$work/rdp.v" > "$work/rdp_scan.v"
 flops=$(grep -cE '^ *scan_flop_' "$work/rdp_scan.v" || true)
+spares=$(grep -cE '^ *scan_flop_[a-z0-9_]+ +spare_' "$work/rdp_scan.v" || true)
 plain=$(grep -cE '^ *sg13g2_(dfrbp|dlh|dll)[a-z_0-9]* ' "$work/rdp_scan.v" || true)
 
 # chain lengths as stitched
@@ -38,9 +39,11 @@ for chain in 0 1 2 3 4 5 6 7; do
   lengths="$lengths +length$chain=$length"
   total=$((total + length))
 done
-echo "scan_shift: $flops scan flops and $plain other storage cells in the netlist, $total in the chains of $report"
+# Spare flops are named as spares, and a chain holds one only where a revision uses it.
+used=$((flops - spares))
+echo "scan_shift: $used scan flops, $spares spare flops and $plain other storage cells in the netlist, $total in the chains of $report"
 [ "$plain" -eq 0 ] || fail "$plain flops or latches without scan"
-[ "$flops" -eq "$total" ] || fail "the chains hold $total flops, the netlist $flops"
+[ "$total" -ge "$used" ] && [ "$total" -le "$flops" ] || fail "the chains hold $total flops, the netlist $used and $spares spares"
 
 # shift simulation
 iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o "$work/scan_shift.vvp" \

@@ -144,6 +144,21 @@ command = "make check-scan PLACED_DB=build/rdp/3_place.odb"
 says = "FAIL chain 3"
 needs = ["build/rdp/3_place.odb"]
 
+# a real flop off its chain, among the spare flops that both scan checks leave out
+[[fault]]
+name = "flop_off_chain"
+build = "openroad -no_init -no_splash -exit tests/faults/flop_off_chain.tcl"
+command = "make check-floorplan PLACED_DB=build/rdp/3_place.odb"
+says = "1 scan flops on no chain"
+needs = ["build/rdp/3_place.odb"]
+
+[[fault]]
+name = "flop_off_chain_shift"
+build = "openroad -no_init -no_splash -exit tests/faults/flop_off_chain.tcl"
+command = "make check-scan PLACED_DB=build/rdp/3_place.odb"
+says = "FAIL chain 3"
+needs = ["build/rdp/3_place.odb"]
+
 [[fault]]
 name = "unreset_fifo_count"
 patch = "tests/faults/xcheck_count_reset.patch"

@@ -121,46 +121,76 @@ proc check_clock_fanout {limit} {
 split_clock_buffers $clock_fanout_limit
 estimate_parasitics -placement
 read_constraints 1
-size_clock_leaves {sg13g2_buf_2 sg13g2_buf_4} $clock_leaf_slew
+# The leaves are sized to 85% of the leaf limit. At the full limit the routed leaves of
+# release 1.2 reached 143 ps at sign-off's typical corner, 7 ps under its bound, which
+# left too little for a sink that a metal-only change adds to a frozen leaf.
+size_clock_leaves {sg13g2_buf_2 sg13g2_buf_4} [expr {0.85 * $clock_leaf_slew}]
 detailed_placement
 check_clock_fanout $clock_fanout_limit
 report_clock_levels $build_dir/reports/clock_levels.rpt
 
 # leaf for the revision
-# The flop that the later revision adds joins a leaf of the bank_address stage gate, so
-# the leaf with the fewest sinks is recorded for it and must have room for one more.
+# The seam flag of the later revision is a spare flop of the stage site, which joins a
+# leaf of the bank_address stage gate by metal alone. The leaf nearest those spares with
+# room for one more sink is recorded for it.
 proc clock_leaves {net} {
   set leaves {}
-  set sinks 0
+  set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       lappend leaves {*}[clock_leaves [[$inst findITerm X] getNet]]
     } else {
-      incr sinks
+      lappend sinks [$inst getLocation]
     }
   }
-  if {$sinks > 0} {
-    lappend leaves [list [$net getName] $sinks]
+  if {[llength $sinks]} {
+    lappend leaves [list [$net getName] [llength $sinks] $sinks]
   }
   return $leaves
 }
 
-set stage_gate [[ord::get_db_block] findInst u_bank_address.u_gate.u_cell]
+set block [ord::get_db_block]
+set stage_gate [$block findInst u_bank_address.u_gate.u_cell]
 if {$stage_gate eq "NULL"} {
   stop "no clock gate u_bank_address.u_gate.u_cell"
 }
-set leaves [lsort -integer -index 1 [clock_leaves [[$stage_gate findITerm GCLK] getNet]]]
-lassign [lindex $leaves 0] eco_leaf eco_sinks
-if {$eco_sinks > $bank_address_leaf_limit} {
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_stage_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend spare_flops [$inst getLocation]
+  }
+}
+if {![llength $spare_flops]} {
+  stop "no spare flops at the stage site"
+}
+set candidates {}
+foreach leaf [clock_leaves [[$stage_gate findITerm GCLK] getNet]] {
+  lassign $leaf name sinks places
+  if {$sinks > $bank_address_leaf_limit} continue
+  set nearest ""
+  foreach flop $spare_flops {
+    foreach sink $places {
+      set distance [expr {abs([lindex $flop 0] - [lindex $sink 0]) + abs([lindex $flop 1] - [lindex $sink 1])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+  }
+  lappend candidates [list $name $sinks [expr {$nearest / double([$block getDefUnits])}]]
+}
+if {![llength $candidates]} {
   stop "every leaf of u_bank_address.u_gate has more than $bank_address_leaf_limit sinks"
 }
+set candidates [lsort -real -index 2 $candidates]
+lassign [lindex $candidates 0] eco_leaf eco_sinks eco_distance
 set report [open $build_dir/reports/eco_leaf.rpt w]
 puts $report "leaf $eco_leaf"
 puts $report "sinks $eco_sinks"
-foreach leaf $leaves {
-  puts $report "candidate [lindex $leaf 0] [lindex $leaf 1]"
+puts $report "spare_distance_um [format %.1f $eco_distance]"
+foreach leaf $candidates {
+  puts $report [format "candidate %s %d %.1f" {*}$leaf]
 }
 close $report
 

@@ -25,6 +25,9 @@ report_units [label_units] $build_dir/reports/place_units.rpt
 source $flow_dir/rdp/scan_chains.tcl
 check_constraints
 
+# spare cells, after the chains so that they join none
+source $flow_dir/rdp/spares.tcl
+
 # port buffers
 # Every signal port meets one buffer at its pin, so that the top sees the input load and
 # output drive of a known cell whatever logic lies behind; the port registers held at
