@@ -835,19 +835,15 @@ def check(work, library):
         if layer in free or (added == 0 and removed == 0):
             continue
         if layer == "Metal1":
-            # Metal1 may gain or lose only the bottom plates of Via1 that lie within pin metal
-            changed = [(rect, name) for rect, kind, name in after[layer] if new[rect] > old[rect]] + \
-                      [(rect, name) for rect, kind, name in before[layer] if old[rect] > new[rect]]
-            kinds = {kind for rect, kind, name in after[layer] + before[layer] if new[rect] != old[rect]}
-            if kinds != {"via"}:
-                faults.append("Metal1 wiring differs from the base")
-                continue
-            for rect, name in changed:
-                covers = [pin_rect for pin in set(base.nets.get(name, {"pins": []})["pins"]) |
-                          set(final.nets[name]["pins"]) if name in final.nets
-                          for pin_layer, pin_rect in pin_shapes(library, final, pin) if pin_layer == "Metal1"]
-                if uncovered(rect, covers):
-                    faults.append(f"Metal1 plate of a via of {name} at {rect} leaves the pin metal")
+            # Metal1 may gain or lose only bottom plates of Via1 that lie within pin metal
+            changed = [(rect, kind, name, design)
+                       for design, shapes, counts, others in ((final, after[layer], new, old), (base, before[layer], old, new))
+                       for rect, kind, name in shapes if counts[rect] > others[rect]]
+            for rect, kind, name, design in changed:
+                covers = [pin_rect for pin in design.nets[name]["pins"]
+                          for pin_layer, pin_rect in pin_shapes(library, final, pin) if pin_layer == layer]
+                if kind != "via" or uncovered(rect, covers):
+                    faults.append(f"{layer} shape of {name} at {rect} leaves the pin metal")
             continue
         faults.append(f"{layer} differs from the base: {added} shapes added, {removed} removed")
 
