@@ -423,20 +423,31 @@ def shortened(library, element, loose, inner):
     return element_of(library, words)
 
 
+def stands_on(library, element, pins):
+    # a node of the element on a pin, on the pin's own layer or on the metal above it
+    metals = [layer for layer in library.layer_order if library.layer_type.get(layer) == "ROUTING"]
+    for layer, point in element["nodes"]:
+        for pin_layer, rect in pins:
+            above = metals[metals.index(pin_layer) + 1] if pin_layer in metals[:-1] else pin_layer
+            if layer in (pin_layer, above) and inside(point, rect):
+                return True
+    return False
+
+
 def cut(library, net, left, kept, free_layers):
-    # The wiring that lands on a leaving pin is removed, then every dead end on the free
-    # layers from its loose end, until a junction, a kept pin or a held layer is reached.
-    # A wire that passes a junction is cut back to it. Wiring on a held layer stays, even
-    # where it now ends loose.
+    # Every element that stands on a leaving pin is removed, since a via there or a
+    # junction of the net above the pin would block the pin's new access. Then every
+    # dead end on the free layers goes, from its loose end, until a junction, a kept pin
+    # or a held layer is reached. A wire that passes a junction is cut back to it. Wiring
+    # on a held layer stays, even where it now ends loose.
     removed = set()
     replaced = {}
     elements = net.elements
     for index, element in enumerate(elements):
-        for layer, point in element["nodes"]:
-            if any(layer == pin_layer and inside(point, rect) for pin_layer, rect in left):
-                if not is_free(library, element, free_layers):
-                    raise Fault(f"the cut at a leaving pin would change {element['layer']}")
-                removed.add(index)
+        if stands_on(library, element, left):
+            if not is_free(library, element, free_layers):
+                raise Fault(f"the cut at a leaving pin would change {element['layer']}")
+            removed.add(index)
     anchored = set()
     for element in elements:
         for layer, point in element["nodes"]:
@@ -499,18 +510,30 @@ def cut(library, net, left, kept, free_layers):
 # scratch
 
 def special_record(library, name, pins, use, elements):
+    # Wires stay paths of their own width, flush at the ends of their extended centre
+    # line, since the router judged the same wires as bare rectangles more strictly
+    # than the base's routing (line ends) and could not mend what it found.
     lines = [f"    - {name}" + "".join(f" ( {pin} )" for pin in pins) + f" + USE {use}\n"]
-    vias = []
+    paths = []
     rects = []
     for element in elements:
         if element["kind"] == "via":
             layer, point = element["nodes"][0]
-            vias.append(f"{layer} 0 ( {point[0]} {point[1]} ) {element['items'][1][1]}")
-            continue
-        for _, layer, rect in element["shapes"]:
-            rects.append(f"+ RECT {layer} ( {rect[0]} {rect[1]} ) ( {rect[2]} {rect[3]} )")
-    for index, via in enumerate(vias):
-        lines.append(("      + ROUTED " if index == 0 else "      NEW ") + via + "\n")
+            paths.append(f"{layer} 0 ( {point[0]} {point[1]} ) {element['items'][1][1]}")
+        elif element["kind"] == "wire":
+            x1, y1, x2, y2 = element["shapes"][0][2]
+            width = library.width[element["layer"]]
+            if y2 - y1 == width:
+                middle = (y1 + y2) // 2
+                paths.append(f"{element['layer']} {width} ( {x1} {middle} ) ( {x2} {middle} )")
+            else:
+                middle = (x1 + x2) // 2
+                paths.append(f"{element['layer']} {width} ( {middle} {y1} ) ( {middle} {y2} )")
+        else:
+            for _, layer, rect in element["shapes"]:
+                rects.append(f"+ RECT {layer} ( {rect[0]} {rect[1]} ) ( {rect[2]} {rect[3]} )")
+    for index, path in enumerate(paths):
+        lines.append(("      + ROUTED " if index == 0 else "      NEW ") + path + "\n")
     for rect in rects:
         lines.append("      " + rect + "\n")
     lines[-1] = lines[-1].rstrip("\n") + " ;\n"
@@ -596,33 +619,53 @@ def scratch(work, library, free_layers):
             removed, replaced = cut(library, net, left_shapes, kept_shapes, free_layers)
         entry = {"kind": "cut", "left": left, "added": added, "removed": sorted(removed),
                  "replaced": {str(index): words for index, words in replaced.items()}}
-        if added:
-            reachable = [pin for pin in kept if net.elements and
-                         any(layer in free_layers or layer == lowest for layer, _ in pin_shapes(library, patched, pin))]
-            if reachable:
-                targets = [pin_centre(pin_shapes(library, patched, pin)) for pin in added]
 
-                def distance(pin):
-                    centre = pin_centre(pin_shapes(library, patched, pin))
-                    return min(abs(centre[0] - x) + abs(centre[1] - y) for x, y in targets)
+        # The route joins the new pins and one kept pin on each piece of the remaining
+        # wiring, the one nearest to the change. A cut that takes a junction of the net
+        # splits the wiring, and the route then joins the pieces again.
+        live = [element for index, element in enumerate(net.elements) if index not in removed]
+        shapes = [[(layer, rect) for _, layer, rect in element["shapes"]] for element in live]
+        kept_pins = [pin_shapes(library, patched, pin) for pin in kept]
+        roots, wired = pieces(shapes, kept_pins)
+        targets = [pin_centre(pin_shapes(library, patched, pin)) for pin in added + left]
+        anchors = []
+        for root in sorted(set(root for root, on_wire in zip(roots, wired) if on_wire)):
+            members = [pin for pin, pin_root, on_wire in zip(kept, roots, wired) if pin_root == root and on_wire]
+            reachable = [pin for pin in members
+                         if any(layer in free_layers or layer == lowest for layer, _ in pin_shapes(library, patched, pin))]
+            if not reachable:
+                raise Fault(f"a piece of {name} reaches no pin on the free layers")
 
-                anchor = min(reachable, key=distance)
-                entry.update({"kind": "branch", "anchor": anchor, "route": added + [anchor]})
-            elif len(added) > 1:
-                entry.update({"kind": "branch", "anchor": None, "route": added})
+            def distance(pin):
+                centre = pin_centre(pin_shapes(library, patched, pin))
+                return min(abs(centre[0] - x) + abs(centre[1] - y) for x, y in targets)
+
+            anchors.append(min(reachable, key=distance))
+        # kept pins that no wiring reaches are joined like new ones
+        unwired = [pin for pin, on_wire in zip(kept, wired) if not on_wire]
+        route = added + unwired + anchors if added or len(anchors) > 1 or unwired else []
+        if len(route) > 1:
+            entry.update({"kind": "branch" if len(anchors) <= 1 else "rejoin", "anchors": anchors, "route": route})
         if "route" in entry:
             routed[name] = entry["route"]
-        held_elements[name] = [element for index, element in enumerate(net.elements) if index not in removed]
+            anchor_pins = [shape for pin in anchors for shape in pin_shapes(library, patched, pin)]
+            live = [element for element in live if not stands_on(library, element, anchor_pins)]
+        held_elements[name] = live
         plan["nets"][name] = entry
 
     # Every other net becomes a special net with its shapes as special wiring, so that the
-    # router neither routes nor moves it. A routed existing net leaves its base shapes out,
-    # since the router skips a net with special wiring, and its branch ends on a pin that
-    # the base wiring already reaches.
+    # router neither routes nor moves it. The router skips a net with special wiring, so
+    # the base shapes of a routed net are held under a name of their own, without those
+    # that stand on its anchor pins, where its route lands.
     special = []
     for name in patched.order:
         net = patched.nets[name]
         if name in routed:
+            if held_elements.get(name):
+                copy = name + "_held"
+                if copy in patched.nets:
+                    raise Fault(f"a net named {copy} is already there")
+                special.append(special_record(library, copy, [], use_of(net), held_elements[name]))
             continue
         elements = held_elements.get(name)
         if elements is None:
@@ -768,17 +811,12 @@ def uncovered(rect, covers):
     return sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in pieces)
 
 
-def connected(library, design, name):
-    # every pin of a net on one piece of its wiring, shapes joined where they touch
-    net = design.nets[name]
-    items = []
-    for words in net["statements"]:
-        _, layer, statement = parse_statement(words)
-        shapes = statement_shapes(library, layer, statement)
-        items.append([(shape_layer, rect) for _, shape_layer, rect in shapes])
-    pins = [pin_shapes(library, design, pin) for pin in net["pins"]]
-    groups = items + pins
+def pieces(shape_groups, pin_groups):
+    # the piece of wiring that each pin is on, shapes joined where they touch, and
+    # whether the pin touches any wiring at all
+    groups = shape_groups + pin_groups
     parent = list(range(len(groups)))
+    wired = [False] * len(pin_groups)
 
     def root(index):
         while parent[index] != index:
@@ -798,8 +836,20 @@ def connected(library, design, name):
                     break
                 if overlap(rect, other):
                     parent[root(index)] = root(other_index)
-    pin_roots = {root(len(items) + index) for index in range(len(pins))}
-    return len(pin_roots) == 1
+                    for one, two in ((index, other_index), (other_index, index)):
+                        if one >= len(shape_groups) and two < len(shape_groups):
+                            wired[one - len(shape_groups)] = True
+    return [root(len(shape_groups) + index) for index in range(len(pin_groups))], wired
+
+
+def connected(library, design, name):
+    net = design.nets[name]
+    shapes = []
+    for words in net["statements"]:
+        _, layer, items = parse_statement(words)
+        shapes.append([(shape_layer, rect) for _, shape_layer, rect in statement_shapes(library, layer, items)])
+    pins = [pin_shapes(library, design, pin) for pin in net["pins"]]
+    return len(set(pieces(shapes, pins)[0])) == 1
 
 
 def check(work, library):

@@ -30,6 +30,7 @@ global_route -congestion_report_file $work/congestion.rpt -verbose
 # antennas are mended by jumpers on the free layers, since no diode may be added
 repair_antennas -jumper_only
 detailed_route -output_drc $work/route_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
+write_def $work/routed.def
 
 foreach net $routed {
   if {[$net getWire] eq "NULL"} {
@@ -37,10 +38,19 @@ foreach net $routed {
   }
 }
 
-# Every net but the routed ones is held, so each marker left is the routed nets'.
+# Every net but the routed ones is held, so each marker left is the routed nets'. A
+# marker between a routed net and its own held base shapes is left to the check of the
+# spliced result, where both are one net.
 set report [open $work/route_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $report]]
+set text [read $report]
 close $report
+set markers 0
+foreach marker [regexp -all -inline {violation type:[^\n]*\n\s*srcs:[^\n]*} $text] {
+  set names [lmap source [regexp -all -inline {net:\S+} $marker] {string range $source 4 end}]
+  if {[llength $names] == 2 && ([lindex $names 0] eq "[lindex $names 1]_held" ||
+      [lindex $names 1] eq "[lindex $names 0]_held")} continue
+  incr markers
+}
 puts "route_drc markers: $markers"
 if {$markers > 0} {
   stop "$markers DRC markers on the routed nets, see $work/route_drc.rpt"
@@ -50,4 +60,3 @@ puts "route_antennas violations: $violations"
 if {$violations > 0} {
   stop "antenna violations on the routed nets, see $work/route_antennas.rpt"
 }
-write_def $work/routed.def
