@@ -439,7 +439,8 @@ def cut(library, net, left, kept, free_layers):
     # junction of the net above the pin would block the pin's new access. Then every
     # dead end on the free layers goes, from its loose end, until a junction, a kept pin
     # or a held layer is reached. A wire that passes a junction is cut back to it. Wiring
-    # on a held layer stays, even where it now ends loose.
+    # on a held layer stays, even where it now ends loose, and so does a free wire that
+    # meets it, or the plate of a held via would be left below the minimum area.
     removed = set()
     replaced = {}
     elements = net.elements
@@ -449,10 +450,13 @@ def cut(library, net, left, kept, free_layers):
                 raise Fault(f"the cut at a leaving pin would change {element['layer']}")
             removed.add(index)
     anchored = set()
+    held = set()
     for element in elements:
         for layer, point in element["nodes"]:
             if any(layer == pin_layer and inside(point, rect) for pin_layer, rect in kept):
                 anchored.add((layer, point))
+            if not is_free(library, element, free_layers):
+                held.add((layer, point))
 
     bucket = 10000
     changed = True
@@ -483,6 +487,8 @@ def cut(library, net, left, kept, free_layers):
             element = elements[index]
             if element["kind"] == "patch" or not is_free(library, element, free_layers):
                 continue
+            if element["kind"] == "wire" and any(node in held for node in element["nodes"]):
+                continue
             loose = [node for node in element["nodes"] if degree[node] <= 1 and node not in anchored]
             if not loose:
                 continue
@@ -509,7 +515,7 @@ def cut(library, net, left, kept, free_layers):
 
 # scratch
 
-def special_record(library, name, pins, use, elements):
+def special_record(library, name, pins, use, elements, cuts_only=False):
     # Wires stay paths of their own width, flush at the ends of their extended centre
     # line, since the router judged the same wires as bare rectangles more strictly
     # than the base's routing (line ends) and could not mend what it found.
@@ -517,7 +523,11 @@ def special_record(library, name, pins, use, elements):
     paths = []
     rects = []
     for element in elements:
-        if element["kind"] == "via":
+        if element["kind"] == "via" and cuts_only:
+            for _, layer, rect in element["shapes"]:
+                if library.layer_type.get(layer) == "CUT":
+                    rects.append(f"+ RECT {layer} ( {rect[0]} {rect[1]} ) ( {rect[2]} {rect[3]} )")
+        elif element["kind"] == "via":
             layer, point = element["nodes"][0]
             paths.append(f"{layer} 0 ( {point[0]} {point[1]} ) {element['items'][1][1]}")
         elif element["kind"] == "wire":
@@ -558,6 +568,22 @@ def routing_head(head):
     return [text[:start] + section + text[end + 1:]]
 
 
+def with_pins(head, block_pins):
+    text = "".join(head)
+    start = text.index("\nPINS ") + 1
+    end = text.index("\n", start)
+    count = int(text[start:end].split()[1]) + len(block_pins)
+    close = text.index("\nEND PINS", start) + 1
+    records = []
+    # one port of several shapes, since the router takes one port a pin
+    for pin, net, shapes in block_pins:
+        records.append(f"    - {pin} + NET {net} + DIRECTION INOUT + USE SIGNAL\n      + PORT\n")
+        for layer, rect in shapes:
+            records.append(f"        + LAYER {layer} ( {rect[0]} {rect[1]} ) ( {rect[2]} {rect[3]} )\n")
+        records.append("        + FIXED ( 0 0 ) N ;\n")
+    return [text[:start] + f"PINS {count} ;" + text[end:close] + "".join(records) + text[close:]]
+
+
 def use_of(net):
     for option in net["options"]:
         if option[:2] == ["+", "USE"]:
@@ -593,9 +619,12 @@ def scratch(work, library, free_layers):
             raise Fault(f"net {name} has a non-default rule or a shield")
 
     plan = {"free": sorted(free_layers), "nets": {}}
+    # distance from a change within which a routed net's own wiring is offered to its route, in um
+    reach = 60
     lowest = next(layer for layer in library.layer_order if library.layer_type.get(layer) == "ROUTING")
     routed = {}
     held_elements = {}
+    block_pins = []
     for name in patched.order:
         after = patched.nets[name]["pins"]
         before = base.nets[name]["pins"] if name in base.nets else None
@@ -620,36 +649,41 @@ def scratch(work, library, free_layers):
         entry = {"kind": "cut", "left": left, "added": added, "removed": sorted(removed),
                  "replaced": {str(index): words for index, words in replaced.items()}}
 
-        # The route joins the new pins and one kept pin on each piece of the remaining
-        # wiring, the one nearest to the change. A cut that takes a junction of the net
-        # splits the wiring, and the route then joins the pieces again.
+        # The route joins the new pins to the remaining wiring itself, each piece of it
+        # that reaches a kept pin being a block pin of the scratch design made of its
+        # metal on the free layers near the change. A cut that takes a junction of the
+        # net splits the wiring, and the route then joins the pieces again. The route
+        # never lands on a kept pin beside the base's own via, which the router cannot
+        # see and which gave cut shorts and notches of one net.
         live = [element for index, element in enumerate(net.elements) if index not in removed]
         shapes = [[(layer, rect) for _, layer, rect in element["shapes"]] for element in live]
         kept_pins = [pin_shapes(library, patched, pin) for pin in kept]
-        roots, wired = pieces(shapes, kept_pins)
+        roots = joined(shapes + kept_pins)
+        element_roots, pin_roots = roots[:len(shapes)], roots[len(shapes):]
+        unwired = [pin for pin, root in zip(kept, pin_roots) if root not in element_roots]
         targets = [pin_centre(pin_shapes(library, patched, pin)) for pin in added + left]
-        anchors = []
-        for root in sorted(set(root for root, on_wire in zip(roots, wired) if on_wire)):
-            members = [pin for pin, pin_root, on_wire in zip(kept, roots, wired) if pin_root == root and on_wire]
-            reachable = [pin for pin in members
-                         if any(layer in free_layers or layer == lowest for layer, _ in pin_shapes(library, patched, pin))]
-            if not reachable:
-                raise Fault(f"a piece of {name} reaches no pin on the free layers")
-
-            def distance(pin):
-                centre = pin_centre(pin_shapes(library, patched, pin))
-                return min(abs(centre[0] - x) + abs(centre[1] - y) for x, y in targets)
-
-            anchors.append(min(reachable, key=distance))
-        # kept pins that no wiring reaches are joined like new ones
-        unwired = [pin for pin, on_wire in zip(kept, wired) if not on_wire]
-        route = added + unwired + anchors if added or len(anchors) > 1 or unwired else []
+        ports = []
+        for root in sorted(set(pin_roots) & set(element_roots)):
+            metal = [(layer, rect) for element, element_root in zip(live, element_roots) if element_root == root
+                     for _, layer, rect in element["shapes"]
+                     if layer in free_layers and library.layer_type.get(layer) == "ROUTING"]
+            if not metal:
+                raise Fault(f"a piece of {name} has no metal on the free layers to join")
+            near = [(layer, rect) for layer, rect in metal
+                    if any(abs((rect[0] + rect[2]) // 2 - x) + abs((rect[1] + rect[3]) // 2 - y) < reach * library.dbu
+                           for x, y in targets)]
+            ports.append(near or metal)
+        route = added + unwired + [f"PIN {name}_piece{index}" for index in range(len(ports))]
         if len(route) > 1:
-            entry.update({"kind": "branch" if len(anchors) <= 1 else "rejoin", "anchors": anchors, "route": route})
-        if "route" in entry:
-            routed[name] = entry["route"]
-            anchor_pins = [shape for pin in anchors for shape in pin_shapes(library, patched, pin)]
-            live = [element for element in live if not stands_on(library, element, anchor_pins)]
+            entry["kind"] = "branch" if len(ports) <= 1 else "rejoin"
+            entry["route"] = route
+            routed[name] = route
+            for index, port in enumerate(ports):
+                if f"{name}_piece{index}" in patched.pins:
+                    raise Fault(f"a pin named {name}_piece{index} is already there")
+                block_pins.append((f"{name}_piece{index}", name, port))
+            # the vias of the remaining wiring stay in the way of the route as cuts
+            live = [element for element in live if element["kind"] == "via" or not is_free(library, element, free_layers)]
         held_elements[name] = live
         plan["nets"][name] = entry
 
@@ -665,7 +699,7 @@ def scratch(work, library, free_layers):
                 copy = name + "_held"
                 if copy in patched.nets:
                     raise Fault(f"a net named {copy} is already there")
-                special.append(special_record(library, copy, [], use_of(net), held_elements[name]))
+                special.append(special_record(library, copy, [], use_of(net), held_elements[name], True))
             continue
         elements = held_elements.get(name)
         if elements is None:
@@ -675,7 +709,7 @@ def scratch(work, library, free_layers):
         special.append(special_record(library, name, net["pins"], use_of(net), elements))
 
     with open(f"{work}/scratch.def", "w") as out:
-        out.writelines(routing_head(patched.head))
+        out.writelines(with_pins(routing_head(patched.head), block_pins))
         count = len(patched.special_names) + len(special)
         out.write(f"SPECIALNETS {count} ;\n")
         out.writelines(line for line in patched.special if not line.startswith("SPECIALNETS"))
@@ -738,9 +772,42 @@ def merged(boxes):
     return boxes
 
 
+def plated(library, design, name, words):
+    # A new via on a pin whose bottom plate leaves the pin metal would change that mask:
+    # it is swapped for the variant with the same cut and top plate whose bottom plate
+    # lies within the pin, where there is one.
+    _, layer, items = parse_statement(words)
+    if len(items) != 2 or items[1][0] != "via":
+        return words
+    x, y = items[0][1:3]
+    via = library.vias[items[1][1]]
+    covers = [rect for pin in design.nets[name]["pins"]
+              for pin_layer, rect in pin_shapes(library, design, pin) if pin_layer == via["bottom"]]
+    if not covers:
+        return words
+
+    def plate(candidate):
+        return [(shape_layer, (x + r[0], y + r[1], x + r[2], y + r[3]))
+                for shape_layer, r in candidate["shapes"] if shape_layer == via["bottom"]]
+
+    def rest(candidate):
+        return sorted((shape_layer, r) for shape_layer, r in candidate["shapes"] if shape_layer != via["bottom"])
+
+    if not any(overlap(rect, cover) for _, rect in plate(via) for cover in covers):
+        return words
+    if all(uncovered(rect, covers) == 0 for _, rect in plate(via)):
+        return words
+    for other_name, other in library.vias.items():
+        if other["bottom"] == via["bottom"] and rest(other) == rest(via) and \
+                all(uncovered(rect, covers) == 0 for _, rect in plate(other)):
+            return [other_name if word == items[1][1] else word for word in words]
+    return words
+
+
 def splice(work, library):
     plan = json.load(open(f"{work}/plan.json"))
     patched = Design(f"{work}/patched.def")
+    read_pins(patched)
     routed = Design(f"{work}/routed.def")
     free = set(plan["free"])
     lines = []
@@ -754,6 +821,7 @@ def splice(work, library):
         for element in Net(library, branch).elements:
             if not is_free(library, element, free):
                 raise Fault(f"routing of {name} uses {element['layer']}")
+        branch = [plated(library, patched, name, words) for words in branch]
         kept = [words for index, words in enumerate(base) if index not in removed]
         # A branch that lands on its anchor pin through the base's own via repeats that
         # via, which the router's checker takes for a cut short: the copy is dropped.
@@ -840,6 +908,11 @@ def pieces(shape_groups, pin_groups):
                         if one >= len(shape_groups) and two < len(shape_groups):
                             wired[one - len(shape_groups)] = True
     return [root(len(shape_groups) + index) for index in range(len(pin_groups))], wired
+
+
+def joined(groups):
+    roots, _ = pieces([], groups)
+    return roots
 
 
 def connected(library, design, name):
