@@ -619,7 +619,7 @@ def scratch(work, library, free_layers):
             raise Fault(f"net {name} has a non-default rule or a shield")
 
     plan = {"free": sorted(free_layers), "nets": {}}
-    # distance from a change within which a routed net's own wiring is offered to its route, in um
+    # reach of a routed net's own wiring offered to its route, in um from a changed pin
     reach = 60
     lowest = next(layer for layer in library.layer_order if library.layer_type.get(layer) == "ROUTING")
     routed = {}
@@ -689,8 +689,8 @@ def scratch(work, library, free_layers):
 
     # Every other net becomes a special net with its shapes as special wiring, so that the
     # router neither routes nor moves it. The router skips a net with special wiring, so
-    # the base shapes of a routed net are held under a name of their own, without those
-    # that stand on its anchor pins, where its route lands.
+    # the cuts and held layers of a routed net's base wiring stand under a name of their
+    # own, and its free metal is in its block pins.
     special = []
     for name in patched.order:
         net = patched.nets[name]
@@ -823,8 +823,8 @@ def splice(work, library):
                 raise Fault(f"routing of {name} uses {element['layer']}")
         branch = [plated(library, patched, name, words) for words in branch]
         kept = [words for index, words in enumerate(base) if index not in removed]
-        # A branch that lands on its anchor pin through the base's own via repeats that
-        # via, which the router's checker takes for a cut short: the copy is dropped.
+        # A route that repeats a via of the base wiring draws a cut short in the router's
+        # checker: the copy is dropped.
         existing = {tuple(encoded(words)) for words in kept}
         branch = [words for words in branch if tuple(encoded(words)) not in existing]
         mode = "replace" if removed or entry["replaced"] or entry["kind"] == "new" else "append"
