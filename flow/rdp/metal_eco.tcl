@@ -101,12 +101,17 @@ proc metal_eco_route {work} {
   puts "metal ECO: [llength $nets] nets rewired"
 
   # checks of the result
+  # Every check runs before the first failure stops the stage, so that one round shows
+  # all that the patch has to change.
   write_def $work/final.def
-  metal_eco_step $work check python3 $script check $work {*}$lefs
+  set failures {}
+  if {[catch {exec python3 $script check $work {*}$lefs >& $work/check.log}]} {
+    lappend failures "held layers, pin metal or joins, see $work/check.log"
+  }
   puts [exec cat $work/check.log]
 
-  # The router's own checker sees the branches together with the base wiring of their
-  # nets, which the scratch session left out.
+  # The router's own checker sees the routes together with the base wiring of their
+  # nets, which the scratch session held apart.
   set in [open $work/boxes.txt]
   set boxes [split [string trim [read $in]] "\n"]
   close $in
@@ -120,15 +125,19 @@ proc metal_eco_route {work} {
   }
   puts "metal ECO: [llength $boxes] areas checked, $markers DRC markers"
   if {$markers > 0} {
-    stop "metal ECO: $markers DRC markers, see $work/final_drc_*.rpt"
+    lappend failures "$markers DRC markers, see $work/final_drc_*.rpt"
   }
 
   set violations 0
   foreach net $nets {
     incr violations [check_antennas -net [$net getName]]
   }
+  puts "metal ECO: $violations antenna violations"
   if {$violations > 0} {
-    stop "metal ECO: antenna violations on the rewired nets"
+    lappend failures "$violations antenna violations on the rewired nets"
+  }
+  if {[llength $failures]} {
+    stop "metal ECO: [join $failures {; }]"
   }
   return $nets
 }
