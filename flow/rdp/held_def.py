@@ -515,7 +515,7 @@ def cut(library, net, left, kept, free_layers):
 
 # scratch
 
-def special_record(library, name, pins, use, elements, cuts_only=False):
+def special_record(library, name, pins, use, elements):
     # Wires stay paths of their own width, flush at the ends of their extended centre
     # line, since the router judged the same wires as bare rectangles more strictly
     # than the base's routing (line ends) and could not mend what it found.
@@ -523,7 +523,7 @@ def special_record(library, name, pins, use, elements, cuts_only=False):
     paths = []
     rects = []
     for element in elements:
-        if element["kind"] == "via" and cuts_only:
+        if element.get("cut_only"):
             for _, layer, rect in element["shapes"]:
                 if library.layer_type.get(layer) == "CUT":
                     rects.append(f"+ RECT {layer} ( {rect[0]} {rect[1]} ) ( {rect[2]} {rect[3]} )")
@@ -663,16 +663,18 @@ def scratch(work, library, free_layers):
         unwired = [pin for pin, root in zip(kept, pin_roots) if root not in element_roots]
         targets = [pin_centre(pin_shapes(library, patched, pin)) for pin in added + left]
         ports = []
+        offered = set()
         for root in sorted(set(pin_roots) & set(element_roots)):
-            metal = [(layer, rect) for element, element_root in zip(live, element_roots) if element_root == root
-                     for _, layer, rect in element["shapes"]
-                     if layer in free_layers and library.layer_type.get(layer) == "ROUTING"]
-            if not metal:
-                raise Fault(f"a piece of {name} has no metal on the free layers to join")
-            near = [(layer, rect) for layer, rect in metal
+            members = [index for index, element_root in enumerate(element_roots) if element_root == root]
+            near = [index for index in members
                     if any(abs((rect[0] + rect[2]) // 2 - x) + abs((rect[1] + rect[3]) // 2 - y) < reach * library.dbu
-                           for x, y in targets)]
-            ports.append(near or metal)
+                           for _, _, rect in live[index]["shapes"] for x, y in targets)]
+            port = [(layer, rect) for index in near or members for _, layer, rect in live[index]["shapes"]
+                    if layer in free_layers and library.layer_type.get(layer) == "ROUTING"]
+            if not port:
+                raise Fault(f"a piece of {name} has no metal on the free layers to join")
+            ports.append(port)
+            offered.update(near or members)
         route = added + unwired + [f"PIN {name}_piece{index}" for index in range(len(ports))]
         if len(route) > 1:
             entry["kind"] = "branch" if len(ports) <= 1 else "rejoin"
@@ -682,15 +684,18 @@ def scratch(work, library, free_layers):
                 if f"{name}_piece{index}" in patched.pins:
                     raise Fault(f"a pin named {name}_piece{index} is already there")
                 block_pins.append((f"{name}_piece{index}", name, port))
-            # the vias of the remaining wiring stay in the way of the route as cuts
-            live = [element for element in live if element["kind"] == "via" or not is_free(library, element, free_layers)]
+            # Wiring in the block pins stays in the way of other routes there, and its vias
+            # as cuts. The rest of the net's wiring is held like any other net's.
+            live = [dict(element, cut_only=True) if element["kind"] == "via" and index in offered else element
+                    for index, element in enumerate(live)
+                    if index not in offered or element["kind"] == "via" or not is_free(library, element, free_layers)]
         held_elements[name] = live
         plan["nets"][name] = entry
 
     # Every other net becomes a special net with its shapes as special wiring, so that the
     # router neither routes nor moves it. The router skips a net with special wiring, so
-    # the cuts and held layers of a routed net's base wiring stand under a name of their
-    # own, and its free metal is in its block pins.
+    # the base wiring of a routed net that is not in its block pins stands under a name
+    # of its own.
     special = []
     for name in patched.order:
         net = patched.nets[name]
@@ -699,7 +704,7 @@ def scratch(work, library, free_layers):
                 copy = name + "_held"
                 if copy in patched.nets:
                     raise Fault(f"a net named {copy} is already there")
-                special.append(special_record(library, copy, [], use_of(net), held_elements[name], True))
+                special.append(special_record(library, copy, [], use_of(net), held_elements[name]))
             continue
         elements = held_elements.get(name)
         if elements is None:
