@@ -818,7 +818,8 @@ def splice(work, library):
     lines = []
     boxes = []
     for name, entry in plan["nets"].items():
-        base = [entry["replaced"].get(str(index), words) for index, words in enumerate(patched.nets[name]["statements"])]
+        base = [entry["replaced"].get(str(index), words)
+                for index, words in enumerate(patched.nets[name]["statements"])]
         removed = set(entry["removed"])
         branch = routed.nets[name]["statements"] if "route" in entry else []
         if "route" in entry and not branch:
@@ -964,8 +965,8 @@ def check(work, library):
             continue
         if layer == "Metal1":
             # Metal1 may gain or lose only bottom plates of Via1 that lie within pin metal
-            changed = [(rect, kind, name, design)
-                       for design, shapes, counts, others in ((final, after[layer], new, old), (base, before[layer], old, new))
+            sides = ((final, after[layer], new, old), (base, before[layer], old, new))
+            changed = [(rect, kind, name, design) for design, shapes, counts, others in sides
                        for rect, kind, name in shapes if counts[rect] > others[rect]]
             for rect, kind, name, design in changed:
                 covers = [pin_rect for pin in design.nets[name]["pins"]
