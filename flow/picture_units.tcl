@@ -145,6 +145,10 @@ proc label_all {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock]} continue
+    if {[string match spare_* $name]} {
+      lappend result $name "spare cells"
+      continue
+    }
     set kind [cell_kind $inst]
     if {$kind eq "tie cells"} {
       foreach iterm [$inst getITerms] {

@@ -41,7 +41,10 @@ kind_colours = {
     "repair buffers": 0xB8B8B8,
     "hold cells": 0xC8C0B0,
     "clock tree": 0xD0D0D0,
+    "spare cells": 0xFF0000,
 }
+# spare cells are drawn last and grown, so that each cluster shows as a red spot
+spare_growth = 6
 left_out_kinds = {"fill and decap", "antenna diodes"}
 
 # read the placement
@@ -89,6 +92,8 @@ for instance in top.each_inst():
         raise RuntimeError("no unit or kind for " + name)
     if unit in left_out_kinds:
         continue
+    if unit == "spare cells":
+        box = box.enlarged(spare_growth * int(round(1 / design.dbu)))
     units.setdefault(unit, []).append(box)
 if not units or not srams:
     raise RuntimeError("no placed cells or SRAMs in " + def_file)
@@ -98,8 +103,10 @@ picture = pya.Layout()
 picture.dbu = design.dbu
 cell = picture.create_cell("units")
 
-kinds = [kind for kind in kind_colours if kind in units]
+kinds = [kind for kind in kind_colours if kind in units and kind != "spare cells"]
 ordered = kinds + sorted(unit for unit in units if unit not in kind_colours)
+if "spare cells" in units:
+    ordered.append("spare cells")
 layer_of = {}
 colour_of = {}
 for number, unit in enumerate(ordered):

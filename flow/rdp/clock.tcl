@@ -130,9 +130,10 @@ check_clock_fanout $clock_fanout_limit
 report_clock_levels $build_dir/reports/clock_levels.rpt
 
 # leaf for the revision
-# The seam flag of the later revision is a spare flop of the stage site, which joins a
-# leaf of the bank_address stage gate by metal alone. The leaf nearest those spares with
-# room for one more sink is recorded for it.
+# The seam flag of the later revision is a spare flop of the stage site or of a general
+# cluster of bank_address, which joins a leaf of the bank_address stage gate by metal
+# alone. The leaves of that gate span up to 500 um, so the pair of a leaf with room for
+# one more sink and a spare flop that lies nearest to one of its sinks is recorded.
 proc clock_leaves {net} {
   set leaves {}
   set sinks {}
@@ -158,12 +159,12 @@ if {$stage_gate eq "NULL"} {
 }
 set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match spare_stage_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend spare_flops [$inst getLocation]
+  if {[regexp {^spare_(stage|bank_address_[0-9]+)_} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend spare_flops $inst
   }
 }
 if {![llength $spare_flops]} {
-  stop "no spare flops at the stage site"
+  stop "no spare flops at the stage site or in bank_address"
 }
 set candidates {}
 foreach leaf [clock_leaves [[$stage_gate findITerm GCLK] getNet]] {
@@ -171,26 +172,28 @@ foreach leaf [clock_leaves [[$stage_gate findITerm GCLK] getNet]] {
   if {$sinks > $bank_address_leaf_limit} continue
   set nearest ""
   foreach flop $spare_flops {
+    lassign [$flop getLocation] x y
     foreach sink $places {
-      set distance [expr {abs([lindex $flop 0] - [lindex $sink 0]) + abs([lindex $flop 1] - [lindex $sink 1])}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
+      set distance [expr {abs($x - [lindex $sink 0]) + abs($y - [lindex $sink 1])}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list [$flop getName] $distance]
       }
     }
   }
-  lappend candidates [list $name $sinks [expr {$nearest / double([$block getDefUnits])}]]
+  lappend candidates [list $name $sinks [lindex $nearest 0] [expr {[lindex $nearest 1] / double([$block getDefUnits])}]]
 }
 if {![llength $candidates]} {
   stop "every leaf of u_bank_address.u_gate has more than $bank_address_leaf_limit sinks"
 }
-set candidates [lsort -real -index 2 $candidates]
-lassign [lindex $candidates 0] eco_leaf eco_sinks eco_distance
+set candidates [lsort -real -index 3 $candidates]
+lassign [lindex $candidates 0] eco_leaf eco_sinks eco_spare eco_distance
 set report [open $build_dir/reports/eco_leaf.rpt w]
 puts $report "leaf $eco_leaf"
 puts $report "sinks $eco_sinks"
-puts $report "spare_distance_um [format %.1f $eco_distance]"
+puts $report "spare $eco_spare"
+puts $report "distance_um [format %.1f $eco_distance]"
 foreach leaf $candidates {
-  puts $report [format "candidate %s %d %.1f" {*}$leaf]
+  puts $report [format "candidate %s %d %s %.1f" {*}$leaf]
 }
 close $report
 
