@@ -131,9 +131,10 @@ proc free_point {point} {
 # and are left free for the tree builder, which stops on a dont_touch flop.
 set spare_count 0
 set spare_sites {}
+set spare_held {}
 
 proc add_spare {site index master at reset} {
-  global block spare_count
+  global block spare_count spare_held
   set name spare_${site}_$index
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] ${name}_tie]
@@ -155,9 +156,9 @@ proc add_spare {site index master at reset} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
-  $tie setDoNotTouch 1
+  lappend spare_held $tie
   if {![[$cell getMaster] isSequential]} {
-    $cell setDoNotTouch 1
+    lappend spare_held $cell
   }
   incr spare_count
 }
@@ -312,6 +313,17 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     add_cluster grid_$grid_index $general_cluster [list [expr {round($x)}] [expr {round($y)}]] $core_reset
     incr grid_index
   }
+}
+
+# supplies first, since global_connect passes over a dont_touch cell
+global_connect
+foreach inst $spare_held {
+  foreach pin {VDD VSS} {
+    if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+      stop "spares: [$inst getName]/$pin is on no supply net"
+    }
+  }
+  $inst setDoNotTouch 1
 }
 
 set report [open $build_dir/reports/spares.rpt w]
