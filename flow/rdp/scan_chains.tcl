@@ -157,8 +157,10 @@ proc remove_unloaded {inst} {
   }
 }
 
-foreach inst [lsort -unique $tie_drivers] {
-  remove_unloaded $inst
+# Removed by name: a Tcl handle holds an address, and sorting handles gave the port
+# buffers that reuse the freed numbers a different order in each run (run record Rebuild).
+foreach name [lsort -unique [lmap inst $tie_drivers {$inst getName}]] {
+  remove_unloaded [$block findInst $name]
 }
 
 set report [open $build_dir/reports/scan_chains.rpt w]
