@@ -67,11 +67,12 @@ eco-ci: eco-bench eco-synth
 	signoff run signoff/rdp_eco.toml $(ECO_VARS) --early $(ECO_BUILD)/1_synth.v -D handoff=constraints --out $(ECO_BUILD)/signoff_early
 
 # patch of the routed base
-ECO_BASE_FILES := $(addprefix $(ECO_BASE)/,6_final.odb reports/eco_leaf.rpt 5_2_slow.spef 5_2_typ.spef 5_2_fast.spef)
+ECO_BASE_FILES := $(addprefix $(ECO_BASE)/,6_final.odb 6_final.def reports/eco_leaf.rpt 5_2_slow.spef 5_2_typ.spef 5_2_fast.spef)
 eco-route: $(ECO_BUILD)/5_route.odb
 $(ECO_BUILD)/5_route.odb: $(ECO_BASE)/6_final.gds FORCE
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	@$(STAGE) $(ECO_BUILD)/5_route.hash $(ECO_BASE_FILES) $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/eco_common.tcl $(FLOW)/eco.tcl -- \
+	@$(STAGE) $(ECO_BUILD)/5_route.hash $(ECO_BASE_FILES) $(COMMON) $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/eco_common.tcl $(FLOW)/eco_spares.tcl \
+	  $(FLOW)/metal_eco.tcl $(FLOW)/metal_route.tcl $(FLOW)/held_def.py $(FLOW)/net_layers.py $(FLOW)/eco.tcl eco/blocked_spares.txt -- \
 	  sh -c 'BUILD_DIR=$(ECO_BUILD) BASE_DB=$(ECO_BASE)/6_final.odb BASE_BUILD=$(ECO_BASE) \
 	    $(OPENROAD) $(FLOW)/eco.tcl > $(ECO_BUILD)/logs/5_route.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/5_route.log; exit 1; }'
 

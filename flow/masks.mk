@@ -2,7 +2,7 @@
 # A respin is checked against the record of the released GDS and never against a
 # rebuild, so these targets read the GDS as it is and do not remake it.
 BASE_LAYERS ?= signoff/base_layers.txt
-PLANNED_MASKS ?= Metal2 Metal3 Via1 Via2
+PLANNED_MASKS ?= Metal1 Via1 Metal2 Via2 Metal3
 PYTHON_EXE ?= python3
 
 .PHONY: base-layers check-base-layers check-masks

@@ -48,13 +48,22 @@ read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 puts "     revision $::env(ECO_DB), base $::env(BASE_DB)"
 
-# new flops: every register of the revision that the base lacks
+# new flops: every register of the revision that the base lacks, and every spare flop
+# that was tied in the base and is clocked in the revision
 set new_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
-  if {[$base findInst [$inst getName]] eq "NULL"} {
+  set before [$base findInst [$inst getName]]
+  if {$before eq "NULL"} {
     lappend new_flops $inst
+  } elseif {[string match spare_* [$inst getName]]} {
+    set was [[$before findITerm CLK] getNet]
+    set now [[$inst findITerm CLK] getNet]
+    if {$was ne "NULL" && [$was getName] eq "[$inst getName]_low" &&
+        ($now eq "NULL" || [$now getName] ne [$was getName])} {
+      lappend new_flops $inst
+    }
   }
 }
 set scan_flops [lmap inst $new_flops {expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]}}]
@@ -98,6 +107,20 @@ proc sinks {net} {
   llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
+# The seam flag drives the net eco_seam_crossing, whichever spare it is.
+proc seam_flag {block} {
+  set net [$block findNet eco_seam_crossing]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # clock leaves
 # Each new flop must hang on a leaf that the base already had, of a tree of its own
 # domain's clock port, with at most 8 sinks. The seam flag of the Doppler revision must
@@ -121,8 +144,8 @@ check leaf {
       lappend problems "$name on [$clock getName] (port [expr {$port eq "" ? "none" : $port}], [expr {$was_leaf ? "a leaf of the base" : "not a leaf of the base"}], $count sinks)"
     }
   }
-  set flag [$block findInst {u_bank_address.seam_crossing$_DFF_PN0_}]
-  if {$flag ne "NULL"} {
+  set flag [seam_flag $block]
+  if {$flag ne ""} {
     set file [open $leaf_report]
     set first [gets $file]
     close $file

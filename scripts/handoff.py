@@ -75,6 +75,10 @@ for rail in ["VDD", "VSS"]:
 files.append(("reports/power.log", os.path.join(signoff_out, "power", "power.log"), signoff_run))
 files.append(("signoff/report.json", report_path, signoff_run))
 
+# masks that a respin of the revision orders, from its GDS against the released base's layer hashes
+if revision == "rdp_eco":
+    files.append(("masks.txt", os.path.join(build, "reports", "masks.txt"), "make check-masks"))
+
 for _, source, _ in files:
     if not os.path.isfile(source):
         fail(f"missing {source}")

@@ -109,18 +109,19 @@ gated_by = ["u_ring.sreq_sync"]
 reason = "the status snapshot is held while its request is high and copied once the synchronised request is seen"
 
 # frozen parts of the base flow's routed database
-# Placement is not kept, because it forbids any start cell moving and the patch may
-# move up to 300 standard cells. It is also the only item that covers the macros, so
-# their places are judged by the project's own check (make eco-check), against the base.
-# Logic and netlist change by design and are proved by equiv against the resynthesised
-# RTL.
+# The revision is a metal-only change of the base: the same cells in the same places,
+# fill included, and every layer held but the planned masks Metal2, Metal3, Via1, Via2
+# and Metal1, whose only changes are the bottom plates of new vias on cell pins.
+# Placement is covered by base_layers. Logic and netlist change by design and are proved
+# by equiv against the resynthesised RTL.
 [frozen]
 start = "$base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_bank_address.seam_crossing$_DFF_PN0_"]
-reason = "the seam flag of bank_address is a new sink on the spare leaf of u_bank_address.u_gate"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_bank_address_0_22"]
+reason = "the spare flop that becomes the seam flag of bank_address is a new sink on the recorded leaf of u_bank_address.u_gate"
 
-# the specification's bound on the patch, hold cells on the changed SRAM inputs included
+# the specification's bound on the patch, which a metal-only change keeps at zero
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
@@ -185,3 +186,19 @@ build = "env PLACED_DB=build/rdp_eco/6_final.odb openroad -no_init -no_splash -e
 command = "make eco-check ECO_DB=build/rdp_eco/6_final.odb"
 says = "FAIL macros"
 needs = ["build/rdp_eco/6_final.odb", "build/rdp/6_final.odb", "build/rdp/reports/eco_leaf.rpt", "build/rdp/reports/scan_chains.rpt"]
+
+# the masks of a respin against the released base GDS
+[[fault]]
+name = "base_gds_differs"
+build = "python3 tests/faults/gds_layer_change.py build/rdp/6_final.gds build/rdp/6_final.gds Metal4 --move"
+command = "make check-base-layers"
+says = "layer_hashes: FAIL 1 of"
+needs = ["build/rdp/6_final.gds", "signoff/base_layers.txt"]
+
+[[fault]]
+name = "mask_outside_plan"
+build = "python3 tests/faults/gds_layer_change.py build/rdp_eco/6_final.gds build/rdp_eco/6_final.gds Metal4"
+command = "make check-masks"
+says = "outside the allowed set: Metal4"
+needs = ["build/rdp_eco/6_final.gds", "signoff/base_layers.txt"]
+

@@ -1,42 +1,25 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/extract.tcl
 source [file dirname [info script]]/incremental.tcl
 source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/eco_spares.tcl
+source [file dirname [info script]]/metal_eco.tcl
 read_views
 read_db $::env(BASE_DB)
 source $platform/setRC.tcl
 read_constraints 1
 set block [ord::get_db_block]
-
-# The incremental router follows the patch from its start. Started after the patch,
-# it routed the patched nets as if new and left 240 shorts to the macro grid on
-# Metal5 across list A.
-follow_edits
+set work $build_dir/metal
 note_layout
+metal_eco_note $work $::env(BASE_BUILD)/6_final.def
+collect_spares [file dirname $flow_dir]/eco/blocked_spares.txt
 
-# Circular Doppler neighbour on the routed base. The base clamps a neighbour beyond
-# bin 0 or 31 to the edge cell. In the revision a registered seam flag lifts that
-# clamp. Where a map's peak sits at the seam and the flag is set, the neighbour bank
-# and half of its select are inverted, which the base's read decode turns into the
-# enable of the opposite edge bank, and the two low word bits of that bank are set at
-# its SRAM pins. Macros, pins and the clock tree stay as they are.
-
-# a point just outside the halo of a macro, facing one of its pins
-proc pin_place {macro pin} {
-  global macro_halo
-  set box [[$macro findITerm $pin] getBBox]
-  set body [$macro getBBox]
-  set dbu [[ord::get_db_block] getDefUnits]
-  set gap [expr {round(($macro_halo + 4.0) * $dbu)}]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {[$box yMax] >= [$body yMax]} {
-    set y [expr {[$body yMax] + $gap}]
-  } else {
-    set y [expr {[$body yMin] - $gap}]
-  }
-  list $x $y
-}
+# Circular Doppler neighbour, made of the base's spare cells and new metal alone. The
+# base clamps a neighbour beyond bin 0 or 31 to the edge cell. In the revision a
+# registered seam flag lifts that clamp. Where a map's peak sits at the seam and the
+# flag is set, the neighbour bank and half of its select are inverted, which the base's
+# read decode turns into the enable of the opposite edge bank, and the two low word
+# bits of that bank are set at its SRAM pins.
 
 # stage registers of the bank address unit
 # Each stage flop is found from the list read data that it captures, through any hold
@@ -45,7 +28,6 @@ set gate_cell [$block findInst u_bank_address.u_gate.u_cell]
 if {$gate_cell eq "NULL"} {
   stop "no clock gate u_bank_address.u_gate.u_cell"
 }
-
 set stage_flops [clock_sinks [[$gate_cell findITerm GCLK] getNet]]
 
 proc stage_flop {net} {
@@ -69,8 +51,8 @@ proc stage_flop {net} {
 
 # Peak record bits of the stage: Doppler bin 11:7, sign of the Doppler offset 21.
 set record_bits {7 8 9 10 11 21}
-
 foreach map {a b} {
+  set places {}
   foreach bit $record_bits {
     set list_net [net "list_$map\[$bit\]"]
     set flop [stage_flop $list_net]
@@ -79,49 +61,94 @@ foreach map {a b} {
     }
     set list_bit($map,$bit) $list_net
     set stage_bit($map,$bit) [[$flop findITerm Q] getNet]
+    set stage_place($map,$bit) [$flop getLocation]
+    lappend places [$flop getLocation]
+  }
+  # the median, so that the terms sit among most of the flops and only the far ones are tapped
+  set xs [lsort -integer [lmap place $places {lindex $place 0}]]
+  set ys [lsort -integer [lmap place $places {lindex $place 1}]]
+  set stage_site($map) [list [lindex $xs 3] [lindex $ys 3]]
+}
+
+# spares at the pins
+# The word corrections sit at the edge banks' pins and the select corrections at the
+# select drivers, so their spares are taken before the wrap terms take the nearest
+# gates of the same kinds.
+foreach map {a b} {
+  set group [expr {$map eq "a" ? "u_group_a" : "u_group_b"}]
+  foreach bank {0 3} {
+    set macro [$block findInst $group.bank$bank.u_macro]
+    if {$macro eq "NULL"} {
+      stop "no macro $group.bank$bank.u_macro"
+    }
+    set pin_at($map,$bank) [location [$macro findITerm A_WEN]]
+  }
+  reserve keep0_$map sg13g2_or2_1 $pin_at($map,0)
+  reserve raise3_$map sg13g2_nor2_1 $pin_at($map,3)
+  foreach bit {0 1} {
+    reserve addr0_${map}_$bit sg13g2_and2_1 $pin_at($map,0)
+    reserve addr3_${map}_$bit sg13g2_or2_1 $pin_at($map,3)
+  }
+  foreach bit {26 27 28} {
+    set at [location [driver [net "select_$map\[$bit\]"]]]
+    reserve select_${map}_${bit}_up sg13g2_nand2_1 $at
+    set correction($map,$bit) [take_spare sg13g2_nand2_2 $at]
   }
 }
 
-# seam flag, registered with the stage from the list read data of both maps
-# A peak sits at the seam at bin 31 with a positive offset or at bin 0 with a negative one.
-# Each map's term is made beside its list's read data pins, where the data arrive 0.6 to
-# 1 ns before the repeater chains bring them to the stage flops, and reaches the flag on
-# one net, low at the seam, which the repair buffers.
+# seam terms beside the list read-data pins
+# A peak sits at the seam at bin 31 with a positive offset or at bin 0 with a negative
+# one. Each map's term is made where the SRAM data leave their pins, 0.6 to 1 ns before
+# the base's repeaters bring them to the stage, and reaches the flag on one net, low at
+# the seam.
 proc seam_term {bins sign prefix at} {
   lassign $bins b0 b1 b2 b3 b4
-  set ones_low [output [gate sg13g2_nand3_1 ${prefix}_ones_low [list A $b0 B $b1 C $b2] $at] Y]
-  set ones_high [output [gate sg13g2_nand2_1 ${prefix}_ones_high [list A $b3 B $b4] $at] Y]
-  set zeros_low [output [gate sg13g2_nor3_1 ${prefix}_zeros_low [list A $b0 B $b1 C $b2] $at] Y]
-  set zeros_high [output [gate sg13g2_nor2_1 ${prefix}_zeros_high [list A $b3 B $b4] $at] Y]
-  set up [output [gate sg13g2_nor3_1 ${prefix}_up [list A $ones_low B $ones_high C $sign] $at] Y]
-  set down [output [gate sg13g2_and3_1 ${prefix}_down [list A $zeros_low B $zeros_high C $sign] $at] X]
-  output [gate sg13g2_nor2_2 ${prefix}_none [list A $up B $down] $at] Y
+  set ones_low [spare_gate sg13g2_nand3_1 ${prefix}_ones_low [list A $b0 B $b1 C $b2] $at]
+  set ones_high [spare_gate sg13g2_nand2_1 ${prefix}_ones_high [list A $b3 B $b4] $at]
+  set zeros_low [spare_gate sg13g2_nor3_1 ${prefix}_zeros_low [list A $b0 B $b1 C $b2] $at]
+  set zeros_high [spare_gate sg13g2_nor2_1 ${prefix}_zeros_high [list A $b3 B $b4] $at]
+  set up [spare_gate sg13g2_nor3_1 ${prefix}_up [list A $ones_low B $ones_high C $sign] $at]
+  set down [spare_gate sg13g2_and3_1 ${prefix}_down [list A $zeros_low B $zeros_high C $sign] $at]
+  set none [spare_gate sg13g2_nor2_1 ${prefix}_none [list A $up B $down] $at]
+  spare_gate sg13g2_buf_8 ${prefix}_send [list A $none] $at
 }
 
 foreach map {a b} {
-  set places {}
-  foreach bit $record_bits {
-    set pin [driver $list_bit($map,$bit)]
-    lappend places [pin_place [$pin getInst] [[$pin getMTerm] getName]]
-  }
+  set pins [lmap bit $record_bits {driver $list_bit($map,$bit)}]
+  set list_site($map) [middle [lmap pin $pins {location $pin}]]
   set bins [lmap bit {7 8 9 10 11} {set list_bit($map,$bit)}]
-  set no_seam($map) [seam_term $bins $list_bit($map,21) incoming_$map [middle $places]]
+  set no_seam_term($map) [seam_term $bins $list_bit($map,21) incoming_$map $list_site($map)]
 }
 
+# seam flag
+# The spare flop recorded with the leaf of the stage gate joins that leaf, which has
+# room for one more sink, and the scan chain just ahead of a stage flop on it. Its reset
+# and scan enable are connected in the base.
 set leaf_report [open $::env(BASE_BUILD)/reports/eco_leaf.rpt]
-set leaf_name [lindex [split [gets $leaf_report]] 1]
-close $leaf_report
-set leaf [net $leaf_name]
-set leaf_sinks [llength [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-if {$leaf_sinks >= 8} {
-  stop "leaf $leaf_name already has $leaf_sinks sinks"
+set recorded [dict create]
+foreach line [split [read $leaf_report] \n] {
+  if {[lindex $line 0] in {leaf spare}} {
+    dict set recorded [lindex $line 0] [lindex $line 1]
+  }
 }
-
-# The new flop goes into the scan chain just ahead of a stage flop on the same leaf.
-set chain_next ""
+close $leaf_report
+if {![dict exists $recorded leaf] || ![dict exists $recorded spare]} {
+  stop "eco_leaf.rpt names no leaf and spare flop"
+}
+set leaf_name [dict get $recorded leaf]
+set leaf [net $leaf_name]
+set leaf_sinks {}
 foreach iterm [$leaf getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[$iterm isInputSignal]} {
+    lappend leaf_sinks [$iterm getInst]
+  }
+}
+if {[llength $leaf_sinks] >= $clock_fanout_limit} {
+  stop "leaf $leaf_name already has [llength $leaf_sinks] sinks"
+}
+set chain_next ""
+foreach inst $leaf_sinks {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     set chain_next $inst
     break
   }
@@ -130,56 +157,108 @@ if {$chain_next eq ""} {
   stop "leaf $leaf_name has no scan flop"
 }
 
-set flag_name {u_bank_address.seam_crossing$_DFF_PN0_}
-set flag [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] $flag_name]
-lappend added $flag
-set target($flag) [centre [lmap iterm [$leaf getITerms] {$iterm getInst}]]
-set flag_d [output [gate sg13g2_nand2_2 seam_either [list A $no_seam(a) B $no_seam(b)] $target($flag)] Y]
+set flag [$block findInst [dict get $recorded spare]]
+if {$flag eq "NULL"} {
+  stop "no spare flop [dict get $recorded spare]"
+}
+set flag [take_spare sg13g2_sdfrbpq_1 [$flag getLocation]]
+if {[$flag getName] ne [dict get $recorded spare]} {
+  stop "the recorded spare flop [dict get $recorded spare] is not free"
+}
+foreach map {a b} {
+  set no_seam($map) [repeated $no_seam_term($map) $list_site($map) [$flag getLocation] incoming_$map]
+}
+set flag_d [spare_gate sg13g2_nand2_1 seam_either [list A $no_seam(a) B $no_seam(b)] [$flag getLocation]]
+foreach pin {RESET_B SCE} {
+  if {[[$flag findITerm $pin] getNet] eq "NULL"} {
+    stop "spare flop [$flag getName] has no $pin net in the base"
+  }
+}
 [$flag findITerm CLK] connect $leaf
 [$flag findITerm D] connect $flag_d
-[$flag findITerm RESET_B] connect [[$chain_next findITerm RESET_B] getNet]
-[$flag findITerm SCE] connect [[$chain_next findITerm SCE] getNet]
 set chain_in [[$chain_next findITerm SCD] getNet]
 [$chain_next findITerm SCD] disconnect
 [$flag findITerm SCD] connect $chain_in
-set flag_q [odb::dbNet_create $block u_bank_address.seam_crossing]
+set flag_q [odb::dbNet_create $block eco_seam_crossing]
 [$flag findITerm Q] connect $flag_q
 [$chain_next findITerm SCD] connect $flag_q
+puts "seam flag [$flag getName] on $leaf_name ahead of [$chain_next getName]"
 
-# wrap conditions for each map
-# Two levels from the stage flops and the flag, both low on a wrap, made beside the base
-# drivers of the select nets that they correct first.
+# wrap conditions of each map at its stage flops
+# Two levels from the stage flops and the flag, both low on a wrap, made at the median
+# of the map's stage flops from the gates of the general mix, and sent on to the select
+# drivers of the map. The gates are taken first, and a stage net whose flop lies
+# farther than tap_distance from the gate that it feeds reaches it through the spare
+# buffer or delay cell nearest the flop, so that no long branch hangs on a net that
+# the base wired through Metal4 (an antenna that no jump on Metal2 and Metal3 could
+# fix).
+set tap_distance 60.0
+proc stage_input {map bit gate} {
+  global stage_bit stage_place tap_distance reserved taps block
+  lassign $stage_place($map,$bit) x y
+  lassign [$reserved($gate) getLocation] gx gy
+  set distance [expr {(abs($x - $gx) + abs($y - $gy)) / double([$block getDefUnits])}]
+  if {$distance <= $tap_distance} {
+    return $stage_bit($map,$bit)
+  }
+  if {![info exists taps($map,$bit)]} {
+    set master [nearest_kind {sg13g2_buf_2 sg13g2_buf_8 sg13g2_dlygate4sd3_1} $stage_place($map,$bit)]
+    set taps($map,$bit) [spare_gate $master tap_${map}_$bit [list A $stage_bit($map,$bit)] $stage_place($map,$bit)]
+  }
+  return $taps($map,$bit)
+}
+
 foreach map {a b} {
-  set at [centre [lmap bit {26 27 28} {[driver [net "select_$map\[$bit\]"]] getInst}]]
-  lassign [lmap bit {7 8 9 10 11} {set stage_bit($map,$bit)}] b0 b1 b2 b3 b4
-  set sign $stage_bit($map,21)
+  set at $stage_site($map)
   set prefix stage_$map
-  set ones_low [output [gate sg13g2_nand3_1 ${prefix}_ones_low [list A $b0 B $b1 C $b2] $at] Y]
-  set ones_high [output [gate sg13g2_nand3_1 ${prefix}_ones_high [list A $b3 B $b4 C $flag_q] $at] Y]
-  set zeros_low [output [gate sg13g2_nor3_1 ${prefix}_zeros_low [list A $b0 B $b1 C $b2] $at] Y]
-  set zeros_high [output [gate sg13g2_nor2_1 ${prefix}_zeros_high [list A $b3 B $b4] $at] Y]
-  set no_wrap_up($map) [output [gate sg13g2_or3_1 no_wrap_up_$map [list A $ones_low B $ones_high C $sign] $at] X]
-  set no_wrap_down($map) [output [gate sg13g2_nand4_1 no_wrap_down_$map [list A $zeros_low B $zeros_high \
-    C $sign D $flag_q] $at] Y]
-  # the far edge banks get the terms through buffers of their own, off the select path
-  set send_up($map) [output [gate sg13g2_buf_2 send_up_$map [list A $no_wrap_up($map)] $at] X]
-  set send_down($map) [output [gate sg13g2_buf_2 send_down_$map [list A $no_wrap_down($map)] $at] X]
+  foreach {gate master} [list ${prefix}_ones_low sg13g2_nand3_1 ${prefix}_high_pair sg13g2_and2_1 \
+      ${prefix}_zeros_low sg13g2_nor3_1 ${prefix}_zeros_high sg13g2_nor2_1 ${prefix}_armed sg13g2_nand2_1 \
+      no_wrap_up_$map sg13g2_or2_1] {
+    reserve $gate $master $at
+  }
+  set low_bits [list A [stage_input $map 7 ${prefix}_ones_low] B [stage_input $map 8 ${prefix}_ones_low] \
+    C [stage_input $map 9 ${prefix}_ones_low]]
+  set ones_low [spare_gate sg13g2_nand3_1 ${prefix}_ones_low $low_bits $at]
+  set high_pair [spare_gate sg13g2_and2_1 ${prefix}_high_pair [list A [stage_input $map 10 ${prefix}_high_pair] \
+    B [stage_input $map 11 ${prefix}_high_pair]] $at]
+  set low_bits [list A [stage_input $map 7 ${prefix}_zeros_low] B [stage_input $map 8 ${prefix}_zeros_low] \
+    C [stage_input $map 9 ${prefix}_zeros_low]]
+  set zeros_low [spare_gate sg13g2_nor3_1 ${prefix}_zeros_low $low_bits $at]
+  set zeros_high [spare_gate sg13g2_nor2_1 ${prefix}_zeros_high [list A [stage_input $map 10 ${prefix}_zeros_high] \
+    B [stage_input $map 11 ${prefix}_zeros_high]] $at]
+  set flag_at [repeated $flag_q [$flag getLocation] $at flag_$map]
+  set armed [spare_gate sg13g2_nand2_1 ${prefix}_armed [list A [stage_input $map 21 ${prefix}_armed] B $flag_at] $at]
+  set ones_high [spare_gate sg13g2_nand2_1 ${prefix}_ones_high [list A $high_pair B $flag_at] $at]
+  set ones [spare_gate sg13g2_or2_1 ${prefix}_ones [list A $ones_low B $ones_high] $at]
+  set up [spare_gate sg13g2_or2_1 no_wrap_up_$map [list A $ones B [stage_input $map 21 no_wrap_up_$map]] $at]
+  set zeros [spare_gate sg13g2_nand2_1 ${prefix}_zeros [list A $zeros_low B $zeros_high] $at]
+  set down [spare_gate sg13g2_or2_1 no_wrap_down_$map [list A $zeros B $armed] $at]
+  set select_site($map) [centre [lmap bit {26 27 28} {[driver [net "select_$map\[$bit\]"]] getInst}]]
+  set up [spare_gate sg13g2_buf_8 send_up_$map [list A $up] $at]
+  set down [spare_gate sg13g2_buf_8 send_down_$map [list A $down] $at]
+  set no_wrap_up($map) [repeated $up $at $select_site($map) up_$map]
+  set no_wrap_down($map) [repeated $down $at $select_site($map) down_$map]
 }
 
 # select corrections
 # On a wrap the base's neighbour bank (28:27) and half (26) hold the clamped bin, 31 or
 # 0, all ones or all zeros, and the wrapped bin has them inverted: a wrap up clears them
 # and a wrap down sets them, two NAND levels on the base's path. The read mux and the
-# enables of the edge banks (MEN, REN and their capture flags) are decoded from these
-# nets and take the correction with them.
+# enables of the edge banks are decoded from these nets and take the correction with
+# them.
 foreach map {a b} {
   foreach bit {26 27 28} {
     lassign [take_over "select_$map\[$bit\]"] base kept source
     set select_base($map,$bit) $base
     set select_kept($map,$bit) $kept
-    set at [centre [list [$source getInst]]]
-    set kept_up [output [gate sg13g2_nand2_1 select_${map}_${bit}_up [list A $base B $no_wrap_up($map)] $at] Y]
-    gate sg13g2_nand2_2 select_${map}_$bit [list A $kept_up B $no_wrap_down($map) Y $kept] $at
+    set at [location $source]
+    set kept_up [spare_gate sg13g2_nand2_1 select_${map}_${bit}_up [list A $base B $no_wrap_up($map)] $at]
+    set cell $correction($map,$bit)
+    [$cell findITerm A] connect $kept_up
+    [$cell findITerm B] connect $no_wrap_down($map)
+    [$cell findITerm Y] connect $kept
+    $cell setDoNotTouch $spare_held($cell)
+    puts "spare [$cell getName] (sg13g2_nand2_2) as select_${map}_$bit"
     foreach load [$kept getITerms] {
       if {![$load isInputSignal]} continue
       foreach end [reached $load] {
@@ -231,14 +310,12 @@ foreach map {a b} {
 
 # inner banks on the base's select
 # Synthesis decodes an inner bank's enable from one select bit and a term of the stage
-# flops (bank 2 of map A from select_a[28] and a neighbour bit 1 made from the bin bits),
-# so the corrected select_a[28] alone enabled bank 2 on a wrap down. Banks 1 and 2 are
-# idle on a wrap in both revisions, and elsewhere the corrected and base nets agree, so
-# every load that leads only to an inner bank's enables is moved back to the base net.
-# A gate of the enable decode that serves an inner bank and an edge bank (run c6: one
-# inverter of select_a[28] feeds the decodes of banks 0 and 1) is split: a copy on the
-# base net takes the loads that lead only to the inner bank, and the gate itself keeps
-# the corrected net and the edge bank's loads.
+# flops, so the corrected select bit alone enabled an inner bank on a wrap down. Banks 1
+# and 2 are idle on a wrap in both revisions, and elsewhere the corrected and base nets
+# agree, so every load that leads only to an inner bank's enables is moved back to the
+# base net. A gate of the decode that serves an inner bank and an edge bank is split: a
+# spare of its function on the base net takes the loads that lead only to the inner
+# bank, and the gate itself keeps the corrected net and the edge bank's loads.
 proc inner_ends {load inner} {
   set to_inner 0
   set elsewhere {}
@@ -259,14 +336,14 @@ proc split_load {load base inner depth} {
     stop "[$inst getName]/[[$load getMTerm] getName] reaches an inner bank and an edge bank, and can't be split"
   }
   set shared [out_net $inst]
-  set copy [gate [[$inst getMaster] getName] split_[$inst getName] {}]
+  set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-    set pin [[$iterm getMTerm] getName]
-    [$copy findITerm $pin] connect [expr {$iterm eq $load ? $base : $net}]
+    lappend pins [[$iterm getMTerm] getName] [expr {$iterm eq $load ? $base : $net}]
   }
-  set out [output $copy [[[driver $shared] getMTerm] getName]]
+  set master [spare_master [[$inst getMaster] getName]]
+  set out [spare_gate $master split_[$inst getName] $pins [$inst getLocation]]
   foreach next [$shared getITerms] {
     if {![$next isInputSignal]} continue
     lassign [inner_ends $next $inner] to_inner elsewhere
@@ -279,7 +356,7 @@ proc split_load {load base inner depth} {
     $next connect $out
     puts "inner bank load [[$next getInst] getName]/[[$next getMTerm] getName] moved to [$out getName]"
   }
-  puts "shared load [$inst getName] split: [$copy getName] on [$base getName]"
+  puts "shared load [$inst getName] split onto [$out getName]"
 }
 
 foreach map {a b} {
@@ -309,39 +386,191 @@ foreach map {a b} {
 
 # word address corrections at the edge banks' pins
 # Shared terms of the base's address logic carry one bank's read address into the
-# others (addr_a[28] reaches A_ADDR[1] of all four banks), so the low word bits are set
-# at the pins themselves. A pin carries the read address only while A_WEN is low, so
-# the write enable gates the correction. On a wrap up bank 0 reads word {r, 0}, on a
-# wrap down bank 3 reads word {r, 3}.
+# others, so the low word bits are set at the pins themselves. A pin carries the read
+# address only while A_WEN is low, so the write enable gates the correction. On a wrap
+# up bank 0 reads word {r, 0}, on a wrap down bank 3 reads word {r, 3}.
+# Where the pin is the only load of its net, the net keeps its wiring down to the pin and
+# its driver moves to a new net into the gate, so that the crowded approach to the SRAM
+# pins (off the routing grid, beside the bank's other pins) is not drawn again.
 proc pin_gate {macro pin master name pins} {
   global block
   set iterm [$macro findITerm $pin]
   set base [$iterm getNet]
-  set corrected [odb::dbNet_create $block "eco_${name}_X"]
+  set loads [llength [lmap load [$base getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
+  set at [location $iterm]
+  if {$loads == 1 && ![llength [$base getBTerms]]} {
+    set source [driver $base]
+    set moved [odb::dbNet_create $block eco_base_$name]
+    $source disconnect
+    $source connect $moved
+    set corrected [spare_gate $master $name [concat [list A $moved] $pins] $at]
+    drive_to $corrected $base $at $name
+    return
+  }
   $iterm disconnect
+  set corrected [spare_gate $master $name [concat [list A $base] $pins] $at]
+  set corrected [repeated $corrected [[[driver $corrected] getInst] getLocation] $at $name]
   $iterm connect $corrected
-  gate $master $name [concat [list A $base] $pins [list X $corrected]] [pin_place $macro $pin]
+}
+
+# The output of a pin gate that had to take a spare far from its pin reaches the kept
+# net through repeaters; the last one drives it.
+proc drive_to {net kept at name} {
+  set source [driver $net]
+  set far [repeated $net [[$source getInst] getLocation] $at $name]
+  set last [driver $far]
+  set inst [$last getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $last disconnect
+  odb::dbNet_destroy $far
+  $last connect $kept
+  $inst setDoNotTouch $held
 }
 
 foreach map {a b} {
   set bank0 $sram($map,0)
-  set keep [output [gate sg13g2_or2_1 keep0_$map [list A [[$bank0 findITerm A_WEN] getNet] \
-    B $send_up($map)] [pin_place $bank0 A_WEN]] X]
+  set at [location [$bank0 findITerm A_WEN]]
+  set wrap_up [repeated $no_wrap_up($map) $select_site($map) $at up0_$map]
+  set keep [spare_gate sg13g2_or2_1 keep0_$map [list A [[$bank0 findITerm A_WEN] getNet] B $wrap_up] $at]
   foreach bit {0 1} {
     pin_gate $bank0 "A_ADDR\[$bit\]" sg13g2_and2_1 addr0_${map}_$bit [list B $keep]
   }
 
   set bank3 $sram($map,3)
-  set raise [output [gate sg13g2_nor2_1 raise3_$map [list A [[$bank3 findITerm A_WEN] getNet] \
-    B $send_down($map)] [pin_place $bank3 A_WEN]] Y]
+  set at [location [$bank3 findITerm A_WEN]]
+  set wrap_down [repeated $no_wrap_down($map) $select_site($map) $at down3_$map]
+  set raise [spare_gate sg13g2_nor2_1 raise3_$map [list A [[$bank3 findITerm A_WEN] getNet] B $wrap_down] $at]
   foreach bit {0 1} {
     pin_gate $bank3 "A_ADDR\[$bit\]" sg13g2_or2_1 addr3_${map}_$bit [list B $raise]
   }
 }
 
-puts "eco cells added: [llength $added]"
+puts "eco spares used: [llength $spare_used]"
 
-# placement, repair and routing of the patch
-place_patch
-note_base
-close_patch
+# nets of the patch
+# Every net whose pins differ from the base's is routed, whole where it is new and as a
+# branch where the base wired it. Their base layers are reported before the routing.
+proc patch_nets {} {
+  global pins_of
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    if {![info exists pins_of($name)] || $pins_of($name) ne [net_pins $net]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set names [open $work/touched.txt w]
+foreach net [patch_nets] {
+  if {[info exists pins_of([$net getName])]} {
+    puts $names [$net getName]
+  }
+}
+close $names
+if {[catch {exec python3 $flow_dir/rdp/net_layers.py $work/base.def $work/touched.txt $work/touched_layers.txt} message]} {
+  stop "layers of the touched nets: $message"
+}
+array set base_layers {}
+set layers [open $work/touched_layers.txt]
+while {[gets $layers line] >= 0} {
+  set base_layers([lindex $line 0]) [lindex $line 1]
+}
+close $layers
+
+set report [open $build_dir/reports/eco_nets.rpt w]
+foreach net [patch_nets] {
+  set name [$net getName]
+  if {[info exists pins_of($name)]} {
+    set now [net_pins $net]
+    set gained [llength [lmap pin $now {expr {$pin in $pins_of($name) ? [continue] : $pin}}]]
+    set lost [llength [lmap pin $pins_of($name) {expr {$pin in $now ? [continue] : $pin}}]]
+    puts $report [format "touched %-44s +%d -%d pins  base layers %s" $name $gained $lost \
+      $base_layers([regsub -all {\\} $name {}])]
+  } else {
+    puts $report [format "new     %-44s %d pins" $name [llength [$net getITerms]]]
+  }
+}
+close $report
+
+# timing of the patch on estimates
+# The base's extracted parasitics stand for its wires and placement estimates for the
+# nets of the patch, which the timer would otherwise take as unloaded.
+estimate_parasitics -placement
+read_spefs $::env(BASE_BUILD)
+foreach net [patch_nets] {
+  est::estimate_parasitic_net [get_nets [$net getName]]
+}
+
+# hold with spare delay cells
+# An endpoint of the patch under the hold margin at either corner gets the nearest
+# spare delay cell in front of it, and is judged again.
+proc patch_pins {} {
+  global spare_used
+  set pins {}
+  foreach cell $spare_used {
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins "[$cell getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set short {}
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -through [patch_pins] -path_delay min -corner $corner \
+        -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin] {
+      dict set short [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+  if {![dict size $short]} break
+  foreach name [dict keys $short] {
+    lassign [split $name /] inst_name pin
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set net [$iterm getNet]
+    $iterm disconnect
+    set delayed [spare_gate sg13g2_dlygate4sd3_1 hold_[llength $spare_used] [list A $net] [location $iterm]]
+    $iterm connect $delayed
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    est::estimate_parasitic_net [get_nets [$delayed getName]]
+  }
+  puts "hold round $round: [dict size $short] patch endpoints delayed"
+}
+
+# routing in metal alone
+metal_eco_route $work
+save_stage 5_route
+
+# timing on the drawn wires
+extract_apart 5_route
+read_spefs
+timing_figures $build_dir/reports/eco_timing.rpt
+set report [open $build_dir/reports/eco_timing.rpt a]
+foreach corner {slow typ fast} {
+  foreach {check delay} {setup max hold min} {
+    set worst ""
+    foreach path [find_timing_paths -through [patch_pins] -path_delay $delay -corner $corner -group_path_count 1] {
+      if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq ""} {
+      stop "no $check path through the patch at the $corner corner"
+    }
+    puts $report "patch_${check}_$corner [get_property $worst slack] [get_full_name [get_property $worst endpoint]]"
+  }
+}
+puts $report "spares_used [llength $spare_used]"
+close $report
+
+set report [open $build_dir/reports/eco_spares.rpt w]
+foreach cell $spare_used {
+  puts $report "[$cell getName] [[$cell getMaster] getName] [join [lmap value [$cell getLocation] {format %.2f [expr {$value / 1000.0}]}]]"
+}
+close $report

@@ -964,15 +964,17 @@ def check(work, library):
         if layer in free or (added == 0 and removed == 0):
             continue
         if layer == "Metal1":
-            # Metal1 may gain or lose only bottom plates of Via1 that lie within pin metal
+            # Metal1 may gain or lose only bottom plates of Via1 that land on their own pin's
+            # metal. A plate that sticks out of a narrow cell pin changes the Metal1 mask,
+            # which is why Metal1 is one of the planned masks.
             sides = ((final, after[layer], new, old), (base, before[layer], old, new))
             changed = [(rect, kind, name, design) for design, shapes, counts, others in sides
                        for rect, kind, name in shapes if counts[rect] > others[rect]]
             for rect, kind, name, design in changed:
                 covers = [pin_rect for pin in design.nets[name]["pins"]
                           for pin_layer, pin_rect in pin_shapes(library, final, pin) if pin_layer == layer]
-                if kind != "via" or uncovered(rect, covers):
-                    faults.append(f"{layer} shape of {name} at {rect} leaves the pin metal")
+                if kind != "via" or not any(overlap(rect, cover) for cover in covers):
+                    faults.append(f"{layer} shape of {name} at {rect} lands on no pin of its net")
             continue
         faults.append(f"{layer} differs from the base: {added} shapes added, {removed} removed")
 

@@ -29,7 +29,7 @@ global_route -congestion_report_file $work/congestion.rpt -verbose
 
 # antennas are mended by jumpers on the free layers, since no diode may be added
 repair_antennas -jumper_only
-detailed_route -output_drc $work/route_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $work/route_drc.rpt -or_seed 42 -droute_end_iter 24 -verbose 1
 write_def $work/routed.def
 
 foreach net $routed {

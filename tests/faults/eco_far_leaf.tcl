@@ -4,8 +4,16 @@
 set database [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "build/rdp_eco/6_final.odb"}]
 read_db $database
 set block [ord::get_db_block]
-set flag [$block findInst {u_bank_address.seam_crossing$_DFF_PN0_}]
-if {$flag eq "NULL"} {
+set flag ""
+set flag_net [[ord::get_db_block] findNet eco_seam_crossing]
+if {$flag_net ne "NULL"} {
+  foreach iterm [$flag_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set flag [$iterm getInst]
+    }
+  }
+}
+if {$flag eq ""} {
   puts "no seam flag in $database"
   exit 1
 }
