@@ -6,8 +6,9 @@ through it. Every row below is a fault shown by such a case, with the fix now
 in Navsari-RDP specification and the bench run (``+test=NAME``) or flow run
 that covers it. Rows 1 to 9 come from the review of the first plan, rows 10
 to 14 from a second review of the detector, the sweep and the map input,
-row 15 from a reset sweep over the settings handshake, and row 16 from the
-power report of release 1.1.
+row 15 from a reset sweep over the settings handshake, row 16 from the
+power report of release 1.1, and rows 17 to 21 from the review of the plan
+for release 1.3 (spare cells and a metal-only Doppler ECO).
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +195,65 @@ power report of release 1.1.
        Function and latency are unchanged.
      - every bench run, ``+test=workload`` for the figure, a mutant of each
        enable applied by hand, power at the next sign-off
+   * - 17
+     - The Doppler ECO changes existing nets (the seam flag's clock leaf, the
+       tapped list read-data and stage nets, ``select_a`` and ``select_b``
+       bits 26 to 28, the write enables and word address bits of banks 0 and
+       3). The flow destroys and reroutes every changed net, and the clock
+       and many of these nets use Metal4 and Metal5, so a frozen upper mask
+       fails, while holding Metal4 as an obstruction leaves the clock leaf no
+       vertical layer.
+     - high
+     - Every touched net is listed with the layers of its base wiring before
+       the routing, keeps that wiring and is cut only where a pin leaves it.
+       New branches and new nets are routed on the planned layers while every
+       other net is held as special wiring. Every layer outside the plan is
+       frozen.
+     - touched-net table of the run record Metal-only ECO, ``[frozen]
+       layers`` of ``rdp_eco``
+   * - 18
+     - The release 1.2 rebuild from an empty build folder differed from its
+       record at the first iteration of detailed routing and in two excepted
+       endpoints. A mask list made against such a rebuild names only the
+       layers that differ from it, while the masks already made come from
+       another layout.
+     - high
+     - The per-layer shape hashes of the released base GDS are committed
+       (``signoff/base_layers.txt``). Every rebuilt base must match them on
+       every layer, and the Doppler GDS may differ only on planned layers.
+       The cause of the 1.2 difference is in the run record Rebuilding.
+     - ``make check-base-layers`` and ``make check-masks`` in ``make
+       signoff``, each seen to fail on a bad GDS (faults ``base_gds_differs``
+       and ``mask_outside_plan``)
+   * - 19
+     - The project's scan shift and floorplan checks count every scan flop as
+       a chain flop, so spare flops make them fail ("on no chain", "not
+       enabled by scan_en"), and a rule that leaves spares out could also
+       hide a real flop that is off its chain.
+     - medium
+     - Spares are created after the chains are stitched and are named
+       ``spare_*``. Both checks leave them out by name.
+     - both checks on the base with spares, and fault ``flop_off_chain``
+       (floorplan and scan shift) with a real flop off chain 3
+   * - 20
+     - The repair fills the core reset and ``scan_en`` nets up to the fanout
+       limit of 8. The seam flag makes a ninth load, and a metal-only change
+       can add no buffer.
+     - medium
+     - Spare flops' reset and scan enable are connected in the base, so its
+       repair counts them, and the flag uses a spare whose two connections
+       are already made. The clock leaf keeps at most 7 sinks, and the scan
+       data net ahead of the flag keeps its load count.
+     - fanout, capacitance and slew of those nets in the sign-off runs of
+       both revisions (section Spare cells, Room for the seam flag)
+   * - 21
+     - A planned mask that the ECO does not change: signals route on Metal2
+       to Metal5, so Metal1 was expected to carry no ECO shape, and a mask
+       list that must equal the planned set would fail.
+     - low
+     - The mask list must be a subset of the planned set, and a planned
+       layer that is not changed is held as well. The first routed runs
+       showed Via1 landing plates that stick out of narrow cell pins, so
+       Metal1 joined the planned set with that reason alone.
+     - mask list and ``[frozen] layers`` of the Doppler revision
+

@@ -859,6 +859,17 @@ Release 1.1 had laid the settings copy fix into the routed databases of
 release 1.0.1 by an ECO of its own, which release 1.2 no longer needs, since
 the fix is in ``rtl/`` (run record Releases).
 
+From release 1.3 the base carries spare cells and the Doppler revision is a
+metal-only change of it: the same cells in the same places, fill included,
+with new wiring on Metal1 (Via1 landing plates on cell pins only), Via1,
+Metal2, Via2 and Metal3. A respin from the base to the Doppler revision
+orders at most those five masks, and the list that a build gives
+(``build/rdp_eco/reports/masks.txt``, from ``make check-masks``) goes into
+the Doppler revision's hand-off set. The seam flag joins scan chain 2, which
+grows from 1,218 to 1,219 flops. Release 1.3 is not signed off, and the
+hand-off sets above are those of release 1.2, whose Doppler revision adds 76
+cells to the base (run record Spare cells and the metal-only ECO).
+
 Sign-off status
 ---------------
 

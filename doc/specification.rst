@@ -1470,14 +1470,30 @@ reads bin 0 (bank 0, word {r, 0}, half 0). The change lies in
 ``bank_address`` on the path into the SRAMs. It is about 60 gates and one flop,
 and it reaches ``MEN`` and ``A_ADDR[1:0]`` of banks 0 and 3 in both groups.
 
-The ECO is a script on the routed base database. Macros, pins and the clock
-tree are frozen, and at most 300 cells may be added or moved, the hold cells
-on the changed SRAM inputs included. The new flop joins the leaf of
-``u_bank_address.u_gate``, which then has at most 8 sinks, and an existing
-``clk_core`` scan chain. The RTL change is kept as a patch that the build
-applies to a copy of the RTL, so that the base revision still builds as
-frozen. The ECO netlist is proved equivalent to the patched RTL and signed off
-under its own configuration, ``rdp_eco``, with the same limits.
+The ECO is a script on the routed base database. From release 1.3 it is a
+metal-only change: no cell is added, removed, moved or resized, and fill stays.
+The patch is mapped by hand onto the base's spare cells (section Spare cells),
+each taken by kind as the nearest free spare to its place. The new flop is the
+spare flop recorded with the leaf of ``u_bank_address.u_gate``, which then has
+at most 8 sinks, and it joins an existing ``clk_core`` scan chain. Its reset
+and scan enable are connected in the base. The RTL change is kept as a patch
+that the build applies to a copy of the RTL, so that the base revision still
+builds as frozen. The ECO netlist is proved equivalent to the patched RTL and
+signed off under its own configuration, ``rdp_eco``, with the same limits.
+
+The nets whose pins change keep their base wiring. Where a pin leaves a net,
+the wiring on that pin is cut back to the rest of the net, and each new
+branch and new net is routed on Metal2 and Metal3 with Via1 and Via2 while
+every other net is held (``flow/rdp/metal_eco.tcl``). Every other layer is
+held and frozen, so a respin of the revision orders at most the Metal2,
+Metal3, Via1 and Via2 masks. A branch on a net that the base wired through
+Metal4 connects its new load to the driver only once Metal4 is made, so a
+long branch breaks the antenna rule and no jump on Metal2 and Metal3 can
+mend it. Such a load is fed instead by a spare buffer beside the driver.
+Repeaters are spare ``buf_8`` every 400 um, and hold is mended with spare
+delay cells. The masks that a respin changes are found by comparing the
+revision's GDS layer by layer with the shape hashes of the released base GDS
+(``signoff/base_layers.txt``), which a rebuilt base must match on every layer.
 
 The added register is ``seam_crossing`` of ``bank_address``. It is loaded with
 the stage from the list read data and is set when the peak of either map lies
@@ -1496,6 +1512,10 @@ on one net. Where the flag is set, it picks the wrapped enable, the inverted
 two low word address bits and the inverted neighbour bank and half of the
 select instead of the base's, close to the macro pins. Banks 1 and 2
 are never read on a wrap and keep the base's nets, as does a bank outside a
-wrapped read, which keeps the cell's own word address in both revisions. The
-patch takes 56 cells and the flop, and sign-off counts 88 cells added with the
-repair buffers (run record ECO revision on the closed base).
+wrapped read, which keeps the cell's own word address in both revisions. Each
+map's wrap terms are made at the median of its stage flops, and the word
+corrections at the edge banks' pins. Where an SRAM pin is the only load of its
+net, that net keeps its wiring down to the pin and its driver moves to a new
+net into the correction gate, so that the crowded approach to the bank pins is
+not drawn again. The run record Metal-only ECO gives the spares that the patch
+takes.

@@ -558,6 +558,22 @@ bd661e9. The verdict lines are in ``runs/release_12.txt``.
      - 1.095 mm2, 48.3%
      - 1.096 mm2, 48.3%
 
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 puts spare cells into the base and makes the Doppler ECO a
+metal-only change on them. It is not released. The first base build with
+spares (r13a) passed every check of release 1.2 but the supply grid and IR
+drop, because the spares' supply pins were on no net. The fault was fixed in
+``spares.tcl`` (ec416ef) and the base built again from placement (r13b). The
+metal-only Doppler revision on r13a changes no cell and no layer above Via2,
+and is proved equal to the Doppler RTL, but it misses setup by 1.944 ns and
+three electrical limits (run record Spare cells and the metal-only ECO). The
+placement stage now numbers its port buffers the same way in every run
+(10f4524, run record Rebuild), and r13a and r13b were built before that fix.
+No release run of 1.3 was made, and the layer hashes of a released base GDS
+do not exist yet.
+
 Unchecked
 ---------
 

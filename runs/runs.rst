@@ -294,3 +294,27 @@ as sign-off extracts them.
      - 0
      - 0 (router), main decks clean
      - 1.096 (routed, sign-off)
+   * - r13a, base with 850 spare cells from placement (2d36a7e), supplies of spares unconnected; sign-off failed grid and IR only
+     - sign-off
+     - +0.118
+     - 0
+     - +0.089 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.113 (routed, sign-off)
+   * - r13e1 to r13e8, metal-only Doppler ECO on r13a, mapping and routing method (run record Spare cells and the metal-only ECO)
+     - scratch route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 13 to 2 router markers
+     - 1.113 (no cell changed)
+   * - r13e9, metal-only Doppler ECO on r13a, 92 spares, 230 nets rewired, Via3 to Metal5 unchanged
+     - ECO route
+     - -1.944 (patch path)
+     - -6.17
+     - +0.100 (fast)
+     - 0
+     - 0 (router's checker around each change)
+     - 1.113 (no cell changed)

@@ -1,0 +1,225 @@
+Spare cells and the metal-only ECO
+==================================
+
+Release 1.3 puts spare cells into the base and makes the Doppler ECO a
+metal-only change on it (Navsari-RDP specification, sections Spare cells and
+ECO revision). This record covers the base builds with spares, r13a and r13b,
+and the development runs of the metal-only ECO, r13e1 to r13e8, all at eight
+threads on this machine. The release runs of 1.3 were not made in this work.
+
+Base with spares
+----------------
+
+``flow/rdp/spares.tcl`` places the clusters after the scan stitching. The
+placement stage of r13a reported::
+
+   spares: 850 cells in 48 clusters, 202 at the revision's sites
+
+Of the 12 grid points, 7 fall in the rows, so the general allowance is 27
+clusters of 24 cells (648, 1.4% of the 46,608 logic cells). The floorplan check
+on the placed design read 53.42% utilization against 53.01% for r12, and
+``8737 scan flops and 56 spare flops, 8737 on 8 chains``. The scan shift
+simulation of the placed design passed on all 8 chains with the 56 spare
+flops left out by name, and failed on chain 3 with a real flop taken off it
+(``tests/faults/flop_off_chain.tcl``), as the floorplan check did
+(``1 scan flops on no chain``).
+
+r13a failed sign-off on the supply grid and IR drop::
+
+   FAIL  grid  fail pins: 3288 supply pins are on no net of their kind
+         (global_connect ties cells that were added late): spare_bank0_a_0/VSS, ...
+
+``global_connect`` passes over a ``dont_touch`` cell, and the spare gates and
+tie cells were set ``dont_touch`` as they were made. The spare flops, which
+are left free, were connected. ``spares.tcl`` now connects the supplies first
+and stops on a spare without them (ec416ef), and r13b is the base built again
+from placement with that fix. Every other check of r13a passed, among them
+timing, slew, capacitance, fanout, equivalence with the synthesised netlist
+and with the RTL, the 24 gate-level runs, DRC on the main decks, LVS, and the
+planted faults (``flop_off_chain`` among them). The goals check could not run
+without the IR figure.
+
+Clock slew
+----------
+
+The worst clock pins of r12 at the typical corner were sorter and detector
+flops at 141 to 143 ps, on leaves whose drivers the clock stage had sized
+down to ``sg13g2_buf_2`` for power: 6 or 7 sinks over 100 to 200 um, or an
+``sg13g2_buf_4`` over a leaf of up to 450 um. Each leaf driver had been given
+the smallest buffer whose output slew met 0.2 ns at the slow corner on
+placement estimates, and the routed leaves came out about 7% slower. The
+drivers are now sized to 85% of that bound. 1,596 of 1,695 leaf drivers were
+sized down, against 1,639 in r12.
+
+================================  ==========  ==========
+figure                            r12         r13a
+================================  ==========  ==========
+worst clock slew, typical         143.2 ps    135.7 ps
+port-register skew, ``clk_core``  0.473 ns    0.464 ns
+clock network power               3.68 mW     3.70 mW
+power on the workload             15.22 mW    15.25 mW
+setup, slow corner                +0.134 ns   +0.118 ns
+hold, fast corner                 +0.076 ns   +0.089 ns
+================================  ==========  ==========
+
+Leaf of the seam flag
+---------------------
+
+The leaves of the ``bank_address`` stage gate span up to 500 um, because the
+stage flops follow their loads across the middle region. The first choice,
+the leaf nearest the stage site's spare flops, was 95 um from them. The
+clock stage now records the pair of a leaf with room for one sink and the
+spare flop, of the stage site or of a ``bank_address`` cluster, nearest one
+of its sinks::
+
+   leaf clknet_3_1_0_u_bank_address.stage_clock
+   sinks 6
+   spare spare_bank_address_0_22
+   distance_um 7.1
+
+Metal-only ECO
+--------------
+
+``flow/rdp/eco.tcl`` maps the patch by hand onto the spares, each the nearest
+free spare of its kind, and ``flow/rdp/metal_eco.tcl`` routes the changed nets
+on Metal2 and Metal3 in a scratch design read from DEF, in which every other
+net is held as special wiring. The wiring of a net is cut where a pin leaves
+it, and a touched net gains a branch that ends on its own wiring. The result
+is checked shape by shape against the base DEF, with the router's checker
+around each change and ``check_antennas`` on each rewired net.
+
+The development runs were made on the database of r13a, whose supply pins do
+not bear on the routing.
+
+=====  ==========================================================  ==============================
+run    change                                                      result
+=====  ==========================================================  ==============================
+r13e1  both maps' wrap terms at the stage site                     13 router markers, 8 antennas
+r13e2  each map's terms at the mean of its stage flops, stage      12 markers, 2 antennas
+       nets tapped beyond 150 um, 6 spares blocked
+r13e3  spares of the pin gates and select corrections taken        10 markers, no antenna
+       first, terms at the median of the stage flops, taps
+       beyond 60 um, 3 more blocked
+r13e4  a single-load SRAM pin net keeps its wiring and its         2 markers, 1 antenna
+       driver moves to a new net, 4 more blocked
+r13e5  term gates taken first, a tap judged from the gate that     2 markers, 5 antennas
+       it feeds, 1 more blocked
+r13e6  a tap takes the nearest buffer or delay cell, 1 more        3 markers, 1 antenna
+       blocked
+r13e7  the offset sign tapped for each gate that it feeds,         routed, 48 Metal1 via plates
+       1 more blocked                                              outside their pins
+r13e8  Metal1 in the planned masks                                 routed and checked, patch
+                                                                   setup -3.585 ns
+r13e9  a pin gate far from its pin reaches it through repeaters    see below
+=====  ==========================================================  ==============================
+
+Three findings shaped the mapping:
+
+* A branch on a net that the base wired through Metal4 connects its new gate
+  to the driver only once Metal4 is made, so a branch of 250 um or more broke
+  the antenna ratio of 200 (``u_bank_address.g_map[1].bin[4]`` and seven more
+  stage nets in r13e1). No jump on Metal2 and Metal3 mends it. The wrap terms
+  therefore sit at each map's stage flops, and a stage net whose flop is more
+  than 60 um from the gate that it feeds reaches it through the spare buffer
+  nearest the flop. The stage site of the spare plan, between both maps' flops
+  (856, 776), is 450 to 550 um from either map's flops, so its cells were
+  little used. The next base should place a stage site at each map's flops.
+* The base's router runs Metal2 over the pins of spare cells, whose outputs
+  are open. For 16 of the spares taken, it left no access on Metal2 and
+  Metal3 (``Short`` markers against nets such as ``net6158`` or against the
+  tie net of the next spare). ``eco/blocked_spares.txt`` lists them with the
+  net over each, and the revision leaves them alone. The list holds for this
+  placement only.
+* Via1 landing plates stick out of narrow cell pins on Metal1 (48 in r13e7),
+  so a new connection to a cell pin changes the Metal1 mask. Metal1 joined the
+  planned masks, with that reason alone, and the check still fails on any
+  Metal1 shape that is not such a plate.
+
+Run r13e9
+---------
+
+r13e9 took 92 spares and rewired 230 nets: 92 new nets, 92 tie nets of the
+spares taken, each cut at the pins that left it, and 46 nets of the base
+touched by the patch. Its check against the base DEF::
+
+   layer           base     final   added removed
+   Metal1        218098    218109     133     122
+   Via1          218098    218109     133     122
+   Metal2        773291    775019    2385     657
+   Via2          209259    210147    1066     178
+   Metal3        422253    424100    2132     285
+   Via3           37510     37510       0       0
+   Metal4         82219     82219       0       0
+   Via4           12266     12266       0       0
+   Metal5         21630     21630       0       0
+   nets changed: 230, faults: 0
+
+The router's checker found no marker around the changes and
+``check_antennas`` no violation on the rewired nets. The touched nets of the
+base, with the pins that they gained and lost and the layers of their base
+wiring (``reports/eco_nets.rpt``), are below. 22 rewired nets had Metal4 in
+their base wiring (13 of the touched nets and 9 tie nets) and kept it as it
+was. The clock leaf gained the seam flag by a branch on Metal2 and Metal3::
+
+   clknet_3_1_0_u_bank_address.stage_clock   +1 -0  Metal1,Metal2,Metal3,Via1,Via2
+   data_a\[224\]                              +1 -1  Metal1,Metal2,Metal3,Via1,Via2
+   list_a\[7\] to list_a\[11\], list_a\[21\]    +2 -0  Metal1,Metal2(,Metal3),Via1(,Via2)
+   list_b\[21\]                               +2 -0  Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3
+   select_a\[27\]                             +1 -1  Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3
+   select_a\[28\]                             +1 -2  Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3
+   select_b\[28\]                             +1 -3  Metal1,Metal2,Metal3,Via1,Via2
+   net1283, net1372 (bank 0 of group A,
+     A_ADDR[0] and [1])                      +1 -1  Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3
+   u_group_a.addr\[27\], u_group_a.addr\[28\]   +1 -1  Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3
+   u_group_a.bank0.wen                        +1 -0  Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3
+   u_bank_address.g_map\[1\].offset\[4\]      +1 -0  Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3
+
+A sign-off run of the revision on r13a (``--only`` frozen, equiv, structure,
+routing, antenna, slack, electrical, clocks, grid, with the flow's
+constraints, ``build/signoff/rdp_eco_e9``) gave:
+
+=============  ======  ===============================================================
+check          result  detail
+=============  ======  ===============================================================
+frozen         pass    15 of 15 items: ports, pins, pin order, outline, clock tree
+                       (the seam flag ``spare_bank_address_0_22`` its one change),
+                       base layers, and Via3 to TopMetal2 unchanged; cells
+                       added, removed, resized and moved 0, nets rerouted 230
+equiv          pass    the netlist equals the resynthesised Doppler RTL
+clocks         pass    worst clock slew 135.7 ps at the typical corner with the
+                       seam flag on its leaf, port-register skew 0.463 ns
+routing        pass    no open or short
+antenna        pass
+structure      pass
+slack          fail    setup -1.944 ns at the slow corner,
+                       ``u_bank_address.g_map[0].bin[4]`` to bank 0 of group A,
+                       ``A_ADDR[1]``, 6 endpoints
+electrical     fail    ``u_list_b.ram.u_macro/A_DOUT[21]`` 81.2 fF against its
+                       64 fF, ``select_a[29]`` fanout 9, ``spare_bank0_a_1/X``
+                       301.9 fF against 300 fF
+grid           fail    the supply pins of r13a's spares
+=============  ======  ===============================================================
+
+The failing path runs through a tap on an ``sg13g2_dlygate4sd3_1`` (1.31 ns),
+gates taken from clusters up to 600 um apart because the nearer ones of their
+kind were used or blocked, and an ``sg13g2_and2_1`` 600 um from the bank pin
+that it drives. The electrical misses are loads that the patch adds to nets
+that the base had filled: the list data pins, whose SRAM output allows 64 fF
+and which the base repair leaves at 80% of it, and a stage net with 8 loads.
+
+Open
+----
+
+* The Doppler revision is not signed off. The spare plan's ``stage`` site lies
+  between the two maps' stage flops, 450 to 550 um from either, and its cells
+  went nearly unused. The next base needs a site at each map's stage flops
+  with the mix of the wrap terms and their taps, buffers beside the list data
+  pins so that each list bit gains one load, and room on the stage nets
+  (at most 7 loads, or a tap on a buffered branch).
+* ``eco/blocked_spares.txt`` holds for the placement of r13a. A base built
+  again needs its own list, or a check of spare pin access before the
+  mapping.
+* The release runs of 1.3, the layer hashes of the released base GDS
+  (``make base-layers``) and the comparison of a rebuilt base with them were
+  not made.
+

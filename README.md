@@ -10,32 +10,39 @@ target records. It is one flat block, `rdp`, on IHP SG13G2 with ten SRAMs, at
 120 MHz (`clk_core`) with a 25 MHz settings ring (`clk_ring`). Its Doppler
 revision `rdp_eco` is the Doppler ECO patched onto the routed database.
 
-![routed layout by unit](runs/6_final_units.png)
+![routed layout by unit with the spare cells in red](runs/6_final_units.png)
 
-The picture is the routed base revision of release 1.2, as `make signoff`
-rebuilt it from an empty build folder, with each cell in the colour of the
-unit whose registers it feeds.
+The picture is the routed base of the first build of release 1.3 with spare
+cells (run r13b), each cell in the colour of the unit whose registers it
+feeds and the 48 spare clusters in red.
 
 ## Status
 
-Main builds release 1.2, a lower-power grade of the same block (function,
-ports, outline, macros and targets), its base implemented again from `rtl/`
-with more clock gating in the RTL and a planned clock tree (run records
-[Power](runs/power.rst), [Clock gating](runs/clock_gating.rst) and
-[Clock tree](runs/clock_tree.rst)). The settings copy fix is now in the RTL
-and has no ECO stage.
+The current release is 1.2, **signed off** in both revisions at commit
+bd661e9 (release runs of a clean clone from an empty build folder ended
+`SIGNOFF PASS rdp: 31 passed` and `SIGNOFF PASS rdp_eco: 32 passed`). The
+table below gives its figures. Releases 1.0 (9a876c8), 1.0.1 (0c56331), 1.1
+(a2a6f3a) and 1.2 (bd661e9) are rebuilt by checking out their commit, and the
+run record [Releases](runs/releases.rst) has the figures of each.
 
-Both revisions of 1.2 are **signed off** at commit bd661e9. In a clean clone
-of 3d15d14 with an empty build folder, `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` rebuilt every database, and its release runs passed
-every check but `record`, because the rebuild had two more excepted endpoints
-than the record of run p2. The rebuilt databases were then recorded (bd661e9),
-and the same command at bd661e9 found every stage up to date and ended
-`SIGNOFF PASS rdp: 31 passed` and `SIGNOFF PASS rdp_eco: 32 passed`, with the
-own checks passed and both hand-off sets written. The figures below are those of the release build.
-Release 1.1 (commit a2a6f3a) is rebuilt with `git checkout a2a6f3a` and the
-same make commands, and the figures of every release are in the run record
-[Releases](runs/releases.rst).
+Release 1.3, in progress on main, puts 850 spare cells into the base and
+makes the Doppler ECO a metal-only change on them (run record
+[Spare cells and the metal-only ECO](runs/spares.rst)). It is not signed off.
+The base with spares met every check of release 1.2 in its first build except
+the supply grid and IR drop, where 3,288 supply pins of spares were on no net;
+that fault is fixed and the base was built again (r13b). The Doppler revision
+routes its patch on Metal1 to Metal3 and their vias with every other layer
+unchanged, but its patch misses setup at the slow corner by 1.94 ns (run
+r13e9), because the spare plan's stage site lies between the two maps' stage
+flops and the patch gates are spread. Placing a stage site at each map's
+flops, and a base release run that records the layer hashes, come next.
+
+The release 1.2 rebuild did not repeat its record run exactly. The router
+repeats itself at eight threads: a second route of each clock database gave a
+byte-identical routed DEF. The placement stage numbered eight port buffers in
+an order that changed from run to run, because the scan step sorted Tcl
+handles, and the router follows that order. The step now sorts by name (run
+record [Rebuild](runs/rebuild.rst)).
 
 | target | limit | `rdp` | `rdp_eco` | `rdp`, release 1.1 (c6f) |
 |---|---|---|---|---|
@@ -80,6 +87,8 @@ make handoff eco-handoff           # each revision's hand-off set with its manif
 make power-estimate POWER_STAGE=4_cts  # own workload power estimate of a stage, typical corner
 make power-report                  # power and clock network tables from a sign-off run
 make feed-points                   # IR drop feed points at the top's TopMetal2 crossings
+make base-layers                   # per-layer shape hashes of the released base GDS (signoff/base_layers.txt)
+make check-base-layers check-masks # base GDS against them; Doppler GDS within the planned masks
 ```
 
 ## Testing
@@ -107,4 +116,5 @@ workload, `make gating-table` writes the table again.
 * Run records: [Runs](runs/runs.rst), [Releases](runs/releases.rst), [Synthesis and sizing](runs/synthesis.rst), [Placement of the full design](runs/placement.rst),
   [Clock tree, routing and the first sign-off runs](runs/routing.rst), [Timing closure](runs/closure.rst), [ECO revision on the closed base](runs/eco.rst),
   [Mutant survivors](runs/mutants.rst), [Settings copy fix (release 1.1)](runs/settings_fix.rst), [Power](runs/power.rst),
-  [Power estimate](runs/power_estimate.rst), [Clock gating](runs/clock_gating.rst), [Clock tree](runs/clock_tree.rst)
+  [Power estimate](runs/power_estimate.rst), [Clock gating](runs/clock_gating.rst), [Clock tree](runs/clock_tree.rst),
+  [Rebuild](runs/rebuild.rst), [Spare cells and the metal-only ECO](runs/spares.rst)
