@@ -72,7 +72,7 @@ eco-route: $(ECO_BUILD)/5_route.odb
 $(ECO_BUILD)/5_route.odb: $(ECO_BASE)/6_final.gds FORCE
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@$(STAGE) $(ECO_BUILD)/5_route.hash $(ECO_BASE_FILES) $(COMMON) $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/eco_common.tcl $(FLOW)/eco_spares.tcl \
-	  $(FLOW)/metal_eco.tcl $(FLOW)/metal_route.tcl $(FLOW)/held_def.py $(FLOW)/net_layers.py $(FLOW)/eco.tcl eco/blocked_spares.txt -- \
+	  $(FLOW)/metal_eco.tcl $(FLOW)/metal_route.tcl $(FLOW)/held_def.py $(FLOW)/net_layers.py $(FLOW)/spare_access.py $(FLOW)/eco.tcl -- \
 	  sh -c 'BUILD_DIR=$(ECO_BUILD) BASE_DB=$(ECO_BASE)/6_final.odb BASE_BUILD=$(ECO_BASE) \
 	    $(OPENROAD) $(FLOW)/eco.tcl > $(ECO_BUILD)/logs/5_route.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/5_route.log; exit 1; }'
 

@@ -12,7 +12,14 @@ set block [ord::get_db_block]
 set work $build_dir/metal
 note_layout
 metal_eco_note $work $::env(BASE_BUILD)/6_final.def
-collect_spares [file dirname $flow_dir]/eco/blocked_spares.txt
+
+# spares whose pins the base's Metal2 leaves no access to are left alone
+if {[catch {exec python3 $flow_dir/rdp/spare_access.py $work/base.def $work/blocked_spares.txt \
+      $tech_lef $cell_lef {*}$macro_lefs} message]} {
+  stop "spare access: $message"
+}
+puts $message
+collect_spares $work/blocked_spares.txt
 
 # Circular Doppler neighbour, made of the base's spare cells and new metal alone. The
 # base clamps a neighbour beyond bin 0 or 31 to the edge cell. In the revision a
@@ -202,7 +209,15 @@ proc stage_input {map bit gate} {
     return $stage_bit($map,$bit)
   }
   if {![info exists taps($map,$bit)]} {
-    set master [nearest_kind {sg13g2_buf_2 sg13g2_buf_8 sg13g2_dlygate4sd3_1} $stage_place($map,$bit)]
+    # A buffer, since a delay cell costs about 1 ns at the slow corner, unless none lies
+    # within the 200 um that a branch kept clear of the antenna ratio in these runs.
+    lassign [nearest_kind {sg13g2_buf_2 sg13g2_buf_8} $stage_place($map,$bit)] master distance
+    if {$distance > 200.0} {
+      lassign [nearest_kind {sg13g2_dlygate4sd3_1} $stage_place($map,$bit)] delay delay_distance
+      if {$delay_distance < $distance} {
+        set master $delay
+      }
+    }
     set taps($map,$bit) [spare_gate $master tap_${map}_$bit [list A $stage_bit($map,$bit)] $stage_place($map,$bit)]
   }
   return $taps($map,$bit)
@@ -213,7 +228,7 @@ foreach map {a b} {
   set prefix stage_$map
   foreach {gate master} [list ${prefix}_ones_low sg13g2_nand3_1 ${prefix}_high_pair sg13g2_and2_1 \
       ${prefix}_zeros_low sg13g2_nor3_1 ${prefix}_zeros_high sg13g2_nor2_1 ${prefix}_armed sg13g2_nand2_1 \
-      no_wrap_up_$map sg13g2_or2_1] {
+      ${prefix}_sign_low sg13g2_inv_1] {
     reserve $gate $master $at
   }
   set low_bits [list A [stage_input $map 7 ${prefix}_ones_low] B [stage_input $map 8 ${prefix}_ones_low] \
@@ -228,11 +243,15 @@ foreach map {a b} {
     B [stage_input $map 11 ${prefix}_zeros_high]] $at]
   set flag_at [repeated $flag_q [$flag getLocation] $at flag_$map]
   set armed [spare_gate sg13g2_nand2_1 ${prefix}_armed [list A [stage_input $map 21 ${prefix}_armed] B $flag_at] $at]
+  set sign_low [spare_gate sg13g2_inv_1 ${prefix}_sign_low [list A [stage_input $map 21 ${prefix}_sign_low]] $at]
+  # no_wrap_up is ones_low | ones_high | sign and no_wrap_down the inverse of all zeros,
+  # sign and flag, made from the gates that every cluster has
   set ones_high [spare_gate sg13g2_nand2_1 ${prefix}_ones_high [list A $high_pair B $flag_at] $at]
-  set ones [spare_gate sg13g2_or2_1 ${prefix}_ones [list A $ones_low B $ones_high] $at]
-  set up [spare_gate sg13g2_or2_1 no_wrap_up_$map [list A $ones B [stage_input $map 21 no_wrap_up_$map]] $at]
+  set all_ones [spare_gate sg13g2_nor2_1 ${prefix}_all_ones [list A $ones_low B $ones_high] $at]
+  set up [spare_gate sg13g2_nand2_1 no_wrap_up_$map [list A $all_ones B $sign_low] $at]
   set zeros [spare_gate sg13g2_nand2_1 ${prefix}_zeros [list A $zeros_low B $zeros_high] $at]
-  set down [spare_gate sg13g2_or2_1 no_wrap_down_$map [list A $zeros B $armed] $at]
+  set wrap_down [spare_gate sg13g2_nor2_1 ${prefix}_wrap_down [list A $zeros B $armed] $at]
+  set down [spare_gate sg13g2_inv_1 no_wrap_down_$map [list A $wrap_down] $at]
   set select_site($map) [centre [lmap bit {26 27 28} {[driver [net "select_$map\[$bit\]"]] getInst}]]
   set up [spare_gate sg13g2_buf_8 send_up_$map [list A $up] $at]
   set down [spare_gate sg13g2_buf_8 send_down_$map [list A $down] $at]

@@ -9,7 +9,7 @@ proc collect_spares {blocked_file} {
   set blocked {}
   set file [open $blocked_file]
   foreach line [split [read $file] \n] {
-    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {[string trim $line] eq ""} continue
     if {[[ord::get_db_block] findInst [lindex $line 0]] eq "NULL"} {
       stop "blocked spare [lindex $line 0] is not in the base"
     }
@@ -97,7 +97,7 @@ proc spare_gate {master name pins at} {
   return $output
 }
 
-# the nearest free spare of any of the given kinds
+# the nearest free spare of any of the given kinds, and its distance in um
 proc nearest_kind {masters at} {
   global spare_pool
   lassign $at x y
@@ -115,7 +115,7 @@ proc nearest_kind {masters at} {
   if {$best eq ""} {
     stop "no free spare of [join $masters {, }]"
   }
-  lindex $best 0
+  list [lindex $best 0] [expr {[lindex $best 1] / double([[ord::get_db_block] getDefUnits])}]
 }
 
 # A gate whose place is fixed by a pin is given its spare before the rest of the patch
