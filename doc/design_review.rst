@@ -221,7 +221,8 @@ for release 1.3 (spare cells and a metal-only Doppler ECO).
      - The per-layer shape hashes of the released base GDS are committed
        (``signoff/base_layers.txt``). Every rebuilt base must match them on
        every layer, and the Doppler GDS may differ only on planned layers.
-       The cause of the 1.2 difference is in the run record Rebuilding.
+       The cause of the 1.2 difference is in the run record Repeatability of the
+       release 1.2 rebuild.
      - ``make check-base-layers`` and ``make check-masks`` in ``make
        signoff``, each seen to fail on a bad GDS (faults ``base_gds_differs``
        and ``mask_outside_plan``)

@@ -1456,8 +1456,8 @@ slew limits in the base:
 The clock leaf drivers are sized for 85% of the flow's leaf slew bound
 (0.2 ns at the slow corner on placement estimates), so that the worst clock
 pin stays under 140 ps at the typical corner and one more sink leaves it under
-the limit of 150 ps. The nets of the release build are named in
-the run record Spare cells.
+the limit of 150 ps. The run record Spare cells and the metal-only ECO names
+these nets in the build r13b.
 
 ECO revision
 ------------
@@ -1473,7 +1473,8 @@ and it reaches ``MEN`` and ``A_ADDR[1:0]`` of banks 0 and 3 in both groups.
 The ECO is a script on the routed base database. From release 1.3 it is a
 metal-only change: no cell is added, removed, moved or resized, and fill stays.
 The patch is mapped by hand onto the base's spare cells (section Spare cells),
-each taken by kind as the nearest free spare to its place. The new flop is the
+each taken by kind as the nearest free spare to its place. A spare with a pin
+that the base's Metal2 leaves no Via1 landing on is left out. The new flop is the
 spare flop recorded with the leaf of ``u_bank_address.u_gate``, which then has
 at most 8 sinks, and it joins an existing ``clk_core`` scan chain. Its reset
 and scan enable are connected in the base. The RTL change is kept as a patch
@@ -1517,5 +1518,5 @@ map's wrap terms are made at the median of its stage flops, and the word
 corrections at the edge banks' pins. Where an SRAM pin is the only load of its
 net, that net keeps its wiring down to the pin and its driver moves to a new
 net into the correction gate, so that the crowded approach to the bank pins is
-not drawn again. The run record Metal-only ECO gives the spares that the patch
+not drawn again. The run record Spare cells and the metal-only ECO gives the spares that the patch
 takes.

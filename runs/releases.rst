@@ -565,14 +565,16 @@ Release 1.3 puts spare cells into the base and makes the Doppler ECO a
 metal-only change on them. It is not released. The first base build with
 spares (r13a) passed every check of release 1.2 but the supply grid and IR
 drop, because the spares' supply pins were on no net. The fault was fixed in
-``spares.tcl`` (ec416ef) and the base built again from placement (r13b). The
-metal-only Doppler revision on r13a changes no cell and no layer above Via2,
-and is proved equal to the Doppler RTL, but it misses setup by 1.944 ns and
-three electrical limits (run record Spare cells and the metal-only ECO). The
-placement stage now numbers its port buffers the same way in every run
-(10f4524, run record Rebuild), and r13a and r13b were built before that fix.
-No release run of 1.3 was made, and the layer hashes of a released base GDS
-do not exist yet.
+``spares.tcl`` (ec416ef) and the base built again from placement (r13b),
+which passed the eight checks that it was judged on, grid and IR among them.
+The metal-only Doppler revision changes no cell and no layer above Via2 and
+is proved equal to the Doppler RTL (r13e9), but its best run misses setup by
+0.167 ns (r13e12), and r13e9 also missed three electrical limits (run record
+Spare cells and the metal-only ECO). The placement stage now numbers its port
+buffers the same way in every run (10f4524, run record Repeatability of the
+release 1.2 rebuild), and r13a and r13b were built before that fix. No
+release run of 1.3 was made, and the layer hashes of a released base GDS do
+not exist yet.
 
 Unchecked
 ---------

@@ -302,6 +302,14 @@ as sign-off extracts them.
      - 0
      - 0 (router), main decks clean
      - 1.113 (routed, sign-off)
+   * - r13b, r13a built again with the spares' supplies connected (ec416ef); grid, IR, power, placement, routing, slack, clocks and electrical passed, other checks not run
+     - sign-off (eight checks)
+     - +0.107
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 (router), DRC not run
+     - 1.113 (routed, sign-off)
    * - r13e1 to r13e8, metal-only Doppler ECO on r13a, mapping and routing method (run record Spare cells and the metal-only ECO)
      - scratch route
      - not timed
@@ -317,4 +325,20 @@ as sign-off extracts them.
      - +0.100 (fast)
      - 0
      - 0 (router's checker around each change)
+     - 1.113 (no cell changed)
+   * - r13e10 to r13e12, metal-only Doppler ECO on r13a with the spare pin access check, 91 spares
+     - ECO route
+     - -0.167 (r13e12, patch path)
+     - -0.17
+     - +0.100 (fast)
+     - 0
+     - 0 (router's checker around each change)
+     - 1.113 (no cell changed)
+   * - r13e13, metal-only Doppler ECO on r13b, wrap terms of NAND, NOR and inverters, 95 spares
+     - ECO route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 (router's checker on the spliced wiring)
      - 1.113 (no cell changed)

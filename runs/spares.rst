@@ -33,7 +33,22 @@ r13a failed sign-off on the supply grid and IR drop::
 tie cells were set ``dont_touch`` as they were made. The spare flops, which
 are left free, were connected. ``spares.tcl`` now connects the supplies first
 and stops on a spare without them (ec416ef), and r13b is the base built again
-from placement with that fix. Every other check of r13a passed, among them
+from placement with that fix. A sign-off run of r13b with the flow's
+constraints (``--only`` grid, power, ir, placement, routing, slack, clocks,
+electrical, ``build/signoff/rdp_r13b``) passed all eight checks, among them
+grid and IR. Its other checks were not run on r13b.
+
+Later, a ``make views`` and a ``make eco-final`` started after the placement
+fix of 10f4524 found the placement stage changed, placed and built the clock
+tree again into ``build/rdp`` and were stopped in routing. The final
+database, DEF, GDS and parasitics of r13b, its leaf and chain reports and its
+later stages stayed as r13b made them (the leaf and chain reports equal
+r13a's), but its own placement and clock databases were overwritten, so a
+``make`` in that folder builds again from routing.
+
+The spares and their tie cells take 12,205.5 and 6,169.0 um2 (1.7% of the
+cell area of r13b), and leak 0.24 uW at the typical corner by the Liberty
+tables, against 17.9 uW for the whole block in the sign-off power run. Every other check of r13a passed, among them
 timing, slew, capacitance, fanout, equivalence with the synthesised netlist
 and with the RTL, the 24 gate-level runs, DRC on the main decks, LVS, and the
 planted faults (``flop_off_chain`` among them). The goals check could not run
@@ -51,16 +66,20 @@ placement estimates, and the routed leaves came out about 7% slower. The
 drivers are now sized to 85% of that bound. 1,596 of 1,695 leaf drivers were
 sized down, against 1,639 in r12.
 
-================================  ==========  ==========
-figure                            r12         r13a
-================================  ==========  ==========
-worst clock slew, typical         143.2 ps    135.7 ps
-port-register skew, ``clk_core``  0.473 ns    0.464 ns
-clock network power               3.68 mW     3.70 mW
-power on the workload             15.22 mW    15.25 mW
-setup, slow corner                +0.134 ns   +0.118 ns
-hold, fast corner                 +0.076 ns   +0.089 ns
-================================  ==========  ==========
+================================  ==========  ==========  ==========
+figure                            r12         r13a        r13b
+================================  ==========  ==========  ==========
+cells placed                      67,649      69,335      69,336
+spare cells and tie cells         0           1,700       1,700
+cell area                         1.095 mm2   1.113 mm2   1.113 mm2
+worst clock slew, typical         143.2 ps    135.7 ps    136.3 ps
+port-register skew, ``clk_core``  0.473 ns    0.464 ns    0.465 ns
+clock network power               3.68 mW     3.70 mW     3.70 mW
+power on the workload             15.22 mW    15.25 mW    15.25 mW
+setup, slow corner                +0.134 ns   +0.118 ns   +0.107 ns
+hold, fast corner                 +0.076 ns   +0.089 ns   +0.100 ns
+IR drop, worst rail               0.100%      not run     0.119%
+================================  ==========  ==========  ==========
 
 Leaf of the seam flag
 ---------------------
@@ -77,6 +96,13 @@ of its sinks::
    spare spare_bank_address_0_22
    distance_um 7.1
 
+The nets that the seam flag joins in r13b: the leaf above with 6 sinks, the
+core reset ``net4786`` (4 loads, the flag's among them) and ``scan_en``
+``net6754`` (6 loads, the flag's among them), both connected in the base, and
+the scan data net ``data_a[224]`` (2 loads), which keeps its count when the
+flag takes the next flop's place on it. With the flag on the leaf, sign-off
+of the revision r13e9 read 135.7 ps of worst clock slew, the base's own.
+
 Metal-only ECO
 --------------
 
@@ -88,8 +114,8 @@ it, and a touched net gains a branch that ends on its own wiring. The result
 is checked shape by shape against the base DEF, with the router's checker
 around each change and ``check_antennas`` on each rewired net.
 
-The development runs were made on the database of r13a, whose supply pins do
-not bear on the routing.
+The development runs r13e1 to r13e12 were made on the database of r13a,
+whose supply pins do not bear on the routing, and r13e13 on r13b.
 
 =====  ==========================================================  ==============================
 run    change                                                      result
@@ -110,7 +136,15 @@ r13e7  the offset sign tapped for each gate that it feeds,         routed, 48 Me
        1 more blocked                                              outside their pins
 r13e8  Metal1 in the planned masks                                 routed and checked, patch
                                                                    setup -3.585 ns
-r13e9  a pin gate far from its pin reaches it through repeaters    see below
+r13e9  a pin gate far from its pin reaches it through repeaters    setup -1.944 ns, see below
+r13e10 the blocked list replaced by a check of every spare's pin   setup -0.338 ns, 1 endpoint
+       access on the base DEF (``flow/rdp/spare_access.py``), 70
+       spares left out
+r13e11 a tap takes a buffer where one lies within 60 um, a delay   as r13e10 (the delay cells
+       cell only where it is nearer                                were nearer)
+r13e12 a tap takes a buffer within 200 um before a delay cell      setup -0.167 ns, 1 endpoint
+r13e13 on r13b: wrap terms of NAND, NOR and inverters that every   1 Metal2 spacing marker in
+       cluster has                                                 the spliced wiring, stopped
 =====  ==========================================================  ==============================
 
 Three findings shaped the mapping:
@@ -125,11 +159,15 @@ Three findings shaped the mapping:
   (856, 776), is 450 to 550 um from either map's flops, so its cells were
   little used. The next base should place a stage site at each map's flops.
 * The base's router runs Metal2 over the pins of spare cells, whose outputs
-  are open. For 16 of the spares taken, it left no access on Metal2 and
-  Metal3 (``Short`` markers against nets such as ``net6158`` or against the
-  tie net of the next spare). ``eco/blocked_spares.txt`` lists them with the
-  net over each, and the revision leaves them alone. The list holds for this
-  placement only.
+  are open. For 16 of the spares taken in r13e1 to r13e6 it left no access on
+  Metal2 and Metal3 (``Short`` markers against nets such as ``net6158`` or
+  against the tie net of the next spare), and a hand-kept list of them left
+  the revision with the farther spares of each kind. From r13e10 the revision
+  leaves out every spare with a pin on which no Via1 can stand with its
+  Metal2 plate at the Metal2 spacing from another net (``spare_access.py`` on
+  the base DEF). On r13a that marks 70 of the 850 spares, among them 15 of
+  the 16 found by the router (the 16th was crowded at an SRAM pin, not at its
+  own), and 1 of the 92 spares that r13e9 had routed cleanly.
 * Via1 landing plates stick out of narrow cell pins on Metal1 (48 in r13e7),
   so a new connection to a cell pin changes the Metal1 mask. Metal1 joined the
   planned masks, with that reason alone, and the check still fails on any
@@ -207,18 +245,33 @@ that it drives. The electrical misses are loads that the patch adds to nets
 that the base had filled: the list data pins, whose SRAM output allows 64 fF
 and which the base repair leaves at 80% of it, and a stage net with 8 loads.
 
+Runs r13e10 to r13e13
+---------------------
+
+With the pin access check (r13e10), the patch took spares nearer its places
+and setup of the patch rose to -0.338 ns, at ``A_MEN`` of bank 0 of group A,
+and to -0.167 ns once the taps took buffers instead of delay cells (r13e12).
+The rest of that path is a ``sg13g2_nand3_1`` of map A's terms driving 0.13 pF
+to the only ``sg13g2_or2_1`` left near the flops, 560 um away, because the
+other ones of the map A side were the edge bank gates' or lay under the
+base's wiring. r13e13 builds the terms from NAND, NOR and inverters alone. It
+routed with no marker in the scratch design, but the router's checker on the
+spliced wiring found one Metal2 spacing marker between ``net4341`` and the
+new net at an inverter's pin (409.3, 802.3), which the pin access check had
+passed, and the script stopped there.
+
 Open
 ----
 
-* The Doppler revision is not signed off. The spare plan's ``stage`` site lies
+* The Doppler revision is not signed off. Its best run, r13e12, misses setup
+  by 0.167 ns at one endpoint, and r13e13 stopped on one spacing marker. The spare plan's ``stage`` site lies
   between the two maps' stage flops, 450 to 550 um from either, and its cells
   went nearly unused. The next base needs a site at each map's stage flops
   with the mix of the wrap terms and their taps, buffers beside the list data
   pins so that each list bit gains one load, and room on the stage nets
   (at most 7 loads, or a tap on a buffered branch).
-* ``eco/blocked_spares.txt`` holds for the placement of r13a. A base built
-  again needs its own list, or a check of spare pin access before the
-  mapping.
+* The pin access check is a rule of thumb on the Via1 plate alone. It is
+  judged by the router's markers of each run, not proved.
 * The release runs of 1.3, the layer hashes of the released base GDS
   (``make base-layers``) and the comparison of a rebuilt base with them were
   not made.

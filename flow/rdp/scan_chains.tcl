@@ -158,7 +158,7 @@ proc remove_unloaded {inst} {
 }
 
 # Removed by name: a Tcl handle holds an address, and sorting handles gave the port
-# buffers that reuse the freed numbers a different order in each run (run record Rebuild).
+# buffers that reuse the freed numbers a different order in each run.
 foreach name [lsort -unique [lmap inst $tie_drivers {$inst getName}]] {
   remove_unloaded [$block findInst $name]
 }

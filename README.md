@@ -28,21 +28,22 @@ run record [Releases](runs/releases.rst) has the figures of each.
 Release 1.3, in progress on main, puts 850 spare cells into the base and
 makes the Doppler ECO a metal-only change on them (run record
 [Spare cells and the metal-only ECO](runs/spares.rst)). It is not signed off.
-The base with spares met every check of release 1.2 in its first build except
-the supply grid and IR drop, where 3,288 supply pins of spares were on no net;
-that fault is fixed and the base was built again (r13b). The Doppler revision
-routes its patch on Metal1 to Metal3 and their vias with every other layer
-unchanged, but its patch misses setup at the slow corner by 1.94 ns (run
-r13e9), because the spare plan's stage site lies between the two maps' stage
-flops and the patch gates are spread. Placing a stage site at each map's
-flops, and a base release run that records the layer hashes, come next.
+The base with spares (r13b) keeps the figures of 1.2 with a worst clock slew
+of 136.3 ps and a port-register skew of 0.465 ns; its first build (r13a)
+passed every sign-off check but grid and IR, whose fault (spares' supply pins
+on no net) r13b fixes and passes, though r13b itself was judged on eight
+checks only. The Doppler revision changes no cell and no layer above Via2 and
+is proved equal to the Doppler RTL, but its best run misses setup by 0.167 ns
+at one SRAM enable (r13e12), and the latest stopped on one spacing marker.
+Spare sites at each map's stage flops, room on the nets that the patch taps,
+and the release runs that record the base's layer hashes come next.
 
 The release 1.2 rebuild did not repeat its record run exactly. The router
 repeats itself at eight threads: a second route of each clock database gave a
 byte-identical routed DEF. The placement stage numbered eight port buffers in
 an order that changed from run to run, because the scan step sorted Tcl
 handles, and the router follows that order. The step now sorts by name (run
-record [Rebuild](runs/rebuild.rst)).
+record [Repeatability of the release 1.2 rebuild](runs/rebuild.rst)).
 
 | target | limit | `rdp` | `rdp_eco` | `rdp`, release 1.1 (c6f) |
 |---|---|---|---|---|
@@ -97,8 +98,8 @@ The test command of CI is `.ci/run`, which runs `make ci THREADS=8`: the
 lock, design, bench, coverage and mutants checks of sign-off, the flow through
 placement with the floorplan check and an early sign-off run, the scan shift,
 four-state and clock gate activity checks, and the Doppler revision's bench,
-synthesis and early run. The last measured run took 15.8 minutes (CI run
-of f344816 on a clean clone with an empty HOME).
+synthesis and early run. The last measured run took 15.1 minutes (CI run
+of 8f95580 on a clean clone with an empty HOME).
 
 The activity check (`make check-gating`) binds a pulse counter into every
 `clock_gate`, runs the bench's workload and compares each gate's pulses with
@@ -117,4 +118,4 @@ workload, `make gating-table` writes the table again.
   [Clock tree, routing and the first sign-off runs](runs/routing.rst), [Timing closure](runs/closure.rst), [ECO revision on the closed base](runs/eco.rst),
   [Mutant survivors](runs/mutants.rst), [Settings copy fix (release 1.1)](runs/settings_fix.rst), [Power](runs/power.rst),
   [Power estimate](runs/power_estimate.rst), [Clock gating](runs/clock_gating.rst), [Clock tree](runs/clock_tree.rst),
-  [Rebuild](runs/rebuild.rst), [Spare cells and the metal-only ECO](runs/spares.rst)
+  [Repeatability of the release 1.2 rebuild](runs/rebuild.rst), [Spare cells and the metal-only ECO](runs/spares.rst)
