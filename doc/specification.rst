@@ -1518,5 +1518,5 @@ map's wrap terms are made at the median of its stage flops, and the word
 corrections at the edge banks' pins. Where an SRAM pin is the only load of its
 net, that net keeps its wiring down to the pin and its driver moves to a new
 net into the correction gate, so that the crowded approach to the bank pins is
-not drawn again. The run record Spare cells and the metal-only ECO gives the spares that the patch
-takes.
+not drawn again. The run record Spare cells and the metal-only ECO gives the
+spares that the patch takes.
