@@ -145,6 +145,7 @@ r13e11 a tap takes a buffer where one lies within 60 um, a delay   as r13e10 (th
 r13e12 a tap takes a buffer within 200 um before a delay cell      setup -0.167 ns, 1 endpoint
 r13e13 on r13b: wrap terms of NAND, NOR and inverters that every   1 Metal2 spacing marker in
        cluster has                                                 the spliced wiring, stopped
+r13e14 r13e13 with the pin access check at 0.25 um (not kept)      the same marker
 =====  ==========================================================  ==============================
 
 Three findings shaped the mapping:
@@ -257,8 +258,11 @@ other ones of the map A side were the edge bank gates' or lay under the
 base's wiring. r13e13 builds the terms from NAND, NOR and inverters alone. It
 routed with no marker in the scratch design, but the router's checker on the
 spliced wiring found one Metal2 spacing marker between ``net4341`` and the
-new net at an inverter's pin (409.3, 802.3), which the pin access check had
-passed, and the script stopped there.
+new net at (409.3, 802.3), near an inverter's pin, and the script stopped
+there. The same marker came back with the access check at 0.25 um instead of
+0.21 (r13e14), so it lies on the new route where it passes the end of
+``net4341``'s held wire, not on the spare's pin. The scratch design holds that
+wire as special wiring, and its router did not flag the spacing there.
 
 Open
 ----
@@ -270,6 +274,9 @@ Open
   with the mix of the wrap terms and their taps, buffers beside the list data
   pins so that each list bit gains one load, and room on the stage nets
   (at most 7 loads, or a tap on a buffered branch).
+* A spacing that the scratch router allows next to a held special wire can
+  break the rule in the spliced wiring (r13e13, r13e14). The check of the
+  spliced result finds it, and the script stops there.
 * The pin access check is a rule of thumb on the Via1 plate alone. It is
   judged by the router's markers of each run, not proved.
 * The release runs of 1.3, the layer hashes of the released base GDS
