@@ -334,7 +334,7 @@ as sign-off extracts them.
      - 0
      - 0 (router's checker around each change)
      - 1.113 (no cell changed)
-   * - r13e13, metal-only Doppler ECO on r13b, wrap terms of NAND, NOR and inverters, 95 spares
+   * - r13e13 and r13e14, metal-only Doppler ECO on r13b, wrap terms of NAND, NOR and inverters, 95 spares
      - ECO route, stopped
      - not timed
      - not timed
