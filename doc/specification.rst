@@ -1349,11 +1349,11 @@ Sites of the Doppler revision
 
 The Doppler revision's patch (section ECO revision) is mapped onto the spare
 cells by hand, since its cones are small. The seam terms are made beside the
-lists' read-data pins, the seam flag and both maps' wrap terms at the
-``bank_address`` stage flops that capture the peak record's Doppler bin and
-offset sign, the select corrections at the drivers of ``select_a`` and
-``select_b`` bits 26 to 28, and the word corrections at the pins of banks 0
-and 3. Each site holds twice the cells that the mapped patch takes there.
+lists' read-data pins, each map's wrap terms at the ``bank_address`` stage
+flops of that map that capture the peak record's Doppler bin and offset sign,
+the select corrections at the drivers of ``select_a`` and ``select_b`` bits 26
+to 28, and the word corrections at the pins of banks 0 and 3. Each site holds
+twice the cells that the mapped patch takes there.
 
 .. list-table::
    :header-rows: 1
@@ -1364,13 +1364,15 @@ and 3. Each site holds twice the cells that the mapped patch takes there.
      - mapped patch (spares are twice this)
    * - ``list_a``, ``list_b``
      - outside the list's halo, facing read-data bits 7 to 11 and 21
-     - 1 ``nand3``, 1 ``nand2``, 2 ``nor3``, 2 ``nor2``, 1 ``and3`` and one
-       ``buf_8`` to drive the seam term to the flag
-   * - ``stage``
-     - middle of the 12 stage flops of those bits
-     - the flag (``sdfrbpq_1``), its ``nand2``, and for each map 2 ``nand3``,
-       1 ``nor3``, 1 ``nor2``, 1 ``or3``, 1 ``nand4`` and 2 ``buf_8`` to send
-       the wrap terms
+     - 6 ``buf_2`` that read the six bits with one load each, 1 ``nand3``,
+       1 ``nand2``, 2 ``nor3``, 2 ``nor2``, 1 ``and3`` and one ``buf_8`` to
+       drive the seam term to the flag
+   * - ``stage_a``, ``stage_b``
+     - the median of the map's six stage flops of those bits
+     - the flag (``sdfrbpq_1``) and its ``nand2``, 1 ``nand3``, 1 ``and2``,
+       1 ``nor3``, 3 ``nor2``, 4 ``nand2``, 2 ``inv_1``, 2 ``buf_8`` to send
+       the wrap terms and 6 ``buf_2`` to tap stage flops that lie away from
+       the terms
    * - ``select_a``, ``select_b``
      - middle of the drivers of bits 26 to 28
      - 3 ``nand2_1`` and 3 ``nand2_2`` for the corrections, 2 ``inv_1`` for
@@ -1383,9 +1385,16 @@ and 3. Each site holds twice the cells that the mapped patch takes there.
      - 1 ``nor2``, 2 ``or2``, 2 ``dlygate4sd3_1``
    * - repeater sites
      - every 400 um on the line between two of the sites above (list to
-       stage, stage to select, select to each edge bank)
+       stage, stage to stage, stage to select, select to each edge bank)
      - one ``buf_8`` for each net of the patch between those sites, and
        2 ``buf_2`` more at each site
+
+The wrap terms are made of NAND, NOR and inverters, which every cluster has.
+A map's stage flops follow their loads and spread over up to 500 um, so the
+terms sit at the median flop, and a flop more than 60 um from the gate that
+it feeds is read through a ``buf_2`` beside it. A stage flop's output that
+already has 8 loads is read behind one of its buffers, or through a spare
+inverter behind one of its inverters.
 
 The repeater spacing follows section Placement: an unbuffered wire of the
 patch stays within the 500 um that the base's repair allows, with room for a
@@ -1435,9 +1444,8 @@ outside. Seven of the twelve grid points fall in the rows (the others lie in
 the bank stacks or the notch), so the general allowance is 27 clusters, 648
 cells, 1.4% of the 46,608 logic cells of the synthesised netlist. That is
 within the 1 to 2% that covers a small change without new cells at under a
-point of utilization. With the 202 cells at the revision's sites, 850 spares
-and as many tie cells are placed, and utilization rises from 53.0% to 53.4%
-by the project's floorplan check on the placed design.
+point of utilization. With the 272 cells at the revision's sites, 920 spares
+and as many tie cells are placed.
 
 Room for the seam flag
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1446,8 +1454,9 @@ A metal-only change can add no buffer, so every net that the seam flag joins
 keeps room for one load within the fanout limit of 8 and the capacitance and
 slew limits in the base:
 
-* the clock leaf of ``u_bank_address.u_gate`` nearest the stage site's spare
-  flops among those with at most 7 sinks (``reports/eco_leaf.rpt``),
+* the clock leaf of ``u_bank_address.u_gate`` with at most 7 sinks that lies
+  nearest a spare flop of the stage sites or of a ``bank_address`` cluster
+  (``reports/eco_leaf.rpt``),
 * the core reset and ``scan_en``, which the flag's spare already loads in the
   base,
 * the scan data net ahead of the flag, which keeps its load count because the

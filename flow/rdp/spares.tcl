@@ -13,9 +13,10 @@ set general_cluster {
 }
 
 array set patch_cells {
-  list {sg13g2_nand3_1 1 sg13g2_nand2_1 1 sg13g2_nor3_1 2 sg13g2_nor2_1 2 sg13g2_and3_1 1 sg13g2_buf_8 1}
-  stage {sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 1 sg13g2_nand3_1 4 sg13g2_nor3_1 2 sg13g2_nor2_1 2
-    sg13g2_or3_1 2 sg13g2_nand4_1 2 sg13g2_buf_8 4}
+  list {sg13g2_nand3_1 1 sg13g2_nand2_1 1 sg13g2_nor3_1 2 sg13g2_nor2_1 2 sg13g2_and3_1 1 sg13g2_buf_8 1
+    sg13g2_buf_2 6}
+  stage {sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 5 sg13g2_nand3_1 1 sg13g2_and2_1 1 sg13g2_nor3_1 1
+    sg13g2_nor2_1 3 sg13g2_inv_1 2 sg13g2_buf_8 2 sg13g2_buf_2 6}
   select {sg13g2_nand2_1 3 sg13g2_nand2_2 3 sg13g2_inv_1 2 sg13g2_buf_8 2}
   bank0 {sg13g2_or2_1 1 sg13g2_and2_1 2 sg13g2_dlygate4sd3_1 2}
   bank3 {sg13g2_nor2_1 1 sg13g2_or2_1 2 sg13g2_dlygate4sd3_1 2}
@@ -24,7 +25,7 @@ array set patch_cells {
 # repeater sites every 400 um between two sites, with the nets of the patch between them
 set repeater_spacing 400.0
 set patch_links {
-  list_a stage 1 list_b stage 1 stage select_a 2 stage select_b 2
+  list_a stage_a 1 list_b stage_b 1 stage_a stage_b 1 stage_a select_a 2 stage_b select_b 2
   select_a bank0_a 1 select_a bank3_a 1 select_b bank0_b 1 select_b bank3_b 1
 }
 
@@ -197,7 +198,8 @@ proc reset_of {flop} {
 
 # sites of the Doppler revision
 # list: beside the read-data pins of the peak record's Doppler bin and offset sign
-# stage: at the bank_address stage flops that capture those bits
+# stage_a, stage_b: at the median of each map's bank_address stage flops that capture
+# those bits, where the revision makes that map's wrap terms
 # select: at the drivers of the read selects' neighbour bank and half
 # bank0, bank3: at the address and enable pins of the edge banks
 set record_bits {7 8 9 10 11 21}
@@ -209,6 +211,7 @@ set stage_clock [[$stage_gate findITerm GCLK] getNet]
 set stage_flops {}
 foreach map {a b} {
   set pins {}
+  set places {}
   foreach bit $record_bits {
     set net [find_net "list_$map\[$bit\]"]
     set source [net_driver $net]
@@ -219,10 +222,15 @@ foreach map {a b} {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" &&
           [[$inst getMaster] isSequential] && [[$inst findITerm CLK] getNet] eq $stage_clock} {
         lappend stage_flops $inst
+        lappend places [$inst getLocation]
       }
     }
   }
   set site_point(list_$map) [facing $list_macro $pins]
+  set xs [lsort -integer [lmap place $places {lindex $place 0}]]
+  set ys [lsort -integer [lmap place $places {lindex $place 1}]]
+  set middle_index [expr {[llength $places] / 2}]
+  set site_point(stage_$map) [list [lindex $xs $middle_index] [lindex $ys $middle_index]]
   set drivers [lmap bit {26 27 28} {[net_driver [find_net "select_$map\[$bit\]"]] getInst}]
   set site_point(select_$map) [middle [lmap inst $drivers {$inst getLocation}]]
   foreach bank {0 3} {
@@ -237,7 +245,6 @@ foreach map {a b} {
 if {[llength $stage_flops] != 2 * [llength $record_bits]} {
   stop "spares: [llength $stage_flops] stage flops capture the list bits, not [expr {2 * [llength $record_bits]}]"
 }
-set site_point(stage) [middle [lmap inst $stage_flops {$inst getLocation}]]
 set core_reset [reset_of [[lindex $stage_flops 0] getName]]
 
 foreach site [lsort [array names site_point]] {
