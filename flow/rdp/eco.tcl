@@ -103,12 +103,21 @@ foreach map {a b} {
   }
 }
 
+# The base's repair leaves a list's read-data pin at about 80% of its capacitance limit,
+# which two gate loads and their wire overran (r13e9), so each bit is read through one
+# spare buffer beside the pins.
+proc list_input {net prefix at} {
+  spare_gate sg13g2_buf_2 ${prefix}_[regsub -all {[][\\]} [$net getName] {}] [list A $net] $at
+}
+
 # seam terms beside the list read-data pins
 # A peak sits at the seam at bin 31 with a positive offset or at bin 0 with a negative
 # one. Each map's term is made where the SRAM data leave their pins, 0.6 to 1 ns before
 # the base's repeaters bring them to the stage, and reaches the flag on one net, low at
 # the seam.
 proc seam_term {bins sign prefix at} {
+  set bins [lmap bin $bins {list_input $bin $prefix $at}]
+  set sign [list_input $sign $prefix $at]
   lassign $bins b0 b1 b2 b3 b4
   set ones_low [spare_gate sg13g2_nand3_1 ${prefix}_ones_low [list A $b0 B $b1 C $b2] $at]
   set ones_high [spare_gate sg13g2_nand2_1 ${prefix}_ones_high [list A $b3 B $b4] $at]
@@ -200,25 +209,61 @@ puts "seam flag [$flag getName] on $leaf_name ahead of [$chain_next getName]"
 # the base wired through Metal4 (an antenna that no jump on Metal2 and Metal3 could
 # fix).
 set tap_distance 60.0
+set fanout_limit 8
+# A stage net at the fanout limit is read where one of its buffers repeats it, or
+# through a spare inverter behind one of its inverters.
+proc load_count {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc stage_source {map bit} {
+  global stage_bit stage_place fanout_limit restored
+  if {[info exists restored($map,$bit)]} {
+    return $restored($map,$bit)
+  }
+  set net $stage_bit($map,$bit)
+  if {[load_count $net] < $fanout_limit} {
+    return [list $net $stage_place($map,$bit)]
+  }
+  foreach kind {buf inv} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [string match spare_* [$inst getName]]} continue
+      if {![string match sg13g2_${kind}_* [[$inst getMaster] getName]]} continue
+      set out [out_net $inst]
+      if {[load_count $out] >= $fanout_limit - 1} continue
+      if {$kind eq "buf"} {
+        return [list $out [$inst getLocation]]
+      }
+      set again [spare_gate sg13g2_inv_1 restore_${map}_$bit [list A $out] [$inst getLocation]]
+      set restored($map,$bit) [list $again [$inst getLocation]]
+      puts "stage net [$net getName] is full and is read again behind [$inst getName]"
+      return $restored($map,$bit)
+    }
+  }
+  stop "stage net [$net getName] has [load_count $net] loads and no buffer or inverter with room"
+}
+
 proc stage_input {map bit gate} {
-  global stage_bit stage_place tap_distance reserved taps block
-  lassign $stage_place($map,$bit) x y
+  global tap_distance reserved taps block
+  lassign [stage_source $map $bit] source place
+  lassign $place x y
   lassign [$reserved($gate) getLocation] gx gy
   set distance [expr {(abs($x - $gx) + abs($y - $gy)) / double([$block getDefUnits])}]
   if {$distance <= $tap_distance} {
-    return $stage_bit($map,$bit)
+    return $source
   }
   if {![info exists taps($map,$bit)]} {
     # A buffer, since a delay cell costs about 1 ns at the slow corner, unless none lies
     # within the 200 um that a branch kept clear of the antenna ratio in these runs.
-    lassign [nearest_kind {sg13g2_buf_2 sg13g2_buf_8} $stage_place($map,$bit)] master distance
+    lassign [nearest_kind {sg13g2_buf_2 sg13g2_buf_8} $place] master distance
     if {$distance > 200.0} {
-      lassign [nearest_kind {sg13g2_dlygate4sd3_1} $stage_place($map,$bit)] delay delay_distance
+      lassign [nearest_kind {sg13g2_dlygate4sd3_1} $place] delay delay_distance
       if {$delay_distance < $distance} {
         set master $delay
       }
     }
-    set taps($map,$bit) [spare_gate $master tap_${map}_$bit [list A $stage_bit($map,$bit)] $stage_place($map,$bit)]
+    set taps($map,$bit) [spare_gate $master tap_${map}_$bit [list A $source] $place]
   }
   return $taps($map,$bit)
 }
@@ -469,7 +514,7 @@ puts "eco spares used: [llength $spare_used]"
 
 # nets of the patch
 # Every net whose pins differ from the base's is routed, whole where it is new and as a
-# branch where the base wired it. Their base layers are reported before the routing.
+# branch where the base wired it.
 proc patch_nets {} {
   global pins_of
   set nets {}
@@ -482,38 +527,6 @@ proc patch_nets {} {
   }
   return $nets
 }
-
-set names [open $work/touched.txt w]
-foreach net [patch_nets] {
-  if {[info exists pins_of([$net getName])]} {
-    puts $names [$net getName]
-  }
-}
-close $names
-if {[catch {exec python3 $flow_dir/rdp/net_layers.py $work/base.def $work/touched.txt $work/touched_layers.txt} message]} {
-  stop "layers of the touched nets: $message"
-}
-array set base_layers {}
-set layers [open $work/touched_layers.txt]
-while {[gets $layers line] >= 0} {
-  set base_layers([lindex $line 0]) [lindex $line 1]
-}
-close $layers
-
-set report [open $build_dir/reports/eco_nets.rpt w]
-foreach net [patch_nets] {
-  set name [$net getName]
-  if {[info exists pins_of($name)]} {
-    set now [net_pins $net]
-    set gained [llength [lmap pin $now {expr {$pin in $pins_of($name) ? [continue] : $pin}}]]
-    set lost [llength [lmap pin $pins_of($name) {expr {$pin in $now ? [continue] : $pin}}]]
-    puts $report [format "touched %-44s +%d -%d pins  base layers %s" $name $gained $lost \
-      $base_layers([regsub -all {\\} $name {}])]
-  } else {
-    puts $report [format "new     %-44s %d pins" $name [llength [$net getITerms]]]
-  }
-}
-close $report
 
 # timing of the patch on estimates
 # The base's extracted parasitics stand for its wires and placement estimates for the
@@ -565,6 +578,39 @@ for {set round 0} {$round < 4} {incr round} {
 # routing in metal alone
 metal_eco_route $work
 save_stage 5_route
+
+# touched nets and the layers of their base wiring
+set names [open $work/touched.txt w]
+foreach net [patch_nets] {
+  if {[info exists pins_of([$net getName])]} {
+    puts $names [$net getName]
+  }
+}
+close $names
+if {[catch {exec python3 $flow_dir/rdp/net_layers.py $work/base.def $work/touched.txt $work/touched_layers.txt} message]} {
+  stop "layers of the touched nets: $message"
+}
+array set base_layers {}
+set layers [open $work/touched_layers.txt]
+while {[gets $layers line] >= 0} {
+  set base_layers([lindex $line 0]) [lindex $line 1]
+}
+close $layers
+
+set report [open $build_dir/reports/eco_nets.rpt w]
+foreach net [patch_nets] {
+  set name [$net getName]
+  if {[info exists pins_of($name)]} {
+    set now [net_pins $net]
+    set gained [llength [lmap pin $now {expr {$pin in $pins_of($name) ? [continue] : $pin}}]]
+    set lost [llength [lmap pin $pins_of($name) {expr {$pin in $now ? [continue] : $pin}}]]
+    puts $report [format "touched %-44s +%d -%d pins  base layers %s" $name $gained $lost \
+      $base_layers([regsub -all {\\} $name {}])]
+  } else {
+    puts $report [format "new     %-44s %d pins" $name [llength [$net getITerms]]]
+  }
+}
+close $report
 
 # timing on the drawn wires
 extract_apart 5_route

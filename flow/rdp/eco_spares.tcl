@@ -160,3 +160,36 @@ proc location {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+# A spare whose pin the router could not reach without a short hands its connections to
+# the nearest free spare of its kind and is tied again as in the base.
+proc swap_spare {cell} {
+  global spare_used spare_held
+  if {[[$cell getMaster] isSequential]} {
+    stop "spare flop [$cell getName] has no pin access"
+  }
+  set block [ord::get_db_block]
+  set other [take_spare [[$cell getMaster] getName] [$cell getLocation]]
+  $cell setDoNotTouch 0
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$other findITerm $pin] connect $net
+  }
+  set low [$block findNet [$cell getName]_low]
+  if {$low eq "NULL"} {
+    stop "no tie net [$cell getName]_low"
+  }
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $low
+    }
+  }
+  $cell setDoNotTouch $spare_held($cell)
+  $other setDoNotTouch $spare_held($other)
+  set index [lsearch -exact $spare_used $cell]
+  set spare_used [lreplace $spare_used $index $index]
+  puts "spare [$cell getName] swapped for [$other getName]"
+}

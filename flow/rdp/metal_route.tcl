@@ -21,6 +21,21 @@ while {[gets $in name] >= 0} {
 close $in
 puts "nets to route: [llength $routed]"
 
+# keepouts where an earlier round's spliced wiring broke a spacing
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+set in [open $work/keepouts.txt]
+while {[gets $in line] >= 0} {
+  lassign $line name x1 y1 x2 y2
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} {
+    stop "keepout on no layer $name"
+  }
+  odb::dbObstruction_create $block $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+  puts "keepout $line"
+}
+close $in
+
 # routing on the free layers alone
 set_routing_layers -signal $::env(METAL_LAYERS) -clock $::env(METAL_LAYERS)
 set_global_routing_layer_adjustment Metal2 0.65
