@@ -1485,8 +1485,10 @@ The patch is mapped by hand onto the base's spare cells (section Spare cells),
 each taken by kind as the nearest free spare to its place. A spare with a pin
 that the base's Metal2 leaves no Via1 landing on is left out. The new flop is the
 spare flop recorded with the leaf of ``u_bank_address.u_gate``, which then has
-at most 8 sinks, and it joins an existing ``clk_core`` scan chain. Its reset
-and scan enable are connected in the base. The RTL change is kept as a patch
+at most 8 sinks, and it joins an existing ``clk_core`` scan chain ahead of
+the leaf's scan flop whose chain predecessor lies nearest to it, so that the
+scan data net gains only a short branch. Its reset and scan enable are
+connected in the base. The RTL change is kept as a patch
 that the build applies to a copy of the RTL, so that the base revision still
 builds as frozen. The ECO netlist is proved equivalent to the patched RTL and
 signed off under its own configuration, ``rdp_eco``, with the same limits.

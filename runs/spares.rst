@@ -264,6 +264,52 @@ there. The same marker came back with the access check at 0.25 um instead of
 ``net4341``'s held wire, not on the spare's pin. The scratch design holds that
 wire as special wiring, and its router did not flag the spacing there.
 
+Runs r13e15 to r13e18 on r13b
+-----------------------------
+
+These runs tried the mapping of the second spare plan on the database of
+r13b, before the base with that plan existed. r13b has no buffers at its list
+sites, so from r13e16 the list bits were read directly, as before, in a copy
+of the flow outside the repository. They were judged by their logs only.
+
+======  =================================================  ==================================
+run     change                                             result
+======  =================================================  ==================================
+r13e15  each list bit read through one spare buffer        4 antenna violations: the nearest
+                                                           free buffers were 300 um from the
+                                                           list pins on r13b
+r13e16  spliced markers routed again around keepouts       the same Metal2 marker after two
+                                                           rounds
+r13e17  a spare under a marker of the scratch routing      2 spares swapped, then an antenna
+        swapped for the next free one of its kind          on ``offset[4]``: the next free
+                                                           inverter was 300 um away
+r13e18  pin access judged at track points, with a way on   routed and checked in the first
+        on Metal2 or through Via2 (172 spares left out)    round, patch setup -1.753 ns
+======  =================================================  ==================================
+
+The marker of r13e13 was not a spacing of the new route alone. The scratch
+router's own report of r13e16 showed a short of ``eco_stage_a_sign_low``
+with ``net4341`` at the output pin of ``spare_bank_address_0_7``::
+
+   violation type: Short
+           srcs: net:net4341 net:eco_stage_a_sign_low
+           bbox = (409.3400, 804.1550) - (409.5400, 804.4450) on Layer Metal2
+
+``net4341`` runs on the only Metal2 track over that pin, from its lower end
+upward. A Via1 plate below the line end is clear of it, which passed the old
+access check, but no wire can leave that plate. The check now takes only the
+points on a routing track (the middle of the pin where none crosses it) and
+asks for a way on from the plate, by a Via2 with its Metal3 clear or along
+the Metal2 track for one pitch. On r13b it leaves out 172 spares, among them
+both that the router had found. A spare that the scratch router still marks
+is swapped for the next free one of its kind, and the design is routed again.
+
+r13e18 misses setup by 1.753 ns at ``A_MEN`` of bank 1 of group A. The path
+runs through a base gate of the read decode, split for the inner banks onto a
+spare inverter 300 um away, since the wrap terms had taken the inverters of
+the select site. The second plan gives each map's stage site its own
+inverters.
+
 Open
 ----
 

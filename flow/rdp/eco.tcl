@@ -162,20 +162,28 @@ foreach iterm [$leaf getITerms] {
 if {[llength $leaf_sinks] >= $clock_fanout_limit} {
   stop "leaf $leaf_name already has [llength $leaf_sinks] sinks"
 }
+set flag [$block findInst [dict get $recorded spare]]
+if {$flag eq "NULL"} {
+  stop "no spare flop [dict get $recorded spare]"
+}
+
+# The flag goes ahead of the leaf's scan flop whose chain predecessor lies nearest to
+# it, since the scan data net gains a branch to the flag where the next flop's pin
+# leaves it, and a branch of 300 um on a net that reaches its driver on Metal4 broke
+# the antenna ratio.
 set chain_next ""
+lassign [$flag getLocation] flag_x flag_y
 foreach inst $leaf_sinks {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  lassign [[[driver [[$inst findITerm SCD] getNet]] getInst] getLocation] x y
+  set distance [expr {abs($x - $flag_x) + abs($y - $flag_y)}]
+  if {$chain_next eq "" || $distance < $chain_distance} {
     set chain_next $inst
-    break
+    set chain_distance $distance
   }
 }
 if {$chain_next eq ""} {
   stop "leaf $leaf_name has no scan flop"
-}
-
-set flag [$block findInst [dict get $recorded spare]]
-if {$flag eq "NULL"} {
-  stop "no spare flop [dict get $recorded spare]"
 }
 set flag [take_spare sg13g2_sdfrbpq_1 [$flag getLocation]]
 if {[$flag getName] ne [dict get $recorded spare]} {
