@@ -465,7 +465,7 @@ foreach map {a b} {
 # its driver moves to a new net into the gate, so that the crowded approach to the SRAM
 # pins (off the routing grid, beside the bank's other pins) is not drawn again.
 proc pin_gate {macro pin master name pins} {
-  global block
+  global block reserved
   set iterm [$macro findITerm $pin]
   set base [$iterm getNet]
   set loads [llength [lmap load [$base getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
@@ -475,6 +475,9 @@ proc pin_gate {macro pin master name pins} {
     set moved [odb::dbNet_create $block eco_base_$name]
     $source disconnect
     $source connect $moved
+    # a gate far from its pin gets repeaters on its way in as well as on its way out
+    set gate_at [expr {[info exists reserved($name)] ? [$reserved($name) getLocation] : $at}]
+    set moved [repeated $moved [[$source getInst] getLocation] $gate_at ${name}_in]
     set corrected [spare_gate $master $name [concat [list A $moved] $pins] $at]
     drive_to $corrected $base $at $name
     return

@@ -225,6 +225,13 @@ proc metal_eco_route {work} {
     set in [open $work/boxes.txt]
     set boxes [split [string trim [read $in]] "\n"]
     close $in
+    # A marker between nets of the base alone is the checker's view of wiring that
+    # sign-off passed in the base (a via's end patch below the minimum width, r13c), and
+    # is listed, not counted.
+    set rewired [dict create]
+    foreach net $nets {
+      dict set rewired [$net getName] 1
+    }
     set markers 0
     set reports {}
     set index 0
@@ -232,14 +239,30 @@ proc metal_eco_route {work} {
       set report $work/final_drc_${round}_[incr index].rpt
       drt::check_drc -box $box -output_file $report
       set in [open $report]
-      set found [regexp -all -line {^\s*violation type} [read $in]]
+      set lines [split [read $in] \n]
       close $in
+      set found 0
+      for {set line 0} {$line < [llength $lines]} {incr line} {
+        if {![regexp {^\s*violation type} [lindex $lines $line]]} continue
+        set sources [regexp -all -inline {net:(\S+)} [lindex $lines [expr {$line + 1}]]]
+        set ours 0
+        foreach {- name} $sources {
+          if {[dict exists $rewired $name]} {
+            set ours 1
+          }
+        }
+        if {$ours} {
+          incr found
+        } else {
+          puts "metal ECO round $round: base marker [string trim [lindex $lines $line]] [string trim [lindex $lines [expr {$line + 1}]]]"
+        }
+      }
       if {$found} {
         lappend reports $report
         incr markers $found
       }
     }
-    puts "metal ECO round $round: [llength $boxes] areas checked, $markers DRC markers"
+    puts "metal ECO round $round: [llength $boxes] areas checked, $markers DRC markers on rewired nets"
 
     set violations 0
     foreach net $nets {

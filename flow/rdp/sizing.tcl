@@ -66,6 +66,34 @@ proc upsize_clock_drivers {sinks} {
 # gets a buffer beside its driver instead, which then drives the long wire.
 set capacitance_buffer sg13g2_buf_4
 
+# SRAM data outputs above 95% of their 64 fF
+# Sign-off's extraction read A_DOUT[2] of bank 0 of group A at 64.83 fF where this
+# stage's own read just under the limit (r13c), so these pins keep a margin.
+set sram_output_limit 0.064
+set sram_output_share 0.95
+
+proc sram_outputs_near_limit {} {
+  global sram_output_limit sram_output_share
+  set names {}
+  foreach pin [get_pins -hierarchical */A_DOUT*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    utl::redirectStringBegin
+    report_net -digits 4 [get_full_name $net]
+    set text [utl::redirectStringEnd]
+    if {![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $text - low - high]} {
+      stop "no capacitance of [get_full_name $net] in report_net"
+    }
+    if {$high eq ""} {
+      set high $low
+    }
+    if {$high > $sram_output_share * $sram_output_limit} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  return $names
+}
+
 proc buffer_over_capacitance {} {
   global capacitance_buffer
   utl::teeStringBegin
@@ -78,6 +106,9 @@ proc buffer_over_capacitance {} {
     if {[regexp {^\s*(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
       lappend drivers $name
     }
+  }
+  foreach name [sram_outputs_near_limit] {
+    lappend drivers $name
   }
   foreach name [lsort -unique $drivers] {
     set pin [get_pins $name]
@@ -106,10 +137,10 @@ for {set round 1} {1} {incr round} {
   set setup [sta::worst_slack -max -corner slow]
   set hold [sta::worst_slack -min]
   set slow_sinks [slow_clock_sinks $clock_sink_slew]
-  set over_capacitance [sta::max_capacitance_violation_count]
+  set over_capacitance [expr {[sta::max_capacitance_violation_count] + [llength [sram_outputs_near_limit]]}]
   puts "sizing round $round: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns,\
     [llength $slow_sinks] clock sinks over $clock_sink_slew ns, $over_capacitance pins over\
-    their capacitance limit"
+    their capacitance limit or the SRAM outputs' margin"
   if {($setup >= 0 && $hold >= 0 && ![llength $slow_sinks] && !$over_capacitance)
       || $round > $sizing_rounds} break
 
