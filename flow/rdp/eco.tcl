@@ -464,8 +464,12 @@ foreach map {a b} {
 # Where the pin is the only load of its net, the net keeps its wiring down to the pin and
 # its driver moves to a new net into the gate, so that the crowded approach to the SRAM
 # pins (off the routing grid, beside the bank's other pins) is not drawn again.
+# A pin gate's detour adds to an address path that the base closed with about 2 ns to
+# spare, so its repeaters stand closer than the patch's others.
+set pin_gate_spacing 250.0
+
 proc pin_gate {macro pin master name pins} {
-  global block reserved
+  global block reserved pin_gate_spacing
   set iterm [$macro findITerm $pin]
   set base [$iterm getNet]
   set loads [llength [lmap load [$base getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
@@ -477,7 +481,7 @@ proc pin_gate {macro pin master name pins} {
     $source connect $moved
     # a gate far from its pin gets repeaters on its way in as well as on its way out
     set gate_at [expr {[info exists reserved($name)] ? [$reserved($name) getLocation] : $at}]
-    set moved [repeated $moved [[$source getInst] getLocation] $gate_at ${name}_in]
+    set moved [repeated $moved [[$source getInst] getLocation] $gate_at ${name}_in $pin_gate_spacing]
     set corrected [spare_gate $master $name [concat [list A $moved] $pins] $at]
     drive_to $corrected $base $at $name
     return
@@ -491,8 +495,9 @@ proc pin_gate {macro pin master name pins} {
 # The output of a pin gate that had to take a spare far from its pin reaches the kept
 # net through repeaters; the last one drives it.
 proc drive_to {net kept at name} {
+  global pin_gate_spacing
   set source [driver $net]
-  set far [repeated $net [[$source getInst] getLocation] $at $name]
+  set far [repeated $net [[$source getInst] getLocation] $at $name $pin_gate_spacing]
   set last [driver $far]
   set inst [$last getInst]
   set held [$inst isDoNotTouch]

@@ -137,21 +137,29 @@ proc spare_master {master} {
   stop "no spare of the function of $master"
 }
 
-# Repeaters for a net that leaves its driver for a point far away: spare buf_8 every
-# repeater_spacing um on the line, each the spare nearest its point. The net at the
-# far end is returned for the loads there.
+# Repeaters for a net that leaves its driver for a point far away: a spare buffer every
+# spacing um on the line, each the buffer nearest its point, a buf_8 or, where the
+# nearest free buf_8 is more than 50 um farther, a buf_2. The net at the far end is returned for the
+# loads there.
 set repeater_spacing 400.0
-proc repeated {net from to name} {
+proc repeated {net from to name {spacing ""}} {
   global repeater_spacing
+  if {$spacing eq ""} {
+    set spacing $repeater_spacing
+  }
   set dbu [[ord::get_db_block] getDefUnits]
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-  set count [expr {int(ceil($length / $repeater_spacing)) - 1}]
+  set count [expr {int(ceil($length / $spacing)) - 1}]
   for {set i 1} {$i <= $count} {incr i} {
     set share [expr {double($i) / ($count + 1)}]
     set at [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
-    set net [spare_gate sg13g2_buf_8 ${name}_repeat$i [list A $net] $at]
+    lassign [nearest_kind {sg13g2_buf_8 sg13g2_buf_2} $at] master distance
+    if {$master ne "sg13g2_buf_8" && [lindex [nearest_kind {sg13g2_buf_8} $at] 1] <= $distance + 50.0} {
+      set master sg13g2_buf_8
+    }
+    set net [spare_gate $master ${name}_repeat$i [list A $net] $at]
   }
   return $net
 }
