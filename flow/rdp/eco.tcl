@@ -104,10 +104,16 @@ foreach map {a b} {
 }
 
 # The base's repair leaves a list's read-data pin at about 80% of its capacitance limit,
-# which two gate loads and their wire overran (r13e9), so each bit is read through one
-# spare buffer beside the pins.
+# which two gate loads and their wire overran (r13e9), and one buffer at the list site
+# still did for a bit 100 um from the site (r13e24). Each bit is therefore read behind
+# the base's repeater at its pin, where it has one, through one spare buffer.
 proc list_input {net prefix at} {
-  spare_gate sg13g2_buf_2 ${prefix}_[regsub -all {[][\\]} [$net getName] {}] [list A $net] $at
+  set name ${prefix}_[regsub -all {[][\\]} [$net getName] {}]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [out_net [[lindex $loads 0] getInst]]
+  }
+  spare_gate sg13g2_buf_2 $name [list A $net] $at
 }
 
 # seam terms beside the list read-data pins

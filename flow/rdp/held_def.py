@@ -809,6 +809,42 @@ def plated(library, design, name, words):
     return words
 
 
+def joined_to_patches(library, kept, branch):
+    # The router may end a branch on a base patch of the net (a RECT beside a via),
+    # which the extractor does not count as a join, so sign-off read such a net as
+    # open (r13e24). The end is carried on to the patch's own point.
+    base = [element_of(library, words) for words in kept]
+    nodes = {node for element in base if element["kind"] != "patch" for node in element["nodes"]}
+    ends = defaultdict(int)
+    for words in branch:
+        for node in element_of(library, words)["nodes"]:
+            ends[node] += 1
+    joins = []
+    for (layer, point), count in sorted(ends.items()):
+        if count > 1 or (layer, point) in nodes:
+            continue
+        on_wire = any(shape_layer == layer and inside(point, rect)
+                      for element in base if element["kind"] != "patch"
+                      for _, shape_layer, rect in element["shapes"])
+        if on_wire:
+            continue
+        for element in base:
+            if element["kind"] != "patch" or element["layer"] != layer:
+                continue
+            if not any(inside(point, rect) for _, _, rect in element["shapes"]):
+                continue
+            anchor = element["nodes"][0][1]
+            corner = (anchor[0], point[1])
+            if corner != point:
+                joins.append(["ROUTED", layer, "(", str(point[0]), str(point[1]), "0", ")",
+                              "(", str(corner[0]), str(corner[1]), ")"])
+            if corner != anchor:
+                joins.append(["ROUTED", layer, "(", str(corner[0]), str(corner[1]), ")",
+                              "(", str(anchor[0]), str(anchor[1]), ")"])
+            break
+    return joins
+
+
 def splice(work, library):
     plan = json.load(open(f"{work}/plan.json"))
     patched = Design(f"{work}/patched.def")
@@ -833,6 +869,7 @@ def splice(work, library):
         # checker: the copy is dropped.
         existing = {tuple(encoded(words)) for words in kept}
         branch = [words for words in branch if tuple(encoded(words)) not in existing]
+        branch += joined_to_patches(library, kept, branch)
         mode = "replace" if removed or entry["replaced"] or entry["kind"] == "new" else "append"
         statements = kept + branch if mode == "replace" else branch
         if not statements and mode == "append":
