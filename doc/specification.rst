@@ -1466,7 +1466,7 @@ The clock leaf drivers are sized for 85% of the flow's leaf slew bound
 (0.2 ns at the slow corner on placement estimates), so that the worst clock
 pin stays under 140 ps at the typical corner and one more sink leaves it under
 the limit of 150 ps. The run record Spare cells and the metal-only ECO names
-these nets in the build r13b.
+these nets in the build r13d.
 
 ECO revision
 ------------
@@ -1502,7 +1502,9 @@ Metal3, Via1 and Via2 masks. A branch on a net that the base wired through
 Metal4 connects its new load to the driver only once Metal4 is made, so a
 long branch breaks the antenna rule and no jump on Metal2 and Metal3 can
 mend it. Such a load is fed instead by a spare buffer beside the driver.
-Repeaters are spare ``buf_8`` every 400 um, and hold is mended with spare
+Repeaters are spare ``buf_8`` every 400 um (a ``buf_2`` where no free
+``buf_8`` lies within 50 um more), every 250 um on the detour of a word
+correction whose spare lies far from its pin, and hold is mended with spare
 delay cells. The masks that a respin changes are found by comparing the
 revision's GDS layer by layer with the shape hashes of the released base GDS
 (``signoff/base_layers.txt``), which a rebuilt base must match on every layer.

@@ -104,14 +104,24 @@ foreach map {a b} {
 }
 
 # The base's repair leaves a list's read-data pin at about 80% of its capacitance limit,
-# which two gate loads and their wire overran (r13e9), and one buffer at the list site
-# still did for a bit 100 um from the site (r13e24). Each bit is therefore read behind
-# the base's repeater at its pin, where it has one, through one spare buffer.
+# which two gate loads and their wire overran (r13e9), so each bit is read through one
+# spare buffer. A pin near the list site is read there, and a pin far from it (bit 21,
+# 110 um) behind the base's first repeater, through the spare buffer nearest that
+# repeater: from the site, its wire took the pin to 75.5 fF (r13e24). A repeater 150 um
+# below a near pin gave an antenna on the branch to the buffer (r13e27).
+set list_reach 80.0
+
 proc list_input {net prefix at} {
+  global list_reach
   set name ${prefix}_[regsub -all {[][\\]} [$net getName] {}]
+  lassign [location [driver $net]] x y
+  set distance [expr {(abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])) / double([[ord::get_db_block] getDefUnits])}]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [out_net [[lindex $loads 0] getInst]]
+  if {$distance > $list_reach && [llength $loads] == 1 &&
+      [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set repeater [[lindex $loads 0] getInst]
+    set net [out_net $repeater]
+    set at [$repeater getLocation]
   }
   spare_gate sg13g2_buf_2 $name [list A $net] $at
 }

@@ -669,12 +669,18 @@ def scratch(work, library, free_layers):
             near = [index for index in members
                     if any(abs((rect[0] + rect[2]) // 2 - x) + abs((rect[1] + rect[3]) // 2 - y) < reach * library.dbu
                            for _, _, rect in live[index]["shapes"] for x, y in targets)]
-            port = [(layer, rect) for index in near or members for _, layer, rect in live[index]["shapes"]
-                    if layer in free_layers and library.layer_type.get(layer) == "ROUTING"]
+            # Where the wiring near the change runs only on held layers, the piece is
+            # joined where it has free metal, at its pins (r13e26).
+            port = []
+            for chosen in (near, members):
+                port = [(layer, rect) for index in chosen for _, layer, rect in live[index]["shapes"]
+                        if layer in free_layers and library.layer_type.get(layer) == "ROUTING"]
+                if port:
+                    break
             if not port:
                 raise Fault(f"a piece of {name} has no metal on the free layers to join")
             ports.append(port)
-            offered.update(near or members)
+            offered.update(chosen)
         route = added + unwired + [f"PIN {name}_piece{index}" for index in range(len(ports))]
         if len(route) > 1:
             entry["kind"] = "branch" if len(ports) <= 1 else "rejoin"
