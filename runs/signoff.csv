@@ -1,30 +1,30 @@
 name,figure,value
 rdp,bench_pair_cycles,2600
-rdp,cell_area_um2,1.09482e+06
+rdp,cell_area_um2,1.11429e+06
 rdp,core_area_um2,5.04772e+06
 rdp,die_area_um2,5.1493e+06
-rdp,excepted_endpoints,5758
+rdp,excepted_endpoints,5748
 rdp,exceptions,16
-rdp,hold_slack_ns,0.075587
+rdp,hold_slack_ns,0.075594
 rdp,max_delays_ns,68.333
 rdp,period_ns,8.333
-rdp,power_mw,15.2231
-rdp,setup_slack_ns,0.134261
+rdp,power_mw,15.2298
+rdp,setup_slack_ns,0.136609
 rdp,synth_cells,46667
-rdp,timed_endpoints,41501
-rdp,wire_length_um,4.3589e+06
+rdp,timed_endpoints,41496
+rdp,wire_length_um,4.39504e+06
 rdp_eco,bench_pair_cycles,2600
-rdp_eco,cell_area_um2,1.0957e+06
+rdp_eco,cell_area_um2,1.11429e+06
 rdp_eco,core_area_um2,5.04772e+06
 rdp_eco,die_area_um2,5.1493e+06
-rdp_eco,eco_cells_added_or_moved,76
-rdp_eco,excepted_endpoints,5760
+rdp_eco,eco_cells_added_or_moved,0
+rdp_eco,excepted_endpoints,5750
 rdp_eco,exceptions,16
-rdp_eco,hold_slack_ns,0.075483
+rdp_eco,hold_slack_ns,0.074587
 rdp_eco,max_delays_ns,68.333
 rdp_eco,period_ns,8.333
-rdp_eco,power_mw,15.2274
-rdp_eco,setup_slack_ns,0.134261
+rdp_eco,power_mw,15.2381
+rdp_eco,setup_slack_ns,0.136514
 rdp_eco,synth_cells,46656
-rdp_eco,timed_endpoints,41507
-rdp_eco,wire_length_um,4.36954e+06
+rdp_eco,timed_endpoints,41502
+rdp_eco,wire_length_um,4.41196e+06
