@@ -209,8 +209,9 @@ for release 1.3 (spare cells and a metal-only Doppler ECO).
        New branches and new nets are routed on the planned layers while every
        other net is held as special wiring. Every layer outside the plan is
        frozen.
-     - touched-net table of the run record Metal-only ECO, ``[frozen]
-       layers`` of ``rdp_eco``
+     - touched-net table of the run record Spare cells and the metal-only
+       ECO (r13e28: 46 touched nets, 26 of them with Metal4 kept),
+       ``[frozen] layers`` of ``rdp_eco`` (passed in the record run r13e28)
    * - 18
      - The release 1.2 rebuild from an empty build folder differed from its
        record at the first iteration of detailed routing and in two excepted
@@ -225,7 +226,8 @@ for release 1.3 (spare cells and a metal-only Doppler ECO).
        release 1.2 rebuild.
      - ``make check-base-layers`` and ``make check-masks`` in ``make
        signoff``, each seen to fail on a bad GDS (faults ``base_gds_differs``
-       and ``mask_outside_plan``)
+       and ``mask_outside_plan``, passed in r13e28); the release run of 1.3,
+       not made yet
    * - 19
      - The project's scan shift and floorplan checks count every scan flop as
        a chain flop, so spare flops make them fail ("on no chain", "not
@@ -234,8 +236,9 @@ for release 1.3 (spare cells and a metal-only Doppler ECO).
      - medium
      - Spares are created after the chains are stitched and are named
        ``spare_*``. Both checks leave them out by name.
-     - both checks on the base with spares, and fault ``flop_off_chain``
-       (floorplan and scan shift) with a real flop off chain 3
+     - both checks on the base with spares (r13d), and fault
+       ``flop_off_chain`` (floorplan and scan shift) with a real flop off
+       chain 3
    * - 20
      - The repair fills the core reset and ``scan_en`` nets up to the fanout
        limit of 8. The seam flag makes a ninth load, and a metal-only change
@@ -245,8 +248,8 @@ for release 1.3 (spare cells and a metal-only Doppler ECO).
        repair counts them, and the flag uses a spare whose two connections
        are already made. The clock leaf keeps at most 7 sinks, and the scan
        data net ahead of the flag keeps its load count.
-     - fanout, capacitance and slew of those nets in the sign-off runs of
-       both revisions (section Spare cells, Room for the seam flag)
+     - fanout, capacitance and slew of those nets in the record runs r13d
+       and r13e28 (section Spare cells, Room for the seam flag)
    * - 21
      - A planned mask that the ECO does not change: signals route on Metal2
        to Metal5, so Metal1 was expected to carry no ECO shape, and a mask
@@ -256,5 +259,6 @@ for release 1.3 (spare cells and a metal-only Doppler ECO).
        layer that is not changed is held as well. The first routed runs
        showed Via1 landing plates that stick out of narrow cell pins, so
        Metal1 joined the planned set with that reason alone.
-     - mask list and ``[frozen] layers`` of the Doppler revision
+     - mask list and ``[frozen] layers`` of the Doppler revision (r13e28:
+       Metal1, Via1, Metal2, Via2, Metal3 changed, the rest held)
 

@@ -865,10 +865,15 @@ with new wiring on Metal1 (Via1 landing plates on cell pins only), Via1,
 Metal2, Via2 and Metal3. A respin from the base to the Doppler revision
 orders at most those five masks, and the list that a build gives
 (``build/rdp_eco/reports/masks.txt``, from ``make check-masks``) goes into
-the Doppler revision's hand-off set. The seam flag joins scan chain 2, which
-grows from 1,218 to 1,219 flops. Release 1.3 is not signed off, and the
-hand-off sets above are those of release 1.2, whose Doppler revision adds 76
-cells to the base (run record Spare cells and the metal-only ECO).
+the Doppler revision's hand-off set. The record runs of 1.3 (r13d and r13e28)
+changed exactly those five masks. The seam flag joins scan chain 2, which
+grows from 1,218 to 1,219 flops. The masks of a respin are judged against the
+per-layer shape hashes of the base GDS in ``signoff/base_layers.txt``, written
+from the record run r13d, which every rebuilt base must match on all 34
+layers. Release 1.3 is not released: its release run from an empty build
+folder was not made, and the released hand-off sets are those of release 1.2,
+whose Doppler revision adds 76 cells to the base (run record Spare cells and
+the metal-only ECO).
 
 Sign-off status
 ---------------

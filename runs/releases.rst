@@ -561,20 +561,47 @@ bd661e9. The verdict lines are in ``runs/release_12.txt``.
 Release 1.3 (in progress)
 -------------------------
 
-Release 1.3 puts spare cells into the base and makes the Doppler ECO a
-metal-only change on them. It is not released. The first base build with
-spares (r13a) passed every check of release 1.2 but the supply grid and IR
-drop, because the spares' supply pins were on no net. The fault was fixed in
-``spares.tcl`` (ec416ef) and the base built again from placement (r13b),
-which passed the eight checks that it was judged on, grid and IR among them.
-The metal-only Doppler revision changes no cell and no layer above Via2 and
-is proved equal to the Doppler RTL (r13e9), but its best run misses setup by
-0.167 ns (r13e12), and r13e9 also missed three electrical limits (run record
-Spare cells and the metal-only ECO). The placement stage now numbers its port
-buffers the same way in every run (10f4524, run record Repeatability of the
-release 1.2 rebuild), and r13a and r13b were built before that fix. No
-release run of 1.3 was made, and the layer hashes of a released base GDS do
-not exist yet.
+Release 1.3 puts 920 spare cells into the base and makes the Doppler ECO a
+metal-only change on them. It is not released. Its record runs are r13d and
+r13e28 (run record Spare cells and the metal-only ECO):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - figure
+     - ``rdp`` r13d (14e4e31)
+     - ``rdp_eco`` r13e28 (49d2a18)
+   * - record run
+     - ``SIGNOFF PASS rdp: 30 passed``
+     - ``SIGNOFF PASS rdp_eco: 31 passed``
+   * - setup, slow / typical / fast
+     - +0.137 / +1.779 / +2.444 ns
+     - +0.137 / +1.779 / +2.444 ns
+   * - hold, fast
+     - +0.076 ns
+     - +0.075 ns
+   * - power on the workload
+     - 15.23 mW, 3.69 mW in the clock network
+     - 15.24 mW, 3.69 mW in the clock network
+   * - clock slew; port-register skew
+     - 135.2 ps; 0.455 ns
+     - 135.3 ps; 0.455 ns
+   * - cells added or moved by the ECO; spares used
+     - -
+     - 0; 110 of 920
+   * - masks changed by the ECO
+     - -
+     - Metal1, Via1, Metal2, Via2, Metal3
+
+The layer hashes of r13d's GDS are in ``signoff/base_layers.txt``, and
+``make check-masks`` found the Doppler GDS of r13e28 within the planned masks.
+The release run from a clean clone at another path with an empty build
+folder, which must reproduce both record runs and match those hashes on every
+layer, was not made, and neither was a second ``make`` over its build folder.
+The first build r13a failed only the supply grid and IR, and r13b passed the
+eight checks that it was judged on. r13c failed one SRAM data output's
+capacitance, which the sizing margin of 14e4e31 mended in r13d.
 
 Unchecked
 ---------

@@ -342,3 +342,51 @@ as sign-off extracts them.
      - 0
      - 1 (router's checker on the spliced wiring)
      - 1.113 (no cell changed)
+   * - r13e15 to r13e18, metal-only Doppler ECO on r13b in a copy of the flow, list buffers, keepouts, spare swaps, stricter pin access check
+     - ECO route
+     - -1.753 (r13e18, patch path)
+     - -8.07
+     - +0.100 (fast)
+     - 0
+     - 0 (r13e18, router's checker on the spliced wiring)
+     - 1.113 (no cell changed)
+   * - r13c, base with the second spare plan, 920 spares, from placement (a641271); sign-off failed electrical only (one SRAM data output at 64.83 fF)
+     - sign-off
+     - +0.135
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.114 (routed, sign-off)
+   * - r13e19 to r13e23, metal-only Doppler ECO on r13c (run record Spare cells and the metal-only ECO)
+     - ECO route
+     - +0.208 (r13e23, patch path)
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0 (router's checker on the spliced wiring)
+     - 1.114 (no cell changed)
+   * - r13d, r13c built again from sizing with a margin on the SRAM data outputs (14e4e31); record run SIGNOFF PASS
+     - sign-off
+     - +0.137
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.114 (routed, sign-off)
+   * - r13e24 to r13e27, metal-only Doppler ECO on r13d; r13e24's record run failed parasitics, electrical and frozen, r13e25 and r13e27 stopped on antennas, r13e26 on a join
+     - ECO route
+     - +0.208 (r13e24, patch path)
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0 (router's checker on the spliced wiring)
+     - 1.114 (no cell changed)
+   * - r13e28, metal-only Doppler ECO on r13d (49d2a18), 110 spares, 266 nets rewired, masks Metal1, Via1, Metal2, Via2, Metal3; record run SIGNOFF PASS
+     - sign-off
+     - +0.137
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.114 (no cell changed)

@@ -23,8 +23,8 @@ rdp_eco,exceptions,16
 rdp_eco,hold_slack_ns,0.074587
 rdp_eco,max_delays_ns,68.333
 rdp_eco,period_ns,8.333
-rdp_eco,power_mw,15.2381
-rdp_eco,setup_slack_ns,0.136514
+rdp_eco,power_mw,15.2383
+rdp_eco,setup_slack_ns,0.136586
 rdp_eco,synth_cells,46656
 rdp_eco,timed_endpoints,41502
-rdp_eco,wire_length_um,4.41196e+06
+rdp_eco,wire_length_um,4.41229e+06

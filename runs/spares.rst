@@ -3,9 +3,11 @@ Spare cells and the metal-only ECO
 
 Release 1.3 puts spare cells into the base and makes the Doppler ECO a
 metal-only change on it (Navsari-RDP specification, sections Spare cells and
-ECO revision). This record covers the base builds with spares, r13a and r13b,
-and the development runs of the metal-only ECO, r13e1 to r13e8, all at eight
-threads on this machine. The release runs of 1.3 were not made in this work.
+ECO revision). This record covers the base builds with spares, r13a to r13d,
+and the runs of the metal-only ECO, r13e1 to r13e28, all at eight threads on
+this machine unless a section says otherwise. The record runs of 1.3 are r13d
+(``SIGNOFF PASS rdp: 30 passed``) and r13e28 (``SIGNOFF PASS rdp_eco: 31
+passed``). The release runs of 1.3 were not made.
 
 Base with spares
 ----------------
@@ -117,36 +119,36 @@ around each change and ``check_antennas`` on each rewired net.
 The development runs r13e1 to r13e12 were made on the database of r13a,
 whose supply pins do not bear on the routing, and r13e13 on r13b.
 
-=====  ==========================================================  ==============================
-run    change                                                      result
-=====  ==========================================================  ==============================
-r13e1  both maps' wrap terms at the stage site                     13 router markers, 8 antennas
-r13e2  each map's terms at the mean of its stage flops, stage      12 markers, 2 antennas
-       nets tapped beyond 150 um, 6 spares blocked
-r13e3  spares of the pin gates and select corrections taken        10 markers, no antenna
-       first, terms at the median of the stage flops, taps
-       beyond 60 um, 3 more blocked
-r13e4  a single-load SRAM pin net keeps its wiring and its         2 markers, 1 antenna
-       driver moves to a new net, 4 more blocked
-r13e5  term gates taken first, a tap judged from the gate that     2 markers, 5 antennas
-       it feeds, 1 more blocked
-r13e6  a tap takes the nearest buffer or delay cell, 1 more        3 markers, 1 antenna
-       blocked
-r13e7  the offset sign tapped for each gate that it feeds,         routed, 48 Metal1 via plates
-       1 more blocked                                              outside their pins
-r13e8  Metal1 in the planned masks                                 routed and checked, patch
-                                                                   setup -3.585 ns
-r13e9  a pin gate far from its pin reaches it through repeaters    setup -1.944 ns, see below
-r13e10 the blocked list replaced by a check of every spare's pin   setup -0.338 ns, 1 endpoint
-       access on the base DEF (``flow/rdp/spare_access.py``), 70
-       spares left out
-r13e11 a tap takes a buffer where one lies within 60 um, a delay   as r13e10 (the delay cells
-       cell only where it is nearer                                were nearer)
-r13e12 a tap takes a buffer within 200 um before a delay cell      setup -0.167 ns, 1 endpoint
-r13e13 on r13b: wrap terms of NAND, NOR and inverters that every   1 Metal2 spacing marker in
-       cluster has                                                 the spliced wiring, stopped
-r13e14 r13e13 with the pin access check at 0.25 um (not kept)      the same marker
-=====  ==========================================================  ==============================
+======  ==========================================================  ==============================
+run     change                                                      result
+======  ==========================================================  ==============================
+r13e1   both maps' wrap terms at the stage site                     13 router markers, 8 antennas
+r13e2   each map's terms at the mean of its stage flops, stage      12 markers, 2 antennas
+        nets tapped beyond 150 um, 6 spares blocked
+r13e3   spares of the pin gates and select corrections taken        10 markers, no antenna
+        first, terms at the median of the stage flops, taps
+        beyond 60 um, 3 more blocked
+r13e4   a single-load SRAM pin net keeps its wiring and its         2 markers, 1 antenna
+        driver moves to a new net, 4 more blocked
+r13e5   term gates taken first, a tap judged from the gate that     2 markers, 5 antennas
+        it feeds, 1 more blocked
+r13e6   a tap takes the nearest buffer or delay cell, 1 more        3 markers, 1 antenna
+        blocked
+r13e7   the offset sign tapped for each gate that it feeds,         routed, 48 Metal1 via plates
+        1 more blocked                                              outside their pins
+r13e8   Metal1 in the planned masks                                 routed and checked, patch
+                                                                    setup -3.585 ns
+r13e9   a pin gate far from its pin reaches it through repeaters    setup -1.944 ns, see below
+r13e10  the blocked list replaced by a check of every spare's pin   setup -0.338 ns, 1 endpoint
+        access on the base DEF (``flow/rdp/spare_access.py``), 70
+        spares left out
+r13e11  a tap takes a buffer where one lies within 60 um, a delay   as r13e10 (the delay cells
+        cell only where it is nearer                                were nearer)
+r13e12  a tap takes a buffer within 200 um before a delay cell      setup -0.167 ns, 1 endpoint
+r13e13  on r13b: wrap terms of NAND, NOR and inverters that every   1 Metal2 spacing marker in
+        cluster has                                                 the spliced wiring, stopped
+r13e14  r13e13 with the pin access check at 0.25 um (not kept)      the same marker
+======  ==========================================================  ==============================
 
 Three findings shaped the mapping:
 
@@ -310,22 +312,232 @@ spare inverter 300 um away, since the wrap terms had taken the inverters of
 the select site. The second plan gives each map's stage site its own
 inverters.
 
+Base r13c with the second spare plan
+------------------------------------
+
+r13c is the base built from placement with the second spare plan (a641271):
+a stage site at the median of each map's six stage flops with the wrap terms'
+NAND, NOR and inverter mix and six tap buffers, and six buffers at each list
+site, one for each read-data bit that the seam term reads. The placement
+stage reported::
+
+   spares: 920 cells in 48 clusters, 272 at the revision's sites
+
+and the clock stage chose the leaf of the seam flag at map B's stage site::
+
+   leaf clknet_3_5_0_u_bank_address.stage_clock
+   sinks 6
+   spare spare_stage_b_1
+   distance_um 7.1
+
+The record run of r13c (``build/signoff/rdp``, 29 checks passed) failed one
+check::
+
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over;
+         worst u_group_a.bank0.u_macro/A_DOUT[2] 64.83 fF (at most 64)
+
+The capture register of that bit lies 230 um from its pin, and the flow's
+sizing stage had read the net just under the limit on its own extraction.
+Sizing now buffers every SRAM data output above 95% of its 64 fF as well as
+those over it (14e4e31). It buffered seven in its first round, and the base
+was built again from sizing as r13d.
+
+ECO development on r13c
+-----------------------
+
+=======  =================================================  ==================================
+run      change                                             result
+=======  =================================================  ==================================
+r13e19   the mapping of r13e18 with list buffers, on r13c   antenna ratio 226 on the scan data
+                                                            net ahead of the flag
+r13e20   the flag goes ahead of the leaf flop whose chain   stopped at a Min Width marker of a
+         predecessor is nearest to it                       tie net that the patch leaves alone
+r13e21   markers counted only on rewired nets               routed and checked in one round,
+                                                            patch setup -1.416 ns
+r13e22   repeaters on a far pin gate's way in               -1.457 ns
+r13e23   repeaters of buf_8 or buf_2 by distance, 250 um    routed and checked in one round,
+         apart on a pin gate's detour                       patch setup +0.208 ns
+=======  =================================================  ==================================
+
+In r13e19 the flag joined the chain ahead of the first scan flop on its leaf,
+whose chain predecessor is a sorter flop 324 um away, so the scan data net
+gained a branch of that length on Metal3 before its Metal4 reached the
+driver. The flag now goes ahead of ``u_bank_address.g_map[1].bin[4]``, whose
+predecessor lies 11 um from it.
+
+The marker of r13e20 was the router checker's view of the base wiring of a
+spare's tie net (a via's end patch 0.195 um long), which sign-off had passed
+in the base and which the patch did not touch. Markers between nets of the
+base alone are now listed in the log and not counted.
+
+The setup miss of r13e21 and r13e22 came from bank 0 of group A. Four of its
+site's ten spares have an output that the base's Metal2 covers (the same four
+under either pin access check), so the gate of ``A_ADDR[1]`` is the next free
+``and2`` at the ``bank_address`` cluster, 550 um away. The base's last
+repeater, an ``sg13g2_buf_1``, then drove 0.267 pF to it::
+
+   1    0.267    1.689    1.251    9.719 ^ wire1380/X (sg13g2_buf_1)
+   1    0.013    0.097    0.682   10.401 ^ spare_select_a_18/X (sg13g2_buf_8)
+   1    0.225    1.421    1.100   11.501 ^ spare_bank_address_0_8/X (sg13g2_and2_1)
+
+In r13e22 the one repeater of the way in was the buf_8 nearest its point,
+which lay at the far end, because the repeater site's buf_8 were taken. From
+r13e23 each repeater is the nearest buffer (a buf_8 unless a buf_2 is more
+than 50 um nearer), and a pin gate's detour has one every 250 um.
+
+Base r13d
+---------
+
+r13d is r13c built again from the sizing stage with the margin on the SRAM
+data outputs (14e4e31), so its placement, clock tree and routing are
+r13c's::
+
+   sizing round 1: setup 0.041 ns, hold 0.074 ns, 12 clock sinks over 0.235 ns,
+     7 pins over their capacitance limit or the SRAM outputs' margin
+   sizing round 4: setup 0.136 ns, hold 0.101 ns, 4 clock sinks over 0.235 ns,
+     0 pins over their capacitance limit or the SRAM outputs' margin
+
+Its record run (``signoff run signoff/rdp.toml --record``, ``build/signoff/rdp``)
+ended ``SIGNOFF PASS rdp: 30 passed``, DRC on the main decks and LVS among
+them. The spares and their tie cells take 12,764 and 6,677 um2, 1.7% of the
+cell area, and leak 0.25 uW at the typical corner by the Liberty tables.
+
+==================================  ==========  ==========  ==========
+figure                              r12         r13b        r13d
+==================================  ==========  ==========  ==========
+cells placed                        67,649      69,336      69,472
+spare cells and tie cells           0           1,700       1,840
+cell area                           1.095 mm2   1.113 mm2   1.114 mm2
+utilization (sign-off, core box)    48.3%       48.65%      48.67%
+worst clock slew, typical           143.2 ps    136.3 ps    135.2 ps
+port-register skew, ``clk_core``    0.473 ns    0.465 ns    0.455 ns
+clock network power                 3.68 mW     3.70 mW     3.69 mW
+power on the workload               15.22 mW    15.25 mW    15.23 mW
+setup, slow / typical / fast        +0.134 ns   +0.107 ns   +0.137 / +1.779 / +2.444 ns
+hold, fast corner                   +0.076 ns   +0.100 ns   +0.076 ns
+IR drop, worst rail                 0.100%      0.119%      0.107%
+==================================  ==========  ==========  ==========
+
+The nets that the seam flag joins in r13d are the leaf
+``clknet_3_5_0_u_bank_address.stage_clock`` (6 sinks), the core reset and
+``scan_en`` branches that already load ``spare_stage_b_1`` in the base, and
+the scan data net ``u_bank_address.g_map[1].bin[3]``, which keeps its load
+count because the next flop's scan input leaves it when the flag joins.
+
+A ``make eco-checks`` given ``THREADS=4`` by mistake found every stage from
+the floorplan out of date, since each stage's stamp holds its command, and
+built the floorplan, placement and clock tree of ``build/rdp`` again at four
+threads before it was stopped in routing. The later stages of r13d and its
+record run were untouched. The placement and clock stages were then built
+again at eight threads: the placed database equalled, byte for byte, the one
+that CI had built from the same inputs on a clean clone, and the clock
+stage's leaf report equalled r13c's. The routing stage's stamp was written
+again from those inputs and its command. The release run from an empty build
+folder is the check of this rebuild.
+
+Doppler revision on r13d
+------------------------
+
+=======  =================================================  ==================================
+run      change                                             result
+=======  =================================================  ==================================
+r13e24   the mapping of r13e23 on r13d                      routed in one round, patch setup
+                                                            +0.208 ns; record run failed
+                                                            parasitics, electrical and frozen
+r13e25   branch ends on base patches carried on to the      antenna ratio 288 on the branch
+         patch's point, list bits read behind the base's    from bit 21's repeater to the
+         first repeater, the frozen exception renamed       list site
+r13e26   the list buffer nearest that repeater              stopped: the wiring of the repeater
+                                                            output near the buffer is on Metal4
+r13e27   such a piece joined at its free metal              antenna ratio 211 on bit 7 of
+                                                            list A, whose repeater lies 150 um
+                                                            below its pin
+r13e28   only a pin 80 um or more from its site read        routed and checked in one round,
+         behind its repeater                                patch setup +0.205 ns
+=======  =================================================  ==================================
+
+The record run of r13e24 (``build/signoff/rdp_eco``) failed three checks.
+Seven touched nets had partial parasitics, because their new branch ended on
+a base patch (a ``RECT`` beside a via), which the extractor does not take as
+a join, although the routing and LVS checks saw the nets whole::
+
+   fail slow_1p08V_125C: 7 of 68917 loaded nets have no or partial parasitics
+     (unrouted or open?): select_b\[29\], u_bank_address.g_map\[0\].bin\[4\], ...
+
+The splice now carries such an end on to the patch's own point. List B's
+bit 21 reached 75.52 fF against 64 fF, since its pin lies 110 um from the
+list site and its DOUT net was at about 55 fF in the base. ``[frozen]`` listed
+the flag of r13b, ``spare_bank_address_0_22``, while r13d's is
+``spare_stage_b_1``.
+
+Record run r13e28
+-----------------
+
+r13e28 took 110 spares (of 920, 174 of them left out by the pin access
+check) and rewired 266 nets: 110 new nets, 110 tie nets of the spares taken,
+each cut at the pins that left it, and 46 nets of the base touched by the
+patch. 26 of the touched nets have Metal4 in their base wiring and one
+(``select_b[31]``) Metal5; each kept its base wiring, and every new branch is
+on Metal2 and Metal3. The routed patch was checked in the first round, with
+no marker of the router's checker on a rewired net and no antenna violation.
+Timing of the patch on the flow's extraction (``reports/eco_timing.rpt``)::
+
+   patch_setup_slow 0.205375 u_group_a.bank0.u_macro/A_MEN
+   patch_hold_slow  0.811419 u_bank_address.g_map[1].bin[4]$_DFF_PN0_/SCD
+   patch_hold_fast  0.274625 u_bank_address.g_map[1].bin[4]$_DFF_PN0_/SCD
+
+The seam flag ``spare_stage_b_1`` joined its leaf, which then has 7 sinks,
+and chain 2 ahead of ``u_bank_address.g_map[1].bin[4]``, and ``make
+eco-checks`` shifted a 0011 pattern through all eight chains (chain 2 with
+1,219 flops). ``make check-masks`` compared the Doppler GDS with the layer
+hashes of r13d::
+
+   layer_hashes: PASS 29 of 34 layers match, 5 differ as allowed
+     (Metal1, Metal2, Metal3, Via1, Via2)
+
+The record run (``signoff run signoff/rdp_eco.toml --record``,
+``build/signoff/rdp_eco``) ended ``SIGNOFF PASS rdp_eco: 31 passed``, with
+``frozen`` 15 of 15 (cells added, removed, resized and moved 0, nets rerouted
+266, the clock tree changed only by the listed flag, base layers and Via3 to
+TopMetal2 unchanged), DRC on the main decks, LVS, and the faults
+``base_gds_differs`` and ``mask_outside_plan`` among the passed checks.
+
+===================================  ==================  ==================  ==================  ==================
+figure                               ``rdp`` 1.2         ``rdp_eco`` 1.2     ``rdp`` r13d        ``rdp_eco`` r13e28
+===================================  ==================  ==================  ==================  ==================
+cells placed                         67,649              not recorded        69,472              69,472
+spare cells (and as many ties)       0                   0                   920                 920, 110 used
+cells added or moved by the ECO      -                   76                  -                   0
+masks changed by the ECO             -                   all                 -                   5 (Metal1, Via1,
+                                                                                                 Metal2, Via2,
+                                                                                                 Metal3)
+utilization (sign-off, core box)     48.3%               48.3%               48.7%               48.7%
+power on the workload                15.22 mW            15.23 mW            15.23 mW            15.24 mW
+worst clock slew, typical            143.2 ps            143.2 ps            135.2 ps            135.3 ps
+port-register skew, ``clk_core``     0.473 ns            0.474 ns            0.455 ns            0.455 ns
+setup WNS, slow corner               +0.134 ns           +0.134 ns           +0.137 ns           +0.137 ns
+hold WNS, fast corner                +0.076 ns           +0.075 ns           +0.076 ns           +0.075 ns
+===================================  ==================  ==================  ==================  ==================
+
 Open
 ----
 
-* The Doppler revision is not signed off. Its best run, r13e12, misses setup
-  by 0.167 ns at one endpoint, and r13e13 stopped on one spacing marker. The spare plan's ``stage`` site lies
-  between the two maps' stage flops, 450 to 550 um from either, and its cells
-  went nearly unused. The next base needs a site at each map's stage flops
-  with the mix of the wrap terms and their taps, buffers beside the list data
-  pins so that each list bit gains one load, and room on the stage nets
-  (at most 7 loads, or a tap on a buffered branch).
-* A spacing that the scratch router allows next to a held special wire can
-  break the rule in the spliced wiring (r13e13, r13e14). The check of the
-  spliced result finds it, and the script stops there.
-* The pin access check is a rule of thumb on the Via1 plate alone. It is
-  judged by the router's markers of each run, not proved.
-* The release runs of 1.3, the layer hashes of the released base GDS
-  (``make base-layers``) and the comparison of a rebuilt base with them were
-  not made.
-
+* Release 1.3 is not released. Its release run, ``make signoff THREADS=8
+  SIGNOFF_FLAGS=--release`` from a clean clone at another path with an empty
+  build folder, was not made. It must reproduce both record runs, and its
+  base GDS must match ``signoff/base_layers.txt`` on every layer, which was
+  written from r13d's GDS. A second ``make`` finding every stage up to date
+  was not tried on 1.3.
+* ``build/rdp`` of r13d had its floorplan, placement and clock stages built
+  again after an accidental four-thread make (section Base r13d). The routed
+  and later stages, the record runs and the layer hashes are r13d's own.
+* The pin access check is a rule of thumb: a Via1 at a track point with a
+  way on. It is judged by the router's markers of each run, not proved, and
+  a spare that the scratch router still marks is swapped. Four of the ten
+  spares at bank 0 of group A are under the base's Metal2, so that site's
+  word correction of ``A_ADDR[1]`` takes a spare 550 um away through
+  repeaters, with 0.2 ns of setup left on the patch.
+* The router checker's view of a base via patch below the minimum width
+  (``spare_stage_b_23_low``) is listed in the ECO log and not counted, since
+  it lies in the base wiring and sign-off's DRC passes it.

@@ -12,60 +12,60 @@ revision `rdp_eco` is the Doppler ECO patched onto the routed database.
 
 ![routed layout by unit with the spare cells in red](runs/6_final_units.png)
 
-The picture is the routed base of the first build of release 1.3 with spare
-cells (run r13b), each cell in the colour of the unit whose registers it
-feeds and the 48 spare clusters in red.
+The picture is the routed base of release 1.3's record run (r13d), each cell in
+the colour of the unit whose registers it feeds and the 920 spare cells and
+their tie cells in red.
 
 ## Status
 
 The current release is 1.2, **signed off** in both revisions at commit
 bd661e9 (release runs of a clean clone from an empty build folder ended
-`SIGNOFF PASS rdp: 31 passed` and `SIGNOFF PASS rdp_eco: 32 passed`). The
-table below gives its figures. Releases 1.0 (9a876c8), 1.0.1 (0c56331), 1.1
-(a2a6f3a) and 1.2 (bd661e9) are rebuilt by checking out their commit, and the
-run record [Releases](runs/releases.rst) has the figures of each.
+`SIGNOFF PASS rdp: 31 passed` and `SIGNOFF PASS rdp_eco: 32 passed`).
+Releases 1.0 (9a876c8), 1.0.1 (0c56331), 1.1 (a2a6f3a) and 1.2 (bd661e9) are
+rebuilt by checking out their commit, and the run record
+[Releases](runs/releases.rst) has the figures of each.
 
-Release 1.3, in progress on main, puts 850 spare cells into the base and
-makes the Doppler ECO a metal-only change on them (run record
-[Spare cells and the metal-only ECO](runs/spares.rst)). It is not signed off.
-The base with spares (r13b) keeps the figures of 1.2 with a worst clock slew
-of 136.3 ps and a port-register skew of 0.465 ns; its first build (r13a)
-passed every sign-off check but grid and IR, whose fault (spares' supply pins
-on no net) r13b fixes and passes, though r13b itself was judged on eight
-checks only. The Doppler revision changes no cell and no layer above Via2 and
-is proved equal to the Doppler RTL, but its best run misses setup by 0.167 ns
-at one SRAM enable (r13e12), and the latest stopped on one spacing marker.
-Spare sites at each map's stage flops, room on the nets that the patch taps,
-and the release runs that record the base's layer hashes come next.
+Release 1.3, on main, puts 920 spare cells into the base and makes the
+Doppler ECO a metal-only change on them (run record
+[Spare cells and the metal-only ECO](runs/spares.rst)). It is **not
+released**. The base's record run r13d ended `SIGNOFF PASS rdp: 30 passed`
+at commit 14e4e31, with a worst clock slew of 135.2 ps and a port-register
+skew of 0.455 ns. The Doppler revision's record run r13e28 ended
+`SIGNOFF PASS rdp_eco: 31 passed` at commit 49d2a18. It connects 110 spares
+by new metal, adds or moves no cell, and changes only the Metal1, Via1,
+Metal2, Via2 and Metal3 masks. The release run from a clean clone and an
+empty build folder, which must reproduce both record runs and the base's
+layer hashes (`signoff/base_layers.txt`, written from r13d's GDS), was not
+made.
 
-The release 1.2 rebuild did not repeat its record run exactly. The router
-repeats itself at eight threads: a second route of each clock database gave a
-byte-identical routed DEF. The placement stage numbered eight port buffers in
-an order that changed from run to run, because the scan step sorted Tcl
-handles, and the router follows that order. The step now sorts by name (run
-record [Repeatability of the release 1.2 rebuild](runs/rebuild.rst)).
-
-| target | limit | `rdp` | `rdp_eco` | `rdp`, release 1.1 (c6f) |
-|---|---|---|---|---|
-| power on the workload, typical corner | 40.0 mW (1.2 goal) | 15.2 mW, clock network 3.7 mW | 15.2 mW, clock network 3.7 mW | 47.9 mW, clock network 25.5 mW |
-| setup, `func`, slow / typical / fast | WNS >= 0 | +0.134 / +1.760 / +2.423 ns | +0.134 / +1.757 / +2.421 ns | +0.024 / +2.077 / +2.613 ns |
-| hold, `func`, fast | WNS >= 0 | +0.076 ns | +0.075 ns | +0.074 ns |
-| setup slow / hold fast, `shift` | WNS >= 0 | +11.96 / +0.076 ns | +11.95 / +0.076 ns | +11.89 / +0.074 ns |
-| slew, capacitance, fanout | Liberty limits, 8 | met | met | met |
-| clock slew, typical corner | 150 ps | 143.2 ps | 143.2 ps | 122.8 ps |
-| port-register skew, `clk_core` | 0.5 ns | 0.473 ns | 0.474 ns | 0.287 ns |
-| IR drop, worst rail | 1% (block's share of 3%) | 0.100%, fed at the top's straps | 0.100% | 0.071%, over the whole stripes |
-| DRC (main decks), LVS, antennas, routing | no violation | none | none | none |
-| equivalence with the RTL | proved | proved | proved | proved |
-| cells added or moved by the ECO | 300 | - | 76 | - |
-| testbench; coverage; mutants | every run; 90%; 85% and 70% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 95% | 16 of 16; 100% lines, 99.1% branches; 93.3% and 95% | 16 of 16; 100% lines, 99.7% branches; 93.3% and 95% |
-| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | 2,600 cycles | 2,600 cycles |
-| cell area; utilization (sign-off's, core box) | 52% at placement | 1.095 mm2; 48.3% | 1.096 mm2; 48.3% | 1.200 mm2; 50.4% |
+| target | limit | `rdp` 1.2 | `rdp_eco` 1.2 | `rdp` 1.3, record run r13d | `rdp_eco` 1.3, record run r13e28 |
+|---|---|---|---|---|---|
+| power on the workload, typical corner | 40.0 mW (1.2 goal) | 15.2 mW, clock network 3.7 mW | 15.2 mW, clock network 3.7 mW | 15.2 mW, clock network 3.7 mW | 15.2 mW, clock network 3.7 mW |
+| setup, `func`, slow / typical / fast | WNS >= 0 | +0.134 / +1.760 / +2.423 ns | +0.134 / +1.757 / +2.421 ns | +0.137 / +1.779 / +2.444 ns | +0.137 / +1.779 / +2.444 ns |
+| hold, `func`, fast | WNS >= 0 | +0.076 ns | +0.075 ns | +0.076 ns | +0.075 ns |
+| setup slow / hold fast, `shift` | WNS >= 0 | +11.96 / +0.076 ns | +11.95 / +0.076 ns | +11.89 / +0.076 ns | +11.89 / +0.075 ns |
+| slew, capacitance, fanout | Liberty limits, 8 | met | met | met | met |
+| clock slew, typical corner | 150 ps | 143.2 ps | 143.2 ps | 135.2 ps | 135.3 ps |
+| port-register skew, `clk_core` | 0.5 ns | 0.473 ns | 0.474 ns | 0.455 ns | 0.455 ns |
+| IR drop, worst rail | 1% (block's share of 3%) | 0.100%, fed at the top's straps | 0.100% | 0.107% | 0.107% |
+| DRC (main decks), LVS, antennas, routing | no violation | none | none | none | none |
+| equivalence with the RTL | proved | proved | proved | proved | proved |
+| cells added or moved by the ECO | 300 | - | 76 | - | 0 (110 spares used) |
+| masks changed by the ECO | planned: Metal1, Via1, Metal2, Via2, Metal3 | - | all | - | Metal1, Via1, Metal2, Via2, Metal3 |
+| testbench; coverage; mutants | every run; 90%; 85% and 70% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 95% | 16 of 16; 100% lines, 99.1% branches; 93.3% and 95% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 95% | 16 of 16, 24 gate-level runs; 100% lines, 99.1% branches; 93.3% and 95% |
+| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | 2,600 cycles | 2,600 cycles | 2,600 cycles |
+| cell area; utilization (sign-off's, core box) | 52% at placement | 1.095 mm2; 48.3% | 1.096 mm2; 48.3% | 1.114 mm2 with 0.019 mm2 of spares; 48.7% | 1.114 mm2; 48.7% |
 
 The DRC leaves out the kit's extra rules, as sign-off does at a release for a
 design of over 10,000 cells, and density is not checked because the layout
-has no fill. The sign-off pending list is empty, and what sign-off leaves out
-is listed in Navsari-RDP integration, section Sign-off status.
+has no fill. What sign-off leaves out is listed in Navsari-RDP integration,
+section Sign-off status.
+
+The release 1.2 rebuild did not repeat its record run exactly. The router
+repeats itself at eight threads, and the difference came from the placement
+stage, which numbered eight port buffers in a run-dependent order. The step
+now sorts by name (run record
+[Repeatability of the release 1.2 rebuild](runs/rebuild.rst)).
 
 ## Building
 
@@ -98,8 +98,8 @@ The test command of CI is `.ci/run`, which runs `make ci THREADS=8`: the
 lock, design, bench, coverage and mutants checks of sign-off, the flow through
 placement with the floorplan check and an early sign-off run, the scan shift,
 four-state and clock gate activity checks, and the Doppler revision's bench,
-synthesis and early run. The last measured run took 15.1 minutes (CI run
-of 8f95580 on a clean clone with an empty HOME).
+synthesis and early run. The last measured run took 15.8 minutes (CI run
+of 3472587 on a clean clone with an empty HOME).
 
 The activity check (`make check-gating`) binds a pulse counter into every
 `clock_gate`, runs the bench's workload and compares each gate's pulses with
