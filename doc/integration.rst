@@ -7,13 +7,17 @@ and one supply pair on TopMetal1. Two revisions are built on the same
 floorplan, the base revision and the ECO revision ``rdp_eco``, and they share
 the outline, the pins and the clock tree. Ports, protocols and the ring
 register map are given in Navsari-RDP interface, and the function, the
-floorplan and the limits in Navsari-RDP specification. Release 1.2, a
-lower-power grade of the block with the same ports, pins and outline, is signed
-off in both revisions. The figures below are those of the record runs of its
-release build, the databases that ``make signoff`` rebuilt from an empty build
-folder, run r12 for the base revision and r12e for the Doppler revision
-(section Sign-off status). Figures of release 1.1 are kept only for
-comparison, and each is labelled with its run.
+floorplan and the limits in Navsari-RDP specification.
+
+The current release of the block is 1.3. It keeps the ports, pins, outline
+and supply grid of release 1.2, puts 920 spare cells into the base revision
+and makes the Doppler revision a metal-only change of that base. The figures
+below are those of the record runs of release 1.3, run r13d for the base
+revision (commit 14e4e31) and run r13e28 for the Doppler revision (commit
+49d2a18), which the run record Spare cells and the metal-only ECO describes.
+A figure that was not measured on release 1.3 is given as release 1.2's,
+from its record runs r12 and r12e, and says so. Other figures of releases 1.1
+and 1.2 are kept only for comparison, and each is labelled with its run.
 
 Outline
 -------
@@ -46,27 +50,33 @@ from the die's southwest corner.
        11.34 um on the south edge, 11.94 um on the north edge and 14.26 um on
        the notch's horizontal edge
    * - utilization after routing, cells and macros
-     - 54.5% of the notched core, 48.3% of the core's bounding box
-       (record run of r12)
+     - 54.9% of the notched core, 48.7% of the core's bounding box
+       (record runs r13d and r13e28), against 54.5% and 48.3% in r12
 
 The core is the die inset by 10.08 um on the vertical edges and 11.34 um on
 the horizontal ones. Its north edge and the notch's horizontal edge are then
 pulled in to the row grid (3.78 um pitch from the core's south edge), which
-gives the larger insets there. The core corners above are those of the rows in
-the final DEF of r12, whose die area, rows, pins and stripes equal those of
-p2, of c6f (release 1.1) and of the Doppler revision, compared item by item.
+gives the larger insets there. The die and core figures above are read from
+the final DEF of r13d and from ``make check-floorplan`` on its placement. The
+die area, rows, pins and stripes of r13d equal those of r13e28, compared item
+by item, and they are unchanged from release 1.2 (r12) and release 1.1 (c6f),
+since release 1.3 keeps the floorplan.
 
-The routed design has 1.095 mm2 of standard cells (antenna diodes included)
-and 1.343 mm2 of macros (record run of r12). Sign-off divides them by the
-core's bounding box (5.048 mm2), and the specification by the notched core.
-The specification's 52% applies at placement, where the outline was set (51.98%
-with ``make check-floorplan`` at dca9c4a, 53.01% on the placement of r12),
-before the clock tree, the hold cells and the repair buffers are added.
+The routed design has 1.114 mm2 of standard cells and 1.343 mm2 of macros in
+both record runs of release 1.3 (1.095 mm2 of standard cells in r12). The
+standard cells include the antenna diodes and the 920 spare cells with their
+920 tie cells, which take 0.019 mm2. Sign-off divides the cells and macros by
+the core's bounding box (5.048 mm2), and the specification by the notched
+core. The specification's 52% applies at placement, where the outline was set
+(51.98% with ``make check-floorplan`` at dca9c4a, 53.01% on the placement of
+r12 and 53.45% on that of r13d, spares included), before the clock tree, the
+hold cells and the repair buffers are added.
 
 The notch lies outside the die polygon. The LEF abstract has the bounding box
 as its size, and gives the notched outline as a polygon on the OVERLAP layer.
 Its obstructions are the drawn shapes of Metal1 to TopMetal1 and leave the
-notch free on every layer. Nothing of the block is on TopMetal2.
+notch free on every layer. Nothing of the block is on TopMetal2. This holds
+for the abstracts of both r13d and r13e28.
 
 Pins
 ----
@@ -113,8 +123,9 @@ section Pin order.
 Both notch groups start 20 um from the notch's inner corner. The south group is
 centred between the two bank groups, and the west group starts 40.32 um above
 the top of group A (y = 1,041.84). No pin lies on the north or east edges. The
-positions are those of the final DEF and the abstract of r12, both unchanged
-from c6f, and of the floorplan script that places them.
+positions are read from the final DEF and the abstract of r13d. Those of
+r13e28 are the same, and so are those of r12 and c6f and of the floorplan
+script that places them.
 
 Supply
 ------
@@ -123,11 +134,11 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
 vertical TopMetal1 stripes of its power grid, 4.0 um wide on a 75.6 um pitch
 for each net, with ``VDD`` and ``VSS`` alternating 37.8 um apart. The stripes
 run over the height of the core west of the notch, and end just below the
-notch east of it. The final DEF of r12 has 36 ``VDD`` and 37 ``VSS`` stripes,
+notch east of it. The final DEF of r13d has 36 ``VDD`` and 37 ``VSS`` stripes,
 the first ``VSS`` stripe centred at x = 23.68 and the first ``VDD`` stripe at
-x = 61.48. The SRAM supplies join inside the block (``VDD!`` and
-``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``), so the top provides no second
-supply.
+x = 61.48, as those of r13e28 and r12 have. The SRAM supplies join inside the
+block (``VDD!`` and ``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``), so the top
+provides no second supply.
 
 The block uses every layer up to TopMetal1. Nothing is drawn on TopMetal2,
 which is left to the top level for its grid and for wires over the block. The
@@ -170,8 +181,8 @@ of the straps, in um from the die's southwest corner.
 The two rails alternate 75 um apart, as the block's stripes do, and take 20 um
 of every 150 um of TopMetal2 (13%), so most of the layer over the block
 remains for the top's wires. The block's own drop does not call for a finer
-pitch. A stripe carries about 0.35 mA (12.7 mA, the 15.22 mW of the record run
-of r12 at 1.2 V, over 36 ``VDD`` stripes), and between two straps 150 um apart
+pitch. A stripe carries about 0.35 mA (12.7 mA, the 15.23 mW of the record run
+r13d at 1.2 V, over 36 ``VDD`` stripes), and between two straps 150 um apart
 it has 0.79 ohm (4 um of TopMetal1 at 0.021 ohm/sq), so a uniformly loaded span
 drops about 3 uV at its middle. The width and pitch are therefore the top's
 choice for its own share of the drop, and sign-off measures the block with the
@@ -190,9 +201,9 @@ from the TopMetal1 stripes of the routed database (``build/rdp/6_final.odb``,
 or ``ROUTED_DB``), and stops if a rail has no stripes or no crossing. The
 Doppler ECO leaves the grid as the base flow built it, so one file serves both
 revisions. The stripes are those of release 1.1, so the points are unchanged,
-and both record runs of release 1.2 fed 384 ``VDD`` and 396 ``VSS`` points.
-Sign-off feeds each point over a square of the stripe's width (4 x 4 um), a
-little less than the 4 x 10 um crossing.
+and the record runs r13d and r13e28 fed 384 ``VDD`` and 396 ``VSS`` points, as
+those of release 1.2 did. Sign-off feeds each point over a square of the
+stripe's width (4 x 4 um), a little less than the 4 x 10 um crossing.
 
 IR drop
 ~~~~~~~
@@ -209,31 +220,39 @@ SRAMs. The locked limits already set the bar at
 3%, which a configuration cannot set again, so the 1% stands in both sign-off
 configurations as a goal on ``ir_drop_pct``, the worse of the two rails.
 
-The record runs of release 1.2 feed each rail at the crossings, as the feed
-run did on release 1.1's base revision (c6f).
+The record runs r13d and r13e28 feed each rail at the crossings, as the record
+runs of release 1.2 did and the feed run did on release 1.1's base revision
+(c6f).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 20 20 22
+   :widths: 22 8 17 17 17 19
 
    * - figure
      - limit
-     - ``rdp`` (r12)
-     - ``rdp_eco`` (r12e)
+     - ``rdp`` (r13d)
+     - ``rdp_eco`` (r13e28)
+     - release 1.2, ``rdp`` (r12)
      - release 1.1, ``rdp`` (c6f, feed run)
    * - static IR drop, ``VDD``
      - 1%
-     - 0.046% (0.55 mV)
+     - 0.049% (0.59 mV)
+     - 0.049% (0.59 mV)
      - 0.046% (0.55 mV)
      - 0.056% (0.67 mV)
    * - static IR drop, ``VSS``
      - 1%
-     - 0.100% (1.20 mV)
+     - 0.107% (1.28 mV)
+     - 0.107% (1.28 mV)
      - 0.100% (1.20 mV)
      - 0.072% (0.86 mV)
 
-In both revisions of release 1.2 the worst drop of both rails is at the same
-buffer of the ``clk_core`` tree (``clkbuf_4_10_0_clk_core_root16428``).
+In both record runs of release 1.3 the worst ``VDD`` drop is at a buffer of
+the ``clk_core`` tree (``clkbuf_4_10_0_clk_core_root16453``, an
+``sg13g2_buf_16``), and the worst ``VSS`` drop at a repair buffer beside it
+(``wire17372``), about 5 um away. In release 1.2 the worst drop of both rails
+was at one buffer of the ``clk_core`` tree
+(``clkbuf_4_10_0_clk_core_root16428``).
 
 Power
 -----
@@ -247,34 +266,40 @@ bound for every workload.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 18 18 19
+   :widths: 20 16 16 16 16 16
 
    * - figure
-     - goal of release 1.2
-     - ``rdp`` (r12)
-     - ``rdp_eco`` (r12e)
+     - goal, from release 1.2
+     - ``rdp`` (r13d)
+     - ``rdp_eco`` (r13e28)
+     - release 1.2, ``rdp`` (r12)
      - release 1.1, ``rdp`` (c6f)
    * - power on the workload
      - at most 40.0 mW
-     - 15.22 mW
      - 15.23 mW
+     - 15.24 mW
+     - 15.22 mW
      - 47.89 mW
    * - clock network
      - at most 25.5 mW
-     - 3.68 mW
      - 3.69 mW
+     - 3.69 mW
+     - 3.68 mW
      - 25.48 mW
    * - SRAMs
      - none
      - 2.56 mW
      - 2.56 mW
      - 2.56 mW
+     - 2.56 mW
 
-Every figure is from the record run of its revision, and both sign-off
-configurations of release 1.2 hold the goals (``power_mw`` and
-``clock_power_mw``). The clock network draws less because of the gating added
-to the RTL and the planned tree of section Clocks (run records Power and Clock
-gating).
+Every figure is from the record run of its revision, and both record runs of
+release 1.3 hold the goals of the sign-off configurations (``power_mw`` and
+``clock_power_mw``). The spare cells and their tie cells leak about 0.25 uW by
+the Liberty tables, against 17.9 uW of leakage for the whole block in the
+record run r13d. The clock network draws less than in release 1.1 because of
+the gating added to the RTL and the planned tree of section Clocks (run
+records Power and Clock gating).
 
 Clocks
 ------
@@ -305,26 +330,32 @@ two-flop synchronisers.
      - 40 ns
      - ring segment and its synchronisers, scan chain 7
 
-In release 1.2 each clock pin drives one root buffer, an ``sg13g2_buf_16`` at
-the mean place of the clock's sinks near the middle of the clocked area, so
-the top sees one buffer input per clock pin, behind the wire from the pin to
-that buffer. Below the root an H-tree of ``sg13g2_buf_8`` leads to leaves of
-``sg13g2_buf_2`` or ``sg13g2_buf_4`` with at most 8 sinks each, and the free
-registers of each clock hang on branch buffers grouped by place. The tree has
-no delay buffers, no dummy loads and no clones of the clock gates. The SRAM
-clock pins stay on the trunk and are clocked earlier than the registers on
-purpose, because their read paths gain from the earlier clock and their inputs
-have setup to spare. The run record Clock tree gives the settings and the
-trials behind them.
+In r13d, as in release 1.2, each clock pin drives one root buffer, an
+``sg13g2_buf_16`` at the mean place of the clock's sinks near the middle of
+the clocked area, so the top sees one buffer input per clock pin, behind the
+wire from the pin to that buffer. Below the root an H-tree of ``sg13g2_buf_8``
+leads to leaves with at most 8 sinks each. Most leaf drivers are sized down
+from ``sg13g2_buf_8`` to ``sg13g2_buf_2`` or ``sg13g2_buf_4`` where the slew
+allows, and the free registers of each clock hang on branch buffers grouped
+by place. The tree has no delay buffers, no dummy loads and no clones of the
+clock gates. The SRAM clock pins stay on the trunk and are clocked earlier
+than the registers on purpose, because their read paths gain from the earlier
+clock and their inputs have setup to spare. The spare flops are no sinks,
+since their clock pins are tied. From release 1.3 each leaf driver is sized
+for 85% of the slew bound that the clock stage gives it, which lowers the
+worst clock slew from 143.2 ps (r12) to 135.2 ps (r13d). The run record Clock
+tree gives the settings and the trials behind them, and the run record Spare
+cells and the metal-only ECO, section Clock slew, the sizing of the leaf
+drivers.
 
 The constraints carry 250 ps of setup and 50 ps of hold uncertainty on both
 clocks and 5% on-chip variation. Port delays count from the mean arrival of
 each clock at the block's registers (a reference pin inside the block) rather
 than from the clock pin, so the insertion delay of the block's clock tree lies
 outside the port budgets and has to be balanced at the top. The mean arrivals
-below are those of the record run of r12, the same in both modes, and those of
-r12e are within 0.3 ps of them. Release 1.1's ``clk_core`` arrived at
-3.110 ns at the slow corner (c6f).
+below are those of the record run r13d, the same in both modes, and those of
+r13e28 are within 1.2 ps of them. Release 1.2's ``clk_core`` arrived at
+2.502 ns (r12) and release 1.1's at 3.110 ns (c6f) at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -335,21 +366,23 @@ r12e are within 0.3 ps of them. Release 1.1's ``clk_core`` arrived at
      - typical
      - fast
    * - ``clk_core``
-     - 2.502 ns
-     - 1.547 ns
-     - 1.007 ns
+     - 2.494 ns
+     - 1.541 ns
+     - 1.004 ns
    * - ``clk_ring``
-     - 1.412 ns
-     - 0.869 ns
-     - 0.561 ns
+     - 1.338 ns
+     - 0.826 ns
+     - 0.535 ns
 
-In the same runs the port registers of ``clk_core`` lie within 0.473 ns (r12)
-and 0.474 ns (r12e) of their mean arrival at the slow corner, against a limit
-of 0.5 ns, and those of ``clk_ring`` within 0.282 ns, against 1.2 ns. The
-slowest clock pin at the typical corner has 143.2 ps of slew in both, against
-150 ps. The clock skew, reported without a limit, is 1.011 ns in both
-(0.571 ns in c6f), because the tree builder balances neither the gated
-subtrees against each other nor the SRAM clocks.
+In the record runs of release 1.3 the port registers of ``clk_core`` lie
+within 0.455 ns of their mean arrival at the slow corner in both revisions,
+against a limit of 0.5 ns (0.473 ns in r12 and 0.474 ns in r12e), and those
+of ``clk_ring`` within 0.279 ns (r13d) and 0.280 ns (r13e28), against 1.2 ns.
+The slowest clock pin at the typical corner has 135.2 ps (r13d) and 135.3 ps
+(r13e28) of slew, against 150 ps. The clock skew, reported without a limit, is
+1.023 ns in both (1.011 ns in r12 and r12e, 0.571 ns in c6f), because the tree
+builder balances neither the gated subtrees against each other nor the SRAM
+clocks.
 
 Resets
 ------
@@ -390,11 +423,13 @@ on the flops directly.
 Scan access
 -----------
 
-Every flop is a scan flop, stitched by location into eight chains, and no
-chain crosses a clock domain. In the ``shift`` mode the top holds
-``scan_en`` = 1 and ``scan_mode`` = 1 and runs both clocks at 40 ns. In
-``func`` it holds both at 0. ``scan_en`` and ``scan_mode`` are buffered from
-their pins and belong to no chain. In scan mode every SRAM has ``MEN`` = 0.
+Every flop of the design is a scan flop, stitched by location into eight
+chains, and no chain crosses a clock domain. The base's 58 spare flops are
+scan flops too, but they join no chain, and their clock, data and scan data
+are tied. In the ``shift`` mode the top holds ``scan_en`` = 1 and
+``scan_mode`` = 1 and runs both clocks at 40 ns. In ``func`` it holds both
+at 0. ``scan_en`` and ``scan_mode`` are buffered from their pins and belong to
+no chain. In scan mode every SRAM has ``MEN`` = 0.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +439,7 @@ their pins and belong to no chain. In scan mode every SRAM has ``MEN`` = 0.
      - input
      - output
      - clock
-     - flops, base revision (r12)
+     - flops, base revision (r13d)
    * - 0 to 6
      - ``scan_in[n]``
      - ``scan_out[n]``
@@ -416,13 +451,17 @@ their pins and belong to no chain. In scan mode every SRAM has ``MEN`` = 0.
      - ``clk_ring``
      - 207
 
-The chain lengths are from ``make check-scan`` on the placement of r12, in
-which a 0011 pattern passes every chain. The ECO revision adds its seam flop
-(``u_bank_address.seam_crossing``) to chain 2, which then has 1,219 flops, and
-``make eco-checks`` on the final database of r12e shifts every chain with the
-same pattern, which passes. Of the test modes only ``shift`` is constrained,
-and capture with ``scan_mode`` = 1 is not timed. The project produces no test
-patterns.
+The chain lengths are from ``make check-scan`` on the placement of r13d, in
+which a 0011 pattern passes every chain. The floorplan and scan checks find
+all 8,737 scan flops of the design on the chains and count the 58 spare flops
+apart. The chains are as long as in r12. The Doppler revision takes a spare
+flop of the base (``spare_stage_b_1``) as its seam flag, the register
+``u_bank_address.seam_crossing`` of the patched RTL, and joins it to chain 2
+ahead of ``u_bank_address.g_map[1].bin[4]``. Chain 2 then grows from 1,218 to
+1,219 flops, and ``make eco-checks`` on the final database of r13e28 shifts
+every chain with the same pattern, which passes. Of the test modes only
+``shift`` is constrained, and capture with ``scan_mode`` = 1 is not timed. The
+project produces no test patterns.
 
 Port budgets
 ------------
@@ -471,10 +510,10 @@ and the others are the block's own.
      - 20 ns from the pin, no removal check
 
 The sign-off check of the constraints finds every budget of the specification
-applied at every corner (record runs of release 1.2), and the hand-off
-constraints widen those of ``clk_ring`` by 77 ps (section Constraints). How
-much of each period is left inside the block is given in Navsari-RDP
-interface, section Ports.
+applied at every corner (record runs r13d and r13e28), and the hand-off
+constraints widen those of ``clk_ring`` by 68 ps in r13d and 69 ps in r13e28
+(section Constraints). How much of each period is left inside the block is
+given in Navsari-RDP interface, section Ports.
 
 Views
 -----
@@ -539,7 +578,8 @@ Port delays count from the register clock pin that ``at_mean_arrival``
 chooses with all three corners loaded, the register nearest the mean arrival
 at every corner. A top that reads the block flat names these pins with the
 block's instance path in front. The pins below are those of the hand-off
-constraints of release 1.2 (views of r12 and r12e).
+constraints of release 1.3 (views of r13d and r13e28), the same in both
+revisions. Those of release 1.2 were other registers.
 
 .. list-table::
    :header-rows: 1
@@ -548,32 +588,31 @@ constraints of release 1.2 (views of r12 and r12e).
    * - revision
      - clock
      - reference pin, both modes
-   * - ``rdp`` (r12)
+   * - ``rdp``, ``rdp_eco``
      - ``clk_core``
-     - ``u_phase_a.gen_stage[2].side[10]$_DFF_P_/CLK``
+     - ``u_sorter_a.entry_key[520]$_DFF_P_/CLK``
    * - ``rdp``, ``rdp_eco``
      - ``clk_ring``
-     - ``u_ring.status[0]$_DFF_PN0_/CLK``
-   * - ``rdp_eco`` (r12e)
-     - ``clk_core``
-     - ``u_sorter_a.entry_key[297]$_DFF_P_/CLK``
+     - ``u_ring.status[5]$_DFF_PN0_/CLK``
 
 The timer keeps one reference pin for a port's ``-max`` and ``-min`` delays.
 Where that pin lies more than 5 ps from the mean arrival at some corner,
 ``flow/rdp/handoff_sdc.tcl`` raises the port's ``-max`` delay (an input's) or
 lowers its ``-min`` delay (an output's) by the pin's worst offset over the
 corners, rounded up to the picosecond, so that the budget holds in full at
-every corner. In release 1.2 only the ``clk_ring`` pin lies that far, before
-the mean in both revisions, and its worst offset rounds up to 77 ps. The ring
-inputs and ``scan_in[7]`` therefore carry ``-max`` delays of 18.077 and
-3.077 ns in ``func`` and 10.077 ns in ``shift``, and ``ring_out`` and
-``scan_out[7]`` a ``-min`` delay of -0.077 ns in both modes. The ports of
+every corner. In release 1.3 only the ``clk_ring`` pin lies that far, before
+the mean in both revisions, and its worst offset rounds up to 68 ps in r13d
+and 69 ps in r13e28 (77 ps in release 1.2). The ring inputs and
+``scan_in[7]`` therefore carry ``-max`` delays of 18.068 and 3.068 ns in
+``func`` and 10.068 ns in ``shift``, and ``ring_out`` and ``scan_out[7]`` a
+``-min`` delay of -0.068 ns in both modes, in the views of r13d. Those of
+r13e28 are 1 ps wider (18.069, 3.069, 10.069 and -0.069 ns). The ports of
 ``clk_core`` keep their budgets.
 
-The record runs of release 1.2 time these hand-off files, which both list among
-their inputs. Timing from the hand-off files was compared with that of the
-sign-off runs only on the views of c6 and e4 (release 1.0.1), within 1.9 ps,
-and not on those of release 1.2.
+The record runs r13d and r13e28 time these hand-off files, which both list
+among their inputs. Timing from the hand-off files was compared with that of
+the sign-off runs only on the views of c6 and e4 (release 1.0.1), within
+1.9 ps, and not on those of releases 1.2 and 1.3.
 
 The lines of a hand-off file fall into three groups. The top replaces the
 block's assumptions about its surroundings with its own.
@@ -629,17 +668,18 @@ The models leave out:
 * the bound on the reset pins. The constraints bound ``rst_core_n`` and
   ``rst_ring_n`` by ``set_max_delay`` without clock latency (8.333 ns in
   ``func``, 20 ns in ``shift``), and the model gives them a recovery check
-  against the clock at nominal delay instead, which reads 0.39 to 2.42 ns more
-  slack than the bound in the models of r12 (0.39 to 2.43 ns in r12e);
+  against the clock at nominal delay instead, which reads 0.38 to 2.34 ns more
+  slack than the bound in the models of r13d (0.38 to 2.30 ns in r13e28, and
+  0.39 to 2.42 ns in r12), by the model check of section Model check;
 * input slew. Setup and hold are single values, and clock-to-output delays
   depend on the load alone, so the slew of the top's drivers, on the clock
   pins above all, is not seen (up to 0.10 ns at the slow corner with
   ``sg13g2_buf_4`` drivers in the models of c6 of release 1.0.1, not measured
-  on release 1.2);
+  on releases 1.2 and 1.3);
 * pulse-width checks, and the clock tree itself, which the model gives only as
   its insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``,
-  1.39 to 2.58 ns on ``clk_core`` at the slow corner in the models of r12 and
-  r12e);
+  1.41 to 2.58 ns on ``clk_core`` at the slow corner in the models of r13d
+  and r13e28, 1.39 to 2.58 ns in those of r12 and r12e);
 * capture with ``scan_mode`` = 1, which has no constraints.
 
 The models list ``VDD`` and ``VSS`` as input pins of no capacitance, and the
@@ -677,29 +717,30 @@ are in ``build/REV/model_check/MODE_CORNER.rpt``.
    :widths: 20 20 20 40
 
    * - corner
-     - worst slack difference in the base, both modes
+     - worst slack difference in the base (r13d), both modes
      - tolerance in ``func``
-     - port and path
+     - port and path, register to output, setup
    * - slow
-     - 0.075 ns
+     - 0.073 ns
      - 0.167 ns
-     - ``ring_out``, register to output, setup
+     - ``scan_out[0]`` in ``func``, ``scan_out[1]`` in ``shift``
    * - typical
-     - 0.032 ns
+     - 0.033 ns
      - 0.167 ns
-     - ``ring_out``, register to output, setup
+     - ``ring_out`` in ``func``, ``scan_out[7]`` in ``shift``
    * - fast
-     - 0.009 ns
+     - 0.012 ns
      - 0.167 ns
-     - ``ring_out``, register to output, setup
+     - ``ring_out`` in both modes
 
-Both revisions pass at every corner in both modes, the ECO revision with the
-same worst differences within 0.1 ps, and every capacitance agrees within
-0.05 fF (``make check-models`` on r12, ``make eco-check-models`` on r12e). A
-``func`` model of the fast corner written from the slow corner's parasitics is
-planted as a fault of sign-off. In the release run of r12 it failed the check
-on 54 input capacitances and one slack, ``clk_core`` at 117.5 fF against
-96.3 fF.
+Both revisions pass at every corner in both modes, the Doppler revision with
+the same worst differences within 0.1 ps, and every capacitance agrees within
+0.05 fF (``make check-models`` on r13d, ``make eco-check-models`` on r13e28).
+In release 1.2 the worst differences were 0.075, 0.032 and 0.009 ns, all at
+``ring_out`` (r12). A ``func`` model of the fast corner written from the slow
+corner's parasitics is planted as a fault of sign-off. In the record run r13d
+it failed the check on 54 input capacitances and one slack (``scan_out[0]``,
+register to output), ``clk_core`` at 115.9 fF against 95.1 fF.
 
 Parasitics, abstract and netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -754,12 +795,16 @@ missing or the sign-off report is another revision's.
    * - ``reports/drc/``, ``reports/ir/``, ``reports/power.log``
      - the DRC result databases of the three decks, the IR drop logs of both
        rails and the power log
+   * - ``masks.txt``
+     - Doppler revision only: the masks in which its GDS differs from the
+       base's, from ``make check-masks`` (section Revisions)
 
-LVS has no report file of its own in the set: its result, with the number of
-devices compared, is an item of the ``lvs`` check in ``summary.txt``. The
-ring's register map is section Ring register map of Navsari-RDP interface, and
-the order of the pins on each edge is its section Pin order, with the pins'
-places in section Pins above and in ``pins.csv``.
+The sets gathered from the record runs hold 53 files for r13d and 54 for
+r13e28. LVS has no report file of its own in the set: its result, with the
+number of devices compared, is an item of the ``lvs`` check in
+``summary.txt``. The ring's register map is section Ring register map of
+Navsari-RDP interface, and the order of the pins on each edge is its section
+Pin order, with the pins' places in section Pins above and in ``pins.csv``.
 
 Revisions
 ---------
@@ -810,10 +855,16 @@ changes.
      - runs the testbench on the patched RTL and model through sign-off
      - ``build/rdp_eco/signoff_bench/``
    * - ``make eco-route``, ``make eco-final``
-     - patch the base revision's final database with the Doppler change,
-       repair the patched paths and route the changed nets, then write the
+     - map the Doppler change onto the spare cells of the base revision's
+       final database, route the changed nets on Metal2 and Metal3 with every
+       other net held, check the wiring against the base, then write the
        final database, DEF, netlist, SDC and GDS
      - ``build/rdp_eco/``
+   * - ``make check-base-layers``, ``make check-masks``
+     - compare the base GDS with the recorded layer hashes on every layer,
+       and the Doppler GDS with them, where only the five planned masks may
+       differ
+     - ``build/rdp_eco/reports/masks.txt``
    * - ``make views``, ``make eco-views``
      - build the hand-off views of each revision (section Views)
      - ``build/rdp/views/``, ``build/rdp_eco/views/``
@@ -840,40 +891,65 @@ changes.
        configurations side by side, then the own checks and the hand-off sets
      - ``build/signoff/rdp/``, ``build/signoff/rdp_eco/``
 
-The Doppler ECO starts from the base revision's final database, its extracted
-parasitics and its leaf report, so a new base database redoes the ECO. The
-specification allows the ECO to add or move at most 300 cells, the hold cells
-on the changed SRAM inputs included, and freezes the macros, the pins and the
-clock tree. Each revision is signed off with its own configuration,
-``signoff/rdp.toml`` on ``build/rdp`` and ``signoff/rdp_eco.toml`` on
-``build/rdp_eco``. The Doppler revision's configuration holds the 300 cells as
-a goal, counted from the final database of ``build/rdp``, and holds the
-ports, the pins, the pin order, the outline and the clock tree to that
-database. Its only exception is the seam flag, a new sink on the leaf of
-``u_bank_address.u_gate`` that the base flow keeps for it. Sign-off does not
-freeze the macros' places, which ``make eco-checks`` compares with the base.
-Both configurations include the feed points of section Supply and carry the
-goals of sections Supply and Power.
+The Doppler ECO starts from the base revision's final database, its DEF, its
+extracted parasitics and its leaf report, so a new base database redoes the
+ECO. From release 1.3 the specification makes the ECO a metal-only change, in
+which no cell is added, removed, moved or resized, and it freezes the macros,
+the pins and the clock tree. Each revision is signed off with its own
+configuration, ``signoff/rdp.toml`` on ``build/rdp`` and
+``signoff/rdp_eco.toml`` on ``build/rdp_eco``. The Doppler revision's
+configuration keeps the bound of earlier releases, at most 300 cells added or
+moved, as a goal that a metal-only change holds at zero, counted from the
+final database of ``build/rdp``. It holds the ports, the pins, the pin order,
+the outline, the clock tree and the base's layer hashes to that database, and
+every layer from Via3 to TopMetal2 unchanged. Its only exception is the seam
+flag, the spare flop ``spare_stage_b_1`` that becomes a new sink on the leaf
+of ``u_bank_address.u_gate`` that the base flow records for it. Sign-off does
+not freeze the macros' places, which ``make eco-checks`` compares with the
+base. Both configurations include the feed points of section Supply and carry
+the goals of sections Supply and Power.
 
 Release 1.1 had laid the settings copy fix into the routed databases of
-release 1.0.1 by an ECO of its own, which release 1.2 no longer needs, since
-the fix is in ``rtl/`` (run record Releases).
+release 1.0.1 by an ECO of its own, which releases 1.2 and 1.3 no longer
+need, since the fix is in ``rtl/`` (run record Releases).
 
-From release 1.3 the base carries spare cells and the Doppler revision is a
-metal-only change of it: the same cells in the same places, fill included,
-with new wiring on Metal1 (Via1 landing plates on cell pins only), Via1,
-Metal2, Via2 and Metal3. A respin from the base to the Doppler revision
-orders at most those five masks, and the list that a build gives
+From release 1.3 the base carries 920 spare cells, each with a tie cell of
+its own (Navsari-RDP specification, section Spare cells), and the Doppler
+revision is a metal-only change of it: the same cells in the same places,
+fill included, with new wiring on Metal1 (Via1 landing plates on cell pins
+only), Via1, Metal2, Via2 and Metal3. A respin from the base to the Doppler
+revision orders at most those five masks, and the list that a build gives
 (``build/rdp_eco/reports/masks.txt``, from ``make check-masks``) goes into
-the Doppler revision's hand-off set. The record runs of 1.3 (r13d and r13e28)
-changed exactly those five masks. The seam flag joins scan chain 2, which
-grows from 1,218 to 1,219 flops. The masks of a respin are judged against the
-per-layer shape hashes of the base GDS in ``signoff/base_layers.txt``, written
-from the record run r13d, which every rebuilt base must match on all 34
-layers. Release 1.3 is not released: its release run from an empty build
-folder was not made, and the released hand-off sets are those of release 1.2,
-whose Doppler revision adds 76 cells to the base (run record Spare cells and
-the metal-only ECO).
+the Doppler revision's hand-off set. The masks are judged against the
+per-layer shape hashes of the base GDS in ``signoff/base_layers.txt``,
+written from the GDS of r13d, which every rebuilt base must match on all 34
+layers. The GDS of r13e28 matches them on 29 layers and differs on exactly
+the five planned masks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Doppler revision
+     - release 1.2 (r12e)
+     - release 1.3 (r13e28)
+   * - cells added or moved from the base
+     - 76, all added
+     - 0, none removed or resized
+   * - spare cells used
+     - none in the base
+     - 110 of 920
+   * - masks changed from the base
+     - all
+     - Metal1, Via1, Metal2, Via2, Metal3
+   * - seam flag
+     - a new flop on chain 2
+     - ``spare_stage_b_1`` on chain 2
+
+In r13e28 the patch rewires 266 nets: 110 new nets, the 110 tie nets of the
+spares taken and 46 nets of the base. The run record Spare cells and the
+metal-only ECO gives the mapping of the patch onto the spares and the runs
+behind it.
 
 Sign-off status
 ---------------

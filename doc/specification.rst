@@ -1479,8 +1479,10 @@ reads bin 0 (bank 0, word {r, 0}, half 0). The change lies in
 ``bank_address`` on the path into the SRAMs. It is about 60 gates and one flop,
 and it reaches ``MEN`` and ``A_ADDR[1:0]`` of banks 0 and 3 in both groups.
 
-The ECO is a script on the routed base database. From release 1.3 it is a
-metal-only change: no cell is added, removed, moved or resized, and fill stays.
+The ECO is a script on the routed base database, which may add or move at
+most 300 cells, the hold cells on the changed SRAM inputs included. From
+release 1.3 it is a metal-only change that keeps this count at zero: no cell
+is added, removed, moved or resized, and fill stays.
 The patch is mapped by hand onto the base's spare cells (section Spare cells),
 each taken by kind as the nearest free spare to its place. A spare with a pin
 that the base's Metal2 leaves no Via1 landing on is left out. The new flop is the
@@ -1497,8 +1499,9 @@ The nets whose pins change keep their base wiring. Where a pin leaves a net,
 the wiring on that pin is cut back to the rest of the net, and each new
 branch and new net is routed on Metal2 and Metal3 with Via1 and Via2 while
 every other net is held (``flow/rdp/metal_eco.tcl``). Every other layer is
-held and frozen, so a respin of the revision orders at most the Metal2,
-Metal3, Via1 and Via2 masks. A branch on a net that the base wired through
+held and frozen, so a respin of the revision orders at most the Metal1,
+Via1, Metal2, Via2 and Metal3 masks. Metal1 changes only by the bottom plates
+of new Via1 cuts on cell pins. A branch on a net that the base wired through
 Metal4 connects its new load to the driver only once Metal4 is made, so a
 long branch breaks the antenna rule and no jump on Metal2 and Metal3 can
 mend it. Such a load is fed instead by a spare buffer beside the driver.

@@ -321,9 +321,12 @@ NAND, NOR and inverter mix and six tap buffers, and six buffers at each list
 site, one for each read-data bit that the seam term reads. The placement
 stage reported::
 
-   spares: 920 cells in 48 clusters, 272 at the revision's sites
+   spares: 920 cells in 49 clusters, 272 at the revision's sites
 
-and the clock stage chose the leaf of the seam flag at map B's stage site::
+The pair checker's two clusters stand at one point, side by side, because
+synthesis left it a single named cell to split (``reports/spares.rpt``), so
+the 49 clusters lie at 48 places. The clock stage chose the leaf of the seam
+flag at map B's stage site::
 
    leaf clknet_3_5_0_u_bank_address.stage_clock
    sinks 6
