@@ -93,7 +93,7 @@ signoff: final views eco-synth eco-final eco-views
 	  base=$$?; \
 	  wait $$eco_run; \
 	  eco=$$?; \
-	  tail -1 build/signoff/rdp.log build/signoff/rdp_eco.log; \
+	  tail -q -n 1 build/signoff/rdp.log build/signoff/rdp_eco.log; \
 	  $(MAKE) checks eco-checks check-base-layers check-masks; \
 	  own=$$?; \
 	  $(MAKE) handoff eco-handoff; \

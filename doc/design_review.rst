@@ -227,7 +227,8 @@ for release 1.3 (spare cells and a metal-only Doppler ECO).
      - ``make check-base-layers`` and ``make check-masks`` in ``make
        signoff``, each seen to fail on a bad GDS (faults ``base_gds_differs``
        and ``mask_outside_plan``, passed in r13e28); the release run of 1.3,
-       not made yet
+       whose rebuilt base matched all 34 layers and whose Doppler GDS
+       differed on the five planned masks alone
    * - 19
      - The project's scan shift and floorplan checks count every scan flop as
        a chain flop, so spare flops make them fail ("on no chain", "not

@@ -954,21 +954,25 @@ behind it.
 Sign-off status
 ---------------
 
-Release 1.2 is signed off in both revisions by record runs with DRC included,
-30 checks passed on r12 and 31 on r12e, whose configuration adds the frozen
-check. The sign-off pending list is empty. The release run of 1.2 is made
-separately, and its row below gives the result. Every release with its record
-and release runs is listed in the run record Releases.
+Release 1.3 is signed off in both revisions. Its record runs r13d and r13e28
+passed with DRC included, 30 checks on the base revision and 31 on the
+Doppler revision, whose configuration adds the frozen check. The release run
+rebuilt both from an empty build folder, reproduced them, and ended
+``SIGNOFF PASS rdp: 31 passed`` and ``SIGNOFF PASS rdp_eco: 32 passed``, with
+``lock`` and ``record`` among the checks. The sign-off pending list is
+empty. Every release with its record and release runs is listed in the run
+record Releases.
 
 Runs
 ~~~~
 
 Every figure in this document names its run, one of the runs below or a
-project check with its database. The release build of 1.2 is the pair of
-databases that ``make signoff THREADS=8`` rebuilt from an empty build folder in
-a clean clone of 3d15d14, run r12 for the base revision and r12e for the
-Doppler revision. The inputs of its stages are unchanged through c3d50fa and
-bd661e9, and ``make`` found every stage up to date at both.
+project check with its database. The release build of 1.3 is the pair of
+databases that ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` rebuilt
+from an empty build folder in a clean clone of d952223. Its base revision
+equals r13d and its Doppler revision equals r13e28 byte for byte in the final
+database, DEF and netlist, and its base GDS matches the layer hashes of
+r13d's on all 34 layers.
 
 .. list-table::
    :header-rows: 1
@@ -999,43 +1003,42 @@ bd661e9, and ``make`` found every stage up to date at both.
        ``signoff/rdp.toml`` of a3f6e11 whose build folder is that database:
        power, IR drop and the goal on ``ir_drop_pct`` pass, and the other
        three goals have no figure in so short a run
-   * - first release run of 1.2
-     - r12 and r12e, rebuilt by ``make signoff THREADS=8
-       SIGNOFF_FLAGS=--release`` from an empty build folder in a clean clone
-       of 3d15d14
-     - every check passed in both revisions except ``record``, which wants
-       the counts of exceptions exact: 5,758 excepted endpoints against 5,756
-       recorded from p2, and 5,760 against 5,758, so the rebuilt databases
-       were recorded
-   * - record run of r12
-     - r12, the base revision of the release build, in the same clone at
-       c3d50fa, where every stage was up to date
-     - the complete ``signoff run signoff/rdp.toml --record``, DRC included:
-       SIGNOFF PASS, 30 checks passed, recorded in bd661e9
-   * - record run of r12e
-     - r12e, the Doppler revision of the release build (76 cells added or
-       moved), in the same clone at c3d50fa
-     - the complete ``signoff run signoff/rdp_eco.toml --record``, DRC
-       included: SIGNOFF PASS, 31 checks passed, recorded in bd661e9
+   * - record run of r12 and r12e
+     - the release build of 1.2 (3d15d14), in a clean clone at c3d50fa
+     - the complete ``signoff run --record`` of both configurations, DRC
+       included: SIGNOFF PASS, 30 and 31 checks passed, recorded in bd661e9
    * - release run of 1.2
      - r12 and r12e, in the same clone at bd661e9
-     - release runs of bd661e9, ``make signoff THREADS=8
-       SIGNOFF_FLAGS=--release`` in the same clone, every stage up to date:
-       SIGNOFF PASS, ``rdp`` 31 and ``rdp_eco`` 32 checks passed
-
-Run p2, the first base of release 1.2 to be signed off, was recorded with its
-Doppler ECO from a checkout of 6151675 (SIGNOFF PASS, 30 and 31 checks, run
-record Runs). r12 has the synthesis, floorplan and placement stage hashes of
-p2, but its detailed routing came out slightly different, so r12 closes setup
-at +0.134 ns against +0.142 ns on p2 and has 5,758 excepted endpoints against
-5,756.
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, every stage up to
+       date: SIGNOFF PASS, ``rdp`` 31 and ``rdp_eco`` 32 checks passed
+   * - record run of r13d
+     - the base revision with 920 spare cells (14e4e31), built from
+       placement in the project's build folder
+     - the complete ``signoff run signoff/rdp.toml --record``, DRC included:
+       SIGNOFF PASS, 30 checks passed
+   * - record run of r13e28
+     - the metal-only Doppler revision on r13d (49d2a18), 110 spares used
+     - the complete ``signoff run signoff/rdp_eco.toml --record``, DRC
+       included: SIGNOFF PASS, 31 checks passed
+   * - first release run of 1.3
+     - every stage of d952223 from an empty build folder in a clean clone
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``: SIGNOFF PASS,
+       ``rdp`` 31 and ``rdp_eco`` 32 checks passed, ``record`` included, the
+       own checks passed, the base GDS matched all 34 layer hashes and the
+       Doppler GDS differed on the five planned masks alone
+   * - release run of 1.3
+     - the same build folder in the same clone at d268757
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, every stage up to
+       date: SIGNOFF PASS, ``rdp`` 31 and ``rdp_eco`` 32 checks passed
 
 Figures
 ~~~~~~~
 
-The figures are those of the record runs of release 1.2. IR drop and power
-are given in sections Supply and Power, clock arrivals and skew in section
-Clocks, and the scan chains in section Scan access.
+The figures are those of the record runs r13d and r13e28. The first release
+run of 1.3 gave every one of the 87 and 93 figures of its reports again,
+apart from the run time of the RTL simulation. IR drop and power are given
+in sections Supply and Power, clock arrivals and skew in section Clocks, and
+the scan chains in section Scan access.
 
 .. list-table::
    :header-rows: 1
@@ -1043,32 +1046,32 @@ Clocks, and the scan chains in section Scan access.
 
    * - figure
      - limit
-     - ``rdp`` (r12)
-     - ``rdp_eco`` (r12e)
+     - ``rdp`` (r13d)
+     - ``rdp_eco`` (r13e28)
    * - setup in ``func``, slow, typical, fast
      - WNS >= 0
-     - +0.134, +1.760, +2.423 ns
-     - +0.134, +1.757, +2.421 ns
+     - +0.137, +1.779, +2.444 ns
+     - +0.137, +1.779, +2.444 ns
    * - hold in ``func``, slow, typical, fast
      - WNS >= 0
-     - +0.275, +0.167, +0.076 ns
-     - +0.275, +0.167, +0.075 ns
+     - +0.278, +0.168, +0.076 ns
+     - +0.278, +0.168, +0.075 ns
    * - setup and hold in ``shift``
      - WNS >= 0
-     - +11.96 ns slow, +0.076 ns fast
-     - +11.95 ns slow, +0.076 ns fast
+     - +11.89 ns slow, +0.076 ns fast
+     - +11.89 ns slow, +0.075 ns fast
    * - slew, capacitance, fanout
      - Liberty limits and 8, SRAM inputs in their table range
-     - 0 pins over, worst capacitance 60.94 fF of 64 fF
-     - 0 pins over, worst capacitance 60.94 fF of 64 fF
+     - 0 pins over, worst capacitance 59.57 fF of 64 fF
+     - 0 pins over, worst capacitance 59.57 fF of 64 fF
    * - ports
      - a buffer at each port
      - 0 ports meet logic directly
      - 0 ports meet logic directly
    * - clock slew at the typical corner
      - 150 ps
-     - 143.2 ps, 0 of 8,737 pins over
-     - 143.2 ps, 0 of 8,738 pins over
+     - 135.2 ps, 0 of 8,737 pins over
+     - 135.3 ps, 0 of 8,738 pins over
    * - port budgets in the constraints
      - the specification's
      - applied
@@ -1095,11 +1098,12 @@ Clocks, and the scan chains in section Scan access.
    * - cells added or moved from the base flow's database
      - 300
      - not counted, since this is the base flow's database
-     - 76 (the Doppler patch, all added)
-   * - frozen ports, pins, pin order, outline and clock tree
+     - 0, with 110 of the 920 spares connected and 266 nets rerouted
+   * - frozen ports, pins, pin order, outline, clock tree, base layers and
+       the layers from Via3 to TopMetal2
      - kept
      - not checked, since the configuration freezes nothing
-     - kept, 1 new sink listed (the seam flag)
+     - kept, 1 new sink listed (the seam flag ``spare_stage_b_1``)
    * - testbench on the RTL and both netlists, coverage, mutants
      - every run, 90%, 85% and 70%
      - 16 of 16, 24 gate-level runs, 100% of lines, 99.7% of branches,
@@ -1123,9 +1127,9 @@ What sign-off and the project's checks leave out:
   metal around them, not their inside.
 * The check of the final netlist against the RTL passes with 130 compare
   points resting on random cycles rather than a proof (record runs of
-  release 1.2).
-* Three mutants survive sign-off's mutant class in the record runs of release
-  1.2, above the bars: ``u_config.active`` and ``u_detector.cell_end`` never
+  releases 1.2 and 1.3).
+* Three mutants survive sign-off's mutant class in the record runs of releases
+  1.2 and 1.3, above the bars: ``u_config.active`` and ``u_detector.cell_end`` never
   reset, and list A's read enable stuck at 1. Assertions in the RTL catch the
   first two in every bench run on the RTL, but the mutant class simulates a
   netlist without assertions. The third has no check, and the proof that its
@@ -1141,17 +1145,26 @@ What sign-off and the project's checks leave out:
   not exercised by the bench (run record Settings copy fix).
 * Of the test modes only ``shift`` is timed. Capture with ``scan_mode`` = 1
   is not, and the project produces no test patterns.
-* Both revisions of release 1.2 are measured with the feed points of
+* Both revisions of release 1.3 are measured with the feed points of
   ``signoff/feed.toml`` in their record runs, but no top-level grid has been
   analysed.
 * Power is measured at the typical corner on one workload, from a simulation
   without cell delays, so glitch power, the other corners and other
   workloads are left out.
-* The planned tree of release 1.2 leaves a clock skew of about 1.0 ns
-  (section Clocks), and its clock slew (143.2 of 150 ps) and ``clk_core``
-  port registers (0.474 of 0.5 ns) lie close to their limits (record runs of
-  release 1.2). The sizing stage of r12 left 4 clock sinks over the flow's own
-  bar of 0.235 ns at the slow corner, which sign-off passes.
+* The planned tree leaves a clock skew of about 1.0 ns (section Clocks), and
+  the ``clk_core`` port registers (0.455 of 0.5 ns) lie close to their limit
+  (record runs of release 1.3). The clock slew is 135.2 of 150 ps, with
+  room for the seam flag's load on its leaf. The sizing stage of r12 left 4
+  clock sinks over the flow's own bar of 0.235 ns at the slow corner, which
+  sign-off passes, and this count was not taken on release 1.3.
+* The ECO's check that a spare's pin can be reached is a rule of thumb (a
+  Via1 at a track point with a way on), judged by the router's markers of
+  each run. Four of the ten spares beside bank 0 of group A lie under the
+  base's Metal2, so the correction of that bank's ``A_ADDR[1]`` uses a spare
+  550 um away through spare repeaters, with 0.2 ns of setup left on the
+  patch path (run record Spare cells and the metal-only ECO).
+* The 58 spare flops' reset pins are timed in no mode, because their clock
+  pins are tied. The seam flag's reset is timed in the Doppler revision.
 * The repair margins are those of release 1.1, and the repair buffers take
   about 2.7 mW by the project's estimate on p2's clock stage (3.19 mW in the
   record run of p2, run record Power).

@@ -228,3 +228,49 @@ tried. p2's first placement no longer exists, and its numbering is taken from
 p2's clock database. A first attempt at the second route of r12 was ended by
 a signal during repair after 24 minutes. It was started again, and its log
 had matched r12's up to the stop.
+
+Release 1.3 rebuild
+-------------------
+
+The release run of 1.3 rebuilt every stage of d952223 from an empty build
+folder in a clean clone, at eight threads, and its outputs were compared with
+the build folder of the record runs r13d and r13e28. Every stage stamp of the
+base revision from synthesis to the final database equalled the record
+folder's, and so did every database and netlist that the stages hand on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - output
+     - release build against the record runs' folder
+   * - synthesised netlist, floorplan, placement and clock databases
+     - equal byte for byte
+   * - global route database (``5_1_grt.odb``)
+     - 28 bytes longer, with its DEF and all 577,620 route guides equal
+   * - routed database of r13d (``5_route.odb``)
+     - equal byte for byte
+   * - repair, closure, sizing and final databases, final DEF and netlist
+     - equal byte for byte
+   * - base GDS
+     - the file differs in its header date, and all 34 layers match the
+       hashes of ``signoff/base_layers.txt``
+   * - Doppler revision's final database, DEF and netlist (r13e28)
+     - equal byte for byte
+   * - Doppler GDS
+     - 29 layers match the base hashes, and Metal1, Via1, Metal2, Via2 and
+       Metal3 differ, as planned
+
+The stamps of the Doppler revision's routing stage and of the timing views
+and hand-off constraints differ from the record folder's, because they hash
+SPEF files whose ``*DATE`` line holds the time of extraction. Apart from that
+line the base's SPEF files are equal, and the ECO stage gave the same
+database. The sign-off runs of the release build
+gave all 87 figures of the base's report and all 93 of the Doppler
+revision's as the record runs did, apart from the run time of the RTL
+simulation, and ``record`` passed in both.
+
+So the fix of the removal order made the rebuild repeat, and the Doppler ECO
+starts from a base that is the released one. The comparison was made at
+eight threads on one machine. Other thread counts and other machines were not
+tried.

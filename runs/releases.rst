@@ -39,9 +39,14 @@ beside the folder of the locked limits, and a later commit records them.
      - 15538ab
      - release build (r12, r12e)
      - SIGNOFF PASS, ``rdp`` 31 and ``rdp_eco`` 32 passed
+   * - 1.3
+     - d268757
+     - RECORDCOMMIT
+     - r13d, r13e28 (the release build equals them)
+     - SIGNOFF PASS, ``rdp`` 31 and ``rdp_eco`` 32 passed
 
-A release is rebuilt from its commit (``git checkout a2a6f3a`` for 1.1, or
-``bd661e9`` for 1.2), then
+A release is rebuilt from its commit (``git checkout a2a6f3a`` for 1.1,
+``bd661e9`` for 1.2 or ``d268757`` for 1.3), then
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, ``make checks eco-checks``
 and ``make handoff eco-handoff``. The stage targets and build folders are those
 of the commit. Release 1.1 builds the fixed revisions in ``build/rdp_fix`` and
@@ -558,12 +563,13 @@ bd661e9. The verdict lines are in ``runs/release_12.txt``.
      - 1.095 mm2, 48.3%
      - 1.096 mm2, 48.3%
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
 
-Release 1.3 puts 920 spare cells into the base and makes the Doppler ECO a
-metal-only change on them. It is not released. Its record runs are r13d and
-r13e28 (run record Spare cells and the metal-only ECO):
+Release 1.3 is commit d268757. It puts 920 spare cells into the base and makes
+the Doppler ECO a metal-only change on them, with the function, ports, pins,
+outline, macros, grid and targets of release 1.2. Its record runs are r13d
+and r13e28 (run record Spare cells and the metal-only ECO):
 
 .. list-table::
    :header-rows: 1
@@ -594,14 +600,96 @@ r13e28 (run record Spare cells and the metal-only ECO):
      - -
      - Metal1, Via1, Metal2, Via2, Metal3
 
-The layer hashes of r13d's GDS are in ``signoff/base_layers.txt``, and
-``make check-masks`` found the Doppler GDS of r13e28 within the planned masks.
-The release run from a clean clone at another path with an empty build
-folder, which must reproduce both record runs and match those hashes on every
-layer, was not made, and neither was a second ``make`` over its build folder.
 The first build r13a failed only the supply grid and IR, and r13b passed the
 eight checks that it was judged on. r13c failed one SRAM data output's
-capacitance, which the sizing margin of 14e4e31 mended in r13d.
+capacitance, which the sizing margin of 14e4e31 mended in r13d. The layer
+hashes of r13d's GDS were then written to ``signoff/base_layers.txt``.
+
+Release runs
+~~~~~~~~~~~~
+
+In a clean clone of d952223 in ``/work/rel13`` beside the folder of the
+locked limits, with no build folder, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` rebuilt both revisions, from synthesis to the views
+and hand-off sets, in 2 h 36 min. Every stage from synthesis to the final
+database gave the databases and netlists of r13d byte for byte, the ECO gave
+those of r13e28, and both release runs ended ``SIGNOFF PASS`` with ``record``
+passed (``rdp`` 31 and ``rdp_eco`` 32 checks). Their reports hold every
+figure of the record runs, apart from the run time of the RTL simulation. The
+base GDS matched the layer hashes on all 34 layers, and the Doppler GDS
+differed from them on Metal1, Via1, Metal2, Via2 and Metal3 alone. The own
+checks passed, and both hand-off sets were written. The run record
+Repeatability of the release 1.2 rebuild, section Release 1.3 rebuild, gives
+the comparison.
+
+d268757 differs from d952223 in documents alone. In the same clone and build
+folder at d268757, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` found
+every stage up to date and ended ``SIGNOFF PASS rdp: 31 passed`` and
+``SIGNOFF PASS rdp_eco: 32 passed``, with ``lock`` and ``record`` among the
+checks passed. The own checks passed there (floorplan, scan shift of both revisions,
+four-state, clock gate activity, the seam flag's leaf and chain, macros
+unmoved, the timing models of both revisions, the base layer hashes and the
+Doppler masks), and both hand-off sets were written, their manifests naming
+d268757. The verdict lines are in ``runs/release_13.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - target
+     - limit
+     - ``rdp`` (release build, as r13d)
+     - ``rdp_eco`` (release build, as r13e28)
+   * - power on the workload, typical corner
+     - 40.0 mW (goal)
+     - 15.23 mW, 3.69 mW of it in the clock network
+     - 15.24 mW, 3.69 mW in the clock network
+   * - setup, ``func``, slow, typical, fast
+     - WNS >= 0
+     - +0.137, +1.779, +2.444 ns
+     - +0.137, +1.779, +2.444 ns
+   * - hold, ``func``, slow, typical, fast
+     - WNS >= 0
+     - +0.278, +0.168, +0.076 ns
+     - +0.278, +0.168, +0.075 ns
+   * - setup and hold, ``shift``
+     - WNS >= 0
+     - +11.89 ns slow, +0.076 ns fast
+     - +11.89 ns slow, +0.075 ns fast
+   * - clock slew, typical corner
+     - 150 ps
+     - 135.2 ps
+     - 135.3 ps
+   * - port-register skew, ``clk_core``
+     - 0.5 ns
+     - 0.455 ns
+     - 0.455 ns
+   * - IR drop, worst rail, at the top's feed points
+     - 1% (goal, the block's share of 3%)
+     - 0.107% (1.28 mV)
+     - 0.107% (1.28 mV)
+   * - DRC (main decks), LVS, antennas, routing
+     - none
+     - none
+     - none
+   * - cells added or moved from the base's database
+     - 300
+     - -
+     - 0 (110 spares connected)
+   * - masks changed from the base
+     - planned: Metal1, Via1, Metal2, Via2, Metal3
+     - -
+     - Metal1, Via1, Metal2, Via2, Metal3
+   * - testbench, coverage, mutants
+     - every run, 90%, 85% and 70%
+     - 16 of 16, 24 gate-level runs, 100% of lines, 99.7% of branches,
+       93.3% and 95%
+     - 16 of 16, 24 gate-level runs, 100% of lines, 99.1% of branches,
+       93.3% and 95%
+   * - cell area, utilization of the core box
+     - 52% at placement
+     - 1.114 mm2, 48.7%
+     - 1.114 mm2, 48.7%
 
 Unchecked
 ---------

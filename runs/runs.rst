@@ -390,3 +390,19 @@ as sign-off extracts them.
      - 0
      - 0 (router), main decks clean
      - 1.114 (no cell changed)
+   * - release build of 1.3: every stage of d952223 from an empty build folder, equal to r13d byte for byte; release runs SIGNOFF PASS at d952223 and d268757
+     - sign-off
+     - +0.137
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.114 (routed, sign-off)
+   * - Doppler revision of the 1.3 release build, equal to r13e28 byte for byte; release runs SIGNOFF PASS
+     - sign-off
+     - +0.137
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.114 (no cell changed)

@@ -526,15 +526,12 @@ hold WNS, fast corner                +0.076 ns           +0.075 ns           +0.
 Open
 ----
 
-* Release 1.3 is not released. Its release run, ``make signoff THREADS=8
-  SIGNOFF_FLAGS=--release`` from a clean clone at another path with an empty
-  build folder, was not made. It must reproduce both record runs, and its
-  base GDS must match ``signoff/base_layers.txt`` on every layer, which was
-  written from r13d's GDS. A second ``make`` finding every stage up to date
-  was not tried on 1.3.
-* ``build/rdp`` of r13d had its floorplan, placement and clock stages built
-  again after an accidental four-thread make (section Base r13d). The routed
-  and later stages, the record runs and the layer hashes are r13d's own.
+* The release run of 1.3 repeated r13d and r13e28 byte for byte from an
+  empty build folder at eight threads (run record Releases, section Release
+  1.3). The floorplan, placement and clock databases that were built again
+  in r13d's folder after the accidental four-thread make (section Base r13d)
+  equal the release build's too. Other thread counts and machines were not
+  tried.
 * The pin access check is a rule of thumb: a Via1 at a track point with a
   way on. It is judged by the router's markers of each run, not proved, and
   a spare that the scratch router still marks is swapped. Four of the ten

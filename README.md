@@ -18,53 +18,48 @@ their tie cells in red.
 
 ## Status
 
-The current release is 1.2, **signed off** in both revisions at commit
-bd661e9 (release runs of a clean clone from an empty build folder ended
-`SIGNOFF PASS rdp: 31 passed` and `SIGNOFF PASS rdp_eco: 32 passed`).
-Releases 1.0 (9a876c8), 1.0.1 (0c56331), 1.1 (a2a6f3a) and 1.2 (bd661e9) are
-rebuilt by checking out their commit, and the run record
-[Releases](runs/releases.rst) has the figures of each.
+The current release is 1.3, **signed off** in both revisions at commit
+d268757. It puts 920 spare cells into the base and makes the Doppler ECO a
+metal-only change on them (run record
+[Spare cells and the metal-only ECO](runs/spares.rst)). The record runs r13d
+(base) and r13e28 (Doppler revision) ended `SIGNOFF PASS rdp: 30 passed` and
+`SIGNOFF PASS rdp_eco: 31 passed`. The release run rebuilt both from a clean
+clone and an empty build folder, gave their databases byte for byte, and
+ended `SIGNOFF PASS rdp: 31 passed` and `SIGNOFF PASS rdp_eco: 32 passed`.
+Its base GDS matches the layer hashes of `signoff/base_layers.txt` on all 34
+layers, and the Doppler GDS differs from them on the Metal1, Via1, Metal2,
+Via2 and Metal3 masks alone. Releases 1.0 (9a876c8), 1.0.1 (0c56331), 1.1
+(a2a6f3a), 1.2 (bd661e9) and 1.3 (d268757) are rebuilt by checking out their
+commit, and the run record [Releases](runs/releases.rst) has the figures of
+each.
 
-Release 1.3, on main, puts 920 spare cells into the base and makes the
-Doppler ECO a metal-only change on them (run record
-[Spare cells and the metal-only ECO](runs/spares.rst)). It is **not
-released**. The base's record run r13d ended `SIGNOFF PASS rdp: 30 passed`
-at commit 14e4e31, with a worst clock slew of 135.2 ps and a port-register
-skew of 0.455 ns. The Doppler revision's record run r13e28 ended
-`SIGNOFF PASS rdp_eco: 31 passed` at commit 49d2a18. It connects 110 spares
-by new metal, adds or moves no cell, and changes only the Metal1, Via1,
-Metal2, Via2 and Metal3 masks. The release run from a clean clone and an
-empty build folder, which must reproduce both record runs and the base's
-layer hashes (`signoff/base_layers.txt`, written from r13d's GDS), was not
-made.
-
-| target | limit | `rdp` 1.2 | `rdp_eco` 1.2 | `rdp` 1.3, record run r13d | `rdp_eco` 1.3, record run r13e28 |
-|---|---|---|---|---|---|
-| power on the workload, typical corner | 40.0 mW (1.2 goal) | 15.2 mW, clock network 3.7 mW | 15.2 mW, clock network 3.7 mW | 15.2 mW, clock network 3.7 mW | 15.2 mW, clock network 3.7 mW |
-| setup, `func`, slow / typical / fast | WNS >= 0 | +0.134 / +1.760 / +2.423 ns | +0.134 / +1.757 / +2.421 ns | +0.137 / +1.779 / +2.444 ns | +0.137 / +1.779 / +2.444 ns |
-| hold, `func`, fast | WNS >= 0 | +0.076 ns | +0.075 ns | +0.076 ns | +0.075 ns |
-| setup slow / hold fast, `shift` | WNS >= 0 | +11.96 / +0.076 ns | +11.95 / +0.076 ns | +11.89 / +0.076 ns | +11.89 / +0.075 ns |
-| slew, capacitance, fanout | Liberty limits, 8 | met | met | met | met |
-| clock slew, typical corner | 150 ps | 143.2 ps | 143.2 ps | 135.2 ps | 135.3 ps |
-| port-register skew, `clk_core` | 0.5 ns | 0.473 ns | 0.474 ns | 0.455 ns | 0.455 ns |
-| IR drop, worst rail | 1% (block's share of 3%) | 0.100%, fed at the top's straps | 0.100% | 0.107% | 0.107% |
-| DRC (main decks), LVS, antennas, routing | no violation | none | none | none | none |
-| equivalence with the RTL | proved | proved | proved | proved | proved |
-| cells added or moved by the ECO | 300 | - | 76 | - | 0 (110 spares used) |
-| masks changed by the ECO | planned: Metal1, Via1, Metal2, Via2, Metal3 | - | all | - | Metal1, Via1, Metal2, Via2, Metal3 |
-| testbench; coverage; mutants | every run; 90%; 85% and 70% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 95% | 16 of 16; 100% lines, 99.1% branches; 93.3% and 95% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 95% | 16 of 16, 24 gate-level runs; 100% lines, 99.1% branches; 93.3% and 95% |
-| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | 2,600 cycles | 2,600 cycles | 2,600 cycles |
-| cell area; utilization (sign-off's, core box) | 52% at placement | 1.095 mm2; 48.3% | 1.096 mm2; 48.3% | 1.114 mm2 with 0.019 mm2 of spares; 48.7% | 1.114 mm2; 48.7% |
+| target | limit | `rdp` (r13d) | `rdp_eco` (r13e28) |
+|---|---|---|---|
+| power on the workload, typical corner | 40.0 mW (goal) | 15.23 mW, clock network 3.69 mW | 15.24 mW, clock network 3.69 mW |
+| setup, `func`, slow / typical / fast | WNS >= 0 | +0.137 / +1.779 / +2.444 ns | +0.137 / +1.779 / +2.444 ns |
+| hold, `func`, fast | WNS >= 0 | +0.076 ns | +0.075 ns |
+| setup slow / hold fast, `shift` | WNS >= 0 | +11.89 / +0.076 ns | +11.89 / +0.075 ns |
+| slew, capacitance, fanout | Liberty limits, 8 | met | met |
+| clock slew, typical corner | 150 ps | 135.2 ps | 135.3 ps |
+| port-register skew, `clk_core` | 0.5 ns | 0.455 ns | 0.455 ns |
+| IR drop, worst rail | 1% (block's share of 3%) | 0.107%, fed at the top's straps | 0.107% |
+| DRC (main decks), LVS, antennas, routing | no violation | none | none |
+| equivalence with the RTL | proved | proved | proved |
+| cells added or moved by the ECO | 300 | - | 0 (110 of 920 spares used) |
+| masks changed by the ECO | planned: Metal1, Via1, Metal2, Via2, Metal3 | - | Metal1, Via1, Metal2, Via2, Metal3 |
+| testbench; coverage; mutants | every run; 90%; 85% and 70% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 95% | 16 of 16, 24 gate-level runs; 100% lines, 99.1% branches; 93.3% and 95% |
+| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | 2,600 cycles |
+| cell area; utilization (sign-off's, core box) | 52% at placement | 1.114 mm2 with 0.019 mm2 of spares; 48.7% | 1.114 mm2; 48.7% |
 
 The DRC leaves out the kit's extra rules, as sign-off does at a release for a
 design of over 10,000 cells, and density is not checked because the layout
 has no fill. What sign-off leaves out is listed in Navsari-RDP integration,
 section Sign-off status.
 
-The release 1.2 rebuild did not repeat its record run exactly. The router
-repeats itself at eight threads, and the difference came from the placement
-stage, which numbered eight port buffers in a run-dependent order. The step
-now sorts by name (run record
+The release 1.2 rebuild did not repeat its record run exactly, because the
+placement stage numbered eight port buffers in a run-dependent order. The
+step now sorts by name, and the release 1.3 rebuild repeated its record runs
+byte for byte at eight threads (run record
 [Repeatability of the release 1.2 rebuild](runs/rebuild.rst)).
 
 ## Building
