@@ -41,7 +41,7 @@ beside the folder of the locked limits, and a later commit records them.
      - SIGNOFF PASS, ``rdp`` 31 and ``rdp_eco`` 32 passed
    * - 1.3
      - d268757
-     - RECORDCOMMIT
+     - 9f1f187
      - r13d, r13e28 (the release build equals them)
      - SIGNOFF PASS, ``rdp`` 31 and ``rdp_eco`` 32 passed
 
