@@ -22,7 +22,7 @@ synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: FORCE
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@test -f $@ || rm -f $(BUILD)/1_synth.hash
-	@$(STAGE) $(BUILD)/1_synth.hash $(RTL) flow/synth.tcl flow/kept_dff.v -- \
+	@$(STAGE) $(BUILD)/1_synth.hash $(RTL) flow/synth.tcl flow/kept_dff.v constraints/rdp_func.sdc -- \
 	  env TOP=rdp OUT_DIR=$(BUILD) RTL_FILES="$(RTL)" \
 	  sh -c 'yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl'
 

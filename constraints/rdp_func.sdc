@@ -1,5 +1,11 @@
 # clocks
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
+# The core period is the 132 MHz grade's. The 120 MHz grade's hand-off set is written
+# from this file with RDP_CORE_PERIOD at 8.333, and every bound below follows it.
+set core_period 7.575
+if {[info exists ::env(RDP_CORE_PERIOD)]} {
+  set core_period $::env(RDP_CORE_PERIOD)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -60,16 +66,16 @@ set_input_delay {*}$core 0.0 [get_ports rst_core_n]
 set_input_delay {*}$ring 0.0 [get_ports rst_ring_n]
 # The reset pins are asynchronous and reach only the reset synchronisers here, so they are
 # bounded to one core period instead of timed against their clocks.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_ring_n}]
 # Removal is covered by the two-flop release of each synchroniser, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # ring and core crossings
 # Settings and status cross through a request and acknowledge handshake whose synchronisers
 # add at least two destination cycles, so the held data needs only a bound of one core period.
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Same handshake in the other direction.
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # The synchronisers resolve the crossings, so the unrelated clocks have no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Same in the other direction.

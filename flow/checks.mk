@@ -4,7 +4,7 @@
 PLACED_DB ?= $(BUILD)/3_place.odb
 PLACED_STAGE := $(if $(filter command line,$(origin PLACED_DB)),,place)
 
-.PHONY: check-floorplan check-scan check-x checks hold-cells feed-points
+.PHONY: check-floorplan check-scan check-x checks hold-cells feed-points path-classes rtl-equiv
 
 check-floorplan: $(PLACED_STAGE)
 	PLACED_DB=$(PLACED_DB) openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
@@ -26,3 +26,23 @@ hold-cells:
 # straps cross the block's TopMetal1 straps (Navsari-RDP integration, section Supply)
 feed-points:
 	ROUTED_DB=$(ROUTED_DB) FEED_TOML=signoff/feed.toml openroad -no_init -no_splash -exit -threads 1 scripts/feed_points.tcl
+
+# setup paths by class at the slow corner, for the speed grade's run record
+# CLASS_STAGE names the database: placement is timed on its estimate with ideal clocks,
+# the tree on its estimate, the final database on the slow corner of its views.
+CLASS_STAGE ?= 3_place
+CLASS_SPEF := $(if $(filter 6_final,$(CLASS_STAGE)),$(BUILD)/views/rdp_slow.spef,)
+CLASS_TREE := $(if $(filter 3_place,$(CLASS_STAGE)),0,1)
+path-classes:
+	CLASS_DB=$(BUILD)/$(CLASS_STAGE).odb CLASS_SPEF=$(CLASS_SPEF) CLASS_TREE=$(CLASS_TREE) \
+	  CLASS_REPORT=$(BUILD)/reports/classes_$(CLASS_STAGE).txt \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/path_classes.tcl
+
+# equivalence of the RTL with an earlier release's, by register correspondence
+RTL_BASE ?= d268757
+rtl-equiv:
+	rm -rf build/rtl_equiv
+	for file in $(RTL); do \
+	  mkdir -p build/rtl_equiv/$$(dirname $$file) && git show $(RTL_BASE):$$file > build/rtl_equiv/$$file || exit 1; \
+	done
+	GOLD_DIR=build/rtl_equiv yosys -q -l build/rtl_equiv/equiv.log -c scripts/rtl_equiv.tcl

@@ -24,6 +24,16 @@ hierarchy -check -top $top
 yosys proc
 yosys memory_map
 
+# register copies
+# The sorters' broadcast and window registers, the pipeline stall and the bank groups'
+# write words have one copy for each region that they drive. The copies have equal
+# inputs, and the merge of equal cells would take each set back to one register that
+# drives the whole die, so they are kept, and synthesis stops below if fewer reach the
+# netlist than the RTL holds: 2 sorters x 6 groups x 27 bits, 6 window copies x 42 bits,
+# 4 stall copies and 2 write words x 64 bits.
+set register_copies 708
+setattr -set keep 1 w:u_sorter_*_copy w:u_sweep.*_copy %u w:u_target.*_copy %u w:u_map_input.*_copy %u w:u_writer.*_copy %u %ci1:+\$dff,\$adff,\$aldff\[Q\] t:\$*dff* %i
+
 # bank address outputs
 # The later revision patches the bank and neighbour selection on the routed database,
 # so these nets must survive as nets instead of being merged into the SRAM input logic.
@@ -69,13 +79,22 @@ foreach cell $dont_use {
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 
+# core period from the functional constraints, in ps for the mapper
+set sdc [open [file join [file dirname [info script]] .. constraints rdp_func.sdc]]
+set sdc_text [read $sdc]
+close $sdc
+if {![regexp -line {^set core_period ([0-9.]+)$} $sdc_text -> core_period]} {
+  error "no core period in constraints/rdp_func.sdc"
+}
+set abc_delay [expr {round($core_period * 1000)}]
+
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
 
 # the area recipe (strash, dch, map) gives faster logic on this kit than the speed recipe
-abc -liberty $cell_lib {*}$dont_use_args -constr $out_dir/abc.constr -D 8333 \
+abc -liberty $cell_lib {*}$dont_use_args -constr $out_dir/abc.constr -D $abc_delay \
   -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 
 # netlist clean-up
@@ -85,6 +104,7 @@ opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 check -assert
+select -assert-count $register_copies a:keep t:sg13g2_df* %i
 set stat_args [list -liberty $cell_lib]
 foreach lib $macro_libs {
   lappend stat_args -liberty $lib

@@ -16,11 +16,11 @@ module key_sorter
   output logic [KEY_W-1:0]   rd_key,
   output logic [IDX_W-1:0]   rd_idx,
   output logic [4:0]         rd_dbin,
-  input  logic [15:0]        win_lo,
-  input  logic [15:0]        win_hi,
-  input  logic [4:0]         win_dbin,
-  input  logic               win_half,
-  input  logic [3:0]         win_tol_d,
+  input  logic [SORT_GROUPS-1:0][15:0] win_lo,
+  input  logic [SORT_GROUPS-1:0][15:0] win_hi,
+  input  logic [SORT_GROUPS-1:0][4:0]  win_dbin,
+  input  logic [SORT_GROUPS-1:0]       win_half,
+  input  logic [SORT_GROUPS-1:0][3:0]  win_tol_d,
   output logic [ENTRIES-1:0] match,
   output logic               busy
 );
@@ -30,26 +30,54 @@ module key_sorter
   logic [IDX_W-1:0]   entry_idx [ENTRIES];
   logic [4:0]         entry_dbin [ENTRIES];
 
-  // broadcast register
-  logic               new_valid;
-  logic [KEY_W-1:0]   new_key;
-  logic [IDX_W-1:0]   new_idx;
-  logic [4:0]         new_dbin;
+  // broadcast registers, one copy for each group of entries
+  // Each copy drives the compares and selects of its own eight entries, so the insert
+  // loop starts at a register beside them. Synthesis keeps the copies (flow/synth.tcl).
+  localparam int GROUPS = (ENTRIES + SORT_GROUP - 1) / SORT_GROUP;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      new_valid <= 1'b0;
-    end else begin
-      new_valid <= ins_valid & ~clear;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic             valid_copy;
+    logic [KEY_W-1:0] key_copy;
+    logic [IDX_W-1:0] idx_copy;
+    logic [4:0]       dbin_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_copy <= 1'b0;
+      end else begin
+        valid_copy <= ins_valid & ~clear;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      key_copy <= ins_key;
+      idx_copy <= ins_idx;
+      dbin_copy <= ins_dbin;
+    end
+
+    // shared key comparator
+    // The insertion compare (key > new key) also serves the low window edge
+    // (key >= lo), so match is only valid while no insert is in flight.
+    logic signed [15:0] bound;
+
+    assign bound = valid_copy ? 16'(signed'(key_copy)) : signed'(win_lo[g]);
+
+    // doppler window edges
+    // With low = dA - tolD and high = dA + tolD taken modulo 32, a regular pass
+    // needs dbin in [low, high] and a half pass needs dbin >= low after a borrow
+    // or dbin <= high after a carry, so every entry uses the same two compares.
+    logic [4:0] low_edge;
+    logic [4:0] high_edge;
+    logic       low_wrapped;
+    logic       high_wrapped;
+
+    assign {low_wrapped, low_edge} = {1'b0, win_dbin[g]} - {2'b0, win_tol_d[g]};
+    assign {high_wrapped, high_edge} = {1'b0, win_dbin[g]} + {2'b0, win_tol_d[g]};
   end
 
-  always_ff @(posedge clk) begin
-    new_key <= ins_key;
-    new_idx <= ins_idx;
-    new_dbin <= ins_dbin;
-  end
+  logic new_valid;
 
+  assign new_valid = g_group[0].valid_copy;
   assign busy = new_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,29 +90,12 @@ module key_sorter
     end
   end
 
-  // shared key comparator
-  // The insertion compare (key > new key) also serves the low window edge
-  // (key >= lo), so match is only valid while no insert is in flight.
-  logic signed [15:0] bound;
-
-  assign bound = new_valid ? 16'(signed'(new_key)) : signed'(win_lo);
-
-  // doppler window edges
-  // With low = dA - tolD and high = dA + tolD taken modulo 32, a regular pass
-  // needs dbin in [low, high] and a half pass needs dbin >= low after a borrow
-  // or dbin <= high after a carry, so every entry uses the same two compares.
-  logic [4:0] low_edge;
-  logic [4:0] high_edge;
-  logic       low_wrapped;
-  logic       high_wrapped;
-
-  assign {low_wrapped, low_edge} = {1'b0, win_dbin} - {2'b0, win_tol_d};
-  assign {high_wrapped, high_edge} = {1'b0, win_dbin} + {2'b0, win_tol_d};
-
   // entry compares
   logic [ENTRIES-1:0] larger;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
+    localparam int G = i / SORT_GROUP;
+
     logic signed [15:0] key_wide;
     logic               above;
     logic               below_hi;
@@ -93,11 +104,11 @@ module key_sorter
     logic               dop_ok;
 
     assign key_wide = 16'(signed'(entry_key[i]));
-    assign above = signed'({key_wide, ~new_valid}) > signed'({bound, 1'b0});
-    assign below_hi = key_wide <= signed'(win_hi);
-    assign dop_above = entry_dbin[i] >= low_edge;
-    assign dop_below = entry_dbin[i] <= high_edge;
-    assign dop_ok = win_half ? ((low_wrapped & dop_above) | (high_wrapped & dop_below)) : ((low_wrapped | dop_above) & (high_wrapped | dop_below));
+    assign above = signed'({key_wide, ~g_group[G].valid_copy}) > signed'({g_group[G].bound, 1'b0});
+    assign below_hi = key_wide <= signed'(win_hi[G]);
+    assign dop_above = entry_dbin[i] >= g_group[G].low_edge;
+    assign dop_below = entry_dbin[i] <= g_group[G].high_edge;
+    assign dop_ok = win_half[G] ? ((g_group[G].low_wrapped & dop_above) | (g_group[G].high_wrapped & dop_below)) : ((g_group[G].low_wrapped | dop_above) & (g_group[G].high_wrapped | dop_below));
     assign larger[i] = ~entry_valid[i] | above;
     assign match[i] = entry_valid[i] & above & below_hi & dop_ok;
   end
@@ -106,6 +117,8 @@ module key_sorter
   // Entry i takes its lower neighbour when that one moves up, otherwise the
   // new key if it is the first larger entry. Only those entries are clocked.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    localparam int G = i / SORT_GROUP;
+
     logic             load;
     logic             gated_clk;
     logic [KEY_W-1:0] next_key;
@@ -117,18 +130,18 @@ module key_sorter
     logic [4:0]       dbin_q;
 
     if (i == 0) begin : g_first
-      assign load = clear | (new_valid & larger[0]);
-      assign next_key = new_key;
-      assign next_idx = new_idx;
-      assign next_dbin = new_dbin;
+      assign load = clear | (g_group[G].valid_copy & larger[0]);
+      assign next_key = g_group[G].key_copy;
+      assign next_idx = g_group[G].idx_copy;
+      assign next_dbin = g_group[G].dbin_copy;
     end else begin : g_other
       logic shift;
 
       assign shift = larger[i-1];
-      assign load = clear | (new_valid & (shift ? entry_valid[i-1] : larger[i]));
-      assign next_key = shift ? entry_key[i-1] : new_key;
-      assign next_idx = shift ? entry_idx[i-1] : new_idx;
-      assign next_dbin = shift ? entry_dbin[i-1] : new_dbin;
+      assign load = clear | (g_group[G].valid_copy & (shift ? entry_valid[i-1] : larger[i]));
+      assign next_key = shift ? entry_key[i-1] : g_group[G].key_copy;
+      assign next_idx = shift ? entry_idx[i-1] : g_group[G].idx_copy;
+      assign next_dbin = shift ? entry_dbin[i-1] : g_group[G].dbin_copy;
     end
 
     clock_gate u_gate (

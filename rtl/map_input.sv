@@ -19,6 +19,7 @@ module map_input
 
   output logic              cell_valid,
   output logic [31:0]       cell_data,
+  output logic [1:0][31:0]  cell_copies,
   output logic [CELL_W-1:0] cell_index,
   output logic              cell_start,
   output logic              cell_end,
@@ -263,6 +264,24 @@ module map_input
         cell_index <= (state == START) ? '0 : position;
       end
     end
+  end
+
+  // cell copies for the upper half of each bank group's write word
+  // The cell register fed both groups' data pins, the even cell register and the
+  // detector, and the SRAMs' hold delays then sat on the wire to all of them. Each group
+  // writes from a copy of its own instead. Synthesis keeps the copies (flow/synth.tcl).
+  for (genvar g = 0; g < 2; g++) begin : g_cell
+    logic [31:0] data_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_copy <= '0;
+      end else begin
+        data_copy <= source_data;
+      end
+    end
+
+    assign cell_copies[g] = data_copy;
   end
 
   assign cell_start = cell_index == '0;

@@ -15,11 +15,11 @@ module pair_sweep
   input  logic [IDX_W-1:0]   a_idx,
   input  logic [4:0]         a_dbin,
   input  logic [IDX_W-1:0]   a_count,
-  output logic [15:0]        win_lo,
-  output logic [15:0]        win_hi,
-  output logic [4:0]         win_dbin,
-  output logic               win_half,
-  output logic [3:0]         win_tol_d,
+  output logic [SORT_GROUPS-1:0][15:0] win_lo,
+  output logic [SORT_GROUPS-1:0][15:0] win_hi,
+  output logic [SORT_GROUPS-1:0][4:0]  win_dbin,
+  output logic [SORT_GROUPS-1:0]       win_half,
+  output logic [SORT_GROUPS-1:0][3:0]  win_tol_d,
   input  logic [ENTRIES-1:0] match,
   output logic [ENTRIES-1:0] b_select,
   input  logic [IDX_W-1:0]   b_idx,
@@ -341,11 +341,6 @@ module pair_sweep
       read_lo_adjust <= '0;
       read_hi_adjust <= '0;
       read_dbin <= '0;
-      win_lo <= '0;
-      win_hi <= '0;
-      win_dbin <= '0;
-      win_half <= 1'b0;
-      win_tol_d <= '0;
     end else begin
       if (fetch_valid) begin
         read_pass <= fetch_pass;
@@ -354,12 +349,47 @@ module pair_sweep
         read_hi_adjust <= hi_adjust;
         read_dbin <= a_dbin;
       end
-      win_lo <= read_key_wide + read_lo_adjust;
-      win_hi <= read_key_wide + read_hi_adjust;
-      win_dbin <= read_dbin;
-      win_half <= read_pass > 3'd2;
-      win_tol_d <= dop_tol;
     end
+  end
+
+  // window registers, one copy for each group of sorter B's entries
+  // The window reaches every entry's compare in the cycle after it is registered, so each
+  // group of eight entries gets its own copy beside it. Synthesis keeps the copies
+  // (flow/synth.tcl).
+  logic signed [15:0] next_lo;
+  logic signed [15:0] next_hi;
+
+  assign next_lo = read_key_wide + read_lo_adjust;
+  assign next_hi = read_key_wide + read_hi_adjust;
+
+  for (genvar g = 0; g < SORT_GROUPS; g++) begin : g_window
+    logic [15:0] lo_copy;
+    logic [15:0] hi_copy;
+    logic [4:0]  dbin_copy;
+    logic        half_copy;
+    logic [3:0]  tol_copy;
+
+    always_ff @(posedge shift_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        lo_copy <= '0;
+        hi_copy <= '0;
+        dbin_copy <= '0;
+        half_copy <= 1'b0;
+        tol_copy <= '0;
+      end else begin
+        lo_copy <= next_lo;
+        hi_copy <= next_hi;
+        dbin_copy <= read_dbin;
+        half_copy <= read_pass > 3'd2;
+        tol_copy <= dop_tol;
+      end
+    end
+
+    assign win_lo[g] = lo_copy;
+    assign win_hi[g] = hi_copy;
+    assign win_dbin[g] = dbin_copy;
+    assign win_half[g] = half_copy;
+    assign win_tol_d[g] = tol_copy;
   end
 
   always_ff @(posedge shift_clock) begin

@@ -122,6 +122,7 @@ module rdp
   logic              clear;
   logic              cell_valid;
   logic [31:0]       cell_data;
+  logic [1:0][31:0]  cell_copies;
   logic [CELL_W-1:0] cell_index;
   logic              cell_start;
   logic              cell_end;
@@ -153,6 +154,7 @@ module rdp
     .error         (frame_error),
     .cell_valid    (cell_valid),
     .cell_data     (cell_data),
+    .cell_copies   (cell_copies),
     .cell_index    (cell_index),
     .cell_start    (cell_start),
     .cell_end      (cell_end),
@@ -173,27 +175,28 @@ module rdp
   logic [3:0]                  write_a;
   logic [3:0]                  write_b;
   logic [BANK_ADDR_W-1:0]      write_addr;
-  logic [63:0]                 write_data;
+  logic [1:0][63:0]            write_data;
   logic [3:0]                  read_a;
   logic [3:0]                  read_b;
   logic [3:0][BANK_ADDR_W-1:0] addr_a;
   logic [3:0][BANK_ADDR_W-1:0] addr_b;
   logic [3:0][63:0]            data_a;
   logic [3:0][63:0]            data_b;
-  logic                        stall;
+  logic [STALL_COPIES-1:0]     stall;
 
   map_writer u_writer (
-    .clk       (clk_core),
-    .rst_n     (rst_core),
-    .scan_en   (scan_en),
-    .cell_valid(cell_valid),
-    .cell_data (cell_data),
-    .cell_index(cell_index),
-    .slope     (slope),
-    .write_a   (write_a),
-    .write_b   (write_b),
-    .write_addr(write_addr),
-    .write_data(write_data)
+    .clk        (clk_core),
+    .rst_n      (rst_core),
+    .scan_en    (scan_en),
+    .cell_valid (cell_valid),
+    .cell_data  (cell_data),
+    .cell_copies(cell_copies),
+    .cell_index (cell_index),
+    .slope      (slope),
+    .write_a    (write_a),
+    .write_b    (write_b),
+    .write_addr (write_addr),
+    .write_data (write_data)
   );
 
   bank_group u_group_a (
@@ -201,10 +204,10 @@ module rdp
     .rst_n     (rst_core),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
-    .stall     (stall),
+    .stall     (stall[STALL_GROUP_A]),
     .write_en  (write_a),
     .write_addr(write_addr),
-    .write_data(write_data),
+    .write_data(write_data[0]),
     .read_en   (read_a),
     .read_addr (addr_a),
     .read_data (data_a)
@@ -215,10 +218,10 @@ module rdp
     .rst_n     (rst_core),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
-    .stall     (stall),
+    .stall     (stall[STALL_GROUP_B]),
     .write_en  (write_b),
     .write_addr(write_addr),
-    .write_data(write_data),
+    .write_data(write_data[1]),
     .read_en   (read_b),
     .read_addr (addr_b),
     .read_data (data_b)
@@ -267,7 +270,7 @@ module rdp
     .write_en  (peak_valid & !slope),
     .write_addr(peak_index),
     .write_data(peak_record),
-    .read_en   (cand_valid & !stall),
+    .read_en   (cand_valid & !stall[STALL_SWEEP]),
     .read_addr (cand_a_idx),
     .read_data (list_a)
   );
@@ -278,7 +281,7 @@ module rdp
     .write_en  (peak_valid & slope),
     .write_addr(peak_index),
     .write_data(peak_record),
-    .read_en   (cand_valid & !stall),
+    .read_en   (cand_valid & !stall[STALL_SWEEP]),
     .read_addr (cand_b_idx),
     .read_data (list_b)
   );
@@ -315,11 +318,11 @@ module rdp
   logic [IDX_W-1:0] a_idx;
   logic [4:0]       a_dbin;
   logic [IDX_W-1:0] a_count;
-  logic [15:0]      win_lo;
-  logic [15:0]      win_hi;
-  logic [4:0]       win_dbin;
-  logic             win_half;
-  logic [3:0]       win_tol_d;
+  logic [SORT_GROUPS-1:0][15:0] win_lo;
+  logic [SORT_GROUPS-1:0][15:0] win_hi;
+  logic [SORT_GROUPS-1:0][4:0]  win_dbin;
+  logic [SORT_GROUPS-1:0]       win_half;
+  logic [SORT_GROUPS-1:0][3:0]  win_tol_d;
   logic [PEAKS-1:0] match;
   logic [PEAKS-1:0] b_select;
   logic [IDX_W-1:0] b_idx;
@@ -343,7 +346,7 @@ module rdp
     .win_lo   ('0),
     .win_hi   ('0),
     .win_dbin ('0),
-    .win_half (1'b0),
+    .win_half ('0),
     .win_tol_d('0),
     .match    (),
     .busy     (sorter_a_busy)
@@ -398,7 +401,7 @@ module rdp
     .match        (match),
     .b_select     (b_select),
     .b_idx        (b_idx),
-    .stall        (stall),
+    .stall        (stall[STALL_SWEEP]),
     .cand_valid   (cand_valid),
     .cand_pass    (cand_pass),
     .cand_a_idx   (cand_a_idx),
@@ -418,7 +421,7 @@ module rdp
     .clk       (clk_core),
     .rst_n     (rst_core),
     .scan_en   (scan_en),
-    .stall     (stall),
+    .stall     (stall[STALL_SWEEP]),
     .cand_valid(cand_valid),
     .cand_pass (cand_pass),
     .list_a    (list_a),
@@ -451,7 +454,7 @@ module rdp
     .clk           (clk_core),
     .rst_n         (rst_core),
     .scan_en       (scan_en),
-    .stall         (stall),
+    .stall         (stall[STALL_GROUP_A]),
     .in_valid      (address_valid),
     .in_pass       (address_pass),
     .in_select     (select_a),
@@ -471,7 +474,7 @@ module rdp
     .clk           (clk_core),
     .rst_n         (rst_core),
     .scan_en       (scan_en),
-    .stall         (stall),
+    .stall         (stall[STALL_GROUP_B]),
     .in_valid      (address_valid),
     .in_pass       (3'd0),
     .in_select     (select_b),
@@ -502,7 +505,7 @@ module rdp
     .clk           (clk_core),
     .rst_n         (rst_core),
     .scan_en       (scan_en),
-    .stall         (stall),
+    .stall         (stall[STALL_GROUP_A]),
     .in_valid      (select_valid),
     .cell_data     (cell_a),
     .neighbour_data(neighbour_a),
@@ -520,7 +523,7 @@ module rdp
     .clk           (clk_core),
     .rst_n         (rst_core),
     .scan_en       (scan_en),
-    .stall         (stall),
+    .stall         (stall[STALL_GROUP_B]),
     .in_valid      (select_valid),
     .cell_data     (cell_b),
     .neighbour_data(neighbour_b),
@@ -539,7 +542,7 @@ module rdp
     .clk           (clk_core),
     .rst_n         (rst_core),
     .scan_en       (scan_en),
-    .stall         (stall),
+    .stall         (stall[STALL_TARGET]),
     .in_valid      (phase_valid),
     .phase_a       (phase_a),
     .phase_b       (phase_b),
@@ -564,7 +567,7 @@ module rdp
     .sweep_done    (sweep_done),
     .rec_valid     (rec_valid),
     .record        (record),
-    .stall         (stall),
+    .stall_copies  (stall),
     .peaks_a       (peaks_a),
     .peaks_b       (peaks_b),
     .cand_count    (cand_count),

@@ -7,6 +7,10 @@ package rdp_pkg;
   localparam int MAG_W = 16;
   localparam int PASSES = 5;
 
+  // sorter entries served by one copy of the broadcast and window registers
+  localparam int SORT_GROUP = 8;
+  localparam int SORT_GROUPS = (PEAKS + SORT_GROUP - 1) / SORT_GROUP;
+
   // candidate budget per frame, with a reserve for every later visit
   localparam int CAND_BUDGET = 52 * PEAKS;
   localparam int CAND_RESERVE = 8;
@@ -20,6 +24,13 @@ package rdp_pkg;
 
   // target record FIFO
   localparam int FIFO_DEPTH = 8;
+
+  // copies of the pipeline stall, by the region that each one stops
+  localparam int STALL_COPIES = 4;
+  localparam int STALL_TARGET = 0;
+  localparam int STALL_GROUP_A = 1;
+  localparam int STALL_GROUP_B = 2;
+  localparam int STALL_SWEEP = 3;
 
   // settings reset values
   localparam logic [15:0] THRESHOLD_RESET = 16'd2048;

@@ -11,7 +11,7 @@ module target_output
   input  logic        sweep_done,
   input  logic        rec_valid,
   input  logic [63:0] record,
-  output logic        stall,
+  output logic [STALL_COPIES-1:0] stall_copies,
 
   input  logic [6:0]  peaks_a,
   input  logic [6:0]  peaks_b,
@@ -30,6 +30,8 @@ module target_output
 
   localparam int PTR_W = $clog2(FIFO_DEPTH);
   localparam int FLIGHT_W = 5;
+
+  logic stall;
 
   // candidates between the sweep output and the phase units
   logic [FLIGHT_W-1:0] in_flight;
@@ -128,14 +130,33 @@ module target_output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
-      stall <= 1'b0;
-    end else begin
-      if (push) begin
-        write_ptr <= write_ptr + PTR_W'(1);
-      end
-      stall <= (count + (PTR_W+1)'(push)) >= (PTR_W+1)'(FIFO_DEPTH);
+    end else if (push) begin
+      write_ptr <= write_ptr + PTR_W'(1);
     end
   end
+
+  // One copy of the stall register drives each region of the pipeline, because a single
+  // register reached every stage enable and SRAM enable on the die through a millimetre
+  // of buffers. Synthesis keeps the copies (flow/synth.tcl).
+  logic full_next;
+
+  assign full_next = (count + (PTR_W+1)'(push)) >= (PTR_W+1)'(FIFO_DEPTH);
+
+  for (genvar c = 0; c < STALL_COPIES; c++) begin : g_stall
+    logic stall_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stall_copy <= 1'b0;
+      end else begin
+        stall_copy <= full_next;
+      end
+    end
+
+    assign stall_copies[c] = stall_copy;
+  end
+
+  assign stall = g_stall[0].stall_copy;
 
   // output register, loaded straight from tgt_ready
   logic output_clock;

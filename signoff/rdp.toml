@@ -160,6 +160,12 @@ says = "FAIL chain 3"
 needs = ["build/rdp/3_place.odb"]
 
 [[fault]]
+name = "sorter_copy_differs"
+patch = "tests/faults/sorter_copy.patch"
+command = "make rtl-equiv"
+says = "unproven $equiv cells"
+
+[[fault]]
 name = "unreset_fifo_count"
 patch = "tests/faults/xcheck_count_reset.patch"
 command = "make check-x"
