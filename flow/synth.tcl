@@ -25,13 +25,13 @@ yosys proc
 yosys memory_map
 
 # register copies
-# The sorters' broadcast and window registers, the pipeline stall and the bank groups'
-# write words have one copy for each region that they drive. The copies have equal
+# The sorters' broadcast and window registers, the pipeline stall, the sweep start and
+# the bank groups' write words have one copy for each region that they drive. The copies have equal
 # inputs, and the merge of equal cells would take each set back to one register that
 # drives the whole die, so they are kept, and synthesis stops below if fewer reach the
 # netlist than the RTL holds: 2 sorters x 6 groups x 27 bits, 6 window copies x 42 bits,
-# 4 stall copies and 2 write words x 64 bits.
-set register_copies 708
+# 4 stall copies, 4 start copies and 2 write words x 64 bits.
+set register_copies 712
 setattr -set keep 1 w:u_sorter_*_copy w:u_sweep.*_copy %u w:u_target.*_copy %u w:u_map_input.*_copy %u w:u_writer.*_copy %u %ci1:+\$dff,\$adff,\$aldff\[Q\] t:\$*dff* %i
 
 # bank address outputs

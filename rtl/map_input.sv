@@ -30,7 +30,7 @@ module map_input
   input  logic              sorter_busy,
   input  logic [6:0]        peak_count,
   input  logic [7:0]        overflow_count,
-  output logic              sweep_start,
+  output logic [3:0]        sweep_start,
   input  logic              eof_accepted,
 
   output logic [6:0]        peaks_a,
@@ -201,7 +201,6 @@ module map_input
       hold_valid <= 1'b0;
       clear <= 1'b0;
       error <= 1'b0;
-      sweep_start <= 1'b0;
     end else begin
       state <= state_next;
       open <= loaded & enable;
@@ -209,8 +208,27 @@ module map_input
       hold_valid <= hold_next;
       clear <= state_next == START;
       error <= fault;
-      sweep_start <= (state == FLUSH2) & (state_next == PAIR);
     end
+  end
+
+  // sweep start, one copy for each group of sweep registers that it initialises
+  // Synthesis keeps the copies (flow/synth.tcl).
+  logic pair_next;
+
+  assign pair_next = (state == FLUSH2) & (state_next == PAIR);
+
+  for (genvar c = 0; c < 4; c++) begin : g_start
+    logic start_copy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_copy <= 1'b0;
+      end else begin
+        start_copy <= pair_next;
+      end
+    end
+
+    assign sweep_start[c] = start_copy;
   end
 
   clock_gate u_hold_gate (

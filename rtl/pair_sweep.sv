@@ -6,7 +6,7 @@ module pair_sweep
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic               start,
+  input  logic [3:0]         start,
   input  logic [13:0]        fold,
   input  logic [9:0]         key_tol,
   input  logic [3:0]         dop_tol,
@@ -84,6 +84,14 @@ module pair_sweep
   logic [ALLOW_W-1:0] allowance;
   logic [DROP_W-1:0]  drop_amount;
   logic [ENTRIES-1:0] dropped;
+
+  // start copies: control and clock gates, visit stages, budget, counts
+  logic start_control;
+  logic start_visit;
+  logic start_budget;
+  logic start_count;
+
+  assign {start_count, start_budget, start_visit, start_control} = start;
 
   assign step = running & ~stall;
   assign shift = step & last_cycle;
@@ -222,7 +230,7 @@ module pair_sweep
       flushing <= 1'b0;
       done <= 1'b0;
     end else begin
-      running <= start | (running & ~finishing);
+      running <= start_control | (running & ~finishing);
       draining <= finishing | (draining & stall);
       flushing <= (draining & ~stall) | (flushing & stall);
       done <= flushing & ~stall;
@@ -243,7 +251,7 @@ module pair_sweep
 
   clock_gate u_visit_gate (
     .clk      (clk),
-    .enable   (start | step),
+    .enable   (start_control | step),
     .scan_en  (scan_en),
     .gated_clk(visit_clock)
   );
@@ -264,7 +272,7 @@ module pair_sweep
 
   clock_gate u_count_gate (
     .clk      (clk),
-    .enable   (start | active),
+    .enable   (start_control | active),
     .scan_en  (scan_en),
     .gated_clk(count_clock)
   );
@@ -275,7 +283,7 @@ module pair_sweep
   always_ff @(posedge visit_clock or negedge rst_n) begin
     if (!rst_n) begin
       last_cycle <= 1'b1;
-    end else if (start) begin
+    end else if (start_control) begin
       last_cycle <= 1'b1;
     end else begin
       if (last_cycle) begin
@@ -299,7 +307,7 @@ module pair_sweep
       queued <= '0;
       cur_valid <= 1'b0;
       pending <= '0;
-    end else if (start) begin
+    end else if (start_visit) begin
       fetch_valid <= a_count != '0;
       fetch_pass <= '0;
       a_index <= '0;
@@ -414,7 +422,7 @@ module pair_sweep
   always_ff @(posedge visit_clock or negedge rst_n) begin
     if (!rst_n) begin
       allowance <= '0;
-    end else if (start) begin
+    end else if (start_budget) begin
       allowance <= ALLOW_W'(CAND_BUDGET + CAND_RESERVE) - ALLOW_W'(PASSES * CAND_RESERVE) * ALLOW_W'(a_count);
     end else begin
       if (last_cycle) begin
@@ -462,7 +470,7 @@ module pair_sweep
       drop_amount <= '0;
       cand_count <= '0;
       dropped_count <= '0;
-    end else if (start) begin
+    end else if (start_count) begin
       dropped <= '0;
       drop_amount <= '0;
       cand_count <= '0;

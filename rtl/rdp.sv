@@ -133,7 +133,7 @@ module rdp
   logic              sorter_b_busy;
   logic [6:0]        peak_count;
   logic [7:0]        overflow_count;
-  logic              sweep_start;
+  logic [3:0]        sweep_start;
   logic [6:0]        peaks_a;
   logic [6:0]        peaks_b;
   logic [7:0]        overflow_total;

@@ -46,6 +46,7 @@ set copies {
   u_sweep g_window 6 {lo_copy win_lo hi_copy win_hi dbin_copy win_dbin half_copy win_half tol_copy win_tol_d}
   u_target g_stall 4 {stall_copy stall}
   u_map_input g_cell 2 {data_copy cell_data}
+  u_map_input g_start 4 {start_copy sweep_start}
   u_writer g_even 2 {data_copy even_data}
 }
 set pairs 0

@@ -90,7 +90,7 @@ module list_read_check
   always_ff @(posedge clk_core) assert (data_design == data_stuck);
 `else
   always_ff @(posedge clk_core) begin
-    if (dut.u_bank_address.list_valid & !dut.stall) assert (data_design == data_stuck);
+    if (dut.u_bank_address.list_valid & !dut.stall[rdp_pkg::STALL_SWEEP]) assert (data_design == data_stuck);
   end
 `endif
 `endif
