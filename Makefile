@@ -144,6 +144,7 @@ include flow/eco.mk
 include flow/views.mk
 include flow/power_estimate.mk
 include flow/gating.mk
+include flow/bench.mk
 
 # placement picture coloured by unit, and the routed one with the grid straps
 UNITS_STAGE ?= 3_place

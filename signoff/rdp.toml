@@ -172,6 +172,12 @@ command = "make check-x"
 says = "FAIL tgt_valid is x"
 
 [[fault]]
+name = "crossing_test_missing"
+patch = "tests/faults/bench_no_reset_sweep.patch"
+command = "make bench-120"
+says = "bench_grade: FAIL design.json has 4 of the 5 crossing tests"
+
+[[fault]]
 name = "model_slow_parasitics"
 build = "sh tests/faults/model_slow_parasitics.sh"
 command = "make check-models MODEL_DIR=build/rdp/views"

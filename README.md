@@ -79,6 +79,7 @@ make signoff THREADS=8             # both revisions, both sign-off runs, own che
 make signoff THREADS=8 SIGNOFF_FLAGS=--release  # the same with the release bars
 make checks eco-checks             # floorplan, scan, four-state, gate activity, ECO leaf and chain, macros, models
 make check-gating                  # clock gate pulses on the workload against tests/gating/pulses.csv
+make bench-120                     # the bench's clock-crossing tests at the 120 MHz grade (8.333 ns)
 make handoff eco-handoff           # each revision's hand-off set with its manifest
 make power-estimate POWER_STAGE=4_cts  # own workload power estimate of a stage, typical corner
 make power-report                  # power and clock network tables from a sign-off run
@@ -102,6 +103,15 @@ The activity check (`make check-gating`) binds a pulse counter into every
 recorded count or below half of it. This catches an enable stuck at 1, which
 costs power and changes no port. After a deliberate change of gating or of the
 workload, `make gating-table` writes the table again.
+
+Sign-off runs the bench at the core period of `design.json` (7.575 ns). The
+same implementation also serves the 120 MHz grade, and the ratio of the core
+clock to the asynchronous ring clock moves the phases at which the crossings
+are hit. `make bench-120` therefore builds the bench with Verilator in
+`build/rdp/bench_120` and runs the `ring`, `reset_core`, `reset_ring`,
+`reset_both` and `reset_sweep` entries of `design.json` at 8.333 ns, one at a
+time. A run passes only with exit status 0, a single `BENCH PASS` line and a
+header line that shows the period. The target is not part of `make ci`.
 
 ## Documents
 
