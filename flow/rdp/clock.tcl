@@ -8,12 +8,8 @@ read_constraints
 # farther apart than $gate_span um: clones of 200 um groups (293 of them on 146 gates)
 # cost 4.8 mW of clock power on the default activity and 0.9 ns of setup after the
 # tree, against none (scratch trees on one placement of the 1.1 RTL).
-# Each gate also drives at most $gate_sinks registers, with no buffer behind it. With a
-# buffered subtree behind it, a gate's clock arrived 0.56 ns ahead of its registers', and
-# the enables of the sorter entries and detector columns, which met the period at
-# placement, missed it by 0.2 ns after the tree (run record Speed grade, run g1).
 source $flow_dir/rdp/clock_gates.tcl
-place_clock_gates $gate_span $gate_sinks $build_dir/reports/clock_gates.rpt u_bank_address.u_gate.u_cell
+place_clock_gates $gate_span $build_dir/reports/clock_gates.rpt u_bank_address.u_gate.u_cell
 
 # roots in the middle of the clocked area
 # Root and branch cells must be ones that the tree builder does not use, or it takes

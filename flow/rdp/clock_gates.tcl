@@ -75,19 +75,6 @@ proc merge_groups {groups span} {
   }
 }
 
-# groups over the sink limit are halved along their longer side until each fits
-proc limit_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  lassign [sink_box $sinks] x0 y0 x1 y1
-  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
-  set sinks [lsort -integer -index $axis $sinks]
-  set cut [expr {[llength $sinks] / 2}]
-  return [concat [limit_sinks [lrange $sinks 0 $cut-1] $limit] \
-    [limit_sinks [lrange $sinks $cut end] $limit]]
-}
-
 # largest group first, equal ones from the southwest
 proc compare_groups {a b} {
   set order [expr {[llength $b] - [llength $a]}]
@@ -121,7 +108,7 @@ proc move_gate {inst sinks} {
 }
 
 # Leaves of $fixed_gates keep one gate, because a later step finds them by name.
-proc place_clock_gates {span sink_limit report_file {fixed_gates {}}} {
+proc place_clock_gates {span report_file {fixed_gates {}}} {
   set block [ord::get_db_block]
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   set limit [expr {round($span * $unit)}]
@@ -175,10 +162,7 @@ proc place_clock_gates {span sink_limit report_file {fixed_gates {}}} {
     if {$name in $fixed_gates} {
       set groups [list $sinks]
     } else {
-      set groups {}
-      foreach group [merge_groups [split_sinks $sinks $limit] $limit] {
-        lappend groups {*}[limit_sinks $group $sink_limit]
-      }
+      set groups [merge_groups [split_sinks $sinks $limit] $limit]
     }
     set groups [lsort -command compare_groups $groups]
     lassign [move_gate $gate [lindex $groups 0]] x y

@@ -39,8 +39,6 @@ set clock_fanout_limit 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set gate_span 4000
-# registers on one clock gate, as many as a leaf buffer drives
-set gate_sinks 8
 # largest group of free registers on one branch buffer, in um
 set branch_span 300
 # slew at a leaf driver's output, slow corner, about 120 ps at the typical one
