@@ -45,4 +45,4 @@ rtl-equiv:
 	for file in $(RTL); do \
 	  mkdir -p build/rtl_equiv/$$(dirname $$file) && git show $(RTL_BASE):$$file > build/rtl_equiv/$$file || exit 1; \
 	done
-	GOLD_DIR=build/rtl_equiv yosys -q -l build/rtl_equiv/equiv.log -c scripts/rtl_equiv.tcl
+	GOLD_DIR=build/rtl_equiv EQUIV_WORK=build/rtl_equiv yosys -q -l build/rtl_equiv/equiv.log -c scripts/rtl_equiv.tcl

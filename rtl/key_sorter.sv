@@ -73,6 +73,20 @@ module key_sorter
 
     assign {low_wrapped, low_edge} = {1'b0, win_dbin[g]} - {2'b0, win_tol_d[g]};
     assign {high_wrapped, high_edge} = {1'b0, win_dbin[g]} + {2'b0, win_tol_d[g]};
+
+    // group clock
+    // The group's entries are clocked in every insert and clear cycle, and each entry
+    // keeps its value unless it loads. The gate's enable is then a registered term, where
+    // an enable taken from the compares missed its setup at the gate, whose clock runs
+    // ahead of its registers' by the gated subtree.
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (clear | valid_copy),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
   end
 
   logic new_valid;
@@ -115,12 +129,11 @@ module key_sorter
 
   // entry update
   // Entry i takes its lower neighbour when that one moves up, otherwise the
-  // new key if it is the first larger entry. Only those entries are clocked.
+  // new key if it is the first larger entry.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     localparam int G = i / SORT_GROUP;
 
     logic             load;
-    logic             gated_clk;
     logic [KEY_W-1:0] next_key;
     logic [IDX_W-1:0] next_idx;
     logic [4:0]       next_dbin;
@@ -144,25 +157,20 @@ module key_sorter
       assign next_dbin = shift ? entry_dbin[i-1] : g_group[G].dbin_copy;
     end
 
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge g_group[G].gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
-      end else begin
+      end else if (load) begin
         valid_q <= ~clear;
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      key_q <= next_key;
-      idx_q <= next_idx;
-      dbin_q <= next_dbin;
+    always_ff @(posedge g_group[G].gated_clk) begin
+      if (load) begin
+        key_q <= next_key;
+        idx_q <= next_idx;
+        dbin_q <= next_dbin;
+      end
     end
 
     assign entry_valid[i] = valid_q;

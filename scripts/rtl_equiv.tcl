@@ -10,13 +10,16 @@ yosys -import
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set gold_dir $::env(GOLD_DIR)
+set work $::env(EQUIV_WORK)
 set json [open design.json]
 set files [regexp -all -inline {"rtl/[a-z_0-9]+\.sv"} [read $json]]
 close $json
 set files [lmap file $files {string trim $file \"}]
 
+# Every flop behind a clock gate becomes an enable flop on the gate's clock, with scan
+# shift off, so that designs that gate the same registers at different places compare.
 proc read_design {name paths} {
-  global platform
+  global platform work
   read_liberty -lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
     read_liberty -lib $platform/lib/${macro}_slow_1p08V_125C.lib
@@ -26,7 +29,15 @@ proc read_design {name paths} {
   yosys proc
   memory_map
   flatten
+  delete -port w:scan_en
+  connect -set scan_en 1'b0
   opt_clean
+  write_json $work/$name.json
+  exec python3 tests/formal/gated_flops.py $work/$name.json $work/${name}_enable.json rdp 2 >@ stdout
+  design -reset
+  read_json $work/${name}_enable.json
+  dffunmap
+  hierarchy -top rdp
   async2sync
   yosys rename rdp $name
   design -stash $name

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: gated_flops.py IN.json OUT.json TOP
+# usage: gated_flops.py IN.json OUT.json TOP [CLOCKS]
 
 import json
 import sys
@@ -16,6 +16,7 @@ def fail(message):
 
 def main():
     source, target, top = sys.argv[1:4]
+    expected = int(sys.argv[4]) if len(sys.argv) > 4 else 1
     design = json.load(open(source))
     module = design["modules"].get(top)
     if module is None:
@@ -74,8 +75,8 @@ def main():
             clock = source_clock
         clocks.add(clock)
 
-    if len(clocks) != 1:
-        fail(f"flops on {len(clocks)} clocks after the gates were removed")
+    if len(clocks) != expected:
+        fail(f"flops on {len(clocks)} clocks after the gates were removed, expected {expected}")
     json.dump(design, open(target, "w"))
     print(f"gated_flops: {len(gates)} gates removed, {moved} flops moved to their gate's clock")
 
