@@ -129,6 +129,12 @@ max = 300
 
 # workload power of release 1.2, 16% under the 47.9 mW of release 1.1, and its clock
 # network, which must not exceed the 25.5 mW of release 1.1
+# the 132 MHz grade: report.json gives period_ns as clk_core's, the first clock of
+# design.json, whose period the specification's limits allow up to 8.333 ns
+[[goal]]
+figure = "period_ns"
+max = 7.575
+
 [[goal]]
 figure = "power_mw"
 max = 40.0

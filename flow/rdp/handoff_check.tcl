@@ -5,8 +5,12 @@
 set build_dir $::env(BUILD_DIR)
 set mode $::env(MODE)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set handoff $build_dir/views/rdp_$mode.sdc
-set work_dir $build_dir/views/handoff
+set sdc_dir $build_dir/views
+if {[info exists ::env(SDC_DIR)]} {
+  set sdc_dir $::env(SDC_DIR)
+}
+set handoff $sdc_dir/rdp_$mode.sdc
+set work_dir $sdc_dir/handoff
 
 proc stop {message} {
   puts "FLOW ERROR: $message"

@@ -2,7 +2,12 @@ source [file dirname [info script]]/setup.tcl
 
 set mode $::env(MODE)
 set source_sdc constraints/rdp_$mode.sdc
-set work_dir $build_dir/views/handoff
+# SDC_DIR takes another grade's set, written with RDP_CORE_PERIOD, beside the views
+set sdc_dir $build_dir/views
+if {[info exists ::env(SDC_DIR)]} {
+  set sdc_dir $::env(SDC_DIR)
+}
+set work_dir $sdc_dir/handoff
 file mkdir $work_dir
 
 # routed design, every corner
@@ -208,7 +213,11 @@ set in [open $source_sdc]
 set source_lines [split [read $in] \n]
 close $in
 set text {}
-lappend text "# $mode constraints of the routed rdp, written by flow/rdp/handoff_sdc.tcl from $source_sdc,\
+set grade ""
+if {[info exists ::env(RDP_CORE_PERIOD)]} {
+  set grade " with RDP_CORE_PERIOD=$::env(RDP_CORE_PERIOD)"
+}
+lappend text "# $mode constraints of the routed rdp, written by flow/rdp/handoff_sdc.tcl from $source_sdc$grade,\
   $build_dir/6_final.odb and $build_dir/views/rdp_{slow,typ,fast}.spef"
 set next 1
 foreach call $calls {
@@ -232,8 +241,8 @@ foreach call $calls {
   lappend text $command
   set next [expr {max($next, $line + 1)}]
 }
-set out [open $build_dir/views/rdp_$mode.sdc.tmp w]
+set out [open $sdc_dir/rdp_$mode.sdc.tmp w]
 puts $out [join $text \n]
 close $out
-file rename -force $build_dir/views/rdp_$mode.sdc.tmp $build_dir/views/rdp_$mode.sdc
+file rename -force $sdc_dir/rdp_$mode.sdc.tmp $sdc_dir/rdp_$mode.sdc
 puts "handoff: [llength $calls] commands from $source_sdc"
