@@ -214,8 +214,11 @@ For example bin 0 is bank 0, word {r, 0}, half 0, bin 7 is bank 3, word
 {r, 0}, half 1, bin 24 is bank 0, word {r, 3}, half 0, and bin 31 is bank 3,
 word {r, 3}, half 1. Two Doppler neighbours therefore lie either in one word or
 in two different banks. The writer holds the even cell and writes the whole
-word, with every bit-mask bit set, when the odd cell is taken. Map contents
-stay until the next frame's map of the same slope overwrites them.
+word, with every bit-mask bit set, when the odd cell is taken. Each group
+writes from its own copy of the cell register and of the even cell register,
+so that the SRAM data inputs' hold delays lie on wires that reach those pins
+alone. Map contents stay until the next frame's map of the same slope
+overwrites them.
 
 Each bank has a read-data register at its output pins, 256 flops per group,
 loaded in the cycle after a read. ``A_DLY`` is tied to 1 and every BIST input is
@@ -418,6 +421,14 @@ therefore stay in arrival order, with the new one after them. The detector
 passes at most ``PEAKS`` peaks per map, so no entry is ever pushed out of the
 array. Both sorters are cleared at frame start and on abandon. The count of
 valid entries, nA and nB, is available to the sweep.
+
+The entries form groups of eight (``SORT_GROUP``), six at ``PEAKS`` = 48. Each
+group has its own copy of the broadcast registers (valid, key, index, bin), of
+the window registers of sorter B, and one clock gate. The gate is enabled by
+the group's copy of the insert flag or by ``clear``, both registers, and every
+entry of the group keeps its value unless it loads. The copies are equal in
+every cycle. They exist so that each register drives the compares and selects
+of eight entries beside it instead of the whole array.
 
 Sorter B also compares every entry with a window. For inputs lo and hi (signed
 16-bit), Doppler bin dA and Doppler tolerance tolD, match bit i is set when
@@ -673,6 +684,12 @@ their words. No candidate is lost or repeated, and the order of records does not
 change. With ``tgt_ready`` held high the FIFO drains one record per cycle and
 the pipeline does not stall.
 
+The stall register has four equal copies, one for each region that it stops:
+the target output and pair checker, group A's banks with its read select and
+phase unit, the same for group B, and the sweep with ``bank_address`` and the
+list reads. The sweep's start has four copies likewise, for its control,
+visit stages, budget and counts.
+
 Pairing time
 ------------
 
@@ -892,9 +909,11 @@ Clock gates are ``sg13g2_slgcp_1`` cells inside ``clock_gate`` (GATE = enable,
 SCE = ``scan_en``). A group of registers has a gate when it has about 8 flops or
 more and loads only under a condition. Most enables come from registers
 through a few gates, because an enable is timed against the gate's clock,
-which arrives ahead of the flops' clock. Two pass a compare tree: the load of
-each sorter entry, the critical path of release 1.1, and the found stage's
-``is_peak``. The ``bank_address`` stage register has its own gate, ``u_bank_address.u_gate``,
+which arrives ahead of the flops' clock by the gated subtree, about 0.55 ns.
+One passes a compare tree, the found stage's ``is_peak``. The sorter entries
+had one gate each on their own load until release 1.3, and that enable was
+the critical path of the 132 MHz grade, so each group of eight entries now has
+one gate on a registered enable and the loads are register enables. The ``bank_address`` stage register has its own gate, ``u_bank_address.u_gate``,
 with one leaf of at most 7 sinks kept for the ECO.
 
 .. list-table::
@@ -939,8 +958,8 @@ with one leaf of at most 7 sinks kept for the ECO.
      - product, key
      - a peak, a product
    * - sorter
-     - each entry
-     - the entry loads (insert, shift or ``clear``)
+     - each group of eight entries
+     - an insert is in flight or ``clear``
    * - sweep
      - visit stages, ``last_cycle``, allowance
      - start or a step
@@ -1029,10 +1048,34 @@ Timing plan
 -----------
 
 Timing is closed at the slow corner (1.08 V, 125 C) with 5% OCV, 250 ps setup
-and 50 ps hold uncertainty, and hold is also met at the fast corner. Placed
-timing with scan flops and clock gates must be within 5% of the period
-(0.42 ns) before routing starts. Long paths are fixed in the RTL. Port budgets
-are given in Navsari-RDP interface, section Ports.
+and 50 ps hold uncertainty, and hold is also met at the fast corner. One
+implementation serves two grades, closed at the faster one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - grade
+     - ``clk_core``
+     - placed timing
+     - constraints
+   * - 132 MHz
+     - 7.575 ns
+     - within 0.379 ns
+     - ``constraints/rdp_func.sdc`` as it stands, the hand-off views
+   * - 120 MHz
+     - 8.333 ns
+     - within 0.417 ns
+     - the same file with ``RDP_CORE_PERIOD`` = 8.333, hand-off set
+       ``views_120`` (``make views-120``)
+
+The period is one variable of the functional constraints, and the crossing
+and reset bounds (one core period) follow it. Placed timing with scan flops
+and clock gates must be within 5% of the period before routing starts. Long
+paths are fixed in the RTL. Port budgets are given in nanoseconds in
+Navsari-RDP interface, section Ports, and do not scale with the period, so the
+map stream keeps 4.33 ns inside the block at 132 MHz and the target stream
+2.83 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1042,21 +1085,27 @@ are given in Navsari-RDP interface, section Ports.
      - budget at the slow corner
      - design
    * - bank read
-     - 8.333 - 0.25 - 6.99 (6.66 ns with 5% derate) leaves 1.09 ns for wire,
-       setup and clock skew
-     - a register at each output pin, nothing in between
+     - 7.575 - 0.25 - 6.74 to 7.07 (6.42 to 6.73 ns with 5% derate) leaves
+       0.26 to 0.59 ns for wire, setup and the clock difference between the
+       macro and its register
+     - a register at each output pin, nothing in between, clocked after the
+       macro (section Clocking)
    * - bank and list inputs
      - several ns of setup slack, less on ``MEN`` and ``WEN``, hold as in
        section Memories
      - address logic between its register and the pins, hold cells in the
        channels
    * - sorter insertion
-     - one cycle by architecture
-     - key broadcast from a register, ``PEAKS`` compares, every entry selects
-       keep, shift or insert from its own and its neighbour's compare
+     - one cycle by architecture, 7.575 - 0.25 less the register's
+       clock-to-output and setup leaves about 6.4 ns
+     - key broadcast from a copy of the register beside each group of eight
+       entries, ``PEAKS`` compares, every entry selects keep, shift or insert
+       from its own and its neighbour's compare as a register enable
    * - sweep step
-     - one cycle by architecture
-     - prefetched window, registered match vector, priority encoder and step
+     - one cycle by architecture, about 6.4 ns as above
+     - prefetched window with fold offset added, one copy beside each group
+       of sorter B's entries, registered match vector, priority encoder and
+       step
    * - ``tgt_ready``
      - the port budget, for about 70 loads
      - buffers to the output register's load enable and the FIFO read side,
@@ -1246,7 +1295,7 @@ Clocking
      - ``shift``
      - source and loads
    * - ``clk_core``
-     - 8.333 ns
+     - 7.575 ns (8.333 ns at 120 MHz)
      - 40 ns
      - pin at the notch's inner corner, every flop outside the ring domain,
        the SRAMs
