@@ -113,3 +113,117 @@ placement with ideal clocks, where 1.3 had +0.03 ns at 8.333 ns:
 
 What placement cannot show is fanout across the die and the clock tree, which
 together cost the base 0.6 ns, so the RTL changes below go at their source.
+
+Runs
+----
+
+Each run is the whole flow at 7.575 ns, eight threads unless stated, from
+synthesis through the clock tree. Placement is timed with ideal clocks, the
+tree with propagated clocks, both on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 12 12 12 12
+
+   * - run
+     - change
+     - placed WNS (ns)
+     - placed TNS (ns)
+     - tree WNS (ns)
+     - tree TNS (ns)
+   * - g0
+     - none (release 1.3's RTL and flow at 7.575 ns)
+     - -0.077
+     - -1.3
+     - not kept
+     - not kept
+   * - g1
+     - copies of the sorters' broadcast registers, the window registers and
+       the stall register
+     - -0.091
+     - -1.8
+     - -0.237
+     - -89.8
+   * - g2c
+     - g1, copies of each group's write word and of the sweep start, at most
+       eight registers on a clock gate
+     - -0.090
+     - -2.1
+     - -0.206
+     - -80.6
+   * - g2d
+     - g2c with the clock gates as before (4 threads at the tree)
+     - -0.090
+     - -2.1
+     - -0.338
+     - -93.3
+   * - g3
+     - g2d, one clock gate on each group of eight sorter entries, enabled by
+       registered terms
+     - -0.090
+     - -2.5
+     - -0.013
+     - -0.03
+
+The tree figures are the flow's own report (``cts_timing.rpt``). g0's tree
+stage was built again from the changed RTL by mistake, so only its placement
+belongs to 1.3's RTL.
+
+g1. Synthesis had merged equal registers: the sorters' key broadcast served
+both sorters from one register set, and the two groups' write words came from
+one register set as well. With the copies kept (``flow/synth.tcl`` stops when
+fewer than the RTL's 712 copies reach the netlist), the placed sorter loop
+went from -0.007 ns (g0) to +0.056 ns and the stall-driven SRAM enables from
++0.462 ns to +1.215 ns at placement. After the tree every class but the
+SRAM paths still missed by 0.1 to 0.2 ns:
+
+::
+
+   sorter insertion loop   6795   195   -0.205  sorter_b_busy$_DFF_PN0_/Q -> u_sorter_b.g_entry[0].u_gate.u_cell/GATE
+   phase units and CORDIC  2177    63   -0.200  u_phase_b.point_y[2]$_DFF_P_/Q -> u_phase_b.vector_1[30]$_DFF_P_/D
+   detector                5025     9   -0.183  u_detector.cell_start$_DFF_PN0_/Q -> u_detector.g_column[12].u_gate.u_cell/GATE
+   sweep step loop         1227    18   -0.154  sweep_start$_DFF_PN0_/Q -> a_select[36]$_DFFE_PN0P_/D
+   bank capture and address 2181    6   -0.144  cell_data[20]$_DFF_PN0_/Q -> u_group_a.bank0.din[20]$_DFF_PN0_/D
+
+The sorter's worst path ended at an entry's clock gate, whose clock arrived at
+1.93 ns against 2.49 ns at the launching register: the gate sits ahead of the
+two buffer levels of its gated subtree, so an enable taken from the compares
+had 0.56 ns less than a register's data input. The write-word path still
+carried four hold delay cells of the SRAM data inputs (1.2 ns each) on the
+wire to group A's even cell register.
+
+g2c and g2d. Copies of the write word and the sweep start cleared the write
+path (bank capture +0.648 ns in g3). Limiting each clock gate to eight
+registers (g2c) was meant to remove the gated subtree, but the tree builder
+still put two buffer levels behind every one of the 1,182 clones. The area
+rose by 72,000 um2 and the gates' clocks came no closer to their launching
+registers, so the limit was taken out again (453e4b9).
+
+g3. Each group of eight sorter entries has one clock gate, enabled by the
+group's registered insert flag or ``clear``, and each entry's load became a
+register enable. The compares now end at data inputs, timed against the
+registers' own clock. The change adds about 2,600 multiplexers (42,000 um2 at
+synthesis), and the tree stage met the period within 13 ps:
+
+::
+
+   bank and list inputs       704     0    0.018  select_b[29]$_DFF_PN0_/Q -> u_group_b.bank0.u_macro/A_MEN
+   bank read                  512     0    0.215  u_group_a.bank0.u_macro/A_DOUT[29] -> data_a[29]$_DFF_PN0_/D
+   detector                  5025     1   -0.013  u_detector.cell_start$_DFF_PN0_/Q -> u_detector.window[0][36]$_DFF_P_/D
+   phase units and CORDIC    2177     0    0.002  u_phase_a.vector_5[17]$_DFF_P_/Q -> u_phase_a.vector_7[50]$_DFF_P_/D
+   sorter insertion loop     6711     3   -0.008  u_sorter_b.g_group[2].valid_copy$_DFF_PN0_/Q -> u_sorter_b.entry_dbin[159]$_DFFE_PP_/D
+   sweep step loop           1224     0    0.049  u_map_input.g_start[1].start_copy$_DFF_PN0_/Q -> u_sweep.g_census[0].queued_some[23]$_DFFE_PN0P_/D
+
+Every RTL change keeps the locked bench passing (16 of 16, 2,600 pairing
+cycles at 7.575 ns) and is proved equivalent to release 1.3's RTL by
+``make rtl-equiv``: registers are matched by name, each copy with the register
+that it copies, and flops behind clock gates are taken as enable flops, so
+that the sorters' new gating compares with the old. The proof fails on a copy
+that differs (fault ``sorter_copy_differs``) and on a group gate that leaves
+out ``clear``.
+
+Synthesis maps for area (``map -B 0.9`` with area recovery), so carry chains
+that are not on the mapper's longest path come out as ripple chains. A delay
+target (``map -D``) changed nothing, because the mapper's own longest path is
+longer than any useful target, and mapping without area recovery cost 28% of
+the cell area (89,378 cells). Neither was taken.

@@ -6,11 +6,14 @@ read_constraints 1
 # routing resources
 # Metal2 is crowded by the cell pins and the SRAM pins, so the global router keeps back
 # more of it than of the upper layers. This also keeps detailed routing short.
+# With the register copies of the 132 MHz grade, 0.3 on Metal3 and 0.15 on Metal5 left
+# three gcells one track over at group A's channel mouths after 100 rounds (run g3),
+# with the layers at 42% and 12% overall, so less of them is kept back.
 set_routing_layers -signal $signal_layers -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.1
 
 # global route
 pin_access
