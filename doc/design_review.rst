@@ -7,8 +7,10 @@ in Navsari-RDP specification and the bench run (``+test=NAME``) or flow run
 that covers it. Rows 1 to 9 come from the review of the first plan, rows 10
 to 14 from a second review of the detector, the sweep and the map input,
 row 15 from a reset sweep over the settings handshake, row 16 from the
-power report of release 1.1, and rows 17 to 21 from the review of the plan
-for release 1.3 (spare cells and a metal-only Doppler ECO).
+power report of release 1.1, rows 17 to 21 from the review of the plan
+for release 1.3 (spare cells and a metal-only Doppler ECO), rows 22 to 26
+from the review of the plan for release 1.4 (the 132 MHz grade), and rows 27
+and 28 from that grade's baseline timing (run record Speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -262,4 +264,74 @@ for release 1.3 (spare cells and a metal-only Doppler ECO).
        Metal1 joined the planned set with that reason alone.
      - mask list and ``[frozen] layers`` of the Doppler revision (r13e28:
        Metal1, Via1, Metal2, Via2, Metal3 changed, the rest held)
-
+   * - 22
+     - Spare sites of the Doppler patch judged at placement miss what the
+       routed base hides. In 1.3 the group A bank 0 ``A_ADDR[1]`` correction
+       took a spare 550 um away because the nearer spares' outputs lay under
+       the base's Metal2. It kept 0.2 ns at 8.333 ns and misses by 0.447 ns
+       at 7.575 ns (r13e28 timed at 7.575 ns).
+     - high
+     - A placed mapping is a first screen only. The metal-only ECO runs on
+       the routed and repaired base at 7.575 ns before
+       ``signoff/base_layers.txt`` is written, and a failing site is moved or
+       its pins are kept clear before the base is built again.
+     - the ECO revision of run g3 on its routed base, with the patch's worst
+       paths in the run record Speed grade
+   * - 23
+     - The bench runs at the first clock's period in ``design.json``, so a
+       period option on the workload alone leaves the crossing tests at
+       120 MHz, and five more runs at 8.333 ns would exceed sign-off's twelve.
+     - high
+     - ``clk_core`` is at 7.575 ns in ``design.json``, so every sign-off run
+       is at 132 MHz. The crossing tests also run at 8.333 ns as the project's
+       ``make bench-120``, outside sign-off's runs.
+     - ``bench`` at 7.575 ns (16 of 16), ``make bench-120`` (5 of 5 at
+       8.333 ns), fault ``crossing_test_missing``
+   * - 24
+     - A bank read over two cycles as a fallback halves the candidate rate,
+       and the workload's 2,600 cycles become about 4,800, over the 3,072 at
+       ``PEAKS`` = 48 and the specification's 4,096.
+     - high
+     - Dropped. The banks are read in every cycle at both grades. If a
+       single-cycle read cannot close, the grade goes to the pending list
+       with its best period.
+     - ``FIGURE pair_cycles`` 2,600 at 7.575 ns (``bench``); bank read class
+       of the path-class reports
+   * - 25
+     - Copied key registers are merged back by the flattening synthesis, so
+       the broadcast returns and a closure attempt is spent for nothing.
+     - medium
+     - Copies are kept by a keep attribute on their flops, and synthesis stops
+       when fewer than the RTL's 712 copies reach the netlist.
+     - the count check of ``flow/synth.tcl`` in every synthesis; sorter
+       insertion loop at placement in runs g1 to g3
+   * - 26
+     - One resolved hand-off SDC serves one grade only: a 120 MHz run reads
+       the 132 MHz numbers, or rebuilds the views and overwrites them.
+     - medium
+     - A second resolved set is written at 8.333 ns into ``views_120``
+       (``make views-120``) and timed by a sign-off run of its own
+       (``make timing-120``). Both sets are handed over, each named by grade.
+     - ``make timing-120`` on the routed base of run g3
+   * - 27
+     - Synthesis merged registers with equal inputs across units. One key
+       broadcast register set served both sorters, and one write-word set
+       fed both bank groups, whose SRAM data-input hold delays (1.1 ns each)
+       then lay on the wire to group A's even cell register. At 7.575 ns the
+       write path missed by 0.456 ns on the 1.3 base.
+     - high
+     - Each group of sorter entries, each bank group, each stall region and
+       each group of sweep registers has its own kept copy (row 25).
+     - bank capture class at +0.648 ns after the tree in run g3; ``make
+       rtl-equiv`` with each copy matched to its original
+   * - 28
+     - A clock gate's enable taken from a compare tree: the gate's clock
+       arrives 0.56 ns ahead of its registers', so the sorter entries' loads
+       missed by 0.205 ns after the tree at 7.575 ns although they met the
+       period at placement.
+     - high
+     - One gate for each group of eight sorter entries, enabled by the
+       group's registered insert flag or ``clear``, with each entry's load as
+       a register enable.
+     - sorter insertion loop at -0.008 ns after the tree in run g3 (from
+       -0.205 ns in g1); ``make rtl-equiv`` with gated flops as enable flops
