@@ -29,7 +29,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 120 MHz (8.333 ns)
+     - core clock, 132 MHz (7.575 ns), or 120 MHz (8.333 ns) in the slower grade
    * - ``rst_core_n``
      - in
      - 1
@@ -136,7 +136,8 @@ own domain. Their minimum length is given in Navsari-RDP specification, section
 Resets.
 
 Timing at the pins is budgeted at the slow corner with 250 ps uncertainty. The
-external delays below are maxima, and the minimum is 0 ns. Inputs are driven by
+external delays below are maxima, and the minimum is 0 ns. They are the same at
+both grades, and the time left inside is given at 132 MHz and 120 MHz. Inputs are driven by
 an ``sg13g2_buf_4``. Outputs are loaded with 10 fF, and ``tgt_*`` outputs with
 20 fF.
 
@@ -150,15 +151,15 @@ an ``sg13g2_buf_4``. Outputs are loaded with 10 fF, and ``tgt_*`` outputs with
      - design
    * - ``map_*``
      - 3.0 ns
-     - 5.08 ns
+     - 4.33 ns, 5.08 ns
      - pin registers beside the notch
    * - ``tgt_valid``, ``tgt_data``
      - 4.5 ns
-     - 3.58 ns
+     - 2.83 ns, 3.58 ns
      - output registers at the south pins
    * - ``tgt_ready``
      - 4.5 ns
-     - 3.58 ns
+     - 2.83 ns, 3.58 ns
      - buffers to about 70 flops at the south pins
    * - ``ring_*``
      - 18 ns
