@@ -80,6 +80,9 @@ make signoff THREADS=8 SIGNOFF_FLAGS=--release  # the same with the release bars
 make checks eco-checks             # floorplan, scan, four-state, gate activity, ECO leaf and chain, macros, models
 make check-gating                  # clock gate pulses on the workload against tests/gating/pulses.csv
 make bench-120                     # the bench's clock-crossing tests at the 120 MHz grade (8.333 ns)
+make views-120 timing-120          # hand-off constraints at 8.333 ns in build/rdp/views_120, and a timing run on them
+make path-classes CLASS_STAGE=4_cts  # setup paths by class at the slow corner, from a stage's database
+make rtl-equiv                     # RTL proved equivalent to release 1.3's (RTL_BASE=d268757)
 make handoff eco-handoff           # each revision's hand-off set with its manifest
 make power-estimate POWER_STAGE=4_cts  # own workload power estimate of a stage, typical corner
 make power-report                  # power and clock network tables from a sign-off run
@@ -123,4 +126,5 @@ header line that shows the period. The target is not part of `make ci`.
   [Clock tree, routing and the first sign-off runs](runs/routing.rst), [Timing closure](runs/closure.rst), [ECO revision on the closed base](runs/eco.rst),
   [Mutant survivors](runs/mutants.rst), [Settings copy fix (release 1.1)](runs/settings_fix.rst), [Power](runs/power.rst),
   [Power estimate](runs/power_estimate.rst), [Clock gating](runs/clock_gating.rst), [Clock tree](runs/clock_tree.rst),
-  [Repeatability of the release 1.2 rebuild](runs/rebuild.rst), [Spare cells and the metal-only ECO](runs/spares.rst)
+  [Repeatability of the release 1.2 rebuild](runs/rebuild.rst), [Spare cells and the metal-only ECO](runs/spares.rst),
+  [Speed grade](runs/speed_grade.rst)
