@@ -13,7 +13,7 @@ export THREADS
 export TMPDIR ?= /tmp
 
 .PHONY: handoff eco-handoff
-.PHONY: all synth floorplan place cts route post-route closure sizing final gds views signoff early ci-flow bench ci clean picture units-picture routed-picture
+.PHONY: all synth floorplan place cts route post-route closure sizing skew final gds views signoff early ci-flow bench ci clean picture units-picture routed-picture
 
 all: final
 
@@ -68,9 +68,15 @@ $(BUILD)/5_4_sizing.odb: $(BUILD)/5_3_closure.odb FORCE
 	@$(STAGE) $(BUILD)/5_4_sizing.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/sizing.tcl -- \
 	  sh -c '$(OPENROAD) $(FLOW)/sizing.tcl > $(BUILD)/logs/5_4_sizing.log 2>&1 || { tail -20 $(BUILD)/logs/5_4_sizing.log; exit 1; }'
 
+# useful skew on the last setup misses, by a scripted ECO on the routed database
+skew: $(BUILD)/5_5_skew.odb
+$(BUILD)/5_5_skew.odb: $(BUILD)/5_4_sizing.odb FORCE
+	@$(STAGE) $(BUILD)/5_5_skew.hash $< $(COMMON) $(FLOW)/repair.tcl $(FLOW)/extract.tcl $(FLOW)/incremental.tcl $(FLOW)/skew.tcl -- \
+	  sh -c '$(OPENROAD) $(FLOW)/skew.tcl > $(BUILD)/logs/5_5_skew.log 2>&1 || { tail -20 $(BUILD)/logs/5_5_skew.log; exit 1; }'
+
 # final database, netlist and GDS
 final: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/5_4_sizing.odb FORCE
+$(BUILD)/6_final.gds: $(BUILD)/5_5_skew.odb FORCE
 	@$(STAGE) $(BUILD)/6_final.hash $< $(COMMON) $(FLOW)/finish.tcl $(FLOW)/stream.py -- \
 	  sh -c '$(OPENROAD) $(FLOW)/finish.tcl > $(BUILD)/logs/6_final.log 2>&1 || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }'
 

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
-# the base revision ends with the repair on extracted wires, the ECO with its patch
-read_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_4_sizing"}]
+# the base revision ends with the skew stage on extracted wires, the ECO with its patch
+read_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_5_skew"}]
 read_constraints 1
 
 # views
