@@ -102,7 +102,7 @@ signoff: final views eco-synth eco-final eco-views
 	  tail -q -n 1 build/signoff/rdp.log build/signoff/rdp_eco.log; \
 	  $(MAKE) checks eco-checks check-base-layers check-masks; \
 	  own=$$?; \
-	  $(MAKE) handoff eco-handoff; \
+	  $(MAKE) views-120 && $(MAKE) handoff eco-handoff; \
 	  gathered=$$?; \
 	  test $$base -eq 0 -a $$eco -eq 0 -a $$own -eq 0 -a $$gathered -eq 0
 

@@ -73,22 +73,29 @@ eco-checks: eco-check-models
 
 # constraints of the 120 MHz grade
 # The hand-off views hold the 132 MHz grade's numbers. The 120 MHz grade's set is written
-# from the same sources with the core period at 8.333 ns into a folder of its own, and
-# timed there by a sign-off run of its own.
-GRADE_120 := $(BUILD)/views_120
+# from the same sources with the core period at 8.333 ns into a folder of its own in each
+# revision's build folder, and timed there by sign-off runs of their own.
 .PHONY: views-120 timing-120
 
-views-120: views
-	@mkdir -p $(GRADE_120)
+define GRADE_120_SDC
+	@mkdir -p $(1)/views_120
 	for mode in $(VIEW_MODES); do \
-	  BUILD_DIR=$(BUILD) MODE=$$mode SDC_DIR=$(GRADE_120) RDP_CORE_PERIOD=8.333 \
-	    $(OPENROAD) $(FLOW)/handoff_sdc.tcl > $(BUILD)/logs/views_120_$$mode.log 2>&1 && \
-	  BUILD_DIR=$(BUILD) MODE=$$mode SDC_DIR=$(GRADE_120) \
-	    sta -no_init -no_splash -exit $(FLOW)/handoff_check.tcl >> $(BUILD)/logs/views_120_$$mode.log 2>&1 || \
-	  { tail -20 $(BUILD)/logs/views_120_$$mode.log; exit 1; }; \
+	  BUILD_DIR=$(1) MODE=$$mode SDC_DIR=$(1)/views_120 RDP_CORE_PERIOD=8.333 \
+	    $(OPENROAD) $(FLOW)/handoff_sdc.tcl > $(1)/logs/views_120_$$mode.log 2>&1 && \
+	  BUILD_DIR=$(1) MODE=$$mode SDC_DIR=$(1)/views_120 \
+	    sta -no_init -no_splash -exit $(FLOW)/handoff_check.tcl >> $(1)/logs/views_120_$$mode.log 2>&1 || \
+	  { tail -20 $(1)/logs/views_120_$$mode.log; exit 1; }; \
 	done
+endef
+
+views-120: views eco-views
+	$(call GRADE_120_SDC,$(BUILD))
+	$(call GRADE_120_SDC,$(ECO_BUILD))
 
 timing-120: views-120
+	@mkdir -p build/signoff
 	signoff run signoff/rdp.toml -j $(SIGNOFF_JOBS) --only corners,parasitics,slack,clocks,sdc,constrained,exceptions \
-	  -D handoff=$(GRADE_120) --out build/signoff/rdp_120 > build/signoff/rdp_120.log 2>&1; \
-	  tail -n 1 build/signoff/rdp_120.log
+	  -D handoff=$(BUILD)/views_120 --out build/signoff/rdp_120 > build/signoff/rdp_120.log 2>&1; \
+	  signoff run signoff/rdp_eco.toml -j $(SIGNOFF_JOBS) --only corners,parasitics,slack,clocks,sdc,constrained,exceptions \
+	  -D handoff=$(ECO_BUILD)/views_120 --out build/signoff/rdp_eco_120 > build/signoff/rdp_eco_120.log 2>&1; \
+	  tail -q -n 1 build/signoff/rdp_120.log build/signoff/rdp_eco_120.log

@@ -54,6 +54,9 @@ files.append(("views/rdp.lef", os.path.join(views, "rdp.lef"), f"make views, sta
 for mode in modes:
     files.append((f"views/rdp_{mode}.sdc", os.path.join(views, f"rdp_{mode}.sdc"),
                   f"make views, stage views_sdc_{mode} {stage_hash('views_sdc_' + mode)}"))
+for mode in modes:
+    files.append((f"views_120/rdp_{mode}.sdc", os.path.join(build, "views_120", f"rdp_{mode}.sdc"),
+                  "make views-120, the 120 MHz grade's constraints (RDP_CORE_PERIOD=8.333)"))
 for corner in corners:
     files.append((f"views/rdp_{corner}.spef", os.path.join(views, f"rdp_{corner}.spef"),
                   f"make views, stage views_parasitics {stage_hash('views_parasitics')}"))

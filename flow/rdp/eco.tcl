@@ -265,7 +265,24 @@ proc stage_source {map bit} {
       return $restored($map,$bit)
     }
   }
-  stop "stage net [$net getName] has [load_count $net] loads and no buffer or inverter with room"
+  # A full net without a repeater that has room hands one of its gate loads to a spare
+  # buffer beside the stage register, and that buffer feeds the revision too. The net
+  # keeps its load count, and the moved load gains one buffer's delay.
+  set at [[[driver $net] getInst] getLocation]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match spare_* [$inst getName]] || [sequential $inst]} continue
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    set out [spare_gate sg13g2_buf_2 split_${map}_$bit [list A $net] $at]
+    $iterm connect $out
+    $inst setDoNotTouch $held
+    set restored($map,$bit) [list $out $at]
+    puts "stage net [$net getName] is full and hands [$inst getName] to a spare buffer"
+    return $restored($map,$bit)
+  }
+  stop "stage net [$net getName] has [load_count $net] loads and no buffer, inverter or gate load to move"
 }
 
 proc stage_input {map bit gate} {
