@@ -22,18 +22,27 @@ timing_figures $build_dir/reports/5_5_skew_start_timing.rpt
 note_layout
 follow_edits
 
+# The endpoints are listed first, since an inserted buffer frees the timer's paths.
 set block [ord::get_db_block]
-set moved 0
+set short {}
 foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
     -group_path_count 100 -endpoint_path_count 1] {
-  set endpoint [get_property $path_end endpoint]
-  set register [get_full_name [get_cells -of_objects $endpoint]]
-  set clock_pin [get_pins -quiet $register/CLK]
+  lappend short [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+set moved 0
+foreach item $short {
+  lassign $item endpoint slack
+  set pin [get_pins -quiet $endpoint]
+  set clock_pin {}
+  if {[llength $pin]} {
+    set register [get_full_name [get_cells -of_objects $pin]]
+    set clock_pin [get_pins -quiet $register/CLK]
+  }
   if {![llength $clock_pin]} {
-    puts "skew: [get_full_name $endpoint] is not a register input, left as it is"
+    puts "skew: $endpoint is not a register input, left as it is"
     continue
   }
-  set miss [expr {$setup_margin - [get_property $path_end slack]}]
+  set miss [expr {$setup_margin - $slack}]
   set count [expr {int(ceil(2.0 * $miss / $skew_step))}]
   set launched [lindex [find_timing_paths -from $clock_pin -path_delay max -corner slow] 0]
   set launch_room [expr {[llength $launched] ? [get_property $launched slack] : 1e9}]
