@@ -321,7 +321,7 @@ two-flop synchronisers.
      - loads
    * - ``clk_core``
      - first pin of the notch's vertical edge
-     - 8.333 ns (120 MHz)
+     - 7.575 ns (132 MHz), 8.333 ns in the 120 MHz grade
      - 40 ns
      - every flop outside the ring domain, the ten SRAMs, scan chains 0 to 6
    * - ``clk_ring``
@@ -563,6 +563,15 @@ configurations read them from the build folder, not from ``constraints/``, and
 an early run before routing, which has no hand-off files yet, takes the flow's
 own with ``-D handoff=constraints``.
 
+Each revision has two sets, one for each grade. ``views/rdp_MODE.sdc`` is the
+132 MHz grade (``clk_core`` at 7.575 ns) and is the set that sign-off times.
+``views_120/rdp_MODE.sdc`` is the 120 MHz grade, written by ``make views-120``
+from the same sources with ``RDP_CORE_PERIOD`` = 8.333, so that every bound
+that follows the core period is at 8.333 ns. Its first line names the grade.
+``make timing-120`` times each revision on that set in a sign-off run of its
+own. A top that runs the block at 120 MHz reads ``views_120``. The timing
+models and parasitics are the same for both grades.
+
 ``flow/rdp/handoff_sdc.tcl`` reads the routed database with the parasitics of
 all three corners, sources ``constraints/rdp_MODE.sdc`` with the clock tree
 built, as sign-off does, and writes every SDC command of it as plain SDC. Tcl
@@ -781,7 +790,10 @@ missing or the sign-off report is another revision's.
        and every file of the set with its SHA-256, its size and the run or
        stage that made it
    * - ``views/``
-     - the views above, by mode and corner
+     - the views above, by mode and corner, with the 132 MHz grade's
+       constraints
+   * - ``views_120/``
+     - the 120 MHz grade's constraints of both modes
    * - ``pins.csv``
      - each pin with its direction, use, layer and centre, read from the
        abstract

@@ -227,3 +227,70 @@ that are not on the mapper's longest path come out as ripple chains. A delay
 target (``map -D``) changed nothing, because the mapper's own longest path is
 longer than any useful target, and mapping without area recovery cost 28% of
 the cell area (89,378 cells). Neither was taken.
+
+Routing and closure of g3
+-------------------------
+
+g3 went on through routing and the closure stages at 7.575 ns. Global routing
+first stopped after 100 rounds with three gcells one track over, all at group
+A's channel mouths:
+
+::
+
+   Metal3          687558        285709           41.55%             1 /  0 /  1
+   Metal5          849835        103672           12.20%             1 /  0 /  2
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+With Metal3 and Metal5 at 42% and 12% overall, less of them is kept back
+(0.2 and 0.1 instead of 0.3 and 0.15, d91b24c), and the route from the saved
+tree stage ended with no overflow. Detailed routing took four rounds
+(6,469, 6,050, 115, 0 violations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage (slow corner setup, fast corner hold)
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+   * - tree
+     - -0.013
+     - -0.03
+     - +0.098
+   * - global route, after repair
+     - -0.545
+     - -10.85
+     - -0.382 (repaired later)
+   * - routed, extracted
+     - -0.881
+     - -62.75
+     - -0.073
+   * - repair on extracted wires
+     - -0.353
+     - -10.17
+     - +0.039
+   * - closure
+     - -0.226
+     - -0.31
+     - +0.042
+   * - sizing, rounds 1 to 4
+     - -0.226, -0.147, -0.224, -0.130
+     - -0.31 to -0.13
+     - +0.042
+
+Release 1.3 took the same stages from -1.50 ns to +0.137 ns at 8.333 ns. After
+sizing one endpoint was left, a CORDIC stage of phase unit B:
+
+::
+
+   -0.130 u_phase_b.vector_5[35]$_DFF_P_/Q u_phase_b.vector_7[32]$_DFF_P_/D
+    0.003 u_phase_b.vector_5[35]$_DFF_P_/Q u_phase_b.vector_7[31]$_DFF_P_/D
+
+The path is 35 cells of two dependent 18-bit additions, launched at 2.63 ns
+and captured at 2.33 ns of clock latency. The register's own paths have
+2.311 ns of setup slack and its input 0.642 ns of hold slack at the fast
+corner, so the new skew stage (``flow/rdp/skew.tcl``, 95f92da) puts its clock
+pin behind ``sg13g2_buf_1`` delays, enough to cover twice what a register
+lacks against the 0.05 ns setup margin. On g3's sized base three buffers gave
++0.001 ns, and four, with the margin, are taken in the record run.

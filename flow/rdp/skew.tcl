@@ -7,7 +7,7 @@ read_constraints 1
 
 # useful skew on the last setup misses
 # A register whose setup slack on the extracted wires is under the setup margin, with
-# room on the paths that it launches and on its own hold, gets its clock pin behind
+# room on the paths that it launches and on its data input's hold, gets its clock pin behind
 # delay buffers, enough of them to cover twice what it lacks. The tree balances the
 # CORDIC's stage clocks only to 0.3 ns, and four rounds of sizing left one of its
 # 35-cell paths 0.13 ns short, with two more within 6 ps of zero (run g3).
@@ -68,6 +68,11 @@ foreach item $short {
   incr moved
 }
 puts "registers clocked later: $moved"
+
+# The later clock also shortens hold on the scan input from the chain's previous
+# register, which run g3s left at +0.012 ns at the fast corner, so hold is repaired
+# as in the stages before.
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # the new clock nets route as clock nets
 foreach net [$block getNets] {
