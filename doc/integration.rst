@@ -971,9 +971,15 @@ passed with DRC included, 30 checks on the base revision and 31 on the
 Doppler revision, whose configuration adds the frozen check. The release run
 rebuilt both from an empty build folder, reproduced them, and ended
 ``SIGNOFF PASS rdp: 31 passed`` and ``SIGNOFF PASS rdp_eco: 32 passed``, with
-``lock`` and ``record`` among the checks. The sign-off pending list is
-empty. Every release with its record and release runs is listed in the run
-record Releases.
+``lock`` and ``record`` among the checks. Every release with its record and
+release runs is listed in the run record Releases.
+
+Release 1.4, the 132 MHz grade, is not signed off. Its base revision passed
+at 7.575 ns in run g3s (``SIGNOFF PASS rdp: 30 passed``, with its figures
+recorded), and its Doppler revision fails on that base, with every failing
+item in the sign-off pending list (run record Speed grade). A top that
+integrates the block at 120 MHz takes release 1.3's hand-off sets. The figures
+in the sections above are release 1.3's unless a section names the grade.
 
 Runs
 ~~~~

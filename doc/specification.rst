@@ -1310,6 +1310,13 @@ clocks are asynchronous to each other. Every clock net, like every signal,
 drives at most 8 loads, so every leaf of the tree has at most 8 sinks. The leaf
 of ``u_bank_address.u_gate`` keeps at most 7.
 
+Each bank's capture registers are clocked after the bank itself: the SRAM
+clock pins are balanced as registers, and the capture registers sit behind
+the gated subtree of their group's capture gate. In the 1.4 record run (g3s)
+the worst bank read had the macro's clock at 1.87 ns and its register's at
+2.44 ns at the slow corner, which gives the read 0.57 ns more than the
+0.26 to 0.59 ns of section Timing plan.
+
 The domains meet only through the two handshakes of section Settings and
 crossings and the reset views. Single-bit signals (req, ack, sreq, sack,
 ``core_wants_load`` and the reset views) pass through ``sync_2ff``. The

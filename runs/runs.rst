@@ -406,3 +406,59 @@ as sign-off extracts them.
      - 0
      - 0 (router), main decks clean
      - 1.114 (no cell changed)
+   * - g0: release 1.3's RTL and flow with the constraints at 7.575 ns
+     - placement
+     - -0.077
+     - -1.3
+     - not timed
+     - 0
+     - not run
+     - 1.05 (placed, flow)
+   * - g1: register copies of the sorters' broadcast and window registers and of the stall, 7.575 ns
+     - clock tree
+     - -0.237
+     - -89.8
+     - +0.097 (fast)
+     - not run
+     - not run
+     - 1.15 (tree, flow)
+   * - g2c: g1, write-word and sweep-start copies, at most eight registers a clock gate
+     - clock tree
+     - -0.206
+     - -80.6
+     - +0.095 (fast)
+     - not run
+     - not run
+     - 1.22 (tree, flow)
+   * - g2d: g2c with the clock gates as before, four threads at the tree
+     - clock tree
+     - -0.338
+     - -93.3
+     - +0.079 (fast)
+     - not run
+     - not run
+     - 1.16 (tree, flow)
+   * - g3: g2d, one clock gate on each group of eight sorter entries with a registered enable; routed after the layer adjustment change
+     - sizing
+     - -0.130
+     - -0.13
+     - +0.042 (fast)
+     - 0 (second global route)
+     - 0 (router)
+     - 1.20 (tree, flow)
+   * - g3s: g3's sized base, skew stage, final, views and sign-off at 48d40b3; SIGNOFF PASS rdp: 30 passed (recorded)
+     - sign-off
+     - +0.085
+     - 0
+     - +0.012 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.230 (routed, sign-off)
+   * - Doppler revision of g3s: SIGNOFF FAIL rdp_eco (slack, electrical, equiv, rtl, gatesim, faults)
+     - sign-off
+     - -0.645
+     - -1.59
+     - +0.012 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.230 (no cell changed)

@@ -1,18 +1,18 @@
 name,figure,value
 rdp,bench_pair_cycles,2600
-rdp,cell_area_um2,1.11429e+06
+rdp,cell_area_um2,1.23038e+06
 rdp,core_area_um2,5.04772e+06
 rdp,die_area_um2,5.1493e+06
-rdp,excepted_endpoints,5748
+rdp,excepted_endpoints,6356
 rdp,exceptions,16
-rdp,hold_slack_ns,0.075594
-rdp,max_delays_ns,68.333
-rdp,period_ns,8.333
-rdp,power_mw,15.2298
-rdp,setup_slack_ns,0.136609
-rdp,synth_cells,46667
-rdp,timed_endpoints,41496
-rdp,wire_length_um,4.39504e+06
+rdp,hold_slack_ns,0.012061
+rdp,max_delays_ns,67.575
+rdp,period_ns,7.575
+rdp,power_mw,20.3026
+rdp,setup_slack_ns,0.085103
+rdp,synth_cells,54230
+rdp,timed_endpoints,44629
+rdp,wire_length_um,4.63248e+06
 rdp_eco,bench_pair_cycles,2600
 rdp_eco,cell_area_um2,1.11429e+06
 rdp_eco,core_area_um2,5.04772e+06

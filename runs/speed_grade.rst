@@ -292,5 +292,99 @@ and captured at 2.33 ns of clock latency. The register's own paths have
 2.311 ns of setup slack and its input 0.642 ns of hold slack at the fast
 corner, so the new skew stage (``flow/rdp/skew.tcl``, 95f92da) puts its clock
 pin behind ``sg13g2_buf_1`` delays, enough to cover twice what a register
-lacks against the 0.05 ns setup margin. On g3's sized base three buffers gave
-+0.001 ns, and four, with the margin, are taken in the record run.
+lacks against the 0.05 ns setup margin. Its first version, which counted from
+zero slack, gave +0.001 ns with three buffers on g3's sized base. With the
+margin (48d40b3) three registers moved:
+
+::
+
+   skew: u_phase_b.vector_7[32]$_DFF_P_ lacks 0.180 ns, clock behind 4 buffers (launch 2.311 ns, hold 0.642 ns)
+   skew: u_phase_b.vector_7[31]$_DFF_P_ lacks 0.047 ns, clock behind 1 buffers (launch 1.838 ns, hold 0.558 ns)
+   skew: u_phase_b.vector_7[33]$_DFF_P_ lacks 0.044 ns, clock behind 1 buffers (launch 1.465 ns, hold 0.595 ns)
+
+and the stage ended at +0.085 ns of setup with hold at +0.012 ns at the fast
+corner. The hold that it lost is on the scan input of ``vector_7[32]``, whose
+chain neighbour ``vector_7[41]`` is clocked on time, and the stage had
+checked hold at the data input only. The stage now repairs hold after its
+insertions (8ff799f). On the same sized base that version ended at +0.085 ns
+of setup and +0.099 ns of hold, with six hold buffers. The record run g3s
+below was built at 48d40b3 and carries the first version's +0.012 ns.
+
+Run g3s is g3 from its sized base through the skew stage, the final stage,
+the views, the Doppler revision and both sign-off runs (``make signoff``).
+
+Worst path of each class at the end
+-----------------------------------
+
+Run g3s, final database on the slow corner of its views:
+
+::
+
+   clk_core period 7.575000 ns, slow corner, extracted (build/rdp/views/rdp_slow.spef), propagated clocks
+
+   class                           endpoints   failing   worst ns  worst path
+   bank and list inputs                  704         0      0.251  slope$_DFFE_PN0P_/Q -> u_group_b.bank0.u_macro/A_MEN
+   bank capture and address             2277         0      0.315  cell_copies[33]$_DFF_PN0_/Q -> u_group_b.bank0.din[1]$_DFF_PN0_/D
+   bank read                             512         0      0.219  u_group_b.bank1.u_macro/A_DOUT[35] -> data_b[99]$_DFF_PN0_/D
+   crossings                              99         0      4.597  u_reset_core.released$_DFF_PN0_/Q -> u_ring.u_core_reset.meta$_DFF_PN0_/D
+   detector                             5025         0      0.227  u_detector.cell_start$_DFF_PN0_/Q -> u_detector.window[0][45]$_DFF_P_/D
+   list read                              44         0      0.450  u_list_a.ram.u_macro/A_DOUT[11] -> u_bank_address.g_map[0].bin[4]$_DFF_PN0_/D
+   map port                               40         0      0.226  u_map_input.hold_valid$_DFF_PN0_/Q -> map_ready$_DFF_PN0_/D
+   pair checker and target output       1746         0      0.670  cand_valid$_DFF_PN0_/Q -> u_target.entry[500]$_DFF_PN0_/D
+   phase units and CORDIC               2177         0      0.099  u_phase_b.vector_5[35]$_DFF_P_/Q -> u_phase_b.vector_7[33]$_DFF_P_/D
+   projection                            147         0      0.719  fine_doppler[3]$_DFF_P_/Q -> u_projector.product[16]$_DFF_P_/D
+   sorter insertion loop                6711         0      0.085  u_sorter_b.g_group[4].valid_copy$_DFF_PN0_/Q -> u_sorter_b.entry_idx[77]$_DFFE_PP_/D
+   sweep step loop                      1224         0      0.251  a_select[41]$_DFFE_PN0P_/Q -> u_sweep.read_key[13]$_DFFE_PN0P_/D
+   target port                           273         0      0.230  tgt_ready -> u_target.count[2]$_DFFE_PN0P_/D
+
+The bank read keeps +0.219 ns. Its worst path has the macro's clock at
+1.87 ns and the capture register's at 2.44 ns (slow corner, derated), 0.57 ns
+later, because the tree builder balances the SRAM clock pins as registers
+while the capture registers sit behind the gated subtree of their capture
+gate. The SRAM's 6.82 ns to ``A_DOUT`` and two wire buffers (0.72 ns) to its
+register fit in what the later clock leaves.
+
+Doppler revision on the 1.4 base
+--------------------------------
+
+The metal-only ECO ran on g3s's routed base (``make eco-final``). Its first
+run stopped on a full stage net, ``u_bank_address.g_map[0].bin[3]`` with eight
+loads and no repeater with room, so a full net now hands one gate load to a
+spare buffer, which then also feeds the revision (208057e). The revision then
+routed, but it does not sign off:
+
+::
+
+   FAIL  slack        fail setup/func/slow_1p08V_125C: -0.64463 ns (at least 0), select_a[29]$_DFF_PN0_/Q to u_group_a.bank0.u_macro/A_MEN
+   FAIL  electrical   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_list_b.ram.u_macro/A_DOUT[7] 71.7 fF (at most 64)
+   FAIL  equiv        fail macros: 2 of 2708 macro inputs differ from the synthesised netlist: u_group_a.bank0.u_macro/A_MEN, u_group_a.bank0.u_macro/A_REN
+   FAIL  gatesim      fail final/test=edges,seed=7: ... record 3 is 01e01e07c9f0fa30, expected 01e01e07c9f00220
+
+The setup miss is finding 22 of the design review seen on a new base. The
+patch found 202 spares whose pins the router cannot reach under the base's
+wiring, among them both NAND3 spares of stage site A, so ``stage_a_ones_low``
+took ``spare_ring_0_10`` from the ring cluster and drives 125 fF through a
+1.7 ns slew. The capacitance miss on list B's read data is a tap of the same
+kind. The equivalence miss is of another cause: the patch script decodes the
+enables of banks 0 and 3 from ``select_a`` as release 1.3's synthesis built
+them, and on the 1.4 netlist group A bank 0's read enable comes out wrong, which
+the bench's edge test sees as a wrong neighbour at bin 0. Every item stands in
+``signoff/pending`` with its figure, and ``signoff/base_layers.txt`` keeps
+release 1.3's hashes, since the plan writes it again only once the revision
+passes on the record base.
+
+What would be tried next
+------------------------
+
+- Keep the pins of every spare at the Doppler revision's sites clear of base
+  wiring (routing blockages over their pin shapes on Metal2, taken out before
+  the ECO), build the base again, and run the ECO on it before
+  ``signoff/base_layers.txt`` is written.
+- Find the bank-enable decode that the patch script expects on the 1.4 netlist
+  (``select_a`` bits 27 and 28 and the stage term), and prove the patched
+  netlist equal to its synthesis before routing it.
+- The skew stage's hold repair (8ff799f) in the next record run, so that the
+  scan input of a skewed register keeps the hold margin.
+- The CORDIC's two additions per stage map as ripple chains, because synthesis
+  maps for area against its longest path. A mapping target for the phase units
+  alone would take the 35-cell path down without the skew stage.

@@ -18,8 +18,48 @@ their tie cells in red.
 
 ## Status
 
-The current release is 1.3, **signed off** in both revisions at commit
-d268757. It puts 920 spare cells into the base and makes the Doppler ECO a
+The current release is 1.3 at 120 MHz, **signed off** in both revisions at
+commit d268757, and it stays the signed-off release until 1.4 is. The main
+branch now holds the work of release 1.4, the 132 MHz grade (`clk_core` at
+7.575 ns on the one implementation that also serves 120 MHz), which is not
+signed off:
+
+- The base revision `rdp` closes at 7.575 ns. Its record run g3s (commit
+  48d40b3, built from run g3's sized database) ended `SIGNOFF PASS rdp: 30
+  passed` in a run that also recorded its figures in `runs/signoff.csv`
+  (`--record`, so the `record` check was not applicable there).
+- The Doppler revision `rdp_eco` on that base does not sign off: its patch
+  misses setup by 0.645 ns and an SRAM output's capacitance, because the
+  spares at its sites have pins under the new base's wiring, and the patched
+  netlist is not equivalent to its synthesis at group A bank 0's enables.
+  Each item stands in `signoff/pending`, and the run record
+  [Speed grade](runs/speed_grade.rst) has the causes and what comes next.
+- No release run of 1.4 has been made.
+
+| target at 132 MHz | limit | `rdp` (g3s) |
+|---|---|---|
+| `clk_core` period | 7.575 ns (goal) | 7.575 ns |
+| setup, `func`, slow / typical / fast | WNS >= 0 | +0.085 / +1.223 / +1.815 ns |
+| hold, `func` and `shift`, fast | WNS >= 0 | +0.012 ns |
+| power on the workload at 132 MHz, typical corner | 40.0 mW (goal) | 20.30 mW, clock network 5.45 mW |
+| clock slew, typical corner | 150 ps | 146.4 ps |
+| port-register skew, `clk_core` | 0.5 ns | 0.472 ns |
+| IR drop, worst rail | 1% (block's share of 3%) | 0.078% |
+| pairing time at 64 peaks per map (`PEAKS` = 48) | 3,072 cycles (4,096 at 64) | 2,600 cycles, 19.7 us |
+| cell area; utilization (sign-off's, core box) | 52% at placement | 1.230 mm2; 51.0% |
+
+Against 1.3, setup slack fell from +0.137 to +0.085 ns and hold from +0.076
+to +0.012 ns, the hold on the scan input of a CORDIC register whose clock the
+skew stage delayed (its hold repair came after the record run, 8ff799f).
+Power rose from 15.23 to 20.30 mW: the 10% faster clock alone gives
+16.75 mW, and the rest comes with the larger netlist (54,230 cells against
+46,667: register copies and the sorters' enable multiplexers) and its clock
+network (5.45 mW against 3.69 mW). Clock slew rose from 135.2 to 146.4 ps
+and port-register skew from 0.455 to 0.472 ns on the larger tree. The
+120 MHz grade's constraints are written by `make views-120` and timed by
+`make timing-120` (run record Speed grade).
+
+Release 1.3 puts 920 spare cells into the base and makes the Doppler ECO a
 metal-only change on them (run record
 [Spare cells and the metal-only ECO](runs/spares.rst)). The record runs r13d
 (base) and r13e28 (Doppler revision) ended `SIGNOFF PASS rdp: 30 passed` and
@@ -33,7 +73,7 @@ Via2 and Metal3 masks alone. Releases 1.0 (9a876c8), 1.0.1 (0c56331), 1.1
 commit, and the run record [Releases](runs/releases.rst) has the figures of
 each.
 
-| target | limit | `rdp` (r13d) | `rdp_eco` (r13e28) |
+| target at 120 MHz (release 1.3) | limit | `rdp` (r13d) | `rdp_eco` (r13e28) |
 |---|---|---|---|
 | power on the workload, typical corner | 40.0 mW (goal) | 15.23 mW, clock network 3.69 mW | 15.24 mW, clock network 3.69 mW |
 | setup, `func`, slow / typical / fast | WNS >= 0 | +0.137 / +1.779 / +2.444 ns | +0.137 / +1.779 / +2.444 ns |
@@ -97,8 +137,8 @@ The test command of CI is `.ci/run`, which runs `make ci THREADS=8`: the
 lock, design, bench, coverage and mutants checks of sign-off, the flow through
 placement with the floorplan check and an early sign-off run, the scan shift,
 four-state and clock gate activity checks, and the Doppler revision's bench,
-synthesis and early run. The last measured run took 16.1 minutes (CI run
-of f469622 on a clean clone with an empty HOME).
+synthesis and early run. The last measured run took 18.3 minutes (CI run
+of 8ff799f on a clean clone with an empty HOME).
 
 The activity check (`make check-gating`) binds a pulse counter into every
 `clock_gate`, runs the bench's workload and compares each gate's pulses with
