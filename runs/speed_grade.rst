@@ -373,6 +373,44 @@ the bench's edge test sees as a wrong neighbour at bin 0. Every item stands in
 release 1.3's hashes, since the plan writes it again only once the revision
 passes on the record base.
 
+The 120 MHz grade
+-----------------
+
+``make views-120`` wrote both revisions' constraints again with the core
+period at 8.333 ns into ``views_120``, and ``make timing-120`` timed g3s's
+routed base on them in a sign-off run of its own
+(``build/signoff/rdp_120``):
+
+::
+
+   PASS  slack        39 of 39 items passed, 187 s
+   PASS  clocks       16 of 16 items passed, 279 s
+   FAIL  sdc          20 of 21 items passed, 279 s
+           fail target/clk_core: 8.333 ns (at most 7.575), the shortest period of any mode, against the design's target_ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (g3s base)
+     - 132 MHz
+     - 120 MHz
+   * - setup, ``func``, slow / typical / fast
+     - +0.085 / +1.223 / +1.815 ns
+     - +0.843 / +1.981 / +2.573 ns
+   * - hold, fast
+     - +0.012 ns
+     - +0.012 ns
+   * - port-register skew, ``clk_core``
+     - 0.472 ns
+     - 0.472 ns
+
+The one failing item is the design's own target of 7.575 ns, which a set at
+8.333 ns cannot meet by construction. ``make bench-120`` ran the bench's ring
+and reset tests at 8.333 ns, where the ratio of the clocks moves the phases
+at which the crossings are hit: 5 of 5 passed (``ring``, ``reset_core``,
+``reset_ring``, ``reset_both``, ``reset_sweep``).
+
 What would be tried next
 ------------------------
 

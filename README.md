@@ -57,7 +57,9 @@ Power rose from 15.23 to 20.30 mW: the 10% faster clock alone gives
 network (5.45 mW against 3.69 mW). Clock slew rose from 135.2 to 146.4 ps
 and port-register skew from 0.455 to 0.472 ns on the larger tree. The
 120 MHz grade's constraints are written by `make views-120` and timed by
-`make timing-120` (run record Speed grade).
+`make timing-120`. On g3s's base they give +0.843 / +1.981 / +2.573 ns of
+setup and +0.012 ns of hold, and the bench's crossing tests pass at 8.333 ns
+(`make bench-120`, run record Speed grade).
 
 Release 1.3 puts 920 spare cells into the base and makes the Doppler ECO a
 metal-only change on them (run record
