@@ -275,7 +275,7 @@ and 28 from that grade's baseline timing (run record Speed grade).
        the routed and repaired base at 7.575 ns before
        ``signoff/base_layers.txt`` is written, and a failing site is moved or
        its pins are kept clear before the base is built again.
-     - the ECO revision of run g3 on its routed base, with the patch's worst
+     - the ECO revision of run g3s on its routed base (-0.645 ns, open), with the patch's worst
        paths in the run record Speed grade
    * - 23
      - The bench runs at the first clock's period in ``design.json``, so a
@@ -312,7 +312,8 @@ and 28 from that grade's baseline timing (run record Speed grade).
      - A second resolved set is written at 8.333 ns into ``views_120``
        (``make views-120``) and timed by a sign-off run of its own
        (``make timing-120``). Both sets are handed over, each named by grade.
-     - ``make timing-120`` on the routed base of run g3
+     - ``make timing-120`` on the routed base of run g3s (setup +0.843 ns
+       at the slow corner at 8.333 ns)
    * - 27
      - Synthesis merged registers with equal inputs across units. One key
        broadcast register set served both sorters, and one write-word set
