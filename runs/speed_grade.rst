@@ -406,7 +406,11 @@ routed base on them in a sign-off run of its own
      - 0.472 ns
 
 The one failing item is the design's own target of 7.575 ns, which a set at
-8.333 ns cannot meet by construction. ``make bench-120`` ran the bench's ring
+8.333 ns cannot meet by construction. The Doppler revision's run on its own
+120 MHz set (``build/signoff/rdp_eco_120``) met setup at every corner, so at
+8.333 ns the patch's far spare fits, and its only other failing item was the
+pending row for the 132 MHz setup miss, which matched nothing at that period.
+Its equivalence miss does not depend on the period. ``make bench-120`` ran the bench's ring
 and reset tests at 8.333 ns, where the ratio of the clocks moves the phases
 at which the crossings are hit: 5 of 5 passed (``ring``, ``reset_core``,
 ``reset_ring``, ``reset_both``, ``reset_sweep``).
