@@ -45,7 +45,7 @@ signed off:
 | clock slew, typical corner | 150 ps | 146.4 ps |
 | port-register skew, `clk_core` | 0.5 ns | 0.472 ns |
 | IR drop, worst rail | 1% (block's share of 3%) | 0.078% |
-| pairing time at 64 peaks per map (`PEAKS` = 48) | 3,072 cycles (4,096 at 64) | 2,600 cycles, 19.7 us |
+| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles, 19.7 us |
 | cell area; utilization (sign-off's, core box) | 52% at placement | 1.230 mm2; 51.0% |
 
 Against 1.3, setup slack fell from +0.137 to +0.085 ns and hold from +0.076
@@ -54,8 +54,10 @@ skew stage delayed (its hold repair came after the record run, 8ff799f).
 Power rose from 15.23 to 20.30 mW: the 10% faster clock alone gives
 16.75 mW, and the rest comes with the larger netlist (54,230 cells against
 46,667: register copies and the sorters' enable multiplexers) and its clock
-network (5.45 mW against 3.69 mW). Clock slew rose from 135.2 to 146.4 ps
-and port-register skew from 0.455 to 0.472 ns on the larger tree. The
+network (5.45 mW against 3.69 mW). Clock slew rose from 135.2 to 146.4 ps on
+the larger tree, over the 140 ps that the grade's plan keeps as a margin for
+the Doppler revision's added sink, though within sign-off's 150 ps, and
+port-register skew rose from 0.455 to 0.472 ns, within the plan's 0.473 ns. The
 120 MHz grade's constraints are written by `make views-120` and timed by
 `make timing-120`. On g3s's base they give +0.843 / +1.981 / +2.573 ns of
 setup and +0.012 ns of hold, and the bench's crossing tests pass at 8.333 ns
