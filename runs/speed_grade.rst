@@ -313,6 +313,41 @@ below was built at 48d40b3 and carries the first version's +0.012 ns.
 Run g3s is g3 from its sized base through the skew stage, the final stage,
 the views, the Doppler revision and both sign-off runs (``make signoff``).
 
+Sign-off of g3s
+---------------
+
+The base ended ``SIGNOFF PASS rdp: 30 passed`` with ``--record``, lock
+included. Against release 1.3's record run r13d:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - r13d, 8.333 ns
+     - g3s, 7.575 ns
+   * - setup, slow / typical / fast
+     - +0.137 / +1.779 / +2.444 ns
+     - +0.085 / +1.223 / +1.815 ns
+   * - hold, fast
+     - +0.076 ns
+     - +0.012 ns
+   * - power on the workload, clock network
+     - 15.23 mW, 3.69 mW
+     - 20.30 mW, 5.45 mW
+   * - clock slew, typical; port-register skew
+     - 135.2 ps; 0.455 ns
+     - 146.4 ps; 0.472 ns
+   * - cells at synthesis; cell area; utilization
+     - 46,667; 1.114 mm2; 48.7%
+     - 54,230; 1.230 mm2; 51.0%
+
+The hold figure is the scan input of ``vector_7[32]`` behind the skew stage's
+buffers, which the stage now repairs. The power scales with the clock to
+16.75 mW, and the rest comes with the 7,563 more cells and their clock. The
+clock slew is over the 140 ps that the grade keeps as a margin for the
+Doppler revision's added sink, within sign-off's 150 ps.
+
 Worst path of each class at the end
 -----------------------------------
 
