@@ -3,6 +3,48 @@ source [file dirname [info script]]/setup.tcl
 read_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_5_skew"}]
 read_constraints 1
 
+# Metal2 blockages over the spare outputs, from the route stage
+# Each one lies inside its spare, which tells it from the blockages of the notch.
+if {![info exists ::env(ROUTED_STAGE)]} {
+  set block [ord::get_db_block]
+  set outputs 0
+  set spare_boxes {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match *_tie [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict lappend spare_boxes [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr outputs
+      }
+    }
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "Metal2"} continue
+    set inside 0
+    dict for {row cells} $spare_boxes {
+      if {[$box yMin] < $row} continue
+      foreach cell $cells {
+        lassign $cell left right top
+        if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMax] <= $top} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} break
+    }
+    if {!$inside} continue
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+  if {$removed != $outputs} {
+    stop "$removed Metal2 blockages removed for $outputs spare outputs"
+  }
+  puts "finish: $removed spare output blockages removed"
+}
+
 # views
 save_stage 6_final
 write_def $build_dir/6_final.def

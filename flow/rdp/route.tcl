@@ -15,6 +15,88 @@ set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.1
 
+# open outputs of the spare cells
+# The router ran Metal2 over the open outputs of 202 spares in run g3s, so that the
+# Doppler revision could not reach them and took a spare 450 um from its site. Each
+# spare output keeps a Metal2 blockage over the longest part of its Metal1 shapes
+# that stands 0.3 um clear of the cell's other pins, until the finish stage removes it. The
+# spares are fixed from here on, so that no later legalisation moves a cell out from
+# under its blockage.
+proc pin_rects {iterm} {
+  set inst [$iterm getInst]
+  set body [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  set rects {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "Metal1"} continue
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+      }
+      lappend rects [list [expr {$x1 + [$body xMin]}] [expr {$y1 + [$body yMin]}] \
+        [expr {$x2 + [$body xMin]}] [expr {$y2 + [$body yMin]}]]
+    }
+  }
+  return $rects
+}
+
+set block [ord::get_db_block]
+set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+set clearance [expr {round(0.3 * [$block getDefUnits])}]
+set shortest_clear [expr {round(0.5 * [$block getDefUnits])}]
+set spare_blockages 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  $inst setPlacementStatus FIRM
+  if {[string match *_tie [$inst getName]]} continue
+  set others {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    } else {
+      lappend others {*}[pin_rects $iterm]
+    }
+  }
+  foreach iterm $outputs {
+    set best {}
+    set best_height 0
+    foreach rect [pin_rects $iterm] {
+      lassign $rect x1 y1 x2 y2
+      set taken {}
+      foreach other $others {
+        lassign $other u1 v1 u2 v2
+        if {$u1 < $x2 + $clearance && $u2 > $x1 - $clearance} {
+          lappend taken [list [expr {$v1 - $clearance}] [expr {$v2 + $clearance}]]
+        }
+      }
+      set bottom $y1
+      foreach band [concat [lsort -integer -index 0 $taken] [list [list $y2 $y2]]] {
+        lassign $band low high
+        set top [expr {min($low, $y2)}]
+        if {$top - $bottom > $best_height} {
+          set best [list $x1 $bottom $x2 $top]
+          set best_height [expr {$top - $bottom}]
+        }
+        set bottom [expr {max($bottom, $high)}]
+      }
+    }
+    if {$best_height < $shortest_clear} {
+      stop "spare [$inst getName]: no part of [[$iterm getMTerm] getName] clear of the other pins"
+    }
+    odb::dbObstruction_create $block $metal2 {*}$best
+    incr spare_blockages
+  }
+}
+puts "route: $spare_blockages spare outputs kept clear on Metal2"
+
 # global route
 pin_access
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 100 -verbose
