@@ -489,6 +489,124 @@ foreach map {a b} {
   }
 }
 
+# edge bank enables decoded beside the select
+# Synthesis may decode a bank's neighbour term from the stage flops next to the select
+# bits, as it did for bank 0 of map a on the 1.4 base: bit 27 came from the corrected
+# select and bit 28 from the base's own terms, so a wrap up never enabled bank 0. Each
+# edge bank's enable is therefore evaluated from the cell functions on a wrap, with the
+# stage flops at the seam bin, the corrected select bits set and every other register
+# in its logic at each of its values, and compared with the opposite edge bank's
+# enable, which holds the peak's own cell and must agree. An enable that disagrees is
+# taken over by a mux of spare gates, which on a wrap passes the opposite bank's enable and
+# otherwise the base's.
+set cell_functions {}
+set in [open $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set liberty_cell ""
+set liberty_pin ""
+while {[gets $in line] >= 0} {
+  if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> liberty_cell]} continue
+  if {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> liberty_pin]} continue
+  if {[regexp {^\s*function\s*:\s*"([^"]+)"} $line -> function]} {
+    set function [string map {+ || | || * && & &&} $function]
+    dict set cell_functions $liberty_cell $liberty_pin [regsub -all {\m([A-Za-z_][A-Za-z0-9_]*)\M} $function {$value(\1)}]
+  }
+}
+close $in
+
+proc net_value {net given} {
+  global cell_functions net_values
+  set name [$net getName]
+  if {[dict exists $given $name]} {
+    return [dict get $given $name]
+  }
+  if {[info exists net_values($name)]} {
+    return $net_values($name)
+  }
+  set source [driver $net]
+  set inst [$source getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$source getMTerm] getName]
+  if {[sequential $inst] || ![dict exists $cell_functions $master $pin]} {
+    stop "no value for [$net getName] from [$inst getName] ($master)"
+  }
+  array set value {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set value([[$iterm getMTerm] getName]) [net_value [$iterm getNet] $given]
+    }
+  }
+  set net_values($name) [expr [dict get $cell_functions $master $pin] ? 1 : 0]
+  return $net_values($name)
+}
+
+# registers and ports that a net's logic reads, up to the given nets
+proc logic_inputs {net stops} {
+  set found {}
+  set seen {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {$net in $stops || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq "" || [sequential [$source getInst]]} {
+      lappend found $net
+      continue
+    }
+    set inst [$source getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend todo [$iterm getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc enable_follows {map bank opposite seam_bin sign select} {
+  global stage_bit select_kept net_values
+  set given {}
+  foreach bit {7 8 9 10 11} {
+    dict set given [$stage_bit($map,$bit) getName] [expr {($seam_bin >> ($bit - 7)) & 1}]
+  }
+  dict set given [$stage_bit($map,21) getName] $sign
+  set stops {}
+  foreach bit {26 27 28} {
+    dict set given [$select_kept($map,$bit) getName] $select
+    lappend stops $select_kept($map,$bit)
+  }
+  set reads [list [net "read_$map\[$bank\]"] [net "read_$map\[$opposite\]"]]
+  set free {}
+  foreach read $reads {
+    foreach input [logic_inputs $read $stops] {
+      if {![dict exists $given [$input getName]] && $input ni $free} {
+        lappend free $input
+      }
+    }
+  }
+  if {[llength $free] > 16} {
+    stop "read_$map\[$bank\] reads [llength $free] registers besides the stage and select bits"
+  }
+  for {set case 0} {$case < (1 << [llength $free])} {incr case} {
+    set values $given
+    set index 0
+    foreach input $free {
+      dict set values [$input getName] [expr {($case >> $index) & 1}]
+      incr index
+    }
+    array unset net_values
+    if {[net_value [lindex $reads 0] $values] != [net_value [lindex $reads 1] $values]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # word address corrections at the edge banks' pins
 # Shared terms of the base's address logic carry one bank's read address into the
 # others, so the low word bits are set at the pins themselves. A pin carries the read
@@ -556,6 +674,53 @@ foreach map {a b} {
   set raise [spare_gate sg13g2_nor2_1 raise3_$map [list A [[$bank3 findITerm A_WEN] getNet] B $wrap_down] $at]
   foreach bit {0 1} {
     pin_gate $bank3 "A_ADDR\[$bit\]" sg13g2_or2_1 addr3_${map}_$bit [list B $raise]
+  }
+}
+
+# edge bank enables that miss the wrap
+# The mux is made of NAND gates beside the decode, two levels on the base's path where
+# a spare mux2 adds about twice the delay and stood 113 um away on the 1.4 base, and
+# the base closed that path with 0.29 ns to spare. Inputs from farther away come through
+# repeaters every enable_spacing um, since a branch of 450 um on Metal3 to a gate broke
+# the antenna ratio.
+set enable_spacing 200.0
+
+foreach map {a b} {
+  foreach {bank opposite no_wrap seam_bin sign select} [list 0 3 $no_wrap_up($map) 31 0 0 3 0 $no_wrap_down($map) 0 1 1] {
+    if {[enable_follows $map $bank $opposite $seam_bin $sign $select]} continue
+    lassign [take_over "read_$map\[$bank\]"] base kept source
+    set at [location $source]
+    set name enable${bank}_$map
+    reserve $name sg13g2_nand2_2 $at
+    # the opposite bank's own decode, so that two such muxes never read each other
+    set other [expr {[info exists read_base($map,$opposite)] ? $read_base($map,$opposite) : [net "read_$map\[$opposite\]"]}]
+    set read_base($map,$bank) $base
+    set other [repeated $other [location [driver $other]] $at ${name}_other $enable_spacing]
+    set no_wrap_here [repeated $no_wrap $select_site($map) $at ${name}_wrap $enable_spacing]
+    set wrap_here [spare_gate sg13g2_inv_1 ${name}_wrap [list A $no_wrap_here] $at]
+    set keep_base [spare_gate sg13g2_nand2_1 ${name}_keep [list A $base B $no_wrap_here] $at]
+    set take_other [spare_gate sg13g2_nand2_1 ${name}_take [list A $other B $wrap_here] $at]
+    set out [spare_gate sg13g2_nand2_2 $name [list A $keep_base B $take_other] $at]
+    drive_to $out $kept $at $name
+    puts "read_$map\[$bank\] misses the wrap in its decode and is taken over by spare gates"
+
+    # The gates now pass the wrap themselves, so a corrected select load that leads to
+    # this bank alone goes back to the base's select, and its long path from the wrap
+    # terms through the decode with it.
+    set macro $sram($map,$bank)
+    set capture "[lindex [split [$macro getName] .] 0].read_done\[$bank\]"
+    foreach bit {26 27 28} {
+      foreach load [$select_kept($map,$bit) getITerms] {
+        if {![$load isInputSignal] || [string match spare_* [[$load getInst] getName]]} continue
+        set ends [reached $load]
+        set own [lmap end $ends {expr {[string match [$macro getName]/* $end] ||
+          [string first $capture [string map {\\ {}} $end]] == 0 ? $end : [continue]}}]
+        if {![llength $ends] || [llength $own] != [llength $ends]} continue
+        $load disconnect
+        $load connect $select_base($map,$bit)
+        puts "load [[$load getInst] getName]/[[$load getMTerm] getName] of bank $bank's enable moved to [$select_base($map,$bit) getName]"
+      }
+    }
   }
 }
 
