@@ -1347,6 +1347,15 @@ revision, the reports and the project's own scan and floorplan checks find
 them by name. Those checks leave spare flops out of the chain count and still
 fail on a real flop that is off its chain.
 
+The base router takes the space over an open output as free, and on the first
+1.4 base (run g3s) it ran Metal2 over the outputs of 202 spares, so that no later
+change could reach them. From the route stage on, each spare output therefore
+keeps a Metal2 routing blockage over the longest part of its Metal1 shape that
+stands 0.3 um clear of the cell's other pins, and every spare and tie cell is
+fixed in place so that no later legalisation moves a cell out from under its
+blockage. The finish stage removes the blockages, one for each spare output,
+so that the final database, the hand-off views and the GDS carry none.
+
 A spare flop takes the reset and the scan enable of the flops around it
 (``clk_ring`` flops' reset in the ring cluster, the core reset elsewhere) in the
 base. The base's own repair then buffers those nets with the spares counted,
@@ -1583,7 +1592,16 @@ it: the bank enables ``read_a``/``read_b``, the word addresses
 map's seam term is built beside its list's read-data pins and reaches the flag
 on one net. Where the flag is set, it picks the wrapped enable, the inverted
 two low word address bits and the inverted neighbour bank and half of the
-select instead of the base's, close to the macro pins. Banks 1 and 2
+select instead of the base's, close to the macro pins. The corrected select
+enables the edge banks only where the base's decode takes its neighbour term
+from the select bits alone. The patch therefore evaluates each edge bank's
+enable from the cells' Liberty functions on a wrap (stage flops at the seam
+bin, corrected select set, every other register of its logic at each value)
+and compares it with the opposite edge bank's enable, which holds the peak's
+own cell. An enable that disagrees is taken over by a mux of spare NAND gates
+beside its decode, which passes the opposite bank's enable on a wrap and the
+base's otherwise, and the corrected select loads that lead to that bank alone
+go back to the base select. On the 1.4 netlist this is bank 0 of map a. Banks 1 and 2
 are never read on a wrap and keep the base's nets, as does a bank outside a
 wrapped read, which keeps the cell's own word address in both revisions. Each
 map's wrap terms are made at the median of its stage flops, and the word
