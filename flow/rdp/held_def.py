@@ -510,6 +510,26 @@ def cut(library, net, left, kept, free_layers):
                 if is_free(library, element, free_layers):
                     removed.add(index)
                     changed = True
+
+    # Pieces that no longer reach a kept pin or held wiring go as well. A jog of wires
+    # narrower than the layer's width keeps its nodes inside each other's shapes, so
+    # the dead-end walk above takes them for junctions (a tie net in run g4 was left
+    # with a floating Metal2 loop of 35 nm jogs).
+    live = [index for index in range(len(elements)) if index not in removed]
+    reached = {index for index in live if not is_free(library, elements[index], free_layers)
+               or any(node in anchored or node in held for node in elements[index]["nodes"])}
+    todo = list(reached)
+    while todo:
+        index = todo.pop()
+        for other in live:
+            if other in reached:
+                continue
+            if any(layer == other_layer and overlap(rect, other_rect)
+                   for _, layer, rect in elements[index]["shapes"]
+                   for _, other_layer, other_rect in elements[other]["shapes"]):
+                reached.add(other)
+                todo.append(other)
+    removed.update(index for index in live if index not in reached)
     return removed, {index: words for index, words in replaced.items() if index not in removed}
 
 
