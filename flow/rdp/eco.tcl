@@ -568,8 +568,9 @@ proc logic_inputs {net stops} {
   return $found
 }
 
-proc enable_follows {map bank opposite seam_bin sign select} {
-  global stage_bit select_kept net_values
+# stage and select values of a wrap, the registers left free, and both enables
+proc wrap_case {map bank opposite seam_bin sign select} {
+  global stage_bit select_kept
   set given {}
   foreach bit {7 8 9 10 11} {
     dict set given [$stage_bit($map,$bit) getName] [expr {($seam_bin >> ($bit - 7)) & 1}]
@@ -592,19 +593,116 @@ proc enable_follows {map bank opposite seam_bin sign select} {
   if {[llength $free] > 16} {
     stop "read_$map\[$bank\] reads [llength $free] registers besides the stage and select bits"
   }
+  list $given $stops $free $reads
+}
+
+proc case_values {given free case} {
+  set index 0
+  foreach input $free {
+    dict set given [$input getName] [expr {($case >> $index) & 1}]
+    incr index
+  }
+  return $given
+}
+
+proc enable_follows {map bank opposite seam_bin sign select} {
+  global net_values
+  lassign [wrap_case $map $bank $opposite $seam_bin $sign $select] given stops free reads
   for {set case 0} {$case < (1 << [llength $free])} {incr case} {
-    set values $given
-    set index 0
-    foreach input $free {
-      dict set values [$input getName] [expr {($case >> $index) & 1}]
-      incr index
-    }
+    set values [case_values $given $free $case]
     array unset net_values
     if {[net_value [lindex $reads 0] $values] != [net_value [lindex $reads 1] $values]} {
       return 0
     }
   }
   return 1
+}
+
+# A net of the decodes that equals the opposite bank's enable on every wrap without
+# reading the select, with its sense: the read strobe of the two banks' decodes (valid
+# and no stall), which is ready long before the corrected select.
+proc wrap_strobe {map bank opposite seam_bin sign select at} {
+  global net_values
+  lassign [wrap_case $map $bank $opposite $seam_bin $sign $select] given stops free reads
+  set candidates {}
+  set reading {}
+  foreach read $reads {
+    set todo [list $read]
+    while {[llength $todo]} {
+      set todo [lassign $todo net]
+      if {$net in $stops || [dict exists $reading [$net getName]]} continue
+      set source ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source $iterm
+        }
+      }
+      dict set reading [$net getName] $net
+      if {$source eq "" || [sequential [$source getInst]]} continue
+      foreach iterm [[$source getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend todo [$iterm getNet]
+        }
+      }
+    }
+  }
+  dict for {name net} $reading {
+    if {$net ni $reads && ![select_reached $net $stops]} {
+      lappend candidates $net
+    }
+  }
+  set same [lmap net $candidates {list $net 1 1}]
+  for {set case 0} {$case < (1 << [llength $free])} {incr case} {
+    set values [case_values $given $free $case]
+    array unset net_values
+    set target [net_value [lindex $reads 1] $values]
+    set kept {}
+    foreach entry $same {
+      lassign $entry net plain inverted
+      set value [net_value $net $values]
+      set plain [expr {$plain && $value == $target}]
+      set inverted [expr {$inverted && $value != $target}]
+      if {$plain || $inverted} {
+        lappend kept [list $net $plain $inverted]
+      }
+    }
+    set same $kept
+  }
+  set best ""
+  foreach entry $same {
+    lassign $entry net plain
+    lassign [location [driver $net]] x y
+    set cost [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1]) + ($plain ? 0 : 1000000)}]
+    if {$best eq "" || $cost < [lindex $best 2]} {
+      set best [list $net $plain $cost]
+    }
+  }
+  lrange $best 0 1
+}
+
+# whether a net's logic reads any of the given nets
+proc select_reached {net stops} {
+  set seen {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {$net in $stops} {
+      return 1
+    }
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[sequential $inst]} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend todo [$input getNet]
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # word address corrections at the edge banks' pins
@@ -678,23 +776,34 @@ foreach map {a b} {
 }
 
 # edge bank enables that miss the wrap
-# The mux is made of NAND gates beside the decode, two levels on the base's path where
-# a spare mux2 adds about twice the delay and stood 113 um away on the 1.4 base, and
-# the base closed that path with 0.29 ns to spare. Inputs from farther away come through
-# repeaters every enable_spacing um, since a branch of 450 um on Metal3 to a gate broke
-# the antenna ratio.
+# On a wrap the mux passes the read strobe of the decodes where one is found, since the
+# opposite bank's enable reads the corrected select and took 2.3 ns from the stage
+# flops to the mux on g4's base. The mux is made of NAND gates beside the decode, two
+# levels on the base's path where a spare mux2 adds about twice the delay and stood
+# 113 um away on g3s's base, and the base closed that path with 0.29 ns to spare.
+# Inputs from farther away come through repeaters every enable_spacing um, since a
+# branch of 450 um on Metal3 to a gate broke the antenna ratio.
 set enable_spacing 200.0
 
 foreach map {a b} {
   foreach {bank opposite no_wrap seam_bin sign select} [list 0 3 $no_wrap_up($map) 31 0 0 3 0 $no_wrap_down($map) 0 1 1] {
     if {[enable_follows $map $bank $opposite $seam_bin $sign $select]} continue
+    set at [location [driver [net "read_$map\[$bank\]"]]]
+    lassign [wrap_strobe $map $bank $opposite $seam_bin $sign $select $at] strobe plain
     lassign [take_over "read_$map\[$bank\]"] base kept source
-    set at [location $source]
     set name enable${bank}_$map
     reserve $name sg13g2_nand2_2 $at
-    # the opposite bank's own decode, so that two such muxes never read each other
-    set other [expr {[info exists read_base($map,$opposite)] ? $read_base($map,$opposite) : [net "read_$map\[$opposite\]"]}]
     set read_base($map,$bank) $base
+    if {$strobe ne ""} {
+      set other $strobe
+      if {!$plain} {
+        set other [spare_gate sg13g2_inv_1 ${name}_strobe [list A $strobe] [location [driver $strobe]]]
+      }
+      puts "read_$map\[$bank\] takes the strobe [$strobe getName] on a wrap"
+    } else {
+      # the opposite bank's own decode, so that two such muxes never read each other
+      set other [expr {[info exists read_base($map,$opposite)] ? $read_base($map,$opposite) : [net "read_$map\[$opposite\]"]}]
+    }
     set other [repeated $other [location [driver $other]] $at ${name}_other $enable_spacing]
     set no_wrap_here [repeated $no_wrap $select_site($map) $at ${name}_wrap $enable_spacing]
     set wrap_here [spare_gate sg13g2_inv_1 ${name}_wrap [list A $no_wrap_here] $at]
