@@ -9,8 +9,9 @@ to 14 from a second review of the detector, the sweep and the map input,
 row 15 from a reset sweep over the settings handshake, row 16 from the
 power report of release 1.1, rows 17 to 21 from the review of the plan
 for release 1.3 (spare cells and a metal-only Doppler ECO), rows 22 to 26
-from the review of the plan for release 1.4 (the 132 MHz grade), and rows 27
-and 28 from that grade's baseline timing (run record Speed grade).
+from the review of the plan for release 1.4 (the 132 MHz grade), rows 27
+and 28 from that grade's baseline timing, and rows 29 and 30 from the Doppler
+revision on that grade's bases (run record Speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -275,8 +276,10 @@ and 28 from that grade's baseline timing (run record Speed grade).
        the routed and repaired base at 7.575 ns before
        ``signoff/base_layers.txt`` is written, and a failing site is moved or
        its pins are kept clear before the base is built again.
-     - the ECO revision of run g3s on its routed base (-0.645 ns, open), with the patch's worst
-       paths in the run record Speed grade
+     - the ECO revision on the routed bases of runs g3s (-0.645 ns, 202
+       spares unreachable) and g4 (spare outputs kept clear, 56 unreachable,
+       none at the stage sites; open at the seam flag, row 30), with the
+       patch's worst paths in the run record Speed grade
    * - 23
      - The bench runs at the first clock's period in ``design.json``, so a
        period option on the workload alone leaves the crossing tests at
@@ -336,3 +339,27 @@ and 28 from that grade's baseline timing (run record Speed grade).
        a register enable.
      - sorter insertion loop at -0.008 ns after the tree in run g3 (from
        -0.205 ns in g1); ``make rtl-equiv`` with gated flops as enable flops
+   * - 29
+     - The Doppler patch corrects the select's neighbour bank and half and
+       counts on the edge banks' enables being decoded from them. On the 1.4
+       netlist group A bank 0's neighbour term reads select bit 27 and the
+       stage flops for bit 28, so a wrap up never enabled bank 0 (equivalence
+       miss on ``A_MEN``, ``A_REN`` and ``read_done[0]``, run g3s).
+     - high
+     - The patch evaluates each edge bank's enable from the Liberty functions
+       on a wrap against the opposite edge bank's, and an enable that
+       disagrees gets a mux of spare NAND gates that passes the decodes' read
+       strobe on a wrap.
+     - ``signoff run --only equiv`` of the patch on g3s's base; the Doppler
+       revision's ``equiv``, ``rtl`` and ``gatesim`` on g4
+   * - 30
+     - The seam flag's data input at 7.575 ns: list B's seam term travels
+       1,650 um to the flag at stage site A after the SRAM's 5.69 ns
+       clock-to-output, the base's ``buf_1`` on the sign bit and a tap, and
+       misses by 0.664 ns (run g4). A metal-only patch can neither strengthen
+       the base's repeater nor move the flag.
+     - high
+     - Open. The base is to give the tapped list bits a strong first buffer
+       at the pin and to place the flag's spare flop and leaf between the two
+       lists.
+     - none yet; the Doppler revision's ``slack`` stays in the pending list

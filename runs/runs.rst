@@ -462,3 +462,11 @@ as sign-off extracts them.
      - 0
      - 0 (router), main decks clean
      - 1.230 (no cell changed)
+   * - g4: g3's tree database routed again with the spare outputs under Metal2 blockages, through sign-off at 3dd8d5d; SIGNOFF PASS rdp: 30 passed (recorded)
+     - sign-off
+     - +0.051
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.231 (routed, sign-off)

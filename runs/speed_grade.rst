@@ -408,6 +408,177 @@ the bench's edge test sees as a wrong neighbour at bin 0. Every item stands in
 release 1.3's hashes, since the plan writes it again only once the revision
 passes on the record base.
 
+Run g4: spare outputs kept clear
+--------------------------------
+
+Run g4 builds g3's base again from its clock tree database (unchanged, so the
+stages up to the tree were taken as they were) at f92cea5, and was signed off
+at 3dd8d5d, whose base flow is the same. From the route stage on, every spare
+output keeps a Metal2 routing blockage over the longest part of its Metal1
+shape that stands 0.3 um clear of the cell's other pins, and the spares are
+fixed, until the finish stage removes the 920 blockages. Pin access on the tree database found an access point for every
+pin with them in place (``#stdCellPinNoAp = 0``). Global routing ended with
+no overflow, Metal2 at 45.9% and Metal3 at 38.1%, and detailed routing took
+six rounds and four more after the antenna repair (23,751, 6,513, 5,818, 137,
+4, 0, then 1,296, 80, 48, 0 violations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage (slow corner setup, fast corner hold)
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+   * - global route, after repair
+     - -0.545
+     - -11.86
+     - -0.370 (repaired later)
+   * - routed, extracted
+     - -0.755
+     - -62.74
+     - -0.024
+   * - repair on extracted wires
+     - -0.278
+     - -3.61
+     - +0.034
+   * - closure
+     - -0.223
+     - -2.58
+     - +0.038
+   * - sizing, rounds 1 to 4
+     - -0.223, -0.155, -0.264, -0.162
+     - -0.32 at the end
+     - +0.045
+   * - skew
+     - +0.051
+     - 0
+     - +0.100
+
+The skew stage moved 22 registers behind 30 ``sg13g2_buf_1`` in all (15 of
+the detector's line entries, the rest CORDIC stages) and then repaired hold
+with 11 buffers, which it had not done in g3s. The base signed off:
+
+::
+
+   SIGNOFF PASS rdp: 30 passed; not applicable: frozen, rebuilt, levels, record
+   figures: bench_pair_cycles=2600 synth_cells=54230 cell_area_um2=1.2311e+06 power_mw=20.315
+            period_ns=7.575 setup_slack_ns=0.051373 hold_slack_ns=0.057099
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - g3s
+     - g4
+   * - setup, slow / typical / fast
+     - +0.085 / +1.223 / +1.815 ns
+     - +0.051 / +1.241 / +1.825 ns
+   * - hold, fast
+     - +0.012 ns
+     - +0.057 ns
+   * - power on the workload, clock network
+     - 20.30 mW, 5.45 mW
+     - 20.32 mW, 5.47 mW
+   * - clock slew, typical; port-register skew
+     - 146.4 ps; 0.472 ns
+     - 145.2 ps; 0.464 ns
+   * - IR drop, worst rail
+     - 0.078%
+     - 0.083%
+   * - cell area; utilization
+     - 1.230 mm2; 51.0%
+     - 1.231 mm2; 51.0%
+
+The worst path of each class on g4's final database (``make path-classes
+CLASS_STAGE=6_final``):
+
+::
+
+   clk_core period 7.575000 ns, slow corner, extracted (build/rdp/views/rdp_slow.spef), propagated clocks
+   worst slack 0.051 ns, total negative slack 0.0 ns
+
+   class                           endpoints   failing   worst ns  worst path
+   bank and list inputs                  704         0      0.115  u_bank_address.g_map[0].offset[4]$_DFF_PN0_/Q -> u_group_a.bank0.u_macro/A_MEN
+   bank capture and address             2277         0      0.249  cell_copies[33]$_DFF_PN0_/Q -> u_group_b.bank0.din[1]$_DFF_PN0_/D
+   bank read                             512         0      0.210  u_group_a.bank2.u_macro/A_DOUT[28] -> data_a[156]$_DFF_PN0_/D
+   crossings                              99         0      4.549  u_reset_core.released$_DFF_PN0_/Q -> u_ring.u_core_reset.meta$_DFF_PN0_/D
+   detector                             5025         0      0.051  u_detector.cell_data[31]$_DFFE_PP_/Q -> u_detector.g_column[29].entry[0][14]$_DFF_P_/D
+   list read                              44         0      0.423  u_list_a.ram.u_macro/A_DOUT[9] -> select_a[31]$_DFF_PN0_/D
+   map input and writer                  357         0      0.919  u_map_input.hold_valid$_DFF_PN0_/Q -> u_map_input.u_count_gate.u_cell/GATE
+   map port                               40         0      0.586  u_map_input.hold_valid$_DFF_PN0_/Q -> map_ready$_DFF_PN0_/D
+   other                                 240         0      0.884  phase_b[0]$_DFF_P_/Q -> rec_valid$_DFF_PN0_/D
+   pair checker and target output       1746         0      0.696  cand_valid$_DFF_PN0_/Q -> u_target.entry[306]$_DFF_PN0_/D
+   phase units and CORDIC               2177         0      0.087  u_phase_a.point_y[1]$_DFF_P_/Q -> u_phase_a.vector_1[49]$_DFF_P_/D
+   projection                            147         0      0.783  fine_doppler[3]$_DFF_P_/Q -> u_projector.product[16]$_DFF_P_/D
+   settings and status                   498         0      2.595  frame_count[1]$_DFF_PN0_/Q -> u_config.frames[15]$_DFF_PN0_/D
+   sorter insertion loop                6711         0      0.099  u_sorter_b.g_group[1].valid_copy$_DFF_PN0_/Q -> u_sorter_b.entry_key[494]$_DFFE_PP_/D
+   sweep step loop                      1224         0      0.349  a_select[40]$_DFFE_PN0P_/Q -> u_sweep.read_key[4]$_DFFE_PN0P_/D
+   target port                           273         0      0.229  tgt_ready -> u_target.count[2]$_DFFE_PN0P_/D
+
+The clock slew is still over the grade's 140 ps margin. Its worst pins are
+the sinks of the settings ring's staged clock, a ``clk_ring`` tree behind one
+gate whose leaf buffers the tree builder left 300 to 750 um from their four
+sinks each (``clkbuf_4_0_0_u_ring.staged_clock`` at x 767 um for sinks at x 22
+to 377 um), so those leaves drive up to 650 um of wire. Moving such a leaf to
+its sinks after the tree is the next change of the clock stage. The ring runs
+at 40 ns, so the late, slow edges cost no setup there.
+
+Doppler revision on g4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patch's access check found 56 spares with a pin that the router cannot
+reach, against 202 on g3s's base, and none at the stage sites, so the wrap
+terms now take their NAND3 spares there. The first run stopped in the timing
+of the patch (``STA-1670``, a syntax error in the revision's own SPEF): the cut
+of ``spare_list_a_11_low``, a tie net whose spare inputs had all left, kept a
+loop of 35 nm Metal2 jogs with no pin, because their nodes lie inside each
+other's shapes and the dead-end walk took them for junctions. The cut now also
+removes every piece that reaches neither a kept pin nor held wiring
+(3dd8d5d).
+
+The equivalence miss of g3s had a cause of its own. On the 1.4 netlist,
+synthesis decodes group A bank 0's neighbour term from the corrected select
+bit 27 and from its own terms of the stage flops for bit 28, so on a wrap up
+the corrected select never enabled bank 0. The patch now evaluates each edge
+bank's enable from the cells' Liberty functions on a wrap, against the
+opposite edge bank's (3b77a4a). Only ``read_a[0]`` disagrees, and it is taken
+over by a mux of spare NAND gates beside its decode. On g3s's base that patch
+was proved equivalent to its synthesis (``signoff run --only equiv``: the one
+failing item was the pending row that nothing failed under). On g4 its mux
+first read the opposite bank's enable, whose decode reads the corrected select,
+and missed at ``A_MEN`` by 0.595 ns. It now takes the decodes' read strobe
+(``_22027_``, valid and no stall), which the patch finds as the net that equals
+the opposite enable on every wrap and reads no select bit (2c81d9e).
+
+The patch then misses at one endpoint, the seam flag's data input:
+
+::
+
+   u_list_b.ram.u_macro/A_DOUT[21]        5.685    7.641   list B clock at 1.956 ns
+   wire6185/X (sg13g2_buf_1, 95 fF)         0.569    8.210   base's first repeater
+   spare_grid_5_19/X (sg13g2_buf_2)         0.437    8.647   tap, back up to the list site
+   spare_list_b_5/Y, spare_list_b_11/Y      0.337    8.984   up, none
+   spare_list_b_14/X (sg13g2_buf_8)         0.197    9.181   send
+   four spare buf_8 repeaters               1.015   10.195   1,650 um to stage site A
+   spare_stage_a_11/Y (sg13g2_nand2_1)      0.119   10.314
+   spare_stage_a_0/D                                 10.314   required 9.650, slack -0.664
+
+Map A's term reaches the same input with +0.695 ns, because list A lies
+900 um above the flag and the base drives its sign bit with a ``buf_4``. List
+B lies 1,650 um from the flag, on the other side of the die, and its sign bit
+leaves the SRAM through a ``buf_1`` 180 um below the list site. The SRAM's
+clock-to-output (5.69 ns) leaves 2.0 ns for the tap, four levels and the wire.
+A trial of the patch on g4's base with the last levels made at the base's
+repeater instead of at the site (not committed) made it worse: the ``and3``
+spare nearest that point is at the site, the ``buf_1`` then drove 145 fF, and
+the miss grew to 0.681 ns. A metal-only patch cannot make the base's repeater stronger or move
+the flag, so the base must change: the read-data nets of the list bits that
+the revision taps need a strong first buffer at the pin, and the seam flag's
+spare flop and its stage-gate leaf must lie between the two lists rather than
+at stage site A.
+
 The 120 MHz grade
 -----------------
 
@@ -453,15 +624,19 @@ at which the crossings are hit: 5 of 5 passed (``ring``, ``reset_core``,
 What would be tried next
 ------------------------
 
-- Keep the pins of every spare at the Doppler revision's sites clear of base
-  wiring (routing blockages over their pin shapes on Metal2, taken out before
-  the ECO), build the base again, and run the ECO on it before
-  ``signoff/base_layers.txt`` is written.
-- Find the bank-enable decode that the patch script expects on the 1.4 netlist
-  (``select_a`` bits 27 and 28 and the stage term), and prove the patched
-  netlist equal to its synthesis before routing it.
-- The skew stage's hold repair (8ff799f) in the next record run, so that the
-  scan input of a skewed register keeps the hold margin.
+- Give the list read-data nets that the Doppler revision taps (bits 7 to 11
+  and 21 of both lists) a strong first buffer at the SRAM pin in the base, so
+  that the tap reads the sign behind 0.2 ns instead of 1.0 ns.
+- Choose the seam flag's spare flop and its stage-gate leaf between the two
+  lists in the clock stage, by the longer of its two distances to the list
+  sites, and give the path from list B to the flag repeater sites of its own,
+  so that the chain does not zigzag between clusters.
+- Move each clock leaf buffer that the tree builder left far from its sinks
+  to their middle after the tree, which brings the settings ring's staged
+  clock under the 140 ps margin.
+- Then build the base again, run the Doppler revision on it, write
+  ``signoff/base_layers.txt`` from it once both revisions sign off, and make
+  the release run from a clean clone.
 - The CORDIC's two additions per stage map as ripple chains, because synthesis
   maps for area against its longest path. A mapping target for the phase units
   alone would take the 35-cell path down without the skew stage.

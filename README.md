@@ -24,42 +24,49 @@ branch now holds the work of release 1.4, the 132 MHz grade (`clk_core` at
 7.575 ns on the one implementation that also serves 120 MHz), which is not
 signed off:
 
-- The base revision `rdp` closes at 7.575 ns. Its record run g3s (commit
-  48d40b3, built from run g3's sized database) ended `SIGNOFF PASS rdp: 30
-  passed` in a run that also recorded its figures in `runs/signoff.csv`
-  (`--record`, so the `record` check was not applicable there).
-- The Doppler revision `rdp_eco` on that base does not sign off: its patch
-  misses setup by 0.645 ns and an SRAM output's capacitance, because the
-  spares at its sites have pins under the new base's wiring, and the patched
-  netlist is not equivalent to its synthesis at group A bank 0's enables.
-  Each item stands in `signoff/pending`, and the run record
+- The base revision `rdp` closes at 7.575 ns. Its record run g4 (built at
+  f92cea5 from run g3's clock tree database, signed off at 3dd8d5d) ended
+  `SIGNOFF PASS rdp: 30 passed` in a run that also recorded its figures in
+  `runs/signoff.csv` (`--record`, so the `record` check was not applicable
+  there). In g4 every spare output is kept clear of the base's wiring, so the
+  Doppler revision can reach its spares at every site.
+- The Doppler revision `rdp_eco` on g4's base does not sign off. Its patch is
+  now equivalent to its synthesis, and it misses setup at one endpoint, the
+  seam flag's data input, by 0.664 ns: list B's seam term travels 1,650 um
+  after the SRAM's clock-to-output and a weak base repeater, which a
+  metal-only change cannot mend. The base must give the tapped list bits a
+  strong first buffer and place the flag between the two lists. Each open item
+  stands in `signoff/pending`, and the run record
   [Speed grade](runs/speed_grade.rst) has the causes and what comes next.
+  `signoff/base_layers.txt` keeps release 1.3's hashes until a 1.4 base
+  serves both revisions.
 - No release run of 1.4 has been made.
 
-| target at 132 MHz | limit | `rdp` (g3s) |
+| target at 132 MHz | limit | `rdp` (g4) |
 |---|---|---|
 | `clk_core` period | 7.575 ns (goal) | 7.575 ns |
-| setup, `func`, slow / typical / fast | WNS >= 0 | +0.085 / +1.223 / +1.815 ns |
-| hold, `func` and `shift`, fast | WNS >= 0 | +0.012 ns |
-| power on the workload at 132 MHz, typical corner | 40.0 mW (goal) | 20.30 mW, clock network 5.45 mW |
-| clock slew, typical corner | 150 ps | 146.4 ps |
-| port-register skew, `clk_core` | 0.5 ns | 0.472 ns |
-| IR drop, worst rail | 1% (block's share of 3%) | 0.078% |
+| setup, `func`, slow / typical / fast | WNS >= 0 | +0.051 / +1.241 / +1.825 ns |
+| hold, `func` and `shift`, fast | WNS >= 0 | +0.057 ns |
+| power on the workload at 132 MHz, typical corner | 40.0 mW (goal) | 20.32 mW, clock network 5.47 mW |
+| clock slew, typical corner | 150 ps | 145.2 ps |
+| port-register skew, `clk_core` | 0.5 ns | 0.464 ns |
+| IR drop, worst rail | 1% (block's share of 3%) | 0.083% |
 | pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles, 19.7 us |
-| cell area; utilization (sign-off's, core box) | 52% at placement | 1.230 mm2; 51.0% |
+| cell area; utilization (sign-off's, core box) | 52% at placement | 1.231 mm2; 51.0% |
 
-Against 1.3, setup slack fell from +0.137 to +0.085 ns and hold from +0.076
-to +0.012 ns, the hold on the scan input of a CORDIC register whose clock the
-skew stage delayed (its hold repair came after the record run, 8ff799f).
-Power rose from 15.23 to 20.30 mW: the 10% faster clock alone gives
-16.75 mW, and the rest comes with the larger netlist (54,230 cells against
-46,667: register copies and the sorters' enable multiplexers) and its clock
-network (5.45 mW against 3.69 mW). Clock slew rose from 135.2 to 146.4 ps on
-the larger tree, over the 140 ps that the grade's plan keeps as a margin for
-the Doppler revision's added sink, though within sign-off's 150 ps, and
-port-register skew rose from 0.455 to 0.472 ns, within the plan's 0.473 ns. The
+Against 1.3, setup slack fell from +0.137 to +0.051 ns and hold from +0.076
+to +0.057 ns. The worst setup path ends at a detector line entry, a class
+in which the skew stage gave 15 registers a later clock. Power rose from 15.23
+to 20.32 mW: the 10% faster clock alone gives 16.75 mW, and the rest comes with the larger netlist
+(54,230 cells against 46,667: register copies and the sorters' enable
+multiplexers) and its clock network (5.47 mW against 3.69 mW). Clock slew
+rose from 135.2 to 145.2 ps, over the 140 ps that the grade's plan keeps as a
+margin for the Doppler revision's added sink, though within sign-off's
+150 ps. The worst pins are sinks of the settings ring's staged clock, whose
+leaf buffers the tree builder left up to 750 um from their sinks.
+Port-register skew rose from 0.455 to 0.464 ns, within the plan's 0.473 ns. The
 120 MHz grade's constraints are written by `make views-120` and timed by
-`make timing-120`. On g3s's base they give +0.843 / +1.981 / +2.573 ns of
+`make timing-120`. On g3s's base they gave +0.843 / +1.981 / +2.573 ns of
 setup and +0.012 ns of hold, and the bench's crossing tests pass at 8.333 ns
 (`make bench-120`, run record Speed grade).
 
