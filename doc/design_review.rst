@@ -360,6 +360,7 @@ revision on that grade's bases (run record Speed grade).
        the base's repeater nor move the flag.
      - high
      - Open. The base is to give the tapped list bits a strong first buffer
-       at the pin and to place the flag's spare flop and leaf between the two
-       lists.
+       (with one the timer puts the miss at 0.149 ns) and the seam term
+       repeater sites of its own, or the flag's spare flop and leaf between
+       the two lists.
      - none yet; the Doppler revision's ``slack`` stays in the pending list

@@ -470,3 +470,11 @@ as sign-off extracts them.
      - 0
      - 0 (router), main decks clean
      - 1.231 (routed, sign-off)
+   * - Doppler revision of g4 at 2c81d9e: SIGNOFF FAIL rdp_eco (slack at the seam flag, electrical; faults and record wait for the layer hashes)
+     - sign-off
+     - -0.664
+     - -0.66
+     - +0.057 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.231 (no cell changed)

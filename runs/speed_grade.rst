@@ -552,7 +552,24 @@ and missed at ``A_MEN`` by 0.595 ns. It now takes the decodes' read strobe
 (``_22027_``, valid and no stall), which the patch finds as the net that equals
 the opposite enable on every wrap and reads no select bit (2c81d9e).
 
-The patch then misses at one endpoint, the seam flag's data input:
+The revision's sign-off run on g4 (``build/signoff/rdp_eco``, 2c81d9e) ended:
+
+::
+
+   SIGNOFF FAIL rdp_eco (not signed off): 25 passed; failed: gatesim, equiv, rtl; open: slack, electrical, faults, record
+   FAIL  equiv        6 of 7 items passed: nothing fails under the pending row rdp_eco:equiv: remove the row
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -0.66424 ns, u_list_b.ram.u_macro/A_DOUT[21] to spare_stage_a_0/D; 1 of 19631 endpoints miss
+   OPEN  electrical   fail capacitance/func/slow_1p08V_125C: u_list_b.ram.u_macro/A_DOUT[7] 78.38 fF (at most 64)
+
+``equiv``, ``rtl`` and ``gatesim`` failed only on their pending rows, which
+nothing failed under, and the rows are gone. ``faults`` and ``record`` stay
+open because ``signoff/base_layers.txt`` and ``runs/signoff.csv`` keep
+release 1.3's Doppler figures. No cell was added or moved, 110 spares were
+used, and hold met with +0.057 ns. The capacitance miss is list B's bit 7:
+the tap's branch added 51 fF of wire to the pin's 26 fF net, although the
+tap's spare stands 70 um from the pin.
+
+The patch misses setup at one endpoint, the seam flag's data input:
 
 ::
 
@@ -574,10 +591,12 @@ A trial of the patch on g4's base with the last levels made at the base's
 repeater instead of at the site (not committed) made it worse: the ``and3``
 spare nearest that point is at the site, the ``buf_1`` then drove 145 fF, and
 the miss grew to 0.681 ns. A metal-only patch cannot make the base's repeater stronger or move
-the flag, so the base must change: the read-data nets of the list bits that
-the revision taps need a strong first buffer at the pin, and the seam flag's
-spare flop and its stage-gate leaf must lie between the two lists rather than
-at stage site A.
+the flag, so the base must change. In the timer on the patched database, with
+``wire6185`` taken as an ``sg13g2_buf_8`` (``replace_cell``, parasitics as
+extracted), the miss fell to 0.149 ns. The rest is the repeater chain, which
+zigzags between clusters: its third repeater drives 1,000 um from
+``spare_list_b_stage_b_1_1`` to ``spare_list_a_stage_a_2_1`` in 0.405 ns, and
+the tap buffer that a strong base repeater makes needless takes 0.27 ns more.
 
 The 120 MHz grade
 -----------------
@@ -625,12 +644,14 @@ What would be tried next
 ------------------------
 
 - Give the list read-data nets that the Doppler revision taps (bits 7 to 11
-  and 21 of both lists) a strong first buffer at the SRAM pin in the base, so
-  that the tap reads the sign behind 0.2 ns instead of 1.0 ns.
-- Choose the seam flag's spare flop and its stage-gate leaf between the two
-  lists in the clock stage, by the longer of its two distances to the list
-  sites, and give the path from list B to the flag repeater sites of its own,
-  so that the chain does not zigzag between clusters.
+  and 21 of both lists) a strong first buffer in the base, so that the patch
+  reads the sign behind 0.2 ns instead of 1.0 ns and needs no tap buffer
+  behind it (0.52 ns of the 0.664 ns in the timer).
+- Route the seam term of each list to the flag over repeater sites of its
+  own, placed with the other spares on the way from the list to stage site A,
+  or choose the flag's spare flop and its stage-gate leaf between the two
+  lists in the clock stage, so that the chain does not zigzag between
+  clusters.
 - Move each clock leaf buffer that the tree builder left far from its sinks
   to their middle after the tree, which brings the settings ring's staged
   clock under the 140 ps margin.

@@ -34,8 +34,9 @@ signed off:
   now equivalent to its synthesis, and it misses setup at one endpoint, the
   seam flag's data input, by 0.664 ns: list B's seam term travels 1,650 um
   after the SRAM's clock-to-output and a weak base repeater, which a
-  metal-only change cannot mend. The base must give the tapped list bits a
-  strong first buffer and place the flag between the two lists. Each open item
+  metal-only change cannot mend, and the tap on list B's bit 7 puts that SRAM
+  output at 78.4 fF against 64 fF. The base must give the tapped list bits a
+  strong first buffer and the seam term repeater sites of its own. Each open item
   stands in `signoff/pending`, and the run record
   [Speed grade](runs/speed_grade.rst) has the causes and what comes next.
   `signoff/base_layers.txt` keeps release 1.3's hashes until a 1.4 base
