@@ -315,8 +315,8 @@ revision on that grade's bases (run record Speed grade).
      - A second resolved set is written at 8.333 ns into ``views_120``
        (``make views-120``) and timed by a sign-off run of its own
        (``make timing-120``). Both sets are handed over, each named by grade.
-     - ``make timing-120`` on the routed base of run g3s (setup +0.843 ns
-       at the slow corner at 8.333 ns)
+     - ``make timing-120`` on the routed bases of runs g3s and g4 (setup
+       +0.843 and +0.809 ns at the slow corner at 8.333 ns)
    * - 27
      - Synthesis merged registers with equal inputs across units. One key
        broadcast register set served both sorters, and one write-word set

@@ -635,7 +635,16 @@ The one failing item is the design's own target of 7.575 ns, which a set at
 120 MHz set (``build/signoff/rdp_eco_120``) met setup at every corner, so at
 8.333 ns the patch's far spare fits, and its only other failing item was the
 pending row for the 132 MHz setup miss, which matched nothing at that period.
-Its equivalence miss does not depend on the period. ``make bench-120`` ran the bench's ring
+Its equivalence miss does not depend on the period.
+
+On g4's base (``make timing-120`` at 2c81d9e) the same set gave +0.809 /
++1.999 / +2.583 ns of setup and +0.057 ns of hold, with port-register skew
+0.464 ns, and again failed only the design's target. The Doppler revision on
+g4 met setup at 8.333 ns with +0.094 ns, at the seam flag's data input, so
+at 120 MHz only its capacitance miss on list B's bit 7 remains, which does not
+depend on the period.
+
+``make bench-120`` ran the bench's ring
 and reset tests at 8.333 ns, where the ratio of the clocks moves the phases
 at which the crossings are hit: 5 of 5 passed (``ring``, ``reset_core``,
 ``reset_ring``, ``reset_both``, ``reset_sweep``).

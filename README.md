@@ -67,9 +67,10 @@ margin for the Doppler revision's added sink, though within sign-off's
 leaf buffers the tree builder left up to 750 um from their sinks.
 Port-register skew rose from 0.455 to 0.464 ns, within the plan's 0.473 ns. The
 120 MHz grade's constraints are written by `make views-120` and timed by
-`make timing-120`. On g3s's base they gave +0.843 / +1.981 / +2.573 ns of
-setup and +0.012 ns of hold, and the bench's crossing tests pass at 8.333 ns
-(`make bench-120`, run record Speed grade).
+`make timing-120`. On g4's base they give +0.809 / +1.999 / +2.583 ns of
+setup and +0.057 ns of hold, the Doppler revision on it meets setup at
+8.333 ns (+0.094 ns at the seam flag), and the bench's crossing tests pass at
+8.333 ns (`make bench-120`, run record Speed grade).
 
 Release 1.3 puts 920 spare cells into the base and makes the Doppler ECO a
 metal-only change on them (run record
