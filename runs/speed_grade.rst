@@ -517,6 +517,10 @@ CLASS_STAGE=6_final``):
    sweep step loop                      1224         0      0.349  a_select[40]$_DFFE_PN0P_/Q -> u_sweep.read_key[4]$_DFFE_PN0P_/D
    target port                           273         0      0.229  tgt_ready -> u_target.count[2]$_DFFE_PN0P_/D
 
+The hold figure is the output hold of the ring's port ``ring_out``
+(+0.057 ns). Between registers the worst hold is +0.100 ns, a scan input in
+``u_select_a``.
+
 The clock slew is still over the grade's 140 ps margin. Its worst pins are
 the sinks of the settings ring's staged clock, a ``clk_ring`` tree behind one
 gate whose leaf buffers the tree builder left 300 to 750 um from their four

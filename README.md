@@ -57,7 +57,9 @@ signed off:
 
 Against 1.3, setup slack fell from +0.137 to +0.051 ns and hold from +0.076
 to +0.057 ns. The worst setup path ends at a detector line entry, a class
-in which the skew stage gave 15 registers a later clock. Power rose from 15.23
+in which the skew stage gave 15 registers a later clock. The hold figure is
+the output hold of the ring's port `ring_out`, and hold between registers is
++0.100 ns. Power rose from 15.23
 to 20.32 mW: the 10% faster clock alone gives 16.75 mW, and the rest comes with the larger netlist
 (54,230 cells against 46,667: register copies and the sorters' enable
 multiplexers) and its clock network (5.47 mW against 3.69 mW). Clock slew
