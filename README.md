@@ -152,8 +152,8 @@ The test command of CI is `.ci/run`, which runs `make ci THREADS=8`: the
 lock, design, bench, coverage and mutants checks of sign-off, the flow through
 placement with the floorplan check and an early sign-off run, the scan shift,
 four-state and clock gate activity checks, and the Doppler revision's bench,
-synthesis and early run. The last measured run took 22.3 minutes (CI run
-of d578114 on a clean clone with an empty HOME, beside two sign-off runs).
+synthesis and early run. The last measured run took 18.6 minutes (CI run
+of e16a29e on a clean clone with an empty HOME).
 
 The activity check (`make check-gating`) binds a pulse counter into every
 `clock_gate`, runs the bench's workload and compares each gate's pulses with
