@@ -292,8 +292,8 @@ revision on that grade's bases (run record Speed grade).
        8.333 ns), fault ``crossing_test_missing``
    * - 24
      - A bank read over two cycles as a fallback halves the candidate rate,
-       and the workload's 2,600 cycles become about 4,800, over the 3,072 at
-       ``PEAKS`` = 48 and the specification's 4,096.
+       and the workload's 2,600 cycles become about 4,800, over the 3,072 that
+       the specification gives at ``PEAKS`` = 48.
      - high
      - Dropped. The banks are read in every cycle at both grades. If a
        single-cycle read cannot close, the grade goes to the pending list

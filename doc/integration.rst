@@ -1129,8 +1129,8 @@ the scan chains in section Scan access.
        93.3% and 95%
      - 16 of 16, 24 gate-level runs, 100% of lines, 99.1% of branches,
        93.3% and 95%
-   * - pairing time at 64 peaks per map
-     - 4,096 cycles (3,072 at ``PEAKS`` = 48)
+   * - pairing time on the workload
+     - 3,072 cycles at ``PEAKS`` = 48
      - 2,600 cycles
      - 2,600 cycles
 

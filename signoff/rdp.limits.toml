@@ -53,7 +53,7 @@ load_ff = 10
 
 [[goal]]
 figure = "bench_pair_cycles"
-max = 4096
+max = 3072
 
 [[goal]]
 figure = "die_area_um2"

@@ -52,7 +52,7 @@ signed off:
 | clock slew, typical corner | 150 ps | 145.2 ps |
 | port-register skew, `clk_core` | 0.5 ns | 0.464 ns |
 | IR drop, worst rail | 1% (block's share of 3%) | 0.083% |
-| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles, 19.7 us |
+| pairing time on the workload | 3,072 cycles at `PEAKS` = 48 | 2,600 cycles, 19.7 us |
 | cell area; utilization (sign-off's, core box) | 52% at placement | 1.231 mm2; 51.0% |
 
 Against 1.3, setup slack fell from +0.137 to +0.051 ns and hold from +0.076
@@ -103,7 +103,7 @@ each.
 | cells added or moved by the ECO | 300 | - | 0 (110 of 920 spares used) |
 | masks changed by the ECO | planned: Metal1, Via1, Metal2, Via2, Metal3 | - | Metal1, Via1, Metal2, Via2, Metal3 |
 | testbench; coverage; mutants | every run; 90%; 85% and 70% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 95% | 16 of 16, 24 gate-level runs; 100% lines, 99.1% branches; 93.3% and 95% |
-| pairing time at 64 peaks per map | 4,096 cycles (3,072 at `PEAKS` = 48) | 2,600 cycles | 2,600 cycles |
+| pairing time on the workload | 3,072 cycles at `PEAKS` = 48 | 2,600 cycles | 2,600 cycles |
 | cell area; utilization (sign-off's, core box) | 52% at placement | 1.114 mm2 with 0.019 mm2 of spares; 48.7% | 1.114 mm2; 48.7% |
 
 The DRC leaves out the kit's extra rules, as sign-off does at a release for a
