@@ -129,7 +129,7 @@ bench:
 ci:
 	signoff run signoff/rdp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
-	$(MAKE) check-scan check-x check-gating
+	$(MAKE) check-scan check-x check-gating bench-status
 	$(MAKE) eco-ci
 
 clean:

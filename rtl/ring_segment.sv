@@ -84,6 +84,7 @@ module ring_segment
   logic        accept;
   logic        refused;
   status_t     status_copy;
+  status_t     status_shown;
   logic [95:0] shifter;
   logic [31:0] status;
 
@@ -92,8 +93,8 @@ module ring_segment
   assign do_shift = shift_q & !capture_q;
   assign do_update = update_q & !shift_q & !capture_q;
   assign accept = do_update & core_running & !busy;
-  assign status = {1'b0, status_copy.copied, !core_running, busy, refused, status_copy.loaded, status_copy.dropped,
-                   status_copy.overflow, status_copy.errors, status_copy.frames};
+  assign status = {1'b0, status_shown.copied, !core_running, busy, refused, status_shown.loaded, status_shown.dropped,
+                   status_shown.overflow, status_shown.errors, status_shown.frames};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,10 +160,17 @@ module ring_segment
   end
 
   // status snapshot
-  logic copy_clock;
-  logic copy;
+  // A core reset clears the hold at once, and the ring sees it only through its
+  // synchroniser, so a copy may take a cleared or torn word. A copy is shown only
+  // after three more edges at which the ring sees the core running.
+  logic       copy_clock;
+  logic       copy;
+  logic [2:0] settle;
+  logic       commit;
+  logic       show_clock;
 
   assign copy = sreq_sync & !sack;
+  assign commit = settle[2] & core_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,6 +194,29 @@ module ring_segment
       status_copy <= '0;
     end else begin
       status_copy <= status_hold;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[1:0] & {2{core_running}}, copy};
+    end
+  end
+
+  clock_gate u_show_gate (
+    .clk      (clk),
+    .enable   (commit),
+    .scan_en  (scan_en),
+    .gated_clk(show_clock)
+  );
+
+  always_ff @(posedge show_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      status_shown <= '0;
+    end else begin
+      status_shown <= status_copy;
     end
   end
 

@@ -103,7 +103,13 @@ reason = "staged settings are held while the request is high and copied once the
 scheme = "qualified"
 from = ["status_hold"]
 gated_by = ["u_ring.sreq_sync"]
-reason = "the status snapshot is held while its request is high and copied once the synchronised request is seen"
+reason = "the status snapshot is held while its request is high and copied once the synchronised request is seen, and a copy is shown only after three more ring edges without a core reset"
+
+# status snapshot under a core reset in each ring period around the copy
+[[extra_bench]]
+top = "rdp_status_tb"
+files = ["tb/rdp_status_tb.sv"]
+plusargs = ["+seed=1"]
 
 # workload power of release 1.2, 16% under the 47.9 mW of release 1.1, and its clock
 # network, which must not exceed the 25.5 mW of release 1.1
@@ -182,6 +188,12 @@ name = "crossing_test_missing"
 patch = "tests/faults/bench_no_reset_sweep.patch"
 command = "make bench-120"
 says = "bench_grade: FAIL design.json has 4 of the 5 crossing tests"
+
+[[fault]]
+name = "status_shown_at_copy"
+patch = "tests/faults/status_shown_at_copy.patch"
+command = "make bench-status"
+says = "bench_status: FAIL"
 
 [[fault]]
 name = "model_slow_parasitics"

@@ -106,7 +106,13 @@ reason = "staged settings are held while the request is high and copied once the
 scheme = "qualified"
 from = ["status_hold"]
 gated_by = ["u_ring.sreq_sync"]
-reason = "the status snapshot is held while its request is high and copied once the synchronised request is seen"
+reason = "the status snapshot is held while its request is high and copied once the synchronised request is seen, and a copy is shown only after three more ring edges without a core reset"
+
+# status snapshot under a core reset in each ring period around the copy
+[[extra_bench]]
+top = "rdp_status_tb"
+files = ["$source/source/tb/rdp_status_tb.sv"]
+plusargs = ["+seed=1"]
 
 # frozen parts of the base flow's routed database
 # The revision is a metal-only change of the base: the same cells in the same places,
