@@ -103,27 +103,17 @@ foreach map {a b} {
   }
 }
 
-# The base's repair leaves a list's read-data pin at about 80% of its capacitance limit,
-# which two gate loads and their wire overran (r13e9), so each bit is read through one
-# spare buffer. A pin near the list site is read there, and a pin far from it (bit 21,
-# 110 um) behind the base's first repeater, through the spare buffer nearest that
-# repeater: from the site, its wire took the pin to 75.5 fF (r13e24). A repeater 150 um
-# below a near pin gave an antenna on the branch to the buffer (r13e27).
-set list_reach 80.0
-
-proc list_input {net prefix at} {
-  global list_reach
-  set name ${prefix}_[regsub -all {[][\\]} [$net getName] {}]
-  lassign [location [driver $net]] x y
-  set distance [expr {(abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])) / double([[ord::get_db_block] getDefUnits])}]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {$distance > $list_reach && [llength $loads] == 1 &&
-      [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set repeater [[lindex $loads 0] getInst]
-    set net [out_net $repeater]
-    set at [$repeater getLocation]
+# Each list read-data pin of the record bits drives one strong buffer at the pin in the
+# base, and the seam term's gates read the bit on that buffer's net, so that no branch
+# hangs on the SRAM output and its 64 fF and no tap buffer is needed (0.27 ns of the
+# 0.66 ns that the term missed by in run g4).
+proc list_input {net} {
+  set buffer [[driver $net] getInst]
+  set input [[$buffer findITerm A] getNet]
+  if {[[$buffer getMaster] getName] ne "sg13g2_buf_8" || ![[[[driver $input] getInst] getMaster] isBlock]} {
+    stop "[$net getName] is not driven by the base's buffer at its SRAM pin"
   }
-  spare_gate sg13g2_buf_2 $name [list A $net] $at
+  return $net
 }
 
 # seam terms beside the list read-data pins
@@ -132,8 +122,8 @@ proc list_input {net prefix at} {
 # the base's repeaters bring them to the stage, and reaches the flag on one net, low at
 # the seam.
 proc seam_term {bins sign prefix at} {
-  set bins [lmap bin $bins {list_input $bin $prefix $at}]
-  set sign [list_input $sign $prefix $at]
+  set bins [lmap bin $bins {list_input $bin}]
+  set sign [list_input $sign]
   lassign $bins b0 b1 b2 b3 b4
   set ones_low [spare_gate sg13g2_nand3_1 ${prefix}_ones_low [list A $b0 B $b1 C $b2] $at]
   set ones_high [spare_gate sg13g2_nand2_1 ${prefix}_ones_high [list A $b3 B $b4] $at]
@@ -205,8 +195,48 @@ set flag [take_spare sg13g2_sdfrbpq_1 [$flag getLocation]]
 if {[$flag getName] ne [dict get $recorded spare]} {
   stop "the recorded spare flop [dict get $recorded spare] is not free"
 }
+
+# seam terms to the flag
+# Each term goes over the repeater sites that the base placed from its list to its
+# stage site and between the two stage sites, with one repeater at each stage site
+# that lies over 200 um from the flag. Spares taken along the straight line from list B
+# to the flag zigzagged between clusters, and one drove 1,000 um (run g4). A way over
+# the sites that is more than 10% longer than the straight one is not taken.
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+proc seam_route {net map to name} {
+  global list_site stage_site
+  set other [expr {$map eq "a" ? "b" : "a"}]
+  set points [list $list_site($map) $stage_site($map)]
+  if {[distance $to $stage_site($other)] < [distance $to $stage_site($map)]} {
+    lappend points $stage_site($other)
+  }
+  lappend points $to
+  set length 0
+  foreach from [lrange $points 0 end-1] next [lrange $points 1 end] {
+    incr length [distance $from $next]
+  }
+  if {$length > 1.1 * [distance $list_site($map) $to]} {
+    puts "seam term $map: straight to the flag, the way over the stage sites is [expr {$length / double([[ord::get_db_block] getDefUnits])}] um"
+    return [repeated $net $list_site($map) $to $name]
+  }
+  set leg 0
+  set dbu [[ord::get_db_block] getDefUnits]
+  foreach from [lrange $points 0 end-1] next [lrange $points 1 end] {
+    if {$leg > 0 && [distance $from $to] > 200 * $dbu} {
+      set net [spare_gate sg13g2_buf_8 ${name}_site$leg [list A $net] $from]
+    }
+    set net [repeated $net $from $next ${name}_leg$leg]
+    incr leg
+  }
+  puts "seam term $map: over [expr {[llength $points] - 2}] stage sites, [expr {$length / double([[ord::get_db_block] getDefUnits])}] um"
+  return $net
+}
+
 foreach map {a b} {
-  set no_seam($map) [repeated $no_seam_term($map) $list_site($map) [$flag getLocation] incoming_$map]
+  set no_seam($map) [seam_route $no_seam_term($map) $map [$flag getLocation] incoming_$map]
 }
 set flag_d [spare_gate sg13g2_nand2_1 seam_either [list A $no_seam(a) B $no_seam(b)] [$flag getLocation]]
 foreach pin {RESET_B SCE} {

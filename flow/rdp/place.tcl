@@ -28,6 +28,48 @@ check_constraints
 # spare cells, after the chains so that they join none
 source $flow_dir/rdp/spares.tcl
 
+# list read-data buffers
+# The Doppler revision reads the peak record's Doppler bin and offset sign beside each
+# list and sends its seam term 1,650 um to the flag. Read behind the weak repeater
+# that repair left on one such bit, that term missed 132 MHz by 0.66 ns (run g4), and a
+# tap on a bare pin took the SRAM output over its 64 fF. Each of these pins therefore
+# drives one strong buffer at the pin, which the revision reads behind. The buffers are
+# kept from sizing and removal.
+set list_pin_buffer sg13g2_buf_8
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set list_pin_buffers {}
+foreach map {a b} {
+  foreach bit $record_bits {
+    set net [find_net "list_$map\[$bit\]"]
+    set source [net_driver $net]
+    if {![[[$source getInst] getMaster] isBlock]} {
+      stop "list_$map\[$bit\] is not driven by its SRAM"
+    }
+    set pin_name "[[$source getInst] getName]/[[$source getMTerm] getName]"
+    lassign [$source getAvgXY] found x y
+    insert_buffer -net [get_nets -of_objects [get_pins $pin_name]] -buffer_cell $list_pin_buffer \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+      -buffer_name list_${map}_pin_buffer -net_name list_${map}_pin_net
+    # the named net keeps its loads behind the buffer, and the pin gets the new net
+    set loads [lmap iterm [[$source getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    set buffer [[net_driver $net] getInst]
+    if {[llength $loads] != 1 || [lindex $loads 0] ne $buffer || [[$buffer getMaster] getName] ne $list_pin_buffer} {
+      stop "$pin_name does not drive one $list_pin_buffer ahead of list_$map\[$bit\]"
+    }
+    lappend list_pin_buffers $buffer
+  }
+}
+global_connect
+foreach inst $list_pin_buffers {
+  foreach pin {VDD VSS} {
+    if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+      stop "[$inst getName]/$pin is on no supply net"
+    }
+  }
+  $inst setDoNotTouch 1
+}
+puts "list read-data buffers: [llength $list_pin_buffers]"
+
 # port buffers
 # Every signal port meets one buffer at its pin, so that the top sees the input load and
 # output drive of a known cell whatever logic lies behind; the port registers held at
