@@ -10,8 +10,9 @@ row 15 from a reset sweep over the settings handshake, row 16 from the
 power report of release 1.1, rows 17 to 21 from the review of the plan
 for release 1.3 (spare cells and a metal-only Doppler ECO), rows 22 to 26
 from the review of the plan for release 1.4 (the 132 MHz grade), rows 27
-and 28 from that grade's baseline timing, and rows 29 and 30 from the Doppler
-revision on that grade's bases (run record Speed grade).
+and 28 from that grade's baseline timing, rows 29 and 30 from the Doppler
+revision on that grade's bases (run record Speed grade), and row 31 from a
+core reset swept over the status snapshot.
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +365,16 @@ revision on that grade's bases (run record Speed grade).
        repeater sites of its own, or the flag's spare flop and leaf between
        the two lists.
      - none yet; the Doppler revision's ``slack`` stays in the pending list
+   * - 31
+     - A core reset in the ``clk_ring`` period before the ring copies the
+       status snapshot clears ``status_hold`` while the ring copies it, and
+       the ring sees the reset only two edges later. A capture then showed
+       0 (``loaded`` = 0, ``frames`` = 0, core running) in 16 to 18 of 60
+       swept resets, and on silicon a mix of the snapshot and zero.
+     - high
+     - The ring shows a copy to captures only after three more edges at
+       which it sees the core running (section Settings and crossings), so
+       it keeps the last whole snapshot until the first one after the
+       release.
+     - ``make bench-status`` (extra bench of both sign-off configurations),
+       fault ``status_shown_at_copy``

@@ -195,10 +195,11 @@ Ready
 * while the core is in reset, and after it until the settings have been
   loaded once
 * in IDLE while the active ``enable`` setting is 0
-* between the two maps of a frame, while the detector flushes
+* between the two maps of a frame, while the detector flushes (``map_ready``
+  is high again at most 80 cycles after the edge at which the first map's
+  last cell is transferred)
 * from the frame's last cell until the frame's EOF record has been accepted
-* briefly, while pending settings are applied or an abandoned frame is
-  cleared
+* for at most 3 cycles when a frame starts or IDLE drops a cell
 
 ``map_ready`` is a register, so it falls one cycle after the condition that
 stops the sequencer. One more cell can be transferred at the edge after that
@@ -376,9 +377,10 @@ accepted. The first load after a core reset becomes active at once.
 Status occupies sr[95:64] after a capture and is read only. Bits 0 to 26 and
 bit 30 of the status come from the core through the status snapshot, whose age
 is given in Navsari-RDP specification, section Settings and crossings. They
-read 0 after a ring reset until the next snapshot arrives, and the core's own
-fields are 0 after a core reset. Bits 27 to 29 belong to the ring domain. The
-shift register itself resets to 0.
+read 0 after a ring reset until the next snapshot arrives. A core reset leaves
+the last snapshot in the ring until the first snapshot after the release, which
+shows the core's fields as its reset left them. Bits 27 to 29 belong to the
+ring domain. The shift register itself resets to 0.
 
 .. list-table::
    :header-rows: 1

@@ -186,7 +186,9 @@ otherwise from the pin stage.
 The first map of a frame may have either slope, and the second map must have
 the other. Pending settings become active in IDLE only, after the previous EOF
 record was accepted and before the next frame's first cell is taken, so that
-both maps and all passes of a frame use one set. A frame that starts from
+both maps and all passes of a frame use one set. IDLE applies them before it
+judges a cell, so a frame that starts from the DISCARD that follows frame
+error 4 uses them. A frame that starts from
 DISCARD or from a misplaced ``map_frame`` does not pass through IDLE, so it
 keeps the active settings. Frame errors are described in section Frame errors.
 
@@ -767,7 +769,7 @@ Settings and crossings
 ----------------------
 
 The ring segment is a 96-bit shift register in the ``clk_ring`` domain, with
-64 bits of staged settings and a status copy beside it. ``ring_update`` copies
+64 bits of staged settings and the status beside it. ``ring_update`` copies
 the setting fields into the staging registers and raises a request, and
 ``ring_capture`` loads the staged settings and the status into the shift
 register. Control timing, field positions and reset values are given in
@@ -799,11 +801,22 @@ Status crosses the other way as a held snapshot. The core loads a hold register
 from its live status and raises sreq. The ring synchronises sreq, copies the
 hold register into its status copy and raises sack. The core sees sack and
 lowers sreq, the ring then lowers sack, and the core starts the next snapshot.
-Each of the four steps takes at most 4 cycles of the receiving clock, so a
-round takes at most 8 ``clk_ring`` and 8 ``clk_core`` cycles, about 10
-``clk_ring`` periods. A core event reaches the hold register at the next load
-and the status copy one round later, so a capture shows it within 20
-``clk_ring`` periods.
+Captures read the status shown, which takes the copy three ``clk_ring`` edges
+later, and only when the ring sees the core running at each of those edges.
+A core reset clears the hold register at once, while the ring sees it two
+edges later, so a copy taken as the reset asserts can hold a cleared or torn
+word. The three edges always include one at which the ring sees that reset,
+so such a copy is dropped, and the status shown stays the last whole snapshot
+until the first snapshot after the release. The snapshot that was copied
+just before the reset can be dropped too, so the one shown may be a round
+older than the core's last.
+
+Each of the four steps of either handshake takes at most 4 cycles of the
+receiving clock, so a status round takes at most 8 ``clk_ring`` and 8
+``clk_core`` cycles, about 10 ``clk_ring`` periods. A core event reaches the
+hold register at the next load, within one round, the status copy at most 4
+``clk_ring`` cycles after that and the status shown 3 cycles later, so a
+capture shows it within 20 ``clk_ring`` periods.
 
 Resets
 ------
@@ -825,14 +838,15 @@ reset through ``sync_2ff``.
        and pending settings take their reset values until the load. The core
        then loads the ring's current staged settings.
      - Keeps the shift register and the staged settings. Refuses updates and
-       shows ``core_reset`` while it sees the core in reset.
+       shows ``core_reset`` while it sees the core in reset. Keeps the last
+       status snapshot until the first snapshot after the release.
    * - ``rst_ring_n`` alone
      - Keeps its pending and active settings, and its traffic continues. It
        ignores req while it sees the ring in reset. A copy that it makes
        meanwhile takes the whole staged settings.
-     - Shift register, req, ``refused`` and the status copy take their reset
-       values at once, and ``ring_out`` is low. The staged settings take
-       theirs two to three ``clk_ring`` edges later.
+     - Shift register, req, ``refused``, the status copy and the status shown
+       take their reset values at once, and ``ring_out`` is low. The staged
+       settings take theirs two to three ``clk_ring`` edges later.
    * - both
      - As for a core reset alone, then loads the default settings.
      - As for a ring reset alone.
@@ -865,8 +879,10 @@ asserts, counted from the ``clk_ring`` edge at which the ring raises req.
      - new
      - flipped
 
-A capture sampled 20 ``clk_ring`` periods or more after ``rst_ring_n`` rises
-shows ``copied`` as it is after the handshake.
+The automatic load after a core reset follows the same table, with the
+defaults that the core loads after the ring's release in place of the earlier
+settings. A capture sampled 20 ``clk_ring`` periods or more after
+``rst_ring_n`` rises shows ``copied`` as it is after the handshake.
 
 Each reset must be asserted for at least 3 ``clk_ring`` periods (120 ns) with
 both clocks running. The own domain clears at once, but the other domain sees
@@ -997,8 +1013,8 @@ with one leaf of at most 7 sinks kept for the ECO.
      - frame count with its overflow and dropped flags, error count
      - an accepted EOF record, a frame error
    * - ring segment
-     - staged settings, status copy (``clk_ring``)
-     - an accepted update, a copy
+     - staged settings, status copy, status shown (``clk_ring``)
+     - an accepted update, a copy, the third edge after a copy
 
 The sweep is idle outside pairing, and its pending vector is then empty. Its
 pick and count registers settle while it drains and flushes, each of which
@@ -1085,7 +1101,7 @@ map stream keeps 4.33 ns inside the block at 132 MHz and the target stream
      - budget at the slow corner
      - design
    * - bank read
-     - 7.575 - 0.25 - 6.74 to 7.07 (6.42 to 6.73 ns with 5% derate) leaves
+     - 7.575 - 0.25 - 6.74 to 7.07 (6.42 to 6.73 ns before the 5% derate) leaves
        0.26 to 0.59 ns for wire, setup and the clock difference between the
        macro and its register
      - a register at each output pin, nothing in between, clocked after the
@@ -1324,7 +1340,12 @@ multi-bit data (staged settings into pending, status hold into the status
 copy) is held stable by its handshake and is bounded in delay to one period of
 the receiving clock, so it settles before the synchronised request is seen. The
 staged settings also stay whole for two ``clk_ring`` edges after the ring's
-reset asserts (section Resets).
+reset asserts (section Resets), and a status copy that a core reset may have
+cleared or torn is never shown (section Settings and crossings).
+
+``clk_ring`` may stop while neither reset is asserted. The core's traffic
+continues, the settings and status handshakes wait for it, and status ages
+count ``clk_ring`` periods that run.
 
 Spare cells
 -----------
