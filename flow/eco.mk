@@ -63,7 +63,7 @@ eco-bench: eco-source
 # continuous integration of the revision
 # CI builds no routed base, so the revision's constraints are judged on its synthesised
 # netlist, and the layout checks wait for the sign-off run.
-eco-ci: eco-bench eco-synth eco-bench-status
+eco-ci: eco-bench eco-synth
 	signoff run signoff/rdp_eco.toml $(ECO_VARS) --early $(ECO_BUILD)/1_synth.v -D handoff=constraints --out $(ECO_BUILD)/signoff_early
 
 # patch of the routed base

@@ -196,6 +196,12 @@ command = "make bench-status"
 says = "bench_status: FAIL"
 
 [[fault]]
+name = "status_commit_unchecked"
+patch = "tests/faults/status_commit_unchecked.patch"
+command = "make bench-status"
+says = "bench_status: FAIL"
+
+[[fault]]
 name = "model_slow_parasitics"
 build = "sh tests/faults/model_slow_parasitics.sh"
 command = "make check-models MODEL_DIR=build/rdp/views"

@@ -4,7 +4,7 @@ module rdp_status_tb;
 
   localparam real RING_PERIOD = 40.0;
   localparam int MAP_CELLS = 4096;
-  localparam int TRIALS = 60;
+  localparam int TRIALS = 192;
 
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
@@ -136,14 +136,21 @@ module rdp_status_tb;
     ring_shift = 1'b0;
   endtask
 
-  // The core reset asserts in a ring period chosen by the sweep, and the capture
-  // is sampled at the first, second or third ring edge after it.
+  // The core reset asserts in one of 12 ring periods, at a random phase or within
+  // 4.5 ns before a ring edge, where a synchroniser may resolve late. The capture is
+  // sampled at the first to the fourth ring edge after it, all within the reset. A
+  // copy that a late view of the reset lets through is shown at the fourth edge, so
+  // those captures always follow a reset just before an edge.
   task automatic trial(int number, int edge_index, logic [15:0] frames);
     logic [95:0] value;
     logic [31:0] status;
-    real offset;
-    offset = (real'((number * 37) % 480) / 40.0 + real'($urandom % 1000) / 1000.0) * RING_PERIOD;
-    #(offset);
+    repeat ((number / 8) % 12) @(posedge clk_ring);
+    if ((number / 4) % 2 == 0 && edge_index != 3) begin
+      #(real'($urandom % 40000) / 1000.0);
+    end else begin
+      @(posedge clk_ring);
+      #(RING_PERIOD - 0.5 - real'($urandom % 4000) / 1000.0);
+    end
     rst_core_n = 1'b0;
     for (int n = 0; n < edge_index; n++) @(posedge clk_ring);
     @(negedge clk_ring);
@@ -153,7 +160,7 @@ module rdp_status_tb;
     ring_capture = 1'b0;
     fork
       begin
-        #(4.0 * RING_PERIOD);
+        #(3.0 * RING_PERIOD);
         rst_core_n = 1'b1;
       end
       ring_shift_out(value);
@@ -186,7 +193,7 @@ module rdp_status_tb;
       end
       send_cell(1'b0, 1'b0);
       #(30.0 * RING_PERIOD);
-      trial(number, number % 3, frames);
+      trial(number, number % 4, frames);
     end
 
     wait_ready();
