@@ -620,3 +620,16 @@ Open
   40a7e85: 93.3% and 95% of mutants, 100% of lines and 99.7% of branches on
   the base, and 99.1% of branches on the Doppler revision.
 * Gate-level runs were not made on the new RTL.
+
+Status snapshot
+---------------
+
+With the status shown three edges after the copy (4e3c9c8), the draw of
+``signoff run signoff/rdp.toml --only lock,design,bench,coverage,mutants -j 6``
+leaves four survivors: 2, 18 and 109 (the earlier 105, renumbered) and 92,
+``u_ring.core_running`` stuck at 1 in ``settle[2] & core_running``. Mutant 92
+changes the status only when the ring's synchroniser resolves a core reset one
+edge late, which no RTL run does. The late-synchroniser runs of ``make
+bench-status`` catch it, as the run record Status snapshot under a core reset
+shows, and the fault ``status_commit_unchecked`` keeps that check in sign-off.
+It stays a survivor of the mutant class.

@@ -38,7 +38,7 @@ signed off:
   output at 78.4 fF against 64 fF. The base must give the tapped list bits a
   strong first buffer and the seam term repeater sites of its own. Each open item
   stands in `signoff/pending`, and the run record
-  [Speed grade](runs/speed_grade.rst) has the causes and what comes next.
+  [Speed grade](runs/speed_grade.rst), [Status snapshot under a core reset](runs/status_snapshot.rst) has the causes and what comes next.
   `signoff/base_layers.txt` keeps release 1.3's hashes until a 1.4 base
   serves both revisions.
 - No release run of 1.4 has been made.
@@ -135,6 +135,7 @@ make signoff THREADS=8 SIGNOFF_FLAGS=--release  # the same with the release bars
 make checks eco-checks             # floorplan, scan, four-state, gate activity, ECO leaf and chain, macros, models
 make check-gating                  # clock gate pulses on the workload against tests/gating/pulses.csv
 make bench-120                     # the bench's clock-crossing tests at the 120 MHz grade (8.333 ns)
+make bench-status                  # status snapshot under core resets, with RTL and with late synchronisers
 make views-120 timing-120          # hand-off constraints at 8.333 ns in build/rdp/views_120, and a timing run on them
 make path-classes CLASS_STAGE=4_cts  # setup paths by class at the slow corner, from a stage's database
 make rtl-equiv                     # RTL proved equivalent to release 1.3's (RTL_BASE=d268757)
@@ -151,8 +152,8 @@ make check-base-layers check-masks # base GDS against them; Doppler GDS within t
 The test command of CI is `.ci/run`, which runs `make ci THREADS=8`: the
 lock, design, bench, coverage and mutants checks of sign-off, the flow through
 placement with the floorplan check and an early sign-off run, the scan shift,
-four-state and clock gate activity checks, and the Doppler revision's bench,
-synthesis and early run. The last measured run took 18.6 minutes (CI run
+four-state and clock gate activity checks, the status snapshot test, and the
+Doppler revision's bench, synthesis and early run. The last measured run took 18.6 minutes (CI run
 of e16a29e on a clean clone with an empty HOME).
 
 The activity check (`make check-gating`) binds a pulse counter into every
@@ -171,6 +172,15 @@ are hit. `make bench-120` therefore builds the bench with Verilator in
 time. A run passes only with exit status 0, a single `BENCH PASS` line and a
 header line that shows the period. The target is not part of `make ci`.
 
+The status snapshot test (`make bench-status`, `tb/rdp_status_tb.sv`) asserts
+`rst_core_n` for its minimum length at 192 points around the ring's status
+copy and checks that captures at the four ring edges after each assertion
+return the snapshot published before it. It runs at 7.575 and 8.333 ns, once
+with the RTL's synchronisers and once with `tests/cdc/sync_2ff_late.sv`, whose
+first stage may take a change shortly before an edge only at the next edge,
+since only that shows the ring's third-edge sample at work. Sign-off also runs the bench as an
+extra bench of both configurations, so it counts for coverage and mutants.
+
 ## Documents
 
 * [Navsari-RDP specification](doc/specification.rst): function, sizes, timing plan, floorplan, clocking
@@ -182,4 +192,4 @@ header line that shows the period. The target is not part of `make ci`.
   [Mutant survivors](runs/mutants.rst), [Settings copy fix (release 1.1)](runs/settings_fix.rst), [Power](runs/power.rst),
   [Power estimate](runs/power_estimate.rst), [Clock gating](runs/clock_gating.rst), [Clock tree](runs/clock_tree.rst),
   [Repeatability of the release 1.2 rebuild](runs/rebuild.rst), [Spare cells and the metal-only ECO](runs/spares.rst),
-  [Speed grade](runs/speed_grade.rst)
+  [Speed grade](runs/speed_grade.rst), [Status snapshot under a core reset](runs/status_snapshot.rst)
