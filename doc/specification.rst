@@ -1441,6 +1441,11 @@ the select corrections at the drivers of ``select_a`` and ``select_b`` bits 26
 to 28, and the word corrections at the pins of banks 0 and 3. Each site holds
 twice the cells that the mapped patch takes there.
 
+Each list's read-data bits 7 to 11 and 21 drive one ``sg13g2_buf_8`` at the
+SRAM pin, which the place stage inserts and keeps from sizing and removal. The
+seam gates read the six bits on those buffers' nets, so the patch puts no load
+on an SRAM output (64 fF) and needs no buffer of its own to read them.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 30 48
@@ -1450,9 +1455,10 @@ twice the cells that the mapped patch takes there.
      - mapped patch (spares are twice this)
    * - ``list_a``, ``list_b``
      - outside the list's halo, facing read-data bits 7 to 11 and 21
-     - 6 ``buf_2`` that read the six bits with one load each, 1 ``nand3``,
-       1 ``nand2``, 2 ``nor3``, 2 ``nor2``, 1 ``and3`` and one ``buf_8`` to
-       drive the seam term to the flag
+     - 1 ``nand3``, 1 ``nand2``, 2 ``nor3``, 2 ``nor2``, 1 ``and3`` and one
+       ``buf_8`` to drive the seam term to the flag (the site also keeps the
+       12 ``buf_2`` that read the bits before the pin buffers, which are now
+       free)
    * - ``stage_a``, ``stage_b``
      - the median of the map's six stage flops of those bits
      - the flag (``sdfrbpq_1``) and its ``nand2``, 1 ``nand3``, 1 ``and2``,
@@ -1484,10 +1490,13 @@ inverter behind one of its inverters.
 
 The repeater spacing follows section Placement: an unbuffered wire of the
 patch stays within the 500 um that the base's repair allows, with room for a
-detour. The long nets are the two seam terms (about 1.6 mm from list A and
-0.9 mm from list B to the flag) and the wrap terms toward ``select_b`` and the
-edge banks, where the Doppler revision of release 1.2 needed repeaters (run
-record ECO revision).
+detour. The long nets are the two seam terms and the wrap terms toward
+``select_b`` and the edge banks, where the Doppler revision of release 1.2
+needed repeaters (run record ECO revision). Each seam term goes from its list
+site to its stage site and, if the flag lies at the other stage site, on to
+it over the stage-to-stage repeater sites, with one repeater at the stage site
+that it passes. With the flag at stage site A that is about 0.9 mm from list A
+and 1.75 mm from list B.
 
 General allowance
 ~~~~~~~~~~~~~~~~~
