@@ -75,3 +75,39 @@ not needed while resets keep their minimum length: a reset that asserts early
 enough to be missed at the third edge has also stopped the copy through the
 request's synchroniser. No test can show them, and a mutant that removes them
 would survive.
+
+Other registers read across the crossing
+----------------------------------------
+
+Every register that one domain's reset clears or sets while the other domain
+may sample it was read from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - register
+     - cleared or set by
+     - outcome
+   * - ``staged`` (64 bits)
+     - ``rst_ring_n``
+     - held whole for two ``clk_ring`` edges after the reset asserts, by the
+       late staged reset (design review row 15), while the core stops copying
+       within three ``clk_core`` cycles of req falling
+   * - ``status_hold`` (28 bits)
+     - ``rst_core_n``
+     - mended here
+   * - req, sack
+     - ``rst_ring_n``
+     - single bits through ``sync_2ff``; the core reads their fall as the end
+       of the handshake, and a copy that it still makes reads whole settings
+   * - ack, sreq, ``core_wants_load``
+     - ``rst_core_n``
+     - single bits through ``sync_2ff``; the ring may raise req on
+       ``core_wants_load`` before it sees the core in reset, and the core then
+       copies the staged settings after its release, which is its load
+   * - each domain's internal reset
+     - its own pin
+     - read as a level through ``sync_2ff``
+
+No other multi-bit register crosses.

@@ -104,7 +104,7 @@ each.
 | masks changed by the ECO | planned: Metal1, Via1, Metal2, Via2, Metal3 | - | Metal1, Via1, Metal2, Via2, Metal3 |
 | testbench; coverage; mutants | every run; 90%; 85% and 70% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 95% | 16 of 16, 24 gate-level runs; 100% lines, 99.1% branches; 93.3% and 95% |
 | pairing time on the workload | 3,072 cycles at `PEAKS` = 48 | 2,600 cycles | 2,600 cycles |
-| cell area; utilization (sign-off's, core box) | 52% at placement | 1.114 mm2 with 0.019 mm2 of spares; 48.7% | 1.114 mm2; 48.7% |
+| utilization over the notched core at placement | 52% | 53.45% (cell area 1.114 mm2 routed, with 0.019 mm2 of spares) | 53.45% as placed in the base (cell area 1.114 mm2) |
 
 The DRC leaves out the kit's extra rules, as sign-off does at a release for a
 design of over 10,000 cells, and density is not checked because the layout
