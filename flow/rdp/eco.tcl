@@ -173,6 +173,23 @@ if {$flag eq "NULL"} {
   stop "no spare flop [dict get $recorded spare]"
 }
 
+# A recorded spare flop with a pin that the base's wiring covers (the clock pin of
+# spare_stage_a_0 in run g5) hands the flag to the nearest free spare flop, which joins
+# the recorded leaf all the same.
+set blocked_file [open $work/blocked_spares.txt]
+set blocked_names [lmap line [split [read $blocked_file] \n] {lindex $line 0}]
+close $blocked_file
+set flag_at [$flag getLocation]
+set flag [take_spare sg13g2_sdfrbpq_1 $flag_at]
+if {[$flag getName] ne [dict get $recorded spare]} {
+  if {[dict get $recorded spare] ni $blocked_names} {
+    stop "the recorded spare flop [dict get $recorded spare] is not free"
+  }
+  lassign [$flag getLocation] x y
+  puts "seam flag: [dict get $recorded spare] has a pin that the router cannot reach,\
+    [$flag getName] at [expr {(abs($x - [lindex $flag_at 0]) + abs($y - [lindex $flag_at 1])) / double([$block getDefUnits])}] um takes its place"
+}
+
 # The flag goes ahead of the leaf's scan flop whose chain predecessor lies nearest to
 # it, since the scan data net gains a branch to the flag where the next flop's pin
 # leaves it, and a branch of 300 um on a net that reaches its driver on Metal4 broke
@@ -190,10 +207,6 @@ foreach inst $leaf_sinks {
 }
 if {$chain_next eq ""} {
   stop "leaf $leaf_name has no scan flop"
-}
-set flag [take_spare sg13g2_sdfrbpq_1 [$flag getLocation]]
-if {[$flag getName] ne [dict get $recorded spare]} {
-  stop "the recorded spare flop [dict get $recorded spare] is not free"
 }
 
 # seam terms to the flag
@@ -423,6 +436,9 @@ proc enabled_macro {net} {
   return ""
 }
 
+# An edge bank's enable that synthesis decoded without the select bits (bank 0 of map b
+# on the base of run g5) misses the wrap, and the enable check further on gives it a
+# mux of spare gates.
 foreach map {a b} {
   foreach bank {0 3} {
     set sram($map,$bank) [enabled_macro [net "read_$map\[$bank\]"]]
@@ -438,7 +454,7 @@ foreach map {a b} {
       }
     }
     if {!$reached_by_select} {
-      stop "the read enable of [$sram($map,$bank) getName] is not decoded from select_$map"
+      puts "the read enable of [$sram($map,$bank) getName] is not decoded from select_$map"
     }
   }
 }
@@ -822,7 +838,16 @@ foreach map {a b} {
     lassign [wrap_strobe $map $bank $opposite $seam_bin $sign $select $at] strobe plain
     lassign [take_over "read_$map\[$bank\]"] base kept source
     set name enable${bank}_$map
-    reserve $name sg13g2_nand2_2 $at
+    # The base's decode drives the enable with a single-strength gate, so a nand2_1
+    # serves where no free nand2_2 lies within 50 um more (run g5: the router can reach
+    # none of the six that the select corrections leave).
+    set out_master sg13g2_nand2_2
+    lassign [nearest_kind {sg13g2_nand2_2 sg13g2_nand2_1} $at] nearest distance
+    if {$nearest ne "sg13g2_nand2_2" && (![llength $spare_pool(sg13g2_nand2_2)] ||
+        [lindex [nearest_kind {sg13g2_nand2_2} $at] 1] > $distance + 50.0)} {
+      set out_master sg13g2_nand2_1
+    }
+    reserve $name $out_master $at
     set read_base($map,$bank) $base
     if {$strobe ne ""} {
       set other $strobe
@@ -839,7 +864,7 @@ foreach map {a b} {
     set wrap_here [spare_gate sg13g2_inv_1 ${name}_wrap [list A $no_wrap_here] $at]
     set keep_base [spare_gate sg13g2_nand2_1 ${name}_keep [list A $base B $no_wrap_here] $at]
     set take_other [spare_gate sg13g2_nand2_1 ${name}_take [list A $other B $wrap_here] $at]
-    set out [spare_gate sg13g2_nand2_2 $name [list A $keep_base B $take_other] $at]
+    set out [spare_gate $out_master $name [list A $keep_base B $take_other] $at]
     drive_to $out $kept $at $name
     puts "read_$map\[$bank\] misses the wrap in its decode and is taken over by spare gates"
 
