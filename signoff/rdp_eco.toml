@@ -124,7 +124,7 @@ plusargs = ["+seed=1"]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_stage_a_0"]
+except = ["spare_stage_a_1"]
 reason = "the spare flop that becomes the seam flag of bank_address is a new sink on the recorded leaf of u_bank_address.u_gate"
 
 # the specification's bound on the patch, which a metal-only change keeps at zero
