@@ -821,10 +821,7 @@ foreach map {a b} {
   }
 }
 
-# edge bank enables on a mux
-# An enable that misses the wrap, or that follows it through the corrected select, is
-# taken over by the mux: on g5's base group A bank 0 followed the wrap in its decode,
-# and its path from the stage flops through the corrections missed by 1.04 ns.
+# edge bank enables that miss the wrap
 # On a wrap the mux passes the read strobe of the decodes where one is found, since the
 # opposite bank's enable reads the corrected select and took 2.3 ns from the stage
 # flops to the mux on g4's base. The mux is made of NAND gates beside the decode, two
@@ -836,10 +833,9 @@ set enable_spacing 200.0
 
 foreach map {a b} {
   foreach {bank opposite no_wrap seam_bin sign select} [list 0 3 $no_wrap_up($map) 31 0 0 3 0 $no_wrap_down($map) 0 1 1] {
-    set follows [enable_follows $map $bank $opposite $seam_bin $sign $select]
+    if {[enable_follows $map $bank $opposite $seam_bin $sign $select]} continue
     set at [location [driver [net "read_$map\[$bank\]"]]]
     lassign [wrap_strobe $map $bank $opposite $seam_bin $sign $select $at] strobe plain
-    if {$follows && $strobe eq ""} continue
     lassign [take_over "read_$map\[$bank\]"] base kept source
     set name enable${bank}_$map
     # The base's decode drives the enable with a single-strength gate, so a nand2_1
@@ -870,38 +866,24 @@ foreach map {a b} {
     set take_other [spare_gate sg13g2_nand2_1 ${name}_take [list A $other B $wrap_here] $at]
     set out [spare_gate $out_master $name [list A $keep_base B $take_other] $at]
     drive_to $out $kept $at $name
-    puts "read_$map\[$bank\] [expr {$follows ? "follows the wrap through the corrected select" : "misses the wrap in its decode"}], taken over by spare gates"
-    lappend muxed($map) $bank
-  }
+    puts "read_$map\[$bank\] misses the wrap in its decode and is taken over by spare gates"
 
-  # The muxes now pass the wrap themselves and inner banks are idle on a wrap, so a
-  # corrected select load that leads only to the enables of these banks and their read
-  # captures goes back to the base's select, and its long path from the wrap terms
-  # through the decode with it.
-  if {![info exists muxed($map)]} continue
-  set group [expr {$map eq "a" ? "u_group_a" : "u_group_b"}]
-  set owned {}
-  foreach bank [concat $muxed($map) 1 2] {
-    lappend owned [[enabled_macro [net "read_$map\[$bank\]"]] getName] "$group.read_done\[$bank\]"
-  }
-  foreach bit {26 27 28} {
-    foreach load [$select_kept($map,$bit) getITerms] {
-      if {![$load isInputSignal] || [string match spare_* [[$load getInst] getName]]} continue
-      set ends [reached $load]
-      set own {}
-      foreach end $ends {
-        set plain [string map {\\ {}} $end]
-        foreach prefix $owned {
-          if {[string first $prefix/ $plain] == 0 || [string first $prefix\$ $plain] == 0} {
-            lappend own $end
-            break
-          }
-        }
+    # The gates now pass the wrap themselves, so a corrected select load that leads to
+    # this bank alone goes back to the base's select, and its long path from the wrap
+    # terms through the decode with it.
+    set macro $sram($map,$bank)
+    set capture "[lindex [split [$macro getName] .] 0].read_done\[$bank\]"
+    foreach bit {26 27 28} {
+      foreach load [$select_kept($map,$bit) getITerms] {
+        if {![$load isInputSignal] || [string match spare_* [[$load getInst] getName]]} continue
+        set ends [reached $load]
+        set own [lmap end $ends {expr {[string match [$macro getName]/* $end] ||
+          [string first $capture [string map {\\ {}} $end]] == 0 ? $end : [continue]}}]
+        if {![llength $ends] || [llength $own] != [llength $ends]} continue
+        $load disconnect
+        $load connect $select_base($map,$bit)
+        puts "load [[$load getInst] getName]/[[$load getMTerm] getName] of bank $bank's enable moved to [$select_base($map,$bit) getName]"
       }
-      if {![llength $ends] || [llength $own] != [llength $ends]} continue
-      $load disconnect
-      $load connect $select_base($map,$bit)
-      puts "load [[$load getInst] getName]/[[$load getMTerm] getName] of a bank enable moved to [$select_base($map,$bit) getName]"
     }
   }
 }
