@@ -39,7 +39,7 @@ path-classes:
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/path_classes.tcl
 
 # equivalence of the RTL with an earlier release's, by register correspondence
-RTL_BASE ?= 4e3c9c8
+RTL_BASE ?= d268757
 rtl-equiv:
 	rm -rf build/rtl_equiv
 	for file in $(RTL); do \
