@@ -360,11 +360,12 @@ core reset swept over the status snapshot.
        misses by 0.664 ns (run g4). A metal-only patch can neither strengthen
        the base's repeater nor move the flag.
      - high
-     - Open. The base is to give the tapped list bits a strong first buffer
-       (with one the timer puts the miss at 0.149 ns) and the seam term
-       repeater sites of its own, or the flag's spare flop and leaf between
-       the two lists.
-     - none yet; the Doppler revision's ``slack`` stays in the pending list
+     - The base drives each list bit of the seam term with a ``buf_8`` at its
+       SRAM pin, and each seam term goes over the list-to-stage and
+       stage-to-stage repeater sites. The seam flag then met setup with
+       +0.343 ns on g5's repaired route. Group A bank 0's enable still misses
+       (the Doppler revision's ``slack`` in the pending list).
+     - the patch's trial on g5's repaired route (run record Speed grade)
    * - 31
      - A core reset in the ``clk_ring`` period before the ring copies the
        status snapshot clears ``status_hold`` while the ring copies it, and

@@ -975,10 +975,9 @@ rebuilt both from an empty build folder, reproduced them, and ended
 release runs is listed in the run record Releases.
 
 Release 1.4, the 132 MHz grade, is not signed off. Its base revision passed
-at 7.575 ns in runs g3s and g4 (``SIGNOFF PASS rdp: 30 passed``, g4's
-figures recorded), and its Doppler revision fails on g4's base at the seam
-flag's data input, with every failing item in the sign-off pending list (run
-record Speed grade). A top that
+at 7.575 ns in runs g3s, g4 and g5 (g5's figures recorded, run record Speed
+grade), and its Doppler revision misses setup on g5's base at group A bank 0's
+enable, with every failing item in the sign-off pending list. A top that
 integrates the block at 120 MHz takes release 1.3's hand-off sets. The figures
 in the sections above are release 1.3's unless a section names the grade.
 

@@ -478,3 +478,27 @@ as sign-off extracts them.
      - 0
      - 0 (router), main decks clean
      - 1.231 (no cell changed)
+   * - g5: full build with the status fix and the list pin buffers, base stages at 8f59589, sign-off at 6ea4456 and b31843d; SIGNOFF FAIL rdp: 29 passed, failed: faults (the fault sorter_copy_differs, whose clean run compares with release 1.3's RTL; recorded)
+     - sign-off
+     - +0.056
+     - 0
+     - +0.101 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.237 (routed, sign-off)
+   * - Doppler patch of g5 at 6ea4456 (the patch's own timing on its extracted wires, no sign-off run)
+     - patch route
+     - -1.038
+     - -1.73
+     - +0.100 (fast)
+     - 0
+     - 0 (metal ECO check)
+     - no cell changed, 97 spares
+   * - Doppler patch of g5 at c381270, taken back
+     - patch route
+     - -3.012
+     - -6.62
+     - +0.101 (fast)
+     - 0
+     - 0 (metal ECO check)
+     - no cell changed, 119 spares

@@ -1,18 +1,18 @@
 name,figure,value
 rdp,bench_pair_cycles,2600
-rdp,cell_area_um2,1.2311e+06
+rdp,cell_area_um2,1.23678e+06
 rdp,core_area_um2,5.04772e+06
 rdp,die_area_um2,5.1493e+06
-rdp,excepted_endpoints,6344
+rdp,excepted_endpoints,6402
 rdp,exceptions,16
-rdp,hold_slack_ns,0.057099
+rdp,hold_slack_ns,0.100547
 rdp,max_delays_ns,67.575
 rdp,period_ns,7.575
-rdp,power_mw,20.3152
-rdp,setup_slack_ns,0.051373
-rdp,synth_cells,54230
-rdp,timed_endpoints,44623
-rdp,wire_length_um,4.62872e+06
+rdp,power_mw,20.3567
+rdp,setup_slack_ns,0.056181
+rdp,synth_cells,54259
+rdp,timed_endpoints,44809
+rdp,wire_length_um,4.67637e+06
 rdp_eco,bench_pair_cycles,2600
 rdp_eco,cell_area_um2,1.11429e+06
 rdp_eco,core_area_um2,5.04772e+06

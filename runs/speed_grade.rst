@@ -602,6 +602,172 @@ zigzags between clusters: its third repeater drives 1,000 um from
 ``spare_list_b_stage_b_1_1`` to ``spare_list_a_stage_a_2_1`` in 0.405 ns, and
 the tap buffer that a strong base repeater makes needless takes 0.27 ns more.
 
+Run g5: list pin buffers and the status fix
+-------------------------------------------
+
+Run g5 is the first full build on this machine from an empty build folder:
+synthesis and floorplan at 4e3c9c8, which carries the ring segment's status
+fix (run record Status snapshot under a core reset), and every later stage at
+8f59589, whose place stage puts one ``sg13g2_buf_8`` at each SRAM pin of list
+bits 7 to 11 and 21. The later commits change only the Doppler patch, tests and
+documents, so the base's stage hashes hold for the commit that signed it off.
+Synthesis gave 54,269 cells (g4: 54,230), 39 more for the ring segment's 31
+flops and its clock gate. The floorplan check on the placement read 55.87%
+utilization of the notched core (1,156,947 um2 of cells, 1,342,519 um2 of
+macros over 4,473,425 um2). Global routing ended without overflow (Metal2
+45.8%, Metal3 38.2%), and detailed routing took eight rounds and four more
+after the antenna repair (24,709, 6,665, 6,123, 98, 6, 1, 1, 0, then 1,766,
+96, 66, 0 violations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage (slow corner setup, fast corner hold)
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+   * - placement
+     - -0.09
+     - -2.28
+     - not repaired
+   * - clock tree
+     - +0.01
+     - 0
+     - +0.10 (1,213 hold buffers)
+   * - global route, after repair
+     - -0.206
+     - -1.3
+     - repaired later
+   * - routed, extracted
+     - -1.191
+     - -65.84
+     - -0.009
+   * - repair on extracted wires
+     - -0.283
+     - -3.96
+     - +0.063
+   * - closure
+     - -0.028
+     - -0.03
+     - +0.063
+   * - sizing, rounds 1 to 4
+     - -0.028, +0.022, +0.037, +0.022
+     - 0 at the end
+     - +0.101
+   * - skew
+     - +0.056
+     - 0
+     - +0.101
+
+The skew stage gave one register (``u_sorter_a.entry_key[178]``) a later
+clock. Four clock sinks stayed over the sizing stage's 0.235 ns at the slow
+corner through all four rounds, since their leaf buffers were already the
+strongest; the tree builder leaves those leaves long.
+
+Both sign-off runs of the base, at 6ea4456 and at b31843d (``--record``),
+ended with the same figures and one failing check:
+
+::
+
+   SIGNOFF FAIL rdp (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels, record
+   figures: bench_pair_cycles=2600 synth_cells=54259 cell_area_um2=1.2368e+06 power_mw=20.357
+            period_ns=7.575 setup_slack_ns=0.056181 hold_slack_ns=0.10055
+
+The fault ``sorter_copy_differs`` runs ``make rtl-equiv``, which without the
+fault compared the RTL with release 1.3's, and the status fix makes the ring
+segment differ (56 unproven equivalence cells). The second run compared with
+4e3c9c8, the fix's own commit, and the comparison then stopped on its sorter
+register correspondence (``u_sorter_a.new_key_gold``), so the comparison was
+set back to release 1.3 (d3eba69) and the item stands in the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - g4
+     - g5
+   * - setup, slow / typical / fast
+     - +0.051 / +1.241 / +1.825 ns
+     - +0.056 / +1.306 / +1.858 ns
+   * - hold, fast
+     - +0.057 ns
+     - +0.101 ns
+   * - power on the workload, clock network
+     - 20.32 mW, 5.47 mW
+     - 20.36 mW, 5.49 mW
+   * - clock slew, typical; port-register skew
+     - 145.2 ps; 0.464 ns
+     - 134.2 ps; 0.443 ns
+   * - IR drop, worst rail
+     - 0.083%
+     - 0.039%
+   * - worst SRAM output load, slow
+     - 78.4 fF in the Doppler revision (list B ``A_DOUT[7]``)
+     - 55.9 fF in the base (group A bank 0 ``A_DOUT[13]``)
+   * - cell area; sign-off's utilization of the core box
+     - 1.231 mm2; 51.0%
+     - 1.237 mm2; 51.1%
+
+The worst setup path ends at a sorter entry key, and the worst hold is the
+write data of list A at the fast corner.
+
+Doppler revision on g5
+----------------------
+
+The patch was tried on g5's repaired route (``5_2_repair.odb``, with the spare
+output blockages removed as the finish stage removes them) before the base
+was finished, and then run on the final base. The trial found three faults of
+the patch script, each fixed before the final run (51c6aa9):
+
+* the clock pin of the recorded flag spare ``spare_stage_a_0`` lies under the
+  base's wiring, so the nearest free spare flop, ``spare_stage_a_1`` 7.6 um
+  away, takes its place on the recorded leaf;
+* synthesis decoded group B bank 0's enable from the stage flops without the
+  select bits, which the script took as an error, while the enable check
+  further on gives such an enable its mux;
+* the router can reach none of the six ``nand2_2`` that the select corrections
+  leave, so a ``nand2_1`` drives that mux.
+
+With the list pin buffers and the way over the stage sites, the seam flag met
+setup in the trial with +0.343 ns, against -0.664 ns on g4:
+
+::
+
+   u_list_b.ram.u_macro/A_DOUT[9]          5.602    7.569   list B clock at 1.968 ns
+   list_b_pin_buffer9/X (sg13g2_buf_8)      0.153    7.722   base's pin buffer
+   spare_list_b_0, _4, _11 (nand3, nor3, nor2)  0.571    8.293
+   spare_list_b_14/X (sg13g2_buf_8)         0.178    8.471   send
+   four spare buf_8 repeaters               0.819    9.290   list B to stage site B to stage site A
+   spare_stage_a_10/Y (sg13g2_nand2_1)      0.160    9.450
+   spare_stage_a_1/D                                 9.451   required 9.793, slack +0.343
+
+On the final base the patch (6ea4456, 97 spares, no cell added or moved)
+routed in metal alone with no DRC marker and no antenna violation, and its own
+timing on its extracted wires missed setup at group A bank 0:
+
+::
+
+   setup_wns_slow -1.0378    patch_setup_slow -1.037798 u_group_a.bank0.u_macro/A_MEN
+   hold_wns_fast   0.1003    patch_hold_fast   0.223292 u_group_a.bank3.u_macro/A_ADDR[1]
+
+In g4 that bank's enable missed the wrap in its decode and took the mux on
+the decodes' read strobe. In g5's netlist it follows the wrap, so it kept
+the path from the sign bit's stage flop through the base's select logic, the
+wrap term gate (``spare_bank_address_0_2``, 0.70 ns into a long wire) and the
+select correction (``spare_select_a_7``, 0.50 ns) to the decode, 6.1 ns in
+all. Its A_REN missed by 0.506 ns, bank 3's A_MEN by 0.112 ns and bank 1's
+by 0.079 ns on the same path. A second run (c381270) put every edge enable
+that has a read strobe on the mux and moved the select loads that reach only
+muxed and inner banks back to the base's select. The nearest free NAND gates
+for bank 0's mux stood at stage site A and the select site, so the base's own
+decode path gained 2.3 ns, and the patch missed by 3.012 ns (group B bank 3's
+A_MEN by 0.963 ns). That change was taken back (e321824).
+
+No sign-off run of the Doppler revision was made on g5, since its own timing
+already missed.
+
 The 120 MHz grade
 -----------------
 
@@ -656,21 +822,17 @@ at which the crossings are hit: 5 of 5 passed (``ring``, ``reset_core``,
 What would be tried next
 ------------------------
 
-- Give the list read-data nets that the Doppler revision taps (bits 7 to 11
-  and 21 of both lists) a strong first buffer in the base, so that the patch
-  reads the sign behind 0.2 ns instead of 1.0 ns and needs no tap buffer
-  behind it (0.52 ns of the 0.664 ns in the timer).
-- Route the seam term of each list to the flag over repeater sites of its
-  own, placed with the other spares on the way from the list to stage site A,
-  or choose the flag's spare flop and its stage-gate leaf between the two
-  lists in the clock stage, so that the chain does not zigzag between
-  clusters.
-- Move each clock leaf buffer that the tree builder left far from its sinks
-  to their middle after the tree, which brings the settings ring's staged
-  clock under the 140 ps margin.
+- Give the read-enable decodes of the edge banks spare sites of their own,
+  with NAND gates and a ``nand2_2`` beside each decode's driver, whose inputs
+  the base keeps clear as it keeps the spare outputs clear, so that every edge
+  enable can take the mux on the read strobe within a few microns. That is a
+  base change from the place stage on.
+- Keep the recorded flag spare's pins clear of the base's wiring as well, so
+  that the flag is the recorded spare.
+- Move each clock leaf buffer that the tree builder left far from its sinks to
+  their middle after the tree. Four clock sinks stayed over the sizing stage's
+  bound on g5 (run record Speed grade, Run g5).
 - Then build the base again, run the Doppler revision on it, write
   ``signoff/base_layers.txt`` from it once both revisions sign off, and make
   the release run from a clean clone.
-- The CORDIC's two additions per stage map as ripple chains, because synthesis
-  maps for area against its longest path. A mapping target for the phase units
-  alone would take the 35-cell path down without the skew stage.
+- Time the 120 MHz set on g5 (``make timing-120``), which was not run on g5.

@@ -12,7 +12,7 @@ revision `rdp_eco` is the Doppler ECO patched onto the routed database.
 
 ![routed layout by unit with the spare cells in red](runs/6_final_units.png)
 
-The picture is the routed base of release 1.3's record run (r13d), each cell in
+The picture is the routed base of release 1.4's record run g5, each cell in
 the colour of the unit whose registers it feeds and the 920 spare cells and
 their tie cells in red.
 
@@ -24,55 +24,58 @@ branch now holds the work of release 1.4, the 132 MHz grade (`clk_core` at
 7.575 ns on the one implementation that also serves 120 MHz), which is not
 signed off:
 
-- The base revision `rdp` closes at 7.575 ns. Its record run g4 (built at
-  f92cea5 from run g3's clock tree database, signed off at 3dd8d5d) ended
-  `SIGNOFF PASS rdp: 30 passed` in a run that also recorded its figures in
-  `runs/signoff.csv` (`--record`, so the `record` check was not applicable
-  there). In g4 every spare output is kept clear of the base's wiring, so the
-  Doppler revision can reach its spares at every site.
-- The Doppler revision `rdp_eco` on g4's base does not sign off. Its patch is
-  now equivalent to its synthesis, and it misses setup at one endpoint, the
-  seam flag's data input, by 0.664 ns: list B's seam term travels 1,650 um
-  after the SRAM's clock-to-output and a weak base repeater, which a
-  metal-only change cannot mend, and the tap on list B's bit 7 puts that SRAM
-  output at 78.4 fF against 64 fF. The base must give the tapped list bits a
-  strong first buffer and the seam term repeater sites of its own. Each open item
-  stands in `signoff/pending`, and the run record
-  [Speed grade](runs/speed_grade.rst), [Status snapshot under a core reset](runs/status_snapshot.rst) has the causes and what comes next.
-  `signoff/base_layers.txt` keeps release 1.3's hashes until a 1.4 base
+- The base revision `rdp` closes at 7.575 ns. Its record run g5, built from an
+  empty build folder (synthesis and floorplan at 4e3c9c8, the later stages at
+  8f59589), ended `SIGNOFF FAIL rdp: 29 passed; failed: faults` in both of its
+  sign-off runs (6ea4456, and b31843d with `--record`). The one failing item
+  is the project's own fault `sorter_copy_differs`, whose clean run of `make
+  rtl-equiv` compares the RTL with release 1.3's, which the status fix changes
+  by design. It now stands in `signoff/pending`, so the base is not signed off
+  either. It carries the ring segment's
+  status fix, with which a core reset leaves the last status snapshot in the
+  ring until the first snapshot after the release (run record
+  [Status snapshot under a core reset](runs/status_snapshot.rst)), and one
+  `buf_8` at each SRAM pin of the list bits that the Doppler revision reads.
+- The Doppler revision `rdp_eco` on g5's base does not sign off. Its patch
+  meets setup at the seam flag, which missed by 0.664 ns on g4, but misses by
+  1.038 ns at group A bank 0's `A_MEN` in its own timing on its extracted
+  wires, because that bank's enable follows the wrap through the corrected
+  select. No sign-off run of the Doppler revision was made on g5. Each open
+  item stands in `signoff/pending`, and the run record [Speed grade](runs/speed_grade.rst) has the causes and what comes
+  next. `signoff/base_layers.txt` keeps release 1.3's hashes until a 1.4 base
   serves both revisions.
 - No release run of 1.4 has been made.
 
-| target at 132 MHz | limit | `rdp` (g4) |
+| target at 132 MHz | limit | `rdp` (g5) |
 |---|---|---|
 | `clk_core` period | 7.575 ns (goal) | 7.575 ns |
-| setup, `func`, slow / typical / fast | WNS >= 0 | +0.051 / +1.241 / +1.825 ns |
-| hold, `func` and `shift`, fast | WNS >= 0 | +0.057 ns |
-| power on the workload at 132 MHz, typical corner | 40.0 mW (goal) | 20.32 mW, clock network 5.47 mW |
-| clock slew, typical corner | 150 ps | 145.2 ps |
-| port-register skew, `clk_core` | 0.5 ns | 0.464 ns |
-| IR drop, worst rail | 1% (block's share of 3%) | 0.083% |
+| setup, `func`, slow / typical / fast | WNS >= 0 | +0.056 / +1.306 / +1.858 ns |
+| hold, `func` and `shift`, fast | WNS >= 0 | +0.101 ns |
+| power on the workload at 132 MHz, typical corner | 40.0 mW (goal) | 20.36 mW, clock network 5.49 mW |
+| clock slew, typical corner | 150 ps | 134.2 ps |
+| port-register skew, `clk_core` | 0.5 ns | 0.443 ns |
+| IR drop, worst rail | 1% (block's share of 3%) | 0.039% |
+| DRC (main decks), LVS, antennas, routing | no violation | none |
 | pairing time on the workload | 3,072 cycles at `PEAKS` = 48 | 2,600 cycles, 19.7 us |
-| cell area; utilization (sign-off's, core box) | 52% at placement | 1.231 mm2; 51.0% |
+| utilization over the notched core at placement | 52% | 55.87% (cell area 1.237 mm2 routed) |
 
-Against 1.3, setup slack fell from +0.137 to +0.051 ns and hold from +0.076
-to +0.057 ns. The worst setup path ends at a detector line entry, a class
-in which the skew stage gave 15 registers a later clock. The hold figure is
-the output hold of the ring's port `ring_out`, and hold between registers is
-+0.100 ns. Power rose from 15.23
-to 20.32 mW: the 10% faster clock alone gives 16.75 mW, and the rest comes with the larger netlist
-(54,230 cells against 46,667: register copies and the sorters' enable
-multiplexers) and its clock network (5.47 mW against 3.69 mW). Clock slew
-rose from 135.2 to 145.2 ps, over the 140 ps that the grade's plan keeps as a
-margin for the Doppler revision's added sink, though within sign-off's
-150 ps. The worst pins are sinks of the settings ring's staged clock, whose
-leaf buffers the tree builder left up to 750 um from their sinks.
-Port-register skew rose from 0.455 to 0.464 ns, within the plan's 0.473 ns. The
+Against g4, setup slack rose from +0.051 to +0.056 ns and hold from +0.057 to
++0.101 ns, and the clock slew fell from 145.2 to 134.2 ps, under the 140 ps
+that the grade's plan keeps as a margin for the Doppler revision's added sink.
+Power is 20.36 mW against 15.23 mW for release 1.3: the 10% faster clock alone
+gives 16.75 mW, and the rest comes with the larger netlist (54,259 cells
+against 46,667: register copies and the sorters' enable multiplexers) and its
+clock network (5.49 mW against 3.69 mW). Utilization at placement is 55.87%
+against the 52% that fixed the outline at RTL freeze, since the netlist has
+grown since then, and the outline stays the locked one. The utilization rows
+are the floorplan check's figures (`make check-floorplan`, standard cells and
+macros over the notched core). Sign-off's own figure is taken after routing
+over the core's bounding box: 51.1% for g5 and 48.7% for release 1.3. The
 120 MHz grade's constraints are written by `make views-120` and timed by
-`make timing-120`. On g4's base they give +0.809 / +1.999 / +2.583 ns of
-setup and +0.057 ns of hold, the Doppler revision on it meets setup at
-8.333 ns (+0.094 ns at the seam flag), and the bench's crossing tests pass at
-8.333 ns (`make bench-120`, run record Speed grade).
+`make timing-120`. On g4's base they gave +0.809 / +1.999 / +2.583 ns of
+setup, and g5 has not been timed on them. The bench's crossing tests pass at
+8.333 ns (`make bench-120`, run record Speed grade), and `make bench-status`
+runs the status test at both grades.
 
 Release 1.3 puts 920 spare cells into the base and makes the Doppler ECO a
 metal-only change on them (run record
