@@ -39,10 +39,15 @@ path-classes:
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/path_classes.tcl
 
 # equivalence of the RTL with an earlier release's, by register correspondence
+# The status fix changed the ring segment's function, so that file is taken at the fix's
+# commit and stands on make bench-status. Every other file is taken at release 1.3.
 RTL_BASE ?= d268757
+RTL_FIXED ?= rtl/ring_segment.sv@4e3c9c8
 rtl-equiv:
 	rm -rf build/rtl_equiv
 	for file in $(RTL); do \
-	  mkdir -p build/rtl_equiv/$$(dirname $$file) && git show $(RTL_BASE):$$file > build/rtl_equiv/$$file || exit 1; \
+	  commit=$(RTL_BASE); \
+	  for fixed in $(RTL_FIXED); do [ "$${fixed%@*}" = "$$file" ] && commit=$${fixed#*@}; done; \
+	  mkdir -p build/rtl_equiv/$$(dirname $$file) && git show $$commit:$$file > build/rtl_equiv/$$file || exit 1; \
 	done
 	GOLD_DIR=build/rtl_equiv EQUIV_WORK=build/rtl_equiv yosys -q -l build/rtl_equiv/equiv.log -c scripts/rtl_equiv.tcl
