@@ -666,8 +666,9 @@ proc enable_follows {map bank opposite seam_bin sign select} {
 
 # A net of the decodes that equals the opposite bank's enable on every wrap without
 # reading the select, with its sense: the read strobe of the two banks' decodes (valid
-# and no stall), which is ready long before the corrected select.
-proc wrap_strobe {map bank opposite seam_bin sign select at} {
+# and no stall), which is ready long before the corrected select. The sense given as
+# wanted costs no inverter.
+proc wrap_strobe {map bank opposite seam_bin sign select at wanted} {
   global net_values
   lassign [wrap_case $map $bank $opposite $seam_bin $sign $select] given stops free reads
   set candidates {}
@@ -718,7 +719,7 @@ proc wrap_strobe {map bank opposite seam_bin sign select at} {
   foreach entry $same {
     lassign $entry net plain
     lassign [location [driver $net]] x y
-    set cost [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1]) + ($plain ? 0 : 1000000)}]
+    set cost [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1]) + ($plain == $wanted ? 0 : 1000000)}]
     if {$best eq "" || $cost < [lindex $best 2]} {
       set best [list $net $plain $cost]
     }
@@ -821,22 +822,64 @@ foreach map {a b} {
   }
 }
 
-# edge bank enables that miss the wrap
-# On a wrap the mux passes the read strobe of the decodes where one is found, since the
-# opposite bank's enable reads the corrected select and took 2.3 ns from the stage
-# flops to the mux on g4's base. The mux is made of NAND gates beside the decode, two
-# levels on the base's path where a spare mux2 adds about twice the delay and stood
-# 113 um away on g3s's base, and the base closed that path with 0.29 ns to spare.
+# edge bank enables on a mux
+# Every edge bank's enable is taken over by a mux where its decode ends, ahead of the
+# buffers that carry it to the bank: on a wrap the mux passes the read strobe of the
+# decodes, and otherwise the base's decode. An enable that followed the wrap through the
+# corrected select kept the path from the stage flops through the corrections, and
+# missed by 1.04 ns at group A bank 0 on g5's base, whose decode sits at the select site
+# 700 um from the bank. A mux at the pin end took its NAND gates from the select site
+# and drew that distance twice (3.01 ns). The mux is made of NAND gates, two levels on
+# the base's path where a spare mux2 adds about twice the delay.
 # Inputs from farther away come through repeaters every enable_spacing um, since a
 # branch of 450 um on Metal3 to a gate broke the antenna ratio.
 set enable_spacing 200.0
 
+# The decode's own output, found from the enable through buffers, inverters and delay
+# cells whose other loads lead only to the same bank, with the number of inversions.
+proc decode_end {net owned} {
+  set inverted 0
+  while 1 {
+    set inst [[driver $net] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master] || [string match spare_* [$inst getName]]} break
+    set input [[$inst findITerm A] getNet]
+    foreach load [$input getITerms] {
+      if {![$load isInputSignal]} continue
+      foreach end [reached $load] {
+        if {![owned_end $end $owned]} {
+          return [list $net $inverted]
+        }
+      }
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net $input
+  }
+  list $net $inverted
+}
+
+proc owned_end {end owned} {
+  set plain [string map {\\ {}} $end]
+  foreach prefix $owned {
+    if {[string first $prefix/ $plain] == 0 || [string first $prefix\$ $plain] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach map {a b} {
+  set group [expr {$map eq "a" ? "u_group_a" : "u_group_b"}]
   foreach {bank opposite no_wrap seam_bin sign select} [list 0 3 $no_wrap_up($map) 31 0 0 3 0 $no_wrap_down($map) 0 1 1] {
-    if {[enable_follows $map $bank $opposite $seam_bin $sign $select]} continue
-    set at [location [driver [net "read_$map\[$bank\]"]]]
-    lassign [wrap_strobe $map $bank $opposite $seam_bin $sign $select $at] strobe plain
-    lassign [take_over "read_$map\[$bank\]"] base kept source
+    set follows [enable_follows $map $bank $opposite $seam_bin $sign $select]
+    set owned [list [$sram($map,$bank) getName] "$group.read_done\[$bank\]"]
+    lassign [decode_end [net "read_$map\[$bank\]"] $owned] decode inverted
+    set at [location [driver $decode]]
+    lassign [wrap_strobe $map $bank $opposite $seam_bin $sign $select $at [expr {!$inverted}]] strobe plain
+    if {$follows && $strobe eq ""} continue
+    lassign [take_over [string map {\\ {}} [$decode getName]]] base kept source
     set name enable${bank}_$map
     # The base's decode drives the enable with a single-strength gate, so a nand2_1
     # serves where no free nand2_2 lies within 50 um more (run g5: the router can reach
@@ -849,15 +892,25 @@ foreach map {a b} {
     }
     reserve $name $out_master $at
     set read_base($map,$bank) $base
+    set read_inverted($map,$bank) $inverted
     if {$strobe ne ""} {
       set other $strobe
-      if {!$plain} {
+      if {$plain == $inverted} {
         set other [spare_gate sg13g2_inv_1 ${name}_strobe [list A $strobe] [location [driver $strobe]]]
       }
       puts "read_$map\[$bank\] takes the strobe [$strobe getName] on a wrap"
     } else {
       # the opposite bank's own decode, so that two such muxes never read each other
-      set other [expr {[info exists read_base($map,$opposite)] ? $read_base($map,$opposite) : [net "read_$map\[$opposite\]"]}]
+      if {[info exists read_base($map,$opposite)]} {
+        set other $read_base($map,$opposite)
+        set other_inverted $read_inverted($map,$opposite)
+      } else {
+        set other [net "read_$map\[$opposite\]"]
+        set other_inverted 0
+      }
+      if {$other_inverted != $inverted} {
+        set other [spare_gate sg13g2_inv_1 ${name}_opposite [list A $other] [location [driver $other]]]
+      }
     }
     set other [repeated $other [location [driver $other]] $at ${name}_other $enable_spacing]
     set no_wrap_here [repeated $no_wrap $select_site($map) $at ${name}_wrap $enable_spacing]
@@ -866,24 +919,28 @@ foreach map {a b} {
     set take_other [spare_gate sg13g2_nand2_1 ${name}_take [list A $other B $wrap_here] $at]
     set out [spare_gate $out_master $name [list A $keep_base B $take_other] $at]
     drive_to $out $kept $at $name
-    puts "read_$map\[$bank\] misses the wrap in its decode and is taken over by spare gates"
+    puts "read_$map\[$bank\] [expr {$follows ? "follows the wrap through the corrected select" : "misses the wrap in its decode"}], taken over at [$kept getName] by spare gates"
+    lappend muxed($map) $bank
+  }
 
-    # The gates now pass the wrap themselves, so a corrected select load that leads to
-    # this bank alone goes back to the base's select, and its long path from the wrap
-    # terms through the decode with it.
-    set macro $sram($map,$bank)
-    set capture "[lindex [split [$macro getName] .] 0].read_done\[$bank\]"
-    foreach bit {26 27 28} {
-      foreach load [$select_kept($map,$bit) getITerms] {
-        if {![$load isInputSignal] || [string match spare_* [[$load getInst] getName]]} continue
-        set ends [reached $load]
-        set own [lmap end $ends {expr {[string match [$macro getName]/* $end] ||
-          [string first $capture [string map {\\ {}} $end]] == 0 ? $end : [continue]}}]
-        if {![llength $ends] || [llength $own] != [llength $ends]} continue
-        $load disconnect
-        $load connect $select_base($map,$bit)
-        puts "load [[$load getInst] getName]/[[$load getMTerm] getName] of bank $bank's enable moved to [$select_base($map,$bit) getName]"
-      }
+  # The muxes now pass the wrap themselves and inner banks are idle on a wrap, so a
+  # corrected select load that leads only to the enables of these banks and their read
+  # captures goes back to the base's select, and its long path from the wrap terms
+  # through the decode with it.
+  if {![info exists muxed($map)]} continue
+  set owned {}
+  foreach bank [concat $muxed($map) 1 2] {
+    lappend owned [[enabled_macro [net "read_$map\[$bank\]"]] getName] "$group.read_done\[$bank\]"
+  }
+  foreach bit {26 27 28} {
+    foreach load [$select_kept($map,$bit) getITerms] {
+      if {![$load isInputSignal] || [string match spare_* [[$load getInst] getName]]} continue
+      set ends [reached $load]
+      set own [lmap end $ends {expr {[owned_end $end $owned] ? $end : [continue]}}]
+      if {![llength $ends] || [llength $own] != [llength $ends]} continue
+      $load disconnect
+      $load connect $select_base($map,$bit)
+      puts "load [[$load getInst] getName]/[[$load getMTerm] getName] of a bank enable moved to [$select_base($map,$bit) getName]"
     }
   }
 }
