@@ -478,7 +478,7 @@ as sign-off extracts them.
      - 0
      - 0 (router), main decks clean
      - 1.231 (no cell changed)
-   * - g5: full build with the status fix and the list pin buffers, base stages at 8f59589, sign-off at 6ea4456 and b31843d; SIGNOFF FAIL rdp: 29 passed, failed: faults (the fault sorter_copy_differs, whose clean run compares with release 1.3's RTL; recorded)
+   * - g5: full build with the status fix and the list pin buffers, base stages at 8f59589, sign-off at 6ea4456 and b31843d: SIGNOFF FAIL rdp: 29 passed, failed: faults (the fault sorter_copy_differs, whose clean run compared with release 1.3's RTL); at decbbf4: SIGNOFF PASS rdp: 30 passed (recorded)
      - sign-off
      - +0.056
      - 0

@@ -214,8 +214,8 @@ synthesis), and the tree stage met the period within 13 ps:
    sorter insertion loop     6711     3   -0.008  u_sorter_b.g_group[2].valid_copy$_DFF_PN0_/Q -> u_sorter_b.entry_dbin[159]$_DFFE_PP_/D
    sweep step loop           1224     0    0.049  u_map_input.g_start[1].start_copy$_DFF_PN0_/Q -> u_sweep.g_census[0].queued_some[23]$_DFFE_PN0P_/D
 
-Every RTL change keeps the locked bench passing (16 of 16, 2,600 pairing
-cycles at 7.575 ns) and is proved equivalent to release 1.3's RTL by
+Every RTL change of the grade keeps the locked bench passing (16 of 16, 2,600
+pairing cycles at 7.575 ns) and is proved equivalent to release 1.3's RTL by
 ``make rtl-equiv``: registers are matched by name, each copy with the register
 that it copies, and flops behind clock gates are taken as enable flops, so
 that the sorters' new gating compares with the old. The proof fails on a copy
@@ -678,8 +678,21 @@ The fault ``sorter_copy_differs`` runs ``make rtl-equiv``, which without the
 fault compared the RTL with release 1.3's, and the status fix makes the ring
 segment differ (56 unproven equivalence cells). The second run compared with
 4e3c9c8, the fix's own commit, and the comparison then stopped on its sorter
-register correspondence (``u_sorter_a.new_key_gold``), so the comparison was
-set back to release 1.3 (d3eba69) and the item stands in the pending list.
+register correspondence (``u_sorter_a.new_key_gold``), because that commit
+already holds the register copies that the proof matches with release 1.3's
+registers. ``make rtl-equiv`` now takes ``rtl/ring_segment.sv`` at 4e3c9c8
+and every other RTL file at release 1.3 (c0434a7). The clean run passes with
+90 register copies matched, and with the fault applied it leaves 2 unproven
+cells. The ring segment's change is covered by ``make bench-status``. A third
+sign-off run of the same base at decbbf4 with ``--record`` passed:
+
+::
+
+   PASS  faults       10 of 10 items passed, 381 s
+   SIGNOFF PASS rdp: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Its figures equal those of the two earlier runs, so ``runs/signoff.csv`` did
+not change.
 
 .. list-table::
    :header-rows: 1
@@ -817,7 +830,8 @@ depend on the period.
 ``make bench-120`` ran the bench's ring
 and reset tests at 8.333 ns, where the ratio of the clocks moves the phases
 at which the crossings are hit: 5 of 5 passed (``ring``, ``reset_core``,
-``reset_ring``, ``reset_both``, ``reset_sweep``).
+``reset_ring``, ``reset_both``, ``reset_sweep``). On g5's RTL, with the
+status fix, it passed 5 of 5 again at decbbf4.
 
 What would be tried next
 ------------------------

@@ -24,16 +24,12 @@ branch now holds the work of release 1.4, the 132 MHz grade (`clk_core` at
 7.575 ns on the one implementation that also serves 120 MHz), which is not
 signed off:
 
-- The base revision `rdp` closes at 7.575 ns. Its record run g5, built from an
-  empty build folder (synthesis and floorplan at 4e3c9c8, the later stages at
-  8f59589), ended `SIGNOFF FAIL rdp: 29 passed; failed: faults` in both of its
-  sign-off runs (6ea4456, and b31843d with `--record`). The one failing item
-  is the project's own fault `sorter_copy_differs`, whose clean run of `make
-  rtl-equiv` compares the RTL with release 1.3's, which the status fix changes
-  by design. It now stands in `signoff/pending`, so the base is not signed off
-  either. It carries the ring segment's
-  status fix, with which a core reset leaves the last status snapshot in the
-  ring until the first snapshot after the release (run record
+- The base revision `rdp` signs off at 7.575 ns. Its record run g5, built
+  from an empty build folder (synthesis and floorplan at 4e3c9c8, the later
+  stages at 8f59589), ended `SIGNOFF PASS rdp: 30 passed` at decbbf4 with
+  `--record`. It carries the ring segment's status fix, with which a core
+  reset leaves the last status snapshot in the ring until the first snapshot
+  after the release (run record
   [Status snapshot under a core reset](runs/status_snapshot.rst)), and one
   `buf_8` at each SRAM pin of the list bits that the Doppler revision reads.
 - The Doppler revision `rdp_eco` on g5's base does not sign off. Its patch
@@ -74,7 +70,7 @@ over the core's bounding box: 51.1% for g5 and 48.7% for release 1.3. The
 120 MHz grade's constraints are written by `make views-120` and timed by
 `make timing-120`. On g4's base they gave +0.809 / +1.999 / +2.583 ns of
 setup, and g5 has not been timed on them. The bench's crossing tests pass at
-8.333 ns (`make bench-120`, run record Speed grade), and `make bench-status`
+8.333 ns on g5's RTL (`make bench-120`, run record Speed grade), and `make bench-status`
 runs the status test at both grades.
 
 Release 1.3 puts 920 spare cells into the base and makes the Doppler ECO a
@@ -141,7 +137,7 @@ make bench-120                     # the bench's clock-crossing tests at the 120
 make bench-status                  # status snapshot under core resets, with RTL and with late synchronisers
 make views-120 timing-120          # hand-off constraints at 8.333 ns in build/rdp/views_120, and a timing run on them
 make path-classes CLASS_STAGE=4_cts  # setup paths by class at the slow corner, from a stage's database
-make rtl-equiv                     # RTL proved equivalent to release 1.3's (RTL_BASE=d268757)
+make rtl-equiv                     # RTL proved equivalent to release 1.3's, the ring segment to the status fix's (RTL_FIXED)
 make handoff eco-handoff           # each revision's hand-off set with its manifest
 make power-estimate POWER_STAGE=4_cts  # own workload power estimate of a stage, typical corner
 make power-report                  # power and clock network tables from a sign-off run
