@@ -394,11 +394,52 @@ foreach map {a b} {
 # and a wrap down sets them, two NAND levels on the base's path. The read mux and the
 # enables of the edge banks are decoded from these nets and take the correction with
 # them.
+# Where every load of a select bit but one buffer leads only to bank enables and read
+# captures, the correction goes behind that buffer, so that the decodes keep the base's
+# driver and wiring. On g5's base the decodes moved back to the base's select shared
+# their weak driver with the 117 um branch to the correction, which took 0.94 ns in
+# place of 0.42 ns and left group A bank 1's enable 0.17 ns short.
+proc owned_end {end owned} {
+  set plain [string map {\\ {}} $end]
+  foreach prefix $owned {
+    if {[string first $prefix/ $plain] == 0 || [string first $prefix\$ $plain] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach map {a b} {
+  set group [expr {$map eq "a" ? "u_group_a" : "u_group_b"}]
+  set enable_ends {}
+  foreach bank {0 1 2 3} {
+    lappend enable_ends $group.bank$bank.u_macro "$group.read_done\[$bank\]"
+  }
   foreach bit {26 27 28} {
-    lassign [take_over "select_$map\[$bit\]"] base kept source
+    set target "select_$map\[$bit\]"
+    set others {}
+    foreach load [[net $target] getITerms] {
+      if {![$load isInputSignal]} continue
+      set ends [reached $load]
+      if {![llength $ends] || [llength [lmap end $ends {expr {[owned_end $end $enable_ends] ? [continue] : $end}}]]} {
+        lappend others $load
+      }
+    }
+    set select_source($map,$bit) ""
+    if {[llength $others] == 1} {
+      set buffer [[lindex $others 0] getInst]
+      if {[string match sg13g2_buf_* [[$buffer getMaster] getName]] && ![string match spare_* [$buffer getName]]} {
+        set select_source($map,$bit) [net $target]
+        set target [string map {\\ {}} [[out_net $buffer] getName]]
+        puts "select_$map\[$bit\] is corrected behind [$buffer getName], and its decodes keep the base's net"
+      }
+    }
+    lassign [take_over $target] base kept source
     set select_base($map,$bit) $base
     set select_kept($map,$bit) $kept
+    if {$select_source($map,$bit) eq ""} {
+      set select_source($map,$bit) $base
+    }
     set at [location $source]
     set kept_up [spare_gate sg13g2_nand2_1 select_${map}_${bit}_up [list A $base B $no_wrap_up($map)] $at]
     set cell $correction($map,$bit)
@@ -559,8 +600,11 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
+# A gate input named in forced_pins takes the value given there.
+set forced_pins {}
+
 proc net_value {net given} {
-  global cell_functions net_values
+  global cell_functions net_values forced_pins
   set name [$net getName]
   if {[dict exists $given $name]} {
     return [dict get $given $name]
@@ -578,7 +622,12 @@ proc net_value {net given} {
   array set value {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set value([[$iterm getMTerm] getName]) [net_value [$iterm getNet] $given]
+      set input [[$iterm getMTerm] getName]
+      if {[dict exists $forced_pins "[$inst getName]/$input"]} {
+        set value($input) [dict get $forced_pins "[$inst getName]/$input"]
+      } else {
+        set value($input) [net_value [$iterm getNet] $given]
+      }
     }
   }
   set net_values($name) [expr [dict get $cell_functions $master $pin] ? 1 : 0]
@@ -666,9 +715,8 @@ proc enable_follows {map bank opposite seam_bin sign select} {
 
 # A net of the decodes that equals the opposite bank's enable on every wrap without
 # reading the select, with its sense: the read strobe of the two banks' decodes (valid
-# and no stall), which is ready long before the corrected select. The sense given as
-# wanted costs no inverter.
-proc wrap_strobe {map bank opposite seam_bin sign select at wanted} {
+# and no stall), which is ready long before the corrected select.
+proc wrap_strobe {map bank opposite seam_bin sign select at} {
   global net_values
   lassign [wrap_case $map $bank $opposite $seam_bin $sign $select] given stops free reads
   set candidates {}
@@ -719,7 +767,7 @@ proc wrap_strobe {map bank opposite seam_bin sign select at wanted} {
   foreach entry $same {
     lassign $entry net plain
     lassign [location [driver $net]] x y
-    set cost [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1]) + ($plain == $wanted ? 0 : 1000000)}]
+    set cost [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1]) + ($plain ? 0 : 1000000)}]
     if {$best eq "" || $cost < [lindex $best 2]} {
       set best [list $net $plain $cost]
     }
@@ -822,64 +870,188 @@ foreach map {a b} {
   }
 }
 
-# edge bank enables on a mux
-# Every edge bank's enable is taken over by a mux where its decode ends, ahead of the
-# buffers that carry it to the bank: on a wrap the mux passes the read strobe of the
-# decodes, and otherwise the base's decode. An enable that followed the wrap through the
-# corrected select kept the path from the stage flops through the corrections, and
-# missed by 1.04 ns at group A bank 0 on g5's base, whose decode sits at the select site
-# 700 um from the bank. A mux at the pin end took its NAND gates from the select site
-# and drew that distance twice (3.01 ns). The mux is made of NAND gates, two levels on
-# the base's path where a spare mux2 adds about twice the delay.
+# edge bank enables held at a stage input
+# An edge bank's decode that reads the corrected select keeps the path from the stage
+# flops through the wrap terms and the corrections. On g5's base that missed by 1.04 ns
+# at group A bank 0, whose decode sits at the select site 700 um and five buffers from
+# the bank and kept 0.56 ns in the base, so a mux anywhere on it also missed (-1.50 ns
+# with the NAND gates 130 um from the decode, -3.01 ns at the pin end). The decode's own
+# select loads therefore go back to the base's select, and the wrap enters the decode at
+# an input that the stage flops drive without the select: on a wrap a spare AND or OR
+# holds that input at the value with which the decode passes the read strobe, as the
+# opposite bank's decode does for the peak's own cell. The input is chosen by evaluating
+# the decode on every wrap, and among the inputs that serve, the one with the most slack
+# before the patch's wires is taken. The decode's other inputs keep their timing.
 # Inputs from farther away come through repeaters every enable_spacing um, since a
 # branch of 450 um on Metal3 to a gate broke the antenna ratio.
 set enable_spacing 200.0
 
-# The decode's own output, found from the enable through buffers, inverters and delay
-# cells whose other loads lead only to the same bank, with the number of inversions.
-proc decode_end {net owned} {
-  set inverted 0
-  while 1 {
-    set inst [[driver $net] getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master] || [string match spare_* [$inst getName]]} break
-    set input [[$inst findITerm A] getNet]
-    foreach load [$input getITerms] {
-      if {![$load isInputSignal]} continue
-      foreach end [reached $load] {
-        if {![owned_end $end $owned]} {
-          return [list $net $inverted]
+# wrap values of the stage bits and of both select nets, which the evaluation stops at
+proc held_case {map seam_bin sign select} {
+  global stage_bit select_kept select_base select_source
+  set given {}
+  foreach bit {7 8 9 10 11} {
+    dict set given [$stage_bit($map,$bit) getName] [expr {($seam_bin >> ($bit - 7)) & 1}]
+  }
+  dict set given [$stage_bit($map,21) getName] $sign
+  set stops {}
+  foreach bit {26 27 28} {
+    dict set given [$select_kept($map,$bit) getName] $select
+    lappend stops $select_kept($map,$bit)
+    foreach net [lsort -unique [list $select_base($map,$bit) $select_source($map,$bit)]] {
+      dict set given [$net getName] [expr {!$select}]
+      lappend stops $net
+    }
+  }
+  list $given $stops
+}
+
+# whether both enables agree on every value of the registers left free
+proc enables_agree {map bank opposite given stops} {
+  global net_values
+  set reads [list [net "read_$map\[$bank\]"] [net "read_$map\[$opposite\]"]]
+  set free {}
+  foreach read $reads {
+    foreach input [logic_inputs $read $stops] {
+      if {![dict exists $given [$input getName]] && $input ni $free} {
+        lappend free $input
+      }
+    }
+  }
+  if {[llength $free] > 16} {
+    stop "read_$map\[$bank\] reads [llength $free] registers besides the stage and select bits"
+  }
+  for {set case 0} {$case < (1 << [llength $free])} {incr case} {
+    set values [case_values $given $free $case]
+    array unset net_values
+    if {[net_value [lindex $reads 0] $values] != [net_value [lindex $reads 1] $values]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc hold_input {map bank opposite seam_bin sign select owned} {
+  global forced_pins
+  lassign [held_case $map $seam_bin $sign $select] given stops
+  set best ""
+  set seen {}
+  set todo [list [net "read_$map\[$bank\]"]]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {$net in $stops || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq "" || [sequential [$source getInst]]} continue
+    set inst [$source getInst]
+    set ends [reached [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]]
+    set own [expr {[llength $ends] && [llength [lmap end $ends {expr {[owned_end $end $owned] ? [continue] : $end}}]] == 0}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set input [$iterm getNet]
+      lappend todo $input
+      if {!$own || [select_reached $input $stops]} continue
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      foreach value {0 1} {
+        set forced_pins [dict create $pin $value]
+        set serves [enables_agree $map $bank $opposite $given $stops]
+        set forced_pins {}
+        if {!$serves} continue
+        set paths [find_timing_paths -through [get_pins $pin] -path_delay max -corner slow]
+        set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+        if {$best eq "" || $slack > [lindex $best 2]} {
+          set best [list $iterm $value $slack]
         }
       }
     }
-    if {[string match sg13g2_inv_* $master]} {
-      set inverted [expr {!$inverted}]
-    }
-    set net $input
   }
-  list $net $inverted
-}
-
-proc owned_end {end owned} {
-  set plain [string map {\\ {}} $end]
-  foreach prefix $owned {
-    if {[string first $prefix/ $plain] == 0 || [string first $prefix\$ $plain] == 0} {
-      return 1
-    }
-  }
-  return 0
+  return $best
 }
 
 foreach map {a b} {
   set group [expr {$map eq "a" ? "u_group_a" : "u_group_b"}]
   foreach {bank opposite no_wrap seam_bin sign select} [list 0 3 $no_wrap_up($map) 31 0 0 3 0 $no_wrap_down($map) 0 1 1] {
-    set follows [enable_follows $map $bank $opposite $seam_bin $sign $select]
     set owned [list [$sram($map,$bank) getName] "$group.read_done\[$bank\]"]
-    lassign [decode_end [net "read_$map\[$bank\]"] $owned] decode inverted
-    set at [location [driver $decode]]
-    lassign [wrap_strobe $map $bank $opposite $seam_bin $sign $select $at [expr {!$inverted}]] strobe plain
-    if {$follows && $strobe eq ""} continue
-    lassign [take_over [string map {\\ {}} [$decode getName]]] base kept source
+    set moved {}
+    foreach bit {26 27 28} {
+      foreach load [$select_kept($map,$bit) getITerms] {
+        if {![$load isInputSignal] || [string match spare_* [[$load getInst] getName]]} continue
+        set ends [reached $load]
+        if {![llength $ends] || [llength [lmap end $ends {expr {[owned_end $end $owned] ? [continue] : $end}}]]} continue
+        $load disconnect
+        $load connect $select_base($map,$bit)
+        lappend moved [list $load $bit]
+      }
+    }
+    set held [hold_input $map $bank $opposite $seam_bin $sign $select $owned]
+    if {$held eq ""} {
+      foreach entry $moved {
+        lassign $entry load bit
+        $load disconnect
+        $load connect $select_kept($map,$bit)
+      }
+      puts "read_$map\[$bank\] has no stage input that can pass the wrap"
+      continue
+    }
+    lassign $held iterm value slack
+    set inst [$iterm getInst]
+    set input [$iterm getNet]
+    set at [location $iterm]
+    set name held${bank}_$map
+    # The held input has several ns to spare, so the gate may stand far from the decode
+    # (276 um for group B bank 0 on g5), and its input and output then go through
+    # repeaters, since such a branch broke the antenna ratio.
+    reserve $name [expr {$value == 0 ? "sg13g2_and2_1" : "sg13g2_or2_1"}] $at
+    set gate_at [$reserved($name) getLocation]
+    set no_wrap_here [repeated $no_wrap $select_site($map) $gate_at ${name}_wrap $enable_spacing]
+    set input_here [repeated $input $at $gate_at ${name}_in $enable_spacing]
+    if {$value == 0} {
+      set gate [spare_gate sg13g2_and2_1 $name [list A $input_here B $no_wrap_here] $gate_at]
+    } else {
+      set wrap_here [spare_gate sg13g2_inv_1 ${name}_wrap [list A $no_wrap_here] $gate_at]
+      set gate [spare_gate sg13g2_or2_1 $name [list A $input_here B $wrap_here] $gate_at]
+    }
+    set gate [repeated $gate $gate_at $at ${name}_out $enable_spacing]
+    set kept_held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $gate
+    $inst setDoNotTouch $kept_held
+    foreach entry $moved {
+      lassign $entry load bit
+      puts "load [[$load getInst] getName]/[[$load getMTerm] getName] of bank $bank's enable moved to [$select_base($map,$bit) getName]"
+    }
+    puts "read_$map\[$bank\] passes the wrap at [$inst getName]/[[$iterm getMTerm] getName], held at $value (slack [format %.3f $slack] ns before the patch's wires)"
+
+    # with the flag set, the wrap terms must now give the opposite bank's enable
+    lassign [held_case $map $seam_bin $sign $select] given stops
+    dict set given [$flag_q getName] 1
+    if {![enables_agree $map $bank $opposite $given $stops]} {
+      stop "read_$map\[$bank\] does not follow the wrap after its input is held"
+    }
+    set held_bank($map,$bank) 1
+  }
+}
+
+# edge bank enables that miss the wrap
+# On a wrap the mux passes the read strobe of the decodes where one is found, since the
+# opposite bank's enable reads the corrected select and took 2.3 ns from the stage
+# flops to the mux on g4's base. The mux is made of NAND gates beside the decode, two
+# levels on the base's path where a spare mux2 adds about twice the delay and stood
+# 113 um away on g3s's base, and the base closed that path with 0.29 ns to spare. It
+# serves an enable whose decode has no stage input that can pass the wrap.
+foreach map {a b} {
+  foreach {bank opposite no_wrap seam_bin sign select} [list 0 3 $no_wrap_up($map) 31 0 0 3 0 $no_wrap_down($map) 0 1 1] {
+    if {[info exists held_bank($map,$bank)]} continue
+    if {[enable_follows $map $bank $opposite $seam_bin $sign $select]} continue
+    set at [location [driver [net "read_$map\[$bank\]"]]]
+    lassign [wrap_strobe $map $bank $opposite $seam_bin $sign $select $at] strobe plain
+    lassign [take_over "read_$map\[$bank\]"] base kept source
     set name enable${bank}_$map
     # The base's decode drives the enable with a single-strength gate, so a nand2_1
     # serves where no free nand2_2 lies within 50 um more (run g5: the router can reach
@@ -892,25 +1064,15 @@ foreach map {a b} {
     }
     reserve $name $out_master $at
     set read_base($map,$bank) $base
-    set read_inverted($map,$bank) $inverted
     if {$strobe ne ""} {
       set other $strobe
-      if {$plain == $inverted} {
+      if {!$plain} {
         set other [spare_gate sg13g2_inv_1 ${name}_strobe [list A $strobe] [location [driver $strobe]]]
       }
       puts "read_$map\[$bank\] takes the strobe [$strobe getName] on a wrap"
     } else {
       # the opposite bank's own decode, so that two such muxes never read each other
-      if {[info exists read_base($map,$opposite)]} {
-        set other $read_base($map,$opposite)
-        set other_inverted $read_inverted($map,$opposite)
-      } else {
-        set other [net "read_$map\[$opposite\]"]
-        set other_inverted 0
-      }
-      if {$other_inverted != $inverted} {
-        set other [spare_gate sg13g2_inv_1 ${name}_opposite [list A $other] [location [driver $other]]]
-      }
+      set other [expr {[info exists read_base($map,$opposite)] ? $read_base($map,$opposite) : [net "read_$map\[$opposite\]"]}]
     }
     set other [repeated $other [location [driver $other]] $at ${name}_other $enable_spacing]
     set no_wrap_here [repeated $no_wrap $select_site($map) $at ${name}_wrap $enable_spacing]
@@ -919,28 +1081,24 @@ foreach map {a b} {
     set take_other [spare_gate sg13g2_nand2_1 ${name}_take [list A $other B $wrap_here] $at]
     set out [spare_gate $out_master $name [list A $keep_base B $take_other] $at]
     drive_to $out $kept $at $name
-    puts "read_$map\[$bank\] [expr {$follows ? "follows the wrap through the corrected select" : "misses the wrap in its decode"}], taken over at [$kept getName] by spare gates"
-    lappend muxed($map) $bank
-  }
+    puts "read_$map\[$bank\] misses the wrap in its decode and is taken over by spare gates"
 
-  # The muxes now pass the wrap themselves and inner banks are idle on a wrap, so a
-  # corrected select load that leads only to the enables of these banks and their read
-  # captures goes back to the base's select, and its long path from the wrap terms
-  # through the decode with it.
-  if {![info exists muxed($map)]} continue
-  set owned {}
-  foreach bank [concat $muxed($map) 1 2] {
-    lappend owned [[enabled_macro [net "read_$map\[$bank\]"]] getName] "$group.read_done\[$bank\]"
-  }
-  foreach bit {26 27 28} {
-    foreach load [$select_kept($map,$bit) getITerms] {
-      if {![$load isInputSignal] || [string match spare_* [[$load getInst] getName]]} continue
-      set ends [reached $load]
-      set own [lmap end $ends {expr {[owned_end $end $owned] ? $end : [continue]}}]
-      if {![llength $ends] || [llength $own] != [llength $ends]} continue
-      $load disconnect
-      $load connect $select_base($map,$bit)
-      puts "load [[$load getInst] getName]/[[$load getMTerm] getName] of a bank enable moved to [$select_base($map,$bit) getName]"
+    # The gates now pass the wrap themselves, so a corrected select load that leads to
+    # this bank alone goes back to the base's select, and its long path from the wrap
+    # terms through the decode with it.
+    set macro $sram($map,$bank)
+    set capture "[lindex [split [$macro getName] .] 0].read_done\[$bank\]"
+    foreach bit {26 27 28} {
+      foreach load [$select_kept($map,$bit) getITerms] {
+        if {![$load isInputSignal] || [string match spare_* [[$load getInst] getName]]} continue
+        set ends [reached $load]
+        set own [lmap end $ends {expr {[string match [$macro getName]/* $end] ||
+          [string first $capture [string map {\\ {}} $end]] == 0 ? $end : [continue]}}]
+        if {![llength $ends] || [llength $own] != [llength $ends]} continue
+        $load disconnect
+        $load connect $select_base($map,$bit)
+        puts "load [[$load getInst] getName]/[[$load getMTerm] getName] of bank $bank's enable moved to [$select_base($map,$bit) getName]"
+      }
     }
   }
 }
