@@ -778,8 +778,56 @@ for bank 0's mux stood at stage site A and the select site, so the base's own
 decode path gained 2.3 ns, and the patch missed by 3.012 ns (group B bank 3's
 A_MEN by 0.963 ns). That change was taken back (e321824).
 
-No sign-off run of the Doppler revision was made on g5, since its own timing
-already missed.
+Two more runs on the same base moved the wrap off the decodes' select path:
+
+* 7884705 took over the decode's own output, found from the enable back
+  through its five buffers, with the NAND mux. With placement estimates for
+  the patch's nets group A bank 0 kept +0.583 ns, but on the drawn wires it
+  missed by 1.495 ns. The decode sits at the select site and kept only
+  0.56 ns in the base, and the nearest free NAND gates stood 130 um from it,
+  so the two mux levels took 1.21 ns where the estimate gave 0.16 ns.
+* 52efb64 leaves each edge bank's decode on the base's select and holds one
+  of its stage inputs on a wrap with a spare AND, at the value with which the
+  decode passes the read strobe. For group A bank 0 that is the cell-bank term
+  at ``_63553_/B1``, so the decode's select inputs keep the base's timing.
+  The input is found by evaluating the decode on every wrap. Its first run
+  stopped on an antenna ratio of 254 on the 276 um branch to group B bank 0's
+  AND, which now gets repeaters. The second run missed by 0.168 ns at group A
+  bank 1: the select drivers now fed the decodes and the 117 um branch to the
+  correction, and ``_54863_`` (``nand3_1``) took 0.94 ns in place of 0.42 ns.
+  The correction of ``select_a[27]`` and ``[28]`` now goes behind the buffer
+  that leads from the decodes to the select registers, so the decodes keep
+  the base's driver and wiring.
+
+The third run met timing, with 101 spares, no DRC marker and no antenna
+violation:
+
+::
+
+   setup_wns_slow 0.0562   setup_tns_slow 0.0   hold_wns_fast 0.0998
+   patch_setup_slow 0.262833 u_select_a.read_carry[28]$_DFF_PN0_/D
+   patch_hold_fast  0.224251 u_group_a.bank3.u_macro/A_ADDR[1]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - patch, slow corner
+     - WNS
+     - group A bank 0 ``A_MEN``
+     - patch's own worst
+   * - 6ea4456, enables on the corrected select
+     - -1.038 ns
+     - -1.038 ns
+     - -1.038 ns
+   * - 7884705, NAND mux at the decode's end
+     - -1.495 ns
+     - -1.495 ns
+     - -1.495 ns
+   * - 52efb64, held stage input, correction behind the buffer
+     - +0.056 ns
+     - +0.238 ns
+     - +0.263 ns
 
 The 120 MHz grade
 -----------------
@@ -826,6 +874,18 @@ On g4's base (``make timing-120`` at 2c81d9e) the same set gave +0.809 /
 g4 met setup at 8.333 ns with +0.094 ns, at the seam flag's data input, so
 at 120 MHz only its capacitance miss on list B's bit 7 remains, which does not
 depend on the period.
+
+On g5's base the same steps ran by hand at 5bb0597, with the base's own
+commands of ``make views-120`` and the base's sign-off run of ``make
+timing-120``, since the Doppler revision of g5 had no views yet. They gave
++0.814 ns of setup and +0.101 ns of hold, and failed only the design's
+target again:
+
+::
+
+   FAIL  sdc          20 of 21 items passed, 558 s
+           fail target/clk_core: 8.333 ns (at most 7.575), the shortest period of any mode, against the design's target_ns
+   figures: period_ns=8.333 setup_slack_ns=0.81418 hold_slack_ns=0.10055
 
 ``make bench-120`` ran the bench's ring
 and reset tests at 8.333 ns, where the ratio of the clocks moves the phases
