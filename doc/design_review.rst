@@ -347,12 +347,15 @@ core reset swept over the status snapshot.
        stage flops for bit 28, so a wrap up never enabled bank 0 (equivalence
        miss on ``A_MEN``, ``A_REN`` and ``read_done[0]``, run g3s).
      - high
-     - The patch evaluates each edge bank's enable from the Liberty functions
-       on a wrap against the opposite edge bank's, and an enable that
-       disagrees gets a mux of spare NAND gates that passes the decodes' read
-       strobe on a wrap.
+     - Each edge bank's decode reads the base's select, and the wrap enters
+       it at an input that the stage flops drive: on a wrap a spare AND holds
+       that input at the value with which the decode passes the read strobe.
+       The input is found by evaluating the decode from the Liberty functions
+       on every wrap against the opposite edge bank's enable. A decode without
+       such an input gets a mux of spare NAND gates that passes the decodes'
+       read strobe on a wrap.
      - ``signoff run --only equiv`` of the patch on g3s's base; the Doppler
-       revision's ``equiv``, ``rtl`` and ``gatesim`` on g4
+       revision's ``equiv``, ``rtl`` and ``gatesim`` on g4 and g5
    * - 30
      - The seam flag's data input at 7.575 ns: list B's seam term travels
        1,650 um to the flag at stage site A after the SRAM's 5.69 ns
@@ -363,9 +366,10 @@ core reset swept over the status snapshot.
      - The base drives each list bit of the seam term with a ``buf_8`` at its
        SRAM pin, and each seam term goes over the list-to-stage and
        stage-to-stage repeater sites. The seam flag then met setup with
-       +0.343 ns on g5's repaired route. Group A bank 0's enable still misses
-       (the Doppler revision's ``slack`` in the pending list).
-     - the patch's trial on g5's repaired route (run record Speed grade)
+       +0.343 ns on g5's repaired route.
+     - the patch's trial on g5's repaired route (run record Speed grade);
+       the Doppler revision's ``slack`` on g5 (+0.056 ns, record run at
+       597a603)
    * - 31
      - A core reset in the ``clk_ring`` period before the ring copies the
        status snapshot clears ``status_hold`` while the ring copies it, and

@@ -1602,7 +1602,8 @@ long branch breaks the antenna rule and no jump on Metal2 and Metal3 can
 mend it. Such a load is fed instead by a spare buffer beside the driver.
 Repeaters are spare ``buf_8`` every 400 um (a ``buf_2`` where no free
 ``buf_8`` lies within 50 um more), every 250 um on the detour of a word
-correction whose spare lies far from its pin, and hold is mended with spare
+correction whose spare lies far from its pin, every 200 um to and from a
+gate that holds a decode input or forms an enable mux, and hold is mended with spare
 delay cells. The masks that a respin changes are found by comparing the
 revision's GDS layer by layer with the shape hashes of the released base GDS
 (``signoff/base_layers.txt``), which a rebuilt base must match on every layer.
@@ -1620,18 +1621,24 @@ On the routed database the patch is applied to nets that synthesis keeps for
 it: the bank enables ``read_a``/``read_b``, the word addresses
 ``addr_a``/``addr_b`` and the read selects ``select_a``/``select_b``. Each
 map's seam term is built beside its list's read-data pins and reaches the flag
-on one net. Where the flag is set, it picks the wrapped enable, the inverted
-two low word address bits and the inverted neighbour bank and half of the
-select instead of the base's, close to the macro pins. The corrected select
-enables the edge banks only where the base's decode takes its neighbour term
-from the select bits alone. The patch therefore evaluates each edge bank's
-enable from the cells' Liberty functions on a wrap (stage flops at the seam
-bin, corrected select set, every other register of its logic at each value)
-and compares it with the opposite edge bank's enable, which holds the peak's
-own cell. An enable that disagrees is taken over by a mux of spare NAND gates
-beside its decode, which passes the opposite bank's enable on a wrap and the
-base's otherwise, and the corrected select loads that lead to that bank alone
-go back to the base select. On the 1.4 netlist this is bank 0 of map a. Banks 1 and 2
+on one net. Where the flag is set, the patch inverts the two low word address
+bits and the neighbour bank and half of the select, close to the macro pins,
+and the corrected select feeds the read mux. Each edge bank's decode reads the
+base's select instead. Where every load of a select bit but one buffer leads
+only to bank enables and read captures, the correction goes behind that
+buffer, so that the decodes keep the base's driver and wiring. Other decode
+loads of the corrected select go back to the base's select. The wrap enters
+each edge bank's decode at an input that the stage flops drive without the
+select: on a wrap a spare AND (an OR where the value is 1) holds that input at
+the value with which the decode passes the read strobe. The input is found by
+evaluating the decode from the cells' Liberty functions on every wrap (stage
+flops at the seam bin, both selects set, every other register of its logic at
+each value) against the opposite edge bank's enable, which holds the peak's
+own cell, and among the inputs that serve, the one with the most slack is
+taken. The decode is evaluated once more with the seam flag set. A decode
+without such an input is taken over by a mux of spare NAND gates beside it,
+which passes the opposite bank's enable on a wrap and the base's otherwise. On
+the 1.4 netlist every edge bank has such an input. Banks 1 and 2
 are never read on a wrap and keep the base's nets, as does a bank outside a
 wrapped read, which keeps the cell's own word address in both revisions. Each
 map's wrap terms are made at the median of its stage flops, and the word

@@ -502,3 +502,43 @@ as sign-off extracts them.
      - 0
      - 0 (metal ECO check)
      - no cell changed, 119 spares
+   * - Doppler patch of g5 at 7884705 (four threads), NAND mux where each edge enable's decode ends
+     - patch route
+     - -1.495
+     - -5.88
+     - +0.099 (fast)
+     - 0
+     - 0 (metal ECO check)
+     - no cell changed, 111 spares
+   * - Doppler patch of g5, held decode inputs, first run (script between 7884705 and 52efb64): stopped on an antenna ratio of 254
+     - patch route
+     - -
+     - -
+     - -
+     - 0
+     - 1 antenna violation
+     - -
+   * - Doppler patch of g5, held decode inputs with repeaters, second run (script between 7884705 and 52efb64)
+     - patch route
+     - -0.168
+     - -0.19
+     - +0.099 (fast)
+     - 0
+     - 0 (metal ECO check)
+     - no cell changed, 101 spares
+   * - Doppler patch of g5 at 52efb64, select correction behind the buffer
+     - patch route
+     - +0.056
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 (metal ECO check)
+     - no cell changed, 101 spares
+   * - Doppler revision of g5, patch of 52efb64, sign-off at 597a603: SIGNOFF PASS rdp_eco: 31 passed (recorded)
+     - sign-off
+     - +0.056
+     - 0
+     - +0.100 (fast)
+     - 0
+     - 0 (router), main decks clean
+     - 1.237 (no cell changed)

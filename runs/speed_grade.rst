@@ -829,6 +829,23 @@ violation:
      - +0.238 ns
      - +0.263 ns
 
+The Doppler revision's sign-off run on that patch, at 597a603 with
+``--record``, passed every check:
+
+::
+
+   PASS  slack        39 of 39 items passed, 382 s
+   PASS  frozen       15 of 15 items passed, 609 s
+   PASS  faults       7 of 7 items passed, 300 s
+   SIGNOFF PASS rdp_eco: 31 passed; not applicable: rebuilt, levels, record
+   figures: synth_cells=54303 power_mw=20.366 period_ns=7.575 setup_slack_ns=0.05618
+            hold_slack_ns=0.099812 eco_cells_added_or_moved=0
+
+``make eco-checks check-masks check-base-layers`` passed on it, with
+``signoff/base_layers.txt`` written from g5's base GDS: the base matches on all
+34 layers, and the Doppler GDS differs on Metal1, Via1, Metal2, Via2 and Metal3
+alone. ``make checks`` passed on the base.
+
 The 120 MHz grade
 -----------------
 
@@ -896,17 +913,11 @@ status fix, it passed 5 of 5 again at decbbf4.
 What would be tried next
 ------------------------
 
-- Give the read-enable decodes of the edge banks spare sites of their own,
-  with NAND gates and a ``nand2_2`` beside each decode's driver, whose inputs
-  the base keeps clear as it keeps the spare outputs clear, so that every edge
-  enable can take the mux on the read strobe within a few microns. That is a
-  base change from the place stage on.
-- Keep the recorded flag spare's pins clear of the base's wiring as well, so
-  that the flag is the recorded spare.
+- Make the release run of 1.4 from a clean clone (``make signoff THREADS=8
+  SIGNOFF_FLAGS=--release``). It rebuilds g5 from an empty build folder and
+  compares the base GDS with the layer hashes that 52efb64 wrote from g5.
+- Keep the recorded flag spare's pins clear of the base's wiring, so that the
+  flag is the recorded spare.
 - Move each clock leaf buffer that the tree builder left far from its sinks to
   their middle after the tree. Four clock sinks stayed over the sizing stage's
   bound on g5 (run record Speed grade, Run g5).
-- Then build the base again, run the Doppler revision on it, write
-  ``signoff/base_layers.txt`` from it once both revisions sign off, and make
-  the release run from a clean clone.
-- Time the 120 MHz set on g5 (``make timing-120``), which was not run on g5.

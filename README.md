@@ -19,41 +19,44 @@ their tie cells in red.
 ## Status
 
 The current release is 1.3 at 120 MHz, **signed off** in both revisions at
-commit d268757, and it stays the signed-off release until 1.4 is. The main
-branch now holds the work of release 1.4, the 132 MHz grade (`clk_core` at
-7.575 ns on the one implementation that also serves 120 MHz), which is not
-signed off:
+commit d268757, and it stays the current release until 1.4 has its release
+run. The main branch holds release 1.4, the 132 MHz grade (`clk_core` at
+7.575 ns on the one implementation that also serves 120 MHz). Both of its
+revisions are **signed off** in the record runs of g5:
 
-- The base revision `rdp` signs off at 7.575 ns. Its record run g5, built
-  from an empty build folder (synthesis and floorplan at 4e3c9c8, the later
-  stages at 8f59589), ended `SIGNOFF PASS rdp: 30 passed` at decbbf4 with
-  `--record`. It carries the ring segment's status fix, with which a core
-  reset leaves the last status snapshot in the ring until the first snapshot
-  after the release (run record
+- The base revision `rdp`: run g5, built from an empty build folder
+  (synthesis and floorplan at 4e3c9c8, the later stages at 8f59589), ended
+  `SIGNOFF PASS rdp: 30 passed` at decbbf4 with `--record`. It carries the
+  ring segment's status fix, with which a core reset leaves the last status
+  snapshot in the ring until the first snapshot after the release (run record
   [Status snapshot under a core reset](runs/status_snapshot.rst)), and one
   `buf_8` at each SRAM pin of the list bits that the Doppler revision reads.
-- The Doppler revision `rdp_eco` on g5's base does not sign off. Its patch
-  meets setup at the seam flag, which missed by 0.664 ns on g4, but misses by
-  1.038 ns at group A bank 0's `A_MEN` in its own timing on its extracted
-  wires, because that bank's enable follows the wrap through the corrected
-  select. No sign-off run of the Doppler revision was made on g5. Each open
-  item stands in `signoff/pending`, and the run record [Speed grade](runs/speed_grade.rst) has the causes and what comes
-  next. `signoff/base_layers.txt` keeps release 1.3's hashes until a 1.4 base
-  serves both revisions.
-- No release run of 1.4 has been made.
+- The Doppler revision `rdp_eco`: the metal-only patch of 52efb64 on g5's
+  routed base ended `SIGNOFF PASS rdp_eco: 31 passed` at 597a603 with
+  `--record`. It takes 101 spare cells and adds or moves none, and its GDS
+  differs from g5's base layer hashes (`signoff/base_layers.txt`, written from
+  g5) on Metal1, Via1, Metal2, Via2 and Metal3 alone. The run record
+  [Speed grade](runs/speed_grade.rst) has the patch runs on g5.
+- The project's own checks passed on both: `make checks` on the base, and
+  `make eco-checks check-masks check-base-layers` on the Doppler revision.
+- No release run of 1.4 from a clean clone has been made, so 1.4 is not yet
+  released.
 
-| target at 132 MHz | limit | `rdp` (g5) |
-|---|---|---|
-| `clk_core` period | 7.575 ns (goal) | 7.575 ns |
-| setup, `func`, slow / typical / fast | WNS >= 0 | +0.056 / +1.306 / +1.858 ns |
-| hold, `func` and `shift`, fast | WNS >= 0 | +0.101 ns |
-| power on the workload at 132 MHz, typical corner | 40.0 mW (goal) | 20.36 mW, clock network 5.49 mW |
-| clock slew, typical corner | 150 ps | 134.2 ps |
-| port-register skew, `clk_core` | 0.5 ns | 0.443 ns |
-| IR drop, worst rail | 1% (block's share of 3%) | 0.039% |
-| DRC (main decks), LVS, antennas, routing | no violation | none |
-| pairing time on the workload | 3,072 cycles at `PEAKS` = 48 | 2,600 cycles, 19.7 us |
-| utilization over the notched core at placement | 52% | 55.87% (cell area 1.237 mm2 routed) |
+| target at 132 MHz | limit | `rdp` (g5) | `rdp_eco` (g5) |
+|---|---|---|---|
+| `clk_core` period | 7.575 ns (goal) | 7.575 ns | 7.575 ns |
+| setup, `func`, slow / typical / fast | WNS >= 0 | +0.056 / +1.306 / +1.858 ns | +0.056 / +1.304 / +1.858 ns |
+| hold, `func` and `shift`, fast | WNS >= 0 | +0.101 ns | +0.100 ns |
+| power on the workload at 132 MHz, typical corner | 40.0 mW (goal) | 20.36 mW, clock network 5.49 mW | 20.37 mW, clock network 5.49 mW |
+| clock slew, typical corner | 150 ps | 134.2 ps | 134.2 ps |
+| port-register skew, `clk_core` | 0.5 ns | 0.443 ns | 0.443 ns |
+| IR drop, worst rail | 1% (block's share of 3%) | 0.039% | 0.039% |
+| DRC (main decks), LVS, antennas, routing | no violation | none | none |
+| equivalence with the RTL | proved | proved | proved |
+| cells added or moved by the ECO | 300 | - | 0 (101 of 920 spares used) |
+| testbench; coverage; mutants | every run; 90%; 85% and 70% | 16 of 16, 24 gate-level runs; 100% lines, 99.7% branches; 93.3% and 90% | 16 of 16, 24 gate-level runs; 100% lines, 99.2% branches; 93.3% and 90% |
+| pairing time on the workload | 3,072 cycles at `PEAKS` = 48 | 2,600 cycles, 19.7 us | 2,600 cycles |
+| utilization over the notched core at placement | 52% | 55.87% (cell area 1.237 mm2 routed) | 55.87% as placed in the base |
 
 Against g4, setup slack rose from +0.051 to +0.056 ns and hold from +0.057 to
 +0.101 ns, and the clock slew fell from 145.2 to 134.2 ps, under the 140 ps
@@ -69,7 +72,7 @@ macros over the notched core). Sign-off's own figure is taken after routing
 over the core's bounding box: 51.1% for g5 and 48.7% for release 1.3. The
 120 MHz grade's constraints are written by `make views-120` and timed by
 `make timing-120`. On g4's base they gave +0.809 / +1.999 / +2.583 ns of
-setup, and g5 has not been timed on them. The bench's crossing tests pass at
+setup, and on g5's base +0.814 ns at the slow corner and +0.101 ns of hold. The bench's crossing tests pass at
 8.333 ns on g5's RTL (`make bench-120`, run record Speed grade), and `make bench-status`
 runs the status test at both grades.
 
