@@ -896,7 +896,9 @@ On g5's base the same steps ran by hand at 5bb0597, with the base's own
 commands of ``make views-120`` and the base's sign-off run of ``make
 timing-120``, since the Doppler revision of g5 had no views yet. They gave
 +0.814 ns of setup and +0.101 ns of hold, and failed only the design's
-target again:
+target again. The Doppler revision's half of the same steps, run by hand at
+ca4e1a6 on its signed-off views, gave +0.814 ns of setup and +0.100 ns of hold
+with the same single failure:
 
 ::
 

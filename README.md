@@ -72,7 +72,8 @@ macros over the notched core). Sign-off's own figure is taken after routing
 over the core's bounding box: 51.1% for g5 and 48.7% for release 1.3. The
 120 MHz grade's constraints are written by `make views-120` and timed by
 `make timing-120`. On g4's base they gave +0.809 / +1.999 / +2.583 ns of
-setup, and on g5's base +0.814 ns at the slow corner and +0.101 ns of hold. The bench's crossing tests pass at
+setup, and on g5 +0.814 ns at the slow corner in both revisions, with
++0.101 ns (base) and +0.100 ns (Doppler revision) of hold. The bench's crossing tests pass at
 8.333 ns on g5's RTL (`make bench-120`, run record Speed grade), and `make bench-status`
 runs the status test at both grades.
 
