@@ -974,12 +974,12 @@ rebuilt both from an empty build folder, reproduced them, and ended
 ``lock`` and ``record`` among the checks. Every release with its record and
 release runs is listed in the run record Releases.
 
-Release 1.4, the 132 MHz grade, is signed off in both revisions in the
+Release 1.4, the 132 MHz grade, passes sign-off in both revisions in the
 record runs of g5: ``SIGNOFF PASS rdp: 30 passed`` at decbbf4 and
 ``SIGNOFF PASS rdp_eco: 31 passed`` at 597a603, both with ``--record``, and
-the sign-off pending list is empty. Its release run from a clean clone has not
-been made, so until then a top that integrates the block takes release 1.3's
-hand-off sets, at 120 MHz. The figures in the sections above are release
+the sign-off pending list is empty. Its release run of ``make signoff`` from a
+clean clone has not been made, so until then a top that integrates the block
+takes release 1.3's hand-off sets, at 120 MHz. The figures in the sections above are release
 1.3's unless a section names the grade.
 
 Runs

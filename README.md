@@ -22,7 +22,8 @@ The current release is 1.3 at 120 MHz, **signed off** in both revisions at
 commit d268757, and it stays the current release until 1.4 has its release
 run. The main branch holds release 1.4, the 132 MHz grade (`clk_core` at
 7.575 ns on the one implementation that also serves 120 MHz). Both of its
-revisions are **signed off** in the record runs of g5:
+revisions pass sign-off in the record runs of g5, on the databases that those
+runs built:
 
 - The base revision `rdp`: run g5, built from an empty build folder
   (synthesis and floorplan at 4e3c9c8, the later stages at 8f59589), ended
@@ -39,8 +40,8 @@ revisions are **signed off** in the record runs of g5:
   [Speed grade](runs/speed_grade.rst) has the patch runs on g5.
 - The project's own checks passed on both: `make checks` on the base, and
   `make eco-checks check-masks check-base-layers` on the Doppler revision.
-- No release run of 1.4 from a clean clone has been made, so 1.4 is not yet
-  released.
+- The run of `make signoff` from a clean checkout, which signs a release
+  off, has not been made for 1.4, so 1.4 is not yet released.
 
 | target at 132 MHz | limit | `rdp` (g5) | `rdp_eco` (g5) |
 |---|---|---|---|
